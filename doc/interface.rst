@@ -66,6 +66,12 @@ domain, and the logic of that domain then sees it synchronously.
        flight is completed or dropped inside the core side and is never
        answered on the bus.
 
+A reset input reaches its logic through a reset synchronizer and two more
+flip-flops. The logic is reset from the third edge of its clock after the
+reset input falls, and leaves reset at the fourth or fifth edge after it
+rises. The ports follow the logic, so a transfer accepted in the first three
+cycles after the fall is lost with the reset.
+
 No port accepts a transfer while the logic behind it is in reset:
 ``fill_ready`` is low during core reset, and ``ahb_hreadyout`` answers a core
 register access during core reset with ERROR.

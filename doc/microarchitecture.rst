@@ -27,7 +27,8 @@ Conventions
   Its RTL is a latch and an AND gate. Synthesis maps it to
   ICGx1_ASAP7_75t_R.
 * Scan ports are in the RTL. Until scan insertion, every ``scan_out`` is
-  driven low.
+  driven low. A unit with clock gates has a ``scan_en`` input for their test
+  enable.
 
 Stages of the link path
 -----------------------
@@ -205,7 +206,13 @@ Store buffer to merge pipeline
    * - ``sb_pop``
      - from merge
      - 1
-     - the head's entry is free
+     - the oldest entry is free, no later than its credit return
+
+``sb_data_read`` addresses the entry whose header was read last, so the
+merge pipeline reads no new header while data reads of the current entry are
+pending. ``sb_head_tag``, ``sb_head_op`` and ``sb_head_be`` hold until the
+next ``sb_head_read``, and ``sb_head_addr`` is valid only in the cycle after
+it. ``sb_head_be`` is all ones for STORE and POISONED.
 
 Merge and eviction to request arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
