@@ -438,7 +438,8 @@ Lane partition ports
      - in
      - 3
      - ``core_clk``, static
-     - lane number, selects the scrambler seed
+     - lane number, selects the scrambler seed. Stable when an rx reset
+       ends.
    * - ``cfg_prbs_en``
      - in
      - 1
@@ -458,7 +459,8 @@ Lane partition ports
      - out
      - 16
      - ``core_clk``
-     - PRBS bit errors, saturating, cleared while disabled
+     - PRBS bit errors, saturating, cleared while disabled. Follows the count
+       within about 10 cycles.
    * - ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in[1:0]``,
        ``scan_out[1:0]``
      - 
@@ -486,8 +488,10 @@ data block and 01b (first bit 1, second bit 0) an ordered-set block.
 
 Block lock: the lane slips its block boundary by one bit after every invalid
 sync header (00b or 11b) until it has seen 32 valid sync headers in a row, and
-then declares lock. Once locked, it loses lock when 4 sync headers within a
-window of 32 blocks are invalid. Lock is also lost at an rx reset.
+then declares lock. Once locked, it loses lock when 4 of the last 32 sync
+headers are invalid. While locked, a block with an invalid sync header is
+taken as a data block, so every lane keeps its word count. Lock is also lost
+at an rx reset.
 
 Ordered sets are recognized by symbol 0:
 
@@ -552,7 +556,11 @@ other *k*. Seeds by lane number:
 The transmitter sends a SKP ordered set at least once every 37 blocks, and
 the same blocks on all lanes. The elastic buffer of each lane drops at most
 one SKP word (four SKP symbols) of an ordered set that has two or more, and
-repeats at most one, so the receiver sees 4 to 24 SKP symbols.
+repeats at most one, so the receiver sees 4 to 24 SKP symbols. The first SKP
+word of a set is never dropped, and a repeated SKP word carries
+``deskew_os_start`` on its first copy only. The elastic buffer also drops or
+repeats empty entries (the gearbox bubble and invalid PIPE words), which carry
+nothing.
 
 PRBS checker: while ``cfg_prbs_en`` is 1, each raw PIPE bit *b*\ :sub:`n` is
 compared with *b*\ :sub:`n-31` XOR *b*\ :sub:`n-28` (PRBS31, self

@@ -282,8 +282,9 @@ that the logic of the domain sees the assertion synchronously. The top
 synchronizes ``core_rst_n`` once and passes it to the lanes as a timed
 ``core_clk`` signal. What a reset of one domain alone does is stated in the
 interface specification. An elastic buffer is reset through a full handshake,
-so a synchronized Gray pointer never moves by more than one bit outside
-reset.
+so outside reset a synchronized Gray pointer only moves forward, by at most
+two steps between samples, because the other clock may be up to 0.56%
+faster.
 
 Power
 -----

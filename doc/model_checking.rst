@@ -1,0 +1,255 @@
+Model checking of the WCB protocol
+==================================
+
+The ordering rules of the write-combining buffer are checked with two Murphi
+models before and beside its RTL. The message model covers the protocol as
+the link and the east side see it. The pipeline model covers the merge
+pipeline cycle by cycle, with the tables that it reads and writes. Both check
+ownership of a page, the data that reaches flash and every read's data against
+a sequential reference, the order of beats at the east side, and deadlock.
+
+Running the models
+------------------
+
+``make model`` runs ``murphi/run_models.sh``. The script generates each
+verifier with rumur, compiles it with ``-O2 -mcx16`` and runs it with a limit
+of 300 s. It builds under ``build/merge/murphi`` unless ``BUILD_DIR`` is set,
+and prints each model's state count and run time. It fails on a missing tool,
+an assertion, an invariant, a deadlock, a time-out, or a log without "No error
+found" and a state count. ``MODEL_THREADS`` sets the verifier's threads
+(default 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time (2 threads)
+   * - ``wcb_messages.m``
+     - one set of 2 ways, 2 pages of 2 sectors, 4 link operations, 2 store
+       and 2 request credits, 4 generations, queues of 4, one core reset in
+       mid-traffic
+     - 19,631,988
+     - 172 s
+   * - ``wcb_pipeline.m``
+     - one set of 2 ways, one page of 3 sectors each in its own bank, 3
+       stores, 2 reads, 2 store-buffer entries, an ``evict_*`` FIFO of 2, 2
+       generations
+     - 1,842,299
+     - 96 s
+
+Each run ends in a state in which every operation has drained and every line
+has been evicted. There the flash contents must equal the last write of each
+sector in link order, and every credit must be back. The model then returns
+to its start state, so rumur's deadlock check (stuttering) reports only a
+state from which nothing can move.
+
+Message model
+-------------
+
+Each step of ``wcb_messages.m`` is one message or one decision of a unit:
+
+* the link decodes a STORE, PARTIAL or READ slot for any page and sector. A
+  read looks up the WCB at decode and sets its hold, and then gets a good or
+  a bad CRC verdict. A bad verdict drops the read and its hold, and the
+  replay decodes it again.
+* the store buffer gives its head to the merge, which is atomic here:
+  allocation, hits on a FILLING line, a new way beside a STREAMING copy, the
+  wait on a miss in a full set, read holds, and the FLUSH and write-through
+  of partial writes.
+* the eviction engine starts on any VALID line (standing for the idle, age
+  and flush triggers), sends one FILL with a new generation, takes fill beats
+  under the dirty mask, streams and frees the line.
+* ``req_*`` and ``evict_*`` each have one output register and the
+  priorities of the interface specification.
+* the east side accepts either channel at any time, applies each item in the
+  order it was accepted, answers a FILL with its missing sectors from flash,
+  a clean READ from flash, and a dirty READ from its READ beats, and answers
+  RESET with RESET_DONE after dropping what it owes.
+* one core reset clears the block at any point. The reference then restarts
+  from the flash contents, because completed stores in the WCB are lost with
+  it.
+
+An item that its receiver does not expect is an error: READ data without its
+READ message, any message or beat before RESET, a fill beat for a sector that
+is not missing, and an overflow of any queue. A read answered from a dirty
+sector must not return a store that followed it on the link, and any read
+must return data no older than the last store completed before it.
+
+It leaves out OTHER messages (they take the READ path without data),
+POISONED writes (the PARTIAL path with another kind), the two halves of a
+sector, CRC errors on writes (the store buffer's rollback is its own unit's),
+the AHB timers and LRU order among valid lines (eviction may start on any
+valid line) and the depth of the request queue.
+
+Pipeline model
+--------------
+
+``wcb_pipeline.m`` has one rule, a core clock cycle, whose parameters are the
+inputs of that cycle: a store entering the store buffer, a read's lookup, a
+fill beat offered, ``evict_ready``, acceptance of the READ or FILL at the head
+of ``req_*``, a bad verdict, and an eviction trigger. In each cycle:
+
+* M0 reads the head's header and data half 0. M1 compares, chooses the hit
+  or a free way and checks the hold table, reads data half 1 and frees the
+  store-buffer entry. The state update of a store that passed M1 is written
+  in its M2 cycle, so the next store's M1 sees it.
+* M2 and M3 write the two halves and always win their bank. A fill beat is
+  written in the first cycle its bank is free, only where its sector is not
+  dirty in that cycle. Half 1 sets the sector present.
+* one bank read a cycle feeds ``evict_*``: a READ fetch first, then the line
+  stream, each only while the FIFO has room.
+* a FILLING line becomes STREAMING when every sector is present and its FILL
+  has been accepted, and waits two cycles before its first bank read. A
+  streamed line is freed when its last beat has been accepted and no read
+  holds it.
+* a read looks up the flip-flop state of its cycle. If its sector is dirty
+  it holds the sector from the next cycle on, until its fetch reads half 1.
+
+The checks are that a read's two halves are both the last store that passed
+M1 into that line and sector by its lookup cycle, that flash is never written
+with older data, that a hold is only on an allocated line, and that at most
+one line is evicted.
+
+It leaves out a second page (so allocation on a miss in a full set), partial
+and poisoned writes with their FLUSH beats, core reset, and the request
+queue, whose acceptances are free inputs from the cycle after a lookup on.
+Three sectors are the least at which a fill beat can meet a store on a line
+that still lacks another sector.
+
+Findings and decisions
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Counterexample or question
+     - Decision
+   * - messages
+     - A partial write clears a dirty sector and queues its FLUSH beats. A
+       read of that sector then finds it clean and its READ on ``req_*``
+       reaches flash before the FLUSH on ``evict_*``: the read returns data
+       older than a completed store.
+     - The sector stays dirty, and the write waits at M1, until its second
+       FLUSH beat is accepted. Only then are its dirty and present bits
+       cleared.
+   * - messages
+     - An eviction starts on the line while a partial write waits for its
+       FLUSH. The FILL's missing mask lacks the sector that the write then
+       clears, so the line never becomes complete (deadlock).
+     - No eviction starts while a partial or poisoned write waits for its
+       FLUSH beats.
+   * - messages
+     - A read holds a dirty sector. A later partial write to that sector
+       clears it, the line is evicted, and a fill beat writes the partial
+       write's data into the held sector before the read's fetch.
+     - A hold stops every write to its sector at M1: STORE, PARTIAL and
+       POISONED.
+   * - messages
+     - Request credits return when a READ is accepted, while its fetch still
+       waits for ``evict_*``. With ``evict_ready`` low, the remote keeps
+       sending dirty reads and the fetch queue and hold table overflow.
+     - A READ that reported its sector dirty returns its request credit when
+       its half 1 has been read from the bank. The credits then bound the
+       holds and fetches at 16.
+   * - messages
+     - A read finds its sector clean. A later store to that sector merges,
+       the line streams, and the LINE beats are accepted on ``evict_*``
+       before the READ on ``req_*``, so the read returns the later store.
+     - The order is free: the host orders a read and a later write by the
+       read's completion. Only a read that finds its sector dirty is bounded
+       by its place on the link.
+   * - messages
+     - A core reset while RESET_DONE is owed for the previous RESET: the old
+       RESET_DONE may arrive before or after the new RESET is accepted.
+     - RESET_DONE opens the east side only after the block's RESET has been
+       accepted. One that arrives earlier, or while open, is dropped. The east
+       side has then already dropped everything older.
+   * - pipeline
+     - A read looks up a streaming line in the cycle in which the line's last
+       beat is accepted. The line is freed while the new hold points at it.
+     - A line is not freed in a cycle in which a hold for it arrives.
+   * - pipeline
+     - Stores fill every missing sector before the FILL has been accepted.
+       The line streams and is freed, and the late FILL names a free line.
+     - A FILLING line becomes STREAMING only after its FILL has been
+       accepted. Its fill beats then find the line STREAMING and are
+       dropped.
+   * - pipeline
+     - The two-cycle wait before a stream's first bank read.
+     - The model also passes with no wait, because a stream reads a sector's
+       half 0 before half 1 and M2 and M3 writes win the bank. The wait is
+       kept as specified.
+   * - pipeline
+     - Which cycle reads which half from the store buffer, when M1's update
+       is written, and when the entry is freed.
+     - M0 reads the header and half 0, M1 reads half 1 and frees the entry
+       when it passes. M1's decision is written into the line state at the
+       end of M2. A read that looks up in between sees the old state, which
+       is allowed because the store has not completed.
+
+Seeded faults
+-------------
+
+Each model was run once with a fault seeded into a scratch copy, and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Fault
+     - Result
+   * - messages
+     - a FILL is sent while a FLUSH or WRITE beat of its page waits
+     - "flash written with older data", 693,624 states
+   * - messages
+     - a hold does not stop partial writes
+     - "read returned data of a later store", 2,312,029 states
+   * - pipeline
+     - a fill beat is written without the dirty check
+     - "read returned halves of two stores", 27,725 states
+   * - pipeline
+     - a 3 s time limit
+     - time-out reported as a failure
+
+Bench cases
+-----------
+
+Each counterexample is a case for the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Scenario
+   * - ``partial_flush_then_read``
+     - Store to a sector, partial write to it, then a read of it while
+       ``evict_ready`` is low. The read must return the store's data or the
+       merged data, never flash's older contents.
+   * - ``partial_flush_with_eviction``
+     - Partial write to a dirty sector of a line that lacks sectors, with
+       ``evict_ready`` low and a flush requested. The line must evict and the
+       flash model must see FLUSH, WRITE, then the fill and the LINE beats.
+   * - ``dirty_read_then_partial_fill``
+     - Read of a dirty sector with ``req_ready`` low, then a partial write to
+       that sector and a flush. The read's data must be the store's.
+   * - ``dirty_reads_evict_stalled``
+     - Twenty reads of dirty sectors with ``evict_ready`` low and
+       ``req_ready`` high. No overflow, and all 16 request credits return
+       once ``evict_ready`` rises.
+   * - ``read_clean_then_store_evict``
+     - Read of a clean sector with ``req_ready`` low, then a store to it and
+       an eviction. Either data is accepted.
+   * - ``core_reset_during_reset_wait``
+     - Core reset while RESET_DONE is owed, with the flash model answering
+       late. Nothing leaves on ``evict_*`` before the second RESET is
+       accepted.
+   * - ``read_hold_at_stream_end``
+     - Read of a dirty sector of a streaming line in each of the cycles
+       around the acceptance of its last beat. READ data must follow.
+   * - ``stores_complete_filling_line``
+     - Flush of a line lacking two sectors with ``req_ready`` low, then
+       stores to both. The FILL leaves, its beats are dropped, and the line
+       streams the stores' data.

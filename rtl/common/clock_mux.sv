@@ -1,0 +1,11 @@
+// Clock multiplexer
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic select_scan,
+  output logic clk_out
+);
+
+  assign clk_out = select_scan ? clk_scan : clk_func;
+
+endmodule

@@ -1,0 +1,90 @@
+// Deskew FIFO
+module deskew_fifo #(
+  localparam int DEPTH = 32,
+  localparam int WIDTH = 36
+) (
+  input  logic             clk,
+  input  logic             hold,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_word,
+  input  logic             pop,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_word,
+  output logic [5:0]       level
+);
+
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic             push_taken;
+  logic             pop_taken;
+  logic [WIDTH-1:0] rows [DEPTH];
+  logic [WIDTH-1:0] head;
+
+  assign push_taken = push && level != 6'(DEPTH);
+  assign pop_taken = pop && level != '0;
+
+  // Store rows on gated clocks
+  for (genvar row = 0; row < DEPTH; row++) begin : storage
+    logic             row_clk;
+    logic [WIDTH-1:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_taken && write_select[row]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      stored <= push_word;
+    end
+
+    assign rows[row] = stored;
+  end
+
+  // Move the one-hot pointers and the level
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+      level <= '0;
+    end else begin
+      if (push_taken) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (pop_taken) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      case ({push_taken, pop_taken})
+        2'b10:   level <= level + 6'd1;
+        2'b01:   level <= level - 6'd1;
+        default: level <= level;
+      endcase
+    end
+  end
+
+  // Select the head
+  always_comb begin
+    head = '0;
+    for (int row = 0; row < DEPTH; row++) begin
+      head = head | (rows[row] & {WIDTH{read_select[row]}});
+    end
+  end
+
+  // Load the output register on a pop
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= pop_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_taken) begin
+      out_word <= head;
+    end
+  end
+
+endmodule
