@@ -1,0 +1,175 @@
+// Request stream arbiter
+module request_arbiter (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [127:0] req_data,
+
+  input  logic         fillreq_valid,
+  output logic         fillreq_ready,
+  input  logic [127:0] fillreq_data,
+
+  input  logic         rmsg_valid,
+  input  logic [127:0] rmsg_data,
+
+  input  logic         wthdr_valid,
+  output logic         wthdr_ready,
+  input  logic [127:0] wthdr_data,
+
+  input  logic         east_reset_done,
+  output logic         east_open,
+
+  output logic         link_req_credit,
+
+  output logic         fetch_valid,
+  output logic [3:0]   fetch_line,
+  output logic [5:0]   fetch_sector,
+  output logic [11:0]  fetch_tag,
+  output logic [39:0]  fetch_page
+);
+
+  localparam logic [3:0] KIND_READ = 4'd2;
+  localparam logic [3:0] KIND_RESET = 4'd15;
+
+  // track the reset exchange
+  logic reset_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_pending <= 1'b1;
+      east_open <= 1'b0;
+    end else begin
+      if (req_valid && req_ready) begin
+        reset_pending <= 1'b0;
+      end
+      // Count RESET_DONE only after the RESET message was accepted, so that one
+      // still owed for a RESET sent before the last core reset is ignored.
+      if (east_reset_done && !reset_pending && !req_valid) begin
+        east_open <= 1'b1;
+      end
+    end
+  end
+
+  // queue reads behind busy sources
+  logic        queue_push;
+  logic        queue_pop;
+  logic        queue_valid;
+  logic [67:0] queue_message;
+
+  request_queue queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push         (queue_push),
+    .push_message ({rmsg_data[70:4], rmsg_data[0]}),
+    .pop          (queue_pop),
+    .head_valid   (queue_valid),
+    .head_message (queue_message)
+  );
+
+  // choose the next message
+  logic load;
+  logic pick_reset;
+  logic pick_fill;
+  logic pick_queue;
+  logic pick_bypass;
+  logic pick_write;
+  logic pick_any;
+
+  assign load = ~req_valid | req_ready;
+  assign pick_reset = reset_pending & ~req_valid;
+  assign pick_fill = east_open & fillreq_valid;
+  assign pick_queue = east_open & ~fillreq_valid & queue_valid;
+  assign pick_bypass = east_open & ~fillreq_valid & ~queue_valid & rmsg_valid;
+  assign pick_write = east_open & ~fillreq_valid & ~queue_valid & ~rmsg_valid & wthdr_valid;
+  assign pick_any = pick_reset | pick_fill | pick_queue | pick_bypass | pick_write;
+
+  assign fillreq_ready = load & pick_fill;
+  assign wthdr_ready = load & pick_write;
+  assign queue_pop = load & pick_queue;
+  assign queue_push = rmsg_valid & ~(load & pick_bypass);
+
+  // merge the sources
+  logic [115:0] next_data;
+
+  assign next_data = ({116{pick_reset}} & {112'd0, KIND_RESET})
+                   | ({116{pick_fill}} & fillreq_data[115:0])
+                   | ({116{pick_queue}} & {45'd0, queue_message[67:1], 3'b001, queue_message[0]})
+                   | ({116{pick_bypass}} & {45'd0, rmsg_data[70:0]})
+                   | ({116{pick_write}} & {45'd0, wthdr_data[70:0]});
+
+  // load the output register
+  // Gate the clock rather than hold the data, so that req_ready, which arrives
+  // late from the east edge, drives one enable instead of 116 multiplexers.
+  logic data_clk;
+
+  clock_gate data_gate (
+    .clk         (clk),
+    .enable      (load & pick_any),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    req_data[115:0] <= next_data;
+  end
+
+  assign req_data[127:116] = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else if (load) begin
+      req_valid <= pick_any;
+    end
+  end
+
+  // return request credits
+  logic accept;
+  logic accept_request;
+  logic accept_dirty_read;
+
+  assign accept = req_valid & req_ready;
+  assign accept_request = accept & (req_data[3:1] == 3'b001);
+  assign accept_dirty_read = accept & (req_data[3:0] == KIND_READ) & req_data[69];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_req_credit <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      link_req_credit <= accept_request;
+      fetch_valid <= accept_dirty_read;
+    end
+  end
+
+  // pass dirty reads to the fetch
+  logic fetch_clk;
+
+  clock_gate fetch_gate (
+    .clk         (clk),
+    .enable      (accept_dirty_read),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_line <= {req_data[23:22], req_data[68:67]};
+    fetch_sector <= req_data[21:16];
+    fetch_tag <= req_data[15:4];
+    fetch_page <= req_data[61:22];
+  end
+
+  // check message formats
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rmsg_valid && (rmsg_data[127:71] != '0 || rmsg_data[3:1] != 3'b001)));
+      assert (!(fillreq_valid && fillreq_data[127:116] != '0));
+      assert (!(wthdr_valid && wthdr_data[127:71] != '0));
+    end
+  end
+
+endmodule
