@@ -572,9 +572,10 @@ Lane alignment
 The top pops the eight deskew FIFOs together. Every SKP ordered set
 realigns the lanes: a lane whose next word is its SKP_END word waits until
 every lane's next word is a SKP_END word, and then all eight move on
-together. Alignment is first gained at a SKP ordered set, and is lost when
-aligned lanes disagree on the kind of a word (data, ordered set, SKP_END,
-SDS). The lanes absorb at least 6 ns of lane-to-lane skew. Loss of
+together. Alignment is first gained at a SKP ordered set that starts at
+least 16 words after the last lane gained block lock. It is lost when aligned
+lanes disagree on the kind of a word (data, ordered set, SKP_END, SDS), or
+when a lane waits at its SKP_END word for more than 16 cycles. The lanes absorb at least 6 ns of lane-to-lane skew. Loss of
 alignment, loss of block lock and a lane rx reset are link errors.
 
 Flits
@@ -583,7 +584,9 @@ Flits
 The aligned stream is 32 bytes a cycle, byte 8j + i from lane *i*'s symbol
 *j*. Only data-block words carry flits. The first data block after an SDS
 starts a flit, and flits follow each other without gaps, across ordered sets,
-until the next SDS starts the framing again. A flit is 68 bytes:
+until the next SDS starts the framing again. A flit in progress when the
+alignment changes or a new SDS arrives is discarded. Both happen only after a
+link error that has already been reported. A flit is 68 bytes:
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +665,10 @@ IDLE and CONTROL flits carry no sequence number.
      - PROTOCOL and IDLE flits discarded
      - a RETRY_ACK whose sequence number equals the expected one, to NORMAL
 
-Every link error is reported on ``link_err_*``, in NORMAL and DISCARD alike.
+Every link error is reported on ``link_err_*``, in NORMAL and DISCARD alike,
+one a cycle, the lowest kind first. A report of a kind that is already
+waiting is merged with it. No error is reported in DOWN. Reserved flit types
+and slot kinds make a flit malformed.
 A flit with a bad CRC has no effect at all. CONTROL flits with a good CRC are
 processed in NORMAL and DISCARD: RETRY_REQ, ACK and CREDIT are passed north
 on ``link_rx_*``, and a RETRY_ACK with the wrong sequence number is error 6.

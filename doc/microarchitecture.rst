@@ -108,6 +108,10 @@ Signals between units
 All on ``core_clk``. "Comb." marks an output that is not taken straight from a
 flip-flop.
 
+The link path also takes each lane's ``stat_lock`` and ``stat_rx_reset``.
+Element 0 of ``wslot`` and ``hold`` is always the older slot, and is filled
+first.
+
 Link path to store buffer (write slots)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

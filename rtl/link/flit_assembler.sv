@@ -1,0 +1,274 @@
+// Flit assembler
+module flit_assembler (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [255:0] head_word,
+  input  logic         take_data,
+  input  logic         first_data,
+  input  logic         first_sds,
+  input  logic         first_locked,
+  input  logic         align_change,
+
+  output logic         word_valid,
+  output logic         word_ends,
+  output logic         word_start,
+  output logic         word_restart,
+  output logic [15:0]  word_header,
+  output logic [15:0]  flit_header,
+  output logic [127:0] slot_a,
+  output logic         slot_a_valid,
+  output logic [1:0]   slot_a_index,
+  output logic [127:0] slot_b,
+  output logic         slot_b_valid,
+  output logic [1:0]   slot_b_index,
+  output logic         slot_b_here,
+  output logic         crc_good
+);
+
+  // Word fields at each of the 17 positions of the 8-flit cycle
+  typedef struct packed {
+    logic       ends;
+    logic       fresh;
+    logic       start;
+    logic [7:0] start_chunk;
+    logic [7:0] crc_chunk;
+    logic [7:0] end_mask;
+    logic       a_valid;
+    logic [3:0] a_select;
+    logic [1:0] a_index;
+    logic       b_valid;
+    logic [3:0] b_select;
+    logic [1:0] b_index;
+    logic       b_here;
+  } position_t;
+
+  // Place the slots and the CRC of one position
+  // offset is the flit byte at word byte 0. A slot ending at word byte 1 to 13
+  // is slot A and starts in the previous data word; one ending at 17 to 29 is
+  // slot B. Slots are placed for the flit in progress and for a flit that
+  // starts inside the word.
+  function automatic position_t position_fields(int position);
+    position_t  fields;
+    int         offset;
+    int         next_start;
+    int         last;
+    logic [7:0] crc_chunk;
+    logic [3:0] a_select;
+    logic [3:0] b_select;
+    fields = '0;
+    crc_chunk = '0;
+    a_select = '0;
+    b_select = '0;
+    offset = (32 * position) % 68;
+    next_start = 68 - offset;
+    fields.ends = offset >= 36;
+    fields.fresh = offset == 0 || offset >= 36;
+    if (offset == 0) begin
+      fields.start = 1'b1;
+      fields.start_chunk = 8'd1;
+    end else if (offset > 36) begin
+      fields.start = 1'b1;
+      fields.start_chunk = 8'd1 << (next_start / 4);
+    end
+    if (offset >= 36) begin
+      crc_chunk = 8'd1 << ((66 - offset) / 4);
+      fields.crc_chunk = crc_chunk;
+      fields.end_mask = (crc_chunk << 1) - 8'd1;
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      last = slot < 4 ? 17 + 16 * slot - offset : next_start + 17 + 16 * (slot - 4);
+      if (last >= 0 && last < 16) begin
+        a_select = 4'd1 << ((last - 1) / 4);
+        fields.a_valid = 1'b1;
+        fields.a_select = a_select;
+        fields.a_index = 2'(slot % 4);
+      end else if (last >= 16 && last < 32) begin
+        b_select = 4'd1 << ((last - 17) / 4);
+        fields.b_valid = 1'b1;
+        fields.b_select = b_select;
+        fields.b_index = 2'(slot % 4);
+        fields.b_here = slot >= 4 || offset == 0;
+      end
+    end
+    return fields;
+  endfunction
+
+  localparam int FIELD_BITS = $bits(position_t);
+
+  function automatic logic [17 * FIELD_BITS - 1:0] position_table();
+    logic [17 * FIELD_BITS - 1:0] table_rows;
+    for (int position = 0; position < 17; position++) begin
+      table_rows[FIELD_BITS * position +: FIELD_BITS] = position_fields(position);
+    end
+    return table_rows;
+  endfunction
+
+  localparam logic [17 * FIELD_BITS - 1:0] POSITIONS = position_table();
+
+  logic [16:0]      position;
+  logic             framed;
+  logic             load;
+  position_t        current;
+  logic [7:0]       start_chunk;
+  logic [7:0]       crc_chunk;
+  logic [7:0]       end_mask;
+  logic [3:0]       a_select;
+  logic [3:0]       b_select;
+  logic [255:0]     crc_word;
+  logic [7:0][15:0] chunk_crc;
+  logic [15:0]      sum_end;
+  logic [15:0]      sum_rest;
+  logic [111:0]     tail;
+  logic [223:0]     window_a;
+  logic [127:0]     next_slot_a;
+  logic [127:0]     next_slot_b;
+  logic [15:0]      next_header;
+  logic             word_fresh;
+  logic [15:0]      word_sum_end;
+  logic [15:0]      word_sum_rest;
+  logic [15:0]      remainder;
+  logic [15:0]      flit_state;
+  logic [15:0]      shifted_state;
+
+  // Decode the position of the next data word
+  always_comb begin
+    current = '0;
+    for (int row = 0; row < 17; row++) begin
+      if (position[row]) begin
+        current = current | POSITIONS[FIELD_BITS * row +: FIELD_BITS];
+      end
+    end
+  end
+
+  assign start_chunk = current.start_chunk;
+  assign crc_chunk = current.crc_chunk;
+  assign end_mask = current.end_mask;
+  assign a_select = current.a_select;
+  assign b_select = current.b_select;
+
+  // Invert the flit header and reverse the CRC field for the CRC
+  // Inverting the first 16 bits stands for the FFFFh start value. The CRC
+  // field goes in reversed, so a flit whose CRC matches leaves a zero sum.
+  always_comb begin
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      crc_word[32 * chunk +: 16] = head_word[32 * chunk +: 16] ^ {16{start_chunk[chunk]}};
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        crc_word[32 * chunk + 16 + bit_index] = crc_chunk[chunk]
+                                              ? head_word[32 * chunk + 31 - bit_index]
+                                              : head_word[32 * chunk + 16 + bit_index];
+      end
+    end
+  end
+
+  crc16_word u_crc_word (
+    .word      (crc_word),
+    .chunk_crc (chunk_crc)
+  );
+
+  // Split the word's CRC at the end of the flit
+  always_comb begin
+    sum_end = '0;
+    sum_rest = '0;
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      if (end_mask[chunk]) begin
+        sum_end = sum_end ^ chunk_crc[chunk];
+      end else begin
+        sum_rest = sum_rest ^ chunk_crc[chunk];
+      end
+    end
+  end
+
+  // Extract the slots and the header
+  assign window_a = {head_word[111:0], tail};
+
+  always_comb begin
+    next_slot_a = '0;
+    next_slot_b = '0;
+    next_header = '0;
+    for (int choice = 0; choice < 4; choice++) begin
+      next_slot_a = next_slot_a | (window_a[32 * choice +: 128] & {128{a_select[choice]}});
+      next_slot_b = next_slot_b | (head_word[16 + 32 * choice +: 128] & {128{b_select[choice]}});
+    end
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      next_header = next_header | (head_word[32 * chunk +: 16] & {16{start_chunk[chunk]}});
+    end
+  end
+
+  // Follow the framing on lane 0
+  // Lane 0 counts its data words since its SDS word whether or not the lanes
+  // are aligned, so the framing of an SDS that arrives before the lanes align
+  // at the next SKP ordered set is kept. A flit in progress when alignment
+  // changes is cut off.
+  assign load = take_data & framed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framed <= 1'b0;
+      position <= 17'd1;
+      word_valid <= 1'b0;
+      word_restart <= 1'b0;
+    end else begin
+      word_valid <= load;
+      word_restart <= framed & (align_change | first_sds | ~first_locked);
+      if (!first_locked) begin
+        framed <= 1'b0;
+      end else if (first_sds) begin
+        framed <= 1'b1;
+        position <= 17'd1;
+      end else if (first_data && framed) begin
+        position <= {position[15:0], position[16]};
+      end
+    end
+  end
+
+  // Load the word stage
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_ends <= current.ends;
+    word_start <= current.start;
+    word_fresh <= current.fresh;
+    word_header <= next_header;
+    word_sum_end <= sum_end;
+    word_sum_rest <= sum_rest;
+    slot_a <= next_slot_a;
+    slot_a_valid <= current.a_valid;
+    slot_a_index <= current.a_index;
+    slot_b <= next_slot_b;
+    slot_b_valid <= current.b_valid;
+    slot_b_index <= current.b_index;
+    slot_b_here <= current.b_here;
+    tail <= head_word[255:144];
+  end
+
+  // Carry the CRC of the flit in progress
+  // remainder holds the flit's CRC so far, advanced over one more word, so
+  // the check in the CRC word is a single XOR with the word's own sum.
+  assign flit_state = word_fresh ? word_sum_rest : remainder ^ word_sum_rest;
+
+  crc16_shift u_crc_shift (
+    .state   (flit_state),
+    .shifted (shifted_state)
+  );
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      remainder <= shifted_state;
+    end
+    if (word_valid && word_start) begin
+      flit_header <= word_header;
+    end
+  end
+
+  assign crc_good = (remainder ^ word_sum_end) == 16'h0000;
+
+endmodule

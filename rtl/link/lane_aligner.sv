@@ -1,0 +1,181 @@
+// Lane aligner
+module lane_aligner #(
+  parameter int LANES = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [LANES-1:0] head_valid,
+  input  logic [LANES-1:0] head_os,
+  input  logic [LANES-1:0] head_skp_end,
+  input  logic [LANES-1:0] head_sds,
+  input  logic [LANES-1:0] available,
+  input  logic [LANES-1:0][5:0] level,
+  input  logic [LANES-1:0] lock,
+  input  logic [LANES-1:0] rx_reset,
+
+  output logic [LANES-1:0] consume,
+  output logic [LANES-1:0] pop_allowed,
+  output logic             take_data,
+  output logic             first_data,
+  output logic             first_sds,
+  output logic             first_locked,
+  output logic             align_change,
+  output logic             align_error
+);
+
+  // A lane waits at its SKP_END word for at most this many cycles. It covers
+  // 6 words of skew and the SKP words that the elastic buffers add or drop.
+  localparam int WAIT_LIMIT = 16;
+
+  // A hunt starts only when no SKP_END word has been dropped for this many
+  // cycles, which covers the skew and the level margin below.
+  localparam int QUIET_LIMIT = 10;
+
+  logic             aligned;
+  logic             aligned_next;
+  logic             settled;
+  logic [4:0]       wait_count;
+  logic             locked;
+  logic             hunting;
+  logic [LANES-1:0] end_heads;
+  logic [LANES-1:0] skp_heads;
+  logic             any_end;
+  logic             all_end;
+  logic             agree;
+  logic             timeout;
+  logic             quiet;
+  logic             misaligned;
+  logic             take;
+  logic [LANES-1:0][15:0] above;
+  logic [15:0]            highest;
+  logic [15:0]            highest_next;
+  logic [LANES-1:0]       level_close;
+
+  // Classify the heads
+  assign locked = &lock & ~|rx_reset;
+  assign hunting = locked & settled;
+  assign end_heads = head_valid & head_skp_end;
+  assign skp_heads = head_valid & head_os & ~head_skp_end & ~head_sds;
+  assign any_end = |end_heads;
+  assign all_end = &end_heads;
+  assign agree = (head_os == {LANES{head_os[0]}})
+               & (head_skp_end == {LANES{head_skp_end[0]}})
+               & (head_sds == {LANES{head_sds[0]}});
+  assign timeout = wait_count == 5'(WAIT_LIMIT);
+  assign quiet = wait_count >= 5'(QUIET_LIMIT);
+
+  // Compare the FIFO levels
+  // Each level becomes a thermometer code in steps of two words, so the
+  // fullest FIFO is found with an OR. A lane is close when the fullest is at
+  // most one step above it.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_level
+    for (genvar step = 0; step < 16; step++) begin : g_step
+      assign above[lane][step] = level[lane][5:1] > 5'(step);
+    end
+
+    assign level_close[lane] = ~|(highest & ~{above[lane][14:0], 1'b1});
+  end
+
+  always_comb begin
+    highest_next = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      highest_next = highest_next | above[lane];
+    end
+  end
+
+  // Choose the words to take or drop
+  // Until the levels have settled every word is dropped, so that no lane
+  // waits at an ordered set that another lane has already passed.
+  always_comb begin
+    consume = '0;
+    take = 1'b0;
+    misaligned = 1'b0;
+    aligned_next = aligned;
+    if (!hunting) begin
+      consume = head_valid;
+      aligned_next = 1'b0;
+    end else if (all_end) begin
+      consume = '1;
+      aligned_next = 1'b1;
+    end else if (any_end && timeout) begin
+      consume = head_valid;
+      misaligned = aligned;
+      aligned_next = 1'b0;
+    end else if (any_end) begin
+      consume = head_valid & ~head_skp_end;
+      misaligned = aligned & |(consume & ~skp_heads);
+    end else if (!aligned) begin
+      consume = head_valid;
+    end else if (&head_valid) begin
+      consume = '1;
+      take = agree;
+      misaligned = ~agree;
+    end
+    if (misaligned) begin
+      aligned_next = 1'b0;
+    end
+  end
+
+  assign take_data = take & ~head_os[0];
+  assign align_change = aligned ^ aligned_next;
+
+  // Report what lane 0 consumes, aligned or not, for the flit framing
+  assign first_data = consume[0] & ~head_os[0];
+  assign first_sds = consume[0] & head_sds[0];
+  assign first_locked = lock[0] & ~rx_reset[0];
+
+  // Choose the lanes to pop
+  // Aligned lanes are popped together. Otherwise a lane that is not close to
+  // the fullest FIFO is held until it catches up, so that the heads differ by
+  // little more than the lane skew when the next SKP ordered set arrives. A
+  // lane that recovers from a reset would otherwise run ahead of the others.
+  // The margin of one step covers the lag of the level registers.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (hunting && aligned) begin
+        pop_allowed[lane] = &available;
+      end else if (hunting && any_end) begin
+        pop_allowed[lane] = 1'b1;
+      end else begin
+        pop_allowed[lane] = level_close[lane];
+      end
+    end
+  end
+
+  // Track alignment
+  // A timeout at an ordered set means that the lanes met at different ones,
+  // so the levels are settled again before the next hunt. The hunt starts
+  // after a quiet spell with the levels close, so that a lagging lane cannot
+  // stop at an SKP_END word that a leading lane has dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      settled <= 1'b0;
+      highest <= '0;
+      wait_count <= '0;
+      align_error <= 1'b0;
+    end else begin
+      aligned <= aligned_next;
+      highest <= highest_next;
+      align_error <= misaligned;
+      if (!locked || (hunting && any_end && timeout)) begin
+        settled <= 1'b0;
+      end else if (!settled) begin
+        settled <= &level_close & quiet;
+      end
+      if (hunting) begin
+        if (any_end && !all_end && !timeout) begin
+          wait_count <= wait_count + 5'd1;
+        end else begin
+          wait_count <= '0;
+        end
+      end else if (|end_heads || !(&level_close) || quiet) begin
+        wait_count <= '0;
+      end else begin
+        wait_count <= wait_count + 5'd1;
+      end
+    end
+  end
+
+endmodule
