@@ -61,8 +61,10 @@ domain, and the logic of that domain then sees it synchronously.
        discarded until the lanes realign and a retry acknowledgement arrives.
        Nothing in the WCB is lost.
    * - ``hrst_n``
-     - The AHB interface only. ``ahb_hreadyout`` is high during reset. Core
-       registers keep their values. A transfer to the core side that was in
+     - The AHB interface only. ``ahb_hreadyout`` is high from the third
+       ``hclk`` edge after the fall. Core registers keep their values. A
+       transfer started after the rise while the synchronized reset still
+       holds waits and then completes. A transfer to the core side that was in
        flight is completed or dropped inside the core side and is never
        answered on the bus.
 
@@ -574,7 +576,8 @@ realigns the lanes: a lane whose next word is its SKP_END word waits until
 every lane's next word is a SKP_END word, and then all eight move on
 together. Alignment is first gained at a SKP ordered set that starts at
 least 16 words after the last lane gained block lock. It is lost when aligned
-lanes disagree on the kind of a word (data, ordered set, SKP_END, SDS), or
+lanes disagree on the kind of a word (data, ordered-set start, ordered set,
+SKP_END, SDS), or
 when a lane waits at its SKP_END word for more than 16 cycles. The lanes absorb at least 6 ns of lane-to-lane skew. Loss of
 alignment, loss of block lock and a lane rx reset are link errors.
 
@@ -813,8 +816,11 @@ handshake. Only 32-bit transfers (``ahb_hsize`` = 2) to aligned addresses are
 supported. Other sizes end with ERROR. Unmapped addresses read zero and ignore
 writes. An access that is waiting when core reset asserts, or that starts
 while it is asserted, ends with the two-cycle ERROR response. The core side
-takes a request only after seeing the request line low once after its reset,
-so a request raised before a core reset never executes after it.
+takes a request only after it has seen the request line low while the hclk
+side reported the core reset, so a request raised before a core reset never
+executes after it. The register map repeats every 4 KiB (``ahb_haddr[11:2]``
+is decoded), a misaligned access ends with ERROR, and IDLE and BUSY transfers
+get a zero-wait OKAY. A register access takes about six ``hclk`` cycles.
 
 .. list-table::
    :header-rows: 1

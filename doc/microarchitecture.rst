@@ -172,8 +172,7 @@ ends when ``read_fetch`` reads the sector's second half.
 Merge and eviction to link path (line state)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From flip-flops: ``ls_valid`` (16), ``ls_state`` (16 x 2: 0 VALID, 1 FILLING,
-2 STREAMING), ``ls_tag`` (16 x 38), ``ls_dirty`` (16 x 64), ``ls_present``
+From flip-flops: ``ls_valid`` (16), ``ls_tag`` (16 x 38), ``ls_dirty`` (16 x 64), ``ls_present``
 (16 x 64), ``ls_newer`` (16: this line holds the newer copy of a page that a
 streaming line also holds). Line *l* is set *l*/4, way *l* mod 4.
 
