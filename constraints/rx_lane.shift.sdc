@@ -1,0 +1,46 @@
+# Lane partition, scan shift
+
+# Scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Propagate once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold the test controls
+# Shift mode has scan_mode and scan_en high, so scan_clk reaches every
+# flip-flop through the clock muxes and every scan cell takes SI.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Scan data
+set scan_arrival [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_arrival -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_arrival -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports
+# The tester holds the functional inputs and resets steady while it shifts
+# and reads no functional output, so they get the scan budget too.
+set tester_inputs [get_ports {pipe_rx_data[*] pipe_rx_valid rx_rst_n core_rst_n deskew_pop cfg_*}]
+set tester_outputs [get_ports -filter "direction == output" {deskew_* stat_*}]
+set_input_delay {*}$scan_arrival -max 3000 $tester_inputs
+set_input_delay {*}$scan_arrival -min 0 $tester_inputs
+set_output_delay {*}$scan_arrival -max 3000 $tester_outputs
+set_output_delay {*}$scan_arrival -min 0 $tester_outputs
