@@ -1,0 +1,20 @@
+# Top settings
+set design cxl_rx_wcb
+set macro_masters {fakeram7_256x256 fakeregfile_64x64 fakeregfile_32x46}
+set blocks {rx_lane}
+
+# Routing reaches M7, the top of the supply straps
+set min_layer M2
+set max_layer M7
+
+# Placement
+# The PIPE ports run straight into the lanes, which buffer them.
+set place_density 0.60
+set direct_ports {pipe_rx_data* pipe_rx_valid* rx_clk* rx_rst_n*}
+
+# Scan controls, held at 0 in functional mode
+set test_ports {scan_en scan_mode}
+
+# Scan chains by clock, each with its scan port bits
+set scan_chains {core_clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30} hclk {31}}
+set scan_chain_limit 1000

@@ -1,0 +1,20 @@
+# Lane settings
+set design rx_lane
+set macro_masters {}
+set blocks {}
+
+# Routing stops below the top's M6 straps
+set min_layer M2
+set max_layer M5
+
+# Placement
+set place_density 0.75
+set direct_ports {}
+
+# Scan controls, held at 0 in functional mode
+set test_ports {scan_en scan_mode}
+
+# Scan chains by clock, each with its scan port bits
+# The lane has exactly one chain per domain, so its length is not limited.
+set scan_chains {rx_clk {0} core_clk {1}}
+set scan_chain_limit 0
