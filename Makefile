@@ -50,7 +50,7 @@ endef
 openroad_env = LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(call sdc,$(1))
 openroad_run = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all place model lane-view sram-views
+.PHONY: all place model lane-view sram-views ci lint
 .PHONY: synth-rx_lane floorplan-rx_lane place-rx_lane
 .PHONY: synth-cxl_rx_wcb floorplan-cxl_rx_wcb place-cxl_rx_wcb
 
@@ -60,6 +60,13 @@ place: place-rx_lane place-cxl_rx_wcb
 
 model:
 	bash murphi/run_models.sh
+
+# Checks run by CI
+ci:
+	bash scripts/ci.sh
+
+lint:
+	bash scripts/lint.sh
 
 # Synthesis
 synth-rx_lane:
