@@ -691,7 +691,9 @@ credit and each READ or OTHER a request credit. A full store's credit and
 completion return together when its second half is written into the WCB.
 A partial or poisoned write's credit returns when its data has been accepted
 east, and its completion is the east side's. A request credit returns when the
-message is accepted on ``req_*``.
+message is accepted on ``req_*``, except for a READ that reports its sector
+dirty, whose credit returns when its second half has been read from the bank,
+so that its hold is counted against the remote's credits.
 
 Stores
 ~~~~~~
@@ -709,7 +711,9 @@ One line is evicted at a time. An eviction starts when:
 
 * a store misses in a set with no free way, and the least recently used
   line that is neither filling nor streaming is chosen;
-* a line is fully dirty and has taken no store for ``IDLE_INTERVAL`` cycles;
+* a line is fully dirty and has taken no store for ``IDLE_INTERVAL`` cycles
+  (each line is checked every 16 cycles, so an eviction starts up to 18
+  cycles after the limit);
 * a flush is requested through ``CONTROL``, for every valid line in turn;
 * a line has been valid for longer than ``AGE_LIMIT``.
 
@@ -719,7 +723,8 @@ match is written only where its sector is still not dirty, checked in the
 cycle of its bank write, so a store that lands during the fill wins. The two
 beats of one sector come half 0 first and back to back. Beats that match no
 FILLING line are dropped. Once every sector is present, the line becomes
-STREAMING and sends 128 LINE beats in order of ``evict_beat``. The line keeps
+STREAMING, once its FILL has been accepted, and sends 128 LINE beats in order
+of ``evict_beat``. The line keeps
 its tag and reports hits to reads until its last beat is accepted east, and
 only then becomes free. A store to a streaming line's page allocates a free
 way of its set and merges there, or waits until one is free.
@@ -735,8 +740,8 @@ A READ or OTHER slot looks up the WCB when it is decoded and leaves on
 that finds its sector dirty is followed by that sector's two beats on
 ``evict_*`` as READ data with its tag, after the READ message is accepted.
 From the lookup until both halves are read from the bank, the line stays
-allocated and no store to that sector passes the tag compare after the cycle
-of the lookup, so the data is that of the stores that passed it before or in
+allocated and no write (STORE, PARTIAL or POISONED) to that sector passes the
+tag compare after the cycle of the lookup, so the data is that of the stores that passed it before or in
 that cycle. If the flit fails its CRC, the hold ends
 and nothing is sent.
 
@@ -746,11 +751,13 @@ Partial and poisoned writes
 A PARTIAL or POISONED write is not merged. It takes its turn in the store
 pipeline. If its page is in a FILLING or STREAMING line, it waits until that
 line's last beat is accepted. If its sector is dirty in a valid line, the
-sector is first sent east as two FLUSH beats and its dirty and present bits
-are cleared. Then the WRITE or POISON message leaves on ``req_*`` and its two
-WRITE beats, with the byte enables (all ones for POISONED) and the poison
-mark, on ``evict_*``. If the sector is present but not dirty, its present bit
-is cleared.
+sector is first sent east as two FLUSH beats. The sector stays dirty, and the
+write waits, until the second FLUSH beat has been accepted, and no eviction
+starts while it waits. Then its dirty and present bits are cleared, and the
+WRITE or POISON message leaves on ``req_*`` and its two WRITE beats, with the
+byte enables (all ones for POISONED) and the poison mark, on ``evict_*``. A
+valid line outside FILLING and STREAMING holds only dirty sectors, so the
+message's ``present`` equals its ``dirty``.
 
 Ordering
 ~~~~~~~~
@@ -766,7 +773,9 @@ Where requests meet on one address or resource, the outcome is:
   dirty and returns its data on ``evict_*``, or arrives after the line's last
   beat was accepted east. A read that arrives before the completion may see
   either state: that order is free. A read never returns half of a store's
-  64 bytes.
+  64 bytes. A read that finds its sector clean may return, from flash, a
+  store that arrived after it: only a dirty read is bounded by its place on
+  the link.
 * A read and a partial write to one sector, in either order on the link:
   the order east is free, because the write's completion is the east side's.
 * A partial or poisoned write to a dirty sector: the sector's FLUSH beats go

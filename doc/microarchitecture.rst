@@ -229,7 +229,9 @@ Request arbiter to merge and eviction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``east_open``: the RESET message was sent and RESET_DONE came back, so
-``evict_*`` and ``fill_*`` data may flow. ``fetch_valid``, ``fetch_line``
+``evict_*`` and ``fill_*`` data may flow. ``fetch_done`` (to the arbiter):
+the second half of a dirty READ has been read, and its request credit may
+return. ``fetch_valid``, ``fetch_line``
 (4), ``fetch_sector`` (6), ``fetch_tag`` (12), ``fetch_page`` (40): a READ
 with ``dirty`` set was accepted on ``req_*``; its two beats are to be read
 and sent.
@@ -257,18 +259,26 @@ One write enters every two cycles.
    * - M0
      - read the head's header from the store buffer
    * - M1
-     - compare the set's four tags, choose the hit or a free way, set the
-       sector dirty and present, update LRU; read data half 0. A store that
-       finds no way, or a held sector, waits here and stops the pipeline.
+     - compare the set's four tags, choose the hit or a free way, check the
+       hold table; read data half 0. A write that finds no way, or a held
+       sector, waits here and stops the pipeline.
    * - M2
-     - write half 0 to bank (sector mod 8), row {line, sector / 8, 0}; read
-       data half 1
+     - set the sector dirty and present, update LRU, so that the next write's
+       M1 sees it; read data half 1
    * - M3
+     - write half 0 from the register beside the banks to bank (sector mod
+       8), row {line, sector / 8, 0}
+   * - M4
      - write half 1, row {line, sector / 8, 1}; return the credit and the
-       completion
+       completion, and free the store-buffer entry
+
+A partial write frees its entry at its last data read. A free line is not
+allocated again while a hold names it, or while a lookup of the previous
+cycle may still set one. A store to a bank that a fill beat has already
+waited a cycle for waits at M1, which keeps ``fill_ready`` low for at most
+four cycles.
 
 The bank arbiter gives each bank one access a cycle. M2 and M3 writes always
 win, then fill writes, then READ fetches, then FLUSH and WRITE reads, then
-line-stream reads. A line that becomes STREAMING waits two cycles before its
-first bank read, so the last store that passed M1 before the change has
-written both halves.
+line-stream reads. A line that becomes STREAMING waits until the last
+write that passed M1 before the change has written both halves.

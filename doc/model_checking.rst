@@ -11,13 +11,14 @@ a sequential reference, the order of beats at the east side, and deadlock.
 Running the models
 ------------------
 
-``make model`` runs ``murphi/run_models.sh``. The script generates each
-verifier with rumur, compiles it with ``-O2 -mcx16`` and runs it with a limit
-of 300 s. It builds under ``build/merge/murphi`` unless ``BUILD_DIR`` is set,
-and prints each model's state count and run time. It fails on a missing tool,
-an assertion, an invariant, a deadlock, a time-out, or a log without "No error
+You run both models with ``make model``, which calls
+``murphi/run_models.sh``. The script generates each verifier with rumur,
+compiles it with ``-O2 -mcx16`` and runs it with a limit of 300 s. It builds
+under ``build/merge/murphi``, or under ``BUILD_DIR`` if you set it, and
+prints each model's state count and run time. It fails on a missing tool, an
+assertion, an invariant, a deadlock, a time-out, or a log without "No error
 found" and a state count. ``MODEL_THREADS`` sets the verifier's threads
-(default 2).
+(default 2) and ``MODEL_TIME_LIMIT`` the limit in seconds.
 
 .. list-table::
    :header-rows: 1
@@ -29,15 +30,15 @@ found" and a state count. ``MODEL_THREADS`` sets the verifier's threads
    * - ``wcb_messages.m``
      - one set of 2 ways, 2 pages of 2 sectors, 4 link operations, 2 store
        and 2 request credits, 4 generations, queues of 4, one core reset in
-       mid-traffic
-     - 19,631,988
-     - 172 s
+       mid-traffic. Pages are a scalarset, so symmetric states count once.
+     - 9,816,039
+     - 114 s
    * - ``wcb_pipeline.m``
      - one set of 2 ways, one page of 3 sectors each in its own bank, 3
        stores, 2 reads, 2 store-buffer entries, an ``evict_*`` FIFO of 2, 2
        generations
-     - 1,842,299
-     - 96 s
+     - 2,208,345
+     - 160 s
 
 Each run ends in a state in which every operation has drained and every line
 has been evicted. There the flash contents must equal the last write of each
@@ -91,26 +92,29 @@ inputs of that cycle: a store entering the store buffer, a read's lookup, a
 fill beat offered, ``evict_ready``, acceptance of the READ or FILL at the head
 of ``req_*``, a bad verdict, and an eviction trigger. In each cycle:
 
-* M0 reads the head's header and data half 0. M1 compares, chooses the hit
-  or a free way and checks the hold table, reads data half 1 and frees the
-  store-buffer entry. The state update of a store that passed M1 is written
-  in its M2 cycle, so the next store's M1 sees it.
-* M2 and M3 write the two halves and always win their bank. A fill beat is
-  written in the first cycle its bank is free, only where its sector is not
-  dirty in that cycle. Half 1 sets the sector present.
+* M0 reads the head's header. M1 compares, chooses the hit or a free way and
+  checks the hold table. M2 writes the state update into the line state, so
+  the next store's M1 sees it. The halves reach the banks' store register in
+  M2 and M3 and are written in M3 and M4, which always win their bank.
+* a fill beat is written in the first cycle its bank is free, only where its
+  sector is not dirty in that cycle. Half 1 sets the sector present. A store
+  to the bank that a beat waits for stops at M1. (The RTL stops it only once
+  the beat has waited a cycle, which changes timing and not order.)
 * one bank read a cycle feeds ``evict_*``: a READ fetch first, then the line
   stream, each only while the FIFO has room.
 * a FILLING line becomes STREAMING when every sector is present and its FILL
   has been accepted, and waits two cycles before its first bank read. A
   streamed line is freed when its last beat has been accepted and no read
   holds it.
-* a read looks up the flip-flop state of its cycle. If its sector is dirty
-  it holds the sector from the next cycle on, until its fetch reads half 1.
+* a read looks up the flip-flop state of its cycle, and its hold reaches the
+  hold table in the next cycle (``hold_valid`` comes from a register of the
+  link path). M1 checks the table, so the hold stops stores from the cycle
+  after that, until the fetch reads half 1.
 
 The checks are that a read's two halves are both the last store that passed
-M1 into that line and sector by its lookup cycle, that flash is never written
-with older data, that a hold is only on an allocated line, and that at most
-one line is evicted.
+M1 into that line and sector by the cycle in which its hold arrives, that
+flash is never written with older data, and that at most one line is
+evicted.
 
 It leaves out a second page (so allocation on a miss in a full set), partial
 and poisoned writes with their FLUSH beats, core reset, and the request
@@ -139,8 +143,9 @@ Findings and decisions
      - An eviction starts on the line while a partial write waits for its
        FLUSH. The FILL's missing mask lacks the sector that the write then
        clears, so the line never becomes complete (deadlock).
-     - No eviction starts while a partial or poisoned write waits for its
-       FLUSH beats.
+     - No eviction starts while a partial or poisoned write is at M1. (The
+       model holds the narrower rule, while the write waits for its FLUSH
+       beats.)
    * - messages
      - A read holds a dirty sector. A later partial write to that sector
        clears it, the line is evicted, and a fill beat writes the partial
@@ -168,9 +173,13 @@ Findings and decisions
        accepted. One that arrives earlier, or while open, is dropped. The east
        side has then already dropped everything older.
    * - pipeline
-     - A read looks up a streaming line in the cycle in which the line's last
-       beat is accepted. The line is freed while the new hold points at it.
-     - A line is not freed in a cycle in which a hold for it arrives.
+     - A read looks up a streaming line in the cycle in which the line is
+       freed. Its hold arrives a cycle later, and a store allocates the free
+       line and overwrites the held sector before the fetch.
+     - A line is not freed in a cycle in which a hold for it arrives, and a
+       free line is not allocated while a hold names it or a hold for it
+       arrives. Its bank rows and tag then stay as they were until the
+       fetch.
    * - pipeline
      - Stores fill every missing sector before the FILL has been accepted.
        The line streams and is freed, and the late FILL names a free line.
@@ -179,16 +188,16 @@ Findings and decisions
        dropped.
    * - pipeline
      - The two-cycle wait before a stream's first bank read.
-     - The model also passes with no wait, because a stream reads a sector's
-       half 0 before half 1 and M2 and M3 writes win the bank. The wait is
-       kept as specified.
+     - With no wait the model fails: a store that passed M1 in the cycle of
+       the change writes half 0 after the stream read it. One cycle is the
+       least that passes, so the two specified leave one cycle of margin.
    * - pipeline
-     - Which cycle reads which half from the store buffer, when M1's update
-       is written, and when the entry is freed.
-     - M0 reads the header and half 0, M1 reads half 1 and frees the entry
-       when it passes. M1's decision is written into the line state at the
-       end of M2. A read that looks up in between sees the old state, which
-       is allowed because the store has not completed.
+     - When M1's update is written, and when each half reaches the banks.
+     - M1's decision is written into the line state at the end of M2. A read
+       that looks up in between sees the old state, which is allowed because
+       the store has not completed. The store buffer's read data passes
+       through a register beside the banks, so the halves are written in M3
+       and M4, and the credit and completion leave with M4.
 
 Seeded faults
 -------------
@@ -203,14 +212,20 @@ Each model was run once with a fault seeded into a scratch copy, and failed.
      - Result
    * - messages
      - a FILL is sent while a FLUSH or WRITE beat of its page waits
-     - "flash written with older data", 693,624 states
+     - "flash written with older data", 718,698 states
    * - messages
      - a hold does not stop partial writes
-     - "read returned data of a later store", 2,312,029 states
+     - "read returned data of a later store", 232,068 states
    * - pipeline
      - a fill beat is written without the dirty check
-     - "read returned halves of two stores", 27,725 states
+     - "read returned halves of two stores", 38,399 states
    * - pipeline
+     - no wait before the first stream read
+     - "final flash contents differ from the reference", 256,662 states
+   * - pipeline
+     - a free line is allocated although a hold for it arrives
+     - "read data differs from the stores before its lookup", 249,126 states
+   * - both
      - a 3 s time limit
      - time-out reported as a failure
 
@@ -248,7 +263,9 @@ Each counterexample is a case for the top-level testbench.
        accepted.
    * - ``read_hold_at_stream_end``
      - Read of a dirty sector of a streaming line in each of the cycles
-       around the acceptance of its last beat. READ data must follow.
+       around the acceptance of its last beat, with a store to another page
+       of the set waiting for a way. The READ data must be the streamed
+       line's.
    * - ``stores_complete_filling_line``
      - Flush of a line lacking two sectors with ``req_ready`` low, then
        stores to both. The FILL leaves, its beats are dropped, and the line

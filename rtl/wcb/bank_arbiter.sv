@@ -1,0 +1,109 @@
+// WCB bank arbiter
+module bank_arbiter (
+  input  logic                   east_open,
+  input  logic                   lookup_borrow,
+  input  logic                   evict_room,
+
+  input  logic                   write_valid,
+  input  logic [2:0]             write_bank,
+  input  logic [7:0]             write_row,
+
+  input  logic                   fill_write_valid,
+  input  logic                   fill_write_enable,
+  input  logic [2:0]             fill_bank,
+  input  logic [7:0]             fill_row,
+  output logic                   fill_grant,
+
+  input  logic                   read_valid,
+  input  logic [2:0]             read_bank,
+  input  logic [7:0]             read_row,
+  output logic                   read_grant,
+
+  input  logic                   flush_valid,
+  input  logic [2:0]             flush_bank,
+  input  logic [7:0]             flush_row,
+  output logic                   flush_grant,
+
+  input  logic                   wbeat_valid,
+  output logic                   wbeat_grant,
+
+  input  logic                   stream_valid,
+  input  logic [2:0]             stream_bank,
+  input  logic [7:0]             stream_row,
+  output logic                   stream_grant,
+
+  output logic [7:0]             bank_enable,
+  output logic [7:0]             bank_write,
+  output logic [7:0]             bank_fill,
+  output logic [7:0][7:0]        bank_address,
+  output logic [2:0]             evict_bank
+);
+
+  // Store writes at M3 and M4 always win, so the pipeline never stalls there.
+  // A fill beat takes any other bank, unless a partial write holds the dirty
+  // lookup that its write needs.
+  logic [7:0] store_busy;
+  logic [7:0] fill_busy;
+  logic [7:0] busy;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      store_busy[bank] = write_valid & (write_bank == 3'(bank));
+    end
+  end
+
+  assign fill_grant = fill_write_valid & ~store_busy[fill_bank] & ~lookup_borrow;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      fill_busy[bank] = fill_grant & (fill_bank == 3'(bank));
+    end
+  end
+
+  assign bank_fill = fill_busy;
+
+  assign busy = store_busy | fill_busy;
+
+  // One read a cycle for evict_*: READ fetch, then FLUSH and WRITE, then LINE
+  logic slot;
+
+  assign slot = east_open & evict_room;
+  assign read_grant = slot & read_valid & ~busy[read_bank];
+  assign flush_grant = slot & flush_valid & ~busy[flush_bank] & ~read_valid;
+  assign wbeat_grant = slot & wbeat_valid & ~read_valid;
+  assign stream_grant = slot & stream_valid & ~busy[stream_bank] & ~read_valid & ~flush_valid & ~wbeat_valid;
+
+  // drive the banks
+  logic       evict_read;
+  logic [7:0] evict_row;
+
+  assign evict_read = read_grant | flush_grant | stream_grant;
+
+  always_comb begin
+    if (read_grant) begin
+      evict_bank = read_bank;
+      evict_row = read_row;
+    end else if (flush_grant) begin
+      evict_bank = flush_bank;
+      evict_row = flush_row;
+    end else begin
+      evict_bank = stream_bank;
+      evict_row = stream_row;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_write[bank] = store_busy[bank] | (fill_busy[bank] & fill_write_enable);
+      bank_enable[bank] = bank_write[bank] | (evict_read & (evict_bank == 3'(bank)));
+      if (store_busy[bank]) begin
+        bank_address[bank] = write_row;
+      end else if (fill_busy[bank]) begin
+        bank_address[bank] = fill_row;
+      end else begin
+        bank_address[bank] = evict_row;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,223 @@
+// Eviction output
+module evict_output (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   read_grant,
+  input  logic [39:0]            read_page,
+  input  logic [6:0]             read_beat,
+  input  logic [11:0]            read_tag,
+
+  input  logic                   flush_grant,
+  input  logic                   wbeat_grant,
+  input  logic [39:0]            fw_page,
+  input  logic [5:0]             fw_sector,
+  input  logic                   fw_half,
+  input  logic [31:0]            wbeat_strb,
+  input  logic [11:0]            wbeat_tag,
+  input  logic                   wbeat_poison,
+
+  input  logic                   stream_grant,
+  input  logic [39:0]            victim_page,
+  input  logic [6:0]             stream_beat,
+
+  input  logic [2:0]             evict_bank,
+  output logic [2:0]             read_select,
+  input  logic [255:0]           bank_read_data,
+  input  logic [255:0]           sb_data,
+
+  output logic                   evict_room,
+  output logic                   fw_accepted,
+  output logic                   write_done,
+  output logic                   line_done,
+
+  output logic                   evict_valid,
+  input  logic                   evict_ready,
+  output logic [1:0]             evict_kind,
+  output logic [39:0]            evict_page,
+  output logic [6:0]             evict_beat,
+  output logic [255:0]           evict_data,
+  output logic [31:0]            evict_strb,
+  output logic [11:0]            evict_tag,
+  output logic                   evict_poison,
+  output logic                   evict_last
+);
+
+  localparam logic [1:0] KIND_LINE = 2'd0;
+  localparam logic [1:0] KIND_READ = 2'd1;
+  localparam logic [1:0] KIND_WRITE = 2'd2;
+  localparam logic [1:0] KIND_FLUSH = 2'd3;
+
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [39:0]  page;
+    logic [6:0]   beat;
+    logic [31:0]  strb;
+    logic [11:0]  tag;
+    logic         poison;
+    logic         last;
+  } beat_t;
+
+  // Take a granted beat's fields now; its data comes from the bank or the
+  // store buffer in the next cycle.
+  logic  grant;
+  beat_t granted;
+  logic  pending;
+  beat_t pending_beat;
+  logic  pending_from_sb;
+  logic  pending_clk;
+
+  assign grant = read_grant | flush_grant | wbeat_grant | stream_grant;
+
+  always_comb begin
+    granted = '0;
+    granted.strb = '1;
+    if (read_grant) begin
+      granted.kind = KIND_READ;
+      granted.page = read_page;
+      granted.beat = read_beat;
+      granted.tag = read_tag;
+      granted.last = read_beat[0];
+    end else if (flush_grant || wbeat_grant) begin
+      granted.kind = flush_grant ? KIND_FLUSH : KIND_WRITE;
+      granted.page = fw_page;
+      granted.beat = {fw_sector, fw_half};
+      granted.last = fw_half;
+      if (wbeat_grant) begin
+        granted.strb = wbeat_strb;
+        granted.tag = wbeat_tag;
+        granted.poison = wbeat_poison;
+      end
+    end else begin
+      granted.kind = KIND_LINE;
+      granted.page = victim_page;
+      granted.beat = stream_beat;
+      granted.last = &stream_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= grant;
+    end
+  end
+
+  clock_gate pending_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_beat <= granted;
+    pending_from_sb <= wbeat_grant;
+    read_select <= evict_bank;
+  end
+
+  // output register and a queue of two behind it
+  logic              push;
+  logic              pop;
+  logic              out_free;
+  logic [255:0]      pending_data;
+  logic [1:0]        queue_count;
+  logic [1:0]        total;
+  logic              load_out;
+  logic              load_first;
+  logic              load_second;
+  logic              first_from_second;
+  beat_t [1:0]       queue_beat;
+  logic [1:0][255:0] queue_data;
+  beat_t             out_beat;
+  logic              out_clk;
+  logic              first_clk;
+  logic              second_clk;
+
+  assign push = pending;
+  assign pending_data = pending_from_sb ? sb_data : bank_read_data;
+  assign pop = evict_valid & evict_ready;
+  assign out_free = ~evict_valid | pop;
+
+  // Items move up into the first free place: output, first, second.
+  assign load_out = out_free & (push | (queue_count != '0));
+  assign first_from_second = out_free & (queue_count == 2'd2);
+  assign load_first = first_from_second | (push & (out_free ? queue_count == 2'd1 : queue_count == 2'd0));
+  assign load_second = push & (out_free ? queue_count == 2'd2 : queue_count == 2'd1);
+
+  // Grant only while the three places have room for every beat in flight.
+  assign evict_room = 2'(evict_valid) + queue_count + 2'(pending) != 2'd3;
+  assign total = 2'(evict_valid) + queue_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_valid <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      evict_valid <= total != '0;
+      queue_count <= total - 2'(total != '0);
+    end
+  end
+
+  clock_gate out_gate (
+    .clk         (clk),
+    .enable      (load_out),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  clock_gate first_gate (
+    .clk         (clk),
+    .enable      (load_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate second_gate (
+    .clk         (clk),
+    .enable      (load_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (queue_count != '0) begin
+      out_beat <= queue_beat[0];
+      evict_data <= queue_data[0];
+    end else begin
+      out_beat <= pending_beat;
+      evict_data <= pending_data;
+    end
+  end
+
+  always_ff @(posedge first_clk) begin
+    if (first_from_second) begin
+      queue_beat[0] <= queue_beat[1];
+      queue_data[0] <= queue_data[1];
+    end else begin
+      queue_beat[0] <= pending_beat;
+      queue_data[0] <= pending_data;
+    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    queue_beat[1] <= pending_beat;
+    queue_data[1] <= pending_data;
+  end
+
+  assign evict_kind = out_beat.kind;
+  assign evict_page = out_beat.page;
+  assign evict_beat = out_beat.beat;
+  assign evict_strb = out_beat.strb;
+  assign evict_tag = out_beat.tag;
+  assign evict_poison = out_beat.poison;
+  assign evict_last = out_beat.last;
+
+  // report accepted beats
+  assign fw_accepted = pop & ((out_beat.kind == KIND_FLUSH) | (out_beat.kind == KIND_WRITE));
+  assign write_done = pop & (out_beat.kind == KIND_WRITE) & out_beat.last;
+  assign line_done = pop & (out_beat.kind == KIND_LINE) & out_beat.last;
+
+endmodule

@@ -1,0 +1,110 @@
+// Fill beat receiver
+module fill_receiver (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   fill_valid,
+  output logic                   fill_ready,
+  input  logic                   fill_kind,
+  input  logic [3:0]             fill_line,
+  input  logic [3:0]             fill_gen,
+  input  logic [5:0]             fill_sector,
+  input  logic                   fill_half,
+  input  logic [255:0]           fill_data,
+
+  input  logic                   east_open,
+  output logic                   east_reset_done,
+
+  input  logic                   filling,
+  input  logic [3:0]             filling_line,
+  input  logic [3:0]             filling_gen,
+  input  logic                   lookup_dirty,
+
+  output logic                   fill_write_valid,
+  output logic                   fill_write_enable,
+  output logic [2:0]             fill_bank,
+  output logic [7:0]             fill_row,
+  output logic [5:0]             fill_head_sector,
+  output logic [255:0]           fill_write_data,
+  input  logic                   fill_grant,
+
+  output logic                   fill_present,
+  output logic                   fill_urgent
+);
+
+  localparam logic KIND_RESET_DONE = 1'b1;
+
+  // one beat at a time; a new beat is taken in the cycle the held one leaves
+  logic         held;
+  logic         done;
+  logic [3:0]   fill_head_line;
+  logic         data_clk;
+  logic         head_kind;
+  logic [3:0]   head_gen;
+  logic         head_half;
+  logic         head_match;
+
+  assign fill_ready = rst_n & (~held | done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (fill_valid && fill_ready) begin
+      held <= 1'b1;
+    end else if (done) begin
+      held <= 1'b0;
+    end
+  end
+
+  clock_gate data_gate (
+    .clk         (clk),
+    .enable      (fill_valid & fill_ready),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    head_kind <= fill_kind;
+    fill_head_line <= fill_line;
+    head_gen <= fill_gen;
+    fill_head_sector <= fill_sector;
+    head_half <= fill_half;
+    fill_write_data <= fill_data;
+  end
+
+  assign head_match = filling & (fill_head_line == filling_line) & (head_gen == filling_gen);
+
+  // Drop RESET_DONE, beats before it, and beats of no FILLING line at once.
+  assign east_reset_done = held & (head_kind == KIND_RESET_DONE);
+  assign fill_write_valid = held & (head_kind != KIND_RESET_DONE) & east_open & head_match;
+  assign done = held & (~fill_write_valid | fill_grant);
+
+  // Write only where the sector is still not dirty in the cycle of the write,
+  // so that a store that landed during the fill wins.
+  assign fill_write_enable = ~lookup_dirty;
+  assign fill_bank = fill_head_sector[2:0];
+  assign fill_row = {fill_head_line, fill_head_sector[5:3], head_half};
+
+  // half 1 makes the sector present
+  assign fill_present = fill_grant & head_half;
+
+  // A beat that has found its bank taken by a store write stops the next
+  // store to that bank at M1, so that fill_ready is low for four cycles at
+  // most.
+  logic blocked;
+  logic blocked_before;
+
+  assign blocked = fill_write_valid & ~fill_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked_before <= 1'b0;
+    end else begin
+      blocked_before <= blocked;
+    end
+  end
+
+  assign fill_urgent = blocked & blocked_before;
+
+endmodule

@@ -1,0 +1,305 @@
+// WCB line state
+module line_state (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   store_update,
+  input  logic [3:0]             store_line,
+  input  logic                   store_alloc,
+  input  logic [37:0]            store_tag,
+  input  logic                   store_newer,
+  input  logic [5:0]             store_sector,
+
+  input  logic                   clear_valid,
+  input  logic [3:0]             clear_line,
+  input  logic [5:0]             clear_sector,
+
+  input  logic                   fill_present,
+  input  logic [5:0]             fill_sector,
+
+  input  logic                   evict_start,
+  input  logic                   evict_fill,
+  input  logic                   evict_stream,
+  input  logic                   evict_free,
+  input  logic [3:0]             evict_line,
+
+  input  logic                   lookup_borrow,
+  input  logic [3:0]             lookup_line,
+  input  logic [5:0]             lookup_sector,
+  output logic                   lookup_dirty,
+  input  logic [3:0]             page_line,
+  output logic [39:0]            page,
+
+  input  logic [15:0]            age_limit,
+  input  logic [15:0]            idle_interval,
+
+  output logic [15:0]            ls_valid,
+  output logic [15:0][1:0]       ls_state,
+  output logic [15:0][37:0]      ls_tag,
+  output logic [15:0][63:0]      ls_dirty,
+  output logic [15:0][63:0]      ls_present,
+  output logic [15:0]            ls_newer,
+  output logic [63:0]            victim_present,
+  output logic [15:0]            full_dirty,
+  output logic [3:0][3:0][1:0]   lru_rank,
+  output logic [15:0]            idle_due,
+  output logic [15:0]            age_due
+);
+
+  localparam logic [1:0] STATE_VALID = 2'd0;
+  localparam logic [1:0] STATE_FILLING = 2'd1;
+  localparam logic [1:0] STATE_STREAMING = 2'd2;
+
+  // One sector decode serves stores and partial writes, which never meet in
+  // a cycle. A free, and the reset, clear the whole mask instead, so the
+  // eviction engine frees no line in a cycle with an update.
+  logic        mask_all;
+  logic [5:0]  update_sector;
+  logic [63:0] update_mask;
+
+  assign mask_all = ~rst_n | evict_free;
+  assign update_sector = store_update ? store_sector : clear_sector;
+
+  always_comb begin
+    for (int sector = 0; sector < 64; sector++) begin
+      update_mask[sector] = mask_all | (update_sector == 6'(sector));
+    end
+  end
+
+  // timestamps for the idle and age checks
+  logic [16:0] now;
+  logic [5:0]  prescale;
+  logic [16:0] now_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+      prescale <= '0;
+      now_age <= '0;
+    end else begin
+      now <= now + 17'd1;
+      prescale <= prescale + 6'd1;
+      if (prescale == 6'd63) begin
+        now_age <= now_age + 17'd1;
+      end
+    end
+  end
+
+  logic [15:0][16:0] idle_stamp;
+  logic [15:0][16:0] age_stamp;
+
+  for (genvar l = 0; l < 16; l++) begin : g_line
+    logic        store_here;
+    logic        alloc_here;
+    logic        clear_here;
+    logic        evict_here;
+    logic        free_here;
+    logic        mask_clk;
+    logic        tag_clk;
+    logic        stamp_clk;
+    logic [37:0] tag;
+    logic [63:0] dirty;
+    logic [16:0] stamp;
+    logic [16:0] born;
+
+    assign store_here = store_update & (store_line == 4'(l));
+    assign alloc_here = store_here & store_alloc;
+    assign clear_here = clear_valid & (clear_line == 4'(l));
+    assign evict_here = evict_line == 4'(l);
+    assign free_here = evict_free & evict_here;
+
+    // valid, state and newer copy
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ls_valid[l] <= 1'b0;
+        ls_newer[l] <= 1'b0;
+      end else begin
+        if (alloc_here) begin
+          ls_valid[l] <= 1'b1;
+          ls_newer[l] <= store_newer;
+        end else if (free_here) begin
+          ls_valid[l] <= 1'b0;
+        end else if (evict_free && evict_line[3:2] == 2'(l / 4)) begin
+          ls_newer[l] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_here) begin
+        ls_state[l] <= STATE_VALID;
+      end else if (evict_start && evict_here) begin
+        ls_state[l] <= evict_fill ? STATE_FILLING : STATE_STREAMING;
+      end else if (evict_stream && evict_here) begin
+        ls_state[l] <= STATE_STREAMING;
+      end
+    end
+
+    // The dirty mask is clocked only for its own line.
+    clock_gate mask_gate (
+      .clk         (clk),
+      .enable      (store_here | clear_here | free_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      for (int sector = 0; sector < 64; sector++) begin
+        if (update_mask[sector]) begin
+          dirty[sector] <= store_here & rst_n;
+        end
+      end
+    end
+
+    // tag and birth time, loaded at allocation
+    clock_gate tag_gate (
+      .clk         (clk),
+      .enable      (alloc_here),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= store_tag;
+      born <= now_age;
+    end
+
+    // time of the last store
+    clock_gate stamp_gate (
+      .clk         (clk),
+      .enable      (store_here),
+      .test_enable (scan_en),
+      .gated_clk   (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk) begin
+      stamp <= now;
+    end
+
+    assign ls_tag[l] = tag;
+    assign ls_dirty[l] = dirty;
+    assign full_dirty[l] = &dirty;
+    assign idle_stamp[l] = stamp;
+    assign age_stamp[l] = born;
+  end
+
+  // The line being evicted keeps its fill progress. Every other valid line
+  // is present exactly where it is dirty.
+  logic [3:0]  victim;
+  logic        victim_filling;
+  logic        victim_streaming;
+  logic [63:0] filled;
+  logic [63:0] fill_mask;
+
+  always_comb begin
+    for (int sector = 0; sector < 64; sector++) begin
+      fill_mask[sector] = fill_sector == 6'(sector);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_filling <= 1'b0;
+      victim_streaming <= 1'b0;
+    end else if (evict_start) begin
+      victim_filling <= evict_fill;
+      victim_streaming <= ~evict_fill;
+    end else if (evict_stream) begin
+      victim_filling <= 1'b0;
+      victim_streaming <= 1'b1;
+    end else if (evict_free) begin
+      victim_streaming <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_start) begin
+      victim <= evict_line;
+      filled <= '0;
+    end else if (fill_present) begin
+      filled <= filled | fill_mask;
+    end
+  end
+
+  always_comb begin
+    for (int line = 0; line < 16; line++) begin
+      if (victim == 4'(line) && victim_streaming) begin
+        ls_present[line] = '1;
+      end else if (victim == 4'(line) && victim_filling) begin
+        ls_present[line] = ls_dirty[line] | filled;
+      end else begin
+        ls_present[line] = ls_dirty[line];
+      end
+    end
+  end
+
+  // One line's dirty mask serves the eviction engine and the fill receiver,
+  // both on the victim, and for one cycle a partial write on its own line.
+  logic [63:0] selected_dirty;
+
+  assign selected_dirty = ls_dirty[lookup_borrow ? lookup_line : victim];
+  assign victim_present = selected_dirty | filled;
+  assign lookup_dirty = selected_dirty[lookup_sector];
+
+  // page of a line for the eviction engine or the read fetch
+  assign page = {ls_tag[page_line], page_line[3:2]};
+
+  // Check one line a cycle for the idle interval and the age limit. The
+  // stamps are a bit wider than the limits, so a line that has passed a limit
+  // is seen within 16 cycles and then stays due.
+  logic [3:0]  scan;
+  logic [16:0] idle_time;
+  logic [16:0] age_time;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan <= '0;
+    end else begin
+      scan <= scan + 4'd1;
+    end
+  end
+
+  assign idle_time = now - idle_stamp[scan];
+  assign age_time = now_age - age_stamp[scan];
+
+  always_ff @(posedge clk) begin
+    for (int line = 0; line < 16; line++) begin
+      if (store_update && store_line == 4'(line)) begin
+        idle_due[line] <= 1'b0;
+        if (store_alloc) begin
+          age_due[line] <= 1'b0;
+        end
+      end else if (scan == 4'(line)) begin
+        idle_due[line] <= idle_due[line] | (idle_time >= {1'b0, idle_interval});
+        age_due[line] <= age_due[line] | ((age_limit != '0) & (age_time >= {1'b0, age_limit}));
+      end
+    end
+  end
+
+  // LRU rank of each way, 0 for the most recent
+  for (genvar s = 0; s < 4; s++) begin : g_set
+    logic       touch;
+    logic [1:0] touched_rank;
+
+    assign touch = store_update & (store_line[3:2] == 2'(s));
+    assign touched_rank = lru_rank[s][store_line[1:0]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        for (int way = 0; way < 4; way++) begin
+          lru_rank[s][way] <= 2'(way);
+        end
+      end else if (touch) begin
+        for (int way = 0; way < 4; way++) begin
+          if (store_line[1:0] == 2'(way)) begin
+            lru_rank[s][way] <= 2'd0;
+          end else if (lru_rank[s][way] < touched_rank) begin
+            lru_rank[s][way] <= lru_rank[s][way] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
