@@ -89,17 +89,26 @@
       "rtl/cxl_rx_wcb.sv",
       "rtl/top_clocking.sv",
       "model/wcb_reference.sv",
-      "tb/ahb_master.sv",
-      "tb/flash_model.sv",
       "tb/link_transmitter.sv",
+      "tb/flash_model.sv",
+      "tb/ahb_master.sv",
       "tb/cxl_rx_wcb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "instance": "dut.u_lane_0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=acceptance +offset_ppm=5600 +skew_bits=192",
+      "+test=acceptance +offset_ppm=-5600 +skew_bits=192",
+      "+test=latency +offset_ppm=-250 +lane_phases=1",
+      "+test=link_errors",
+      "+test=core_reset",
+      "+test=ordering",
+      "+test=partial",
+      "+test=holds"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/wcb_reference.sv",

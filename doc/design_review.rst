@@ -1,0 +1,281 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the levels and corners, the clock and power
+plans, and the design's own hazards. A second review of the plan followed,
+and the Murphi models of the protocol added their own counterexamples. Each
+row shows a case that failed on the plan as it then stood, its severity, the
+fix that is now in the specification, and the test or run that covers it.
+Bench runs are named by their ``+test`` plusarg. The run records say which of
+them pass.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 32 32 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With CRC and decode after assembly, then the compare, then the output,
+       a read in slot 0 waits 9 to 10 cycles, and the last of four reads in
+       one flit 10 to 12.
+     - A running CRC per beat, slots decoded and looked up as their bytes
+       arrive, and reads released into the ``req_*`` register in the cycle
+       their CRC passes. The worst of four reads leaves at cycle 7 (design
+       plan, "Read latency").
+     - ``latency`` (reads in every slot at all eight rotations, with empty
+       aligned cycles and a FILL ahead)
+   * - R2
+     - high
+     - ``req_data`` cannot carry an address, tag, opcode, hit, way and a
+       64-bit dirty mask.
+     - Each message carries the state of its own sector. Only a FILL carries
+       a 64-bit mask. Every format fits in 128 bits.
+     - assertions on the unused bits in the request arbiter; the flash model
+       decodes every field in every run
+   * - R3
+     - high
+     - Reads of dirty sectors wait for their lines' evictions, the east side
+       holds ``req_ready`` low, and the eviction's FILL never leaves.
+     - A dirty read gets its sector's data on ``evict_*`` and the line
+       stays. A FILL goes ahead of reads. The east side accepts ``req_*``
+       and ``evict_*`` independently.
+     - ``ordering`` (reads to dirty sectors of four lines against a
+       4-entry flash buffer); deadlock check of the message model
+   * - R4
+     - high
+     - A lane that loses lock or is reset drops flits with no CRC error and
+       no retry, so stores and their credits are lost.
+     - Lost lock, a lane reset and lost alignment are link errors, reported
+       with the expected sequence number, and flits are discarded until the
+       retry acknowledgement.
+     - ``link_errors`` (``rx_rst_n[3]`` low for 100 ns under a store
+       backlog; sync headers corrupted on lane 5 until lock drops)
+   * - R5
+     - high
+     - A core reset alone re-advertises 32 credits while the remote still
+       holds some, restarts the sequence number, and lets a late fill beat
+       fill the wrong line.
+     - Core reset takes the link down until the next link-up. FILLs carry a
+       generation, and a RESET message and its RESET_DONE separate old fill
+       beats from new ones.
+     - ``core_reset`` (core reset under a backlog of 22 stores with a fill
+       owed)
+   * - R6
+     - high
+     - A line freed when its last beat is read, not accepted, lets a later
+       read miss and return stale flash data. A page filled again before its
+       eviction is written loses writes.
+     - A streaming line reports hits until its last beat is accepted. The
+       east side applies the beats and FILLs of one page in acceptance
+       order.
+     - ``ordering`` (``evict_ready`` low over the last two beats, then a
+       read of the last sector; evict, store again, evict again); message
+       model
+   * - R7
+     - high
+     - With no bank arbitration rule, an eviction read can beat the last
+       store's write, and a fill that checks the dirty bit early can
+       overwrite a store.
+     - Store writes always win. A fill beat checks the dirty bit in the
+       cycle of its bank write. Streaming starts after the last merged
+       store's writes.
+     - pipeline model; ``ordering`` (a store and a fill beat to one sector
+       at every offset)
+   * - R8
+     - high
+     - The descrambler held over symbols that bypass scrambling but advance
+       the LFSR, and never reseeded on EIEOS, so no block after the SDS
+       descrambles.
+     - The scrambling rules of the PCI Express Base Specification for
+       128b/130b encoding, with EIEOS detection and reseed. The bench's
+       transmitter is written from that text.
+     - every run (SDS and data at bring-up); ``link_errors`` (EIEOS in
+       mid-stream, a lane reset followed by EIEOS)
+   * - R9
+     - medium-high
+     - After a one-cycle core reset, the read side of an elastic buffer runs
+       while the write pointer jumps, and words are lost or repeated.
+     - A full reset handshake: the side reset first holds its pointer at zero
+       until the other side's acknowledgement returns.
+     - ``core_reset`` (pulses of 1, 2 and 3 cycles at random phases); the
+       lane's assertion that a synchronized pointer moves only forward, by
+       at most two steps
+   * - R10
+     - medium-high
+     - An AHB transfer in flight when core reset falls gets no acknowledge
+       and the bus hangs, or a write from before the reset lands after it.
+     - Core reset reaches ``hclk`` at once. Waiting transfers end with
+       ERROR, and the core side arms only after seeing the request low during
+       the reset.
+     - ``core_reset`` (core register accesses in every ``hclk`` cycle from
+       two before to three after each edge of ``core_rst_n``)
+   * - R11
+     - medium
+     - A fully dirty line streams at once, and every later store to its page
+       waits about 128 cycles, so stores take four cycles each.
+     - A fully dirty line is evicted after an idle interval or when its set
+       needs a way. A store to a streaming page merges into another way.
+     - ``workload`` (one page rewritten four times with read-back,
+       ``cycles_per_store``)
+   * - R12
+     - medium
+     - Partial writes had no data path, and the poison bit was dropped.
+     - Partial and poisoned writes take a store-buffer entry and write
+       through, after a FLUSH of a dirty sector.
+     - ``partial``
+   * - R13
+     - medium
+     - The kit's 256x256 model ORs a write into the old word, so "the later
+       data stays" cannot be tested.
+     - The project's own models of all three SRAM types.
+     - ``workload`` (complementary stores to one sector, read back)
+   * - R14
+     - medium
+     - The SRAM views' own power is added to the specification's 5 and 2 mW
+       a macro, so the drop is analysed at about twice the macro power.
+     - Sign-off reads run-time copies of the SRAM views without power
+       groups (``make sram-views``).
+     - not run yet: the power check needs the routed top
+   * - R15
+     - low-medium
+     - An early PIPE capture branch meets the skew target but not sign-off's
+       port-register rule.
+     - List the capture registers under ``[[timing.offset]]``, or keep them
+       within 40 ps of the mean.
+     - not run yet: needs the lane's clock tree
+   * - R16
+     - medium
+     - A Gray pointer bound looser than 0.8 ns would pass sign-off.
+     - The lane's limits set 0.8 ns for every crossing.
+     - ``signoff run --early`` on the lane, in CI
+   * - R17
+     - low
+     - A store's data row split across two flits is half written when a
+       replay starts.
+     - Each 16-byte data slot is written straight into its own two register
+       file macros and committed with its flit, so a replay rewrites only
+       its own slots.
+     - ``link_errors`` (CRC error on the flit that carries the second half
+       of a store's data)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 32 32 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A partial write to a sector of a filling page passes east, and the
+       later stream overwrites it with the old data. A dirty sector's write
+       clears a sector that no fill brings back.
+     - A partial or poisoned write waits while its page is FILLING or
+       STREAMING, and no FILL is sent while a FLUSH or WRITE beat of its page
+       waits.
+     - ``partial`` (partial writes to a filling and a streaming page)
+   * - S2
+     - high
+     - A dirty read waits for ``req_ready`` while its line finishes
+       streaming and is reused by another page, so its data is the other
+       page's. A store between its two bank reads returns half a store.
+     - From the lookup until both halves are read, the line stays allocated
+       and no write to that sector passes M1. The hold ends if the flit fails
+       its CRC.
+     - ``holds``; pipeline model
+   * - S3
+     - high
+     - After a core reset the generation restarts, and late fill beats of a
+       FILL from before the reset fill a new line. A write-through's header
+       and data are separated by the reset.
+     - A RESET message after every core reset, answered by RESET_DONE, before
+       which nothing else is sent and fill beats are dropped.
+     - ``core_reset`` (late fill beats after a core reset)
+   * - S4
+     - medium
+     - An asynchronously asserted reset reaches synchronous logic in the
+       setup window, so state bits of the AHB slave disagree and the bus
+       hangs. RTL simulation and timing analysis both miss it.
+     - Every reset synchronizer is followed by two ordinary flip-flops of its
+       domain, so the logic sees every reset edge synchronously and its
+       paths are timed.
+     - the crossings check (reset scheme) and setup and hold of the
+       synchronized reset paths in sign-off
+   * - S5
+     - high
+     - The remote's retry request for our transmitter arrives as a control
+       flit and is dropped, and while this receiver discards, it drops that
+       flit too, so the link hangs.
+     - RETRY_REQ, ACK and CREDIT go north on ``link_rx_*``, and control flits
+       with a good CRC are processed while discarding.
+     - ``link_errors`` (control flits while discarding)
+
+Model checking
+--------------
+
+The Murphi models of the protocol found the cases below, which the second
+review had not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 32 32 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - A partial write clears a dirty sector and queues its FLUSH beats. A
+       read of that sector then finds it clean and reaches flash before the
+       FLUSH, returning data older than a completed store.
+     - The sector stays dirty, and the write waits, until the second FLUSH
+       beat is accepted.
+     - message model; bench case ``partial_flush_then_read``
+   * - M2
+     - high
+     - An eviction starts while a partial write waits for its FLUSH, and its
+       missing mask lacks the sector that the write then clears (deadlock).
+     - No eviction starts while a partial or poisoned write waits at M1.
+     - message model; bench case ``partial_flush_with_eviction``
+   * - M3
+     - medium
+     - A hold did not stop partial writes, so a fill beat wrote flash data
+       into a held sector before its read's fetch.
+     - A hold stops every kind of write to its sector.
+     - message model; bench case ``dirty_read_then_partial_fill``
+   * - M4
+     - medium
+     - Request credits returned at acceptance let dirty reads overflow the
+       hold table while ``evict_ready`` is low.
+     - A dirty READ's credit returns when its second half has been read.
+     - message model; bench case ``dirty_reads_evict_stalled``
+   * - M5
+     - medium
+     - A line freed in the cycle a hold for it arrives is allocated again
+       and overwritten before the fetch.
+     - No line is freed or allocated while a hold for it arrives or names
+       it.
+     - pipeline model; bench case ``read_hold_at_stream_end``
+   * - M6
+     - medium
+     - Stores fill every missing sector before the FILL is accepted, the line
+       streams and is freed, and the late FILL names a free line.
+     - A FILLING line becomes STREAMING only after its FILL is accepted.
+     - pipeline model; bench case ``stores_complete_filling_line``

@@ -1,0 +1,1159 @@
+// Top-level testbench
+module cxl_rx_wcb_tb;
+  import wcb_reference::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Register offsets
+  localparam logic [31:0] REG_ID = 32'h00;
+  localparam logic [31:0] REG_CONTROL = 32'h04;
+  localparam logic [31:0] REG_PRBS_ENABLE = 32'h08;
+  localparam logic [31:0] REG_AGE_LIMIT = 32'h0c;
+  localparam logic [31:0] REG_IDLE_INTERVAL = 32'h10;
+  localparam logic [31:0] REG_STATUS = 32'h14;
+  localparam logic [31:0] REG_CRC_ERRORS = 32'h18;
+  localparam logic [31:0] REG_LINK_ERRORS = 32'h1c;
+  localparam logic [31:0] REG_EVICTIONS = 32'h20;
+  localparam logic [31:0] REG_STORES = 32'h24;
+  localparam logic [31:0] REG_PRBS_ERRORS = 32'h40;
+  localparam logic [31:0] ID_VALUE = 32'h5743_0100;
+
+  // Control flit kinds and the EIEOS block of the transmitter
+  localparam logic [3:0] CONTROL_RETRY_REQ = 4'd1;
+  localparam logic [3:0] CONTROL_RETRY_ACK = 4'd2;
+  localparam logic [3:0] CONTROL_ACK = 4'd3;
+  localparam logic [3:0] CONTROL_CREDIT = 4'd4;
+  localparam int BLOCK_EIEOS = 3;
+
+  // Clocks and resets
+  logic core_clk = 0;
+  logic [7:0] rx_clk = '0;
+  logic hclk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 1;
+  logic [7:0] rx_rst_n = '1;
+  logic hrst_n = 1;
+  bit clocks_running = 0;
+  real core_period = 1.0;
+  real rx_period = 1.0;
+  real hclk_period = 4.0;
+  real core_phase = 0.0;
+  real rx_phase [8];
+
+  // Design ports
+  logic [255:0] pipe_rx_data;
+  logic [7:0] pipe_rx_valid;
+  logic fill_valid;
+  logic fill_ready;
+  logic fill_kind;
+  logic [3:0] fill_line;
+  logic [3:0] fill_gen;
+  logic [5:0] fill_sector;
+  logic fill_half;
+  logic [255:0] fill_data;
+  logic evict_valid;
+  logic evict_ready;
+  logic [1:0] evict_kind;
+  logic [39:0] evict_page;
+  logic [6:0] evict_beat;
+  logic [255:0] evict_data;
+  logic [31:0] evict_strb;
+  logic [11:0] evict_tag;
+  logic evict_poison;
+  logic evict_last;
+  logic req_valid;
+  logic req_ready;
+  logic [127:0] req_data;
+  logic link_up;
+  logic link_active;
+  logic link_store_credit;
+  logic link_req_credit;
+  logic link_cpl_valid;
+  logic [11:0] link_cpl_tag;
+  logic link_err_valid;
+  logic [2:0] link_err_kind;
+  logic [9:0] link_err_seq;
+  logic link_rx_retry_valid;
+  logic [9:0] link_rx_retry_seq;
+  logic link_rx_ack_valid;
+  logic [9:0] link_rx_ack_seq;
+  logic link_rx_credit_valid;
+  logic [7:0] link_rx_credit_rsp;
+  logic [7:0] link_rx_credit_data;
+  logic [7:0] link_lane_lock;
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  cxl_rx_wcb dut (
+    .rx_clk              (rx_clk),
+    .rx_rst_n            (rx_rst_n),
+    .pipe_rx_data        (pipe_rx_data),
+    .pipe_rx_valid       (pipe_rx_valid),
+    .fill_valid          (fill_valid),
+    .fill_ready          (fill_ready),
+    .fill_kind           (fill_kind),
+    .fill_line           (fill_line),
+    .fill_gen            (fill_gen),
+    .fill_sector         (fill_sector),
+    .fill_half           (fill_half),
+    .fill_data           (fill_data),
+    .evict_valid         (evict_valid),
+    .evict_ready         (evict_ready),
+    .evict_kind          (evict_kind),
+    .evict_page          (evict_page),
+    .evict_beat          (evict_beat),
+    .evict_data          (evict_data),
+    .evict_strb          (evict_strb),
+    .evict_tag           (evict_tag),
+    .evict_poison        (evict_poison),
+    .evict_last          (evict_last),
+    .req_valid           (req_valid),
+    .req_ready           (req_ready),
+    .req_data            (req_data),
+    .link_up             (link_up),
+    .link_active         (link_active),
+    .link_store_credit   (link_store_credit),
+    .link_req_credit     (link_req_credit),
+    .link_cpl_valid      (link_cpl_valid),
+    .link_cpl_tag        (link_cpl_tag),
+    .link_err_valid      (link_err_valid),
+    .link_err_kind       (link_err_kind),
+    .link_err_seq        (link_err_seq),
+    .link_rx_retry_valid (link_rx_retry_valid),
+    .link_rx_retry_seq   (link_rx_retry_seq),
+    .link_rx_ack_valid   (link_rx_ack_valid),
+    .link_rx_ack_seq     (link_rx_ack_seq),
+    .link_rx_credit_valid(link_rx_credit_valid),
+    .link_rx_credit_rsp  (link_rx_credit_rsp),
+    .link_rx_credit_data (link_rx_credit_data),
+    .link_lane_lock      (link_lane_lock),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hburst          (ahb_hburst),
+    .ahb_hprot           (ahb_hprot),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hreadyout),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .ahb_hrdata          (ahb_hrdata),
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .hclk                (hclk),
+    .hrst_n              (hrst_n),
+    .scan_clk            (scan_clk),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  link_transmitter transmitter (
+    .rx_clk              (rx_clk),
+    .core_clk            (core_clk),
+    .pipe_rx_data        (pipe_rx_data),
+    .pipe_rx_valid       (pipe_rx_valid),
+    .link_up             (link_up),
+    .link_active         (link_active),
+    .link_store_credit   (link_store_credit),
+    .link_req_credit     (link_req_credit),
+    .link_err_valid      (link_err_valid),
+    .link_err_kind       (link_err_kind),
+    .link_err_seq        (link_err_seq),
+    .link_rx_retry_valid (link_rx_retry_valid),
+    .link_rx_retry_seq   (link_rx_retry_seq),
+    .link_rx_ack_valid   (link_rx_ack_valid),
+    .link_rx_ack_seq     (link_rx_ack_seq),
+    .link_rx_credit_valid(link_rx_credit_valid),
+    .link_rx_credit_rsp  (link_rx_credit_rsp),
+    .link_rx_credit_data (link_rx_credit_data),
+    .link_lane_lock      (link_lane_lock),
+    .req_valid           (req_valid),
+    .req_data            (req_data)
+  );
+
+  flash_model flash (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_kind  (fill_kind),
+    .fill_line  (fill_line),
+    .fill_gen   (fill_gen),
+    .fill_sector(fill_sector),
+    .fill_half  (fill_half),
+    .fill_data  (fill_data),
+    .evict_valid(evict_valid),
+    .evict_ready(evict_ready),
+    .evict_kind (evict_kind),
+    .evict_page (evict_page),
+    .evict_beat (evict_beat),
+    .evict_data (evict_data),
+    .evict_strb (evict_strb),
+    .evict_tag  (evict_tag),
+    .evict_poison(evict_poison),
+    .evict_last (evict_last),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_data   (req_data)
+  );
+
+  ahb_master ahb (
+    .hclk     (hclk),
+    .hrst_n   (hrst_n),
+    .hsel     (ahb_hsel),
+    .haddr    (ahb_haddr),
+    .htrans   (ahb_htrans),
+    .hwrite   (ahb_hwrite),
+    .hsize    (ahb_hsize),
+    .hburst   (ahb_hburst),
+    .hprot    (ahb_hprot),
+    .hwdata   (ahb_hwdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp    (ahb_hresp),
+    .hrdata   (ahb_hrdata)
+  );
+
+  // Clocks from absolute edge times, so an offset in ppm never drifts
+  initial begin
+    real edge_time;
+    wait (clocks_running);
+    edge_time = core_phase;
+    forever begin
+      #(edge_time - $realtime);
+      core_clk = !core_clk;
+      edge_time = edge_time + core_period / 2.0;
+    end
+  end
+
+  // Lanes share one phase unless a run spreads them, which costs simulation time
+  bit lane_phases = 0;
+
+  initial begin
+    real edge_time;
+    wait (clocks_running);
+    edge_time = rx_phase[0];
+    while (!lane_phases) begin
+      #(edge_time - $realtime);
+      rx_clk = ~rx_clk;
+      edge_time = edge_time + rx_period / 2.0;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : rx_clocks
+    initial begin
+      real edge_time;
+      wait (clocks_running);
+      edge_time = rx_phase[lane];
+      while (lane_phases) begin
+        #(edge_time - $realtime);
+        rx_clk[lane] = !rx_clk[lane];
+        edge_time = edge_time + rx_period / 2.0;
+      end
+    end
+  end
+
+  initial begin
+    real edge_time;
+    wait (clocks_running);
+    edge_time = 0.7;
+    forever begin
+      #(edge_time - $realtime);
+      hclk = !hclk;
+      edge_time = edge_time + hclk_period / 2.0;
+    end
+  end
+
+  // Run settings
+  string test_name = "workload";
+  real period_ns = 1.0;
+  int offset_ppm = 0;
+  int seed = 1;
+  int skew_bits = 64;
+  longint cycle = 0;
+  logic [11:0] next_tag = 12'h001;
+
+  // Observed at the ports
+  int partial_credit_returns = 0;
+  int request_credit_returns = 0;
+  longint last_progress_cycle = 0;
+  longint credit_cycles [$];
+  realtime core_reset_fall_time = 0;
+  realtime core_reset_rise_time = 0;
+
+  bit monitoring = 0;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (monitoring) begin
+      if (link_cpl_valid) begin
+        if (!link_store_credit) model.fail($sformatf("completion of tag %03h without its store credit", link_cpl_tag));
+        model.complete_store(link_cpl_tag);
+      end
+      if (link_store_credit) begin
+        credit_cycles.push_back(cycle);
+        if (!link_cpl_valid) begin
+          partial_credit_returns++;
+          if (partial_credit_returns > flash.write_pairs)
+            model.fail("store credit of a partial write returned before its data was accepted east");
+        end
+      end
+      if (link_req_credit) begin
+        request_credit_returns++;
+        if (request_credit_returns > flash.reads_others_accepted)
+          model.fail("request credit returned before its message was accepted");
+      end
+      if (link_cpl_valid || (req_valid && req_ready) || (evict_valid && evict_ready) || (fill_valid && fill_ready)
+          || link_store_credit)
+        last_progress_cycle = cycle;
+      if (flash.edges_since_fall > 4 && (!flash.risen_since_fall || flash.edges_since_rise < 4)) begin
+        if (link_active || link_store_credit || link_req_credit || link_cpl_valid || link_err_valid
+            || link_rx_retry_valid || link_rx_ack_valid || link_rx_credit_valid)
+          model.fail("link output active during core reset");
+      end
+    end
+  end
+
+  // Progress watchdog
+  always @(posedge core_clk) begin
+    if (cycle - last_progress_cycle > 20000 && clocks_running && !transmitter.idle()) begin
+      abort_run("no progress at the east ports or credits for 20000 cycles");
+    end
+  end
+
+  // Messages
+  function automatic logic [511:0] random_data();
+    logic [511:0] data;
+    for (int i = 0; i < 16; i++) data[32*i +: 32] = $urandom;
+    return data;
+  endfunction
+
+  function automatic logic [39:0] page_number(int set, int index);
+    logic [37:0] tag;
+    tag = 38'(index) * 38'h0_9e37_79b1 ^ 38'h2a_5a5a_0000;
+    return {tag, set[1:0]};
+  endfunction
+
+  function automatic logic [11:0] take_tag();
+    logic [11:0] tag;
+    tag = next_tag;
+    next_tag = next_tag + 1;
+    return tag;
+  endfunction
+
+  function automatic void send(logic [3:0] opcode, logic [39:0] page, int sector, logic [511:0] data,
+                               logic [63:0] enables);
+    message_t message;
+    message.opcode = opcode;
+    message.tag = take_tag();
+    message.address = {page, sector[5:0]};
+    message.enables = (opcode == OP_PARTIAL) ? enables : 64'd0;
+    message.data = data;
+    transmitter.queue_message(message);
+  endfunction
+
+  function automatic void store(logic [39:0] page, int sector);
+    send(OP_STORE, page, sector, random_data(), '0);
+  endfunction
+
+  function automatic void read(logic [39:0] page, int sector);
+    send(OP_READ, page, sector, '0, '0);
+  endfunction
+
+  function automatic void other(logic [39:0] page, int sector);
+    logic [3:0] opcode;
+    opcode = 4'(5 + $urandom_range(10));
+    send(opcode, page, sector, '0, '0);
+  endfunction
+
+  function automatic void partial(logic [39:0] page, int sector);
+    logic [63:0] enables;
+    enables = {$urandom, $urandom};
+    send(OP_PARTIAL, page, sector, random_data(), enables);
+  endfunction
+
+  function automatic void poisoned(logic [39:0] page, int sector);
+    send(OP_POISONED, page, sector, random_data(), '0);
+  endfunction
+
+  // Waits
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (!transmitter.idle()) @(posedge core_clk);
+  endtask
+
+  task automatic wait_quiet();
+    longint start;
+    start = cycle;
+    while (!transmitter.idle() || model.stores.size() > 0 || model.requests.size() > 0
+           || model.read_data_pending.size() > 0 || model.partial_beats.size() > 0
+           || !flash.drained()) begin
+      @(posedge core_clk);
+      if (cycle - start > 60000) begin
+        abort_run($sformatf("traffic not finished after 60000 cycles: %0d stores, %0d requests, %0d partial writes open",
+                            model.stores.size(), model.requests.size(), model.partial_beats.size()));
+      end
+    end
+    cycles(20);
+  endtask
+
+  task automatic flush_all();
+    logic [31:0] value;
+    int polls;
+    ahb.write(REG_CONTROL, 32'd1);
+    polls = 0;
+    do begin
+      ahb.read(REG_CONTROL, value);
+      polls++;
+      if (polls > 20000) begin
+        abort_run("CONTROL FLUSH never completes");
+      end
+    end while (value[0]);
+    wait_quiet();
+  endtask
+
+  // Resets
+  // Stores that complete in the three edges after the fall still count, so the
+  // model drops the outstanding ones only at the fourth edge
+  task automatic core_reset(real low_ns);
+    core_reset_fall_time = $realtime;
+    core_rst_n = 0;
+    transmitter.link_down();
+    fork
+      begin
+        repeat (4) @(posedge core_clk);
+        model.core_reset();
+      end
+    join_none
+    #(low_ns);
+    core_rst_n = 1;
+    core_reset_rise_time = $realtime;
+    repeat (5) @(posedge core_clk);
+  endtask
+
+  task automatic link_restart();
+    while (!flash.east_open) @(posedge core_clk);
+    $display("%0t: RESET answered by RESET_DONE", $realtime);
+    transmitter.bring_up();
+    partial_credit_returns = 0;
+    request_credit_returns = 0;
+    flash.write_pairs = 0;
+    flash.reads_others_accepted = 0;
+  endtask
+
+  function automatic void report();
+    $display("stores %0d sent, %0d completed; partial writes %0d; reads %0d with %0d data pairs; lines streamed %0d",
+             model.stores_sent, model.stores_completed, model.partials_done, model.reads_done,
+             model.read_data_checked, model.lines_streamed);
+    $display("flits: %0d protocol, %0d replayed, %0d idle; retries %0d, retrains %0d; link errors crc %0d lock %0d lane reset %0d alignment %0d malformed %0d sequence %0d",
+             transmitter.protocol_flits, transmitter.replayed_flits, transmitter.idle_flits, transmitter.retries,
+             transmitter.retrains, transmitter.errors_by_kind[1], transmitter.errors_by_kind[2],
+             transmitter.errors_by_kind[3], transmitter.errors_by_kind[4], transmitter.errors_by_kind[5],
+             transmitter.errors_by_kind[6]);
+    $display("payload words: %0d stored, %0d expected", 16 * model.stores_completed, 16 * model.stores_sent);
+    $display("east side: %0d FILL, %0d fill beats of which %0d before RESET_DONE, %0d LINE, %0d READ, %0d FLUSH and %0d WRITE pairs",
+             flash.fills, flash.fill_beats_sent, flash.stale_fill_beats, flash.lines_accepted, flash.read_pairs,
+             flash.flush_pairs, flash.write_pairs);
+  endfunction
+
+  function automatic void abort_run(string reason);
+    model.fail(reason);
+    report();
+    $display("BENCH FAIL: %0d errors", model.errors);
+    $finish;
+  endfunction
+
+  // Flush, compare and report at the end of a run
+  task automatic finish_run();
+    logic [31:0] value;
+    wait_quiet();
+    flush_all();
+    model.check_final();
+    if (transmitter.store_credits != 32) model.fail($sformatf("store credits end at %0d", transmitter.store_credits));
+    if (transmitter.request_credits != 16) model.fail($sformatf("request credits end at %0d", transmitter.request_credits));
+    if (transmitter.expected_north_kind.size() != 0)
+      model.fail($sformatf("%0d control flits never passed north", transmitter.expected_north_kind.size()));
+    ahb.read(REG_STORES, value);
+    if (value != 32'(model.stores_since_reset))
+      model.fail($sformatf("STORES reads %0d, %0d stores completed since reset", value, model.stores_since_reset));
+    ahb.read(REG_EVICTIONS, value);
+    if (value != 32'(model.lines_since_reset))
+      model.fail($sformatf("EVICTIONS reads %0d, %0d lines streamed since reset", value, model.lines_since_reset));
+    ahb.expect_read(REG_STATUS, 32'h001f_07ff, 32'h0000_01ff);
+    ahb.expect_read(REG_CRC_ERRORS, 32'h0000_ffff, 32'(transmitter.crc_errors_since_reset));
+    ahb.expect_read(REG_LINK_ERRORS, 32'h0000_ffff, 32'(transmitter.errors_since_reset));
+    report();
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", model.errors);
+    $finish;
+  endtask
+
+  // Stop a run that floods errors
+  always @(posedge core_clk) begin
+    if (model.errors > 40) abort_run("more than 40 errors");
+  end
+
+  // Run watchdog
+  initial begin
+    int limit_us;
+    limit_us = 150;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    abort_run($sformatf("watchdog: run longer than %0d us", limit_us));
+  end
+
+  // Bring-up
+  task automatic start_clocks_and_link();
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("offset_ppm=%d", offset_ppm));
+    void'($value$plusargs("skew_bits=%d", skew_bits));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    core_period = period_ns;
+    rx_period = 1.0;
+    if (offset_ppm > 0) core_period = period_ns * (1.0 + offset_ppm * 1.0e-6);
+    if (offset_ppm < 0) rx_period = 1.0 * (1.0 - offset_ppm * 1.0e-6);
+    void'($value$plusargs("lane_phases=%d", lane_phases));
+    for (int lane = 0; lane < 8; lane++) begin
+      rx_phase[lane] = lane_phases ? 0.3 + 0.02 * $urandom_range(10) : 0.3;
+      transmitter.lane_offset_bits[lane] = (lane * skew_bits) / 7 + $urandom_range(31);
+    end
+    rx_phase[0] = 0.3;
+    rx_phase[7] = 0.3;
+    transmitter.lane_offset_bits[7] = transmitter.lane_offset_bits[0] + skew_bits;
+    transmitter.start_lanes();
+    $display("test %s: core_clk %.6f ns, rx_clk %.6f ns, lane 7 behind lane 0 by %0d bits",
+             test_name, core_period, rx_period, skew_bits);
+    clocks_running = 1;
+    #1;
+    hrst_n = 0;
+    rx_rst_n = 8'h00;
+    core_rst_n = 0;
+    #24;
+    hrst_n = 1;
+    rx_rst_n = 8'hff;
+    #15.3;
+    core_rst_n = 1;
+    core_reset_rise_time = $realtime;
+    repeat (6) @(posedge core_clk);
+    monitoring = 1;
+    transmitter.monitoring = 1;
+    link_restart();
+    ahb.expect_read(REG_ID, '1, ID_VALUE);
+  endtask
+
+  initial begin
+    start_clocks_and_link();
+    case (test_name)
+      "workload": test_workload();
+      "acceptance": test_acceptance();
+      "latency": test_latency();
+      "link_errors": test_link_errors();
+      "core_reset": test_core_reset();
+      "ordering": test_ordering();
+      "partial": test_partial();
+      "holds": test_holds();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Random traffic over a working set of pages
+  task automatic random_traffic(int duration, int pages, int read_percent, int other_percent, int partial_percent);
+    longint stop;
+    int choice;
+    int index;
+    logic [39:0] page;
+    int sector [64];
+    for (int i = 0; i < 64; i++) sector[i] = $urandom_range(63);
+    stop = cycle + longint'(duration);
+    while (cycle < stop) begin
+      if (transmitter.pending.size() < 6) begin
+        index = $urandom_range(pages - 1);
+        page = page_number(index % 4, index / 4 + 100);
+        choice = $urandom_range(99);
+        if (choice < read_percent) read(page, $urandom_range(63));
+        else if (choice < read_percent + other_percent) other(page, $urandom_range(63));
+        else if (choice < read_percent + other_percent + partial_percent) begin
+          if ($urandom_range(1) == 1) partial(page, $urandom_range(63));
+          else poisoned(page, $urandom_range(63));
+        end else begin
+          store(page, sector[index]);
+          sector[index] = (sector[index] + 1) % 64;
+        end
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Register reset values, access rules and unmapped space
+  task automatic check_registers();
+    logic [31:0] value;
+    bit error;
+    ahb.expect_read(REG_CONTROL, '1, 32'd0);
+    ahb.expect_read(REG_PRBS_ENABLE, '1, 32'd0);
+    ahb.expect_read(REG_AGE_LIMIT, '1, 32'd0);
+    ahb.expect_read(REG_IDLE_INTERVAL, '1, 32'd256);
+    ahb.write(REG_AGE_LIMIT, 32'h0000_abcd);
+    ahb.expect_read(REG_AGE_LIMIT, 32'h0000_ffff, 32'h0000_abcd);
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+    ahb.write(REG_ID, 32'd0);
+    ahb.expect_read(REG_ID, '1, ID_VALUE);
+    ahb.write(32'h0000_0080, 32'hffff_ffff);
+    ahb.expect_read(32'h0000_0080, '1, 32'd0);
+    ahb.issue(0, REG_ID, 0, 3'd1);
+    ahb.wait_idle();
+    if (!ahb.results[ahb.results.size() - 1].error) model.fail("a 16-bit AHB read was not answered with ERROR");
+    ahb.transfer(0, REG_STATUS, 0, value, error);
+    if (error || value[7:0] != 8'hff || !value[8]) model.fail($sformatf("STATUS reads %08h after link-up", value));
+  endtask
+
+  // Sustained stores and reads, and the store rate under a backlog of hits
+  task automatic test_workload();
+    logic [39:0] victim_pages [5];
+    logic [39:0] hit_pages [3];
+    logic [39:0] page;
+    logic [511:0] data;
+    int first_credit;
+    longint total;
+    int intervals;
+    real mean;
+
+    check_registers();
+    ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+    for (int i = 0; i < 5; i++) victim_pages[i] = page_number(0, i + 1);
+    for (int i = 0; i < 3; i++) hit_pages[i] = page_number(i + 1, i + 1);
+    for (int i = 0; i < 4; i++) store(victim_pages[i], 0);
+    for (int i = 0; i < 3; i++) store(hit_pages[i], 0);
+    wait_quiet();
+
+    // Hold the victim's stream so the store to a fifth page of set 0 waits for a way
+    $display("%0t: building a backlog of hits behind a store that waits for a way", $realtime);
+    flash.hold_evict = 1;
+    store(victim_pages[4], 0);
+    for (int i = 0; i < 30; i++) begin
+      page = hit_pages[i % 3];
+      if (i == 9) begin
+        data = random_data();
+        send(OP_STORE, page, 5, data, '0);
+        send(OP_STORE, page, 5, ~data, '0);
+        i++;
+      end else begin
+        store(page, i);
+      end
+    end
+    wait_sent();
+    while (transmitter.outstanding_stores() < 31) begin
+      @(posedge core_clk);
+      if (flash.lines_accepted > 0) break;
+    end
+    cycles(200);
+    if (transmitter.outstanding_stores() < 17) model.fail($sformatf("backlog only %0d stores", transmitter.outstanding_stores()));
+    first_credit = credit_cycles.size();
+    $display("%0t: releasing the stream with %0d stores outstanding", $realtime, transmitter.outstanding_stores());
+    flash.hold_evict = 0;
+    while (credit_cycles.size() < first_credit + 31) begin
+      @(posedge core_clk);
+    end
+
+    // Average the gaps between hit credits 1 to 15, while at least 16 hits still wait
+    total = 0;
+    intervals = 0;
+    for (int hit = 2; hit <= 15; hit++) begin
+      total += credit_cycles[first_credit + hit] - credit_cycles[first_credit + hit - 1];
+      intervals++;
+    end
+    mean = real'(total) / real'(intervals);
+    $write("credit intervals under the backlog:");
+    for (int i = first_credit + 1; i < first_credit + 31; i++) $write(" %0d", credit_cycles[i] - credit_cycles[i - 1]);
+    $write("\n");
+    $display("FIGURE cycles_per_store %.3f", mean);
+    if (mean > 2.0) model.fail($sformatf("stores merge every %.3f cycles under a backlog of hits", mean));
+    wait_quiet();
+
+    // Store complementary data twice to one sector, then read it back
+    $display("%0t: complementary stores to one sector and a read-back", $realtime);
+    data = random_data();
+    send(OP_STORE, hit_pages[0], 7, data, '0);
+    send(OP_STORE, hit_pages[0], 7, ~data, '0);
+    read(hit_pages[0], 7);
+    wait_quiet();
+    read(hit_pages[0], 7);
+    wait_quiet();
+
+    // Rewrite one page four times, reading each sector back after its store
+    $display("%0t: rewriting one page four times with read-back", $realtime);
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    begin
+      int lines_before;
+      longint start;
+      lines_before = flash.lines_accepted;
+      start = cycle;
+      page = page_number(2, 40);
+      for (int round = 0; round < 4; round++) begin
+        for (int sector = 0; sector < 64; sector++) begin
+          store(page, sector);
+          read(page, sector);
+          while (transmitter.pending.size() > 8) @(posedge core_clk);
+        end
+      end
+      wait_quiet();
+      $display("rewrite: %0d stores in %0d cycles, %0d lines streamed", 256, cycle - start,
+               flash.lines_accepted - lines_before);
+      if (flash.lines_accepted - lines_before > 2)
+        model.fail($sformatf("rewriting one page streamed %0d lines", flash.lines_accepted - lines_before));
+    end
+
+    // Run mixed traffic for the activity
+    $display("%0t: mixed traffic", $realtime);
+    random_traffic(6000, 24, 20, 5, 5);
+  endtask
+
+  // Lane skew and clock offset over 40,000 core cycles
+  // Twelve pages, three a set, so a store to a streaming page always finds a
+  // free way, and AGE_LIMIT evicts every line now and then
+  task automatic test_acceptance();
+    int duration;
+    duration = 40000;
+    void'($value$plusargs("cycles=%d", duration));
+    ahb.write(REG_AGE_LIMIT, 32'd48);
+    transmitter.empty_slot_percent = 3;
+    random_traffic(duration, 12, 12, 4, 2);
+    transmitter.empty_slot_percent = 0;
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+    wait_quiet();
+    if (model.stores_completed != model.stores_sent)
+      model.fail($sformatf("%0d stores sent, %0d completed", model.stores_sent, model.stores_completed));
+  endtask
+
+  // Reads in every slot at every flit rotation
+  task automatic test_latency();
+    flash.buffer_depth = 1000;
+    transmitter.skp_interval = 6;
+    for (int i = 0; i < 8; i++) begin
+      store(page_number(i % 4, 200 + i), i);
+      store(page_number(i % 4, 200 + i), i + 8);
+    end
+    wait_quiet();
+    transmitter.idle_gap_flits = 2;
+    for (int round = 0; round < 12; round++) begin
+      for (int i = 0; i < 16; i++) read(page_number(i % 4, 200 + (i % 8)), (i % 2 == 1) ? i : i + 8);
+      if (round == 6) begin
+        ahb.write(REG_CONTROL, 32'd1);
+      end
+      wait_quiet();
+    end
+    transmitter.idle_gap_flits = 0;
+    $display("read latency: %0d reads measured, %0d in flits split by an ordered set, %0d to %0d from the CRC word",
+             transmitter.latency_count, transmitter.latency_split_count, transmitter.latency_min_crc,
+             transmitter.latency_max_crc);
+    $display("FIGURE read_latency_max %0d", transmitter.latency_max);
+    if (transmitter.latency_count < 150) model.fail($sformatf("only %0d reads measured", transmitter.latency_count));
+    if (transmitter.latency_failures > 0)
+      model.fail($sformatf("%0d reads left more than 9 cycles after their last word", transmitter.latency_failures));
+  endtask
+
+  // Store backlog held by a set that waits for a way
+  task automatic build_backlog(int set, int count, int first_index);
+    flash.hold_evict = 1;
+    for (int i = 0; i < 4; i++) store(page_number(set, first_index + i), 1);
+    store(page_number(set, first_index + 4), 1);
+    for (int i = 0; i < count - 1; i++) store(page_number((set + 1 + i % 3) % 4, first_index + 10), i);
+    wait_sent();
+    cycles(100);
+  endtask
+
+  // CRC errors, lost lanes, ordered sets in mid-stream and received control
+  task automatic test_link_errors();
+    int errors_before;
+
+    $display("%0t: CRC error on the flit that carries the second half of a store", $realtime);
+    transmitter.corrupt_continuation = 1;
+    for (int i = 0; i < 20; i++) store(page_number(1, 300), i);
+    wait_quiet();
+    if (transmitter.errors_by_kind[1] == 0) model.fail("no CRC error reported for a corrupted flit");
+
+    $display("%0t: EIEOS in mid-stream", $realtime);
+    for (int i = 0; i < 20; i++) store(page_number(2, 301), i);
+    transmitter.insert_ordered_set(BLOCK_EIEOS);
+    for (int i = 0; i < 20; i++) read(page_number(2, 301), i);
+    wait_quiet();
+
+    $display("%0t: control flits while discarding", $realtime);
+    transmitter.corrupt_next_protocol = 1;
+    for (int i = 0; i < 10; i++) store(page_number(3, 302), i);
+    while (transmitter.retry_pending == 0) @(posedge core_clk);
+    transmitter.queue_control(CONTROL_RETRY_REQ, 10'd77, 8'd0, 8'd0, 1);
+    transmitter.queue_control(CONTROL_ACK, 10'd123, 8'd0, 8'd0, 1);
+    transmitter.queue_control(CONTROL_CREDIT, 10'd0, 8'd5, 8'd9, 1);
+    transmitter.queue_control(CONTROL_ACK, 10'd55, 8'd0, 8'd0, 0);
+    transmitter.queue_control(CONTROL_RETRY_ACK, 10'd999, 8'd0, 8'd0, 1);
+    wait_quiet();
+    if (transmitter.errors_by_kind[6] == 0) model.fail("a RETRY_ACK with the wrong sequence number gave no error 6");
+
+    $display("%0t: rx_rst_n[3] low for 100 ns under a store backlog", $realtime);
+    build_backlog(0, 22, 310);
+    errors_before = transmitter.errors_by_kind[3];
+    rx_rst_n[3] = 0;
+    #100;
+    rx_rst_n[3] = 1;
+    for (int i = 0; i < 10; i++) store(page_number(1, 320), i);
+    cycles(300);
+    flash.hold_evict = 0;
+    wait_quiet();
+    if (transmitter.errors_by_kind[3] == errors_before) model.fail("no lane reset error for rx_rst_n[3]");
+
+    $display("%0t: sync headers corrupted on lane 5 until lock drops", $realtime);
+    errors_before = transmitter.errors_by_kind[2];
+    for (int i = 0; i < 20; i++) store(page_number(2, 330), i);
+    transmitter.corrupt_headers(5, 8);
+    for (int i = 0; i < 20; i++) read(page_number(2, 330), i);
+    wait_quiet();
+    if (transmitter.errors_by_kind[2] == errors_before) model.fail("no block lock error for corrupted sync headers");
+
+    $display("%0t: PRBS checker on lane 2", $realtime);
+    begin
+      logic [31:0] errors_before_prbs;
+      logic [31:0] errors_after_prbs;
+      ahb.write(REG_PRBS_ENABLE, 32'h04);
+      for (int i = 0; i < 20; i++) store(page_number(3, 340), i);
+      wait_quiet();
+      ahb.expect_read(REG_PRBS_ERRORS, 32'h0000_ffff, 32'd0);
+      ahb.read(REG_PRBS_ERRORS + 32'd8, errors_before_prbs);
+      if (errors_before_prbs == 0) model.fail("PRBS checker counts no errors on scrambled traffic");
+      transmitter.send_prbs(2, 2000);
+      cycles(300);
+      ahb.read(REG_PRBS_ERRORS + 32'd8, errors_before_prbs);
+      cycles(1200);
+      ahb.read(REG_PRBS_ERRORS + 32'd8, errors_after_prbs);
+      if (errors_after_prbs != errors_before_prbs && errors_after_prbs[15:0] != 16'hffff)
+        model.fail($sformatf("PRBS checker counts %0d errors on a clean PRBS31 pattern", errors_after_prbs - errors_before_prbs));
+      ahb.write(REG_PRBS_ENABLE, 32'h00);
+      cycles(20);
+      ahb.expect_read(REG_PRBS_ERRORS + 32'd8, 32'h0000_ffff, 32'd0);
+      wait_quiet();
+    end
+
+    $display("%0t: random traffic with CRC errors and invalid PIPE words", $realtime);
+    transmitter.invalid_per_mille = 1;
+    for (int burst = 0; burst < 4; burst++) begin
+      transmitter.corrupt_next_protocol = 1;
+      random_traffic(800, 16, 20, 5, 5);
+    end
+  endtask
+
+  // Core register accesses in every hclk cycle around a core reset edge
+  logic [31:0] last_idle_write = 32'd256;
+
+  task automatic sweep_accesses(int count);
+    for (int i = 0; i < count; i++) begin
+      if (i % 3 == 0) ahb.issue(1, REG_IDLE_INTERVAL, 32'(16'h1000 + i), 3'd2);
+      else if (i % 3 == 1) ahb.issue(0, REG_ID, 0, 3'd2);
+      else ahb.issue(0, REG_IDLE_INTERVAL, 0, 3'd2);
+    end
+  endtask
+
+  task automatic check_sweep(int first_result);
+    for (int i = first_result; i < ahb.results.size(); i++) begin
+      if (ahb.results[i].dropped) continue;
+      if (ahb.results[i].issue_time > core_reset_fall_time + 3 * hclk_period
+          && ahb.results[i].done_time < core_reset_rise_time && !ahb.results[i].error)
+        model.fail($sformatf("AHB access to %02h during core reset was not answered with ERROR",
+                             ahb.results[i].request.address));
+      if (!ahb.results[i].error && !ahb.results[i].request.write && ahb.results[i].request.address == REG_ID
+          && ahb.results[i].read_data != ID_VALUE)
+        model.fail($sformatf("ID reads %08h", ahb.results[i].read_data));
+      if (!ahb.results[i].error && ahb.results[i].request.write && ahb.results[i].done_time > core_reset_rise_time)
+        last_idle_write = ahb.results[i].request.data;
+    end
+  endtask
+
+  task automatic core_reset_with_sweep(real low_ns);
+    int first_result;
+    ahb.wait_idle();
+    @(posedge hclk);
+    first_result = ahb.results.size();
+    last_idle_write = 32'd256;
+    sweep_accesses(8 + int'(low_ns / hclk_period) + 10);
+    repeat (2) @(posedge hclk);
+    #(0.3 + 0.1 * $urandom_range(30));
+    core_reset(low_ns);
+    ahb.wait_idle();
+    check_sweep(first_result);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+
+    $display("%0t: core reset under a backlog of 22 stores with a fill owed", $realtime);
+    store(page_number(0, 400), 3);
+    wait_quiet();
+    flash.hold_fill = 1;
+    build_backlog(0, 22, 401);
+    cycles(200);
+    flash.hold_req = 1;
+    core_reset_with_sweep(30.0);
+    flash.hold_fill = 0;
+    cycles(30);
+    flash.hold_req = 0;
+    link_restart();
+    if (flash.stale_fill_beats == 0) model.fail("no fill beat reached the block between core reset and RESET_DONE");
+    flash.hold_evict = 0;
+    ahb.expect_read(REG_IDLE_INTERVAL, '1, last_idle_write);
+    store(page_number(0, 400), 5);
+    transmitter.corrupt_next_protocol = 1;
+    random_traffic(1500, 12, 20, 5, 5);
+    wait_quiet();
+
+    // Pulse core reset for 1 to 3 cycles at random phases
+    for (int width = 1; width <= 3; width++) begin
+      for (int trial = 0; trial < 2; trial++) begin
+        $display("%0t: core reset pulse of %0d cycles", $realtime, width);
+        random_traffic(300 + $urandom_range(200), 12, 20, 5, 5);
+        #(0.05 * $urandom_range(19));
+        core_reset_with_sweep(width * core_period);
+        link_restart();
+        ahb.expect_read(REG_IDLE_INTERVAL, '1, last_idle_write);
+      end
+    end
+    random_traffic(800, 12, 20, 5, 5);
+    wait_quiet();
+
+    // Reset the hclk domain alone, with an access in its first cycle after release
+    $display("%0t: hrst_n alone in mid-traffic", $realtime);
+    ahb.write(REG_AGE_LIMIT, 32'h0000_3456);
+    fork
+      random_traffic(600, 12, 20, 5, 5);
+      begin
+        cycles(100);
+        sweep_accesses(6);
+        repeat (2) @(posedge hclk);
+        #1.1;
+        hrst_n = 0;
+        repeat (4) @(posedge hclk);
+        for (int i = 0; i < 3; i++) begin
+          @(posedge hclk);
+          if (!ahb_hreadyout) model.fail("ahb_hreadyout low during hrst_n");
+        end
+        #1.3;
+        hrst_n = 1;
+        ahb.read(REG_AGE_LIMIT, value);
+        if (value != 32'h0000_3456) model.fail($sformatf("AGE_LIMIT reads %08h after hrst_n", value));
+      end
+    join
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+  endtask
+
+  // Stores against fills, streams and way reuse
+  task automatic test_ordering();
+    logic [39:0] page;
+
+    $display("%0t: store and fill beat to one sector at every offset", $realtime);
+    flash.fill_ready_gap_percent = 30;
+    for (int offset = 0; offset < 24; offset++) begin
+      page = page_number(1, 500 + offset);
+      store(page, 0);
+      wait_quiet();
+      flash.hold_fill = 1;
+      ahb.write(REG_CONTROL, 32'd1);
+      while (flash.fills == 0 || flash.fill_queue.size() == 0) @(posedge core_clk);
+      for (int i = 0; i < 4; i++) store(page, 1 + offset / 2 + i);
+      cycles(offset);
+      flash.hold_fill = 0;
+      flush_all();
+      flash.fills = 0;
+    end
+
+    flash.fill_ready_gap_percent = 0;
+
+    $display("%0t: evict_ready low over the last two beats, then a read of the last sector", $realtime);
+    page = page_number(2, 520);
+    for (int sector = 0; sector < 64; sector++) store(page, sector);
+    wait_quiet();
+    ahb.write(REG_CONTROL, 32'd1);
+    while (!(evict_valid && evict_kind == EVICT_LINE && evict_beat == 7'd125)) @(posedge core_clk);
+    flash.hold_evict = 1;
+    cycles(4);
+    read(page, 63);
+    cycles(200);
+    flash.hold_evict = 0;
+    wait_quiet();
+    flush_all();
+
+    $display("%0t: evict, store again, evict again", $realtime);
+    for (int round = 0; round < 3; round++) begin
+      for (int sector = 0; sector < 8; sector++) store(page, sector * 3);
+      ahb.write(REG_CONTROL, 32'd1);
+      for (int sector = 0; sector < 8; sector++) store(page, sector * 3 + 1);
+      flush_all();
+    end
+
+    $display("%0t: a fully dirty line is evicted after IDLE_INTERVAL without a FILL", $realtime);
+    begin
+      int lines_before;
+      int fills_before;
+      longint start;
+      ahb.write(REG_IDLE_INTERVAL, 32'd100);
+      page = page_number(3, 525);
+      lines_before = flash.lines_accepted;
+      fills_before = flash.fills;
+      for (int sector = 0; sector < 64; sector++) store(page, sector);
+      wait_sent();
+      start = cycle;
+      while (flash.lines_accepted == lines_before && cycle - start < 2000) @(posedge core_clk);
+      if (flash.lines_accepted == lines_before) model.fail("a fully dirty line was not evicted after IDLE_INTERVAL");
+      if (flash.fills != fills_before) model.fail("a fully dirty line sent a FILL");
+      ahb.write(REG_IDLE_INTERVAL, 32'd256);
+      wait_quiet();
+
+      $display("%0t: AGE_LIMIT evicts a line that keeps taking stores", $realtime);
+      ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+      ahb.write(REG_AGE_LIMIT, 32'd3);
+      page = page_number(0, 526);
+      lines_before = flash.lines_accepted;
+      start = cycle;
+      while (flash.lines_accepted == lines_before && cycle - start < 3000) begin
+        if (transmitter.pending.size() < 2) store(page, $urandom_range(31));
+        @(posedge core_clk);
+      end
+      if (flash.lines_accepted == lines_before) model.fail("AGE_LIMIT of 192 cycles evicted nothing in 3000 cycles");
+      ahb.write(REG_AGE_LIMIT, 32'd0);
+      ahb.write(REG_IDLE_INTERVAL, 32'd256);
+      wait_quiet();
+    end
+
+    $display("%0t: reads to dirty sectors of four lines against a 4-entry flash buffer", $realtime);
+    flash.req_ready_percent = 30;
+    flash.evict_ready_percent = 40;
+    for (int line = 0; line < 4; line++) begin
+      for (int sector = 0; sector < 4; sector++) store(page_number(line, 530 + line), sector);
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int line = 0; line < 4; line++) read(page_number(line, 530 + line), round % 4);
+      store(page_number(round % 4, 540 + round), 0);
+    end
+    wait_quiet();
+    flash.req_ready_percent = 100;
+    flash.evict_ready_percent = 100;
+    random_traffic(3000, 16, 25, 5, 0);
+  endtask
+
+  // Partial and poisoned writes
+  task automatic test_partial();
+    logic [39:0] page;
+
+    $display("%0t: partial and poisoned writes to dirty, present and absent sectors", $realtime);
+    page = page_number(3, 600);
+    for (int sector = 0; sector < 8; sector++) store(page, sector);
+    wait_quiet();
+    partial(page, 0);
+    poisoned(page, 1);
+    partial(page, 20);
+    poisoned(page, 21);
+    read(page, 0);
+    read(page, 1);
+    store(page, 0);
+    partial(page, 0);
+    read(page, 0);
+    wait_quiet();
+    flush_all();
+    store(page, 2);
+    wait_quiet();
+    partial(page, 30);
+    partial(page, 2);
+    read(page, 30);
+    flush_all();
+
+    $display("%0t: partial write to a filling page", $realtime);
+    page = page_number(1, 610);
+    store(page, 4);
+    wait_quiet();
+    flash.hold_fill = 1;
+    ahb.write(REG_CONTROL, 32'd1);
+    while (flash.fill_queue.size() == 0) @(posedge core_clk);
+    partial(page, 4);
+    poisoned(page, 9);
+    cycles(300);
+    flash.hold_fill = 0;
+    flush_all();
+
+    $display("%0t: partial write to a streaming page", $realtime);
+    page = page_number(2, 611);
+    for (int sector = 0; sector < 64; sector++) store(page, sector);
+    wait_quiet();
+    ahb.write(REG_CONTROL, 32'd1);
+    while (!(evict_valid && evict_kind == EVICT_LINE)) @(posedge core_clk);
+    flash.hold_evict = 1;
+    partial(page, 7);
+    store(page, 8);
+    cycles(300);
+    flash.hold_evict = 0;
+    flush_all();
+
+    random_traffic(3000, 12, 15, 5, 20);
+  endtask
+
+  // A dirty read holds its sector against later stores
+  task automatic test_holds();
+    logic [39:0] page;
+    logic [511:0] data;
+
+    $display("%0t: dirty read, then stores to that sector while req_ready is low", $realtime);
+    page = page_number(0, 700);
+    for (int sector = 0; sector < 4; sector++) store(page, sector);
+    wait_quiet();
+    flash.hold_req = 1;
+    read(page, 2);
+    data = random_data();
+    send(OP_STORE, page, 2, data, '0);
+    send(OP_STORE, page, 2, ~data, '0);
+    store(page, 3);
+    cycles(400);
+    flash.hold_req = 0;
+    wait_quiet();
+
+    $display("%0t: dirty read held while its line is evicted and its set needs the way", $realtime);
+    flash.hold_req = 1;
+    read(page, 1);
+    store(page, 1);
+    ahb.write(REG_CONTROL, 32'd1);
+    for (int i = 1; i < 5; i++) store(page_number(0, 700 + i), 0);
+    cycles(600);
+    flash.hold_req = 0;
+    wait_quiet();
+    flush_all();
+
+    $display("%0t: dirty read whose flit fails its CRC", $realtime);
+    for (int sector = 0; sector < 4; sector++) store(page, sector);
+    wait_quiet();
+    transmitter.corrupt_next_protocol = 1;
+    read(page, 3);
+    store(page, 3);
+    read(page, 3);
+    wait_quiet();
+
+    random_traffic(2000, 8, 40, 0, 5);
+  endtask
+
+endmodule
