@@ -718,7 +718,8 @@ One line is evicted at a time. An eviction starts when:
 * a line has been valid for longer than ``AGE_LIMIT``.
 
 If the line lacks sectors, it is FILLING: one FILL message carries its
-missing mask and a new generation. Each fill beat whose line and generation
+missing mask, which is never empty, and a new generation. The 4-bit
+generation wraps. Each fill beat whose line and generation
 match is written only where its sector is still not dirty, checked in the
 cycle of its bank write, so a store that lands during the fill wins. The two
 beats of one sector come half 0 first and back to back. Beats that match no
@@ -793,7 +794,8 @@ Rules for the east side:
   progress of the other channel.
 * It applies the LINE, FLUSH and WRITE beats and the FILL messages of one
   page in the order they were accepted, so a FILL sees every earlier beat of
-  its page.
+  its page. A beat and a message accepted in one cycle count
+  beat first.
 * It answers each FILL with exactly two DATA beats for every sector in the
   missing mask, the two beats of a sector back to back, half 0 first.
 * After a RESET message it drops every unfinished transfer and every fill it
