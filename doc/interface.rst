@@ -805,8 +805,9 @@ Read latency
 ~~~~~~~~~~~~
 
 Count the core cycle in which ``deskew_pop`` takes a read slot's last word
-from its lane FIFO as cycle 0. A READ is then offered on ``req_*`` at most 9
-cycles later, when the request queue is empty and ``req_ready`` is high, at
+from its lane FIFO as cycle 0. A READ is then accepted on ``req_*`` at most 9
+cycles later, when the request queue is empty and ``req_ready`` is high
+throughout, at
 all eight positions of the flit in the aligned stream, with up to four reads
 in one flit released one a cycle, one empty aligned cycle and one FILL ahead.
 A read cannot leave before its flit's CRC is checked, so for a read whose flit

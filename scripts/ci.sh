@@ -64,6 +64,9 @@ step tools tools_present
 # Lint both levels
 step lint bash scripts/lint.sh
 
+# Measure read latency from the deskew pops
+step read-latency bash scripts/read_latency.sh
+
 # Check the design files and the bench on the RTL
 step signoff-rx_lane signoff run signoff/rx_lane.toml --only lock,design,bench
 step signoff-cxl_rx_wcb signoff run signoff/cxl_rx_wcb.toml --only lock,design,bench
