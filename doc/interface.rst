@@ -719,12 +719,13 @@ One line is evicted at a time. An eviction starts when:
 
 If the line lacks sectors, it is FILLING: one FILL message carries its
 missing mask, which is never empty, and a new generation. The 4-bit
-generation wraps. Each fill beat whose line and generation
+generation wraps. If stores make every sector present before the FILL
+has left, no FILL is sent and the line streams at once. Each fill beat whose line and generation
 match is written only where its sector is still not dirty, checked in the
 cycle of its bank write, so a store that lands during the fill wins. The two
 beats of one sector come half 0 first and back to back. Beats that match no
 FILLING line are dropped. Once every sector is present, the line becomes
-STREAMING, once its FILL has been accepted, and sends 128 LINE beats in order
+STREAMING, once its FILL, if one was sent, has been accepted, and sends 128 LINE beats in order
 of ``evict_beat``. The line keeps
 its tag and reports hits to reads until its last beat is accepted east, and
 only then becomes free. A store to a streaming line's page allocates a free

@@ -82,7 +82,8 @@ It leaves out OTHER messages (they take the READ path without data),
 POISONED writes (the PARTIAL path with another kind), the two halves of a
 sector, CRC errors on writes (the store buffer's rollback is its own unit's),
 the AHB timers and LRU order among valid lines (eviction may start on any
-valid line) and the depth of the request queue.
+valid line), the depth of the request queue, and a FILL that is dropped
+because stores completed its line before it left.
 
 Pipeline model
 --------------

@@ -102,6 +102,7 @@ module cxl_rx_wcb (
   logic [7:0]        deskew_valid;
   logic [7:0][31:0]  deskew_data;
   logic [7:0]        deskew_os;
+  logic [7:0]        deskew_os_start;
   logic [7:0]        deskew_skp_end;
   logic [7:0]        deskew_sds;
   logic [7:0][5:0]   deskew_level;
@@ -121,6 +122,7 @@ module cxl_rx_wcb (
     .deskew_valid     (deskew_valid[0]),
     .deskew_data      (deskew_data[0]),
     .deskew_os        (deskew_os[0]),
+    .deskew_os_start  (deskew_os_start[0]),
     .deskew_skp_end   (deskew_skp_end[0]),
     .deskew_sds       (deskew_sds[0]),
     .deskew_level     (deskew_level[0]),
@@ -147,6 +149,7 @@ module cxl_rx_wcb (
     .deskew_valid     (deskew_valid[1]),
     .deskew_data      (deskew_data[1]),
     .deskew_os        (deskew_os[1]),
+    .deskew_os_start  (deskew_os_start[1]),
     .deskew_skp_end   (deskew_skp_end[1]),
     .deskew_sds       (deskew_sds[1]),
     .deskew_level     (deskew_level[1]),
@@ -173,6 +176,7 @@ module cxl_rx_wcb (
     .deskew_valid     (deskew_valid[2]),
     .deskew_data      (deskew_data[2]),
     .deskew_os        (deskew_os[2]),
+    .deskew_os_start  (deskew_os_start[2]),
     .deskew_skp_end   (deskew_skp_end[2]),
     .deskew_sds       (deskew_sds[2]),
     .deskew_level     (deskew_level[2]),
@@ -199,6 +203,7 @@ module cxl_rx_wcb (
     .deskew_valid     (deskew_valid[3]),
     .deskew_data      (deskew_data[3]),
     .deskew_os        (deskew_os[3]),
+    .deskew_os_start  (deskew_os_start[3]),
     .deskew_skp_end   (deskew_skp_end[3]),
     .deskew_sds       (deskew_sds[3]),
     .deskew_level     (deskew_level[3]),
@@ -225,6 +230,7 @@ module cxl_rx_wcb (
     .deskew_valid     (deskew_valid[4]),
     .deskew_data      (deskew_data[4]),
     .deskew_os        (deskew_os[4]),
+    .deskew_os_start  (deskew_os_start[4]),
     .deskew_skp_end   (deskew_skp_end[4]),
     .deskew_sds       (deskew_sds[4]),
     .deskew_level     (deskew_level[4]),
@@ -251,6 +257,7 @@ module cxl_rx_wcb (
     .deskew_valid     (deskew_valid[5]),
     .deskew_data      (deskew_data[5]),
     .deskew_os        (deskew_os[5]),
+    .deskew_os_start  (deskew_os_start[5]),
     .deskew_skp_end   (deskew_skp_end[5]),
     .deskew_sds       (deskew_sds[5]),
     .deskew_level     (deskew_level[5]),
@@ -277,6 +284,7 @@ module cxl_rx_wcb (
     .deskew_valid     (deskew_valid[6]),
     .deskew_data      (deskew_data[6]),
     .deskew_os        (deskew_os[6]),
+    .deskew_os_start  (deskew_os_start[6]),
     .deskew_skp_end   (deskew_skp_end[6]),
     .deskew_sds       (deskew_sds[6]),
     .deskew_level     (deskew_level[6]),
@@ -303,6 +311,7 @@ module cxl_rx_wcb (
     .deskew_valid     (deskew_valid[7]),
     .deskew_data      (deskew_data[7]),
     .deskew_os        (deskew_os[7]),
+    .deskew_os_start  (deskew_os_start[7]),
     .deskew_skp_end   (deskew_skp_end[7]),
     .deskew_sds       (deskew_sds[7]),
     .deskew_level     (deskew_level[7]),
@@ -350,6 +359,7 @@ module cxl_rx_wcb (
     .deskew_valid         (deskew_valid),
     .deskew_data          (deskew_data),
     .deskew_os            (deskew_os),
+    .deskew_os_start      (deskew_os_start),
     .deskew_skp_end       (deskew_skp_end),
     .deskew_sds           (deskew_sds),
     .deskew_level         (deskew_level),
@@ -441,6 +451,7 @@ module cxl_rx_wcb (
   logic [5:0]    fetch_sector;
   logic [11:0]   fetch_tag;
   logic [39:0]   fetch_page;
+  logic          fetch_done;
 
   request_arbiter u_request_arbiter (
     .clk             (core_clk_root),
@@ -464,7 +475,8 @@ module cxl_rx_wcb (
     .fetch_line      (fetch_line),
     .fetch_sector    (fetch_sector),
     .fetch_tag       (fetch_tag),
-    .fetch_page      (fetch_page)
+    .fetch_page      (fetch_page),
+    .fetch_done      (fetch_done)
   );
 
   // Merge, eviction and banks
@@ -521,6 +533,7 @@ module cxl_rx_wcb (
     .fetch_sector      (fetch_sector),
     .fetch_tag         (fetch_tag),
     .fetch_page        (fetch_page),
+    .fetch_done        (fetch_done),
     .hold_valid        (hold_valid),
     .hold_line         (hold_line),
     .hold_sector       (hold_sector),

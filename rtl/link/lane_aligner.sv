@@ -7,6 +7,7 @@ module lane_aligner #(
 
   input  logic [LANES-1:0] head_valid,
   input  logic [LANES-1:0] head_os,
+  input  logic [LANES-1:0] head_os_start,
   input  logic [LANES-1:0] head_skp_end,
   input  logic [LANES-1:0] head_sds,
   input  logic [LANES-1:0] available,
@@ -60,6 +61,7 @@ module lane_aligner #(
   assign any_end = |end_heads;
   assign all_end = &end_heads;
   assign agree = (head_os == {LANES{head_os[0]}})
+               & (head_os_start == {LANES{head_os_start[0]}})
                & (head_skp_end == {LANES{head_skp_end[0]}})
                & (head_sds == {LANES{head_sds[0]}});
   assign timeout = wait_count == 5'(WAIT_LIMIT);

@@ -8,6 +8,7 @@ module lane_receiver (
   input  logic        deskew_valid,
   input  logic [31:0] deskew_data,
   input  logic        deskew_os,
+  input  logic        deskew_os_start,
   input  logic        deskew_skp_end,
   input  logic        deskew_sds,
   input  logic [5:0]  deskew_level,
@@ -21,6 +22,7 @@ module lane_receiver (
   output logic        head_valid,
   output logic [31:0] head_data,
   output logic        head_os,
+  output logic        head_os_start,
   output logic        head_skp_end,
   output logic        head_sds,
   output logic        lock,
@@ -32,18 +34,21 @@ module lane_receiver (
   typedef struct packed {
     logic [31:0] data;
     logic        os;
+    logic        os_start;
     logic        skp_end;
     logic        sds;
   } lane_word_t;
 
-  lane_word_t  entries [DEPTH];
-  lane_word_t  arriving;
-  lane_word_t  head;
-  logic [1:0]  count;
-  logic [1:0]  kept;
-  logic [2:0]  claimed;
-  logic [5:0]  outstanding;
-  logic        pop_previous;
+  lane_word_t       entries [DEPTH];
+  lane_word_t       arriving;
+  lane_word_t       head;
+  logic [1:0]       count;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [1:0]       kept;
+  logic [2:0]       claimed;
+  logic [5:0]       outstanding;
+  logic             pop_previous;
 
   // Register the lane status
   always_ff @(posedge clk) begin
@@ -71,39 +76,43 @@ module lane_receiver (
     end
   end
 
-  // Shift the queue and append the arriving word
-  assign arriving = {deskew_data, deskew_os, deskew_skp_end, deskew_sds};
+  // Write arriving words in turn
+  // The entries form a ring with one-hot pointers. A word is written once and
+  // never moved, which saves a multiplexer on every entry bit.
+  assign arriving = {deskew_data, deskew_os, deskew_os_start, deskew_skp_end, deskew_sds};
   assign kept = count - 2'(consume);
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic       entry_clk;
-    logic       append;
-    logic       shift;
-    lane_word_t following;
     lane_word_t stored;
-
-    assign append = deskew_valid && kept == 2'(index);
-
-    if (index < DEPTH - 1) begin : g_shift
-      assign shift = consume && count > 2'(index + 1);
-      assign following = entries[index + 1];
-    end else begin : g_last
-      assign shift = 1'b0;
-      assign following = arriving;
-    end
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (append | shift),
+      .enable      (deskew_valid & write_select[index]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= append ? arriving : following;
+      stored <= arriving;
     end
 
     assign entries[index] = stored;
+  end
+
+  // Rotate the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+    end else begin
+      if (deskew_valid) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (consume) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -121,10 +130,18 @@ module lane_receiver (
     end
   end
 
-  assign head = entries[0];
+  // Select the head entry
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head = head | (entries[index] & {$bits(lane_word_t){read_select[index]}});
+    end
+  end
+
   assign head_valid = count != '0;
   assign head_data = head.data;
   assign head_os = head.os;
+  assign head_os_start = head.os_start;
   assign head_skp_end = head.skp_end;
   assign head_sds = head.sds;
 

@@ -223,14 +223,18 @@ module link_control #(
     end
   end
 
+  // Hold the received fields
+  // RETRY_REQ and ACK share one sequence register, because at most one control
+  // flit is passed north in a cycle.
   always_ff @(posedge clk) begin
     if (control_good) begin
       link_rx_retry_seq <= control_seq;
-      link_rx_ack_seq <= control_seq;
       link_rx_credit_rsp <= control_rsp;
       link_rx_credit_data <= control_data;
     end
   end
+
+  assign link_rx_ack_seq = link_rx_retry_seq;
 
   // Count errors, saturating
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module link_path #(
   input  logic [LANES-1:0]      deskew_valid,
   input  logic [LANES-1:0][31:0] deskew_data,
   input  logic [LANES-1:0]      deskew_os,
+  input  logic [LANES-1:0]      deskew_os_start,
   input  logic [LANES-1:0]      deskew_skp_end,
   input  logic [LANES-1:0]      deskew_sds,
   input  logic [LANES-1:0][5:0] deskew_level,
@@ -63,6 +64,7 @@ module link_path #(
   logic [LANES-1:0]       head_valid;
   logic [LANES-1:0][31:0] head_data;
   logic [LANES-1:0]       head_os;
+  logic [LANES-1:0]       head_os_start;
   logic [LANES-1:0]       head_skp_end;
   logic [LANES-1:0]       head_sds;
   logic [LANES-1:0]       lane_rx_reset;
@@ -112,29 +114,31 @@ module link_path #(
   // Register each lane's words
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lane_receiver u_receiver (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .deskew_pop     (deskew_pop[lane]),
-      .deskew_valid   (deskew_valid[lane]),
-      .deskew_data    (deskew_data[lane]),
-      .deskew_os      (deskew_os[lane]),
-      .deskew_skp_end (deskew_skp_end[lane]),
-      .deskew_sds     (deskew_sds[lane]),
-      .deskew_level   (deskew_level[lane]),
-      .stat_lock      (stat_lock[lane]),
-      .stat_rx_reset  (stat_rx_reset[lane]),
-      .pop_allowed    (pop_allowed[lane]),
-      .consume        (consume[lane]),
-      .available      (available[lane]),
-      .level          (level[lane]),
-      .head_valid     (head_valid[lane]),
-      .head_data      (head_data[lane]),
-      .head_os        (head_os[lane]),
-      .head_skp_end   (head_skp_end[lane]),
-      .head_sds       (head_sds[lane]),
-      .lock           (link_lane_lock[lane]),
-      .rx_reset       (lane_rx_reset[lane])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .deskew_pop      (deskew_pop[lane]),
+      .deskew_valid    (deskew_valid[lane]),
+      .deskew_data     (deskew_data[lane]),
+      .deskew_os       (deskew_os[lane]),
+      .deskew_os_start (deskew_os_start[lane]),
+      .deskew_skp_end  (deskew_skp_end[lane]),
+      .deskew_sds      (deskew_sds[lane]),
+      .deskew_level    (deskew_level[lane]),
+      .stat_lock       (stat_lock[lane]),
+      .stat_rx_reset   (stat_rx_reset[lane]),
+      .pop_allowed     (pop_allowed[lane]),
+      .consume         (consume[lane]),
+      .available       (available[lane]),
+      .level           (level[lane]),
+      .head_valid      (head_valid[lane]),
+      .head_data       (head_data[lane]),
+      .head_os         (head_os[lane]),
+      .head_os_start   (head_os_start[lane]),
+      .head_skp_end    (head_skp_end[lane]),
+      .head_sds        (head_sds[lane]),
+      .lock            (link_lane_lock[lane]),
+      .rx_reset        (lane_rx_reset[lane])
     );
   end
 
@@ -148,24 +152,25 @@ module link_path #(
   lane_aligner #(
     .LANES (LANES)
   ) u_aligner (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .head_valid   (head_valid),
-    .head_os      (head_os),
-    .head_skp_end (head_skp_end),
-    .head_sds     (head_sds),
-    .available    (available),
-    .level        (level),
-    .lock         (link_lane_lock),
-    .rx_reset     (lane_rx_reset),
-    .consume      (consume),
-    .pop_allowed  (pop_allowed),
-    .take_data    (take_data),
-    .first_data   (first_data),
-    .first_sds    (first_sds),
-    .first_locked (first_locked),
-    .align_change (align_change),
-    .align_error  (align_error)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .head_valid    (head_valid),
+    .head_os       (head_os),
+    .head_os_start (head_os_start),
+    .head_skp_end  (head_skp_end),
+    .head_sds      (head_sds),
+    .available     (available),
+    .level         (level),
+    .lock          (link_lane_lock),
+    .rx_reset      (lane_rx_reset),
+    .consume       (consume),
+    .pop_allowed   (pop_allowed),
+    .take_data     (take_data),
+    .first_data    (first_data),
+    .first_sds     (first_sds),
+    .first_locked  (first_locked),
+    .align_change  (align_change),
+    .align_error   (align_error)
   );
 
   // Frame the flits and check their CRC

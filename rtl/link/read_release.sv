@@ -30,7 +30,15 @@ module read_release (
   // Release verified reads, and those of a flit that passes now
   assign rmsg_valid = (head != verified) | ((head != tail) & commit);
 
-  assign message = entries[head[INDEX_BITS-1:0]];
+  // Select the head entry with an AND-OR of decoded pointers, which
+  // synthesizes to fewer cells than an indexed multiplexer.
+  always_comb begin
+    message = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      message = message | (entries[index] & {68{head[INDEX_BITS-1:0] == INDEX_BITS'(index)}});
+    end
+  end
+
   assign rmsg_data = {57'd0, message[67:1], 3'b001, message[0]};
 
   // Move the pointers

@@ -31,13 +31,21 @@ module bank_array (
     store_held <= store_data;
   end
 
+  // Select each bank's write data with two enables rather than a
+  // multiplexer, which maps to one gate a bit.
   for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic         store_select;
+    logic [255:0] write_data;
+
+    assign store_select = bank_write[b] & ~bank_fill[b];
+    assign write_data = ({256{bank_fill[b]}} & fill_data) | ({256{store_select}} & store_held);
+
     sram_256x256 u_sram (
       .clk          (clk),
       .chip_enable  (bank_enable[b]),
       .write_enable (bank_write[b]),
       .address      (bank_address[b]),
-      .write_data   (bank_fill[b] ? fill_data : store_held),
+      .write_data   (write_data),
       .read_data    (bank_data[b])
     );
   end

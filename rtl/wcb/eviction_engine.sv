@@ -176,13 +176,18 @@ module eviction_engine (
   end
 
   // No FILL leaves while a FLUSH or WRITE beat of its page waits east. Its
-  // missing mask can only shrink while it waits, as stores land.
+  // missing mask can only shrink while it waits, as stores land, and a FILL
+  // whose mask has emptied is not sent at all.
+  logic complete;
+
+  assign complete = &victim_present;
   assign filling = engine_state == ENGINE_FILLING;
-  assign fillreq_valid = filling & ~fill_sent & ~(fw_pending & (fw_page == victim_page)) & ~lookup_borrow;
+  assign fillreq_valid = filling & ~fill_sent & ~complete & ~(fw_pending & (fw_page == victim_page)) & ~lookup_borrow;
   assign fillreq_data = {12'd0, ~victim_present, victim_page, filling_gen, victim, KIND_FILL};
 
-  // A line streams once every sector is present and its FILL has left.
-  assign evict_stream = filling & fill_sent & &victim_present & ~lookup_borrow;
+  // A line streams once every sector is present and its FILL, if one was
+  // needed, has left.
+  assign evict_stream = filling & complete & ~lookup_borrow;
 
   // stream 128 beats after two cycles, so that the last store merged before
   // the change has written both halves

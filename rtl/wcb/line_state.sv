@@ -51,40 +51,41 @@ module line_state (
   localparam logic [1:0] STATE_FILLING = 2'd1;
   localparam logic [1:0] STATE_STREAMING = 2'd2;
 
-  // One sector decode serves stores and partial writes, which never meet in
-  // a cycle. A free, and the reset, clear the whole mask instead, so the
-  // eviction engine frees no line in a cycle with an update.
+  // One sector decode serves every line, since only the line being updated
+  // is clocked. Stores and partial writes never meet in a cycle, and a free,
+  // like the reset, clears the whole mask, so the eviction engine frees no
+  // line in a cycle with an update.
   logic        mask_all;
   logic [5:0]  update_sector;
-  logic [63:0] update_mask;
+  logic [63:0] update_keep;
+  logic [63:0] update_set;
 
   assign mask_all = ~rst_n | evict_free;
   assign update_sector = store_update ? store_sector : clear_sector;
 
   always_comb begin
     for (int sector = 0; sector < 64; sector++) begin
-      update_mask[sector] = mask_all | (update_sector == 6'(sector));
+      update_keep[sector] = ~mask_all & (update_sector != 6'(sector));
+      update_set[sector] = rst_n & store_update & (update_sector == 6'(sector));
     end
   end
 
-  // timestamps for the idle and age checks
+  // Count cycles for the idle check in the low 17 bits and 64-cycle units
+  // for the age check in the high 17.
+  logic [22:0] time_count;
   logic [16:0] now;
-  logic [5:0]  prescale;
   logic [16:0] now_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now <= '0;
-      prescale <= '0;
-      now_age <= '0;
+      time_count <= '0;
     end else begin
-      now <= now + 17'd1;
-      prescale <= prescale + 6'd1;
-      if (prescale == 6'd63) begin
-        now_age <= now_age + 17'd1;
-      end
+      time_count <= time_count + 23'd1;
     end
   end
+
+  assign now = time_count[16:0];
+  assign now_age = time_count[22:6];
 
   logic [15:0][16:0] idle_stamp;
   logic [15:0][16:0] age_stamp;
@@ -145,11 +146,7 @@ module line_state (
     );
 
     always_ff @(posedge mask_clk) begin
-      for (int sector = 0; sector < 64; sector++) begin
-        if (update_mask[sector]) begin
-          dirty[sector] <= store_here & rst_n;
-        end
-      end
+      dirty <= (dirty & update_keep) | update_set;
     end
 
     // tag and birth time, loaded at allocation
@@ -184,11 +181,10 @@ module line_state (
     assign age_stamp[l] = born;
   end
 
-  // The line being evicted keeps its fill progress. Every other valid line
-  // is present exactly where it is dirty.
+  // The line being evicted keeps its fill progress, which is all ones once it
+  // streams. Every other valid line is present exactly where it is dirty.
   logic [3:0]  victim;
-  logic        victim_filling;
-  logic        victim_streaming;
+  logic [15:0] victim_select;
   logic [63:0] filled;
   logic [63:0] fill_mask;
 
@@ -199,24 +195,23 @@ module line_state (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      victim_filling <= 1'b0;
-      victim_streaming <= 1'b0;
-    end else if (evict_start) begin
-      victim_filling <= evict_fill;
-      victim_streaming <= ~evict_fill;
-    end else if (evict_stream) begin
-      victim_filling <= 1'b0;
-      victim_streaming <= 1'b1;
-    end else if (evict_free) begin
-      victim_streaming <= 1'b0;
+    for (int line = 0; line < 16; line++) begin
+      if (!rst_n) begin
+        victim_select[line] <= 1'b0;
+      end else if (evict_start) begin
+        victim_select[line] <= evict_line == 4'(line);
+      end else if (evict_free) begin
+        victim_select[line] <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (evict_start) begin
       victim <= evict_line;
-      filled <= '0;
+      filled <= {64{~evict_fill}};
+    end else if (evict_stream) begin
+      filled <= '1;
     end else if (fill_present) begin
       filled <= filled | fill_mask;
     end
@@ -224,13 +219,7 @@ module line_state (
 
   always_comb begin
     for (int line = 0; line < 16; line++) begin
-      if (victim == 4'(line) && victim_streaming) begin
-        ls_present[line] = '1;
-      end else if (victim == 4'(line) && victim_filling) begin
-        ls_present[line] = ls_dirty[line] | filled;
-      end else begin
-        ls_present[line] = ls_dirty[line];
-      end
+      ls_present[line] = ls_dirty[line] | ({64{victim_select[line]}} & filled);
     end
   end
 
@@ -252,14 +241,7 @@ module line_state (
   logic [16:0] idle_time;
   logic [16:0] age_time;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scan <= '0;
-    end else begin
-      scan <= scan + 4'd1;
-    end
-  end
-
+  assign scan = time_count[3:0];
   assign idle_time = now - idle_stamp[scan];
   assign age_time = now_age - age_stamp[scan];
 

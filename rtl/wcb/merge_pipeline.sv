@@ -318,6 +318,7 @@ module merge_pipeline (
   logic           header_sent;
   logic [2:0]     fw_count;
   logic           partial_clk;
+  logic           partial_start;
 
   assign partial_active = m1_valid & ~m1_store;
   assign partial_busy = partial_active;
@@ -334,6 +335,7 @@ module merge_pipeline (
   assign lookup_line = partial_line;
   assign lookup_sector = sector;
   assign sector_dirty = partial_hit & lookup_dirty;
+  assign partial_start = (partial_state == PARTIAL_CHECK) & partial_active & ~partial_wait & ~fill_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,7 +343,7 @@ module merge_pipeline (
     end else begin
       case (partial_state)
         PARTIAL_CHECK: begin
-          if (partial_active && !partial_wait && !fill_pending) begin
+          if (partial_start) begin
             partial_state <= PARTIAL_LOOKUP;
           end
         end
@@ -389,12 +391,13 @@ module merge_pipeline (
   end
 
   // Keep the line found by the check, and the sector state that the WRITE
-  // message reports.
+  // message reports. They are loaded only as a partial write leaves the
+  // check, because the page must stay while its FLUSH and WRITE beats wait.
   logic check_clk;
 
   clock_gate check_gate (
     .clk         (clk),
-    .enable      (partial_state == PARTIAL_CHECK),
+    .enable      (partial_start),
     .test_enable (scan_en),
     .gated_clk   (check_clk)
   );

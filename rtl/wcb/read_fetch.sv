@@ -15,6 +15,7 @@ module read_fetch (
   input  logic [1:0]             fetch_set,
   input  logic [5:0]             fetch_sector,
   input  logic [11:0]            fetch_tag,
+  output logic                   fetch_done,
 
   output logic [3:0]             page_line,
   input  logic [39:0]            page,
@@ -167,6 +168,15 @@ module read_fetch (
     end else if (read_grant) begin
       active <= ~active_half;
       active_half <= ~active_half;
+    end
+  end
+
+  // release the request credit once half 1 is read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_done <= 1'b0;
+    end else begin
+      fetch_done <= fetch_end;
     end
   end
 

@@ -28,7 +28,8 @@ module request_arbiter (
   output logic [3:0]   fetch_line,
   output logic [5:0]   fetch_sector,
   output logic [11:0]  fetch_tag,
-  output logic [39:0]  fetch_page
+  output logic [39:0]  fetch_page,
+  input  logic         fetch_done
 );
 
   localparam logic [3:0] KIND_READ = 4'd2;
@@ -128,20 +129,32 @@ module request_arbiter (
   end
 
   // return request credits
-  logic accept;
-  logic accept_request;
-  logic accept_dirty_read;
+  // A dirty READ's credit waits for its fetch, so that the remote's credits
+  // also bound the hold table. A credit that meets another in one cycle
+  // waits in the owed count.
+  logic       accept;
+  logic       accept_request;
+  logic       accept_dirty_read;
+  logic       credit_now;
+  logic [4:0] credits_owed;
 
   assign accept = req_valid & req_ready;
-  assign accept_request = accept & (req_data[3:1] == 3'b001);
   assign accept_dirty_read = accept & (req_data[3:0] == KIND_READ) & req_data[69];
+  assign accept_request = accept & (req_data[3:1] == 3'b001) & ~accept_dirty_read;
+  assign credit_now = accept_request | fetch_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_req_credit <= 1'b0;
+      credits_owed <= '0;
       fetch_valid <= 1'b0;
     end else begin
-      link_req_credit <= accept_request;
+      link_req_credit <= credit_now | (credits_owed != '0);
+      if (accept_request && fetch_done) begin
+        credits_owed <= credits_owed + 5'd1;
+      end else if (!credit_now && credits_owed != '0) begin
+        credits_owed <= credits_owed - 5'd1;
+      end
       fetch_valid <= accept_dirty_read;
     end
   end
@@ -169,6 +182,7 @@ module request_arbiter (
       assert (!(rmsg_valid && (rmsg_data[127:71] != '0 || rmsg_data[3:1] != 3'b001)));
       assert (!(fillreq_valid && fillreq_data[127:116] != '0));
       assert (!(wthdr_valid && wthdr_data[127:71] != '0));
+      assert (credits_owed <= 5'd16);
     end
   end
 

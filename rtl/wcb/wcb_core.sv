@@ -48,6 +48,7 @@ module wcb_core (
   input  logic [5:0]             fetch_sector,
   input  logic [11:0]            fetch_tag,
   input  logic [39:0]            fetch_page,
+  output logic                   fetch_done,
 
   input  logic [1:0]             hold_valid,
   input  logic [1:0][3:0]        hold_line,
@@ -186,6 +187,7 @@ module wcb_core (
     .fetch_set         (fetch_line[3:2]),
     .fetch_sector      (fetch_sector),
     .fetch_tag         (fetch_tag),
+    .fetch_done        (fetch_done),
     .page_line         (fetch_page_line),
     .page              (page),
     .page_busy         (page_busy),
