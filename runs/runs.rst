@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow at the commit named, with the SRAM views of
+the kit (typical only, so SRAM timing is an estimate). Slack is setup at SS
+with 5% OCV and the specification's uncertainty, with ideal clocks before the
+clock tree. Hold, overflow and DRC are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - 01
+     - working tree between 2f05808 and 6181530
+     - rx_lane
+     - placement
+     - +44.3 (core_clk), +296.4 (rx_clk)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,214
+     - 2,006
+   * - 01
+     - working tree between 2f05808 and 6181530
+     - cxl_rx_wcb
+     - placement
+     - -2.4 (core_clk)
+     - -4.4
+     - not run
+     - not run
+     - not run
+     - 68,906
+     - 10,121
+   * - 02
+     - 4cd24d0
+     - rx_lane
+     - placement
+     - +44.3 (core_clk), +296.4 (rx_clk)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,214
+     - 2,006
+   * - 02
+     - 4cd24d0
+     - cxl_rx_wcb
+     - placement
+     - -4.0 (core_clk)
+     - -18.9
+     - not run
+     - not run
+     - not run
+     - 63,845
+     - 9,842
+
+The records below give the cause and the fix of each run that decided
+something.
+
+* First synthesis and the elastic buffer depth
+* Placement of both levels
