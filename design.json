@@ -147,7 +147,8 @@
       "+test=core_reset",
       "+test=ordering",
       "+test=partial",
-      "+test=holds"
+      "+test=holds",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -106,7 +106,8 @@
       "+test=core_reset",
       "+test=ordering",
       "+test=partial",
-      "+test=holds"
+      "+test=holds",
+      "+test=model_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -452,6 +452,7 @@ module cxl_rx_wcb (
   logic [11:0]   fetch_tag;
   logic [39:0]   fetch_page;
   logic          fetch_done;
+  logic          fill_accepted;
 
   request_arbiter u_request_arbiter (
     .clk             (core_clk_root),
@@ -462,6 +463,7 @@ module cxl_rx_wcb (
     .req_data        (req_data),
     .fillreq_valid   (fillreq_valid),
     .fillreq_ready   (fillreq_ready),
+    .fill_accepted   (fill_accepted),
     .fillreq_data    (fillreq_data),
     .rmsg_valid      (rmsg_valid),
     .rmsg_data       (rmsg_data),
@@ -522,6 +524,7 @@ module cxl_rx_wcb (
     .sb_pop            (sb_pop),
     .fillreq_valid     (fillreq_valid),
     .fillreq_ready     (fillreq_ready),
+    .fill_accepted     (fill_accepted),
     .fillreq_data      (fillreq_data),
     .wthdr_valid       (wthdr_valid),
     .wthdr_ready       (wthdr_ready),

@@ -574,6 +574,7 @@ module cxl_rx_wcb_tb;
       "ordering": test_ordering();
       "partial": test_partial();
       "holds": test_holds();
+      "model_cases": test_model_cases();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -769,6 +770,15 @@ module cxl_rx_wcb_tb;
              transmitter.latency_count, transmitter.latency_split_count, transmitter.latency_min_crc,
              transmitter.latency_max_crc);
     $display("FIGURE read_latency_max %0d", transmitter.latency_max);
+
+    // Count every read from the CRC word with the same conversion: the edge that
+    // loads the READ into req_* less the first core edge after the slowest lane's
+    // PIPE word that ends the CRC, less the 21-edge lane delay. The figure covers
+    // every read, split or not, and includes the cycles that word spends in the
+    // elastic buffer above its working level and in the deskew FIFO while the
+    // lanes wait for each other, which the specification's count from the pop
+    // leaves out.
+    $display("FIGURE read_latency_crc_max %0d", transmitter.latency_max_crc);
     if (transmitter.latency_count < 150) model.fail($sformatf("only %0d reads measured", transmitter.latency_count));
     if (transmitter.latency_failures > 0)
       model.fail($sformatf("%0d reads left more than 9 cycles after their last word", transmitter.latency_failures));
@@ -1154,6 +1164,515 @@ module cxl_rx_wcb_tb;
     wait_quiet();
 
     random_traffic(2000, 8, 40, 0, 5);
+  endtask
+
+  // East-side acceptances in order, a beat ahead of a message of the same cycle
+  localparam int EAST_REQUEST = 4;
+
+  typedef struct {
+    longint cycle;
+    int what;
+    logic [39:0] page;
+    logic [6:0] beat;
+    logic [11:0] tag;
+    logic [127:0] request;
+    logic [255:0] data;
+  } east_event_t;
+
+  east_event_t east_log [$];
+  bit east_logging = 0;
+  string case_name = "";
+
+  always @(posedge core_clk) begin
+    east_event_t item;
+    if (east_logging) begin
+      if (evict_valid && evict_ready) begin
+        item.cycle = cycle;
+        item.what = int'(evict_kind);
+        item.page = evict_page;
+        item.beat = evict_beat;
+        item.tag = evict_tag;
+        item.request = '0;
+        item.data = evict_data;
+        east_log.push_back(item);
+      end
+      if (req_valid && req_ready) begin
+        item.cycle = cycle;
+        item.what = EAST_REQUEST;
+        item.page = (req_data[3:0] == REQ_FILL) ? req_data[51:12] : req_data[61:22];
+        item.beat = '0;
+        item.tag = req_data[15:4];
+        item.request = req_data;
+        item.data = '0;
+        east_log.push_back(item);
+      end
+    end
+  end
+
+  function automatic void start_case(string name);
+    case_name = name;
+    east_log.delete();
+    east_logging = 1;
+    $display("%0t: case %s", $realtime, name);
+  endfunction
+
+  function automatic void case_fail(string text);
+    model.fail($sformatf("%s: %s", case_name, text));
+  endfunction
+
+  // First message of a kind for a page, by tag unless it is a FILL
+  function automatic int find_request(logic [3:0] kind, logic [39:0] page, logic [11:0] tag);
+    foreach (east_log[i]) begin
+      if (east_log[i].what == EAST_REQUEST && east_log[i].request[3:0] == kind && east_log[i].page == page
+          && (kind == REQ_FILL || east_log[i].tag == tag))
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // First beat of a kind, page and beat number
+  function automatic int find_beat(logic [1:0] kind, logic [39:0] page, int beat_number);
+    foreach (east_log[i]) begin
+      if (east_log[i].what == int'(kind) && east_log[i].page == page && east_log[i].beat == 7'(beat_number))
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Both halves of a READ pair, or of a sector in the last LINE stream of a page
+  function automatic bit sector_data(logic [1:0] kind, logic [39:0] page, int sector, logic [11:0] tag,
+                                     output logic [511:0] data);
+    int low;
+    int high;
+    low = -1;
+    high = -1;
+    foreach (east_log[i]) begin
+      if (east_log[i].what == int'(kind) && east_log[i].page == page && east_log[i].beat[6:1] == 6'(sector)
+          && (kind != EVICT_READ || east_log[i].tag == tag)) begin
+        if (east_log[i].beat[0]) high = i;
+        else low = i;
+      end
+    end
+    data = '0;
+    if (low < 0 || high < 0) return 0;
+    data = {east_log[high].data, east_log[low].data};
+    return 1;
+  endfunction
+
+  function automatic int count_kind(int what);
+    int count;
+    count = 0;
+    foreach (east_log[i]) begin
+      if (east_log[i].what == what) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_line_end(logic [39:0] page, int limit);
+    longint start;
+    start = cycle;
+    while (find_beat(EVICT_LINE, page, 127) < 0 && cycle - start < limit) @(posedge core_clk);
+    if (find_beat(EVICT_LINE, page, 127) < 0) case_fail($sformatf("page %010h not streamed in %0d cycles", page, limit));
+  endtask
+
+  // A READ that met a partial write's FLUSH gets the store's data
+  task automatic case_partial_flush_then_read();
+    logic [39:0] page;
+    logic [511:0] data;
+    logic [511:0] partial_data;
+    logic [63:0] enables;
+    logic [511:0] returned;
+    logic [11:0] read_tag;
+    int read_index;
+    int flush_index;
+
+    start_case("partial_flush_then_read");
+    page = page_number(0, 800);
+    data = random_data();
+    send(OP_STORE, page, 5, data, '0);
+    store(page, 6);
+    wait_quiet();
+
+    // Hold the FLUSH beats while the read looks up the sector
+    flash.hold_evict = 1;
+    partial_data = random_data();
+    enables = {$urandom, $urandom};
+    send(OP_PARTIAL, page, 5, partial_data, enables);
+    read_tag = next_tag;
+    read(page, 5);
+    wait_sent();
+    cycles(300);
+    flash.hold_evict = 0;
+    wait_quiet();
+
+    // Check the READ against the store and the merged data
+    read_index = find_request(REQ_READ, page, read_tag);
+    flush_index = find_beat(EVICT_FLUSH, page, 11);
+    if (read_index < 0) begin
+      case_fail("no READ message");
+    end else if (east_log[read_index].request[69]) begin
+      if (!sector_data(EVICT_READ, page, 5, read_tag, returned)) case_fail("dirty READ without its two beats");
+      else if (returned != data && returned != merge_bytes(data, partial_data, enables))
+        case_fail("READ data is neither the store's nor the merged data");
+      else $display("READ dirty, returns the %s data", returned == data ? "store's" : "merged");
+    end else if (flush_index < 0 || flush_index > read_index) begin
+      case_fail("clean READ accepted east before the FLUSH of its sector");
+    end
+    flush_all();
+  endtask
+
+  // FLUSH, WRITE, then the FILL and the LINE beats of a page
+  task automatic case_partial_flush_with_eviction();
+    logic [39:0] page;
+    int flush_index;
+    int write_index;
+    int fill_index;
+    int line_index;
+
+    start_case("partial_flush_with_eviction");
+    page = page_number(1, 810);
+    store(page, 9);
+    store(page, 10);
+    wait_quiet();
+
+    // Request the flush while the partial write waits for its FLUSH
+    flash.hold_evict = 1;
+    partial(page, 9);
+    wait_sent();
+    cycles(100);
+    ahb.write(REG_CONTROL, 32'd1);
+    cycles(200);
+    if (find_request(REQ_FILL, page, '0) >= 0) case_fail("FILL sent while the FLUSH beats wait");
+    flash.hold_evict = 0;
+    flush_all();
+
+    // Check the order of acceptance
+    flush_index = find_beat(EVICT_FLUSH, page, 19);
+    write_index = find_beat(EVICT_WRITE, page, 18);
+    fill_index = find_request(REQ_FILL, page, '0);
+    line_index = find_beat(EVICT_LINE, page, 0);
+    $display("east order: FLUSH %0d, WRITE %0d, FILL %0d, LINE %0d", flush_index, write_index, fill_index, line_index);
+    if (flush_index < 0 || write_index < 0 || fill_index < 0 || line_index < 0)
+      case_fail("FLUSH, WRITE, FILL or LINE missing");
+    else if (!(flush_index < write_index && write_index < fill_index && fill_index < line_index))
+      case_fail("east order is not FLUSH, WRITE, FILL, LINE");
+    else if (!east_log[fill_index].request[52 + 9] || east_log[fill_index].request[52 + 10])
+      case_fail($sformatf("FILL mask %016h lacks the written sector or holds the dirty one",
+                          east_log[fill_index].request[115:52]));
+  endtask
+
+  // A dirty READ keeps its data against a later partial write and a flush
+  task automatic case_dirty_read_then_partial_fill();
+    logic [39:0] page;
+    logic [511:0] data;
+    logic [511:0] returned;
+    logic [11:0] read_tag;
+    int read_index;
+
+    start_case("dirty_read_then_partial_fill");
+    page = page_number(2, 820);
+    data = random_data();
+    send(OP_STORE, page, 12, data, '0);
+    store(page, 13);
+    wait_quiet();
+
+    // Hold the READ on req_* behind a partial write and a flush
+    flash.hold_req = 1;
+    read_tag = next_tag;
+    read(page, 12);
+    partial(page, 12);
+    wait_sent();
+    cycles(50);
+    ahb.write(REG_CONTROL, 32'd1);
+    cycles(300);
+    flash.hold_req = 0;
+    flush_all();
+
+    // Check the READ data
+    read_index = find_request(REQ_READ, page, read_tag);
+    if (read_index < 0) case_fail("no READ message");
+    else if (!east_log[read_index].request[69]) case_fail("READ of a dirty sector reports it clean");
+    else if (!sector_data(EVICT_READ, page, 12, read_tag, returned)) case_fail("dirty READ without its two beats");
+    else if (returned != data) case_fail("READ data is not the store's");
+  endtask
+
+  // Dirty READs hold their request credits while evict_* stalls
+  task automatic case_dirty_reads_evict_stalled();
+    logic [39:0] page;
+    int returns_before;
+    int accepted;
+    int returned;
+
+    start_case("dirty_reads_evict_stalled");
+    page = page_number(3, 830);
+    for (int sector = 0; sector < 20; sector++) store(page, sector);
+    wait_quiet();
+
+    // Send twenty dirty reads with evict_ready low
+    flash.hold_evict = 1;
+    returns_before = request_credit_returns;
+    for (int sector = 0; sector < 20; sector++) read(page, sector);
+    cycles(600);
+    accepted = count_kind(EAST_REQUEST);
+    returned = request_credit_returns - returns_before;
+    $display("evict_* stalled: %0d dirty READs accepted, %0d credits returned, %0d reads wait for a credit",
+             accepted, returned, transmitter.pending.size());
+    if (accepted == 0 || returned >= accepted) case_fail("dirty READs returned their credits while evict_* stalls");
+
+    // Release and count the credits back
+    flash.hold_evict = 0;
+    wait_quiet();
+    if (transmitter.request_credits != 16) case_fail($sformatf("request credits end at %0d", transmitter.request_credits));
+    if (count_kind(EVICT_READ) != 40) case_fail($sformatf("%0d READ beats for 20 dirty reads", count_kind(EVICT_READ)));
+    flush_all();
+  endtask
+
+  // A clean READ behind a later store's LINE stream may return either data
+  task automatic case_read_clean_then_store_evict();
+    logic [39:0] page;
+    logic [511:0] data;
+    logic [511:0] streamed;
+    logic [11:0] read_tag;
+    int read_index;
+    int line_index;
+
+    start_case("read_clean_then_store_evict");
+    page = page_number(0, 840);
+    for (int sector = 0; sector < 64; sector++) begin
+      if (sector != 33) store(page, sector);
+    end
+    wait_quiet();
+
+    // Hold the READ while a store completes the line and it streams
+    flash.hold_req = 1;
+    read_tag = next_tag;
+    read(page, 33);
+    data = random_data();
+    send(OP_STORE, page, 33, data, '0);
+    wait_sent();
+    cycles(60);
+    ahb.write(REG_CONTROL, 32'd1);
+    wait_line_end(page, 3000);
+    flash.hold_req = 0;
+    flush_all();
+
+    // Check the READ's state and the stream
+    read_index = find_request(REQ_READ, page, read_tag);
+    line_index = find_beat(EVICT_LINE, page, 127);
+    if (read_index < 0) begin
+      case_fail("no READ message");
+    end else begin
+      if (!east_log[read_index].request[66] || east_log[read_index].request[69] || east_log[read_index].request[70])
+        case_fail($sformatf("READ of a clean sector reports hit %0d dirty %0d present %0d",
+                            east_log[read_index].request[66], east_log[read_index].request[69],
+                            east_log[read_index].request[70]));
+      if (line_index < 0 || line_index > read_index) case_fail("the LINE stream did not pass the waiting READ");
+    end
+    if (!sector_data(EVICT_LINE, page, 33, '0, streamed) || streamed != data)
+      case_fail("LINE stream lacks the store's data");
+  endtask
+
+  // A RESET_DONE owed from before a core reset opens nothing
+  task automatic case_core_reset_during_reset_wait();
+    logic [39:0] page;
+    logic [11:0] read_tag;
+    int stale_before;
+    longint start;
+
+    start_case("core_reset_during_reset_wait");
+    flash.late_reset_done = 1;
+    flash.reset_done_delay = 400;
+    core_reset(30.0);
+    while (!flash.reset_sent) @(posedge core_clk);
+    cycles(50);
+
+    // Reset again while RESET_DONE is owed, and keep the new RESET waiting
+    $display("%0t: second core reset with RESET_DONE owed", $realtime);
+    stale_before = flash.stale_reset_dones;
+    flash.hold_req = 1;
+    east_log.delete();
+    core_reset(30.0);
+    start = cycle;
+    while (flash.stale_reset_dones == stale_before && cycle - start < 1000) @(posedge core_clk);
+    if (flash.stale_reset_dones == stale_before) case_fail("the owed RESET_DONE was not taken before the new RESET");
+    cycles(20);
+
+    // Accept the RESET, answer it late, and send traffic meanwhile
+    flash.reset_done_delay = 1500;
+    flash.hold_req = 0;
+    while (!flash.reset_sent) @(posedge core_clk);
+    partial_credit_returns = 0;
+    request_credit_returns = 0;
+    flash.write_pairs = 0;
+    flash.reads_others_accepted = 0;
+    transmitter.bring_up();
+    page = page_number(1, 850);
+    for (int sector = 0; sector < 64; sector++) store(page, sector);
+    read_tag = next_tag;
+    read(page, 7);
+    wait_sent();
+    ahb.write(REG_CONTROL, 32'd1);
+    start = cycle;
+    while (!flash.east_open && cycle - start < 5000) @(posedge core_clk);
+    if (!flash.east_open) case_fail("RESET_DONE never answered");
+    $display("%0t: RESET_DONE taken, %0d items accepted east before it", $realtime, east_log.size());
+    if (east_log.size() != 1 || east_log[0].what != EAST_REQUEST || east_log[0].request != 128'd15)
+      case_fail("something other than one RESET left before RESET_DONE");
+    flash.late_reset_done = 0;
+    flash.reset_done_delay = 12;
+    flush_all();
+    if (find_request(REQ_READ, page, read_tag) < 0) case_fail("the READ sent while RESET_DONE was owed never left");
+  endtask
+
+  // A read of a streaming line's sector around its last beat
+  task automatic case_read_hold_at_stream_end();
+    logic [39:0] page;
+    logic [511:0] data;
+    logic [511:0] returned;
+    logic [11:0] read_tag;
+    int watch;
+    longint emitted;
+    int read_index;
+    int line_index;
+    int hits;
+    int misses;
+    int distance_low;
+    int distance_high;
+
+    start_case("read_hold_at_stream_end");
+    ahb.write(REG_IDLE_INTERVAL, 32'd40);
+    for (int i = 0; i < 3; i++) store(page_number(2, 860 + i), 20);
+    wait_quiet();
+    hits = 0;
+    misses = 0;
+    distance_low = 1000;
+    distance_high = -1000;
+    for (int offset = 24; offset <= 42; offset++) begin
+      east_log.delete();
+
+      // Fill a page of the full set, which streams after IDLE_INTERVAL
+      page = page_number(2, 870 + offset);
+      data = random_data();
+      for (int sector = 0; sector < 64; sector++) begin
+        if (sector == 20) send(OP_STORE, page, sector, data, '0);
+        else store(page, sector);
+      end
+      wait_sent();
+      flash.hold_line_page = page;
+      flash.hold_last_line_beat = 1;
+      while (!(evict_valid && evict_kind == EVICT_LINE && evict_page == page && evict_beat == 7'd127)) @(posedge core_clk);
+
+      // Queue a store that waits for a way, then the read
+      store(page_number(2, 900 + offset), 20);
+      read_tag = next_tag;
+      read(page, 20);
+      watch = -1;
+      while (watch < 0 || transmitter.watch_lanes[watch] != 8) begin
+        @(posedge core_clk);
+        foreach (transmitter.latency[i]) begin
+          if (transmitter.latency[i].tag == read_tag) watch = transmitter.latency[i].slot_watch;
+        end
+      end
+      emitted = transmitter.watch_cycle[watch];
+
+      // Release the last beat a set number of cycles after the read's slot
+      while (transmitter.core_cycle < emitted + offset) @(posedge core_clk);
+      flash.hold_last_line_beat = 0;
+      wait_quiet();
+      read_index = find_request(REQ_READ, page, read_tag);
+      line_index = find_beat(EVICT_LINE, page, 127);
+      if (read_index < 0 || line_index < 0) begin
+        case_fail("READ or last LINE beat missing");
+        continue;
+      end
+      if (east_log[read_index].cycle - east_log[line_index].cycle < distance_low)
+        distance_low = int'(east_log[read_index].cycle - east_log[line_index].cycle);
+      if (east_log[read_index].cycle - east_log[line_index].cycle > distance_high)
+        distance_high = int'(east_log[read_index].cycle - east_log[line_index].cycle);
+      $display("release %0d cycles after the read's slot: READ %0d cycles after the last LINE beat, hit %0d",
+               offset, east_log[read_index].cycle - east_log[line_index].cycle, east_log[read_index].request[66]);
+      if (east_log[read_index].request[66]) begin
+        hits++;
+        if (!east_log[read_index].request[69]) case_fail("READ hits the streaming line but reports its sector clean");
+        else if (!sector_data(EVICT_READ, page, 20, read_tag, returned)) case_fail("dirty READ without its two beats");
+        else if (returned != data) case_fail($sformatf("READ data released %0d cycles after the slot is not the line's", offset));
+      end else begin
+        misses++;
+        if (read_index < line_index) case_fail("READ misses before the line's last beat was accepted");
+      end
+    end
+    $display("READ after the last LINE beat by %0d to %0d cycles: %0d hits, %0d misses", distance_low, distance_high,
+             hits, misses);
+    if (hits == 0 || misses == 0) case_fail("the releases did not fall on both sides of the lookup");
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    flush_all();
+  endtask
+
+  // Stores that complete a FILLING line before its FILL leaves
+  task automatic case_stores_complete_filling_line();
+    logic [39:0] page;
+    logic [511:0] first_data;
+    logic [511:0] second_data;
+    logic [511:0] streamed;
+    int fill_index;
+    int line_index;
+    int beats_before;
+    longint release_cycle;
+
+    start_case("stores_complete_filling_line");
+    page = page_number(3, 940);
+    for (int sector = 0; sector < 64; sector++) begin
+      if (sector != 17 && sector != 41) store(page, sector);
+    end
+    wait_quiet();
+
+    // Flush with req_ready low, then store the two missing sectors
+    flash.hold_req = 1;
+    ahb.write(REG_CONTROL, 32'd1);
+    cycles(50);
+    first_data = random_data();
+    second_data = random_data();
+    send(OP_STORE, page, 17, first_data, '0);
+    send(OP_STORE, page, 41, second_data, '0);
+    wait_sent();
+    cycles(200);
+    if (find_beat(EVICT_LINE, page, 0) >= 0) case_fail("line streams before its FILL is accepted");
+    beats_before = flash.fill_beats_sent;
+    release_cycle = cycle;
+    flash.hold_req = 0;
+    flush_all();
+
+    // Check the FILL, its dropped beats and the stream
+    fill_index = find_request(REQ_FILL, page, '0);
+    line_index = find_beat(EVICT_LINE, page, 0);
+    if (fill_index < 0 || line_index < 0) begin
+      case_fail("FILL or LINE stream missing");
+    end else begin
+      $display("FILL accepted in cycle %0d, LINE beat 0 in cycle %0d, req_ready held until cycle %0d",
+               east_log[fill_index].cycle, east_log[line_index].cycle, release_cycle);
+      if (east_log[fill_index].request[115:52] != ((64'd1 << 17) | (64'd1 << 41)))
+        case_fail($sformatf("FILL mask %016h", east_log[fill_index].request[115:52]));
+      if (line_index < fill_index) case_fail("LINE stream accepted before the FILL");
+    end
+    if (flash.fill_beats_sent - beats_before != 4)
+      case_fail($sformatf("%0d fill beats taken for two sectors", flash.fill_beats_sent - beats_before));
+    if (!sector_data(EVICT_LINE, page, 17, '0, streamed) || streamed != first_data)
+      case_fail("LINE sector 17 is not the store's data");
+    if (!sector_data(EVICT_LINE, page, 41, '0, streamed) || streamed != second_data)
+      case_fail("LINE sector 41 is not the store's data");
+  endtask
+
+  task automatic test_model_cases();
+    case_partial_flush_then_read();
+    case_partial_flush_with_eviction();
+    case_dirty_read_then_partial_fill();
+    case_dirty_reads_evict_stalled();
+    case_read_clean_then_store_evict();
+    case_core_reset_during_reset_wait();
+    case_read_hold_at_stream_end();
+    case_stores_complete_filling_line();
+    east_logging = 0;
+    east_log.delete();
   endtask
 
 endmodule

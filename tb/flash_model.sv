@@ -55,7 +55,10 @@ module flash_model
   bit hold_req = 0;
   bit hold_evict = 0;
   bit hold_fill = 0;
+  bit hold_last_line_beat = 0;
+  logic [39:0] hold_line_page = '0;
   int reset_done_delay = 12;
+  bit late_reset_done = 0;
 
   // In-order buffer, as two queues that drain in acceptance order
   logic [127:0] request_buffer [$];
@@ -67,6 +70,8 @@ module flash_model
   fill_t fill_queue [$];
   bit presented_from_queue = 0;
   int reset_done_countdown = -1;
+  int reset_done_epoch = -1;
+  int reset_epoch = 0;
 
   // Open transfers
   logic [511:0] line_data [64];
@@ -114,11 +119,20 @@ module flash_model
   int requests_accepted = 0;
   int reads_others_accepted = 0;
   int reset_dones_sent = 0;
+  int stale_reset_dones = 0;
   int stale_fill_beats = 0;
 
   function automatic void fail(string text);
     model.fail(text);
   endfunction
+
+  // Stop one page's line stream at its last beat while a test holds it there,
+  // which needs a ready that looks at the beat offered
+  logic evict_ready_next;
+
+  assign evict_ready = evict_ready_next
+                       && !(hold_last_line_beat && evict_valid && evict_kind == EVICT_LINE && evict_beat == 7'd127
+                            && evict_page == hold_line_page);
 
   function automatic beat_t current_beat();
     beat_t beat;
@@ -141,7 +155,7 @@ module flash_model
     fill_sector = 0;
     fill_half = 0;
     fill_data = '0;
-    evict_ready = 0;
+    evict_ready_next = 0;
     req_ready = 0;
     for (int i = 0; i < 4; i++) pair_open[i] = 0;
   end
@@ -262,6 +276,7 @@ module flash_model
         for (int i = 0; i < 4; i++) pair_open[i] = 0;
         model.rebase();
         reset_done_countdown = reset_done_delay;
+        reset_done_epoch = reset_epoch;
       end
       default: fail($sformatf("request of unknown kind %0d: %032h", kind, request));
     endcase
@@ -342,7 +357,8 @@ module flash_model
       east_open = 0;
       fill_open = 0;
       stream_open = 0;
-      reset_done_countdown = -1;
+      reset_epoch++;
+      if (!late_reset_done) reset_done_countdown = -1;
     end
     if (edges_since_fall >= 4 && (!risen_since_fall || edges_since_rise <= 4)) begin
       if (fill_ready) fail("fill_ready high during core reset");
@@ -394,9 +410,11 @@ module flash_model
 
     // Drive the fill port
     if (fill_valid && fill_ready) begin
-      if (fill_kind) begin
+      if (fill_kind && reset_sent && reset_done_epoch == reset_epoch) begin
         east_open = 1;
         reset_dones_sent++;
+      end else if (fill_kind) begin
+        stale_reset_dones++;
       end else begin
         fill_beats_sent++;
         if (!east_open) stale_fill_beats++;
@@ -442,8 +460,8 @@ module flash_model
     // before the first core reset has acted on flip-flops that start at random values
     req_ready <= reset_released && !hold_req && request_buffer.size() < buffer_depth
                  && (req_ready_percent >= 100 || $urandom_range(99) < req_ready_percent);
-    evict_ready <= reset_released && !hold_evict && evict_buffer.size() < buffer_depth
-                   && (evict_ready_percent >= 100 || $urandom_range(99) < evict_ready_percent);
+    evict_ready_next <= reset_released && !hold_evict && evict_buffer.size() < buffer_depth
+                        && (evict_ready_percent >= 100 || $urandom_range(99) < evict_ready_percent);
   end
 
   function automatic bit drained();

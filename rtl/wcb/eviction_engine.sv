@@ -37,6 +37,7 @@ module eviction_engine (
   output logic [3:0]             filling_gen,
   output logic                   fillreq_valid,
   input  logic                   fillreq_ready,
+  input  logic                   fill_accepted,
   output logic [127:0]           fillreq_data,
 
   output logic                   stream_valid,
@@ -156,6 +157,7 @@ module eviction_engine (
 
   // FILL request with a new generation
   logic        fill_sent;
+  logic        fill_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,8 +188,8 @@ module eviction_engine (
   assign fillreq_data = {12'd0, ~victim_present, victim_page, filling_gen, victim, KIND_FILL};
 
   // A line streams once every sector is present and its FILL, if one was
-  // needed, has left.
-  assign evict_stream = filling & complete & ~lookup_borrow;
+  // handed to the request arbiter, has been accepted east.
+  assign evict_stream = filling & complete & (~fill_sent | fill_taken) & ~lookup_borrow;
 
   // stream 128 beats after two cycles, so that the last store merged before
   // the change has written both halves
@@ -208,6 +210,7 @@ module eviction_engine (
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
       fill_sent <= 1'b0;
+      fill_taken <= 1'b0;
       wait_count <= '0;
       beat <= '0;
     end else begin
@@ -216,12 +219,16 @@ module eviction_engine (
           if (evict_start) begin
             engine_state <= evict_fill ? ENGINE_FILLING : ENGINE_WAIT;
             fill_sent <= 1'b0;
+            fill_taken <= 1'b0;
             wait_count <= 2'd2;
           end
         end
         ENGINE_FILLING: begin
           if (fillreq_valid && fillreq_ready) begin
             fill_sent <= 1'b1;
+          end
+          if (fill_accepted) begin
+            fill_taken <= 1'b1;
           end
           if (evict_stream) begin
             engine_state <= ENGINE_WAIT;

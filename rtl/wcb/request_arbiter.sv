@@ -10,6 +10,7 @@ module request_arbiter (
 
   input  logic         fillreq_valid,
   output logic         fillreq_ready,
+  output logic         fill_accepted,
   input  logic [127:0] fillreq_data,
 
   input  logic         rmsg_valid,
@@ -125,6 +126,23 @@ module request_arbiter (
       req_valid <= 1'b0;
     end else if (load) begin
       req_valid <= pick_any;
+    end
+  end
+
+  // report a FILL accepted east
+  // The line must not stream before then, because a FILL held here behind a
+  // low req_ready would reach the east side after the line's beats.
+  logic holding_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holding_fill <= 1'b0;
+      fill_accepted <= 1'b0;
+    end else begin
+      if (load) begin
+        holding_fill <= pick_fill;
+      end
+      fill_accepted <= req_valid & req_ready & holding_fill;
     end
   end
 

@@ -37,6 +37,7 @@ module wcb_core (
 
   output logic                   fillreq_valid,
   input  logic                   fillreq_ready,
+  input  logic                   fill_accepted,
   output logic [127:0]           fillreq_data,
   output logic                   wthdr_valid,
   input  logic                   wthdr_ready,
@@ -345,6 +346,7 @@ module wcb_core (
     .filling_gen      (filling_gen),
     .fillreq_valid    (fillreq_valid),
     .fillreq_ready    (fillreq_ready),
+    .fill_accepted    (fill_accepted),
     .fillreq_data     (fillreq_data),
     .stream_valid     (stream_valid),
     .stream_bank      (stream_bank),
