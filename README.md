@@ -57,8 +57,13 @@ against 1.5 times the specification's 40,000, buffers and ties aside).
 - The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
   are held to 0.4 ns against the mean clock arrival rather than the pin. This
   is listed in `signoff/pending`.
+- Mutants and coverage are not in CI yet: every run must pass for the
+  mutant check, and the latency run above does not.
 - Clock trees, routing, GDS, scan shift simulation, flat timing, skew and
   IR drop are not done yet.
+- `make ci` passes here (12 steps, about 7 minutes with the synthesis
+  already built), with the bench at SIGNOFF PARTIAL and the latency run
+  open.
 
 ## Tools
 
