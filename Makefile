@@ -21,7 +21,6 @@ COMMON_RTL := $(filter-out $(CELL_MODELS),$(sort $(wildcard rtl/common/*.sv)))
 LANE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/mem/*.sv rtl/lane/*.sv rtl/link/*.sv rtl/wcb/*.sv rtl/ahb/*.sv rtl/*.sv))
 
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 CLOCK_PERIOD_PS := 1000
 
 # Constraints of the functional mode
@@ -49,14 +48,27 @@ endef
 
 openroad_env = LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(call sdc,$(1))
 openroad_run = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+openroad_image = $(call openroad_env,$(1)) IMAGE_STAGE=$(2) timeout 600 xvfb-run -a $(OPENROAD) -no_init -no_splash -gui -exit flow/lib/image.tcl
 
-.PHONY: all place model lane-view sram-views ci lint
-.PHONY: synth-rx_lane floorplan-rx_lane place-rx_lane
-.PHONY: synth-cxl_rx_wcb floorplan-cxl_rx_wcb place-cxl_rx_wcb
+# Flow files that every stage reads, and each level's own
+FLOW_BASE := $(addprefix flow/lib/,platform.tcl libraries.tcl budget.tcl corners.tcl report.tcl vt.tcl)
+level_base = $(FLOW_BASE) $(call sdc,$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 
-all: place sram-views
+# Lane views that the top reads
+LANE_LEF := build/rx_lane/views/rx_lane.lef
+LANE_LIBS := $(foreach corner,SS TT FF,build/rx_lane/views/rx_lane_$(corner).lib)
+
+.PHONY: all place route gds views model sram-views ci lint signoff
+.PHONY: $(foreach level,rx_lane cxl_rx_wcb,$(foreach step,synth floorplan place cts grt route eco final gds,$(step)-$(level)))
+.PHONY: lane-view
+
+all: gds-cxl_rx_wcb views sram-views
 
 place: place-rx_lane place-cxl_rx_wcb
+
+route: final-rx_lane final-cxl_rx_wcb
+
+gds: gds-rx_lane gds-cxl_rx_wcb
 
 model:
 	bash murphi/run_models.sh
@@ -85,44 +97,143 @@ synth-cxl_rx_wcb:
 # Both levels size their outlines from both synthesis reports.
 floorplan-rx_lane: synth-rx_lane synth-cxl_rx_wcb
 	$(call stage,rx_lane,floorplan,build/rx_lane/1_synth.v build/rx_lane/reports/synth_stat.txt \
-	  build/cxl_rx_wcb/reports/synth_stat.txt $(call sdc,rx_lane) $(FLOW_LIB) flow/scan_swap.tcl \
-	  flow/rx_lane/setup.tcl flow/rx_lane/floorplan.tcl flow/rx_lane/clock.tcl,\
+	  build/cxl_rx_wcb/reports/synth_stat.txt $(call level_base,rx_lane) flow/lib/stage_floorplan.tcl \
+	  flow/scan_swap.tcl flow/rx_lane/floorplan.tcl,\
 	  $(THREADS),2_floorplan.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_floorplan.tcl)
 
-floorplan-cxl_rx_wcb: synth-cxl_rx_wcb synth-rx_lane lane-view
+floorplan-cxl_rx_wcb: synth-cxl_rx_wcb synth-rx_lane lane-abstract lane-estimate
 	$(call stage,cxl_rx_wcb,floorplan,build/cxl_rx_wcb/1_synth.v build/cxl_rx_wcb/reports/synth_stat.txt \
-	  build/rx_lane/reports/synth_stat.txt build/rx_lane/views/rx_lane.lef build/rx_lane/views/rx_lane_SS.lib \
-	  $(call sdc,cxl_rx_wcb) $(FLOW_LIB) flow/scan_swap.tcl \
-	  flow/cxl_rx_wcb/setup.tcl flow/cxl_rx_wcb/floorplan.tcl flow/cxl_rx_wcb/clock.tcl,\
+	  build/rx_lane/reports/synth_stat.txt $(LANE_LEF) $(call level_base,cxl_rx_wcb) \
+	  flow/lib/stage_floorplan.tcl flow/scan_swap.tcl flow/cxl_rx_wcb/floorplan.tcl,\
 	  $(THREADS),2_floorplan.odb,\
 	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_floorplan.tcl)
 
 # Global placement, scan stitching, repair and legal placement
 place-rx_lane: floorplan-rx_lane
-	$(call stage,rx_lane,place,build/rx_lane/2_floorplan.odb $(call sdc,rx_lane) $(FLOW_LIB) \
-	  flow/scan_stitch.tcl flow/rx_lane/setup.tcl flow/rx_lane/clock.tcl flow/rx_lane/eco.tcl,\
+	$(call stage,rx_lane,place,build/rx_lane/2_floorplan.odb $(call level_base,rx_lane) \
+	  flow/lib/stage_place.tcl flow/lib/image.tcl flow/scan_stitch.tcl flow/rx_lane/place_repair.tcl,\
 	  $(THREADS),3_place.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_place.tcl \
-	  && $(call openroad_env,rx_lane) timeout 600 xvfb-run -a $(OPENROAD) -no_init -no_splash -gui -exit flow/lib/image.tcl)
+	  && $(call openroad_image,rx_lane,3_place))
 
-place-cxl_rx_wcb: floorplan-cxl_rx_wcb
-	$(call stage,cxl_rx_wcb,place,build/cxl_rx_wcb/2_floorplan.odb build/rx_lane/views/rx_lane_SS.lib \
-	  $(call sdc,cxl_rx_wcb) $(FLOW_LIB) \
-	  flow/scan_stitch.tcl flow/cxl_rx_wcb/setup.tcl flow/cxl_rx_wcb/clock.tcl flow/cxl_rx_wcb/eco.tcl,\
+place-cxl_rx_wcb: floorplan-cxl_rx_wcb lane-estimate
+	$(call stage,cxl_rx_wcb,place,build/cxl_rx_wcb/2_floorplan.odb build/rx_lane/estimate/rx_lane_SS.lib \
+	  $(call level_base,cxl_rx_wcb) flow/lib/stage_place.tcl flow/lib/image.tcl \
+	  flow/scan_stitch.tcl flow/cxl_rx_wcb/place_repair.tcl,\
 	  $(THREADS),3_place.odb,\
 	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_place.tcl \
-	  && $(call openroad_env,cxl_rx_wcb) timeout 600 xvfb-run -a $(OPENROAD) -no_init -no_splash -gui -exit flow/lib/image.tcl)
+	  && $(call openroad_image,cxl_rx_wcb,3_place))
 
-# Lane views for the top
-# Each corner is written in a session of its own, so no view takes another corner's delays.
-lane-view: place-rx_lane
-	$(call stage,rx_lane,views,build/rx_lane/3_place.odb $(call sdc,rx_lane) $(FLOW_LIB) \
-	  flow/rx_lane/setup.tcl flow/rx_lane/clock.tcl,\
+# Clock trees, with setup and hold repair
+cts-rx_lane: place-rx_lane
+	$(call stage,rx_lane,cts,build/rx_lane/3_place.odb $(call level_base,rx_lane) \
+	  flow/lib/stage_cts.tcl flow/rx_lane/clock_tree.tcl,\
+	  $(THREADS),4_cts.odb,\
+	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_cts.tcl)
+
+cts-cxl_rx_wcb: place-cxl_rx_wcb lane-view
+	$(call stage,cxl_rx_wcb,cts,build/cxl_rx_wcb/3_place.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
+	  flow/lib/stage_cts.tcl flow/cxl_rx_wcb/clock_tree.tcl,\
+	  $(THREADS),4_cts.odb,\
+	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_cts.tcl)
+
+# Global routing, with repair on the routed estimates
+grt-rx_lane: cts-rx_lane
+	$(call stage,rx_lane,grt,build/rx_lane/4_cts.odb $(call level_base,rx_lane) flow/lib/stage_grt.tcl,\
+	  $(THREADS),5_1_grt.odb,\
+	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_grt.tcl)
+
+grt-cxl_rx_wcb: cts-cxl_rx_wcb
+	$(call stage,cxl_rx_wcb,grt,build/cxl_rx_wcb/4_cts.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
+	  flow/lib/stage_grt.tcl,\
+	  $(THREADS),5_1_grt.odb,\
+	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_grt.tcl)
+
+# Detailed routing
+route-rx_lane: grt-rx_lane
+	$(call stage,rx_lane,route,build/rx_lane/5_1_grt.odb $(call level_base,rx_lane) flow/lib/stage_route.tcl,\
+	  $(THREADS),5_2_route.odb,\
+	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_route.tcl)
+
+route-cxl_rx_wcb: grt-cxl_rx_wcb
+	$(call stage,cxl_rx_wcb,route,build/cxl_rx_wcb/5_1_grt.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
+	  flow/lib/stage_route.tcl,\
+	  $(THREADS),5_2_route.odb,\
+	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_route.tcl)
+
+# ECO on the routed database for the last timing misses
+eco-rx_lane: route-rx_lane
+	$(call stage,rx_lane,eco,build/rx_lane/5_2_route.odb $(call level_base,rx_lane) \
+	  flow/lib/stage_eco.tcl flow/rx_lane/eco.tcl,\
+	  $(THREADS),5_3_eco.odb,\
+	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_eco.tcl)
+
+eco-cxl_rx_wcb: route-cxl_rx_wcb
+	$(call stage,cxl_rx_wcb,eco,build/cxl_rx_wcb/5_2_route.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
+	  flow/lib/stage_eco.tcl flow/cxl_rx_wcb/eco.tcl,\
+	  $(THREADS),5_3_eco.odb,\
+	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_eco.tcl)
+
+# Fill, extraction, netlist and final reports
+final-rx_lane: eco-rx_lane
+	$(call stage,rx_lane,final,build/rx_lane/5_3_eco.odb $(call level_base,rx_lane) \
+	  flow/lib/stage_final.tcl flow/lib/image.tcl,\
+	  $(THREADS),6_final.odb,\
+	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_final.tcl \
+	  && $(call openroad_image,rx_lane,6_final))
+
+final-cxl_rx_wcb: eco-cxl_rx_wcb
+	$(call stage,cxl_rx_wcb,final,build/cxl_rx_wcb/5_3_eco.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
+	  flow/lib/stage_final.tcl flow/lib/image.tcl,\
+	  $(THREADS),6_final.odb,\
+	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_final.tcl \
+	  && $(call openroad_image,cxl_rx_wcb,6_final))
+
+# GDS from the final DEF and the cell layouts
+gds-rx_lane: final-rx_lane
+	$(call stage,rx_lane,gds,build/rx_lane/6_final.def flow/lib/stream_gds.sh,\
+	  ,6_final.gds,\
+	  bash flow/lib/stream_gds.sh rx_lane)
+
+gds-cxl_rx_wcb: final-cxl_rx_wcb gds-rx_lane
+	$(call stage,cxl_rx_wcb,gds,build/cxl_rx_wcb/6_final.def build/rx_lane/6_final.gds $(LANE_LEF) \
+	  flow/lib/stream_gds.sh,\
+	  ,6_final.gds,\
+	  bash flow/lib/stream_gds.sh cxl_rx_wcb rx_lane)
+
+# Lane abstract for the top's floorplan
+# The abstract blocks every lane layer over the whole outline, so it is the
+# same from the placed lane as from the routed one.
+lane-abstract: place-rx_lane
+	$(call stage,rx_lane,abstract,build/rx_lane/3_place.odb $(FLOW_BASE) flow/lib/stage_abstract.tcl,\
+	  ,views/rx_lane.lef,\
+	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_abstract.tcl)
+
+# Lane timing estimate for the top's placement
+# The lane's trees are built in the session only, so the top can be placed
+# while the lane is still being routed.
+lane-estimate: place-rx_lane
+	$(call stage,rx_lane,estimate,build/rx_lane/3_place.odb $(call level_base,rx_lane) flow/lib/stage_views.tcl,\
+	  SS,estimate/rx_lane_SS.lib,\
+	  $(call openroad_env,rx_lane) VIEW_CORNER=SS VIEW_SOURCE=place $(openroad_run) flow/lib/stage_views.tcl)
+
+# Lane hand-off views from the routed lane
+# Each corner is written in a session of its own, so no view takes another
+# corner's delays.
+lane-view: gds-rx_lane lane-abstract
+	$(call stage,rx_lane,views,build/rx_lane/6_final.odb build/rx_lane/6_final.spef build/rx_lane/6_final.v \
+	  build/rx_lane/6_final.gds $(call level_base,rx_lane) flow/lib/stage_views.tcl,\
 	  SS TT FF,views/rx_lane_FF.lib,\
 	  for corner in SS TT FF; do \
-	    $(call openroad_env,rx_lane) VIEW_CORNER=$$corner $(openroad_run) flow/lib/stage_views.tcl || exit 1; \
-	  done)
+	    $(call openroad_env,rx_lane) VIEW_CORNER=$$corner VIEW_SOURCE=final $(openroad_run) flow/lib/stage_views.tcl || exit 1; \
+	  done \
+	  && cp build/rx_lane/6_final.v build/rx_lane/views/rx_lane.v \
+	  && cp build/rx_lane/6_final.spef build/rx_lane/views/rx_lane.spef \
+	  && cp build/rx_lane/6_final.gds build/rx_lane/views/rx_lane.gds \
+	  && cp constraints/rx_lane.func.sdc constraints/rx_lane.shift.sdc build/rx_lane/views/)
+
+views: lane-view
 
 # SRAM views for sign-off
 # Sign-off counts the specification's power for each SRAM, so its copies of

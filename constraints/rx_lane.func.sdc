@@ -45,12 +45,20 @@ set_input_delay -clock rx_clk -min 0 $pipe_ports
 # one level to a register at the other. The top takes 600 ps of it, since its
 # side holds the longer wires and the skew between the levels.
 set core_arrival [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n deskew_pop cfg_*}]
+set core_inputs [get_ports {core_rst_n deskew_pop}]
 set core_outputs [get_ports -filter "direction == output" {deskew_* stat_*}]
 set_input_delay {*}$core_arrival -max 600 $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs
 set_output_delay {*}$core_arrival -max 600 $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
+
+# Configuration
+# The configuration bits also cross into rx_clk under the 800 ps crossing
+# bound, which counts the clock arrival at the reference register too. The
+# top therefore delivers them within 300 ps of the mean arrival.
+set config_inputs [get_ports {cfg_lane[*] cfg_prbs_en}]
+set_input_delay {*}$core_arrival -max 300 $config_inputs
+set_input_delay {*}$core_arrival -min 0 $config_inputs
 
 # Scan ports
 # scan_in and scan_out carry nothing while scan_mode is low, so in this mode

@@ -24,10 +24,21 @@ input_ns = [0.0, 0.4]
 
 # Core side, leaving the lane 0.4 ns of each cycle across its east edge
 [[timing.port]]
-name = ["core_rst_n", "deskew_*", "cfg_*", "stat_*"]
+name = ["core_rst_n", "deskew_*", "stat_*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
+
+# Configuration, which also crosses into rx_clk within the 0.8 ns bound
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+# PIPE capture registers, on their own early branch of rx_clk
+[[timing.offset]]
+name = ["u_capture.raw_*"]
+reason = "the PHY launches on the rx_clk edge at the pin with no minimum delay, so the capture registers are clocked from a buffer right after the clock multiplexer, about 140 ps ahead of the tree, to keep the hold delay on the PIPE bits small"
 
 # Every port in shift, at the scan data budget
 [[timing.port]]

@@ -1,9 +1,12 @@
-# Top timing repair after placement
+# Top ECO on the routed database
 
-# Repair setup on the estimated wires, then legalize the new cells
-repair_timing -setup -setup_margin 0
-detailed_placement
-check_placement -verbose
-
-# Hold SLVT to a quarter of the cells, taking it from paths with 20 ps to spare
-limit_slvt 0.25 20
+# Repair the hold misses that extraction shows, at both corners
+# The scan enable is freed so the shift paths are repaired too.
+if {[sta::worst_slack_cmd min] < 0} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  incr edits
+}

@@ -1,7 +1,8 @@
 # Corners and parasitics
 
 # Load the Liberty of each corner, hardened blocks by their own views
-proc load_corners {corners} {
+# Stages ahead of the blocks' routing read the blocks' placement estimates.
+proc load_corners {corners {view_dir views}} {
   global macro_masters blocks
   define_corners {*}$corners
   foreach corner $corners {
@@ -12,7 +13,7 @@ proc load_corners {corners} {
       read_liberty -corner $corner [macro_lib $master]
     }
     foreach block $blocks {
-      read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+      read_liberty -corner $corner build/$block/$view_dir/${block}_$corner.lib
     }
   }
 }

@@ -100,9 +100,24 @@ proc report_stage {stage} {
     puts $file "tns_${name}_ps [format %.1f [group_tns $name]]"
     puts $file "worst_${name} $route, $depth stages"
   }
+  puts $file "hold_wns_ps [format %.1f [sta::worst_slack_cmd min]]"
   close $file
 
   report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_setup.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
   puts [exec cat $report_dir/${stage}_summary.txt]
+}
+
+# Write the clock skew and latency of each clock
+proc report_clock_trees {stage} {
+  global report_dir
+  report_clock_skew -setup -digits 1 > $report_dir/${stage}_clock_skew.txt
+  report_clock_skew -hold -digits 1 >> $report_dir/${stage}_clock_skew.txt
+  report_clock_latency -digits 1 > $report_dir/${stage}_clock_latency.txt
+}
+
+# Write the worst hold paths
+proc report_hold {stage} {
+  global report_dir
+  report_checks -path_delay min -sort_by_slack -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_hold.txt
 }

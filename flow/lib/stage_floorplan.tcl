@@ -4,7 +4,7 @@ source flow/lib/corners.tcl
 source flow/lib/report.tcl
 
 # Read the netlist and the constraints
-load_corners SS
+load_corners SS estimate
 read_verilog $build_dir/1_synth.v
 link_design $design
 load_parasitics

@@ -5,7 +5,7 @@ source flow/lib/report.tcl
 source flow/lib/vt.tcl
 
 # Read the floorplan and the constraints
-load_corners SS
+load_corners SS estimate
 read_db $build_dir/2_floorplan.odb
 load_parasitics
 read_constraints
@@ -46,7 +46,7 @@ optimize_mirroring
 check_placement -verbose
 
 # Apply the level's timing repairs
-source flow/$level/eco.tcl
+source flow/$level/place_repair.tcl
 
 # Join the supply pins of the cells added since the floorplan
 global_connect

@@ -1,0 +1,41 @@
+# Lane clock trees
+
+# Build rx_clk and core_clk from their clock multiplexers
+# Both trees are small enough for one level of sink clusters under an LVT root.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+# Move the PIPE capture registers to an early branch off the clock multiplexer
+# The PHY launches on the rx_clk edge at the pin with no minimum delay, so a
+# capture clock at the full insertion would need about 260 ps of hold delay
+# on every PIPE bit. One buffer beside the registers clocks them about 140 ps
+# ahead of the tree, and the constraints list them as clocked apart.
+set block [ord::get_db_block]
+set root_net [[[$block findInst u_rx_clock_mux.clock_select] findITerm Y] getNet]
+set capture_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_capture.raw_* [$inst getName]]} {
+    lappend capture_flops $inst
+  }
+}
+if {[llength $capture_flops] != 33} {
+  error "found [llength $capture_flops] PIPE capture registers, not 33"
+}
+set capture_net [odb::dbNet_create $block rx_clk_capture]
+$capture_net setSigType CLOCK
+set capture_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] rx_clk_capture_buffer]
+[$capture_buffer findITerm A] connect $root_net
+[$capture_buffer findITerm Y] connect $capture_net
+set x_sum 0
+set y_sum 0
+foreach inst $capture_flops {
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $capture_net
+  lassign [$inst getLocation] x y
+  incr x_sum $x
+  incr y_sum $y
+}
+$capture_buffer setLocation [expr {$x_sum / 33}] [expr {$y_sum / 33}]
+$capture_buffer setPlacementStatus PLACED
+puts "clock tree: [llength $capture_flops] PIPE capture registers on rx_clk_capture"
