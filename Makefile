@@ -57,6 +57,7 @@ level_base = $(FLOW_BASE) $(call sdc,$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.t
 # Lane views that the top reads
 LANE_LEF := build/rx_lane/views/rx_lane.lef
 LANE_LIBS := $(foreach corner,SS TT FF,build/rx_lane/views/rx_lane_$(corner).lib)
+LANE_ESTIMATES := $(foreach corner,SS FF,build/rx_lane/estimate/rx_lane_$(corner).lib)
 
 .PHONY: all place route gds views model sram-views ci lint signoff
 .PHONY: $(foreach level,rx_lane cxl_rx_wcb,$(foreach step,synth floorplan place cts grt route eco final gds,$(step)-$(level)))
@@ -72,6 +73,10 @@ gds: gds-rx_lane gds-cxl_rx_wcb
 
 model:
 	bash murphi/run_models.sh
+
+# Every level to GDS, sign-off and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 # Checks run by CI
 ci:
@@ -132,8 +137,8 @@ cts-rx_lane: place-rx_lane
 	  $(THREADS),4_cts.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_cts.tcl)
 
-cts-cxl_rx_wcb: place-cxl_rx_wcb lane-view
-	$(call stage,cxl_rx_wcb,cts,build/cxl_rx_wcb/3_place.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
+cts-cxl_rx_wcb: place-cxl_rx_wcb lane-estimate
+	$(call stage,cxl_rx_wcb,cts,build/cxl_rx_wcb/3_place.odb $(LANE_ESTIMATES) $(call level_base,cxl_rx_wcb) \
 	  flow/lib/stage_cts.tcl flow/cxl_rx_wcb/clock_tree.tcl,\
 	  $(THREADS),4_cts.odb,\
 	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_cts.tcl)
@@ -145,7 +150,7 @@ grt-rx_lane: cts-rx_lane
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_grt.tcl)
 
 grt-cxl_rx_wcb: cts-cxl_rx_wcb
-	$(call stage,cxl_rx_wcb,grt,build/cxl_rx_wcb/4_cts.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
+	$(call stage,cxl_rx_wcb,grt,build/cxl_rx_wcb/4_cts.odb $(LANE_ESTIMATES) $(call level_base,cxl_rx_wcb) \
 	  flow/lib/stage_grt.tcl,\
 	  $(THREADS),5_1_grt.odb,\
 	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_grt.tcl)
@@ -157,7 +162,7 @@ route-rx_lane: grt-rx_lane
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_route.tcl)
 
 route-cxl_rx_wcb: grt-cxl_rx_wcb
-	$(call stage,cxl_rx_wcb,route,build/cxl_rx_wcb/5_1_grt.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
+	$(call stage,cxl_rx_wcb,route,build/cxl_rx_wcb/5_1_grt.odb $(call level_base,cxl_rx_wcb) \
 	  flow/lib/stage_route.tcl,\
 	  $(THREADS),5_2_route.odb,\
 	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_route.tcl)
@@ -169,7 +174,7 @@ eco-rx_lane: route-rx_lane
 	  $(THREADS),5_3_eco.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_eco.tcl)
 
-eco-cxl_rx_wcb: route-cxl_rx_wcb
+eco-cxl_rx_wcb: route-cxl_rx_wcb lane-view
 	$(call stage,cxl_rx_wcb,eco,build/cxl_rx_wcb/5_2_route.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
 	  flow/lib/stage_eco.tcl flow/cxl_rx_wcb/eco.tcl,\
 	  $(THREADS),5_3_eco.odb,\
@@ -210,13 +215,16 @@ lane-abstract: place-rx_lane
 	  ,views/rx_lane.lef,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_abstract.tcl)
 
-# Lane timing estimate for the top's placement
-# The lane's trees are built in the session only, so the top can be placed
-# while the lane is still being routed.
+# Lane timing estimates for the top's placement, trees and routing
+# The lane's trees are built in the session only, so the top can go ahead
+# while the lane is still being routed. The top's ECO and final stages read
+# the routed lane's views.
 lane-estimate: place-rx_lane
 	$(call stage,rx_lane,estimate,build/rx_lane/3_place.odb $(call level_base,rx_lane) flow/lib/stage_views.tcl,\
-	  SS,estimate/rx_lane_SS.lib,\
-	  $(call openroad_env,rx_lane) VIEW_CORNER=SS VIEW_SOURCE=place $(openroad_run) flow/lib/stage_views.tcl)
+	  SS FF,estimate/rx_lane_FF.lib,\
+	  for corner in SS FF; do \
+	    $(call openroad_env,rx_lane) VIEW_CORNER=$$corner VIEW_SOURCE=place $(openroad_run) flow/lib/stage_views.tcl || exit 1; \
+	  done)
 
 # Lane hand-off views from the routed lane
 # Each corner is written in a session of its own, so no view takes another

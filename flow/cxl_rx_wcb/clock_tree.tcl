@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
       continue
     }
     set net [$iterm getNet]
@@ -25,70 +25,66 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $sram_clock_pins] SRAM clock pins held out"
 
+# Hold the clock multiplexers beside their clock pins
+# The tree builder otherwise moves each one to the middle of its sinks, and
+# the port's driver then takes 150 ps over the long input wire.
+foreach inst [$block getInsts] {
+  if {[string match u_clocking.*_mux.* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Build the trees
 # Each lane's core_clk pin carries the lane's own insertion delay in its
 # timing view, so the builder drives it that much earlier.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable
 
-# Return the ungated leaf nets under a clock net, with their drivers' locations
-# The tree is walked through buffers only, and a leaf net clocks flip-flops.
-proc leaf_nets {block root_name} {
-  set leaves {}
-  set pending [list [$block findNet $root_name]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set flops 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      if {[string match BUF* [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [$master getName]]} {
-        incr flops
-      }
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$flops > 0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      lappend leaves [list $net {*}[[$driver getInst] getLocation]]
-    }
+# Give the SRAM clock pins a tree of their own from the register tree's root
+# The root buffer of the register tree sits after the delay that balances the
+# registers with the lanes, so two buffer levels from there land the SRAM pins
+# with the registers they exchange data with. Each SRAM clock pin takes
+# 25 fF, so each gets a strong buffer of its own beside it.
+set register_root ""
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_regs_0_core_clk* [$inst getName]]} {
+    set register_root [[$inst findITerm Y] getNet]
   }
-  return $leaves
 }
-
-# Hang each SRAM clock pin on the nearest leaf of the register tree
-# Its pin then sees the same arrival as the registers it exchanges data with.
-set leaves [leaf_nets $block core_clk_root]
-if {[llength $leaves] == 0} {
-  error "no leaf nets found on the register tree"
+if {$register_root eq ""} {
+  error "no root buffer of the core_clk register tree"
 }
+set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set sram_root [odb::dbNet_create $block sram_clk_root]
+$sram_root setSigType CLOCK
+set root_buffer [odb::dbInst_create $block $buffer_master sram_clk_root_buffer]
+[$root_buffer findITerm A] connect $register_root
+[$root_buffer findITerm Y] connect $sram_root
+set x_sum 0
+set y_sum 0
+set index 0
 foreach item $sram_clock_pins {
   lassign $item iterm net_name
-  set box [$iterm getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+  set pin_box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  if {2 * [$pin_box xCenter] > [$macro_box xMin] + [$macro_box xMax]} {
+    set x [expr {[$macro_box xMax] + [ord::microns_to_dbu 3.0]}]
+  } else {
+    set x [expr {[$macro_box xMin] - [ord::microns_to_dbu 4.0]}]
   }
-  $iterm connect $best
-  puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
-    [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+  set y [$pin_box yCenter]
+  set pin_net [odb::dbNet_create $block sram_clk_$index]
+  $pin_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master sram_clk_buffer_$index]
+  [$buffer findITerm A] connect $sram_root
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr x_sum $x
+  incr y_sum $y
+  incr index
 }
+$root_buffer setLocation [expr {$x_sum / $index}] [expr {$y_sum / $index}]
+$root_buffer setPlacementStatus PLACED
+puts "clock tree: $index SRAM clock pins on sram_clk_root, fed from [$register_root getName]"

@@ -14,6 +14,9 @@ set lane_channel_max 12.0
 
 # Read the standard-cell area and count from a synthesis report
 # The chip area line is taken, since the per-type lines round to three digits.
+# Each flip-flop is counted as its scan twin, since the swap comes before
+# placement. The few synchronizer stages that keep their plain flop are
+# counted as scanned too, which overstates the area by under 0.2%.
 proc synth_cells {stat_file} {
   set file [open $stat_file r]
   set text [read $file]
@@ -24,9 +27,15 @@ proc synth_cells {stat_file} {
   set count 0
   set slvt 0
   set macros {}
+  set scan_increase 0.0
   foreach line [split $text "\n"] {
     if {[regexp {^\s+(\d+)\s+\S+\s+(fake\S+)$} $line -> number master]} {
       dict set macros $master $number
+    }
+    if {[regexp {^\s+(\d+)\s+\S+\s+DFFHQNx(\d)_ASAP7_75t_(\S+)$} $line -> number drive flavour]} {
+      set plain [cell_area DFFHQNx${drive}_ASAP7_75t_$flavour $flavour]
+      set scan [cell_area SDFHx${drive}_ASAP7_75t_$flavour $flavour]
+      set scan_increase [expr {$scan_increase + $number * ($scan - $plain)}]
     }
     if {[regexp {^\s+(\d+)\s+\S+\s+\S+_ASAP7_75t_(\S+)$} $line -> number flavour]} {
       incr count $number
@@ -38,7 +47,20 @@ proc synth_cells {stat_file} {
   if {$count == 0} {
     error "no standard cells in $stat_file"
   }
-  return [dict create count $count area $area slvt $slvt macros $macros]
+  return [dict create count $count area [expr {$area + $scan_increase}] slvt $slvt macros $macros]
+}
+
+# Area of a standard cell from its flavour's LEF
+proc cell_area {master flavour} {
+  global platform_dir
+  set file [open $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef r]
+  set text [read $file]
+  close $file
+  set start [string first "MACRO $master\n" $text]
+  if {$start < 0 || [scan [string range $text [string first SIZE $text $start] end] "SIZE %f BY %f" width height] != 2} {
+    error "no SIZE for $master"
+  }
+  return [expr {$width * $height}]
 }
 
 # Area of the SRAMs from their LEF sizes

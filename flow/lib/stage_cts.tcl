@@ -6,7 +6,8 @@ source flow/lib/vt.tcl
 
 # Read the placement with both sign-off corners
 # Setup is repaired at SS and hold at SS and FF, so both stay loaded.
-load_corners {SS FF}
+# Hardened blocks are read by their timing estimates until the ECO stage.
+load_corners {SS FF} estimate
 read_db $build_dir/3_place.odb
 load_parasitics
 read_constraints
