@@ -208,8 +208,12 @@ Floorplan
 
 Lane utilization is the lane's cells over its core. Top utilization is the
 top's own cells and its 13 SRAMs over the die core less the lane outlines.
-The estimates are replaced by the measured areas at the first synthesis, and
-the run records give the outlines they set.
+The starting utilization counts the netlist as placement starts, so every
+flip-flop is counted as its scan twin (SDFHx1 is 25% larger than DFFHQNx1).
+Sized from the plain synthesized area, the lane stood at 67% once its flops
+were swapped, and its routing did not converge. The estimates are replaced by
+the measured areas at the first synthesis, and the run records give the
+outlines they set.
 
 The lanes form a column on the west edge, lane 0 at the north and lane 7 at
 the south, each the column's full width and in R0, with channels of at most
@@ -263,11 +267,20 @@ period and hold uncertainty 10 ps. Cells and nets carry 5% derates early and
 late, and the SRAMs 10%. Setup is signed off at SS (0.63 V, 100 C), hold at
 SS and FF.
 
-The top's ``core_clk`` trunk runs down the middle of the die to the lane pins
-and the bank array. Each lane's ``core_clk`` pin is driven early by that
-lane's own insertion delay, read from its timing view, so that every
-``core_clk`` sink of both levels lands within 100 ps. The SRAM clock pins need
-55 ps of hold and are balanced with the register tree.
+The top's ``core_clk`` tree starts at the clock multiplexer beside the pin in
+the middle of the north edge. Each lane's ``core_clk`` pin is driven early by
+that lane's own insertion delay, read from its timing view (the
+``max_clock_tree_path`` arc), so that every ``core_clk`` sink of both levels
+lands within 100 ps. The SRAM clock pins take 25 fF each and need 55 ps of
+hold. They are held out of the tree build and hung on a branch of their own
+from the root of the register tree, one LVT buffer beside each pin, so they
+land with the registers that they exchange data with.
+
+Inside a lane, the 33 PIPE capture registers hang on one buffer right after
+the ``rx_clk`` multiplexer, about 120 ps ahead of the rest of the tree. The
+PHY launches on the ``rx_clk`` edge at the pin with no minimum delay, so at
+the full insertion every PIPE bit would need about 260 ps of hold delay. The
+lane's sign-off configuration lists these registers as clocked apart.
 
 Every Gray-coded pointer bit has at most 800 ps of data path, bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and at
@@ -300,8 +313,12 @@ Scan
 ----
 
 Flip-flops are swapped to SDFHx scan cells after the floorplan and stitched by
-location after global placement. Each lane has chain 0 on ``rx_clk`` and
-chain 1 on ``core_clk``. The top has chains of at most 1,000 flip-flops, one
+location after global placement. Within a domain, the flip-flops behind one
+clock gate (or on the ungated tree) are kept together on a chain, and the
+groups follow their centroids. A shift path between two gated branches sees
+their skew and the derate on both, and with the chain following location
+alone almost every link of the lane needed a hold buffer (2,300 of them).
+Each lane has chain 0 on ``rx_clk`` and chain 1 on ``core_clk``. The top has chains of at most 1,000 flip-flops, one
 domain a chain, and brings every lane chain straight to its own ports.
 Synchronizers are not scanned, and no chain ends on a synchronizer's first
 stage.

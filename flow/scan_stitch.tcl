@@ -96,10 +96,42 @@ if {[dict size $scan_flops] > 0} {
   error "[dict size $scan_flops] scan flops in no chain domain, first [lindex [dict keys $scan_flops] 0]"
 }
 
-# Cut each domain's serpentine into its chains and connect them
+# Order a domain's flops by clock branch, each branch a serpentine
+# A shift path between two branches of the tree sees their skew and the
+# derate on both, and cost a hold buffer on almost every link when the chain
+# followed location alone. So the flops behind one clock gate, or on the
+# ungated tree, stay together, and the branches follow their centroids.
+proc branch_order {insts strip} {
+  set branches {}
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend branches [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
+  }
+  set keyed {}
+  dict for {name members} $branches {
+    set x_sum 0
+    set y_sum 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $members]
+    set row [expr {int([ord::dbu_to_microns [expr {$y_sum / $count}]] / $strip)}]
+    set along [expr {$x_sum / $count}]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? $along : -$along}] $name]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    lappend ordered {*}[serpentine [dict get $branches [lindex $item 2]] $strip]
+  }
+  return $ordered
+}
+
+# Cut each domain's order into its chains and connect them
 set strip_um 8.0
 dict for {clock bits} $scan_chains {
-  set ordered [serpentine [dict get $domain_flops $clock] $strip_um]
+  set ordered [branch_order [dict get $domain_flops $clock] $strip_um]
   set chain_count [llength $bits]
   set length [expr {([llength $ordered] + $chain_count - 1) / $chain_count}]
   if {$scan_chain_limit > 0 && $length > $scan_chain_limit} {

@@ -35,6 +35,11 @@ step scan-rx_lane bash scripts/scan_shift.sh rx_lane build/rx_lane/6_final.odb
 step scan-cxl_rx_wcb bash scripts/scan_shift.sh cxl_rx_wcb build/cxl_rx_wcb/6_final.odb
 step reset-x bash scripts/reset_x.sh
 step read-latency bash scripts/read_latency.sh
+step flat-timing bash scripts/flat_timing.sh
+step clock-trees bash scripts/clock_tree_check.sh
+step gray-pointers bash scripts/gray_skew.sh
+step slvt-share openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+step utilization openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 echo "signoff: ${#failed[@]} steps failed${failed[*]:+: ${failed[*]}}"
 [[ ${#failed[@]} -eq 0 ]]

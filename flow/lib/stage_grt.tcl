@@ -19,8 +19,10 @@ set_routing_layers -signal $min_layer-$max_layer
 # Route, and report what overflow is left to the detailed router
 # Past a few dozen congestion passes the router only churns, so the rest is
 # counted and left for detailed routing, which clears a small overflow.
+# Timing-driven net ordering is off: it estimated the whole design's
+# parasitics on every pass, and the lane's route had not ended after 10 minutes.
 pin_access
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $report_dir/5_1_congestion.rpt
+global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report_dir/5_1_congestion.rpt
 set overflow 0
 if {[file exists $report_dir/5_1_congestion.rpt]} {
   set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/5_1_congestion.rpt]]]

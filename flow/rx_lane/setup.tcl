@@ -8,7 +8,9 @@ set min_layer M2
 set max_layer M5
 
 # Placement
-set place_density 0.75
+# Cells are spread close to the lane's utilization, since the elastic buffer's
+# read multiplexer left 35 global-routing cells congested at a density of 0.75.
+set place_density 0.65
 set direct_ports {}
 
 # Scan controls, held at 0 in functional mode
