@@ -62,3 +62,22 @@ set_input_delay {*}$scan_arrival -max 3000 $tester_inputs
 set_input_delay {*}$scan_arrival -min 0 $tester_inputs
 set_output_delay {*}$scan_arrival -max 3000 $tester_outputs
 set_output_delay {*}$scan_arrival -min 0 $tester_outputs
+
+# Reset inputs
+# Every reset input stays asynchronous in this mode and meets a reset
+# synchronizer first, so it keeps the crossing bound and no removal check.
+set reset_ports [get_ports {core_rst_n hrst_n rx_rst_n[*]}]
+set_max_delay 800 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# Synchronizer inputs
+# Synchronizer stages are not scanned and take nothing that the shift needs,
+# while in this mode every clock tree runs on scan_clk with its own insertion.
+# Their inputs keep the functional crossing bound and no hold check, and so
+# does the core reset's assertion into the hclk reset synchronizer.
+set sync_inputs [get_pins {*stage[0]_sync_reg/D}]
+set_max_delay 800 -ignore_clock_latency -to $sync_inputs
+set_false_path -hold -to $sync_inputs
+set core_reset_hclk [get_pins {u_ahb_bridge.u_core_reset_sync.async_stage[*]_sync_reg/RESETN}]
+set_max_delay 800 -ignore_clock_latency -to $core_reset_hclk
+set_false_path -hold -to $core_reset_hclk

@@ -44,3 +44,17 @@ set_input_delay {*}$scan_arrival -max 3000 $tester_inputs
 set_input_delay {*}$scan_arrival -min 0 $tester_inputs
 set_output_delay {*}$scan_arrival -max 3000 $tester_outputs
 set_output_delay {*}$scan_arrival -min 0 $tester_outputs
+
+# Lane reset
+# rx_rst_n stays asynchronous in this mode and meets the reset synchronizer
+# first, so it keeps the crossing bound and no removal check.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_false_path -hold -from [get_ports rx_rst_n]
+
+# Synchronizer inputs
+# Synchronizer stages are not scanned and take nothing that the shift needs,
+# while in this mode both clock trees run on scan_clk with their own
+# insertion. Their inputs keep the functional crossing bound and no hold check.
+set sync_inputs [get_pins {*stage[0]_sync_reg/D}]
+set_max_delay 800 -ignore_clock_latency -to $sync_inputs
+set_false_path -hold -to $sync_inputs
