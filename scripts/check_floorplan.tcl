@@ -167,6 +167,16 @@ dict for {name master_name} $synth_masters {
   if {![$master isBlock]} {
     set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
+
+  # Count each flop as its scan twin, as the outline budget does
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    if {$twin eq "NULL"} {
+      unreadable "no scan twin SDFHx${drive}_ASAP7_75t_$flavour in the database"
+    }
+    set increase [expr {[microns [$twin getWidth]] - [microns [$master getWidth]]}]
+    set synth_area [expr {$synth_area + $increase * [microns [$master getHeight]]}]
+  }
 }
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]

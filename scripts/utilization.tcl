@@ -12,10 +12,13 @@ proc figure {value} {
 }
 
 # Read the flow's reader of synthesis reports
+# It counts every flop as its scan twin, from the kit's cell LEFs.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source flow/lib/budget.tcl
 
 # Set the plan's starting targets
-# The outline is sized from the synthesized cells, so the starting figure is
+# The outline is sized from the synthesized cells with every flop counted as
+# its scan twin, so the starting figure is
 # held to the target with the floorplan check's tolerance. Placement, the
 # clock trees and repair add cells later, so the final figure is only shown.
 set tolerance 2.0

@@ -1,12 +1,25 @@
 # Top ECO on the routed database
 
-# Repair the hold misses that extraction shows, at both corners
-# The scan enable is freed so the shift paths are repaired too.
-if {[sta::worst_slack_cmd min] < 0} {
+# Repair setup on the extracted wires by sizing and threshold swaps only
+# New buffers would move other cells, and sizing keeps the change to the
+# touched nets, which the stage routes again.
+if {[sta::worst_slack_cmd max] < 0} {
   global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
+  limit_slvt 0.25 20
+  incr edits
+}
+
+# Repair the hold misses at both corners, with the scan enable free
+if {[sta::worst_slack_cmd min] < 0} {
+  if {$edits == 0} {
+    global_route -start_incremental
+  }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5
   set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
   incr edits
+}
+if {$edits > 0} {
+  detailed_placement
 }

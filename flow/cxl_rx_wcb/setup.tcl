@@ -18,3 +18,8 @@ set test_ports {scan_en scan_mode}
 # Scan chains by clock, each with its scan port bits
 set scan_chains {core_clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30} hclk {31}}
 set scan_chain_limit 1000
+
+# Routing
+# Setup is repaired on the extracted wires in the ECO stage, since repair on
+# the global routes took over half an hour for 2,000 endpoints without ending.
+set global_route_setup_repair 0

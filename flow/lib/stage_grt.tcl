@@ -37,11 +37,14 @@ report_stage 5_1_grt_before_repair
 # Repair setup on the routed wires, then route the changed nets again
 # Hold stays as the tree stage left it until the ECO stage reads the
 # extracted wires. Each hold buffer here would reroute its net in place,
-# which took over half an hour on the lane.
+# which took over half an hour on the lane. A level may leave setup to its
+# ECO stage as well, where the wires are extracted.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-limit_slvt 0.25 20
+if {$global_route_setup_repair} {
+  repair_timing -setup -setup_margin 0
+  limit_slvt 0.25 20
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 check_placement -verbose

@@ -20,3 +20,6 @@ set test_ports {scan_en scan_mode}
 # The lane has exactly one chain per domain, so its length is not limited.
 set scan_chains {rx_clk {0} core_clk {1}}
 set scan_chain_limit 0
+
+# Routing
+set global_route_setup_repair 1

@@ -1,0 +1,118 @@
+Clock trees and routing of both levels
+======================================
+
+These runs took both levels from placement through the clock tree stage and
+into routing with ``make route-rx_lane`` and ``make cts-cxl_rx_wcb`` (8
+threads), between commits 8b1e4be and 58f031a. Timing is at SS with 5% OCV,
+hold also at FF, with estimated wires unless a line says otherwise.
+
+Lane: PIPE hold and the buffer limit
+------------------------------------
+
+The first lane tree built every ``rx_clk`` sink at about 250 ps, and the
+PHY's data has no minimum delay, so every PIPE bit missed hold:
+
+.. code-block:: text
+
+   pipe_rx_data[31] -> u_capture.raw_data[31]_reg/D   -260.6 slack (VIOLATED)
+   [INFO RSZ-0046] Found 3041 endpoints with hold violations.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Most of the 3,041 endpoints were scan shift paths, freed from the
+functional case analysis so that they get hold repair. The chain followed
+location alone, so almost every link ran between two branches behind
+different clock gates and saw their skew and both derates. The fixes:
+
+* The 33 PIPE capture registers hang on a branch of their own right after
+  the ``rx_clk`` multiplexer, lengthened a buffer at a time until they sit
+  within 70 ps of the latest sink (234 ps against 294 ps). A single buffer
+  put them 147 ps ahead, above the 80 ps skew target, which the project's
+  clock tree check showed.
+* Chains keep the flip-flops of one clock branch together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane after CTS
+     - First tree
+     - Final tree
+   * - hold endpoints before repair
+     - 3,041
+     - 61
+   * - hold buffers
+     - 2,082, then RSZ-0060
+     - 471
+   * - utilization
+     - 78.5%
+     - 65.5%
+
+The lane's configuration inputs also missed their ``rx_clk`` crossing bound
+by 109 ps, because the 800 ps bound counts the reference register's clock
+arrival (244 ps) on top of the 600 ps budget. They now have a 300 ps budget
+from the mean arrival, which leaves the top enough to drive them from its
+registers.
+
+Lane: global routing that did not converge
+------------------------------------------
+
+The first global routing of the lane ran for 50 minutes without ending. The
+stack showed ``FastRouteCore::mazeRouteMSMD`` under
+``RepairHold::makeHoldDelay``: every hold buffer rerouted its net in place,
+in a lane whose elastic-buffer region overflowed. Three causes were fixed:
+
+* The outlines were sized from the plain synthesized area, so the lane stood
+  at 67% once its flip-flops were swapped for scan cells. The outline budget
+  now counts every flop as its scan twin: the lane is 108.4 x 32.4 um (58.0%
+  at the floorplan), the die 342.8 x 285.7 um.
+* The lane's placement density went from 0.75 to 0.65, which spreads the
+  cells close to its utilization.
+* Global routing no longer repairs hold, which the ECO stage does on the
+  extracted wires, and runs without timing-driven net ordering, which
+  re-estimated the whole design's parasitics on every pass.
+
+Global routing of the lane then ended in 4 to 6 minutes with 14 to 35
+congested cells left, each over by one track, in the elastic buffer's read
+multiplexer.
+
+Top: SRAM clock pins and the clock gates
+----------------------------------------
+
+Each SRAM clock pin takes 25 fF. Hung on a leaf of the register tree it
+slowed that leaf by 135 ps, and a buffer beside each SRAM fed from a leaf's
+input net took 141 ps through its long input wire. The SRAM pins now hang on
+a branch of their own from the register tree's root. The tree builder also
+moved the ``core_clk`` multiplexer from beside its pin to the middle of the
+die, and the port's driver then took 157 ps, so the multiplexers are now
+fixed in place.
+
+The top's remaining setup misses come from its clock gates. Each gate's
+clock pin sits on the tree about 150 ps ahead of the registers that it
+clocks, and the gates' enable setup is 50 to 88 ps at SS, so an enable path
+has about 230 ps less than a register path:
+
+.. code-block:: text
+
+   u_wcb.u_read_fetch.head[1]_reg -> u_wcb.u_line_state.g_line[0].mask_gate.gate/ENA
+     clock at the gate 1434.6, library setup time -87.9      -149.0 slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top after CTS
+     - Figure
+   * - setup WNS, core_clk
+     - -133.2 ps
+   * - setup TNS, core_clk
+     - -24.1 ns
+   * - violating endpoints after repair
+     - 1,149, worst on ``u_request_arbiter.data_gate.gate/ENA``
+   * - hold buffers
+     - 1,932
+   * - utilization
+     - 54.4%
+
+What is still open: the clock gates' enable paths need shallower gated
+branches (larger gates that drive their registers directly) or enables
+computed a cycle ahead, which is an RTL change; the lanes' PIPE hold at the
+top reads the lanes' placement estimates until the top's ECO stage reads the
+routed lanes' views.
