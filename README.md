@@ -13,34 +13,35 @@ evicted lines are completed from flash and streamed east.
 
 ![Placed top level](runs/cxl_rx_wcb_place.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and
-placed on their designed floorplans. Clock trees, routing, GDS and the full
-`signoff` run come next.
+The design is **not signed off**. Both levels are synthesized at full size,
+placed on their designed floorplans and have clock trees. The top is routed
+globally without overflow, and both levels were in detailed routing at the
+last commit of this pass; GDS and the full `signoff` run are still to come.
+The open items below say what is missing and why.
 
 ## Targets and results
 
-Figures are from commit 4cd24d0 unless the run says otherwise. The run
-records are in `runs/`.
+Figures name the run record in `runs/` that made them. Timing is at SS with
+5% OCV and the specification's uncertainty, on estimated wires until routing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, lane | 0 ps (placed: -50 ps) | +44.3 ps placed, ideal clocks | Placement of both levels |
-| core_clk setup at SS, 5% OCV, top | 0 ps (placed: -50 ps) | -4.0 ps placed, ideal clocks | Placement of both levels |
-| rx_clk setup at SS | 0 ps | +296.4 ps (lane), +529.3 ps (top ports) | Placement of both levels |
-| hold at SS and FF | 0 ps | not run (needs the clock tree) | |
-| core_clk skew and insertion | 100 ps, 600 ps | not run | |
-| rx_clk skew and insertion | 80 ps, 350 ps | not run | |
-| Gray pointer data path | 800 ps | bounded in the SDC, checked by `signoff --early` | CI |
-| Gray pointer bit-to-bit skew | 150 ps | not run | |
-| SLVT share | 25% a level | 11.8% (lane), 8.8% (top) | Placement of both levels |
-| Static IR drop | 1% lane, 2% top | not run | |
+| core_clk setup, lane | 0 ps | +2.9 ps after global routing | Clock trees and routing |
+| rx_clk setup, lane | 0 ps | +235.3 ps after global routing | Clock trees and routing |
+| core_clk setup, top | 0 ps | -204.6 ps after global routing, 1,149 endpoints after CTS repair | Clock trees and routing |
+| hold at SS and FF | 0 ps | met in the lane after CTS; top PIPE hold reads the lane estimate until its ECO | Clock trees and routing |
+| rx_clk skew and insertion, lane | 80 ps, 350 ps | PIPE capture 234 ps, latest sink 294 ps (60 ps window) | Clock trees and routing |
+| core_clk skew and insertion across levels | 100 ps, 600 ps | not measured on routed databases yet (`scripts/clock_tree_check.sh`) | |
+| Gray pointer data path and bit skew | 800 ps, 150 ps | 182 ps and 95 ps on the lane's placed tree, estimated wires | `scripts/gray_skew.sh` |
+| SLVT share | 25% a level | 10.7% (lane), 9.5% (top) after CTS | `scripts/slvt_share.tcl` |
+| Static IR drop | 1% lane, 2% top | not run (needs the routed databases) | |
 | Read latency | 9 cycles | 9 | `scripts/read_latency.sh` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
-| Cells, lane | 19,000 (estimate) | 9,274 at `EB_DEPTH` = 48 | First synthesis |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 59,184 | Placement of both levels |
-| Starting utilization | 58% lane, 52% top | 58.0%, 52.1% | Placement of both levels |
-| Outline | width 1.2 times height | 333.07 x 277.56 um | Placement of both levels |
+| Cells, lane | 19,000 (estimate) | 9,274 synthesized at `EB_DEPTH` = 48, 10,505 after CTS | First synthesis, Clock trees and routing |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 59,184 synthesized, 69,065 after routing repair | Clock trees and routing |
+| Starting utilization | 58% lane, 52% top | 58.0%, 52.1%, every flop counted as its scan twin | `scripts/utilization.tcl` |
+| Outline | width 1.2 times height | die 342.79 x 285.66 um, lane 108.38 x 32.40 um | Clock trees and routing |
 
 The lane is about half its cell estimate at the largest elastic buffer the
 specification allows, and the top is about three times its estimate. Neither
@@ -49,6 +50,18 @@ against 1.5 times the specification's 40,000, buffers and ties aside).
 
 ## Open items
 
+- Top setup: every clock gate's clock pin sits about 150 ps ahead of the
+  registers it clocks, and the gates' enable setup is 50 to 88 ps at SS, so
+  enable paths have about 230 ps less than register paths. Most of the top's
+  misses end on a gate enable. The fix needs shallower gated branches or
+  enables computed a cycle ahead (an RTL change).
+- Lane routing: the elastic buffer's 48 x 38 flip-flops and their 48-way
+  read multiplexer leave 14 to 35 congested global-routing cells on M2 to
+  M5, and the first detailed-routing pass took 44 minutes and left 17,560
+  markers. The planned depth of 32 entries is the first thing to try.
+- The top's clock tree, global and detailed routing of this pass ran stage by
+  stage from the flow's scripts on a placement that read an earlier lane
+  estimate; `make` rebuilds both levels in order.
 - The sign-off bench's `+test=latency` run fails: it can see only the ports,
   so it counts from the PIPE word less a fixed lane delay, which takes in the
   time a word waits in its deskew FIFO. The specification counts from the
@@ -59,11 +72,13 @@ against 1.5 times the specification's 40,000, buffers and ties aside).
   is listed in `signoff/pending`.
 - Mutants and coverage are not in CI yet: every run must pass for the
   mutant check, and the latency run above does not.
-- Clock trees, routing, GDS, scan shift simulation, flat timing, skew and
-  IR drop are not done yet.
-- `make ci` passes here (12 steps, about 7 minutes with the synthesis
-  already built), with the bench at SIGNOFF PARTIAL and the latency run
-  open.
+- GDS, the lane's hand-off views from the routed lane, IR drop, flat timing
+  on the routed netlists and the full `signoff` run of both levels are not
+  done yet. The project's own checks (scan shift through all 34 chains,
+  four-state reset, read latency, floorplan, SLVT and utilization) pass on
+  the placed or CTS databases.
+- `make ci` passes (12 steps), with the bench at SIGNOFF PARTIAL and the
+  latency run open.
 
 ## Tools
 
@@ -81,7 +96,8 @@ The project needs these tools, installed on the machine:
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lint, read latency, `signoff --only lock,design,bench` on both levels, lane placement, `signoff --early` on both levels, the floorplan check |
-| `make all` | synthesis, floorplan, scan and placement of both levels, and the lane's views for the top |
+| `make all` | both levels from synthesis to GDS, and the lane's hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
+| `make signoff` | `make all`, `signoff run --record` on the lane and then the top, and the project's own checks |
 | `make model` | the Murphi models of the WCB protocol |
 | `make lint` | Verilator lint of both levels |
 
