@@ -111,8 +111,31 @@ has about 230 ps less than a register path:
    * - utilization
      - 54.4%
 
+Skew and insertion across both levels
+-------------------------------------
+
+``scripts/clock_tree_check.sh`` ran flat in sta on netlists and
+placement-estimated parasitics written from both levels' CTS databases
+(``build/checks/cts``), func mode at SS. Each sink's arrival is the midpoint
+of its early and late arrival.
+
+.. code-block:: text
+
+   top registers     11895 sinks, earliest  488.1, latest  635.8, skew  147.7, insertion  682.1 ps
+   top SRAM pins        18 sinks, earliest  496.2, latest  556.1, skew   59.9, insertion  594.4 ps
+   u_lane_0           1405 sinks, earliest  524.3, latest  543.3, skew   19.0, insertion  583.8 ps
+   u_lane_4           1405 sinks, earliest  564.7, latest  583.6, skew   19.0, insertion  627.1 ps
+   u_lane_0 rx_clk_0   2228 sinks, earliest  239.1, latest  303.4, skew   64.3, insertion  328.2 ps
+   FAIL clock_tree_check (flat; modes func; corners SS)
+
+The SRAM branch and the lanes' early pins land inside the top registers'
+window, but that window alone is 148 ps wide, against 100 ps across both
+levels, and the insertion is 682 ps against 600 ps. Each lane's ``rx_clk``
+meets its 80 ps and 350 ps.
+
 What is still open: the clock gates' enable paths need shallower gated
 branches (larger gates that drive their registers directly) or enables
-computed a cycle ahead, which is an RTL change; the lanes' PIPE hold at the
-top reads the lanes' placement estimates until the top's ECO stage reads the
-routed lanes' views.
+computed a cycle ahead, which is an RTL change; the top's register tree needs
+its gated and ungated branches balanced to within 100 ps, with less delay
+ahead of it; the lanes' PIPE hold at the top reads the lanes' placement
+estimates until the top's ECO stage reads the routed lanes' views.

@@ -64,9 +64,54 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not run
      - 63,845
      - 9,842
+   * - 03
+     - 58f031a
+     - rx_lane
+     - clock tree
+     - +17.8 (core_clk), +277.5 (rx_clk)
+     - 0
+     - met at SS and FF
+     - not run
+     - not run
+     - 10,505
+     - 2,202
+   * - 03
+     - 58f031a
+     - rx_lane
+     - global route
+     - +2.9 (core_clk), +235.3 (rx_clk)
+     - 0
+     - not repaired here
+     - 21 cells
+     - 17,560 after the first detailed pass
+     - 10,506
+     - 2,202
+   * - 03
+     - stages run by hand at d01e67a
+     - cxl_rx_wcb
+     - clock tree
+     - -133.2 (core_clk)
+     - -24,110
+     - lane PIPE pins open (lane estimate)
+     - not run
+     - not run
+     - 68,850
+     - 10,522
+   * - 03
+     - stages run by hand at d01e67a
+     - cxl_rx_wcb
+     - global route
+     - -204.6 (core_clk)
+     - -82,001
+     - not repaired here
+     - 0
+     - detailed routing not ended
+     - 69,065
+     - 10,570
 
 The records below give the cause and the fix of each run that decided
 something.
 
 * First synthesis and the elastic buffer depth
 * Placement of both levels
+* Clock trees and routing of both levels
