@@ -337,6 +337,18 @@ module cxl_rx_wcb_tb;
     end
   end
 
+  // Completions and LINE beats, for the eviction timing checks
+  longint last_completion_cycle = 0;
+  longint first_line_beat_cycle = -1;
+  logic [39:0] watched_line_page = '0;
+
+  always @(posedge core_clk) begin
+    if (link_cpl_valid) last_completion_cycle = cycle;
+    if (evict_valid && evict_ready && evict_kind == EVICT_LINE && evict_page == watched_line_page && evict_beat == 7'd0
+        && first_line_beat_cycle < 0)
+      first_line_beat_cycle = cycle;
+  end
+
   // Messages
   function automatic logic [511:0] random_data();
     logic [511:0] data;
@@ -545,12 +557,17 @@ module cxl_rx_wcb_tb;
     transmitter.start_lanes();
     $display("test %s: core_clk %.6f ns, rx_clk %.6f ns, lane 7 behind lane 0 by %0d bits",
              test_name, core_period, rx_period, skew_bits);
+
+    // Start in shift mode with scan_clk stopped, and leave it while every reset is held
+    scan_mode = 1;
     clocks_running = 1;
     #1;
     hrst_n = 0;
     rx_rst_n = 8'h00;
     core_rst_n = 0;
-    #24;
+    #4;
+    scan_mode = 0;
+    #20;
     hrst_n = 1;
     rx_rst_n = 8'hff;
     #15.3;
@@ -726,9 +743,11 @@ module cxl_rx_wcb_tb;
         model.fail($sformatf("rewriting one page streamed %0d lines", flash.lines_accepted - lines_before));
     end
 
-    // Run mixed traffic for the activity
+    // Run mixed traffic for the activity, with a few PIPE words marked invalid
     $display("%0t: mixed traffic", $realtime);
+    transmitter.invalid_per_mille = 1;
     random_traffic(6000, 24, 20, 5, 5);
+    transmitter.invalid_per_mille = 0;
   endtask
 
   // Lane skew and clock offset over 40,000 core cycles
@@ -739,10 +758,19 @@ module cxl_rx_wcb_tb;
     duration = 40000;
     void'($value$plusargs("cycles=%d", duration));
     ahb.write(REG_AGE_LIMIT, 32'd48);
+
+    // Check scrambled traffic as PRBS31, so every lane's error count saturates
+    ahb.write(REG_PRBS_ENABLE, 32'hff);
+
+    // Send one invalid sync header in 40 data blocks on every lane, which never loses lock
+    transmitter.sparse_bad_headers = 40;
     transmitter.empty_slot_percent = 3;
     random_traffic(duration, 12, 12, 4, 2);
     transmitter.empty_slot_percent = 0;
+    transmitter.sparse_bad_headers = 0;
     ahb.write(REG_AGE_LIMIT, 32'd0);
+    for (int lane = 0; lane < 8; lane++) ahb.expect_read(REG_PRBS_ERRORS + 32'(4 * lane), 32'h0000_ffff, 32'h0000_ffff);
+    ahb.write(REG_PRBS_ENABLE, 32'h00);
     wait_quiet();
     if (model.stores_completed != model.stores_sent)
       model.fail($sformatf("%0d stores sent, %0d completed", model.stores_sent, model.stores_completed));
@@ -798,6 +826,7 @@ module cxl_rx_wcb_tb;
   task automatic test_link_errors();
     int errors_before;
 
+    transmitter.errors_expected = 1;
     $display("%0t: CRC error on the flit that carries the second half of a store", $realtime);
     transmitter.corrupt_continuation = 1;
     for (int i = 0; i < 20; i++) store(page_number(1, 300), i);
@@ -842,6 +871,22 @@ module cxl_rx_wcb_tb;
     wait_quiet();
     if (transmitter.errors_by_kind[2] == errors_before) model.fail("no block lock error for corrupted sync headers");
 
+    $display("%0t: SKP ordered set sent as a data block on lane 1", $realtime);
+    errors_before = transmitter.errors_by_kind[4];
+    for (int i = 0; i < 20; i++) store(page_number(2, 332), i);
+    transmitter.skp_as_data(1);
+    for (int i = 0; i < 20; i++) read(page_number(2, 332), i);
+    wait_quiet();
+    if (transmitter.errors_by_kind[4] == errors_before) model.fail("no lane alignment error for lanes that disagree");
+
+    $display("%0t: data slot without a write", $realtime);
+    errors_before = transmitter.errors_by_kind[5];
+    transmitter.malform_next_protocol = 1;
+    for (int i = 0; i < 12; i++) read(page_number(2, 332), i);
+    for (int i = 0; i < 4; i++) store(page_number(2, 332), i);
+    wait_quiet();
+    if (transmitter.errors_by_kind[5] == errors_before) model.fail("no malformed flit error for a stray data slot");
+
     $display("%0t: PRBS checker on lane 2", $realtime);
     begin
       logic [31:0] errors_before_prbs;
@@ -862,6 +907,18 @@ module cxl_rx_wcb_tb;
       ahb.write(REG_PRBS_ENABLE, 32'h00);
       cycles(20);
       ahb.expect_read(REG_PRBS_ERRORS + 32'd8, 32'h0000_ffff, 32'd0);
+      wait_quiet();
+
+      // Enable lane 0's checker inside a clean pattern, so that it counts no error at all
+      $display("%0t: PRBS checker on lane 0, with invalid PIPE words in the pattern", $realtime);
+      transmitter.send_prbs(0, 3000);
+      transmitter.invalid_per_mille = 5;
+      cycles(200);
+      ahb.write(REG_PRBS_ENABLE, 32'h01);
+      cycles(1500);
+      ahb.expect_read(REG_PRBS_ERRORS, 32'h0000_ffff, 32'd0);
+      ahb.write(REG_PRBS_ENABLE, 32'h00);
+      transmitter.invalid_per_mille = 0;
       wait_quiet();
     end
 
@@ -916,6 +973,7 @@ module cxl_rx_wcb_tb;
   task automatic test_core_reset();
     logic [31:0] value;
 
+    transmitter.errors_expected = 1;
     $display("%0t: core reset under a backlog of 22 stores with a fill owed", $realtime);
     store(page_number(0, 400), 3);
     wait_quiet();
@@ -1028,14 +1086,37 @@ module cxl_rx_wcb_tb;
       page = page_number(3, 525);
       lines_before = flash.lines_accepted;
       fills_before = flash.fills;
+      watched_line_page = page;
+      first_line_beat_cycle = -1;
       for (int sector = 0; sector < 64; sector++) store(page, sector);
       wait_sent();
       start = cycle;
       while (flash.lines_accepted == lines_before && cycle - start < 2000) @(posedge core_clk);
       if (flash.lines_accepted == lines_before) model.fail("a fully dirty line was not evicted after IDLE_INTERVAL");
       if (flash.fills != fills_before) model.fail("a fully dirty line sent a FILL");
+
+      // Count from the last completion, which comes at most a few cycles after the last store merged
+      $display("first LINE beat %0d cycles after the last completion, IDLE_INTERVAL 100",
+               first_line_beat_cycle - last_completion_cycle);
+      if (first_line_beat_cycle - last_completion_cycle < 96)
+        model.fail($sformatf("a fully dirty line streamed %0d cycles after its last store, before IDLE_INTERVAL",
+                             first_line_beat_cycle - last_completion_cycle));
       ahb.write(REG_IDLE_INTERVAL, 32'd256);
       wait_quiet();
+
+      $display("%0t: sixteen fully dirty lines stay while IDLE_INTERVAL has not passed", $realtime);
+      flush_all();
+      ahb.write(REG_IDLE_INTERVAL, 32'd2000);
+      lines_before = flash.lines_accepted;
+      for (int sector = 0; sector < 64; sector++) begin
+        for (int line = 0; line < 16; line++) store(page_number(line % 4, 550 + line / 4), sector);
+      end
+      wait_sent();
+      cycles(300);
+      if (flash.lines_accepted != lines_before)
+        model.fail($sformatf("%0d fully dirty lines streamed before IDLE_INTERVAL", flash.lines_accepted - lines_before));
+      ahb.write(REG_IDLE_INTERVAL, 32'd256);
+      flush_all();
 
       $display("%0t: AGE_LIMIT evicts a line that keeps taking stores", $realtime);
       ahb.write(REG_IDLE_INTERVAL, 32'hffff);
@@ -1051,6 +1132,28 @@ module cxl_rx_wcb_tb;
       ahb.write(REG_AGE_LIMIT, 32'd0);
       ahb.write(REG_IDLE_INTERVAL, 32'd256);
       wait_quiet();
+    end
+
+    $display("%0t: a miss in a full set evicts its least recently used line", $realtime);
+    begin
+      logic [39:0] pages [5];
+      int fills_before;
+      longint start;
+      flush_all();
+      for (int i = 0; i < 5; i++) pages[i] = page_number(0, 570 + i);
+      for (int i = 0; i < 4; i++) store(pages[i], 0);
+      wait_quiet();
+      store(pages[0], 1);
+      wait_quiet();
+      fills_before = flash.fills;
+      store(pages[4], 0);
+      start = cycle;
+      while (flash.fills == fills_before && cycle - start < 2000) @(posedge core_clk);
+      if (flash.fills == fills_before) model.fail("a store that misses in a full set started no eviction");
+      else if (flash.fill_page != pages[1])
+        model.fail($sformatf("the miss evicts page %010h, not the least recently used %010h", flash.fill_page, pages[1]));
+      wait_quiet();
+      flush_all();
     end
 
     $display("%0t: reads to dirty sectors of four lines against a 4-entry flash buffer", $realtime);
@@ -1121,7 +1224,22 @@ module cxl_rx_wcb_tb;
     flash.hold_evict = 0;
     flush_all();
 
+    $display("%0t: read of a dirty sector at eight distances behind a partial write to it", $realtime);
+    page = page_number(0, 612);
+    for (int sector = 0; sector < 24; sector++) store(page, sector);
+    wait_quiet();
+    for (int sector = 0; sector < 24; sector++) begin
+      partial(page, sector);
+      for (int i = 0; i < sector % 8; i++) other(page_number(1, 613), i);
+      read(page, sector);
+      wait_quiet();
+    end
+    flush_all();
+
+    $display("%0t: mixed traffic with evict_ready low at random", $realtime);
+    flash.evict_ready_percent = 50;
     random_traffic(3000, 12, 15, 5, 20);
+    flash.evict_ready_percent = 100;
   endtask
 
   // A dirty read holds its sector against later stores
@@ -1157,11 +1275,13 @@ module cxl_rx_wcb_tb;
     $display("%0t: dirty read whose flit fails its CRC", $realtime);
     for (int sector = 0; sector < 4; sector++) store(page, sector);
     wait_quiet();
+    transmitter.errors_expected = 1;
     transmitter.corrupt_next_protocol = 1;
     read(page, 3);
     store(page, 3);
     read(page, 3);
     wait_quiet();
+    transmitter.errors_expected = 0;
 
     random_traffic(2000, 8, 40, 0, 5);
   endtask

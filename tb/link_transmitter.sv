@@ -57,6 +57,8 @@ module link_transmitter
   bit protocol_enabled = 0;
   bit corrupt_next_protocol = 0;
   bit corrupt_continuation = 0;
+  bit malform_next_protocol = 0;
+  bit errors_expected = 0;
   int corrupt_done = 0;
 
   // Flit layer state
@@ -65,6 +67,7 @@ module link_transmitter
   int request_credits = REQUEST_CREDITS;
   message_t current_write;
   int write_slots_left = 0;
+  int flit_first_slots_left = 0;
   int idle_gap_left = 0;
   logic [543:0] replay_buffer [1024];
   int tx_seq = 0;
@@ -110,6 +113,8 @@ module link_transmitter
   longint lane_appended [8];
   longint lane_emitted [8];
   int lane_bad_headers [8];
+  bit lane_skp_as_data [8];
+  int sparse_bad_headers = 0;
   int lane_prbs_words [8];
   logic [30:0] lane_prbs [8];
 
@@ -236,6 +241,7 @@ module link_transmitter
     latency_t record;
     flit = '0;
     placed = 0;
+    flit_first_slots_left = write_slots_left;
     continuation = write_slots_left > 0 && write_slots_left < 4;
     for (int slot = 0; slot < 4; slot++) begin
       if (write_slots_left > 0) begin
@@ -282,6 +288,25 @@ module link_transmitter
     return flit;
   endfunction
 
+  // Turn the first slot that no write waits for into a data slot, which makes
+  // the flit malformed. The replay buffer keeps the flit as built.
+  function automatic logic [543:0] stray_data_slot(logic [543:0] flit, output bit done);
+    logic [543:0] result;
+    int waiting;
+    result = flit;
+    done = 0;
+    waiting = flit_first_slots_left;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (waiting == 0) begin
+        result[2 + 2*slot +: 2] = 2'd2;
+        done = 1;
+        return seal(result);
+      end
+      waiting--;
+    end
+    return flit;
+  endfunction
+
   function automatic logic [543:0] idle_flit();
     idle_flits++;
     return seal('0);
@@ -291,6 +316,7 @@ module link_transmitter
   function automatic logic [543:0] next_flit();
     logic [543:0] flit;
     bit placed;
+    bit malformed;
     if (control_queue.size() > 0 && protocol_enabled) begin
       return control_queue.pop_front();
     end
@@ -327,6 +353,9 @@ module link_transmitter
       corrupt_next_protocol = 0;
       corrupt_done++;
       flit[90] = !flit[90];
+    end else if (malform_next_protocol) begin
+      flit = stray_data_slot(flit, malformed);
+      if (malformed) malform_next_protocol = 0;
     end
     return flit;
   endfunction
@@ -431,6 +460,13 @@ module link_transmitter
     bits = '0;
     if (kind == BLOCK_FRAMED || kind == BLOCK_UNFRAMED) bits[1:0] = 2'b10;
     else bits[1:0] = 2'b01;
+    if (lane_skp_as_data[lane] && kind == BLOCK_SKP) begin
+      lane_skp_as_data[lane] = 0;
+      bits[1:0] = 2'b10;
+    end
+    if (sparse_bad_headers > 0 && (kind == BLOCK_FRAMED || kind == BLOCK_UNFRAMED)
+        && (block + 5 * lane) % sparse_bad_headers == 0)
+      bits[1:0] = 2'b00;
     if (lane_bad_headers[lane] > 0) begin
       lane_bad_headers[lane]--;
       bits[1:0] = (lane_bad_headers[lane] % 2 == 0) ? 2'b00 : 2'b11;
@@ -504,6 +540,7 @@ module link_transmitter
       lane_appended[lane] = longint'(lane_offset_bits[lane]);
       lane_emitted[lane] = 0;
       lane_bad_headers[lane] = 0;
+      lane_skp_as_data[lane] = 0;
       lane_prbs_words[lane] = 0;
       lane_prbs[lane] = 31'h5a5a_1234 + 31'(lane);
       lane_watch_scan[lane] = 0;
@@ -557,6 +594,7 @@ module link_transmitter
         errors_since_reset++;
         if (link_err_kind == 3'd1) crc_errors_since_reset++;
         if (link_err_kind == 3'd0 || link_err_kind == 3'd7) fail($sformatf("link error of kind %0d", link_err_kind));
+        if (!errors_expected) fail($sformatf("link error of kind %0d while no fault is injected", link_err_kind));
         $display("%0t: link error kind %0d, expected sequence %0d", $realtime, link_err_kind, link_err_seq);
         if (((tx_seq - int'(link_err_seq) + 1024) % 1024) > 600)
           fail($sformatf("link error reports sequence %0d, next sent is %0d", link_err_seq, tx_seq));
@@ -670,6 +708,11 @@ module link_transmitter
 
   function automatic void corrupt_headers(int lane, int count);
     lane_bad_headers[lane] = count;
+  endfunction
+
+  // Send the next SKP ordered set of one lane with a data sync header
+  function automatic void skp_as_data(int lane);
+    lane_skp_as_data[lane] = 1;
   endfunction
 
   // Replace a lane's words by PRBS31 while its blocks go on underneath

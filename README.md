@@ -32,7 +32,7 @@ Figures name the run record in `runs/` that made them. Timing is at SS with
 | hold at SS and FF | 0 ps | met in the lane after CTS; top PIPE hold reads the lane estimate until its ECO | Clock trees and routing |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 64.3 ps and 329.0 ps after CTS, estimated wires | `scripts/clock_tree_check.sh`, Clock trees and routing |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 147.7 ps and 682.1 ps after CTS, estimated wires | `scripts/clock_tree_check.sh`, Clock trees and routing |
-| Gray pointer data path and bit skew | 800 ps, 150 ps | 182 ps and 95 ps on the lane's placed tree, estimated wires | `scripts/gray_skew.sh` |
+| Gray pointer data path and bit skew | 800 ps, 150 ps | 182.0 ps and 95.1 ps, all eight lanes flat after CTS, estimated wires | `scripts/gray_skew.sh` |
 | SLVT share | 25% a level | 10.7% (lane), 9.5% (top) after CTS | `scripts/slvt_share.tcl` |
 | Static IR drop | 1% lane, 2% top | not run (needs the routed databases) | |
 | Read latency | 9 cycles | 9 | `scripts/read_latency.sh` |
