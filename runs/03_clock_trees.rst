@@ -74,6 +74,32 @@ Global routing of the lane then ended in 4 to 6 minutes with 14 to 35
 congested cells left, each over by one track, in the elastic buffer's read
 multiplexer.
 
+Lane: detailed routing
+----------------------
+
+Detailed routing of the lane (8 threads, seed 42) did not converge in the
+time of this pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17560.
+   [INFO DRT-0267] cpu time = 04:37:59, elapsed time = 00:43:49, memory = 4736.77 (MB)
+   [INFO DRT-0199]   Number of violations = 10026.
+   [INFO DRT-0267] cpu time = 07:43:17, elapsed time = 01:20:32, memory = 5730.57 (MB)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing      117    302      0   1414      0    653      0    211
+   Short                0    505     59    708     15    584     27    118
+   eolKeepOut           0    861      0    930      0   1374      0    330
+
+The first pass laid 109 mm of wire and 175,000 vias in the lane's
+3,400 um2, about half of what M2 to M5 carry, with the markers concentrated
+where global routing overflowed: the elastic buffer, whose 48 rows of 38
+flip-flops share one write bus and feed a 48-way read multiplexer. The next
+pass takes the elastic buffer to its planned 32 entries, which removes a
+third of those flip-flops and multiplexer inputs; the lane then moves further
+from its cell estimate, which the specification allows for this sizing
+parameter.
+
 Top: SRAM clock pins and the clock gates
 ----------------------------------------
 
