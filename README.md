@@ -57,8 +57,14 @@ against 1.5 times the specification's 40,000, buffers and ties aside).
   enables computed a cycle ahead (an RTL change).
 - Lane routing: the elastic buffer's 48 x 38 flip-flops and their 48-way
   read multiplexer leave 14 to 35 congested global-routing cells on M2 to
-  M5, and the first detailed-routing pass took 44 minutes and left 17,560
-  markers. The planned depth of 32 entries is the first thing to try.
+  M5, and detailed routing left 17,560 markers after its first pass and
+  10,026 after its second (80 minutes). The planned depth of 32 entries is
+  the next step.
+- After an alignment attempt times out, the lane aligner realigns with every
+  deskew FIFO at 15 to 18 of its 32 words, and the backlog drains at one word
+  a gearbox bubble over about 1,000 cycles. Reads then meet the 9-cycle bound
+  from the pop, but take up to 14 more cycles from the PIPE word; this was
+  measured with a probe inside the design, and no test holds the backlog.
 - The top's clock tree, global and detailed routing of this pass ran stage by
   stage from the flow's scripts on a placement that read an earlier lane
   estimate; `make` rebuilds both levels in order.
@@ -70,8 +76,11 @@ against 1.5 times the specification's 40,000, buffers and ties aside).
 - The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
   are held to 0.4 ns against the mean clock arrival rather than the pin. This
   is listed in `signoff/pending`.
-- Mutants and coverage are not in CI yet: every run must pass for the
-  mutant check, and the latency run above does not.
+- Mutants and coverage are not in CI yet: both checks stop at the failing
+  latency run. With that run left out, the runs cover 100% of lines and
+  branches at both levels, and catch 25 of 30 mutants at the top and 22 of
+  30 in the lane (26 needed); the survivors and their causes are in
+  `signoff/pending`.
 - GDS, the lane's hand-off views from the routed lane, IR drop, flat timing
   on the routed netlists and the full `signoff` run of both levels are not
   done yet. The project's own checks (scan shift through all 34 chains,
