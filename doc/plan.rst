@@ -276,11 +276,13 @@ hold. They are held out of the tree build and hung on a branch of their own
 from the root of the register tree, one LVT buffer beside each pin, so they
 land with the registers that they exchange data with.
 
-Inside a lane, the 33 PIPE capture registers hang on one buffer right after
-the ``rx_clk`` multiplexer, about 120 ps ahead of the rest of the tree. The
-PHY launches on the ``rx_clk`` edge at the pin with no minimum delay, so at
-the full insertion every PIPE bit would need about 260 ps of hold delay. The
-lane's sign-off configuration lists these registers as clocked apart.
+Inside a lane, the 33 PIPE capture registers hang on a branch of their own
+right after the ``rx_clk`` multiplexer, lengthened a buffer at a time until
+they sit within 70 ps of the latest ``rx_clk`` sink, so the lane keeps its
+80 ps of skew. The PHY launches on the ``rx_clk`` edge at the pin with no
+minimum delay, so at the full insertion every PIPE bit would need about
+260 ps of hold delay. The lane's sign-off configuration lists these
+registers as clocked apart.
 
 Every Gray-coded pointer bit has at most 800 ps of data path, bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and at
