@@ -150,9 +150,12 @@ First review
      - low-medium
      - An early PIPE capture branch meets the skew target but not sign-off's
        port-register rule.
-     - List the capture registers under ``[[timing.offset]]``, or keep them
-       within 40 ps of the mean.
-     - not run yet: needs the lane's clock tree
+     - The capture registers are listed under ``[[timing.offset]]`` in the
+       lane's sign-off configuration, on a branch lengthened until they sit
+       within 70 ps of the latest ``rx_clk`` sink.
+     - ``scripts/clock_tree_check.sh`` after the lane's CTS: 64.3 ps of
+       ``rx_clk`` skew in each lane; sign-off's clock check waits for the
+       routed lane
    * - R16
      - medium
      - A Gray pointer bound looser than 0.8 ns would pass sign-off.
