@@ -159,6 +159,10 @@ window, but that window alone is 148 ps wide, against 100 ps across both
 levels, and the insertion is 682 ps against 600 ps. Each lane's ``rx_clk``
 meets its 80 ps and 350 ps.
 
+The top's global routing ended with no overflow. Its detailed routing (7
+threads) spent 20 minutes on pin access and was halfway through its first
+pass, at 13,127 markers, when this pass ended; it was stopped there.
+
 What is still open: the clock gates' enable paths need shallower gated
 branches (larger gates that drive their registers directly) or enables
 computed a cycle ahead, which is an RTL change; the top's register tree needs
