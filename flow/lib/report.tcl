@@ -15,7 +15,7 @@ proc cell_summary {} {
       }
       continue
     }
-    if {[$master getType] eq "CORE_WELLTAP"} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     dict incr summary cells

@@ -11,14 +11,15 @@ load_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Fill the empty sites
-# Decap cells are left out, since placed after routing they can break the
-# spacing to the wires.
+# Fill the empty sites with fillers of every flavour
+# Each gap takes fillers of its neighbours' threshold implant. Decap cells
+# are left out, since placed after routing they can break the spacing to the
+# wires.
 set fillers {}
 foreach tag $vt_tags {
   lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
 }
-filler_placement [lrange $fillers 0 1]
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

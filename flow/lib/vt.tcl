@@ -6,7 +6,7 @@ proc slvt_count {} {
   set slvt {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
