@@ -83,7 +83,10 @@ against 1.5 times the specification's 40,000, buffers and ties aside).
   `signoff/pending`.
 - GDS, the lane's hand-off views from the routed lane, IR drop, flat timing
   on the routed netlists and the full `signoff` run of both levels are not
-  done yet. The project's own checks (scan shift through all 34 chains,
+  done yet. The ECO, final, GDS and view stages have run only on scratch
+  copies of the global-routing databases, with estimated parasitics in place
+  of extraction, to check the scripts: both GDS files streamed with every
+  cell's layout found but the kit's SRAMs, which have none. The project's own checks (scan shift through all 34 chains,
   four-state reset, read latency, floorplan, SLVT and utilization) pass on
   the placed or CTS databases.
 - `make ci` passes (12 steps), with the bench at SIGNOFF PARTIAL and the
