@@ -10,6 +10,13 @@ set max_layer M7
 # Placement
 # The PIPE ports run straight into the lanes, which buffer them.
 set place_density 0.60
+
+# Share of each layer's tracks kept from the global router and the placer
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# The top's first global route had no overflow, so placement is driven by
+# timing alone.
+set place_routability_driven 0
 set direct_ports {pipe_rx_data* pipe_rx_valid* rx_clk* rx_rst_n*}
 
 # Scan controls, held at 0 in functional mode

@@ -12,8 +12,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 
-# Leave a quarter of each layer's tracks to the detailed router
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+# Leave each layer's share of tracks, from the level's settings, to the
+# detailed router
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $min_layer-$max_layer
 
 # Route, and report what overflow is left to the detailed router

@@ -13,7 +13,15 @@ set_dont_use $dont_use_cells
 
 # Drop synthesis buffers, then place globally, driven by timing
 remove_buffers
-global_placement -timing_driven -density $place_density
+set_routing_layers -signal $min_layer-$max_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {$place_routability_driven} {
+  global_placement -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 
 # Stitch scan chains along the placed flops
 source flow/scan_stitch.tcl

@@ -11,6 +11,15 @@ set max_layer M5
 # Cells are spread close to the lane's utilization, since the elastic buffer's
 # read multiplexer left 35 global-routing cells congested at a density of 0.75.
 set place_density 0.65
+
+# Share of each layer's tracks kept from the global router and the placer
+# The first detailed route at 0.25 on every layer left 17,560 markers after
+# its first pass and 10,026 after its second, most on M2 and M3, where pin
+# access and the M2 rails take tracks that the global router counted as free.
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3}
+
+# The placer spreads cells where the global router finds congestion.
+set place_routability_driven 1
 set direct_ports {}
 
 # Scan controls, held at 0 in functional mode

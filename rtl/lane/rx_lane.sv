@@ -1,6 +1,6 @@
 // Lane partition
 module rx_lane #(
-  parameter int EB_DEPTH = 48
+  parameter int EB_DEPTH = 32
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
