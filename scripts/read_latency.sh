@@ -39,10 +39,13 @@ fi
 echo "build: done in $((SECONDS - start)) s"
 
 # Run each clock and skew setting
+# At -5,600 ppm an empty aligned cycle is rare (9 in 240 rounds with the
+# 32-entry elastic buffer, none that a read met in 120), so that run is
+# twice as long, until reads meet one.
 runs=(
   "+seed=1 +offset_ppm=-250 +lane_phases=1"
   "+seed=2 +offset_ppm=5600 +skew_bits=192"
-  "+seed=3 +offset_ppm=-5600 +skew_bits=192 +lane_phases=1"
+  "+seed=3 +offset_ppm=-5600 +skew_bits=192 +lane_phases=1 +rounds=240"
   "+seed=4 +offset_ppm=-250 +skew_bits=100 +skp_interval=37"
 )
 worst=-1

@@ -57,7 +57,7 @@ if {$edits > 0} {
     }
   }
   puts "eco: $edits edits, $touched nets to route again"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
   if {![design_is_routed]} {
     error "some nets are not routed after the ECO"

@@ -42,14 +42,16 @@ report_stage 5_1_grt_before_repair
 # extracted wires. Each hold buffer here would reroute its net in place,
 # which took over half an hour on the lane. A level may leave setup to its
 # ECO stage as well, where the wires are extracted.
-global_route -start_incremental
+# The incremental router stops on any overflow unless it is allowed, and the
+# first route leaves a few congested cells to the detailed router.
+global_route -start_incremental -allow_congestion
 repair_design
 if {$global_route_setup_repair} {
   repair_timing -setup -setup_margin 0
   limit_slvt 0.25 20
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_repair.rpt
 check_placement -verbose
 global_connect
 
