@@ -18,9 +18,11 @@ module flit_assembler (
   output logic [15:0]  word_header,
   output logic [15:0]  flit_header,
   output logic [127:0] slot_a,
+  output logic [63:0]  slot_a_sectors,
   output logic         slot_a_valid,
   output logic [1:0]   slot_a_index,
   output logic [127:0] slot_b,
+  output logic [63:0]  slot_b_sectors,
   output logic         slot_b_valid,
   output logic [1:0]   slot_b_index,
   output logic         slot_b_here,
@@ -196,6 +198,18 @@ module flit_assembler (
     end
   end
 
+  // Decode each slot's sector, Addr[11:6], for the read lookups of the next
+  // cycle, which have no time left for it.
+  logic [63:0] next_sectors_a;
+  logic [63:0] next_sectors_b;
+
+  always_comb begin
+    for (int sector = 0; sector < 64; sector++) begin
+      next_sectors_a[sector] = next_slot_a[21:16] == 6'(sector);
+      next_sectors_b[sector] = next_slot_b[21:16] == 6'(sector);
+    end
+  end
+
   // Follow the framing on lane 0
   // Lane 0 counts its data words since its SDS word whether or not the lanes
   // are aligned, so the framing of an SDS that arrives before the lanes align
@@ -241,9 +255,11 @@ module flit_assembler (
     word_sum_end <= sum_end;
     word_sum_rest <= sum_rest;
     slot_a <= next_slot_a;
+    slot_a_sectors <= next_sectors_a;
     slot_a_valid <= current.a_valid;
     slot_a_index <= current.a_index;
     slot_b <= next_slot_b;
+    slot_b_sectors <= next_sectors_b;
     slot_b_valid <= current.b_valid;
     slot_b_index <= current.b_index;
     slot_b_here <= current.b_here;

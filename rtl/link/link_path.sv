@@ -85,6 +85,7 @@ module link_path #(
   logic [15:0]            word_header;
   logic [15:0]            flit_header;
   logic [1:0][127:0]      slot;
+  logic [1:0][63:0]       slot_sectors;
   logic                   slot_a_valid;
   logic [1:0]             slot_a_index;
   logic                   slot_b_valid;
@@ -175,45 +176,48 @@ module link_path #(
 
   // Frame the flits and check their CRC
   flit_assembler u_assembler (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .head_word    (head_word),
-    .take_data    (take_data),
-    .first_data   (first_data),
-    .first_sds    (first_sds),
-    .first_locked (first_locked),
-    .align_change (align_change),
-    .word_valid   (word_valid),
-    .word_ends    (word_ends),
-    .word_start   (word_start),
-    .word_restart (word_restart),
-    .word_header  (word_header),
-    .flit_header  (flit_header),
-    .slot_a       (slot[0]),
-    .slot_a_valid (slot_a_valid),
-    .slot_a_index (slot_a_index),
-    .slot_b       (slot[1]),
-    .slot_b_valid (slot_b_valid),
-    .slot_b_index (slot_b_index),
-    .slot_b_here  (slot_b_here),
-    .crc_good     (crc_good)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .head_word      (head_word),
+    .take_data      (take_data),
+    .first_data     (first_data),
+    .first_sds      (first_sds),
+    .first_locked   (first_locked),
+    .align_change   (align_change),
+    .word_valid     (word_valid),
+    .word_ends      (word_ends),
+    .word_start     (word_start),
+    .word_restart   (word_restart),
+    .word_header    (word_header),
+    .flit_header    (flit_header),
+    .slot_a         (slot[0]),
+    .slot_a_sectors (slot_sectors[0]),
+    .slot_a_valid   (slot_a_valid),
+    .slot_a_index   (slot_a_index),
+    .slot_b         (slot[1]),
+    .slot_b_sectors (slot_sectors[1]),
+    .slot_b_valid   (slot_b_valid),
+    .slot_b_index   (slot_b_index),
+    .slot_b_here    (slot_b_here),
+    .crc_good       (crc_good)
   );
 
   // Look up both slots
   for (genvar index = 0; index < 2; index++) begin : g_lookup
     read_lookup u_lookup (
-      .address     (slot[index][61:16]),
-      .ls_valid    (ls_valid),
-      .ls_tag      (ls_tag),
-      .ls_dirty    (ls_dirty),
-      .ls_present  (ls_present),
-      .ls_newer    (ls_newer),
-      .hit         (lookup_hit[index]),
-      .way         (lookup_way[index]),
-      .dirty       (lookup_dirty[index]),
-      .present     (lookup_present[index]),
-      .supply_line (lookup_line[index])
+      .page          (slot[index][61:22]),
+      .sector_select (slot_sectors[index]),
+      .ls_valid      (ls_valid),
+      .ls_tag        (ls_tag),
+      .ls_dirty      (ls_dirty),
+      .ls_present    (ls_present),
+      .ls_newer      (ls_newer),
+      .hit           (lookup_hit[index]),
+      .way           (lookup_way[index]),
+      .dirty         (lookup_dirty[index]),
+      .present       (lookup_present[index]),
+      .supply_line   (lookup_line[index])
     );
   end
 

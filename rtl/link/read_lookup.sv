@@ -1,6 +1,7 @@
 // Read lookup
 module read_lookup (
-  input  logic [45:0]       address,
+  input  logic [39:0]       page,
+  input  logic [63:0]       sector_select,
   input  logic [15:0]       ls_valid,
   input  logic [15:0][37:0] ls_tag,
   input  logic [15:0][63:0] ls_dirty,
@@ -15,8 +16,6 @@ module read_lookup (
 
   logic [1:0]  set;
   logic [37:0] tag;
-  logic [5:0]  sector;
-  logic [63:0] sector_select;
   logic [3:0]  set_select;
   logic [15:0] line_dirty;
   logic [15:0] line_present;
@@ -28,15 +27,12 @@ module read_lookup (
   logic [3:0]  supply;
   logic        newer_dirty;
 
-  // Split Addr[51:6] and decode the sector and the set
-  assign sector = address[5:0];
-  assign set = address[7:6];
-  assign tag = address[45:8];
+  // Split the page and decode the set
+  // The sector comes decoded from the slot's register.
+  assign set = page[1:0];
+  assign tag = page[39:2];
 
   always_comb begin
-    for (int index = 0; index < 64; index++) begin
-      sector_select[index] = sector == 6'(index);
-    end
     for (int index = 0; index < 4; index++) begin
       set_select[index] = set == 2'(index);
     end

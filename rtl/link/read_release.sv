@@ -72,17 +72,31 @@ module read_release (
   assign bank_message[0] = (push[0] & ~tail[0]) ? push_message[0] : push_message[1];
   assign bank_message[1] = (push[0] & tail[0]) ? push_message[0] : push_message[1];
 
+  // Open the two entries at the tail while they are free, whether or not
+  // they take a push, because the pushes come from the slot decode late in
+  // the cycle and a gate's enable is due a quarter cycle earlier. An entry
+  // opened without a push takes a message that no pointer covers. The room
+  // leaves out a release in the same cycle, since a request credit returns
+  // only after its entry is released.
+  logic [INDEX_BITS:0] used;
+  logic                room_first;
+  logic                room_second;
+
+  assign used = tail - head;
+  assign room_first = used < (INDEX_BITS + 1)'(DEPTH);
+  assign room_second = used < (INDEX_BITS + 1)'(DEPTH - 1);
+
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        open;
     logic        entry_clk;
-    logic        write;
     logic [67:0] stored;
 
-    assign write = (push[0] & (tail[INDEX_BITS-1:0] == INDEX_BITS'(index)))
-                 | (push[1] & (tail_second[INDEX_BITS-1:0] == INDEX_BITS'(index)));
+    assign open = (room_first & (tail[INDEX_BITS-1:0] == INDEX_BITS'(index)))
+                | (room_second & (INDEX_BITS'(tail[INDEX_BITS-1:0] + 1'b1) == INDEX_BITS'(index)));
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write),
+      .enable      (open),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -99,6 +113,9 @@ module read_release (
     if (rst_n && !rollback) begin
       assert (tail_second + (INDEX_BITS + 1)'(push[1]) - head - (INDEX_BITS + 1)'(rmsg_valid)
               <= (INDEX_BITS + 1)'(DEPTH));
+      assert (!(push[0] && !room_first));
+      assert (!(push[0] && push[1] && !room_second));
+      assert (!(!push[0] && push[1] && !room_first));
     end
   end
 

@@ -4,8 +4,7 @@ module bank_arbiter (
   input  logic                   lookup_borrow,
   input  logic                   evict_room,
 
-  input  logic                   write_valid,
-  input  logic [2:0]             write_bank,
+  input  logic [7:0]             write_select,
   input  logic [7:0]             write_row,
 
   input  logic                   fill_write_valid,
@@ -34,7 +33,7 @@ module bank_arbiter (
 
   output logic [7:0]             bank_enable,
   output logic [7:0]             bank_write,
-  output logic [7:0]             bank_fill,
+  output logic [7:0]             bank_store,
   output logic [7:0][7:0]        bank_address,
   output logic [2:0]             evict_bank
 );
@@ -46,11 +45,7 @@ module bank_arbiter (
   logic [7:0] fill_busy;
   logic [7:0] busy;
 
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      store_busy[bank] = write_valid & (write_bank == 3'(bank));
-    end
-  end
+  assign store_busy = write_select;
 
   assign fill_grant = fill_write_valid & ~store_busy[fill_bank] & ~lookup_borrow;
 
@@ -60,7 +55,7 @@ module bank_arbiter (
     end
   end
 
-  assign bank_fill = fill_busy;
+  assign bank_store = store_busy;
 
   assign busy = store_busy | fill_busy;
 

@@ -5,11 +5,12 @@ module bank_array (
   input  logic [7:0]             bank_enable,
   input  logic [7:0]             bank_write,
   input  logic                   store_load,
-  input  logic [7:0]             bank_fill,
+  input  logic [7:0]             bank_store,
+  input  logic [7:0]             bank_free,
   input  logic [7:0][7:0]        bank_address,
   input  logic [255:0]           store_data,
   input  logic [255:0]           fill_data,
-  input  logic [2:0]             read_select,
+  input  logic [7:0]             read_select,
   output logic [255:0]           read_data
 );
 
@@ -31,14 +32,12 @@ module bank_array (
     store_held <= store_data;
   end
 
-  // Select each bank's write data with two enables rather than a
-  // multiplexer, which maps to one gate a bit.
+  // Select each bank's write data by the store decode and its inverse, both
+  // registers. A bank that writes without a store writes a fill beat.
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    logic         store_select;
     logic [255:0] write_data;
 
-    assign store_select = bank_write[b] & ~bank_fill[b];
-    assign write_data = ({256{bank_fill[b]}} & fill_data) | ({256{store_select}} & store_held);
+    assign write_data = ({256{bank_store[b]}} & store_held) | ({256{bank_free[b]}} & fill_data);
 
     sram_256x256 u_sram (
       .clk          (clk),
@@ -50,7 +49,12 @@ module bank_array (
     );
   end
 
-  // eviction read mux
-  assign read_data = bank_data[read_select];
+  // eviction read mux, by a registered one-hot select
+  always_comb begin
+    read_data = '0;
+    for (int b = 0; b < 8; b++) begin
+      read_data = read_data | (bank_data[b] & {256{read_select[b]}});
+    end
+  end
 
 endmodule

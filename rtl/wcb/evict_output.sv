@@ -23,7 +23,7 @@ module evict_output (
   input  logic [6:0]             stream_beat,
 
   input  logic [2:0]             evict_bank,
-  output logic [2:0]             read_select,
+  output logic [7:0]             read_select,
   input  logic [255:0]           bank_read_data,
   input  logic [255:0]           sb_data,
 
@@ -115,7 +115,7 @@ module evict_output (
   always_ff @(posedge pending_clk) begin
     pending_beat <= granted;
     pending_from_sb <= wbeat_grant;
-    read_select <= evict_bank;
+    read_select <= 8'(1) << evict_bank;
   end
 
   // output register and a queue of two behind it

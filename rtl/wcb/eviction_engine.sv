@@ -33,8 +33,7 @@ module eviction_engine (
   output logic [3:0]             evict_line,
 
   output logic                   filling,
-  output logic [3:0]             victim_line,
-  output logic [3:0]             filling_gen,
+  output logic [3:0]             next_gen,
   output logic                   fillreq_valid,
   input  logic                   fillreq_ready,
   input  logic                   fill_accepted,
@@ -156,15 +155,24 @@ module eviction_engine (
   assign evict_fill = ~full_dirty[pick_line];
 
   // FILL request with a new generation
-  logic        fill_sent;
-  logic        fill_taken;
+  // The generation of the next cycle goes to the fill receiver, as evict_line
+  // gives the next victim, so that it can compare a beat one cycle ahead.
+  logic       fill_sent;
+  logic       fill_taken;
+  logic [3:0] filling_gen;
+
+  always_comb begin
+    if (!rst_n) begin
+      next_gen = '0;
+    end else if (evict_start && evict_fill) begin
+      next_gen = filling_gen + 4'd1;
+    end else begin
+      next_gen = filling_gen;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      filling_gen <= '0;
-    end else if (evict_start && evict_fill) begin
-      filling_gen <= filling_gen + 4'd1;
-    end
+    filling_gen <= next_gen;
   end
 
   assign page_line = pick_line;
@@ -204,7 +212,6 @@ module eviction_engine (
   // free the line when its last beat is accepted and no read holds it
   assign evict_free = (engine_state == ENGINE_END) & ~held_line[victim] & ~hold_arriving[victim] & ~mask_busy;
   assign evict_line = evict_start ? pick_line : victim;
-  assign victim_line = victim;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

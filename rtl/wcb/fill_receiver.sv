@@ -17,9 +17,9 @@ module fill_receiver (
   output logic                   east_reset_done,
 
   input  logic                   filling,
-  input  logic [3:0]             filling_line,
-  input  logic [3:0]             filling_gen,
-  input  logic                   lookup_dirty,
+  input  logic [3:0]             next_line,
+  input  logic [3:0]             next_gen,
+  input  logic                   fill_dirty,
 
   output logic                   fill_write_valid,
   output logic                   fill_write_enable,
@@ -43,14 +43,17 @@ module fill_receiver (
   logic         head_kind;
   logic [3:0]   head_gen;
   logic         head_half;
+  logic         head_same;
   logic         head_match;
+  logic         accept;
 
   assign fill_ready = rst_n & (~held | done);
+  assign accept = fill_valid & fill_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
-    end else if (fill_valid && fill_ready) begin
+    end else if (accept) begin
       held <= 1'b1;
     end else if (done) begin
       held <= 1'b0;
@@ -59,7 +62,7 @@ module fill_receiver (
 
   clock_gate data_gate (
     .clk         (clk),
-    .enable      (fill_valid & fill_ready),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -73,7 +76,20 @@ module fill_receiver (
     fill_write_data <= fill_data;
   end
 
-  assign head_match = filling & (fill_head_line == filling_line) & (head_gen == filling_gen);
+  // Compare the held beat's line and generation with the FILLING line's one
+  // cycle ahead, on the values that both registers take at the next edge, so
+  // that the bank grant does not wait for the compare.
+  logic [3:0] head_line_next;
+  logic [3:0] head_gen_next;
+
+  assign head_line_next = accept ? fill_line : fill_head_line;
+  assign head_gen_next = accept ? fill_gen : head_gen;
+
+  always_ff @(posedge clk) begin
+    head_same <= (head_line_next == next_line) & (head_gen_next == next_gen);
+  end
+
+  assign head_match = filling & head_same;
 
   // Drop RESET_DONE, beats before it, and beats of no FILLING line at once.
   assign east_reset_done = held & (head_kind == KIND_RESET_DONE);
@@ -82,7 +98,7 @@ module fill_receiver (
 
   // Write only where the sector is still not dirty in the cycle of the write,
   // so that a store that landed during the fill wins.
-  assign fill_write_enable = ~lookup_dirty;
+  assign fill_write_enable = ~fill_dirty;
   assign fill_bank = fill_head_sector[2:0];
   assign fill_row = {fill_head_line, fill_head_sector[5:3], head_half};
 

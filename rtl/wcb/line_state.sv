@@ -24,10 +24,10 @@ module line_state (
   input  logic                   evict_free,
   input  logic [3:0]             evict_line,
 
-  input  logic                   lookup_borrow,
   input  logic [3:0]             lookup_line,
   input  logic [5:0]             lookup_sector,
   output logic                   lookup_dirty,
+  output logic                   fill_dirty,
   input  logic [3:0]             page_line,
   output logic [39:0]            page,
 
@@ -73,15 +73,12 @@ module line_state (
   // Count cycles for the idle check in the low 17 bits and 64-cycle units
   // for the age check in the high 17.
   logic [22:0] time_count;
+  logic [22:0] time_next;
   logic [16:0] now;
   logic [16:0] now_age;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      time_count <= '0;
-    end else begin
-      time_count <= time_count + 23'd1;
-    end
+    time_count <= time_next;
   end
 
   assign now = time_count[16:0];
@@ -89,6 +86,7 @@ module line_state (
 
   logic [15:0][16:0] idle_stamp;
   logic [15:0][16:0] age_stamp;
+  logic [15:0]       victim_select;
 
   for (genvar l = 0; l < 16; l++) begin : g_line
     logic        store_here;
@@ -108,7 +106,7 @@ module line_state (
     assign alloc_here = store_here & store_alloc;
     assign clear_here = clear_valid & (clear_line == 4'(l));
     assign evict_here = evict_line == 4'(l);
-    assign free_here = evict_free & evict_here;
+    assign free_here = evict_free & victim_select[l];
 
     // valid, state and newer copy
     always_ff @(posedge clk) begin
@@ -182,9 +180,9 @@ module line_state (
   end
 
   // The line being evicted keeps its fill progress, which is all ones once it
-  // streams. Every other valid line is present exactly where it is dirty.
-  logic [3:0]  victim;
-  logic [15:0] victim_select;
+  // streams. Every other valid line is present exactly where it is dirty. The
+  // victim's decode also frees the line, since a free comes only at the end
+  // of its eviction.
   logic [63:0] filled;
   logic [63:0] fill_mask;
 
@@ -208,7 +206,6 @@ module line_state (
 
   always_ff @(posedge clk) begin
     if (evict_start) begin
-      victim <= evict_line;
       filled <= {64{~evict_fill}};
     end else if (evict_stream) begin
       filled <= '1;
@@ -223,13 +220,48 @@ module line_state (
     end
   end
 
-  // One line's dirty mask serves the eviction engine and the fill receiver,
-  // both on the victim, and for one cycle a partial write on its own line.
-  logic [63:0] selected_dirty;
+  // Keep a copy of the victim's dirty mask for the eviction engine and the
+  // fill receiver. It takes every update of the victim's own mask, so the FILL
+  // request and the fill writes need no line multiplexer.
+  logic [15:0] update_line;
+  logic        chosen_update;
+  logic [63:0] chosen_dirty;
+  logic [63:0] victim_dirty;
 
-  assign selected_dirty = ls_dirty[lookup_borrow ? lookup_line : victim];
-  assign victim_present = selected_dirty | filled;
-  assign lookup_dirty = selected_dirty[lookup_sector];
+  always_comb begin
+    for (int line = 0; line < 16; line++) begin
+      update_line[line] = (store_update & (store_line == 4'(line))) | (clear_valid & (clear_line == 4'(line)));
+    end
+  end
+
+  assign chosen_update = update_line[evict_line];
+  assign chosen_dirty = ls_dirty[evict_line];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || evict_free) begin
+      victim_dirty <= '0;
+    end else if (evict_start) begin
+      victim_dirty <= chosen_update ? (chosen_dirty & update_keep) | update_set : chosen_dirty;
+    end else if (|(update_line & victim_select)) begin
+      victim_dirty <= (victim_dirty & update_keep) | update_set;
+    end
+  end
+
+  assign victim_present = victim_dirty | filled;
+  assign fill_dirty = victim_dirty[fill_sector];
+
+  // look up one sector for a partial write
+  assign lookup_dirty = ls_dirty[lookup_line][lookup_sector];
+
+  // check the copy against the victim's own mask
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int line = 0; line < 16; line++) begin
+        assert (!(victim_select[line] && victim_dirty != ls_dirty[line]));
+      end
+      assert (!(victim_select == '0 && victim_dirty != '0));
+    end
+  end
 
   // page of a line for the eviction engine or the read fetch
   assign page = {ls_tag[page_line], page_line[3:2]};
@@ -238,12 +270,36 @@ module line_state (
   // stamps are a bit wider than the limits, so a line that has passed a limit
   // is seen within 16 cycles and then stays due.
   logic [3:0]  scan;
+
+  assign scan = time_count[3:0];
+
+  // Take the times of the line checked in the next cycle one cycle ahead,
+  // with a stamp that is being loaded now, so that the check itself is only
+  // a compare.
+  logic [3:0]  scan_next;
+  logic [16:0] idle_source;
+  logic [16:0] age_source;
   logic [16:0] idle_time;
   logic [16:0] age_time;
 
-  assign scan = time_count[3:0];
-  assign idle_time = now - idle_stamp[scan];
-  assign age_time = now_age - age_stamp[scan];
+  assign time_next = rst_n ? time_count + 23'd1 : '0;
+  assign scan_next = time_next[3:0];
+
+  always_comb begin
+    idle_source = idle_stamp[scan_next];
+    age_source = age_stamp[scan_next];
+    if (store_update && store_line == scan_next) begin
+      idle_source = now;
+      if (store_alloc) begin
+        age_source = now_age;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    idle_time <= time_next[16:0] - idle_source;
+    age_time <= time_next[22:6] - age_source;
+  end
 
   always_ff @(posedge clk) begin
     for (int line = 0; line < 16; line++) begin

@@ -46,8 +46,8 @@ module merge_pipeline (
   output logic                   partial_busy,
 
   output logic                   write_load,
-  output logic                   write_valid,
-  output logic [2:0]             write_bank,
+  output logic [7:0]             write_select,
+  output logic [7:0]             write_free,
   output logic [7:0]             write_row,
 
   output logic                   flush_valid,
@@ -254,7 +254,7 @@ module merge_pipeline (
   logic [11:0] m3_tag;
   logic        m4_valid;
   logic [3:0]  m4_line;
-  logic [5:0]  m4_sector;
+  logic [5:3]  m4_sector;
   logic [11:0] m4_tag;
   logic        stage_clk;
 
@@ -270,9 +270,12 @@ module merge_pipeline (
     end
   end
 
+  // Open the stage registers for every cycle with a write in M1, passing or
+  // not, so that the gate's enable comes from flip-flops and not from the tag
+  // compare. A stage loaded while its valid is low is never used.
   clock_gate stage_gate (
     .clk         (clk),
-    .enable      (m1_pass | m2_valid | m3_valid),
+    .enable      (m1_valid | m2_valid | m3_valid),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
@@ -288,7 +291,7 @@ module merge_pipeline (
     m3_sector <= m2_sector;
     m3_tag <= m2_tag;
     m4_line <= m3_line;
-    m4_sector <= m3_sector;
+    m4_sector <= m3_sector[5:3];
     m4_tag <= m3_tag;
   end
 
@@ -302,8 +305,35 @@ module merge_pipeline (
   assign write_load = m2_valid | m3_valid;
 
   // M3: write half 0; M4: write half 1
-  assign write_valid = m3_valid | m4_valid;
-  assign write_bank = m3_valid ? m3_sector[2:0] : m4_sector[2:0];
+  // Decode the bank of the next cycle's write a cycle ahead, because every
+  // bank's write data and the fill grant wait for it.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      if (!rst_n) begin
+        write_select[bank] <= 1'b0;
+      end else if (m2_valid) begin
+        write_select[bank] <= m2_sector[2:0] == 3'(bank);
+      end else begin
+        write_select[bank] <= m3_valid & (m3_sector[2:0] == 3'(bank));
+      end
+    end
+  end
+
+  // Keep the inverse decode in its own flip-flops, so that each bit of a
+  // bank's write data maps to one AND-OR gate rather than a two-gate
+  // multiplexer.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      if (!rst_n) begin
+        write_free[bank] <= 1'b1;
+      end else if (m2_valid) begin
+        write_free[bank] <= m2_sector[2:0] != 3'(bank);
+      end else begin
+        write_free[bank] <= ~m3_valid | (m3_sector[2:0] != 3'(bank));
+      end
+    end
+  end
+
   assign write_row = m3_valid ? {m3_line, m3_sector[5:3], 1'b0} : {m4_line, m4_sector[5:3], 1'b1};
 
   // Partial and poisoned writes
@@ -391,13 +421,14 @@ module merge_pipeline (
   end
 
   // Keep the line found by the check, and the sector state that the WRITE
-  // message reports. They are loaded only as a partial write leaves the
-  // check, because the page must stay while its FLUSH and WRITE beats wait.
+  // message reports. They are loaded in every check cycle of a partial write
+  // once the previous write's beats are accepted, so the last load is the one
+  // that leaves the check. The page must stay while FLUSH and WRITE beats wait.
   logic check_clk;
 
   clock_gate check_gate (
     .clk         (clk),
-    .enable      (partial_start),
+    .enable      ((partial_state == PARTIAL_CHECK) & partial_active & ~fw_pending),
     .test_enable (scan_en),
     .gated_clk   (check_clk)
   );
@@ -497,6 +528,16 @@ module merge_pipeline (
   always_ff @(posedge clk) begin
     if (m4_valid) begin
       link_cpl_tag <= m4_tag;
+    end
+  end
+
+  // check the bank decode against M3 and M4
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(m3_valid && write_select != (8'(1) << m3_sector[2:0])));
+      assert (!(!m3_valid && m4_valid && !$onehot(write_select)));
+      assert (!(!m3_valid && !m4_valid && write_select != '0));
+      assert (write_free == ~write_select);
     end
   end
 

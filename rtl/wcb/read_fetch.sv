@@ -130,7 +130,50 @@ module read_fetch (
     assign hold_entry_line[e] = line_held;
     assign hold_entry_sector[e] = sector_held;
     assign entry_tag[e] = tag_held;
-    assign hold_entry_valid[e] = 5'(4'(e) - head[3:0]) < 5'(tail - head);
+  end
+
+  // Keep the valid entries, and those up to the last good verdict, as masks
+  // beside the pointers, so that the hold checks need no pointer arithmetic.
+  // A bad verdict returns the valid mask to the committed one.
+  logic [15:0] head_select;
+  logic [15:0] tail_select;
+  logic [15:0] second_select;
+  logic [15:0] fetched;
+  logic [15:0] arriving;
+  logic [15:0] arriving_current;
+  logic [15:0] committed_valid;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      tail_select[e] = tail[3:0] == 4'(e);
+      second_select[e] = second == 4'(e);
+    end
+  end
+
+  assign fetched = head_select & {16{fetch_end}};
+  assign arriving = (tail_select & {16{|arrive}}) | (second_select & {16{&arrive}});
+  assign arriving_current = (tail_select & {16{|arrive_current}}) | (second_select & {16{&arrive_current}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= 16'd1;
+      hold_entry_valid <= '0;
+      committed_valid <= '0;
+    end else begin
+      if (fetch_end) begin
+        head_select <= {head_select[14:0], head_select[15]};
+      end
+      if (verdict_bad) begin
+        hold_entry_valid <= committed_valid & ~fetched;
+      end else begin
+        hold_entry_valid <= (hold_entry_valid & ~fetched) | arriving;
+      end
+      if (verdict_valid && verdict_good) begin
+        committed_valid <= (hold_entry_valid & ~fetched) | arriving_current;
+      end else begin
+        committed_valid <= committed_valid & ~fetched;
+      end
+    end
   end
 
   // lines with a hold, and holds arriving in this cycle
@@ -146,15 +189,28 @@ module read_fetch (
   end
 
   // Fetch the oldest requested sector, taking its page while the eviction
-  // engine leaves the page lookup free.
-  logic       active;
-  logic       active_half;
-  logic [3:0] line;
-  logic [5:0] sector;
+  // engine leaves the page lookup free. The head entry's line, sector and tag
+  // are registered with the page, because the head stays until the fetch ends.
+  logic        active;
+  logic        active_half;
+  logic [3:0]  head_line;
+  logic [5:0]  head_sector;
+  logic [11:0] head_tag;
+  logic [3:0]  line;
+  logic [5:0]  sector;
 
-  assign line = hold_entry_line[head[3:0]];
-  assign sector = hold_entry_sector[head[3:0]];
-  assign page_line = line;
+  always_comb begin
+    head_line = '0;
+    head_sector = '0;
+    head_tag = '0;
+    for (int e = 0; e < 16; e++) begin
+      head_line = head_line | (hold_entry_line[e] & {4{head_select[e]}});
+      head_sector = head_sector | (hold_entry_sector[e] & {6{head_select[e]}});
+      head_tag = head_tag | (entry_tag[e] & {12{head_select[e]}});
+    end
+  end
+
+  assign page_line = head_line;
   assign fetch_end = read_grant & active_half;
 
   always_ff @(posedge clk) begin
@@ -165,6 +221,9 @@ module read_fetch (
       active <= (head != requested) & ~page_busy;
       active_half <= 1'b0;
       read_page <= page;
+      line <= head_line;
+      sector <= head_sector;
+      read_tag <= head_tag;
     end else if (read_grant) begin
       active <= ~active_half;
       active_half <= ~active_half;
@@ -184,12 +243,15 @@ module read_fetch (
   assign read_bank = sector[2:0];
   assign read_row = {line, sector[5:3], active_half};
   assign read_beat = {sector, active_half};
-  assign read_tag = entry_tag[head[3:0]];
 
   // check the table's size against the request credits
   always @(posedge clk) begin
     if (rst_n) begin
       assert (5'(tail - head) + 5'(arrive_count) <= 5'd16);
+      for (int e = 0; e < 16; e++) begin
+        assert (hold_entry_valid[e] == ({1'b0, 4'(4'(e) - head[3:0])} < 5'(tail - head)));
+        assert (head_select[e] == (head[3:0] == 4'(e)));
+      end
       assert (!(fetch_valid && requested == committed));
       assert (!(fetch_valid && (hold_entry_sector[requested[3:0]] != fetch_sector
                                 || hold_entry_line[requested[3:0]][3:2] != fetch_set)));

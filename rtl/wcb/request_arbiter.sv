@@ -65,6 +65,7 @@ module request_arbiter (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .write        (rmsg_valid),
     .push         (queue_push),
     .push_message ({rmsg_data[70:4], rmsg_data[0]}),
     .pop          (queue_pop),

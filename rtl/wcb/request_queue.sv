@@ -3,6 +3,7 @@ module request_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        write,
   input  logic        push,
   input  logic [67:0] push_message,
   input  logic        pop,
@@ -31,6 +32,9 @@ module request_queue (
   assign head_valid = write_pointer != read_pointer;
 
   // store messages
+  // Every offered message is written into the free entry at the write pointer,
+  // and push alone moves the pointer. The entry enables then stay off the
+  // arbiter's choice, which waits for the FILL request's missing mask.
   logic [67:0] entry_array [16];
 
   for (genvar e = 0; e < 16; e++) begin : g_entry
@@ -38,7 +42,7 @@ module request_queue (
     logic        entry_clk;
     logic [67:0] message;
 
-    assign entry_write = push & (write_pointer[3:0] == 4'(e));
+    assign entry_write = write & (write_pointer[3:0] == 4'(e));
 
     clock_gate entry_gate (
       .clk         (clk),
@@ -61,6 +65,7 @@ module request_queue (
     if (rst_n) begin
       assert (!(push && !pop && (write_pointer == {~read_pointer[4], read_pointer[3:0]})));
       assert (!(pop && !head_valid));
+      assert (!(push && !write));
     end
   end
 

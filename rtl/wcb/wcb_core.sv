@@ -94,9 +94,8 @@ module wcb_core (
   logic                 fill_present;
   logic [63:0]          victim_present;
   logic [15:0]          full_dirty;
-  logic [3:0]           lookup_line;
-  logic [5:0]           lookup_sector;
   logic                 lookup_dirty;
+  logic                 fill_dirty;
   logic                 lookup_borrow;
   logic [3:0]           page_line;
   logic [39:0]          page;
@@ -133,10 +132,10 @@ module wcb_core (
     .evict_stream  (evict_stream),
     .evict_free    (evict_free),
     .evict_line    (evict_line),
-    .lookup_borrow (lookup_borrow),
-    .lookup_line   (lookup_line),
-    .lookup_sector (lookup_sector),
+    .lookup_line   (merge_lookup_line),
+    .lookup_sector (merge_lookup_sector),
     .lookup_dirty  (lookup_dirty),
+    .fill_dirty    (fill_dirty),
     .page_line     (page_line),
     .page          (page),
     .age_limit     (cfg_age_limit),
@@ -154,10 +153,7 @@ module wcb_core (
     .age_due       (age_due)
   );
 
-  // The fill receiver and a partial write share one dirty lookup, and the
-  // eviction engine and the read fetch one page lookup.
-  assign lookup_line = merge_lookup_line;
-  assign lookup_sector = lookup_borrow ? merge_lookup_sector : fill_head_sector;
+  // The eviction engine and the read fetch share one page lookup.
   assign page_line = page_busy ? evict_page_line : fetch_page_line;
 
   // read holds and fetches
@@ -213,8 +209,8 @@ module wcb_core (
   logic [1:0]  miss_set;
   logic        partial_busy;
   logic         write_load;
-  logic         write_valid;
-  logic [2:0]   write_bank;
+  logic [7:0]   write_select;
+  logic [7:0]   write_free;
   logic [7:0]   write_row;
   logic        flush_valid;
   logic [2:0]  flush_bank;
@@ -273,8 +269,8 @@ module wcb_core (
     .miss_set          (miss_set),
     .partial_busy      (partial_busy),
     .write_load        (write_load),
-    .write_valid       (write_valid),
-    .write_bank        (write_bank),
+    .write_select      (write_select),
+    .write_free        (write_free),
     .write_row         (write_row),
     .flush_valid       (flush_valid),
     .flush_bank        (flush_bank),
@@ -302,8 +298,7 @@ module wcb_core (
 
   // eviction engine
   logic        filling;
-  logic [3:0]  victim_line;
-  logic [3:0]  filling_gen;
+  logic [3:0]  next_gen;
   logic        stream_valid;
   logic [2:0]  stream_bank;
   logic [7:0]  stream_row;
@@ -342,8 +337,7 @@ module wcb_core (
     .evict_free       (evict_free),
     .evict_line       (evict_line),
     .filling          (filling),
-    .victim_line      (victim_line),
-    .filling_gen      (filling_gen),
+    .next_gen         (next_gen),
     .fillreq_valid    (fillreq_valid),
     .fillreq_ready    (fillreq_ready),
     .fill_accepted    (fill_accepted),
@@ -381,9 +375,9 @@ module wcb_core (
     .east_open         (east_open),
     .east_reset_done   (east_reset_done),
     .filling           (filling),
-    .filling_line      (victim_line),
-    .filling_gen       (filling_gen),
-    .lookup_dirty      (lookup_dirty),
+    .next_line         (evict_line),
+    .next_gen          (next_gen),
+    .fill_dirty        (fill_dirty),
     .fill_write_valid  (fill_write_valid),
     .fill_write_enable (fill_write_enable),
     .fill_bank         (fill_bank),
@@ -399,18 +393,17 @@ module wcb_core (
   logic          evict_room;
   logic [7:0]    bank_enable;
   logic [7:0]    bank_write;
-  logic [7:0]    bank_fill;
+  logic [7:0]    bank_store;
   logic [7:0][7:0] bank_address;
   logic [2:0]    evict_bank;
-  logic [2:0]    read_select;
+  logic [7:0]    read_select;
   logic [255:0]  bank_read_data;
 
   bank_arbiter u_bank_arbiter (
     .east_open         (east_open),
     .lookup_borrow     (lookup_borrow),
     .evict_room        (evict_room),
-    .write_valid       (write_valid),
-    .write_bank        (write_bank),
+    .write_select      (write_select),
     .write_row         (write_row),
     .fill_write_valid  (fill_write_valid),
     .fill_write_enable (fill_write_enable),
@@ -433,7 +426,7 @@ module wcb_core (
     .stream_grant      (stream_grant),
     .bank_enable       (bank_enable),
     .bank_write        (bank_write),
-    .bank_fill         (bank_fill),
+    .bank_store        (bank_store),
     .bank_address      (bank_address),
     .evict_bank        (evict_bank)
   );
@@ -444,7 +437,8 @@ module wcb_core (
     .bank_enable  (bank_enable),
     .bank_write   (bank_write),
     .store_load   (write_load),
-    .bank_fill    (bank_fill),
+    .bank_store   (bank_store),
+    .bank_free    (write_free),
     .bank_address (bank_address),
     .store_data   (sb_data),
     .fill_data    (fill_write_data),
