@@ -917,6 +917,12 @@ module cxl_rx_wcb_tb;
       ahb.write(REG_PRBS_ENABLE, 32'h01);
       cycles(1500);
       ahb.expect_read(REG_PRBS_ERRORS, 32'h0000_ffff, 32'd0);
+
+      // Flip each bit position once, which the checker counts three times
+      $display("%0t: 32 single-bit errors in lane 0's PRBS31 pattern", $realtime);
+      transmitter.flip_prbs_bits(0, 32);
+      cycles(300);
+      ahb.expect_read(REG_PRBS_ERRORS, 32'h0000_ffff, 32'd96);
       ahb.write(REG_PRBS_ENABLE, 32'h00);
       transmitter.invalid_per_mille = 0;
       wait_quiet();
@@ -1210,6 +1216,21 @@ module cxl_rx_wcb_tb;
     cycles(300);
     flash.hold_fill = 0;
     flush_all();
+
+    // Each line fills 63 sectors when flushed, so the write meets it filling
+    $display("%0t: partial write to each of the 16 lines while it fills", $realtime);
+    begin
+      int fills_before;
+      for (int line = 0; line < 16; line++) store(page_number(line / 4, 620 + line % 4), 0);
+      wait_quiet();
+      fills_before = flash.fills;
+      ahb.write(REG_CONTROL, 32'd1);
+      for (int line = 0; line < 16; line++) begin
+        while (flash.fills <= fills_before + line) @(posedge core_clk);
+        partial(flash.fill_page, 9);
+      end
+      flush_all();
+    end
 
     $display("%0t: partial write to a streaming page", $realtime);
     page = page_number(2, 611);

@@ -117,6 +117,9 @@ module link_transmitter
   int sparse_bad_headers = 0;
   int lane_prbs_words [8];
   logic [30:0] lane_prbs [8];
+  int lane_prbs_flips [8];
+  int lane_prbs_flip_bit [8];
+  int lane_prbs_flip_wait [8];
 
   // Read latency watch points
   typedef struct {
@@ -516,6 +519,19 @@ module link_transmitter
         word[b] = lane_prbs[lane][30] ^ lane_prbs[lane][27];
         lane_prbs[lane] = {lane_prbs[lane][29:0], word[b]};
       end
+
+      // Flip one bit in every third word, outside the generator, so that
+      // each flip costs the checker exactly three mismatches
+      if (lane_prbs_flips[lane] > 0) begin
+        if (lane_prbs_flip_wait[lane] == 0) begin
+          word[lane_prbs_flip_bit[lane]] = !word[lane_prbs_flip_bit[lane]];
+          lane_prbs_flip_bit[lane] = (lane_prbs_flip_bit[lane] + 1) % 32;
+          lane_prbs_flips[lane]--;
+          lane_prbs_flip_wait[lane] = 2;
+        end else begin
+          lane_prbs_flip_wait[lane]--;
+        end
+      end
     end
     lane_bits[lane] = lane_bits[lane] >> 32;
     lane_count[lane] -= 32;
@@ -543,6 +559,9 @@ module link_transmitter
       lane_skp_as_data[lane] = 0;
       lane_prbs_words[lane] = 0;
       lane_prbs[lane] = 31'h5a5a_1234 + 31'(lane);
+      lane_prbs_flips[lane] = 0;
+      lane_prbs_flip_bit[lane] = 0;
+      lane_prbs_flip_wait[lane] = 0;
       lane_watch_scan[lane] = 0;
     end
   endfunction
@@ -718,6 +737,12 @@ module link_transmitter
   // Replace a lane's words by PRBS31 while its blocks go on underneath
   function automatic void send_prbs(int lane, int words);
     lane_prbs_words[lane] = words;
+  endfunction
+
+  // Flip single bits of a lane's PRBS words, each bit position in turn
+  function automatic void flip_prbs_bits(int lane, int count);
+    lane_prbs_flips[lane] = count;
+    lane_prbs_flip_wait[lane] = 0;
   endfunction
 
   function automatic bit idle();
