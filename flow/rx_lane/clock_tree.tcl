@@ -2,8 +2,12 @@
 
 # Build rx_clk and core_clk from their clock multiplexers
 # Both trees are small enough for one level of sink clusters under an LVT root.
+# The nets keep the default rule: the builder's double spacing on the root of
+# every gated row (142 nets across the elastic buffer and the deskew FIFO)
+# left the detailed router 1,770 markers after three passes, and each net is
+# under 100 um long.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Move the PIPE capture registers to an early branch off the clock multiplexer
 # The PHY launches on the rx_clk edge at the pin with no minimum delay, so a
