@@ -108,6 +108,39 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - detailed routing not ended
      - 69,065
      - 10,570
+   * - 04
+     - 6c6caaf to 8255a30
+     - rx_lane
+     - global route
+     - -4.0 (core_clk), +270.7 (rx_clk)
+     - -4.6
+     - not repaired here
+     - 2 cells
+     - 1,770 after the third detailed pass (double-spacing clock rule)
+     - 9,020
+     - 1,845
+   * - 04
+     - b57bd9e to e26aa8d
+     - cxl_rx_wcb
+     - clock tree
+     - -60.8 (core_clk)
+     - -390
+     - 995 hold buffers; lane PIPE pins open (lane estimate)
+     - not run
+     - not run
+     - 67,916
+     - 10,616
+   * - 04
+     - b57bd9e to e26aa8d
+     - cxl_rx_wcb
+     - global route
+     - -135.4 (core_clk)
+     - -19,617
+     - not repaired here
+     - 0
+     - detailed routing running
+     - 67,977
+     - 10,628
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -115,3 +148,4 @@ something.
 * First synthesis and the elastic buffer depth
 * Placement of both levels
 * Clock trees and routing of both levels
+* Routing at the planned elastic-buffer depth
