@@ -14,10 +14,11 @@ evicted lines are completed from flash and streamed east.
 ![Placed top level](runs/cxl_rx_wcb_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size,
-placed on their designed floorplans and have clock trees. The top is routed
-globally without overflow, and both levels were in detailed routing at the
-last commit of this pass; GDS and the full `signoff` run are still to come.
-The open items below say what is missing and why.
+placed on their designed floorplans, have clock trees and are routed
+globally, the top without overflow and the lane with 2 congested cells.
+Detailed routing of both levels was running at the last commit of this
+pass; GDS and the full `signoff` run are still to come. The open items below
+say what is missing and why.
 
 ## Targets and results
 
@@ -26,71 +27,61 @@ Figures name the run record in `runs/` that made them. Timing is at SS with
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, lane | 0 ps | +2.9 ps after global routing | Clock trees and routing |
-| rx_clk setup, lane | 0 ps | +235.3 ps after global routing | Clock trees and routing |
-| core_clk setup, top | 0 ps | -204.6 ps after global routing, 1,149 endpoints after CTS repair | Clock trees and routing |
-| hold at SS and FF | 0 ps | met in the lane after CTS; top PIPE hold reads the lane estimate until its ECO | Clock trees and routing |
-| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 64.3 ps and 329.0 ps after CTS, estimated wires | `scripts/clock_tree_check.sh`, Clock trees and routing |
-| core_clk skew and insertion across levels | 100 ps, 600 ps | 147.7 ps and 682.1 ps after CTS, estimated wires | `scripts/clock_tree_check.sh`, Clock trees and routing |
-| Gray pointer data path and bit skew | 800 ps, 150 ps | 182.0 ps and 95.1 ps, all eight lanes flat after CTS, estimated wires | `scripts/gray_skew.sh` |
-| SLVT share | 25% a level | 10.7% (lane), 9.5% (top) after CTS | `scripts/slvt_share.tcl` |
+| core_clk setup, lane | 0 ps | -4.0 ps after global routing (a `deskew_pop` port path) | Routing at the planned elastic-buffer depth |
+| rx_clk setup, lane | 0 ps | +270.7 ps after global routing | Routing at the planned elastic-buffer depth |
+| core_clk setup, top | 0 ps | -60.8 ps after CTS repair (14 endpoints), -135.4 ps and TNS -19.6 ns after global routing | Routing at the planned elastic-buffer depth |
+| hold at SS and FF | 0 ps | repaired at CTS in both levels (995 buffers at the top); the top's PIPE pins read the lane estimate until its ECO stage | Routing at the planned elastic-buffer depth |
+| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 56.7 ps and 309.3 ps after CTS, estimated wires | `scripts/clock_tree_check.sh`, Routing at the planned elastic-buffer depth |
+| core_clk skew and insertion across levels | 100 ps, 600 ps | 115.0 ps and 693.7 ps after CTS, estimated wires | `scripts/clock_tree_check.sh`, Routing at the planned elastic-buffer depth |
+| Gray pointer data path and bit skew | 800 ps, 150 ps | 182.0 ps and 95.1 ps at 48 entries, all eight lanes flat after CTS, estimated wires; not run at 32 | `scripts/gray_skew.sh`, Clock trees and routing |
+| SLVT share | 25% a level | 9.1% (lane), 6.2% (top) after CTS | stage summaries |
 | Static IR drop | 1% lane, 2% top | not run (needs the routed databases) | |
-| Read latency | 9 cycles | 9 | `scripts/read_latency.sh` |
+| Read latency | 9 cycles | 9 (bench and probe; the probe measures 8 and composes 9) | `scripts/read_latency.sh`, bench `+test=latency` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
-| Cells, lane | 19,000 (estimate) | 9,274 synthesized at `EB_DEPTH` = 48, 10,505 after CTS | First synthesis, Clock trees and routing |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 59,184 synthesized, 69,065 after routing repair | Clock trees and routing |
-| Starting utilization | 58% lane, 52% top | 58.0%, 52.1%, every flop counted as its scan twin | `scripts/utilization.tcl` |
-| Outline | width 1.2 times height | die 342.79 x 285.66 um, lane 108.38 x 32.40 um | Clock trees and routing |
+| Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
+| Mutants | 26 of 30 | 27 (lane), 24 (top) | `signoff --only mutants` |
+| Cells, lane | 19,000 (estimate) | 7,964 placed at `EB_DEPTH` = 32, 9,013 after CTS | Routing at the planned elastic-buffer depth |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 52,570 by sign-off's size count, 61,301 placed, 67,977 after global routing | Routing at the planned elastic-buffer depth |
+| Starting utilization | 58% lane, 52% top | 57.8%, 52.1% at the floorplan, every flop counted as its scan twin | stage summaries |
+| Outline | width 1.2 times height | die 335.02 x 279.18 um, lane 93.42 x 31.59 um | Routing at the planned elastic-buffer depth |
 
-The lane is about half its cell estimate at the largest elastic buffer the
-specification allows, and the top is about three times its estimate. Neither
-is padded or cut. Sign-off's size check passes at the top (59,163 cells
-against 1.5 times the specification's 40,000, buffers and ties aside).
+The lane is well under its cell estimate at the planned elastic-buffer depth,
+and the top is about three times its estimate. Neither is padded or cut.
+Sign-off's size check passes at the top (52,570 cells against 1.5 times the
+specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top setup: every clock gate's clock pin sits about 150 ps ahead of the
-  registers it clocks, and the gates' enable setup is 50 to 88 ps at SS, so
-  enable paths have about 230 ps less than register paths. Most of the top's
-  misses end on a gate enable. The fix needs shallower gated branches or
-  enables computed a cycle ahead (an RTL change).
-- Lane routing: the elastic buffer's 48 x 38 flip-flops and their 48-way
-  read multiplexer leave 14 to 35 congested global-routing cells on M2 to
-  M5, and detailed routing left 17,560 markers after its first pass and
-  10,026 after its second (80 minutes). The planned depth of 32 entries is
-  the next step.
+- Routing: the lane's detailed route at 32 entries left 1,770 markers after
+  three passes of about 45 minutes; the clock builder's double-spacing rule
+  on 142 gated-row clock nets is taken off, and the lane is routed again.
+  The top's detailed route was running.
+- Top setup: -135.4 ps after global routing. The worst paths launch from
+  registers at the late end of the register tree's window and end on SRAM
+  pins at its early end. The register tree's gated branches set its depth.
+- core_clk skew 115.0 ps and insertion 693.7 ps across both levels: the
+  lanes and SRAMs land inside the top registers' window, but that window is
+  115 ps wide and late. Shallower gated branches (larger gates driving their
+  registers directly) are the next step.
+- The top's mutants check catches 24 of 30 (26 needed); the six survivors
+  and why no port shows them are in `signoff/pending`.
+- The stage summaries print hold slack in seconds (`hold_wns_ps` reads -0.0
+  whatever the slack); the hold reports beside them (`*_hold.txt`) and
+  sign-off give the real figure. The fix waits for the next full pass,
+  since every stage reads the report script.
 - After an alignment attempt times out, the lane aligner realigns with every
   deskew FIFO at 15 to 18 of its 32 words, and the backlog drains at one word
-  a gearbox bubble over about 1,000 cycles. Reads then meet the 9-cycle bound
-  from the pop, but take up to 14 more cycles from the PIPE word; this was
-  measured with a probe inside the design, and no test holds the backlog.
-- The top's clock tree, global and detailed routing of this pass ran stage by
-  stage from the flow's scripts on a placement that read an earlier lane
-  estimate; `make` rebuilds both levels in order.
-- The sign-off bench's `+test=latency` run fails: it can see only the ports,
-  so it counts from the PIPE word less a fixed lane delay, which takes in the
-  time a word waits in its deskew FIFO. The specification counts from the
-  deskew pop, which the project's own probe measures at 9 cycles. The run
-  stays in, listed in `signoff/pending`.
+  a gearbox bubble over about 1,000 cycles (measured at 48 entries with a
+  probe inside the design; no test holds the backlog).
 - The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
   are held to 0.4 ns against the mean clock arrival rather than the pin. This
   is listed in `signoff/pending`.
-- Mutants and coverage are not in CI yet: both checks stop at the failing
-  latency run. With that run left out, the runs cover 100% of lines and
-  branches at both levels, and catch 25 of 30 mutants at the top and 22 of
-  30 in the lane (26 needed); the survivors and their causes are in
-  `signoff/pending`.
 - GDS, the lane's hand-off views from the routed lane, IR drop, flat timing
   on the routed netlists and the full `signoff` run of both levels are not
-  done yet. The ECO, final, GDS and view stages have run only on scratch
-  copies of the global-routing databases, with estimated parasitics in place
-  of extraction, to check the scripts: both GDS files streamed with every
-  cell's layout found but the kit's SRAMs, which have none. The project's own checks (scan shift through all 34 chains,
-  four-state reset, read latency, floorplan, SLVT and utilization) pass on
-  the placed or CTS databases.
-- `make ci` passes (12 steps), with the bench at SIGNOFF PARTIAL and the
-  latency run open.
+  done yet. The project's own checks (scan shift through all 34 chains,
+  four-state reset, read latency, floorplan, SLVT and utilization) ran on the
+  placed or CTS databases of the last pass.
 
 ## Tools
 
