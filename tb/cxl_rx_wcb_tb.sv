@@ -863,6 +863,24 @@ module cxl_rx_wcb_tb;
     wait_quiet();
     if (transmitter.errors_by_kind[3] == errors_before) model.fail("no lane reset error for rx_rst_n[3]");
 
+    // Pulse lane 3's reset for one to three cycles, which ends it before its
+    // elastic buffer's reset handshake has finished
+    for (int width = 1; width <= 3; width++) begin
+      $display("%0t: rx_rst_n[3] low for %0d rx_clk cycles in mid-traffic", $realtime, width);
+      errors_before = transmitter.errors_by_kind[3];
+      for (int i = 0; i < 10; i++) store(page_number(1, 321 + width), i);
+      cycles(40);
+      @(posedge rx_clk[3]);
+      #0.2;
+      rx_rst_n[3] = 0;
+      #(width * rx_period);
+      rx_rst_n[3] = 1;
+      for (int i = 10; i < 20; i++) store(page_number(1, 321 + width), i);
+      wait_quiet();
+      if (transmitter.errors_by_kind[3] == errors_before)
+        model.fail($sformatf("no lane reset error for a %0d-cycle pulse of rx_rst_n[3]", width));
+    end
+
     $display("%0t: sync headers corrupted on lane 5 until lock drops", $realtime);
     errors_before = transmitter.errors_by_kind[2];
     for (int i = 0; i < 20; i++) store(page_number(2, 330), i);
@@ -1303,6 +1321,31 @@ module cxl_rx_wcb_tb;
     read(page, 3);
     wait_quiet();
     transmitter.errors_expected = 0;
+
+    // Five holds a round over sixteen rounds, so that some round's holds span
+    // the end of the 16-entry hold table wherever it starts
+    $display("%0t: sixteen rounds of five dirty reads held at req_*, then stores to their sectors", $realtime);
+    page = page_number(1, 710);
+    for (int sector = 0; sector < 5; sector++) store(page, sector);
+    wait_quiet();
+    for (int round = 0; round < 16; round++) begin
+      int completed_before;
+      flash.hold_req = 1;
+      for (int sector = 0; sector < 5; sector++) read(page, sector);
+
+      // Store the last read's sector first, so that a store that waits at a
+      // held sector does not hide the stores behind it
+      completed_before = model.stores_completed;
+      for (int sector = 4; sector >= 0; sector--) store(page, sector);
+      wait_sent();
+      cycles(150);
+      $display("round %0d: %0d of 5 stores completed while their reads waited", round,
+               model.stores_completed - completed_before);
+      if (model.stores_completed != completed_before)
+        model.fail($sformatf("round %0d: a store passed a sector held by a dirty READ that is not yet accepted", round));
+      flash.hold_req = 0;
+      wait_quiet();
+    end
 
     random_traffic(2000, 8, 40, 0, 5);
   endtask
