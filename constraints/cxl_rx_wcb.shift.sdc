@@ -64,10 +64,12 @@ set_output_delay {*}$scan_arrival -max 3000 $tester_outputs
 set_output_delay {*}$scan_arrival -min 0 $tester_outputs
 
 # Reset inputs
-# Every reset input stays asynchronous in this mode and meets a reset
-# synchronizer first, so it keeps the crossing bound and no removal check.
+# In this mode scan_mode takes every reset input past its synchronizer, so
+# it reaches only the D pins of scan cells, which take SI while scan_en is 1,
+# and the reset pins of the unscanned synchronizer stages. The resets keep
+# the tester's budget for setup and have no hold check, since nothing that
+# the shift captures depends on them.
 set reset_ports [get_ports {core_rst_n hrst_n rx_rst_n[*]}]
-set_max_delay 800 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Synchronizer inputs

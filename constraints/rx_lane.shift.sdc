@@ -46,9 +46,11 @@ set_output_delay {*}$scan_arrival -max 3000 $tester_outputs
 set_output_delay {*}$scan_arrival -min 0 $tester_outputs
 
 # Lane reset
-# rx_rst_n stays asynchronous in this mode and meets the reset synchronizer
-# first, so it keeps the crossing bound and no removal check.
-set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n]
+# In this mode scan_mode takes rx_rst_n past its synchronizer, so it reaches
+# only the D pins of scan cells, which take SI while scan_en is 1, and the
+# reset pins of the unscanned synchronizer stages. It keeps the tester's
+# budget for setup and has no hold check, since nothing that the shift
+# captures depends on it.
 set_false_path -hold -from [get_ports rx_rst_n]
 
 # Synchronizer inputs

@@ -63,8 +63,9 @@ model = ["sim/fakeregfile_32x46.sv"]
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic_buffer.u_write_control.u_pointer.gray*", "u_elastic_buffer.u_read_control.u_pointer.gray*"]
-reason = "elastic-buffer pointers in Gray code, one two-flop synchronizer a bit"
+from = ["u_elastic_buffer.u_write_control.u_pointer.gray*", "u_elastic_buffer.u_read_control.u_pointer.gray*",
+        "u_elastic_buffer.u_write_control.u_pointer.offset[5]_reg", "u_elastic_buffer.u_read_control.u_pointer.offset[5]_reg"]
+reason = "elastic-buffer pointers in Gray code, one two-flop synchronizer a bit; at 32 entries the Gray count's top bit equals the binary offset's top bit, and synthesis keeps one register for both, named offset[5]"
 
 [[crossing]]
 scheme = "synchroniser"
