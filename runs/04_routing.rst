@@ -63,8 +63,7 @@ router.
      - 2,048 (48 minutes in all)
 
 The lane's worst core_clk path after global routing starts at the
-``deskew_pop`` port, whose budget follows the tree; the lane's ECO stage
-repairs hold only, so this miss stands until extraction shows it again.
+``deskew_pop`` port, whose budget follows the tree.
 
 The bench's latency run now passes at both levels: with 32 entries the
 elastic buffer works at a lower fill, and the top's bench measures at most
@@ -72,6 +71,44 @@ elastic buffer works at a lower fill, and the top's bench measures at most
 aligned cycle at -5,600 ppm in 120 rounds (9 such cycles in 240 rounds), so
 that probe run is 240 rounds long; it measures at most 8 cycles and composes
 9.
+
+Lane: the clock nets' double spacing
+------------------------------------
+
+The third detailed pass left 1,770 markers after 45 minutes, most of them
+M3 and M4 spacing and end-of-line markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1770.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing       45     33      0    296      0    152      0     55
+   eolKeepOut           0    132      0     91      0    224      0     60
+
+The clock builder had given the root of every gated row a double-spacing
+rule: 142 of the lane's 502 clock nets, across the elastic buffer's and the
+deskew FIFO's 64 row gates, and global routing had already dropped it for 26
+of them to relieve congestion. With the trees built under ``-apply_ndr
+none`` the lane routed in one pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 00:55:55, elapsed time = 00:10:58
+   router markers: 0
+
+Its ECO sized the 5 setup misses that extraction showed (core_clk -6.1 ps,
+from ``deskew_pop``), added 58 hold buffers, and routed the whole lane again
+from its global routes, since an incremental route after the hold buffers
+stopped on a port net it found broken:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net pipe_rx_data[17]
+
+The whole route took 9 minutes to 0 markers. The final lane has 9,072 cells
+at 65.6%, core_clk +2.2 ps and rx_clk +271.3 ps at SS on its extracted
+wires, and 9.0% SLVT cells.
 
 Top: timing RTL, and a clock tree with early branches
 -----------------------------------------------------
