@@ -75,10 +75,11 @@ set_false_path -hold -from $reset_ports
 # Synchronizer inputs
 # Synchronizer stages are not scanned and take nothing that the shift needs,
 # while in this mode every clock tree runs on scan_clk with its own insertion.
-# Their inputs keep the functional crossing bound and no hold check, and so
-# does the core reset's assertion into the hclk reset synchronizer.
+# Their inputs keep the functional crossing bound from registers, the
+# tester's budget from ports, and no hold check, and so does the core reset's
+# assertion into the hclk reset synchronizer.
 set sync_inputs [get_pins {*stage[0]_sync_reg/D}]
-set_max_delay 800 -ignore_clock_latency -to $sync_inputs
+set_max_delay 800 -ignore_clock_latency -from [all_registers] -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 set core_reset_hclk [get_pins {u_ahb_bridge.u_core_reset_sync.async_stage[*]_sync_reg/RESETN}]
 set_max_delay 800 -ignore_clock_latency -to $core_reset_hclk

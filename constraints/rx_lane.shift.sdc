@@ -56,7 +56,8 @@ set_false_path -hold -from [get_ports rx_rst_n]
 # Synchronizer inputs
 # Synchronizer stages are not scanned and take nothing that the shift needs,
 # while in this mode both clock trees run on scan_clk with their own
-# insertion. Their inputs keep the functional crossing bound and no hold check.
+# insertion. Their inputs keep the functional crossing bound from registers,
+# the tester's budget from ports, and no hold check.
 set sync_inputs [get_pins {*stage[0]_sync_reg/D}]
-set_max_delay 800 -ignore_clock_latency -to $sync_inputs
+set_max_delay 800 -ignore_clock_latency -from [all_registers] -to $sync_inputs
 set_false_path -hold -to $sync_inputs
