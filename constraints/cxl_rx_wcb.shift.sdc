@@ -64,23 +64,24 @@ set_output_delay {*}$scan_arrival -max 3000 $tester_outputs
 set_output_delay {*}$scan_arrival -min 0 $tester_outputs
 
 # Reset inputs
-# In this mode scan_mode takes every reset input past its synchronizer, so
-# it reaches only the D pins of scan cells, which take SI while scan_en is 1,
-# and the reset pins of the unscanned synchronizer stages. The resets keep
-# the tester's budget for setup and have no hold check, since nothing that
-# the shift captures depends on them.
+# Every reset input meets a reset synchronizer (in this mode scan_mode takes
+# it past the synchronizer to the D pins of scan cells, which take SI while
+# scan_en is 1). The resets keep the tester's 3 ns budget plus the crossing
+# bound of 800 ps, and no hold check, since nothing that the shift captures
+# depends on them.
 set reset_ports [get_ports {core_rst_n hrst_n rx_rst_n[*]}]
+set_max_delay 3800 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Synchronizer inputs
+# Synchronizer inputs from registers
 # Synchronizer stages are not scanned and take nothing that the shift needs,
 # while in this mode every clock tree runs on scan_clk with its own insertion.
-# Their inputs keep the functional crossing bound from registers, the
-# tester's budget from ports, and no hold check, and so does the core reset's
-# assertion into the hclk reset synchronizer.
+# Their inputs from registers keep the functional crossing bound and no hold
+# check, and so does the core reset's assertion into the hclk reset
+# synchronizer.
 set sync_inputs [get_pins {*stage[0]_sync_reg/D}]
 set_max_delay 800 -ignore_clock_latency -from [all_registers] -to $sync_inputs
-set_false_path -hold -to $sync_inputs
+set_false_path -hold -from [all_registers] -to $sync_inputs
 set core_reset_hclk [get_pins {u_ahb_bridge.u_core_reset_sync.async_stage[*]_sync_reg/RESETN}]
 set_max_delay 800 -ignore_clock_latency -to $core_reset_hclk
 set_false_path -hold -to $core_reset_hclk

@@ -45,19 +45,21 @@ set_input_delay {*}$scan_arrival -min 0 $tester_inputs
 set_output_delay {*}$scan_arrival -max 3000 $tester_outputs
 set_output_delay {*}$scan_arrival -min 0 $tester_outputs
 
-# Lane reset
-# In this mode scan_mode takes rx_rst_n past its synchronizer, so it reaches
-# only the D pins of scan cells, which take SI while scan_en is 1, and the
-# reset pins of the unscanned synchronizer stages. It keeps the tester's
-# budget for setup and has no hold check, since nothing that the shift
-# captures depends on it.
-set_false_path -hold -from [get_ports rx_rst_n]
+# Inputs into synchronizers
+# rx_rst_n and the configuration inputs meet synchronizers (in this mode
+# scan_mode takes rx_rst_n past its own to the D pins of scan cells, which
+# take SI while scan_en is 1). They keep the tester's 3 ns budget plus the
+# crossing bound of 800 ps, and no hold check, since nothing that the shift
+# captures depends on them.
+set synchronized_inputs [get_ports {rx_rst_n cfg_*}]
+set_max_delay 3800 -ignore_clock_latency -from $synchronized_inputs
+set_false_path -hold -from $synchronized_inputs
 
-# Synchronizer inputs
+# Synchronizer inputs from registers
 # Synchronizer stages are not scanned and take nothing that the shift needs,
 # while in this mode both clock trees run on scan_clk with their own
-# insertion. Their inputs keep the functional crossing bound from registers,
-# the tester's budget from ports, and no hold check.
+# insertion. Their inputs from registers keep the functional crossing bound
+# and no hold check.
 set sync_inputs [get_pins {*stage[0]_sync_reg/D}]
 set_max_delay 800 -ignore_clock_latency -from [all_registers] -to $sync_inputs
-set_false_path -hold -to $sync_inputs
+set_false_path -hold -from [all_registers] -to $sync_inputs
