@@ -180,6 +180,33 @@ routing shows what that costs:
    u_wcb.u_banks.g_bank[0].u_sram.macro/clk   574.9 (capture), library setup time -55.0
    20 stages                                  -135.4 slack (VIOLATED)
 
-What is open: gated branches that drive their registers from larger gates
-directly, so that the register tree is shallower and its window narrower,
-and sizing at the ECO stage for the remaining setup misses.
+Top: detailed routing
+---------------------
+
+The first detailed route of this pass had 12,864 markers at 30% of its
+first pass. It was stopped, and the global-routing stage now takes the clock
+builder's double-spacing rule off every net (414 at the top), as the lane's
+clean route suggested. Global routing again had no overflow, and setup read
+-85.4 ps (TNS -12.0 ns) on its estimates. The first detailed pass then ended
+with 38,892 markers after 42 minutes and 19 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38892.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   2038      0    714      0    400      0     30
+   Metal Spacing      242      0    919      0   2158      0    594      0     38
+   Short                0      1   4107    223   1504     33    753     29    282
+   eolKeepOut           0      0  10020      0   2260      0   1876      0    198
+
+Most are on M2 and M3, as in the lane before its track shares were set: the
+placer packs the logic into a band between the SRAM rows at its density of
+0.60, and global routing at 25% on every layer counted the tracks that pin
+access and the M2 rails take as free. The route was stopped in its second
+pass. The next run gives the top the lane's track shares on M2 to M5 and
+routability-driven placement.
+
+What is open: the top's detailed routing; gated branches that drive their
+registers from larger gates directly, so that the register tree is
+shallower and its window narrower; and sizing at the ECO stage for the
+remaining setup misses.

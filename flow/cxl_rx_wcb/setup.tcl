@@ -12,11 +12,13 @@ set max_layer M7
 set place_density 0.60
 
 # Share of each layer's tracks kept from the global router and the placer
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# At 25% on every layer global routing had no overflow, while the first
+# detailed pass left 38,892 markers, 10,020 of them end-of-line keep-outs on
+# M2, where pin access and the rails take tracks that it counted as free.
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.25 M7 0.25}
 
-# The top's first global route had no overflow, so placement is driven by
-# timing alone.
-set place_routability_driven 0
+# The placer spreads cells where the global router finds congestion.
+set place_routability_driven 1
 set direct_ports {pipe_rx_data* pipe_rx_valid* rx_clk* rx_rst_n*}
 
 # Scan controls, held at 0 in functional mode
