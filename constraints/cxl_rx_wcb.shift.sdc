@@ -49,11 +49,12 @@ set_output_delay {*}$scan_arrival -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports
-# The tester holds the functional inputs and resets steady while it shifts
-# and reads no functional output, so they get the scan budget too.
+# The tester holds the functional inputs steady while it shifts and reads
+# no functional output, so they get the scan budget too. The resets are
+# left out here and bounded below.
 set tester_inputs {}
 foreach port [all_inputs] {
-  if {![regexp {^(scan_|core_clk$|hclk$|rx_clk\[)} [get_name $port]]} {
+  if {![regexp {^(scan_|core_clk$|hclk$|rx_clk\[|core_rst_n$|hrst_n$|rx_rst_n\[)} [get_name $port]]} {
     lappend tester_inputs $port
   }
 }
@@ -66,11 +67,11 @@ set_output_delay {*}$scan_arrival -min 0 $tester_outputs
 # Reset inputs
 # Every reset input meets a reset synchronizer (in this mode scan_mode takes
 # it past the synchronizer to the D pins of scan cells, which take SI while
-# scan_en is 1). The resets keep the tester's 3 ns budget plus the crossing
-# bound of 800 ps, and no hold check, since nothing that the shift captures
-# depends on them.
+# scan_en is 1). The resets are asynchronous here as in the functional mode:
+# no input delay, the crossing bound of 800 ps, and no hold check, since
+# nothing that the shift captures depends on them.
 set reset_ports [get_ports {core_rst_n hrst_n rx_rst_n[*]}]
-set_max_delay 3800 -ignore_clock_latency -from $reset_ports
+set_max_delay 800 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Synchronizer inputs from registers

@@ -36,9 +36,9 @@ set_output_delay {*}$scan_arrival -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports
-# The tester holds the functional inputs and resets steady while it shifts
-# and reads no functional output, so they get the scan budget too.
-set tester_inputs [get_ports {pipe_rx_data[*] pipe_rx_valid rx_rst_n core_rst_n deskew_pop cfg_*}]
+# The tester holds the functional inputs steady while it shifts and reads
+# no functional output, so they get the scan budget too.
+set tester_inputs [get_ports {pipe_rx_data[*] pipe_rx_valid core_rst_n deskew_pop}]
 set tester_outputs [get_ports -filter "direction == output" {deskew_* stat_*}]
 set_input_delay {*}$scan_arrival -max 3000 $tester_inputs
 set_input_delay {*}$scan_arrival -min 0 $tester_inputs
@@ -48,11 +48,11 @@ set_output_delay {*}$scan_arrival -min 0 $tester_outputs
 # Inputs into synchronizers
 # rx_rst_n and the configuration inputs meet synchronizers (in this mode
 # scan_mode takes rx_rst_n past its own to the D pins of scan cells, which
-# take SI while scan_en is 1). They keep the tester's 3 ns budget plus the
-# crossing bound of 800 ps, and no hold check, since nothing that the shift
-# captures depends on them.
+# take SI while scan_en is 1). They are asynchronous here as in the
+# functional mode: no input delay, the crossing bound of 800 ps, and no hold
+# check, since nothing that the shift captures depends on them.
 set synchronized_inputs [get_ports {rx_rst_n cfg_*}]
-set_max_delay 3800 -ignore_clock_latency -from $synchronized_inputs
+set_max_delay 800 -ignore_clock_latency -from $synchronized_inputs
 set_false_path -hold -from $synchronized_inputs
 
 # Synchronizer inputs from registers
