@@ -110,6 +110,38 @@ The whole route took 9 minutes to 0 markers. The final lane has 9,072 cells
 at 65.6%, core_clk +2.2 ps and rx_clk +271.3 ps at SS on its extracted
 wires, and 9.0% SLVT cells.
 
+Lane: sign-off
+--------------
+
+``signoff run signoff/rx_lane.toml --record`` ran three times on the routed
+lane. The first showed the shift-mode constraints at fault: the reset and
+configuration inputs carried both the tester's 3 ns input delay and an
+800 ps bound, and the scan inputs' hold was left to no repair:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003111 ns (at least 0), deskew_pop to u_deskew.level[5]_reg/D
+   fail setup/shift/SS: -2.6291 ns (at least 0), cfg_prbs_en to u_prbs.u_enable_sync.stage[0]_sync_reg/D
+   fail hold/shift/SS: -0.027639 ns (at least 0), scan_in[0] to u_elastic_buffer.u_write_control.u_pointer.select[5]_reg/SI
+   fail port_hold: 4 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay)
+
+In shift mode the inputs that meet synchronizers are now asynchronous, as
+in the functional mode, and the lane's ECO repairs the scan inputs' hold
+with the tester's minimum delay. The third run, at commit d7569e1:
+
+.. code-block:: text
+
+   PASS  placement, design, size, structure, lvs, grid, crossings, parasitics,
+         electrical, corners, routing, equiv, coverage, power, constrained,
+         clocks, exceptions, ir, rtl, bench
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.004719 ns (at least 0), deskew_pop to u_deskew.level[5]_reg/D; 1 of 5984 endpoints miss
+   OPEN  sdc          23 of 24 items passed (the PIPE budget row)
+
+Shift mode meets setup and hold at every corner, and hold is met in both
+modes. The gate-level runs fail at power-up (see the open items), and the
+remaining checks of the run are in ``runs/signoff.csv``.
+
 Top: timing RTL, and a clock tree with early branches
 -----------------------------------------------------
 
