@@ -141,6 +141,28 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - detailed routing running
      - 67,977
      - 10,628
+   * - 04
+     - 6cb8024 and d7569e1
+     - rx_lane
+     - routed, ECO, GDS, views, sign-off
+     - -4.7 (core_clk, sign-off), +272.0 (rx_clk)
+     - -4.7
+     - met at SS, TT and FF in both modes (sign-off)
+     - 3 cells
+     - 0 markers; sign-off DRC and LVS pass
+     - 9,077
+     - 1,848
+   * - 04
+     - 15c5bab
+     - cxl_rx_wcb
+     - detailed route, first pass
+     - -85.4 (core_clk, global route)
+     - -12,042
+     - not repaired here
+     - 0
+     - 38,892 after the first detailed pass
+     - 67,977
+     - 10,628
 
 The records below give the cause and the fix of each run that decided
 something.
