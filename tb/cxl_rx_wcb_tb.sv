@@ -191,6 +191,7 @@ module cxl_rx_wcb_tb;
   flash_model flash (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
+    .scan_mode  (scan_mode),
     .fill_valid (fill_valid),
     .fill_ready (fill_ready),
     .fill_kind  (fill_kind),
@@ -565,9 +566,9 @@ module cxl_rx_wcb_tb;
     hrst_n = 0;
     rx_rst_n = 8'h00;
     core_rst_n = 0;
-    #4;
+    #4.25;
     scan_mode = 0;
-    #20;
+    #19.75;
     hrst_n = 1;
     rx_rst_n = 8'hff;
     #15.3;

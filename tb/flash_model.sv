@@ -4,6 +4,7 @@ module flash_model
 (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_mode,
   output logic         fill_valid,
   input  logic         fill_ready,
   output logic         fill_kind,
@@ -343,13 +344,18 @@ module flash_model
       edges_since_fall = 0;
       risen_since_fall = 0;
     end
+
+    // Hold the count while shift mode keeps core_clk from the logic
+    // With scan_clk stopped, a reset held through the end of shift mode takes
+    // effect from there, because the synchronizer fills only on core_clk.
+    if (scan_mode && !core_rst_n) edges_since_fall = 0;
     if (reset_rose) begin
       reset_rose = 0;
       reset_released = 1;
       edges_since_rise = 0;
       risen_since_fall = 1;
     end
-    if (edges_since_fall < 1000) edges_since_fall++;
+    if (edges_since_fall < 1000 && !scan_mode) edges_since_fall++;
     if (edges_since_rise < 1000) edges_since_rise++;
     if (edges_since_fall == 4) begin
       expect_reset = 1;
