@@ -235,8 +235,21 @@ Most are on M2 and M3, as in the lane before its track shares were set: the
 placer packs the logic into a band between the SRAM rows at its density of
 0.60, and global routing at 25% on every layer counted the tracks that pin
 access and the M2 rails take as free. The route was stopped in its second
-pass. The next run gives the top the lane's track shares on M2 to M5 and
-routability-driven placement.
+pass. The next run gave the top the lane's track shares on M2 to M5 and
+routability-driven placement, and the placer diverged:
+
+.. code-block:: text
+
+   [INFO GPL-1012] Total routability artificial inflation: 6291.65 (+64.94%)
+   [INFO GPL-1014] Final placement area: 16693.31 (+72.30%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The global router, told what M2 and M3 really offer, finds the band between
+the SRAM rows far over capacity, and there is no room in it to spread the
+logic by two thirds. Placement is driven by timing alone again, with the new
+track shares kept for global routing, so that its congestion report shows
+where the band overflows; the remedy is the floorplan's: more room beside
+the logic, for instance by moving SRAM rows off the band's ends.
 
 What is open: the top's detailed routing; gated branches that drive their
 registers from larger gates directly, so that the register tree is

@@ -17,8 +17,11 @@ set place_density 0.60
 # M2, where pin access and the rails take tracks that it counted as free.
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.25 M7 0.25}
 
-# The placer spreads cells where the global router finds congestion.
-set place_routability_driven 1
+# Placement is driven by timing alone. Driven by routability as well, at
+# these track shares, the placer inflated the cells by 64.9% and diverged
+# (GPL-0305): the band between the SRAM rows has too little room for the
+# logic, which is the floorplan's to mend.
+set place_routability_driven 0
 set direct_ports {pipe_rx_data* pipe_rx_valid* rx_clk* rx_rst_n*}
 
 # Scan controls, held at 0 in functional mode

@@ -57,9 +57,11 @@ specification's 40,000, buffers and ties aside).
   end-of-line keep-outs and shorts in the logic band between the SRAM rows,
   where global routing at 25% of every layer's tracks had reported no
   overflow. The lane had the same symptom until its track shares were set
-  and its clock nets lost the tree builder's double spacing; both are now
-  applied to the top, whose run with them was at placement when this pass
-  ended. No top GDS, views or sign-off run exist yet.
+  and its clock nets lost the tree builder's double spacing. The top's nets
+  lost the double spacing too; with the lane's track shares its
+  routability-driven placement inflated the cells by 64.9% and diverged, so
+  the band between the SRAM rows needs more room, which is the floorplan's
+  next change. No top GDS, views or sign-off run exist yet.
 - Lane setup: -4.7 ps at one endpoint from `deskew_pop` in sign-off, where
   the flow's extraction reads +0.3 ps; the ECO's sizing with a margin
   stopped on an incomplete global route (RSZ-0074).
