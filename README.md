@@ -67,8 +67,7 @@ specification's 40,000, buffers and ties aside).
   stopped on an incomplete global route (RSZ-0074).
 - Lane gate-level runs fail at power-up: the bench starts in shift mode
   with `scan_clk` stopped, and the reset synchronizers' two retiming
-  flip-flops have no reset, so from random start states the core-side
-  valids read high where the bench expects reset and two assertions stop
+  flip-flops have no reset, so from random start states two assertions stop
   the run at 5 ns. The RTL bench starts every flip-flop at 0. Details in
   `signoff/pending`.
 - Top setup: -85.4 ps after global routing. The worst paths launch from
