@@ -100,7 +100,7 @@ proc report_stage {stage} {
     puts $file "tns_${name}_ps [format %.1f [group_tns $name]]"
     puts $file "worst_${name} $route, $depth stages"
   }
-  puts $file "hold_wns_ps [format %.1f [sta::worst_slack_cmd min]]"
+  puts $file "hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
   close $file
 
   report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_setup.txt

@@ -79,10 +79,10 @@ specification's 40,000, buffers and ties aside).
   registers directly) are the next step.
 - The top's mutants check catches 24 of 30 (26 needed); the six survivors
   and what the runs measured about each are in `signoff/pending`.
-- The stage summaries print hold slack in seconds (`hold_wns_ps` reads -0.0
-  whatever the slack); the hold reports beside them (`*_hold.txt`) and
-  sign-off give the real figure. The fix waits for the next full pass,
-  since every stage reads the report script.
+- The stage summaries of this pass printed hold slack in seconds
+  (`hold_wns_ps` read -0.0 whatever the slack); the hold reports beside
+  them (`*_hold.txt`) and sign-off give the real figure. The report script
+  now prints ps, from the next run of each stage.
 - After an alignment attempt times out, the lane aligner realigns with every
   deskew FIFO at 15 to 18 of its 32 words, and the backlog drains at one word
   a gearbox bubble over about 1,000 cycles (measured at 48 entries with a
