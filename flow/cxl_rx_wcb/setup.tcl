@@ -9,7 +9,11 @@ set max_layer M7
 
 # Placement
 # The PIPE ports run straight into the lanes, which buffer them.
-set place_density 0.60
+# The cells take about a quarter of the room left beside the lanes and SRAMs.
+# At a density of 0.60 the placer packed them into the band between the SRAM
+# rows, where the first detailed route left 38,892 markers on M2; at 0.40 they
+# spread over the room west of the SRAMs as well.
+set place_density 0.40
 
 # Share of each layer's tracks kept from the global router and the placer
 # At 25% on every layer global routing had no overflow, while the first
@@ -19,8 +23,8 @@ set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.25 M7 0.25}
 
 # Placement is driven by timing alone. Driven by routability as well, at
 # these track shares, the placer inflated the cells by 64.9% and diverged
-# (GPL-0305): the band between the SRAM rows has too little room for the
-# logic, which is the floorplan's to mend.
+# (GPL-0305) at a density of 0.60; at 0.40 it converged, but left setup at
+# -45.6 ps against -4.1 ps, with 11% more wire.
 set place_routability_driven 0
 set direct_ports {pipe_rx_data* pipe_rx_valid* rx_clk* rx_rst_n*}
 

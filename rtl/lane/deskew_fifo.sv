@@ -18,11 +18,20 @@ module deskew_fifo #(
   logic [DEPTH-1:0] read_select;
   logic             push_taken;
   logic             pop_taken;
+  logic             empty;
+  logic             full;
+  logic [5:0]       level_up;
+  logic [5:0]       level_down;
   logic [WIDTH-1:0] rows [DEPTH];
   logic [WIDTH-1:0] head;
 
-  assign push_taken = push && level != 6'(DEPTH);
-  assign pop_taken = pop && level != '0;
+  // Empty and full are registered beside the level, and both neighbours of
+  // the level are formed ahead of the pop: deskew_pop arrives late in the
+  // cycle and only selects among them.
+  assign push_taken = push && !full;
+  assign pop_taken = pop && !empty;
+  assign level_up = level + 6'd1;
+  assign level_down = level - 6'd1;
 
   // Store rows on gated clocks
   for (genvar row = 0; row < DEPTH; row++) begin : storage
@@ -49,6 +58,8 @@ module deskew_fifo #(
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
       level <= '0;
+      empty <= 1'b1;
+      full <= 1'b0;
     end else begin
       if (push_taken) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
@@ -57,9 +68,21 @@ module deskew_fifo #(
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       case ({push_taken, pop_taken})
-        2'b10:   level <= level + 6'd1;
-        2'b01:   level <= level - 6'd1;
-        default: level <= level;
+        2'b10: begin
+          level <= level_up;
+          empty <= 1'b0;
+          full <= level == 6'(DEPTH - 1);
+        end
+        2'b01: begin
+          level <= level_down;
+          empty <= level == 6'd1;
+          full <= 1'b0;
+        end
+        default: begin
+          level <= level;
+          empty <= empty;
+          full <= full;
+        end
       endcase
     end
   end
@@ -72,7 +95,7 @@ module deskew_fifo #(
     end
   end
 
-  // Load the output register on a pop
+  // Flag the popped word
   always_ff @(posedge clk) begin
     if (hold) begin
       out_valid <= 1'b0;
@@ -81,10 +104,11 @@ module deskew_fifo #(
     end
   end
 
+  // Load the head on every cycle
+  // The word counts only in the cycle after a pop, when out_valid is high,
+  // so the output register takes no enable from the late deskew_pop.
   always_ff @(posedge clk) begin
-    if (pop_taken) begin
-      out_word <= head;
-    end
+    out_word <= head;
   end
 
 endmodule
