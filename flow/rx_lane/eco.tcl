@@ -11,14 +11,26 @@ if {[sta::worst_slack_cmd max] < 0} {
   incr edits
 }
 
-# Give each scan input the tester's minimum delay against its chain's clock
-# Shift mode times scan_in from the mean scan_clk arrival with no minimum
-# delay, and the functional constraints bound the scan inputs like
-# asynchronous pins with no hold check, so their hold is repaired here as
-# shift mode sees it.
-foreach {port clock} {scan_in[0] rx_clk scan_in[1] core_clk} {
+# Give each scan input the tester's minimum delay against the earlier tree
+# Shift mode times scan_in from the mean arrival over every scan_clk sink
+# with no minimum delay, and the functional constraints bound the scan inputs
+# like asynchronous pins with no hold check, so their hold is repaired here.
+# The mean over both trees lies between the two trees' own means: taken at
+# the rx_clk mean, scan_in[0] missed sign-off's shift hold by 5.5 ps at FF,
+# measured from a core_clk register 20 ps ahead of it.
+set reference_clock core_clk
+foreach clock {core_clk rx_clk} {
+  lassign [::clock_arrival::measure $clock] clock_name pins means
+  set mean($clock) [dict get $means SS]
+}
+if {$mean(rx_clk) < $mean(core_clk)} {
+  set reference_clock rx_clk
+}
+puts [format "eco: scan inputs timed from the %s mean, %.1f ps (core_clk %.1f, rx_clk %.1f)" $reference_clock \
+  [expr {$mean($reference_clock) * 1e12}] [expr {$mean(core_clk) * 1e12}] [expr {$mean(rx_clk) * 1e12}]]
+foreach port {scan_in[0] scan_in[1]} {
   unset_path_exceptions -hold -from [get_ports $port]
-  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $reference_clock] -min 0 [get_ports $port]
 }
 
 # Repair the hold misses that extraction shows, at both corners
