@@ -559,14 +559,26 @@ module cxl_rx_wcb_tb;
     $display("test %s: core_clk %.6f ns, rx_clk %.6f ns, lane 7 behind lane 0 by %0d bits",
              test_name, core_period, rx_period, skew_bits);
 
-    // Start in shift mode with scan_clk stopped, and leave it while every reset is held
+    // Start in shift mode and assert every reset
     scan_mode = 1;
     clocks_running = 1;
     #1;
     hrst_n = 0;
     rx_rst_n = 8'h00;
     core_rst_n = 0;
-    #4.25;
+    #4;
+
+    // Pulse scan_clk four times, so every reset synchronizer flushes and every
+    // synchronous reset acts, as a tester does before it leaves shift mode
+    repeat (4) begin
+      scan_clk = 1;
+      #5;
+      scan_clk = 0;
+      #5;
+    end
+
+    // Leave shift mode while every reset is held
+    #0.25;
     scan_mode = 0;
     #19.75;
     hrst_n = 1;
@@ -895,6 +907,11 @@ module cxl_rx_wcb_tb;
     for (int i = 0; i < 20; i++) store(page_number(2, 332), i);
     transmitter.skp_as_data(1);
     for (int i = 0; i < 20; i++) read(page_number(2, 332), i);
+    wait_quiet();
+
+    // Wait up to 1000 cycles for the error, because the next SKP ordered set
+    // can reach the aligner after the traffic has drained
+    for (int i = 0; i < 1000 && transmitter.errors_by_kind[4] == errors_before; i++) @(posedge core_clk);
     wait_quiet();
     if (transmitter.errors_by_kind[4] == errors_before) model.fail("no lane alignment error for lanes that disagree");
 
@@ -1275,6 +1292,15 @@ module cxl_rx_wcb_tb;
       wait_quiet();
     end
     flush_all();
+
+    $display("%0t: partial write whose WRITE message waits behind a held message", $realtime);
+    page = page_number(3, 614);
+    flash.hold_req = 1;
+    other(page_number(1, 613), 0);
+    partial(page, 5);
+    cycles(300);
+    flash.hold_req = 0;
+    wait_quiet();
 
     $display("%0t: mixed traffic with evict_ready low at random", $realtime);
     flash.evict_ready_percent = 50;

@@ -346,8 +346,9 @@ module flash_model
     end
 
     // Hold the count while shift mode keeps core_clk from the logic
-    // With scan_clk stopped, a reset held through the end of shift mode takes
-    // effect from there, because the synchronizer fills only on core_clk.
+    // A reset held through shift mode is counted from its end. The scan_clk
+    // pulses of the bring-up have reset the logic by then, so the checks only
+    // start later than they could.
     if (scan_mode && !core_rst_n) edges_since_fall = 0;
     if (reset_rose) begin
       reset_rose = 0;
