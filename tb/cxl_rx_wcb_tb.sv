@@ -605,6 +605,7 @@ module cxl_rx_wcb_tb;
       "partial": test_partial();
       "holds": test_holds();
       "model_cases": test_model_cases();
+      "skp_errors": test_skp_errors();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -969,6 +970,42 @@ module cxl_rx_wcb_tb;
     for (int burst = 0; burst < 4; burst++) begin
       transmitter.corrupt_next_protocol = 1;
       random_traffic(800, 16, 20, 5, 5);
+    end
+  endtask
+
+  // Invalid sync headers on SKP ordered sets in mid-traffic
+  // Each lane takes such a block as a data block, so the lanes disagree on
+  // the ordered set and lose alignment. The link must realign and replay
+  // after every one, with the run's skew and clock offset.
+  task automatic test_skp_errors();
+    int rounds;
+    int lane;
+    int errors_before;
+    longint start;
+
+    rounds = 3;
+    void'($value$plusargs("rounds=%d", rounds));
+    transmitter.errors_expected = 1;
+    for (int round = 0; round < rounds; round++) begin
+      lane = (1 + 3 * round) % 8;
+      errors_before = transmitter.errors_by_kind[4];
+      fork
+        random_traffic(1500, 12, 20, 5, 5);
+        begin
+          cycles(300);
+          $display("%0t: invalid sync header on the next SKP ordered set of lane %0d", $realtime, lane);
+          transmitter.skp_bad_header(lane);
+        end
+      join
+
+      // Wait for the error, since the SKP ordered set can follow the traffic
+      start = cycle;
+      while (!transmitter.skp_bad_header_sent(lane) && cycle - start < 1000) @(posedge core_clk);
+      while (transmitter.errors_by_kind[4] == errors_before && cycle - start < 2000) @(posedge core_clk);
+      if (transmitter.errors_by_kind[4] == errors_before)
+        model.fail($sformatf("no lane alignment error for an invalid sync header on lane %0d's SKP ordered set", lane));
+      wait_quiet();
+      $display("%0t: round %0d recovered, %0d retries so far", $realtime, round, transmitter.retries);
     end
   endtask
 

@@ -114,6 +114,7 @@ module link_transmitter
   longint lane_emitted [8];
   int lane_bad_headers [8];
   bit lane_skp_as_data [8];
+  bit lane_skp_bad_header [8];
   int sparse_bad_headers = 0;
   int lane_prbs_words [8];
   logic [30:0] lane_prbs [8];
@@ -467,6 +468,10 @@ module link_transmitter
       lane_skp_as_data[lane] = 0;
       bits[1:0] = 2'b10;
     end
+    if (lane_skp_bad_header[lane] && kind == BLOCK_SKP) begin
+      lane_skp_bad_header[lane] = 0;
+      bits[1:0] = 2'b00;
+    end
     if (sparse_bad_headers > 0 && (kind == BLOCK_FRAMED || kind == BLOCK_UNFRAMED)
         && (block + 5 * lane) % sparse_bad_headers == 0)
       bits[1:0] = 2'b00;
@@ -557,6 +562,7 @@ module link_transmitter
       lane_emitted[lane] = 0;
       lane_bad_headers[lane] = 0;
       lane_skp_as_data[lane] = 0;
+      lane_skp_bad_header[lane] = 0;
       lane_prbs_words[lane] = 0;
       lane_prbs[lane] = 31'h5a5a_1234 + 31'(lane);
       lane_prbs_flips[lane] = 0;
@@ -732,6 +738,15 @@ module link_transmitter
   // Send the next SKP ordered set of one lane with a data sync header
   function automatic void skp_as_data(int lane);
     lane_skp_as_data[lane] = 1;
+  endfunction
+
+  // Send the next SKP ordered set of one lane with an invalid sync header
+  function automatic void skp_bad_header(int lane);
+    lane_skp_bad_header[lane] = 1;
+  endfunction
+
+  function automatic bit skp_bad_header_sent(int lane);
+    return !lane_skp_bad_header[lane];
   endfunction
 
   // Replace a lane's words by PRBS31 while its blocks go on underneath
