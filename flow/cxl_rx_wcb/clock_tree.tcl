@@ -76,9 +76,98 @@ set root_driver [odb::dbInst_create $block $buffer_master core_clk_root_driver]
 $root_driver setLocation {*}[[$mux_output getInst] getLocation]
 $root_driver setPlacementStatus PLACED
 
+# Drive each gated branch from a strong LVT clock gate
+# Synthesis maps every clock gate to ICGx1_ASAP7_75t_R, which took about
+# 140 ps at SS to drive its branch, and the tree builder then delayed every
+# other branch to match. ICGx5 has the same clock pin load and nearly the same
+# area.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+puts "clock tree: $gate_count clock gates now [$gate_master getName]"
+
 # Build the register trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable
+
+# Give the far loads of a tree net a driver of their own
+# The tree builder hangs some loads on buffers up to 130 um away, such as the
+# registers that stand alone near the banks. The long wires slowed every load
+# of those nets, and the registers behind them came 40 ps after all others.
+# Each group of far loads gets a copy of the buffer beside it, fed from the
+# same net, so it keeps its level in the tree.
+proc split_far_loads {net reach} {
+  global block
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set near 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach} {
+      lappend far [list $iterm $x $y $distance]
+    } else {
+      incr near
+    }
+  }
+  if {$near == 0 || [llength $far] == 0} {
+    return 0
+  }
+
+  # Group the far loads around the farthest one left
+  set far [lsort -integer -decreasing -index 3 $far]
+  set groups 0
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item iterm x y distance
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set name [$driver getName]_far_[incr groups]
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $group_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    $copy setLocation $driver_x $driver_y
+    $copy setPlacementStatus PLACED
+  }
+  return $groups
+}
+
+# Split the nets of the trees that the tree builder made
+set split_count 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  incr split_count [split_far_loads $net [ord::microns_to_dbu 60.0]]
+}
+puts "clock tree: $split_count groups of far loads given a buffer of their own"
 
 # Hang a group of clock pins on a new branch from a feed net
 # Each pin gets a strong buffer of its own beside it, on the side of the
@@ -171,7 +260,7 @@ $sram_buffer setPlacementStatus PLACED
 puts "clock tree: [llength $sram_iterms] SRAM clock pins in $index rows on sram_clk, fed from [$register_root getName]"
 
 # Give the lane pins a branch from the root, a buffer beside each lane's pin
-set lane_buffer [hang_pins lane_clk $clock_root $lane_clock_pins]
+hang_pins lane_clk $clock_root $lane_clock_pins
 puts "clock tree: [llength $lane_clock_pins] lane core_clk pins on lane_clk_root, fed from [$clock_root getName]"
 
 # Read the lanes' own core_clk insertion from their SS timing view
@@ -215,15 +304,167 @@ proc lengthen_branch {branch_buffer name} {
   $delay_buffer setPlacementStatus PLACED
 }
 
-# Lengthen the lane and SRAM branches until they land on the registers' mean
-# Each round adds as many buffers as the delay of the last ones says are
-# missing, so the branches stop within half a buffer of the mean.
+# Return the clock cell that drives a pin, or "" above the tree
+proc clock_driver {iterm} {
+  global root_driver
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {$inst eq $root_driver || [clock_input $inst] eq "NULL"} {
+    return ""
+  }
+  return $inst
+}
+
+# Return the clock input of a buffer or clock gate
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+
+# Put delay buffers ahead of a clock pin
+proc delay_ahead {input count} {
+  global block delay_master delay_count
+  set location [[$input getInst] getLocation]
+  for {set i 0} {$i < $count} {incr i} {
+    set index [incr delay_count(balance)]
+    set feed_net [odb::dbNet_create $block core_clk_balance_$index]
+    $feed_net setSigType CLOCK
+    set delay_buffer [odb::dbInst_create $block $delay_master core_clk_balance_delay_$index]
+    [$delay_buffer findITerm A] connect [$input getNet]
+    [$delay_buffer findITerm Y] connect $feed_net
+    $input disconnect
+    $input connect $feed_net
+    $delay_buffer setLocation {*}$location
+    $delay_buffer setPlacementStatus PLACED
+  }
+}
+
+# Balance the top's registers in one round
+# The tree builder balanced the gated branches against the free ones only to
+# within 50 ps either way. Each clock cell takes as many delay buffers as every
+# register below it can take without passing the target, less what its
+# ancestors took, and a register takes what its own cell left.
+proc balance_round {window step} {
+  global room taken
+  lassign [::clock_arrival::measure core_clk] clock_name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [sta::sta_to_db_pin $pin] [expr {[dict get $corners SS] * 1e12}]
+  }
+  set values [dict values $arrivals]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest [tcl::mathfunc::max {*}$values]
+  set target [expr {$latest - $window}]
+
+  # Find the shared room below each clock cell
+  array unset room
+  array unset taken
+  dict for {iterm arrival} $arrivals {
+    set slack [expr {$target - $arrival}]
+    set inst [clock_driver $iterm]
+    while {$inst ne ""} {
+      if {[info exists room($inst)] && $room($inst) <= $slack} {
+        break
+      }
+      set room($inst) $slack
+      set inst [clock_driver [clock_input $inst]]
+    }
+  }
+
+  # Take the room from the top down
+  foreach inst [array names room] {
+    balance_count $inst $step
+  }
+
+  # Give a register the room that its own clock cell left
+  set registers {}
+  dict for {iterm arrival} $arrivals {
+    set above 0.0
+    set parent [clock_driver $iterm]
+    while {$parent ne ""} {
+      set above [expr {$above + $taken($parent) * $step}]
+      set parent [clock_driver [clock_input $parent]]
+    }
+    set count [expr {int(floor(($target - $arrival - $above) / $step))}]
+    if {$count > 0} {
+      lappend registers $iterm $count
+    }
+  }
+
+  # Insert the delay buffers
+  set added 0
+  set cells 0
+  foreach inst [array names taken] {
+    if {$taken($inst) > 0} {
+      delay_ahead [clock_input $inst] $taken($inst)
+      incr added $taken($inst)
+      incr cells
+    }
+  }
+  foreach {iterm count} $registers {
+    delay_ahead $iterm $count
+    incr added $count
+    incr cells
+  }
+  puts [format "clock tree: registers %.1f to %.1f ps, target %.1f ps, %d delay buffers ahead of %d cells" \
+    $earliest $latest $target $added $cells]
+  return $added
+}
+
+# Return how many delay buffers a clock cell takes, after its ancestors
+proc balance_count {inst step} {
+  global room taken
+  if {[info exists taken($inst)]} {
+    return $taken($inst)
+  }
+  set above 0.0
+  set parent [clock_driver [clock_input $inst]]
+  while {$parent ne ""} {
+    set above [expr {$above + [balance_count $parent $step] * $step}]
+    set parent [clock_driver [clock_input $parent]]
+  }
+  set taken($inst) [expr {max(0, int(floor(($room($inst) - $above) / $step)))}]
+  return $taken($inst)
+}
+
+# Balance the top's registers within 40 ps of the latest
+# A BUFx4 ahead of a tree cell adds 30 to 38 ps at SS. The first round counts
+# 40 ps a buffer, so that it stops short, and later rounds fill what is left.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-array set delay_count {lane_clk 0 sram_clk 0}
-set branches [list lane_clk $lane_buffer $lane_clock_pins $lane_insertion \
-  sram_clk $sram_buffer $sram_iterms 0.0]
+array set delay_count {sram_clk 0 balance 0}
+foreach balance_step {40.0 35.0 35.0 35.0} {
+  estimate_parasitics -placement
+  if {[balance_round 40.0 $balance_step] == 0} {
+    break
+  }
+}
+
+# Lengthen the SRAM branch and each lane's own branch to the registers' mean
+# Each round adds as many buffers as the delay of the last ones says are
+# missing, and stops short of the mean rather than pass it. Each lane is
+# lengthened alone, since the lanes at the ends of the column land 24 ps after
+# those in the middle.
+set branches [list sram_clk $sram_buffer $sram_iterms 0.0]
+set index 0
+foreach iterm $lane_clock_pins {
+  lappend branches lane_clk_$index [$block findInst lane_clk_buffer_$index] [list $iterm] $lane_insertion
+  incr index
+}
 foreach {name buffer iterms offset} $branches {
   set step($name) 25.0
   set added($name) 0
@@ -239,7 +480,7 @@ for {set round 0} {$round < 6} {incr round} {
       set step($name) [expr {max(5.0, ($landing - $last($name)) / $added($name))}]
     }
     set last($name) $landing
-    set count [expr {int(round(($register_mean - $landing) / $step($name)))}]
+    set count [expr {int(floor(($register_mean - $landing) / $step($name)))}]
     puts [format "clock tree: %s lands at %.1f ps, registers' mean %.1f ps, adding %d delay buffers" \
       $name $landing $register_mean [expr {max(0, $count)}]]
     set added($name) [expr {max(0, $count)}]

@@ -39,3 +39,7 @@ set scan_chain_limit 1000
 # Setup is repaired on the extracted wires in the ECO stage, since repair on
 # the global routes took over half an hour for 2,000 endpoints without ending.
 set global_route_setup_repair 0
+
+# Slew and capacitance are repaired ahead of the global route, whose 100 or
+# so congested cells each repeater would otherwise route again
+set grt_repair_design_first 1

@@ -22,6 +22,19 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Repair slew and capacitance ahead of the route where the level asks for it
+# On the top, every repeater that repair_design added after the route sent
+# the router through its congested cells again, and the repair had not ended
+# after 72 minutes. Ahead of the route it works on placement estimates.
+if {![info exists grt_repair_design_first]} {
+  set grt_repair_design_first 0
+}
+if {$grt_repair_design_first} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
+
 # Leave each layer's share of tracks, from the level's settings, to the
 # detailed router
 foreach {layer adjustment} $layer_adjustments {
@@ -55,7 +68,9 @@ report_stage 5_1_grt_before_repair
 # The incremental router stops on any overflow unless it is allowed, and the
 # first route leaves a few congested cells to the detailed router.
 global_route -start_incremental -allow_congestion
-repair_design
+if {!$grt_repair_design_first} {
+  repair_design
+}
 if {$global_route_setup_repair} {
   repair_timing -setup -setup_margin 0
   limit_slvt 0.25 20
