@@ -1,0 +1,198 @@
+Lane sign-off, and the top's second routing pass
+=================================================
+
+These runs rebuilt both levels with ``make`` at 8 threads, from commit
+ec0641f (lane, top placement) and 645474c (lane ECO). Timing is at SS with
+5% OCV, hold also at FF, on estimated wires unless a line says otherwise.
+
+Lane: deskew_pop off the wide enables
+-------------------------------------
+
+The lane's last sign-off missed setup by 4.7 ps from the ``deskew_pop`` port
+to ``u_deskew.level[5]``. The deskew FIFO now registers its empty and full
+flags beside the level, and its output register loads the head on every
+cycle, since the word counts only in the cycle after a pop, when
+``deskew_valid`` is high. ``deskew_pop`` then reaches only the level and the
+read pointer. Synthesis still maps the level's update through the pop in 9
+to 10 stages, but the lane met setup at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, core_clk WNS
+     - before (d7569e1)
+     - after (ec0641f)
+   * - placement
+     - not kept
+     - +26.0 ps
+   * - after global routing
+     - -4.0 ps
+     - +5.4 ps
+   * - final, flow's extraction
+     - +0.3 ps
+     - +14.1 ps
+   * - sign-off, func SS
+     - -4.7 ps
+     - +18.8 ps
+
+Lane: scan input hold in shift mode
+-----------------------------------
+
+Sign-off on ec0641f's lane then missed shift-mode hold at one endpoint:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.005533 ns (at least 0), scan_in[0] to u_elastic_buffer.u_write_control.u_pointer.select[6]_reg/SI
+
+Shift mode takes the scan inputs' minimum delay at the register nearest
+the mean arrival over every ``scan_clk`` sink, which lies between the two
+trees' own means; the ECO had repaired ``scan_in[0]`` against the
+``rx_clk`` mean, about 20 ps later. The ECO now takes the earlier of the
+two means for both scan inputs (645474c):
+
+.. code-block:: text
+
+   eco: scan inputs timed from the core_clk mean, 243.6 ps (core_clk 243.6, rx_clk 301.3)
+
+Lane: gate-level runs
+---------------------
+
+The bench used to start in shift mode with ``scan_clk`` stopped. From all
+ones and from the third random start, the reset synchronizers' retiming
+flip-flops released the reset on their start values when shift mode ended,
+and two assertions stopped every run at 5 ns. The bench now enters as a
+tester does: with every reset held and ``scan_en`` low it pulses
+``scan_clk`` four times at 10 ns, then leaves shift mode (697ab86). All
+runs start 40 ns later; the core cycles of each run moved by 2 to 14%.
+
+Lane: sign-off
+--------------
+
+``signoff run signoff/rx_lane.toml --record`` on the lane of 645474c with
+the bench of 697ab86:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      20 of 20 items passed
+   OPEN  sdc          23 of 24 items passed
+   SIGNOFF OPEN rx_lane (not signed off): 25 passed; open: sdc
+   figures: setup_slack_ns=0.018729 hold_slack_ns=0.00418 wire_length_um=83555 power_mw=3.3011
+
+The one open item is the PIPE budget, which the locked lane limits cannot
+express (``signoff/pending``). The record is in ``runs/signoff.csv``. The
+routed lane has 9,056 cells at 65.7%, and 12.2% of them are SLVT.
+
+Top: room for the logic
+-----------------------
+
+The top's cells take about a quarter of the room left beside the lanes and
+SRAMs, but at a placement density of 0.60 the placer packed them into the
+band between the SRAM rows, where the last detailed route left 38,892
+markers. Two placements of the same floorplan, at 4 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top placement
+     - density 0.60 (last pass)
+     - 0.40, timing-driven
+     - 0.40, also routability-driven
+   * - cells
+     - 61,301
+     - 62,581
+     - 64,596
+   * - setup, WNS / TNS
+     - -3.1 / -9.0 ps
+     - -4.1 / -33.9 ps
+     - -45.6 / -298.6 ps
+   * - final HPWL (placer's units)
+     - not kept
+     - 8.93e5
+     - 9.92e5
+   * - congested cells, global route on the placement
+     - 34
+     - 100
+     - not run
+
+At 0.40 the cells spread over the room west of the SRAM columns as well
+(``build/cxl_rx_wcb/reports/3_place.png``). The congested cells of both
+global routes lie at the east SRAM pair's channel and the east end of the
+band, each over by one track, so the count did not decide the change; the
+detailed route will. Routability-driven placement cost 42 ps and 11% more
+wire, so the top stays timing-driven at 0.40 (ec0641f).
+
+Top: the old tree on the spread placement
+-----------------------------------------
+
+The clock tree of the last pass, built on the 0.40 placement, took 93
+minutes with its repair and ended at setup -94.8 ps (TNS -10.8 ns) with
+3,610 hold buffers; the worst endpoint was a clock gate's enable from the
+``evict_ready`` port. The hold misses left (-245 ps) are all at the lanes'
+PIPE inputs, where the lane's placement estimate gives a 204 ps hold time
+that the routed lane's views do not. After global routing, before any
+repair, setup read -192.1 ps (TNS -66.2 ns), worst from an SRAM's read data
+to ``evict_data``.
+
+The global-routing stage's ``repair_design`` had not ended after 72
+minutes: each repeater it added sent the incremental router through the
+route's 104 congested cells again. The run was stopped there. The top now
+repairs slew and capacitance on placement estimates ahead of its global
+route (2b13976); the lane keeps its repair after the route.
+
+Top: a clock tree balanced by strong gates
+------------------------------------------
+
+Read from the sinks' arrivals, the tree builder balanced every register to
+the slowest gated branch, the ICGx1 on the flit assembler's word gate (548
+sinks, 141 ps), with chains of 9 to 20 delay buffers ahead of the plain
+registers and most gates, and still missed by about 50 ps between gates.
+A few loads hung on buffers up to 130 um away. The tree script now swaps
+every clock gate to ICGx5 (same clock-pin load) before the build, gives far
+load groups a buffer of their own beside their driver, and balances the
+registers to within 40 ps of the latest with delay buffers ahead of each
+clock cell, before the SRAM and lane branches are lengthened (2b13976).
+Trial trees on the 0.40 placement, before repair, SS, estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - top registers (ps)
+     - lanes' registers (ps)
+     - skew / insertion, both levels (ps)
+   * - last pass's script
+     - 534.3 to 670.1
+     - 589 to 614
+     - 135.9 / 716.4
+   * - ICGx5 gates
+     - 416.6 to 556.2
+     - 468 to 493
+     - not measured
+   * - ICGx5, balance by clock cell and register
+     - 492.4 to 544.5
+     - 517 to 542
+     - 89.6 / 628.5
+   * - same, far loads split (committed)
+     - 442.6 to 517.5
+     - 462 to 482
+     - 79.3 / 564.3
+
+A full clock-tree stage with the committed script (4 threads, 44 minutes)
+on the same placement ended at setup -52.4 ps (TNS -1.3 ns) with 1,700 hold
+buffers; the project's clock check on it, with the routed lane's views:
+
+.. code-block:: text
+
+   all               23302 sinks, earliest  442.9, latest  522.0, skew   79.1, insertion  564.3 ps
+   u_lane_0 rx_clk_0   1600 sinks, earliest  240.4, latest  328.4, skew   88.0, insertion  354.8 ps
+   FIGURE core_clk_skew_ps 79.1
+   FIGURE core_clk_insertion_ps 564.3
+   FIGURE rx_clk_skew_ps 88.0
+   FIGURE rx_clk_insertion_ps 355.6
+
+core_clk is within both limits. The lane's rx_clk, measured here for the
+first time on the routed lane's SPEF, misses both: its earliest sinks are
+the PIPE capture registers on their own early branch, which the plan lets
+sign-off hold apart from the mean, and its latest are elastic-buffer rows
+behind their clock gates (see the open items).
