@@ -163,6 +163,39 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - 38,892 after the first detailed pass
      - 67,977
      - 10,628
+   * - 05
+     - ec0641f and 645474c
+     - rx_lane
+     - routed, ECO, GDS, views, sign-off
+     - +18.7 (sign-off, both modes), +218.4 (rx_clk, flow)
+     - 0
+     - +4.2 ps at SS, TT and FF in both modes (sign-off)
+     - not kept
+     - 0 markers; sign-off DRC and LVS pass
+     - 9,056
+     - 1,848
+   * - 05
+     - ec0641f
+     - cxl_rx_wcb
+     - clock tree (last pass's tree), global route stopped in its repair
+     - -94.8 (core_clk, after CTS repair)
+     - -10,848
+     - 3,610 hold buffers; lane PIPE pins open (lane estimate)
+     - 104 cells
+     - not run
+     - 69,947
+     - 10,833
+   * - 05
+     - 2b13976 (trial, 4 threads, density-0.40 placement of the experiment)
+     - cxl_rx_wcb
+     - clock tree
+     - -52.4 (core_clk, after CTS repair)
+     - -1,279
+     - 1,700 hold buffers; lane PIPE pins open (lane estimate)
+     - not run
+     - not run
+     - 67,793
+     - not kept
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -171,3 +204,4 @@ something.
 * Placement of both levels
 * Clock trees and routing of both levels
 * Routing at the planned elastic-buffer depth
+* Lane sign-off, and the top's second routing pass
