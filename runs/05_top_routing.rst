@@ -196,3 +196,27 @@ first time on the routed lane's SPEF, misses both: its earliest sinks are
 the PIPE capture registers on their own early branch, which the plan lets
 sign-off hold apart from the mean, and its latest are elastic-buffer rows
 behind their clock gates (see the open items).
+
+Top: the new tree built by make
+-------------------------------
+
+``make`` rebuilt the top from its floorplan at 2b13976. Placement read
+-53.9 ps (TNS -217.8 ps), on a path from the ``req_ready`` port through a
+buffer the placer had pulled away; the experiment's placement of the same
+settings, with the lane estimate of the previous lane, had read -4.1 ps.
+The clock-tree stage took 35 minutes at 8 threads and ended at setup
+-128.5 ps (TNS -1.9 ns) on that path, with 6.4% SLVT cells. The project's
+clock check on its database, with the routed lane's netlist and SPEF
+(``build/checks/cts3``):
+
+.. code-block:: text
+
+   all               23318 sinks, earliest  435.4, latest  513.7, skew   78.3, insertion  551.6 ps
+   u_lane_0 rx_clk_0   1600 sinks, earliest  253.8, latest  338.1, skew   84.3, insertion  365.0 ps
+   FIGURE core_clk_skew_ps 78.3
+   FIGURE core_clk_insertion_ps 551.6
+   FIGURE rx_clk_skew_ps 84.3
+   FIGURE rx_clk_insertion_ps 366.1
+
+core_clk meets both limits, and its pending rows are removed. The lane's
+rx_clk on the ECO'd lane of 645474c misses both, by 4.3 and 16.1 ps.

@@ -31,8 +31,8 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Hold, lane, both modes | 0 ps | +4.2 ps in sign-off (SS, TT, FF) | `signoff run --record` (lane) |
 | Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
 | core_clk setup, top | 0 ps | -60.8 ps after CTS repair (14 endpoints), -85.4 ps and TNS -12.0 ns after global routing | Routing at the planned elastic-buffer depth |
-| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 88.0 ps and 355.6 ps on the routed lane's SPEF (the earliest sinks are the PIPE capture registers of the early branch) | `scripts/clock_tree_check.sh`, Lane sign-off, and the top's second routing pass |
-| core_clk skew and insertion across levels | 100 ps, 600 ps | 79.1 ps and 564.3 ps, top after CTS on estimated wires with the routed lane's views | `scripts/clock_tree_check.sh`, Lane sign-off, and the top's second routing pass |
+| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 84.3 ps and 366.1 ps on the routed lane's SPEF (the earliest sinks are the PIPE capture registers of the early branch) | `scripts/clock_tree_check.sh` on `build/checks/cts3`, Lane sign-off, and the top's second routing pass |
+| core_clk skew and insertion across levels | 100 ps, 600 ps | 78.3 ps and 551.6 ps, top after CTS (2b13976) on estimated wires with the routed lane's views | `scripts/clock_tree_check.sh` on `build/checks/cts3` |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 139.7 ps and 49.8 ps, all eight lanes flat after CTS, estimated wires | `scripts/gray_skew.sh` on `build/checks/cts2` |
 | SLVT share | 25% a level | 12.2% (lane, final), 6.6% (top, after CTS, trial run) | stage summaries |
 | Static IR drop | 1% lane, 2% top | lane within its limit in sign-off; top not run | `signoff run --record` (lane) |
@@ -64,7 +64,7 @@ specification's 40,000, buffers and ties aside).
   gate's enable from the `evict_ready` port. The top's global-routing stage
   now repairs slew before it routes, since its repair after the route had
   not ended after 72 minutes.
-- Lane rx_clk: skew 88.0 ps and insertion 355.6 ps on the routed lane
+- Lane rx_clk: skew 84.3 ps and insertion 366.1 ps on the routed lane
   (limits 80 and 350). The earliest sinks are the PIPE capture registers on
   their early branch, which the tree places 70 ps inside the tree on
   placement estimates; the latest are elastic-buffer rows behind ICGx1
