@@ -148,7 +148,8 @@
       "+test=ordering",
       "+test=partial",
       "+test=holds",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=skp_errors +offset_ppm=5600 +skew_bits=192"
     ]
   },
   "spec": "doc/interface.rst",

@@ -578,7 +578,10 @@ together. Alignment is first gained at a SKP ordered set that starts at
 least 16 words after the last lane gained block lock. It is lost when aligned
 lanes disagree on the kind of a word (data, ordered-set start, ordered set,
 SKP_END, SDS), or
-when a lane waits at its SKP_END word for more than 16 cycles. The lanes absorb at least 6 ns of lane-to-lane skew. Loss of
+when a lane waits at its SKP_END word for more than 16 cycles. Lanes that
+lose alignment by disagreeing stay in step and pass that ordered set without
+waiting, and the next SKP ordered set realigns them. The lanes absorb at
+least 6 ns of lane-to-lane skew. Loss of
 alignment, loss of block lock and a lane rx reset are link errors.
 
 Flits

@@ -62,6 +62,37 @@ slot order, one an edge. With a flit of four reads, the worst read leaves at
 cycle 7, which leaves one cycle for an empty aligned cycle and one for a FILL
 ahead within the bound of 9.
 
+Lane aligner
+------------
+
+While the lanes are aligned, ``lane_aligner`` pops the eight deskew FIFOs
+together and takes a word only when all eight agree on its kind. At each SKP
+ordered set, a lane whose head is its SKP_END word waits while the others
+consume their SKP words, and all eight move on together once every head is a
+SKP_END word.
+
+Every cycle that a lane waits adds a word to its deskew FIFO, and the FIFO
+loses that word again only when the elastic buffer passes an empty entry,
+such as a gearbox bubble (about one in 65 cycles). For
+this reason the lanes are kept in step after they disagree, and nothing waits
+at the ordered set where the disagreement was seen:
+
+* The disagreement is a link error (lane alignment lost), and no data word is
+  taken until the lanes are aligned again.
+* The lanes are still popped and consumed together. At a SKP_END word of the
+  same ordered set they do not wait, and the set is passed in step.
+* After all eight lanes have consumed a data word together, the next SKP
+  ordered set realigns them as usual. The wait there covers only the SKP
+  words that the elastic buffers added or dropped.
+
+A lane that waits at its SKP_END word for more than 16 cycles ends the
+attempt. The lanes are then settled again: every word is dropped, and a lane
+whose FIFO level is more than one two-word step below the fullest is held
+until it catches up. A new hunt starts after a quiet spell with the levels
+close. Note that this path raises every FIFO to the level of the fullest,
+which then drains at one word a gearbox bubble. Lost block lock and a lane rx
+reset take the same path.
+
 Units and files
 ---------------
 

@@ -1007,6 +1007,33 @@ module cxl_rx_wcb_tb;
       wait_quiet();
       $display("%0t: round %0d recovered, %0d retries so far", $realtime, round, transmitter.retries);
     end
+
+    // Corrupt two SKP ordered sets in a row on one lane. The lanes pass the
+    // first in step, and then wait at the second until the 16-cycle limit.
+    // Send a SKP ordered set every 6 blocks, so that the second one comes
+    // before the retraining EIEOS that reseeds the lane's descrambler.
+    lane = 6;
+    errors_before = transmitter.errors_by_kind[4];
+    $display("%0t: invalid sync headers on the next two SKP ordered sets of lane %0d", $realtime, lane);
+    transmitter.skp_interval = 6;
+    fork
+      random_traffic(1500, 12, 20, 5, 5);
+      begin
+        cycles(300);
+        transmitter.skp_bad_header(lane);
+        while (!transmitter.skp_bad_header_sent(lane)) @(posedge core_clk);
+        transmitter.skp_bad_header(lane);
+      end
+    join
+    start = cycle;
+    while (!transmitter.skp_bad_header_sent(lane) && cycle - start < 1000) @(posedge core_clk);
+    while (transmitter.errors_by_kind[4] == errors_before && cycle - start < 2000) @(posedge core_clk);
+    if (transmitter.errors_by_kind[4] == errors_before)
+      model.fail($sformatf("no lane alignment error for invalid sync headers on lane %0d's SKP ordered sets", lane));
+    cycles(200);
+    transmitter.skp_interval = 37;
+    wait_quiet();
+    $display("%0t: two corrupted SKP ordered sets recovered, %0d retries so far", $realtime, transmitter.retries);
   endtask
 
   // Core register accesses in every hclk cycle around a core reset edge

@@ -35,6 +35,8 @@ module lane_aligner #(
 
   logic             aligned;
   logic             aligned_next;
+  logic             in_step;
+  logic             skipping;
   logic             settled;
   logic [4:0]       wait_count;
   logic             locked;
@@ -44,6 +46,7 @@ module lane_aligner #(
   logic             any_end;
   logic             all_end;
   logic             agree;
+  logic             mismatch;
   logic             timeout;
   logic             quiet;
   logic             misaligned;
@@ -64,6 +67,7 @@ module lane_aligner #(
                & (head_os_start == {LANES{head_os_start[0]}})
                & (head_skp_end == {LANES{head_skp_end[0]}})
                & (head_sds == {LANES{head_sds[0]}});
+  assign mismatch = |(head_valid & ~head_skp_end & ~skp_heads);
   assign timeout = wait_count == 5'(WAIT_LIMIT);
   assign quiet = wait_count >= 5'(QUIET_LIMIT);
 
@@ -88,7 +92,10 @@ module lane_aligner #(
 
   // Choose the words to take or drop
   // Until the levels have settled every word is dropped, so that no lane
-  // waits at an ordered set that another lane has already passed.
+  // waits at an ordered set that another lane has already passed. Lanes that
+  // were aligned stay in step after they disagree and pass that ordered set
+  // without a wait, because every wait cycle adds a word to each waiting FIFO
+  // that only gearbox bubbles drain.
   always_comb begin
     consume = '0;
     take = 1'b0;
@@ -104,15 +111,17 @@ module lane_aligner #(
       consume = head_valid;
       misaligned = aligned;
       aligned_next = 1'b0;
+    end else if (any_end && (skipping || (aligned && mismatch))) begin
+      consume = {LANES{&head_valid}};
+      misaligned = aligned;
     end else if (any_end) begin
       consume = head_valid & ~head_skp_end;
-      misaligned = aligned & |(consume & ~skp_heads);
-    end else if (!aligned) begin
+    end else if (!in_step) begin
       consume = head_valid;
     end else if (&head_valid) begin
       consume = '1;
-      take = agree;
-      misaligned = ~agree;
+      take = aligned & agree;
+      misaligned = aligned & ~agree;
     end
     if (misaligned) begin
       aligned_next = 1'b0;
@@ -128,14 +137,14 @@ module lane_aligner #(
   assign first_locked = lock[0] & ~rx_reset[0];
 
   // Choose the lanes to pop
-  // Aligned lanes are popped together. Otherwise a lane that is not close to
+  // Lanes in step are popped together. Otherwise a lane that is not close to
   // the fullest FIFO is held until it catches up, so that the heads differ by
   // little more than the lane skew when the next SKP ordered set arrives. A
   // lane that recovers from a reset would otherwise run ahead of the others.
   // The margin of one step covers the lag of the level registers.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (hunting && aligned) begin
+      if (hunting && in_step) begin
         pop_allowed[lane] = &available;
       end else if (hunting && any_end) begin
         pop_allowed[lane] = 1'b1;
@@ -153,14 +162,26 @@ module lane_aligner #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned <= 1'b0;
+      in_step <= 1'b0;
+      skipping <= 1'b0;
       settled <= 1'b0;
       highest <= '0;
       wait_count <= '0;
       align_error <= 1'b0;
     end else begin
       aligned <= aligned_next;
+      in_step <= hunting & (in_step | aligned_next);
       highest <= highest_next;
       align_error <= misaligned;
+
+      // Skip SKP_END words until the lanes have passed a data word together
+      if (!hunting || aligned_next) begin
+        skipping <= 1'b0;
+      end else if (misaligned) begin
+        skipping <= 1'b1;
+      end else if (&consume && !(|head_os)) begin
+        skipping <= 1'b0;
+      end
       if (!locked || (hunting && any_end && timeout)) begin
         settled <= 1'b0;
       end else if (!settled) begin

@@ -70,10 +70,15 @@ specification's 40,000, buffers and ties aside).
   placement estimates; the latest are elastic-buffer rows behind ICGx1
   clock gates.
 - Lane alignment recovery: with 192 bits of lane skew at +5,600 ppm, two
-  SKP ordered sets with invalid sync headers within about 1,600 cycles
-  leave every deskew FIFO full, and the link never realigns
-  (`+test=skp_errors`, which the bench holds but its run list does not
-  yet, since a failing run stops the mutant check).
+  SKP ordered sets with invalid sync headers within about 1,600 cycles used
+  to leave every deskew FIFO full, so the link never realigned. Aligned
+  lanes that disagree now stay in step and pass that ordered set without
+  waiting, and `+test=skp_errors` is in the run list. The 16-cycle timeout
+  path still raises every deskew FIFO to the fullest lane's level: the
+  bench's round with two corrupted SKP ordered sets in a row on one lane
+  peaks at 29 to 32 of the 32 words and recovers, so two timeouts close
+  together could still overflow them. The top has not been placed or routed
+  with this change, and its mutants were not run on it.
 - The top's mutants check catches 25 of 30 (26 needed); the survivors and
   what the runs measured about each are in `signoff/pending`.
 - The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
