@@ -220,3 +220,45 @@ clock check on its database, with the routed lane's netlist and SPEF
 
 core_clk meets both limits, and its pending rows are removed. The lane's
 rx_clk on the ECO'd lane of 645474c misses both, by 4.3 and 16.1 ps.
+
+Lane: rx_clk from its pin
+-------------------------
+
+A trial build of the lane (4 threads, from the clock tree to its views, on
+5e54cb9 with the tree script of 1305907) traced the late rx_clk sinks to
+the clock multiplexer, an AO22x2 that the placer had put at the lane's east
+end and the tree builder moved to its middle: the port wire and the
+multiplexer took about 118 ps at a 147 ps slew on global routes. The
+multiplexer now stands at the rx_clk pin with a BUFx12f root driver beside
+it, which the PIPE capture branch hangs off; the lane's 64 clock gates
+become ICGx5 as at the top; and the capture branch stops 40 ps inside the
+tree on placement estimates, since 70 ps became 88 ps on routed wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, SS, routed
+     - 645474c
+     - trial of 1305907's tree
+   * - rx_clk earliest / latest sink
+     - 240.4 / 328.4 ps
+     - 186.3 / 242.1 ps
+   * - rx_clk skew / insertion
+     - 88.0 / 355.6 ps
+     - 55.8 / 265.9 ps
+   * - core_clk / rx_clk setup, flow
+     - +13.3 / +218.4 ps
+     - +16.2 / +297.6 ps
+   * - hold buffers
+     - 527
+     - 417
+   * - sign-off setup (slack check only)
+     - +18.7 ps
+     - +35.8 ps
+
+The trial's sign-off slack check failed shift-mode hold at one endpoint,
+``scan_in[0]`` to ``u_elastic_buffer.u_write_control.u_pointer.select[6]_reg/SI``,
+-7.0 ps at FF: shift mode reaches the rx_clk tree through the ``scan_clk``
+port's wire from the east edge, which functional timing does not see. The
+ECO now repairs the scan inputs against a minimum delay 20 ps earlier than
+its reference (1305907).
