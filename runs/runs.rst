@@ -196,6 +196,28 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not run
      - 67,793
      - not kept
+   * - 05
+     - 2b13976
+     - cxl_rx_wcb
+     - clock tree
+     - -128.5 (core_clk, after CTS repair)
+     - -1,915
+     - lane PIPE pins open (lane estimate)
+     - not run
+     - not run
+     - 68,607
+     - not kept
+   * - 05
+     - 2b13976
+     - cxl_rx_wcb
+     - global route
+     - -210.3 (core_clk)
+     - -32,893
+     - not repaired here
+     - 86 cells
+     - detailed routing running at the end of the session
+     - 68,610
+     - not kept
 
 The records below give the cause and the fix of each run that decided
 something.

@@ -30,7 +30,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +18.7 ps in sign-off (SS, TT, FF); core_clk +13.3 ps and rx_clk +218.4 ps in the flow's final report | `signoff run --record` (lane), Lane sign-off, and the top's second routing pass |
 | Hold, lane, both modes | 0 ps | +4.2 ps in sign-off (SS, TT, FF) | `signoff run --record` (lane) |
 | Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
-| core_clk setup, top | 0 ps | -60.8 ps after CTS repair (14 endpoints), -85.4 ps and TNS -12.0 ns after global routing | Routing at the planned elastic-buffer depth |
+| core_clk setup, top | 0 ps | -128.5 ps (TNS -1.9 ns) after CTS repair, -210.3 ps (TNS -32.9 ns) after global routing, where the top repairs no setup | Lane sign-off, and the top's second routing pass |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 84.3 ps and 366.1 ps on the routed lane's SPEF (the earliest sinks are the PIPE capture registers of the early branch) | `scripts/clock_tree_check.sh` on `build/checks/cts3`, Lane sign-off, and the top's second routing pass |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 78.3 ps and 551.6 ps, top after CTS (2b13976) on estimated wires with the routed lane's views | `scripts/clock_tree_check.sh` on `build/checks/cts3` |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 139.7 ps and 49.8 ps, all eight lanes flat after CTS, estimated wires | `scripts/gray_skew.sh` on `build/checks/cts2` |
@@ -59,11 +59,13 @@ specification's 40,000, buffers and ties aside).
   cells over the room west of the SRAMs; its global route leaves about 100
   congested cells at the east SRAM pair's channel, each over by one track.
   No top GDS, views, ECO or sign-off run exist yet.
-- Top setup: -52.4 ps (TNS -1.3 ns) after the clock-tree stage with the new
-  tree, in a trial run on the 0.40 placement; the worst endpoint is a clock
-  gate's enable from the `evict_ready` port. The top's global-routing stage
-  now repairs slew before it routes, since its repair after the route had
-  not ended after 72 minutes.
+- Top setup: -128.5 ps (TNS -1.9 ns) after the clock-tree stage with the
+  new tree, and -210.3 ps (TNS -32.9 ns) after global routing, from an
+  SRAM's read data to the evict registers over long wires: at a density of
+  0.40 the cells spread west of the SRAMs, and the top repairs no setup on
+  global routes, since each edit there rerouted its congested cells again
+  (its repair of slew after the route had not ended after 72 minutes, and
+  now runs before the route). The top's ECO sizes cells only.
 - Lane rx_clk: skew 84.3 ps and insertion 366.1 ps on the routed lane
   (limits 80 and 350). The earliest sinks are the PIPE capture registers on
   their early branch, which the tree places 70 ps inside the tree on
