@@ -262,3 +262,27 @@ The trial's sign-off slack check failed shift-mode hold at one endpoint,
 port's wire from the east edge, which functional timing does not see. The
 ECO now repairs the scan inputs against a minimum delay 20 ps earlier than
 its reference (1305907).
+
+Top: global route of the new tree
+---------------------------------
+
+With its slew repaired on placement estimates ahead of the route (two slew
+misses, three buffers), the top's global-routing stage took 37 minutes at 8
+threads on a loaded machine, most of it in the route itself, and left 86
+congested cells. Setup read -210.3 ps (TNS -32.9 ns); the top repairs no
+setup on global routes. The worst path:
+
+.. code-block:: text
+
+   516.2 ^ u_wcb.u_banks.g_bank[2].u_sram.macro/clk (fakeram7_256x256)
+   756.0 ^ u_wcb.u_banks.g_bank[2].u_sram.macro/rd_out[225] (fakeram7_256x256)   53.1 fF
+  1188.7 ^ _63090_/Y (AO22x1_ASAP7_75t_R)
+  1434.6 ^ place16135/Y (BUFx2_ASAP7_75t_L)                                      37.9 fF, 250.9 ps slew
+  1569.4 ^ u_wcb.u_evict_output.evict_data[225]_reg/D
+           -210.3 slack, with the register's clock at 445.3 ps
+
+The SRAM's read data crosses long wires to the evict registers, which the
+spread placement put further from the banks, and the SRAM's clock pin lands
+71 ps after the register's. Setup repair with buffering on the placement or
+the global routes, and the evict path's registers held near the banks, are
+the next changes. Detailed routing was running when the session ended.
