@@ -286,3 +286,20 @@ spread placement put further from the banks, and the SRAM's clock pin lands
 71 ps after the register's. Setup repair with buffering on the placement or
 the global routes, and the evict path's registers held near the banks, are
 the next changes. Detailed routing was running when the session ended.
+
+``make`` then rebuilt the lane with 1305907's scripts (8 threads, from the
+clock tree): 0 router markers after the ECO, core_clk +13.3 ps, rx_clk
++292.3 ps and hold +2.7 ps in the flow, 8,942 cells. The project's clock
+check passed (rx_clk skew 55.8 ps, insertion 265.5 ps, ``build/checks/lane4``),
+and sign-off's slack, clocks and drc checks passed, but lvs and routing
+failed:
+
+.. code-block:: text
+
+   fail shorts: 2 shorts: VDD to VSS, VDD to VSS
+   fail opens: 2 of 8758 nets open: VDD (u_rx_clock_mux.clock_select/VDD on M1 at 1.350 13.500 um does not reach port VDD), ...
+
+The multiplexer, held FIRM at the pin, stands R0 in ROW_47, whose
+orientation is MX, so its rails are swapped. The change was reverted
+(d22e130); the lane's recorded sign-off of 645474c stays the committed
+state until that cell's placement is fixed.

@@ -70,7 +70,10 @@ specification's 40,000, buffers and ties aside).
   (limits 80 and 350). The earliest sinks are the PIPE capture registers on
   their early branch, which the tree places 70 ps inside the tree on
   placement estimates; the latest are elastic-buffer rows behind ICGx1
-  clock gates.
+  clock gates. A tree with the rx_clk multiplexer at the pin, a strong root
+  driver and ICGx5 gates met both (55.8 and 265.5 ps) but failed LVS, since
+  the multiplexer stood in a row of the other orientation; it was reverted
+  (run record 05).
 - Lane alignment recovery: with 192 bits of lane skew at +5,600 ppm, two
   SKP ordered sets with invalid sync headers within about 1,600 cycles used
   to leave every deskew FIFO full, so the link never realigned. Aligned
