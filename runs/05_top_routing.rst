@@ -285,7 +285,21 @@ The SRAM's read data crosses long wires to the evict registers, which the
 spread placement put further from the banks, and the SRAM's clock pin lands
 71 ps after the register's. Setup repair with buffering on the placement or
 the global routes, and the evict path's registers held near the banks, are
-the next changes. Detailed routing was running when the session ended.
+the next changes.
+
+The first detailed pass (8 threads, 35 minutes, 19.9 GB) ended at 25,816
+markers, against 38,892 for the first pass at a density of 0.60:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25816.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   1533     60    575     17    515     43    393     30    292      4     59
+   eolKeepOut           0   6588      0    762      0    958      0    126      0     12      0      3
+   Total wire length = 1469914 um.
+
+M2 end-of-line keep-outs still lead, now with 1.47 m of wire. The second
+pass was running when this record was written.
 
 ``make`` then rebuilt the lane with 1305907's scripts (8 threads, from the
 clock tree): 0 router markers after the ECO, core_clk +13.3 ps, rx_clk

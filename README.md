@@ -53,11 +53,12 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top routing: no detailed route of the top has converged yet. The last
-  one, at a placement density of 0.60, left 38,892 markers in the band
-  between the SRAM rows. The top now places at 0.40, which spreads the
-  cells over the room west of the SRAMs; its global route leaves about 100
-  congested cells at the east SRAM pair's channel, each over by one track.
+- Top routing: no detailed route of the top has converged yet. At a
+  placement density of 0.60 the first detailed pass left 38,892 markers in
+  the band between the SRAM rows; at 0.40, which spreads the cells over the
+  room west of the SRAMs, global routing left 86 congested cells and the
+  first detailed pass 25,816 markers, most of them M2 end-of-line
+  keep-outs, with 1.47 m of wire.
   No top GDS, views, ECO or sign-off run exist yet.
 - Top setup: -128.5 ps (TNS -1.9 ns) after the clock-tree stage with the
   new tree, and -210.3 ps (TNS -32.9 ns) after global routing, from an
