@@ -28,9 +28,13 @@ if {$mean(rx_clk) < $mean(core_clk)} {
 }
 puts [format "eco: scan inputs timed from the %s mean, %.1f ps (core_clk %.1f, rx_clk %.1f)" $reference_clock \
   [expr {$mean($reference_clock) * 1e12}] [expr {$mean(core_clk) * 1e12}] [expr {$mean(rx_clk) * 1e12}]]
+# Shift mode also reaches the rx_clk tree from the scan_clk port on the east
+# edge, a wire that functional timing does not see: with the rx_clk
+# multiplexer at its pin on the west, scan_in[0] missed shift hold by 7.0 ps
+# at FF against this reference, so the scan inputs keep 20 ps more.
 foreach port {scan_in[0] scan_in[1]} {
   unset_path_exceptions -hold -from [get_ports $port]
-  set_input_delay {*}[at_mean_arrival $reference_clock] -min 0 [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $reference_clock] -min -20 [get_ports $port]
 }
 
 # Repair the hold misses that extraction shows, at both corners
