@@ -903,6 +903,24 @@ module cxl_rx_wcb_tb;
     wait_quiet();
     if (transmitter.errors_by_kind[2] == errors_before) model.fail("no block lock error for corrupted sync headers");
 
+    // Break lock on every lane and keep one invalid sync header in every 31
+    // blocks, so that no lane sees the 32 valid headers in a row that lock needs
+    $display("%0t: one invalid sync header in every 31 blocks on every lane", $realtime);
+    transmitter.header_error_period = 31;
+    for (int lane = 0; lane < 8; lane++) transmitter.corrupt_headers(lane, 8);
+    begin
+      longint start;
+      start = cycle;
+      while (link_lane_lock != 8'h00 && cycle - start < 2000) @(posedge core_clk);
+      if (link_lane_lock != 8'h00) model.fail($sformatf("lanes %02h keep block lock after 8 invalid sync headers", link_lane_lock));
+      start = cycle;
+      while (link_lane_lock == 8'h00 && cycle - start < 6000) @(posedge core_clk);
+      if (link_lane_lock != 8'h00)
+        model.fail($sformatf("lanes %02h gain block lock with an invalid sync header in every 31 blocks", link_lane_lock));
+    end
+    transmitter.header_error_period = 0;
+    wait_quiet();
+
     $display("%0t: SKP ordered set sent as a data block on lane 1", $realtime);
     errors_before = transmitter.errors_by_kind[4];
     for (int i = 0; i < 20; i++) store(page_number(2, 332), i);
@@ -973,6 +991,15 @@ module cxl_rx_wcb_tb;
     end
   endtask
 
+  // Wait for a lane alignment error, since the SKP ordered set can follow the traffic
+  task automatic wait_alignment_error(int lane, int errors_before, string cause);
+    longint start;
+    start = cycle;
+    while (!transmitter.skp_bad_header_sent(lane) && cycle - start < 1000) @(posedge core_clk);
+    while (transmitter.errors_by_kind[4] == errors_before && cycle - start < 2000) @(posedge core_clk);
+    if (transmitter.errors_by_kind[4] == errors_before) model.fail($sformatf("no lane alignment error for %s", cause));
+  endtask
+
   // Invalid sync headers on SKP ordered sets in mid-traffic
   // Each lane takes such a block as a data block, so the lanes disagree on
   // the ordered set and lose alignment. The link must realign and replay
@@ -981,7 +1008,6 @@ module cxl_rx_wcb_tb;
     int rounds;
     int lane;
     int errors_before;
-    longint start;
 
     rounds = 3;
     void'($value$plusargs("rounds=%d", rounds));
@@ -998,12 +1024,8 @@ module cxl_rx_wcb_tb;
         end
       join
 
-      // Wait for the error, since the SKP ordered set can follow the traffic
-      start = cycle;
-      while (!transmitter.skp_bad_header_sent(lane) && cycle - start < 1000) @(posedge core_clk);
-      while (transmitter.errors_by_kind[4] == errors_before && cycle - start < 2000) @(posedge core_clk);
-      if (transmitter.errors_by_kind[4] == errors_before)
-        model.fail($sformatf("no lane alignment error for an invalid sync header on lane %0d's SKP ordered set", lane));
+      wait_alignment_error(lane, errors_before,
+                           $sformatf("an invalid sync header on lane %0d's SKP ordered set", lane));
       wait_quiet();
       $display("%0t: round %0d recovered, %0d retries so far", $realtime, round, transmitter.retries);
     end
@@ -1025,11 +1047,8 @@ module cxl_rx_wcb_tb;
         transmitter.skp_bad_header(lane);
       end
     join
-    start = cycle;
-    while (!transmitter.skp_bad_header_sent(lane) && cycle - start < 1000) @(posedge core_clk);
-    while (transmitter.errors_by_kind[4] == errors_before && cycle - start < 2000) @(posedge core_clk);
-    if (transmitter.errors_by_kind[4] == errors_before)
-      model.fail($sformatf("no lane alignment error for invalid sync headers on lane %0d's SKP ordered sets", lane));
+    wait_alignment_error(lane, errors_before,
+                         $sformatf("invalid sync headers on lane %0d's SKP ordered sets", lane));
     cycles(200);
     transmitter.skp_interval = 37;
     wait_quiet();

@@ -116,6 +116,7 @@ module link_transmitter
   bit lane_skp_as_data [8];
   bit lane_skp_bad_header [8];
   int sparse_bad_headers = 0;
+  int header_error_period = 0;
   int lane_prbs_words [8];
   logic [30:0] lane_prbs [8];
   int lane_prbs_flips [8];
@@ -475,6 +476,8 @@ module link_transmitter
     if (sparse_bad_headers > 0 && (kind == BLOCK_FRAMED || kind == BLOCK_UNFRAMED)
         && (block + 5 * lane) % sparse_bad_headers == 0)
       bits[1:0] = 2'b00;
+    if (header_error_period > 0 && (block + 5 * lane) % header_error_period == 0)
+      bits[1:0] = 2'b11;
     if (lane_bad_headers[lane] > 0) begin
       lane_bad_headers[lane]--;
       bits[1:0] = (lane_bad_headers[lane] % 2 == 0) ? 2'b00 : 2'b11;
