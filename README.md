@@ -40,7 +40,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane passes in sign-off; top 25 (17 of 20 in control) | `signoff run --record` (lane), `signoff --only mutants` (top, at 697ab86) |
+| Mutants | 26 of 30 | lane passes in sign-off; top 25 (19 of 20 in control) | `signoff run --record` (lane), `signoff --only mutants` (top, at 78937b7) |
 | Cells, lane | 19,000 (estimate) | 7,899 by sign-off's count at `EB_DEPTH` = 32, 9,056 routed | `signoff run --record` (lane) |
 | Cells, top | 20,000 (estimate), 40,000 ceiling | 52,570 by sign-off's size count, 61,301 placed, 67,977 after global routing | Routing at the planned elastic-buffer depth |
 | Starting utilization | 58% lane, 52% top | 57.9%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.7% routed | stage summaries |
@@ -84,9 +84,10 @@ specification's 40,000, buffers and ties aside).
   bench's round with two corrupted SKP ordered sets in a row on one lane
   peaks at 29 to 32 of the 32 words and recovers, so two timeouts close
   together could still overflow them. The top has not been placed or routed
-  with this change, and its mutants were not run on it.
-- The top's mutants check catches 25 of 30 (26 needed); the survivors and
-  what the runs measured about each are in `signoff/pending`.
+  with this change.
+- The top's mutants check catches 25 of 30 (26 needed) and 19 of 20 in
+  control logic at 78937b7. The survivors and what the runs measured about
+  each are in `signoff/pending`.
 - The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
   are held to 0.4 ns against the mean clock arrival rather than the pin. This
   is listed in `signoff/pending`.
