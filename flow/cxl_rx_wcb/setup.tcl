@@ -36,10 +36,7 @@ set scan_chains {core_clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30} hclk {3
 set scan_chain_limit 1000
 
 # Routing
-# Setup is repaired on the extracted wires in the ECO stage, since repair on
-# the global routes took over half an hour for 2,000 endpoints without ending.
-set global_route_setup_repair 0
-
-# Slew and capacitance are repaired ahead of the global route, whose 100 or
-# so congested cells each repeater would otherwise route again
-set grt_repair_design_first 1
+# Slew, capacitance and setup are repaired on the global routes. Placement
+# estimates missed the detours round the congested cells, and the first
+# routed top had slews of up to 1 ns.
+set global_route_setup_repair 1

@@ -22,19 +22,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Repair slew and capacitance ahead of the route where the level asks for it
-# On the top, every repeater that repair_design added after the route sent
-# the router through its congested cells again, and the repair had not ended
-# after 72 minutes. Ahead of the route it works on placement estimates.
-if {![info exists grt_repair_design_first]} {
-  set grt_repair_design_first 0
-}
-if {$grt_repair_design_first} {
-  estimate_parasitics -placement
-  repair_design
-  detailed_placement
-}
-
 # Leave each layer's share of tracks, from the level's settings, to the
 # detailed router
 foreach {layer adjustment} $layer_adjustments {
@@ -60,23 +47,35 @@ close $file
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# Repair setup on the routed wires, then route the changed nets again
-# Hold stays as the tree stage left it until the ECO stage reads the
-# extracted wires. Each hold buffer here would reroute its net in place,
-# which took over half an hour on the lane. A level may leave setup to its
-# ECO stage as well, where the wires are extracted.
-# The incremental router stops on any overflow unless it is allowed, and the
-# first route leaves a few congested cells to the detailed router.
-global_route -start_incremental -allow_congestion
-if {!$grt_repair_design_first} {
-  repair_design
-}
+# Repair slew, capacitance and setup on the global routes
+# The repairs run outside the incremental router. Inside it, every estimate
+# of the parasitics routed the changed nets again through the congested
+# cells, and the top's repair had not ended after 72 minutes.
+repair_design
 if {$global_route_setup_repair} {
   repair_timing -setup -setup_margin 0
   limit_slvt 0.25 20
 }
+report_stage 5_1_grt_repaired
+
+# Legalize the new cells, then route every net that the repairs changed
+global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+# Stop on a net that the repairs left without a global route
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] nets have no global route, such as [lrange $unrouted 0 4]"
+}
 check_placement -verbose
 global_connect
 
