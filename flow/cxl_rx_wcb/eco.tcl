@@ -3,13 +3,10 @@
 # Repair slew and capacitance on the extracted wires
 # Long nets that the global router took round congested cells came out with
 # slews of up to 1 ns, which placement estimates did not show.
-global_route -start_incremental -allow_congestion
 repair_design
 incr edits
 
 # Repair setup by sizing and threshold swaps only
-# New buffers would move other cells, and sizing keeps the change to the
-# touched nets, which the stage routes again.
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
   limit_slvt 0.25 20

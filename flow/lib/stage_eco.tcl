@@ -22,46 +22,37 @@ foreach corner {SS FF} {
 }
 report_stage 5_3_eco_before
 
-# Return the pins of every net, to find the nets that an edit touched
-proc net_pins {} {
-  set pins [dict create]
+# Apply the level's edits
+set edits 0
+source flow/$level/eco.tcl
+
+# Route the whole level again from a new global route
+# Routing only the changed nets failed on both levels: the detailed router
+# found nets that it had kept broken (checkConnectivity), on 2,738 nets of
+# the top, and then crashed. The top's incremental global route of its 7,328
+# changed nets had taken 60 minutes, and its whole global-routing stage 19.
+if {$edits > 0} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
     }
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-# Apply the level's edits, then route again only the nets they touched
-set before [net_pins]
-set edits 0
-source flow/$level/eco.tcl
-if {$edits > 0} {
-  set after [net_pins]
-  set touched 0
-  dict for {name names} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $names} {
-      set net [[ord::get_db_block] findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-  puts "eco: $edits edits, $touched nets to route again"
-  global_route -end_incremental -allow_congestion
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal $min_layer-$max_layer
+  pin_access
+  global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion \
+    -congestion_report_file $report_dir/5_3_eco_congestion.rpt
   detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
   if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
   }
+  puts "eco: $edits edits, every net routed again"
 } else {
   puts "eco: no edits"
 }
