@@ -13,6 +13,27 @@ synth = "build/cxl_rx_wcb/1_synth.v"
 odb = "build/cxl_rx_wcb/6_final.odb"
 gds = "build/cxl_rx_wcb/6_final.gds"
 
+# Ports that the function leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "every req_* format ends at bit 115, and bits 127:116 are zero (interface specification, east edge)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register map repeats every 4 KiB, so only ahb_haddr[11:0] is decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every transfer is taken as a single access whatever its burst and protection, and IDLE and BUSY (htrans[1] low) get the same zero-wait OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "register writes take ahb_hwdata[15:0] only, the widest writable field"
+
 # Modes
 [[mode]]
 name = "func"
