@@ -227,3 +227,36 @@ something.
 * Clock trees and routing of both levels
 * Routing at the planned elastic-buffer depth
 * Lane sign-off, and the top's second routing pass
+   * - 06
+     - 83aaa48
+     - rx_lane
+     - routed, ECO, GDS, views, sign-off
+     - +16.6 (core_clk, sign-off), +290.1 (rx_clk, flow)
+     - 0
+     - +4.1 ps at SS, TT and FF in both modes (sign-off)
+     - not kept
+     - 0 markers; sign-off DRC and LVS pass
+     - 8,961
+     - 1,844
+   * - 06
+     - bc94e34 to the route; final and GDS by hand at 4c190bb
+     - cxl_rx_wcb
+     - routed without ECO (the ECO crashed), diagnostic sign-off
+     - -314.5 (core_clk, extracted)
+     - -59,212
+     - -46.5 ps at FF (sign-off)
+     - 70 cells
+     - 0 router markers
+     - 68,542
+     - 10,753
+   * - 06
+     - 22c392a
+     - cxl_rx_wcb
+     - routed, ECO running
+     - -100.3 (global route), -64.6 (ECO sizing, extracted)
+     - -7,086 (global route)
+     - 2,214 hold buffers in the ECO
+     - 54 cells
+     - 0 router markers before the ECO
+     - 69,541
+     - 10,994

@@ -16,9 +16,10 @@ evicted lines are completed from flash and streamed east.
 The design is **not signed off**. The lane is routed with no router marker,
 streamed to GDS and has its hand-off views; its sign-off run passes every
 check but one (the PIPE budget, which the locked limits cannot express) and
-is recorded in `runs/signoff.csv`. The top is synthesized at full size,
-placed and has its clock trees, but has not yet been routed in detail. The
-open items below say what is missing and why.
+is recorded in `runs/signoff.csv`. The top has been routed in detail with no
+router marker and streamed to GDS, but misses setup by about 100 ps on
+global routes and has no recorded sign-off run yet. The open items below
+say what is missing and why.
 
 ## Targets and results
 
@@ -27,23 +28,23 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, both modes | 0 ps | +18.7 ps in sign-off (SS, TT, FF); core_clk +13.3 ps and rx_clk +218.4 ps in the flow's final report | `signoff run --record` (lane), Lane sign-off, and the top's second routing pass |
-| Hold, lane, both modes | 0 ps | +4.2 ps in sign-off (SS, TT, FF) | `signoff run --record` (lane) |
+| Setup, lane, both modes | 0 ps | +16.6 ps in sign-off (SS, TT, FF); core_clk +8.5 ps and rx_clk +290.1 ps in the flow's final report | `signoff run --record` (lane, 83aaa48), run record 06 |
+| Hold, lane, both modes | 0 ps | +4.1 ps in sign-off (SS, TT, FF); +0.3 ps in shift mode at FF in flat timing of the lane | `signoff run --record` (lane), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
-| core_clk setup, top | 0 ps | -128.5 ps (TNS -1.9 ns) after CTS repair, -210.3 ps (TNS -32.9 ns) after global routing, where the top repairs no setup | Lane sign-off, and the top's second routing pass |
-| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 84.3 ps and 366.1 ps on the routed lane's SPEF (the earliest sinks are the PIPE capture registers of the early branch) | `scripts/clock_tree_check.sh` on `build/checks/cts3`, Lane sign-off, and the top's second routing pass |
-| core_clk skew and insertion across levels | 100 ps, 600 ps | 78.3 ps and 551.6 ps, top after CTS (2b13976) on estimated wires with the routed lane's views | `scripts/clock_tree_check.sh` on `build/checks/cts3` |
-| Gray pointer data path and bit skew | 800 ps, 150 ps | 139.7 ps and 49.8 ps, all eight lanes flat after CTS, estimated wires | `scripts/gray_skew.sh` on `build/checks/cts2` |
-| SLVT share | 25% a level | 12.2% (lane, final), 6.6% (top, after CTS, trial run) | stage summaries |
-| Static IR drop | 1% lane, 2% top | lane within its limit in sign-off; top not run | `signoff run --record` (lane) |
+| core_clk setup, top | 0 ps | -100.3 ps (TNS -7.1 ns) after global routing with repair on the global routes (22c392a); -314.5 ps on the extracted wires of the first routed top, which had no repair after its global route | run record 06 |
+| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 64.8 ps and 267.9 ps on the routed lane; 64.8 ps and 273.3 ps in each lane under the first routed top | `scripts/clock_tree_check.sh --level lane` (83aaa48), run record 06 |
+| core_clk skew and insertion across levels | 100 ps, 600 ps | 121.1 ps and 569.5 ps on the first routed top and the routed lane (top registers 411.0 to 532.1 ps); 78.3 ps and 551.6 ps on placement estimates after the tree | `scripts/clock_tree_check.sh`, run record 06 |
+| Gray pointer data path and bit skew | 800 ps, 150 ps | 137.1 ps and 50.0 ps on the routed lane | `scripts/gray_skew.sh --level lane` (83aaa48) |
+| SLVT share | 25% a level | 12.3% (lane, final), 8.1% (top, after global routing of 22c392a) | stage summaries |
+| Static IR drop | 1% lane, 2% top | lane within its limit in sign-off; top not recorded | `signoff run --record` (lane) |
 | Read latency | 9 cycles | 9 (bench and probe; the probe measures 8 and composes 9) | `scripts/read_latency.sh`, bench `+test=latency` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
 | Mutants | 26 of 30 | lane passes in sign-off; top 25 (19 of 20 in control) | `signoff run --record` (lane), `signoff --only mutants` (top, at 78937b7) |
-| Cells, lane | 19,000 (estimate) | 7,899 by sign-off's count at `EB_DEPTH` = 32, 9,056 routed | `signoff run --record` (lane) |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 52,570 by sign-off's size count, 61,301 placed, 67,977 after global routing | Routing at the planned elastic-buffer depth |
-| Starting utilization | 58% lane, 52% top | 57.9%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.7% routed | stage summaries |
+| Cells, lane | 19,000 (estimate) | 7,899 by sign-off's count at `EB_DEPTH` = 32, 8,961 routed | `signoff run --record` (lane) |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 52,570 by sign-off's size count, 62,793 placed, 69,541 after global routing (22c392a) | stage summaries, run record 06 |
+| Starting utilization | 58% lane, 52% top | 57.9%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.6% routed (83aaa48), top 54.9% after global routing (22c392a) | stage summaries |
 | Outline | width 1.2 times height | die 335.02 x 279.18 um, lane 93.20 x 31.59 um | stage summaries of ec0641f |
 
 The lane is well under its cell estimate at the planned elastic-buffer depth,
@@ -53,48 +54,52 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top routing: no detailed route of the top has converged yet. At a
-  placement density of 0.60 the first detailed pass left 38,892 markers in
-  the band between the SRAM rows; at 0.40, which spreads the cells over the
-  room west of the SRAMs, global routing left 86 congested cells and the
-  first detailed pass 25,816 markers, most of them M2 end-of-line
-  keep-outs, with 1.47 m of wire.
-  No top GDS, views, ECO or sign-off run exist yet.
-- Top setup: -128.5 ps (TNS -1.9 ns) after the clock-tree stage with the
-  new tree, and -210.3 ps (TNS -32.9 ns) after global routing, from an
-  SRAM's read data to the evict registers over long wires: at a density of
-  0.40 the cells spread west of the SRAMs, and the top repairs no setup on
-  global routes, since each edit there rerouted its congested cells again
-  (its repair of slew after the route had not ended after 72 minutes, and
-  now runs before the route). The top's ECO sizes cells only.
-- Lane rx_clk: skew 84.3 ps and insertion 366.1 ps on the routed lane
-  (limits 80 and 350). The earliest sinks are the PIPE capture registers on
-  their early branch, which the tree places 70 ps inside the tree on
-  placement estimates; the latest are elastic-buffer rows behind ICGx1
-  clock gates. A tree with the rx_clk multiplexer at the pin, a strong root
-  driver and ICGx5 gates met both (55.8 and 265.5 ps) but failed LVS, since
-  the multiplexer stood in a row of the other orientation; it was reverted
-  (run record 05).
-- Lane alignment recovery: with 192 bits of lane skew at +5,600 ppm, two
-  SKP ordered sets with invalid sync headers within about 1,600 cycles used
-  to leave every deskew FIFO full, so the link never realigned. Aligned
-  lanes that disagree now stay in step and pass that ordered set without
-  waiting, and `+test=skp_errors` is in the run list. The 16-cycle timeout
-  path still raises every deskew FIFO to the fullest lane's level: the
-  bench's round with two corrupted SKP ordered sets in a row on one lane
-  peaks at 29 to 32 of the 32 words and recovers, so two timeouts close
-  together could still overflow them. The top has not been placed or routed
-  with this change.
+- Top timing: -100.3 ps (TNS -7.1 ns) after global routing of the make
+  build at 22c392a, which now repairs slew and setup on the global routes,
+  and -64.6 ps with 45 endpoints left after that build's ECO sizing on
+  extracted wires. The worst paths run from the fill and line-state
+  registers through about 20 stages of bank selection to a bank's address
+  or chip enable, whose clock lands about 70 ps before the launching
+  register's, and from the `req_ready` and `evict_ready` ports to
+  `u_request_arbiter.credits_owed` and the evict output's clock-gate
+  enables, where the reference pin's late arrival and the capture
+  register's early arrival under 5% derates differ by about 97 ps, out of
+  the 0.45 ns that the input budget leaves. Both need RTL work: a register
+  ahead of each bank's address and enable, and ready ports that are
+  registered before they reach a clock gate.
+- Top sign-off: there is no recorded sign-off run of the top. A diagnostic
+  run on the first routed top (routed at bc94e34 without an ECO, final and
+  GDS by hand) passed design, size, equiv, crossings, bench, coverage,
+  placement, lvs, grid, power, ir, macros, parasitics, corners, sdc,
+  constrained and exceptions, and failed structure (fixed in 8720a5f),
+  gatesim (fixed in adad4cb: 22 of 22 with the lane's netlist), routing
+  only on a pending row that is now removed, electrical (1,321 slew misses
+  of that unrepaired route), slack and clocks (run record 06).
+- Top clock tree: sign-off's clock-pin slew at TT is 159.1 ps on 559 of
+  12,295 pins against 60 ps, and core_clk skew across both levels is
+  121.1 ps on routed wires (limit 100) against 78.3 ps on placement
+  estimates. The tree's leaf nets are sized on placement estimates.
+- Top shift mode: `core_rst_n` reaches `fill_ready` and the line-state
+  timers (-2.59 ns) and the AHB bridge's crossing registers miss hold
+  (-0.286 ns) in shift mode, which the shift constraints do not yet cover.
 - The top's mutants check catches 25 of 30 (26 needed) and 19 of 20 in
   control logic at 78937b7. The survivors and what the runs measured about
   each are in `signoff/pending`.
+- The lane's RTL assertions are live before reset has acted: from random
+  starts the elastic buffer's write-side assertion fires at 5 ns, so the
+  top's gate-level runs take the lane's netlist.
+- Lane alignment recovery: the 16-cycle SKP_END timeout path raises every
+  deskew FIFO to the fullest lane's level. The bench's round with two
+  corrupted SKP ordered sets in a row on one lane peaks at 29 to 32 of the
+  32 words and recovers, so two timeouts close together could still
+  overflow them.
 - The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
   are held to 0.4 ns against the mean clock arrival rather than the pin. This
   is listed in `signoff/pending`.
-- Not run in this pass: flat timing on routed netlists (the top has none),
-  the scan shift simulation, the four-state reset simulation, and the SLVT
-  and utilization scripts on final databases; they ran on the placed or CTS
-  databases of earlier passes. RTL freeze is not declared.
+- Not done in this pass: the top's recorded sign-off, hand-off of the top,
+  flat timing and the scan shift simulation on a repaired routed top, and
+  the SLVT and utilization scripts on the top's final database. RTL freeze
+  is not declared.
 
 ## Tools
 
