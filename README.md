@@ -16,10 +16,10 @@ evicted lines are completed from flash and streamed east.
 The design is **not signed off**. The lane is routed with no router marker,
 streamed to GDS and has its hand-off views; its sign-off run passes every
 check but one (the PIPE budget, which the locked limits cannot express) and
-is recorded in `runs/signoff.csv`. The top has been routed in detail with no
-router marker and streamed to GDS, but misses setup by about 100 ps on
-global routes and has no recorded sign-off run yet. The open items below
-say what is missing and why.
+is recorded in `runs/signoff.csv`. `make` routes the top in detail with no
+router marker, but the top misses setup by about 65 to 100 ps and has no
+recorded sign-off run yet; a diagnostic sign-off of its first route is in
+run record 06. The open items below say what is missing and why.
 
 ## Targets and results
 
