@@ -230,8 +230,10 @@ What each failure showed, and what followed:
    * - gatesim
      - every run stops at 5 ns from each random start on the lane RTL's
        elastic-buffer assertion (``eb_write_control.sv:123``)
-     - the top simulates the lane by its routed netlist (adad4cb);
-       ``--only gatesim`` then passes 22 of 22
+     - with the routed lane's netlist as the lane's model, ``--only
+       gatesim`` passed 22 of 22 (adad4cb); the model also replaced the
+       lane's RTL in the bench check, which then failed in CI, where no
+       lane is built, so it was taken back, and the row stays open
    * - electrical
      - 1,321 slew misses at SS, worst 1.10 ns against 0.32 ns, on the route
        without repair after its global route

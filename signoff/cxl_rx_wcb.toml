@@ -67,13 +67,10 @@ lib = "$sram_views/fakeregfile_32x46.lib"
 model = ["sim/fakeregfile_32x46.sv"]
 
 # Lane partition, hardened
-# Gate-level runs take the routed lane's netlist. From random starts the
-# lane's RTL assertions fired at 5 ns, before its resets had acted.
 [[macro]]
 name = "rx_lane"
 lef = "build/rx_lane/views/rx_lane.lef"
 gds = "build/rx_lane/6_final.gds"
-model = ["build/rx_lane/views/rx_lane.v"]
 lib = { slow = "build/rx_lane/views/rx_lane_SS.lib", typical = "build/rx_lane/views/rx_lane_TT.lib", fast = "build/rx_lane/views/rx_lane_FF.lib" }
 
 # Crossings
