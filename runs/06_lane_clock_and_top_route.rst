@@ -184,8 +184,8 @@ stage's image step: the lanes in the west column, the register files at
 mid-height and the banks in two rows of four, with the logic in the band
 between the rows and in the bank channels.
 
-The checks that had reported when this record was written, in the order
-they ended (drc, rtl and mutants were still running):
+The checks in the order they ended (the whole run took 98 minutes at
+``-j 4`` beside the second build):
 
 .. code-block:: text
 
@@ -212,6 +212,12 @@ they ended (drc, rtl and mutants were still running):
    PASS  ir           2 of 2 items passed, 3832 s
    PASS  macros       19 of 19 items passed, 4118 s
    FAIL  routing      5 of 6 items passed, 4200 s
+   OPEN  mutants      1 of 2 items passed, 5520 s
+   PASS  rtl          7 of 7 items passed, 5828 s
+   PASS  drc          3 of 3 items passed, 5862 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... die_area_um2=93530 core_area_um2=86142 cell_area_um2=10753 wire_length_um=1.4864e+06 power_mw=66.536 ...
 
 What each failure showed, and what followed:
 
@@ -249,6 +255,17 @@ What each failure showed, and what followed:
    * - routing
      - passes, but for the pending row of the unrouted top
      - row removed
+   * - mutants
+     - 25 of 30 (26 needed), the survivors of ``signoff/pending``
+     - open
+   * - levels
+     - "no run of its own has judged this GDS" for the lane, since the
+       scratch checkout held the lane's build but not its sign-off run
+     - none, a scratch setup artefact
+   * - record
+     - no ``cxl_rx_wcb`` row in ``runs/signoff.csv``, since the run was not
+       recorded
+     - the top's first ``--record`` run
 
 The project's own checks on the same database, at 2 threads:
 
