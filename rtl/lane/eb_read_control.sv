@@ -147,8 +147,23 @@ module eb_read_control #(
     write_offset_previous <= write_offset;
   end
 
+  // Check only once a reset has been seen
+  // From a random start the hold flag and the pointers hold any value until
+  // the first reset, and the gate-level runs start that way.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!hold) begin
+    if (reset_seen && !hold) begin
       assert (write_step <= COUNT_WIDTH'(2));
       assert (!started || !empty);
     end
