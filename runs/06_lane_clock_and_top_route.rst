@@ -239,7 +239,9 @@ What each failure showed, and what followed:
      - with the routed lane's netlist as the lane's model, ``--only
        gatesim`` passed 22 of 22 (adad4cb); the model also replaced the
        lane's RTL in the bench check, which then failed in CI, where no
-       lane is built, so it was taken back, and the row stays open
+       lane is built, so it was taken back. The assertions now wait for a
+       first reset (ea20627), and ``--only gatesim`` on the same netlists,
+       with the lane from its RTL, passes 22 of 22
    * - electrical
      - 1,321 slew misses at SS, worst 1.10 ns against 0.32 ns, on the route
        without repair after its global route

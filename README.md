@@ -72,8 +72,8 @@ specification's 40,000, buffers and ties aside).
   GDS by hand) passed design, size, equiv, crossings, bench, coverage,
   placement, lvs, grid, power, ir, macros, parasitics, corners, sdc,
   constrained and exceptions, and failed structure (fixed in 8720a5f),
-  gatesim (every run stops on a lane RTL assertion from random starts),
-  routing
+  gatesim (every run stopped on a lane RTL assertion from random starts,
+  22 of 22 pass since ea20627), routing
   only on a pending row that is now removed, electrical (1,321 slew misses
   of that unrepaired route), slack and clocks (run record 06).
 - Top clock tree: sign-off's clock-pin slew at TT is 159.1 ps on 559 of
@@ -86,12 +86,9 @@ specification's 40,000, buffers and ties aside).
 - The top's mutants check catches 25 of 30 (26 needed) and 19 of 20 in
   control logic at 78937b7. The survivors and what the runs measured about
   each are in `signoff/pending`.
-- The lane's RTL assertions are live before reset has acted: from random
-  starts the elastic buffer's write-side assertion fires at 5 ns, and every
-  gate-level run of the top stops there. With the routed lane's netlist as
-  the lane's model the runs passed 22 of 22, but that model also replaces
-  the lane's RTL in the bench and coverage checks, which CI runs before any
-  lane is built, so the assertion needs a guard instead.
+- The elastic buffer's pointer assertions now wait for a first reset, and
+  the top's gate-level runs pass 22 of 22 on the first routed top's
+  netlists. The lane has not been rebuilt or signed off with this change.
 - Lane alignment recovery: the 16-cycle SKP_END timeout path raises every
   deskew FIFO to the fullest lane's level. The bench's round with two
   corrupted SKP ordered sets in a row on one lane peaks at 29 to 32 of the
