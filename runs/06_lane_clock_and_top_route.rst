@@ -342,3 +342,18 @@ repair, and the detailed route 69 minutes, converging as the first one did
 (26,598, 3,016, 2,013, 40, 5, 2, 2 and 0 markers). The ECO added 2,214 hold
 buffers and routes the whole top again; it was running when this record was
 written.
+
+Next
+----
+
+The lane and the top are rebuilt from synthesis by the next ``make``, since
+ea20627 changes the lane's RTL. Ahead of that rebuild, the open items of
+the top call for:
+
+- a register ahead of each bank's address and chip enable, and ready ports
+  that are registered before they reach a clock gate or a credit counter,
+  for the two families of setup misses above;
+- leaf nets of the top's clock tree sized for routed wires, for the TT
+  clock-pin slew and the 121 ps of routed core_clk skew;
+- shift-mode constraints for the reset ports' paths into functional D pins
+  and outputs, and for the AHB bridge's crossing registers.
