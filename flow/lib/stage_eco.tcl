@@ -22,15 +22,17 @@ foreach corner {SS FF} {
 }
 report_stage 5_3_eco_before
 
-# Apply the level's edits
+# Apply the level's edits, with the global router following them
 set edits 0
+global_route -start_incremental -allow_congestion
 source flow/$level/eco.tcl
 
-# Route the whole level again from a new global route
+# Route the whole level again in detail from the updated global routes
 # Routing only the changed nets failed on both levels: the detailed router
 # found nets that it had kept broken (checkConnectivity), on 2,738 nets of
-# the top, and then crashed. The top's incremental global route of its 7,328
-# changed nets had taken 60 minutes, and its whole global-routing stage 19.
+# the top, and then crashed. A new global route instead of the updated one
+# moved the wires that the repairs had been timed on: the top went from
+# -64.6 ps after its sizing to -203.7 ps, and the lane from +8.5 to -6.7 ps.
 if {$edits > 0} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
@@ -41,19 +43,14 @@ if {$edits > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set_routing_layers -signal $min_layer-$max_layer
-  pin_access
-  global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion \
-    -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
   detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
   if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
   }
   puts "eco: $edits edits, every net routed again"
 } else {
+  global_route -end_incremental -allow_congestion
   puts "eco: no edits"
 }
 
