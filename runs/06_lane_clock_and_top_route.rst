@@ -340,8 +340,46 @@ The placement and tree came out as in the first build. The global-routing
 stage took 73 minutes at 8 threads on a loaded machine, most of it in the
 repair, and the detailed route 69 minutes, converging as the first one did
 (26,598, 3,016, 2,013, 40, 5, 2, 2 and 0 markers). The ECO added 2,214 hold
-buffers and routes the whole top again; it was running when this record was
-written.
+buffers and routed the whole top again from a new global route (4c190bb),
+in 91 minutes. The final stage then read:
+
+.. code-block:: text
+
+   cells 71838
+   utilization_pct 55.2
+   slvt_share_pct 8.2
+   wns_core_clk_ps -203.7
+   tns_core_clk_ps -29133.2
+   worst_core_clk u_wcb.u_fill.fill_head_sector[1]_reg/QN -> u_wcb.u_banks.g_bank[4].u_sram.macro/addr_in[2], 18 stages
+   hold_wns_ps -28.9
+
+The new global route had moved the wires that the ECO's repairs were timed
+on, and the lane, whose ECO had been rebuilt with the same script, went
+from +8.5 ps and hold +4.1 ps to -6.7 ps and -4.3 ps. The ECO now updates
+the global routes incrementally again and takes off every wire before the
+detailed route (c2920fb); a scratch run of the lane's ECO and final stages
+with it gave the lane of 83aaa48's figures exactly (+8.5 ps, +290.1 ps,
+hold +4.1 ps, 8,961 cells).
+
+The project's checks on this build's final netlists and SPEF, at 2 threads
+(with ``scripts/`` of 8c54424):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - clock trees, SS
+     - core_clk skew 108.4 ps, insertion 583.7 ps (top registers 434.7 to
+       543.1 ps); rx_clk skew 58.9 ps, insertion 266.6 ps
+     - fail (core_clk skew over 100 ps)
+   * - flat timing, func SS / FF
+     - setup -203.7 / +105.3 ps, hold +0.4 / -28.9 ps
+     - fail
+   * - flat timing, shift SS / FF
+     - setup -2,607.2 / -2,451.2 ps, hold -188.9 / -133.4 ps
+     - fail
 
 Next
 ----

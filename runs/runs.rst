@@ -250,13 +250,13 @@ something.
      - 68,542
      - 10,753
    * - 06
-     - 22c392a
+     - 22c392a to the route, 4c190bb from the ECO
      - cxl_rx_wcb
-     - routed, ECO running
-     - -100.3 (global route), -64.6 (ECO sizing, extracted)
-     - -7,086 (global route)
-     - 2,214 hold buffers in the ECO
+     - routed, ECO, final, GDS, diagnostic sign-off
+     - -100.3 (global route), -64.6 (ECO sizing, extracted), -203.7 (final, after the ECO's new global route)
+     - -29,133 (final)
+     - -28.9 ps (final, FF); 2,214 hold buffers in the ECO
      - 54 cells
-     - 0 router markers before the ECO
-     - 69,541
-     - 10,994
+     - 0 router markers after the ECO
+     - 71,838
+     - 11,164

@@ -16,10 +16,11 @@ evicted lines are completed from flash and streamed east.
 The design is **not signed off**. The lane is routed with no router marker,
 streamed to GDS and has its hand-off views; its sign-off run passes every
 check but one (the PIPE budget, which the locked limits cannot express) and
-is recorded in `runs/signoff.csv`. `make` routes the top in detail with no
-router marker, but the top misses setup by about 65 to 100 ps and has no
-recorded sign-off run yet; a diagnostic sign-off of its first route is in
-run record 06. The open items below say what is missing and why.
+is recorded in `runs/signoff.csv`. `make` takes the top to GDS with no
+router marker, but the top misses setup (-203.7 ps in the final report of
+its last build) and has no recorded sign-off run yet; diagnostic sign-off
+runs of its two routed builds are in run record 06. The open items below
+say what is missing and why.
 
 ## Targets and results
 
@@ -31,9 +32,9 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +16.6 ps in sign-off (SS, TT, FF); core_clk +8.5 ps and rx_clk +290.1 ps in the flow's final report | `signoff run --record` (lane, 83aaa48), run record 06 |
 | Hold, lane, both modes | 0 ps | +4.1 ps in sign-off (SS, TT, FF); +0.3 ps in shift mode at FF in flat timing of the lane | `signoff run --record` (lane), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
-| core_clk setup, top | 0 ps | -100.3 ps (TNS -7.1 ns) after global routing with repair on the global routes (22c392a); -314.5 ps on the extracted wires of the first routed top, which had no repair after its global route | run record 06 |
+| core_clk setup, top | 0 ps | -100.3 ps (TNS -7.1 ns) after global routing with repair on the global routes (22c392a), -64.6 ps after the ECO's sizing, -203.7 ps (TNS -29.1 ns) in the final report after the ECO's new global route | run record 06 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 64.8 ps and 267.9 ps on the routed lane; 64.8 ps and 273.3 ps in each lane under the first routed top | `scripts/clock_tree_check.sh --level lane` (83aaa48), run record 06 |
-| core_clk skew and insertion across levels | 100 ps, 600 ps | 121.1 ps and 569.5 ps on the first routed top and the routed lane (top registers 411.0 to 532.1 ps); 78.3 ps and 551.6 ps on placement estimates after the tree | `scripts/clock_tree_check.sh`, run record 06 |
+| core_clk skew and insertion across levels | 100 ps, 600 ps | 108.4 ps and 583.7 ps on the final top of 22c392a (top registers 434.7 to 543.1 ps), 121.1 ps and 569.5 ps on the first routed top | `scripts/clock_tree_check.sh`, run record 06 |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 137.1 ps and 50.0 ps on the routed lane | `scripts/gray_skew.sh --level lane` (83aaa48) |
 | SLVT share | 25% a level | 12.3% (lane, final), 8.1% (top, after global routing of 22c392a) | stage summaries |
 | Static IR drop | 1% lane, 2% top | lane within its limit in sign-off; top not recorded | `signoff run --record` (lane) |
@@ -57,7 +58,11 @@ specification's 40,000, buffers and ties aside).
 - Top timing: -100.3 ps (TNS -7.1 ns) after global routing of the make
   build at 22c392a, which now repairs slew and setup on the global routes,
   and -64.6 ps with 45 endpoints left after that build's ECO sizing on
-  extracted wires. The worst paths run from the fill and line-state
+  extracted wires. Its ECO then routed the top from a new global route,
+  which moved the repaired wires, and the final report read -203.7 ps
+  (TNS -29.1 ns) and hold -28.9 ps at FF; the ECO now keeps the updated
+  global routes (c2920fb), which gave the lane its earlier figures exactly,
+  and has not yet run on the top. The worst paths run from the fill and line-state
   registers through about 20 stages of bank selection to a bank's address
   or chip enable, whose clock lands about 70 ps before the launching
   register's, and from the `req_ready` and `evict_ready` ports to
