@@ -381,6 +381,27 @@ The project's checks on this build's final netlists and SPEF, at 2 threads
      - setup -2,607.2 / -2,451.2 ps, hold -188.9 / -133.4 ps
      - fail
 
+A diagnostic ``signoff run`` on this build (scratch checkout at 8c54424,
+``-j 8``, no ``--record``) had reported these checks 48 minutes in, when
+this record was last written:
+
+.. code-block:: text
+
+   PASS  design, size, structure, equiv, bench, coverage, crossings,
+         placement, gatesim (22 of 22), grid, lvs, rtl, power, drc,
+         parasitics, corners
+   OPEN  mutants      1 of 2 items passed, 1757 s
+   OPEN  electrical   0 of 13 items passed, 2891 s
+         fail slew/func/SS: 475 pins over; worst place18711/A 0.8827 ns (at most 0.32)
+   OPEN  slack        27 of 42 items passed, 2894 s
+         fail setup/func/SS: -0.20369 ns, ... to u_wcb.u_banks.g_bank[4].u_sram.macro/addr_in[2]; 616 of 27572 endpoints miss
+         fail hold/func/FF: -0.0289 ns, u_wcb.u_line_state.g_line[3].tag[17]_reg/QN to ...tag[19]_reg/SI; 52 of 27467 endpoints miss
+         fail output_setup/shift/SS: -2.6072 ns, core_rst_n to fill_ready
+
+Structure and gatesim, which failed on the first routed top, pass here with
+8720a5f and ea20627. The slew misses are 475 against 1,321 on the first
+route.
+
 Next
 ----
 
