@@ -1,5 +1,8 @@
 // WCB bank arbiter
 module bank_arbiter (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
   input  logic                   east_open,
   input  logic                   lookup_borrow,
   input  logic                   evict_room,
@@ -9,7 +12,7 @@ module bank_arbiter (
 
   input  logic                   fill_write_valid,
   input  logic                   fill_write_enable,
-  input  logic [2:0]             fill_bank,
+  input  logic [7:0]             fill_bank_select,
   input  logic [7:0]             fill_row,
   output logic                   fill_grant,
 
@@ -42,22 +45,20 @@ module bank_arbiter (
   // A fill beat takes any other bank, unless a partial write holds the dirty
   // lookup that its write needs.
   logic [7:0] store_busy;
+  logic       fill_request;
   logic [7:0] fill_busy;
   logic [7:0] busy;
 
   assign store_busy = write_select;
-
-  assign fill_grant = fill_write_valid & ~store_busy[fill_bank] & ~lookup_borrow;
-
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      fill_busy[bank] = fill_grant & (fill_bank == 3'(bank));
-    end
-  end
-
   assign bank_store = store_busy;
 
-  assign busy = store_busy | fill_busy;
+  assign fill_request = fill_write_valid & ~lookup_borrow;
+  assign fill_grant = fill_request & ~|(store_busy & fill_bank_select);
+  assign fill_busy = {8{fill_request}} & fill_bank_select & ~store_busy;
+
+  // A bank that the fill beat asks for is busy whether the fill or a store
+  // takes it, so the eviction reads need not wait for the fill grant.
+  assign busy = store_busy | ({8{fill_request}} & fill_bank_select);
 
   // One read a cycle for evict_*: READ fetch, then FLUSH and WRITE, then LINE
   logic slot;
@@ -68,35 +69,67 @@ module bank_arbiter (
   assign wbeat_grant = slot & wbeat_valid & ~read_valid;
   assign stream_grant = slot & stream_valid & ~busy[stream_bank] & ~read_valid & ~flush_valid & ~wbeat_valid;
 
-  // drive the banks
-  logic       evict_read;
-  logic [7:0] evict_row;
-
-  assign evict_read = read_grant | flush_grant | stream_grant;
-
   always_comb begin
     if (read_grant) begin
       evict_bank = read_bank;
-      evict_row = read_row;
     end else if (flush_grant) begin
       evict_bank = flush_bank;
-      evict_row = flush_row;
     end else begin
       evict_bank = stream_bank;
-      evict_row = stream_row;
     end
   end
 
+  // Choose the eviction read of each bank from the requests alone
+  // The request ahead in priority that names a bank is the one granted there
+  // whenever the bank is free, so the bank's enable and address need not wait
+  // for the grants above. A bank that is not read takes any address.
+  logic [2:0] evict_request_bank;
+  logic       evict_request;
+  logic [7:0] evict_request_row;
+
+  always_comb begin
+    if (read_valid) begin
+      evict_request = 1'b1;
+      evict_request_bank = read_bank;
+      evict_request_row = read_row;
+    end else if (flush_valid) begin
+      evict_request = 1'b1;
+      evict_request_bank = flush_bank;
+      evict_request_row = flush_row;
+    end else begin
+      evict_request = stream_valid & ~wbeat_valid;
+      evict_request_bank = stream_bank;
+      evict_request_row = stream_row;
+    end
+  end
+
+  // drive the banks
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       bank_write[bank] = store_busy[bank] | (fill_busy[bank] & fill_write_enable);
-      bank_enable[bank] = bank_write[bank] | (evict_read & (evict_bank == 3'(bank)));
+      bank_enable[bank] = bank_write[bank] | (slot & evict_request & ~busy[bank] & (evict_request_bank == 3'(bank)));
       if (store_busy[bank]) begin
         bank_address[bank] = write_row;
       end else if (fill_busy[bank]) begin
         bank_address[bank] = fill_row;
       end else begin
-        bank_address[bank] = evict_row;
+        bank_address[bank] = evict_request_row;
+      end
+    end
+  end
+
+  // check each bank's eviction read against the grants
+  logic       evict_read;
+  logic [7:0] evict_row;
+
+  assign evict_read = read_grant | flush_grant | stream_grant;
+  assign evict_row = read_grant ? read_row : flush_grant ? flush_row : stream_row;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        assert (bank_enable[bank] == (bank_write[bank] | (evict_read & (evict_bank == 3'(bank)))));
+        assert (!(bank_enable[bank] && !bank_write[bank] && bank_address[bank] != evict_row));
       end
     end
   end

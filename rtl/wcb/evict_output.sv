@@ -192,8 +192,10 @@ module evict_output (
     end
   end
 
+  // The first place loads from the second only when both are full, so its
+  // input is chosen by the count alone and evict_ready drives the gate only.
   always_ff @(posedge first_clk) begin
-    if (first_from_second) begin
+    if (queue_count == 2'd2) begin
       queue_beat[0] <= queue_beat[1];
       queue_data[0] <= queue_data[1];
     end else begin

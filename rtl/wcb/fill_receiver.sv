@@ -24,6 +24,7 @@ module fill_receiver (
   output logic                   fill_write_valid,
   output logic                   fill_write_enable,
   output logic [2:0]             fill_bank,
+  output logic [7:0]             fill_bank_select,
   output logic [7:0]             fill_row,
   output logic [5:0]             fill_head_sector,
   output logic [255:0]           fill_write_data,
@@ -72,6 +73,7 @@ module fill_receiver (
     fill_head_line <= fill_line;
     head_gen <= fill_gen;
     fill_head_sector <= fill_sector;
+    fill_bank_select <= 8'(1) << fill_sector[2:0];
     head_half <= fill_half;
     fill_write_data <= fill_data;
   end

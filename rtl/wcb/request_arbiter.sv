@@ -151,16 +151,34 @@ module request_arbiter (
   // A dirty READ's credit waits for its fetch, so that the remote's credits
   // also bound the hold table. A credit that meets another in one cycle
   // waits in the owed count.
-  logic       accept;
-  logic       accept_request;
   logic       accept_dirty_read;
-  logic       credit_now;
+  logic       dirty_read_kind;
+  logic       request_kind;
   logic [4:0] credits_owed;
+  logic [4:0] owed_if_accepted;
+  logic [4:0] owed_if_held;
 
-  assign accept = req_valid & req_ready;
-  assign accept_dirty_read = accept & (req_data[3:0] == KIND_READ) & req_data[69];
-  assign accept_request = accept & (req_data[3:1] == 3'b001) & ~accept_dirty_read;
-  assign credit_now = accept_request | fetch_done;
+  assign dirty_read_kind = req_valid & (req_data[3:0] == KIND_READ) & req_data[69];
+  assign request_kind = req_valid & (req_data[3:1] == 3'b001) & ~dirty_read_kind;
+  assign accept_dirty_read = req_ready & dirty_read_kind;
+
+  // Work out the count for either value of req_ready, which arrives late from
+  // the east edge and then only chooses between the two.
+  always_comb begin
+    if (request_kind && fetch_done) begin
+      owed_if_accepted = credits_owed + 5'd1;
+    end else if (!request_kind && !fetch_done && credits_owed != '0) begin
+      owed_if_accepted = credits_owed - 5'd1;
+    end else begin
+      owed_if_accepted = credits_owed;
+    end
+
+    if (!fetch_done && credits_owed != '0) begin
+      owed_if_held = credits_owed - 5'd1;
+    end else begin
+      owed_if_held = credits_owed;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,12 +186,8 @@ module request_arbiter (
       credits_owed <= '0;
       fetch_valid <= 1'b0;
     end else begin
-      link_req_credit <= credit_now | (credits_owed != '0);
-      if (accept_request && fetch_done) begin
-        credits_owed <= credits_owed + 5'd1;
-      end else if (!credit_now && credits_owed != '0) begin
-        credits_owed <= credits_owed - 5'd1;
-      end
+      link_req_credit <= (req_ready & request_kind) | fetch_done | (credits_owed != '0);
+      credits_owed <= req_ready ? owed_if_accepted : owed_if_held;
       fetch_valid <= accept_dirty_read;
     end
   end

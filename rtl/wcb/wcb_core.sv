@@ -356,6 +356,7 @@ module wcb_core (
 
   // fill beats
   logic         fill_write_enable;
+  logic [7:0]   fill_bank_select;
   logic [7:0]   fill_row;
   logic [255:0] fill_write_data;
   logic         fill_grant;
@@ -381,6 +382,7 @@ module wcb_core (
     .fill_write_valid  (fill_write_valid),
     .fill_write_enable (fill_write_enable),
     .fill_bank         (fill_bank),
+    .fill_bank_select  (fill_bank_select),
     .fill_row          (fill_row),
     .fill_head_sector  (fill_head_sector),
     .fill_write_data   (fill_write_data),
@@ -400,6 +402,8 @@ module wcb_core (
   logic [255:0]  bank_read_data;
 
   bank_arbiter u_bank_arbiter (
+    .clk               (clk),
+    .rst_n             (rst_n),
     .east_open         (east_open),
     .lookup_borrow     (lookup_borrow),
     .evict_room        (evict_room),
@@ -407,7 +411,7 @@ module wcb_core (
     .write_row         (write_row),
     .fill_write_valid  (fill_write_valid),
     .fill_write_enable (fill_write_enable),
-    .fill_bank         (fill_bank),
+    .fill_bank_select  (fill_bank_select),
     .fill_row          (fill_row),
     .fill_grant        (fill_grant),
     .read_valid        (read_valid),
