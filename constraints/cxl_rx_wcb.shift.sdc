@@ -20,6 +20,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold the top resets inactive
+# The tester releases core_rst_n and hrst_n before the first shift cycle and
+# holds them high until the last, as the scan shift bench does. With
+# scan_mode high each reset synchronizer passes its pin straight through, so
+# a held pin keeps every synchronous reset of its domain inactive, and no
+# path from it switches in this mode.
+set_case_analysis 1 [get_ports {core_rst_n hrst_n}]
+
 # Derate cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -51,7 +59,7 @@ set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
 # Functional ports
 # The tester holds the functional inputs steady while it shifts and reads
 # no functional output, so they get the scan budget too. The resets are
-# left out here and bounded below.
+# left out here, since they are held above or bounded below.
 set tester_inputs {}
 foreach port [all_inputs] {
   if {![regexp {^(scan_|core_clk$|hclk$|rx_clk\[|core_rst_n$|hrst_n$|rx_rst_n\[)} [get_name $port]]} {
@@ -64,25 +72,32 @@ set_input_delay {*}$scan_arrival -min 0 $tester_inputs
 set_output_delay {*}$scan_arrival -max 3000 $tester_outputs
 set_output_delay {*}$scan_arrival -min 0 $tester_outputs
 
-# Reset inputs
-# Every reset input meets a reset synchronizer (in this mode scan_mode takes
-# it past the synchronizer to the D pins of scan cells, which take SI while
-# scan_en is 1). The resets are asynchronous here as in the functional mode:
-# no input delay, the crossing bound of 800 ps, and no hold check, since
-# nothing that the shift captures depends on them.
-set reset_ports [get_ports {core_rst_n hrst_n rx_rst_n[*]}]
-set_max_delay 800 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# Lane resets
+# rx_rst_n passes straight to the lanes, where scan_mode takes it past the
+# lane's reset synchronizer to D pins that the shift does not select. The
+# lanes' own shift constraints treat it as asynchronous, so the top gives it
+# the same crossing bound of 800 ps and no hold check.
+set lane_resets [get_ports {rx_rst_n[*]}]
+set_max_delay 800 -ignore_clock_latency -from $lane_resets
+set_false_path -hold -from $lane_resets
 
 # Synchronizer inputs from registers
 # Synchronizer stages are not scanned and take nothing that the shift needs,
 # while in this mode every clock tree runs on scan_clk with its own insertion.
 # Their inputs from registers keep the functional crossing bound and no hold
-# check, and so does the core reset's assertion into the hclk reset
-# synchronizer.
+# check.
 set sync_inputs [get_pins {*stage[0]_sync_reg/D}]
 set_max_delay 800 -ignore_clock_latency -from [all_registers] -to $sync_inputs
 set_false_path -hold -from [all_registers] -to $sync_inputs
-set core_reset_hclk [get_pins {u_ahb_bridge.u_core_reset_sync.async_stage[*]_sync_reg/RESETN}]
-set_max_delay 800 -ignore_clock_latency -to $core_reset_hclk
-set_false_path -hold -to $core_reset_hclk
+
+# AHB request fields into core_clk
+# The functional mode treats this hclk to core_clk crossing as asynchronous,
+# because the fields are held from the request's rise until its
+# acknowledgement and core_clk takes them only after the synchronized
+# request. Here both trees run on scan_clk with their own insertion, and the
+# capturing scan cells take SI, so the crossing keeps its functional bound
+# and no hold check. The chains stay timed, since only the D pins are named.
+set request_fields [get_cells {u_ahb_bridge.request_write_reg u_ahb_bridge.request_address[*]_reg u_ahb_bridge.request_data[*]_reg}]
+set access_inputs [get_pins {u_ahb_bridge.access_write_reg/D u_ahb_bridge.access_address[*]_reg/D u_ahb_bridge.access_write_data[*]_reg/D}]
+set_max_delay 800 -ignore_clock_latency -from $request_fields -to $access_inputs
+set_false_path -hold -from $request_fields -to $access_inputs

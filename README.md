@@ -85,9 +85,21 @@ specification's 40,000, buffers and ties aside).
   12,295 pins against 60 ps, and core_clk skew across both levels is
   121.1 ps on routed wires (limit 100) against 78.3 ps on placement
   estimates. The tree's leaf nets are sized on placement estimates.
-- Top shift mode: `core_rst_n` reaches `fill_ready` and the line-state
-  timers (-2.59 ns) and the AHB bridge's crossing registers miss hold
-  (-0.286 ns) in shift mode, which the shift constraints do not yet cover.
+- Top shift mode: the shift constraints hold `core_rst_n` and `hrst_n`
+  high, as the tester does while it shifts, and bound the AHB request fields
+  into core_clk as the functional constraints do. In an openroad session on
+  the routed top of the second make build (22c392a), at SS and FF with its
+  extracted SPEF, this removed the reset paths (-2,607.2 ps at SS, 1,138
+  endpoints) and the bridge's hold misses (-218.8 ps at FF, 27 endpoints).
+  Hold still misses at FF on 230 endpoints: the 190 that miss in the
+  functional mode too, with the same slack, and 40 port paths. The AHB
+  outputs (-161.8 ps at FF, -212.0 ps at SS) and the hclk chain's
+  `scan_out[31]` (-160.0 ps) launch from the hclk tree, about 0.2 ns ahead
+  of the mean scan_clk arrival that the port budgets count from, and the
+  lane chains reach `scan_out` at up to -89.6 ps. The session held SE low on
+  the clock gates, because with SE high the kit's ICG view leaves openroad
+  only a falling arc through the gate. No sign-off run has judged these
+  constraints yet.
 - The top's mutants check catches 25 of 30 (26 needed) and 19 of 20 in
   control logic at 78937b7. The survivors and what the runs measured about
   each are in `signoff/pending`.
