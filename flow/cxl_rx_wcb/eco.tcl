@@ -1,9 +1,11 @@
 # Top ECO on the routed database
 
-# Repair slew and capacitance on the extracted wires
+# Repair slew and capacitance on the extracted wires, with a margin
 # Long nets that the global router took round congested cells came out with
-# slews of up to 1 ns, which placement estimates did not show.
-repair_design
+# slews of up to 1 ns, which placement estimates did not show. The margin
+# covers sign-off's own extraction, which read six lane pins up to 6 ps over
+# a limit that the flow had met exactly.
+repair_design -slew_margin 10 -cap_margin 10
 incr edits
 
 # Repair setup by sizing and threshold swaps only
