@@ -50,8 +50,10 @@ report_stage 5_1_grt_before_repair
 # Repair slew, capacitance and setup on the global routes
 # The repairs run outside the incremental router. Inside it, every estimate
 # of the parasitics routed the changed nets again through the congested
-# cells, and the top's repair had not ended after 72 minutes.
-repair_design
+# cells, and the top's repair had not ended after 72 minutes. The margin
+# leaves room for sign-off's extraction, which read six pins of the lane built
+# at e5c96f2 up to 6 ps over the 320 ps slew limit that this repair had met.
+repair_design -slew_margin 10 -cap_margin 10
 if {$global_route_setup_repair} {
   repair_timing -setup -setup_margin 0
   limit_slvt 0.25 20

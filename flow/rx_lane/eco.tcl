@@ -1,11 +1,5 @@
 # Lane ECO on the routed database
 
-# Repair slew and capacitance on the extracted wires, with a margin
-# Sign-off's own extraction read six pins of the lane built at e5c96f2 up to
-# 6 ps over the 320 ps limit that the flow's repair had met exactly.
-repair_design -slew_margin 10 -cap_margin 10
-incr edits
-
 # Repair setup on the extracted wires by sizing and threshold swaps only
 # A margin of 10 ps, to cover sign-off's extraction reading about 5 ps worse
 # than the flow's, stopped the repair on a net whose global route reached 2
