@@ -68,8 +68,8 @@ step lint bash scripts/lint.sh
 step read-latency bash scripts/read_latency.sh
 
 # Check the design files and the bench on the RTL
-step signoff-rx_lane signoff run signoff/rx_lane.toml --only lock,design,bench,coverage
-step signoff-cxl_rx_wcb signoff run signoff/cxl_rx_wcb.toml --only lock,design,bench,coverage
+step signoff-rx_lane signoff run signoff/rx_lane.toml --only lock,design,bench,coverage,mutants -j "$THREADS"
+step signoff-cxl_rx_wcb signoff run signoff/cxl_rx_wcb.toml --only lock,design,bench,coverage,mutants -j "$THREADS"
 
 # Place the lane, and synthesize the top
 step place-rx_lane make place-rx_lane

@@ -134,7 +134,7 @@ The project needs these tools, installed on the machine:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, read latency, `signoff --only lock,design,bench,coverage` on both levels, lane placement, `signoff --early` on both levels, the floorplan check |
+| `make ci` | the test command: lint, read latency, `signoff --only lock,design,bench,coverage,mutants` on both levels, lane placement, `signoff --early` on both levels, the floorplan check |
 | `make all` | both levels from synthesis to GDS, and the lane's hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
 | `make signoff` | `make all`, `signoff run --record` on the lane and then the top, and the project's own checks |
 | `make model` | the Murphi models of the WCB protocol |
