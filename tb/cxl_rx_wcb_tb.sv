@@ -1294,6 +1294,22 @@ module cxl_rx_wcb_tb;
     wait_quiet();
     flash.req_ready_percent = 100;
     flash.evict_ready_percent = 100;
+
+    // Spend all 16 request credits at once, four requests a flit, at varied
+    // flit positions. This is the deepest legal backlog of reads waiting for
+    // release behind their flits' CRCs.
+    $display("%0t: bursts of sixteen reads and others on every request credit", $realtime);
+    for (int round = 0; round < 12; round++) begin
+      while (transmitter.request_credits < 16) @(posedge core_clk);
+      for (int i = 0; i < 16; i++) begin
+        page = page_number(i % 4, 530 + i % 4);
+        if (i % 5 == 4) other(page, i);
+        else read(page, (round + i) % 8);
+      end
+      cycles(round % 3);
+      wait_quiet();
+    end
+
     random_traffic(3000, 16, 25, 5, 0);
   endtask
 
