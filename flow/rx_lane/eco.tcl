@@ -30,10 +30,12 @@ puts [format "eco: scan inputs timed from the %s mean, %.1f ps (core_clk %.1f, r
 # Shift mode also reaches the rx_clk tree from the scan_clk port on the east
 # edge, a wire that functional timing does not see: with the rx_clk
 # multiplexer at its pin on the west, scan_in[0] missed shift hold by 7.0 ps
-# at FF against this reference, so the scan inputs keep 20 ps more.
+# at FF against this reference, and with 20 ps more the lane built at
+# e5c96f2 still missed it by 3.1 ps in the project's flat timing, so the
+# scan inputs keep 30 ps more.
 foreach port {scan_in[0] scan_in[1]} {
   unset_path_exceptions -hold -from [get_ports $port]
-  set_input_delay {*}[at_mean_arrival $reference_clock] -min -20 [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $reference_clock] -min -30 [get_ports $port]
 }
 
 # Repair the hold misses that extraction shows, at both corners
