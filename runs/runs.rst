@@ -260,3 +260,14 @@ something.
      - 0 router markers after the ECO
      - 71,838
      - 11,164
+   * - 07
+     - ec2193c
+     - rx_lane
+     - routed, ECO, final, GDS, views, recorded sign-off
+     - +6.8 (core_clk, final report), +3.7 (sign-off)
+     - 0
+     - +3.6 ps (FF, sign-off)
+     - not read
+     - 0 router markers after the ECO
+     - 9,076
+     - 1,854

@@ -1,0 +1,176 @@
+Bank arbiter without the fill grant, and the lane's ECO
+=======================================================
+
+These runs rebuilt both levels with ``make`` at 8 threads in the main build
+folder, from e5c96f2 onwards. Timing is at SS with 5% OCV, hold also at FF.
+Figures for the second top build of run record 06 (22c392a scripts) are
+quoted from its reports.
+
+Top: the fill grant off the bank paths
+--------------------------------------
+
+In the second top build the slowest paths ran from the fill receiver's held
+beat to the banks: at the start of its ECO, from ``u_wcb.u_fill.head_kind``
+through 24 stages to a bank's ``addr_in`` (-104.7 ps), and from
+``fill_head_sector`` to the read fetch, the eviction output and the merge
+pipeline's counters. The fill beat's bank was decoded, granted against the
+store writes, and only then marked the bank busy for the eviction reads,
+whose grants chose every bank's enable and address.
+
+e5c96f2 changes only the structure, cycle for cycle:
+
+- the fill receiver keeps the held beat's bank as a one-hot register,
+  loaded with the sector;
+- the arbiter marks a requested bank busy for eviction reads whether the
+  fill or a store takes it, which is the same set of busy banks;
+- each bank's eviction-read enable and address come from the requests in
+  priority order and its own busy bit, and an assertion checks in every
+  cycle that each enable equals the grant-based one and that a read bank's
+  address is the granted row;
+- the eviction queue's first place chooses its input by the count alone, and
+  the request credit count is worked out for both values of ``req_ready``.
+
+The assertion was seen to fail on a copy whose request order put FLUSH ahead
+of READ (``bank_arbiter.sv:131`` in the partial, holds and skp_errors runs).
+On the RTL, ``signoff run --only design,bench,coverage`` passes (read latency
+9, 2 cycles a store). Synthesis gives 58,655 cells against 58,551.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, core_clk
+     - 22c392a
+     - e5c96f2
+   * - placement
+     - -2.7 ps (TNS -17.6 ps)
+     - -5.8 ps (TNS -30.4 ps)
+   * - clock-tree stage
+     - -62.6 ps (TNS -6,695.8 ps)
+     - -89.3 ps (TNS -615.0 ps)
+   * - global routes, before repair
+     - -427.4 ps (TNS -71.4 ns), 54 congested cells
+     - -307.2 ps (TNS -43.2 ns), 10 congested cells
+   * - global routes, after repair
+     - -93.7 ps (TNS -5,582.9 ps)
+     - -43.7 ps (TNS -115.0 ps)
+
+After the tree the worst path runs from ``req_ready`` to
+``u_request_arbiter.credits_owed``, whose registers are clocked 89 ps before
+the mean arrival that the port budget counts from. A trial with ``keep``
+attributes on the two candidate counts did not shorten it: ABC still built
+the counter from the port in 7 stages, so the attributes were not kept.
+
+The global-route figures after repair come from the first run of that stage,
+which stopped at its end because ``stage_grt.tcl`` was edited while the
+stage was reading it. The stage was run again from the same tree with the
+edit (a slew margin, below).
+
+Lane: slew margin and the ECO's detailed route
+----------------------------------------------
+
+The lane built at e5c96f2 passed setup (+7.9 ps) and hold (+3.8 ps) in the
+flow's final report, but sign-off's electrical check found six pins up to
+0.3259 ns against the 0.32 ns slew limit. Three ways were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ECO
+     - final setup / hold
+     - slew misses
+   * - hold repair only (e5c96f2 flow)
+     - +7.9 / +3.8 ps
+     - 6 (sign-off)
+   * - ``repair_design`` with a 10% margin in the ECO (c3367e1)
+     - -27.3 / -26.3 ps
+     - not run
+   * - the same, keeping unchanged clock nets' wires
+     - stopped, DRT-0206 on 115 clock nets
+     - not run
+   * - the same, test ports free, scratch folder
+     - -9.2 / -18.4 ps
+     - not run
+   * - margin on the global routes instead, hold repair only (f858524)
+     - +6.8 / +3.9 ps
+     - 12 (sign-off)
+   * - the same, with the scan inputs' 30 ps (ec2193c)
+     - +6.8 / +3.6 ps
+     - 7 (sign-off)
+   * - the same, test ports free in the global-route repair, scratch folder
+     - +4.2 / +4.4 ps
+     - slews up to 405 ps on a scan_en buffer net (flow's report)
+
+The ECO takes every wire off and routes the lane again. With four more
+buffers the detailed route took a new path for the gated clock of a deskew
+row, and its first buffer went from 14.4 to 53.2 ps at FF:
+
+.. code-block:: text
+
+   12.71  ...  clkbuf_0_u_deskew.storage[29].row_clk/Y   (route)
+   53.16  ...  clkbuf_0_u_deskew.storage[29].row_clk/Y   (after the ECO)
+          -26.30   slack (VIOLATED)
+
+Keeping every clock net's wires broke the nets of registers that the
+legalizer had moved. Keeping only the clock nets whose pins and cells had
+not changed (484 of 500) still left 115 of them broken after the detailed
+route. The slew margin now sits in the global-route repair of both levels
+(f858524), and the lane's ECO repairs setup and hold only.
+
+The misses that remain are the same pins that the flow's final report
+lists: three on the ``scan_mode`` port's own net, which has no input buffer,
+and the rest on a 30-load ``scan_en`` buffer net. The global-route repair
+met them with its margin, and the detailed route lengthened these nets. They
+stand in ``signoff/pending``.
+
+The project's flat timing of that lane missed shift-mode hold at FF by
+3.1 ps from ``scan_in[0]``. The lane's ECO gives its scan inputs 30 ps of
+margin instead of 20 (ec2193c), and the lane was built again from its ECO.
+
+The lane of ec2193c was signed off with ``--record`` (``-j 4``, 22
+minutes). 24 checks pass, electrical and sdc stay open on their pending
+rows:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 395 s
+   PASS  slack        36 of 36 items passed, 396 s
+   PASS  clocks       10 of 10 items passed, 919 s
+   OPEN  sdc          23 of 24 items passed, 919 s
+   PASS  gatesim      20 of 20 items passed, 1244 s
+   PASS  drc          3 of 3 items passed, 1290 s
+   PASS  mutants      2 of 2 items passed, 1431 s
+   SIGNOFF OPEN rx_lane (not signed off): 24 passed; open: electrical, sdc
+
+The project's checks on its final netlist and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, routed
+     - 83aaa48 (run record 06)
+     - ec2193c
+   * - sign-off setup / hold
+     - +16.6 / +4.1 ps
+     - +3.7 / +3.6 ps
+   * - flat timing, worst setup / hold over both modes, SS and FF
+     - not read / +0.3 ps (shift, FF)
+     - +3.7 ps (func, SS) / +3.6 ps (func, FF)
+   * - rx_clk skew / insertion (limits 80 / 350)
+     - 64.8 / 267.9 ps
+     - 64.5 / 266.2 ps
+   * - core_clk skew / insertion, lane alone
+     - 40.8 / 274.4 ps
+     - 82.3 / 312.8 ps
+   * - Gray pointers, longest path / widest spread (limits 800 / 150)
+     - 137.1 / 50.0 ps
+     - 152.0 / 60.6 ps
+   * - scan shift
+     - 2 of 2 chains
+     - 2 of 2 chains (2,937 scan flip-flops)
+   * - cells, SLVT share, utilization
+     - 8,961, 12.3%, 65.6%
+     - 9,076, 11.7%, 65.8%
+
+The lane's core_clk spread alone rose from 40.8 to 82.3 ps. Its limit of
+100 ps counts across both levels, and the top's tree places the lanes by
+their timing views, so the cross-level figure is the one that decides.
