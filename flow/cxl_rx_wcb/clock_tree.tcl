@@ -95,12 +95,58 @@ puts "clock tree: $gate_count clock gates now [$gate_master getName]"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable
 
+# Return the median location of a group of pins' cells
+proc median_location {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+# Move each leaf buffer of the trees to the middle of its loads
+# The tree builder leaves a leaf buffer at the centre of its H-tree region
+# and legalizes it around the SRAMs, so in the routed top of 22c392a the registers
+# of a line's tag gate sat 60 to 80 um from their buffer in a box of 20 um.
+# Those leaf wires set the worst clock-pin slews (up to 204 ps at TT). The
+# buffer's input wire grows instead, and it carries one pin.
+set moved_count 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] == 0 || [llength [lsearch -all -inline -glob \
+      [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] BUF*]] > 0} {
+    continue
+  }
+  [$driver getInst] setLocation {*}[median_location $loads]
+  incr moved_count
+}
+puts "clock tree: $moved_count leaf buffers moved to the middle of their loads"
+
 # Give the far loads of a tree net a driver of their own
 # The tree builder hangs some loads on buffers up to 130 um away, such as the
 # registers that stand alone near the banks. The long wires slowed every load
 # of those nets, and the registers behind them came 40 ps after all others.
-# Each group of far loads gets a copy of the buffer beside it, fed from the
-# same net, so it keeps its level in the tree.
+# Each group of far loads gets a copy of the buffer, fed from the same net so
+# that it keeps its level in the tree, and placed at the group's middle. A
+# copy beside the driver left the long wire on the group's clock pins, which
+# read up to 147 ps of slew at TT.
 proc split_far_loads {net reach} {
   global block
   set driver [[$net getFirstOutput] getInst]
@@ -149,7 +195,7 @@ proc split_far_loads {net reach} {
       $iterm disconnect
       $iterm connect $group_net
     }
-    $copy setLocation $driver_x $driver_y
+    $copy setLocation {*}[median_location $group]
     $copy setPlacementStatus PLACED
   }
   return $groups
