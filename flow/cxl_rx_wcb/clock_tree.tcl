@@ -108,6 +108,19 @@ proc median_location {iterms} {
   return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
 
+# Return whether a net drives clock pins only, with no buffer among its loads
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Move each leaf buffer of the trees to the middle of its loads
 # The tree builder leaves a leaf buffer at the centre of its H-tree region
 # and legalizes it around the SRAMs, so in the routed top of 22c392a the registers
@@ -165,7 +178,7 @@ proc split_far_loads {net reach} {
       incr near
     }
   }
-  if {$near == 0 || [llength $far] == 0} {
+  if {[llength $far] == 0} {
     return 0
   }
 
@@ -185,6 +198,15 @@ proc split_far_loads {net reach} {
       }
     }
     set far $rest
+
+    # Keep the first group on the buffer itself when no load is near
+    # A leaf buffer at the median of two clusters otherwise keeps no load
+    # within reach, as on g_line[13].tag_clk with its loads 46 to 52 um away.
+    if {$near == 0} {
+      set near [llength $group]
+      $driver setLocation {*}[median_location $group]
+      continue
+    }
     set name [$driver getName]_far_[incr groups]
     set group_net [odb::dbNet_create $block ${name}_net]
     $group_net setSigType CLOCK
@@ -202,6 +224,10 @@ proc split_far_loads {net reach} {
 }
 
 # Split the nets of the trees that the tree builder made
+# Leaf nets are split at 40 um. On global routes of the earlier tree every
+# leaf net over 50 ps at TT had loads 50 to 60 um from its buffer, and the 44
+# nets whose farthest load lay 30 to 50 um away read at most 47 ps. Nets that
+# feed buffers keep 60 um, since no buffer or clock gate input read over 45 ps.
 set split_count 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} {
@@ -211,9 +237,82 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  incr split_count [split_far_loads $net [ord::microns_to_dbu 60.0]]
+  set reach 60.0
+  if {[leaf_net $net]} {
+    set reach 40.0
+  }
+  incr split_count [split_far_loads $net [ord::microns_to_dbu $reach]]
 }
 puts "clock tree: $split_count groups of far loads given a buffer of their own"
+
+# Hang each tree buffer on the nearest copy of its driver
+# A copy takes the input net of the buffer that it copies, so a far group's
+# buffer could be fed over 95 um from the original parent while a copy of that
+# parent stood 7 um away. Those input wires held the latest registers
+# (g_line[2].tag, 595 ps at SS). Every copy of a buffer sits at the same level
+# of the same tree, so the move keeps the count of cells to each register.
+set copies [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*?)(_far_[0-9]+)+$} [$inst getName] -> family]} {
+    dict lappend copies $family $inst
+  }
+}
+set rehung_count 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  if {$net eq "NULL" || ![string match clk* [$net getName]]} {
+    continue
+  }
+  set parent [$net getFirstOutput]
+  if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    continue
+  }
+  set family [regsub {(_far_[0-9]+)+$} [[$parent getInst] getName] ""]
+  if {![dict exists $copies $family]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best $net
+  set best_distance ""
+  foreach candidate [list [$block findInst $family] {*}[dict get $copies $family]] {
+    if {$candidate eq "NULL"} {
+      continue
+    }
+    lassign [$candidate getLocation] candidate_x candidate_y
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best [[$candidate findITerm Y] getNet]
+    }
+  }
+  if {$best ne $net} {
+    $input disconnect
+    $input connect $best
+    incr rehung_count
+  }
+}
+
+# Remove the buffers that were left without a load
+set removed_count 0
+dict for {family members} $copies {
+  foreach inst [list [$block findInst $family] {*}$members] {
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_count
+  }
+}
+puts "clock tree: $rehung_count tree buffers hung on a nearer copy of their driver, $removed_count left without a load removed"
 
 # Hang a group of clock pins on a new branch from a feed net
 # Each pin gets a strong buffer of its own beside it, on the side of the
@@ -500,35 +599,39 @@ foreach balance_step {40.0 35.0 35.0 35.0} {
   }
 }
 
-# Lengthen the SRAM branch and each lane's own branch to the registers' mean
+# Lengthen the SRAM branch to the registers' mean, each lane to their middle
 # Each round adds as many buffers as the delay of the last ones says are
-# missing, and stops short of the mean rather than pass it. Each lane is
+# missing, and stops short of the target rather than pass it. Each lane is
 # lengthened alone, since the lanes at the ends of the column land 24 ps after
-# those in the middle.
-set branches [list sram_clk $sram_buffer $sram_iterms 0.0]
+# those in the middle. Skew across both levels is the range of all sinks, and
+# the top's late tail puts the mean of its registers 15 ps below the middle of
+# their range, so the lanes are aimed at that middle.
+set branches [list sram_clk $sram_buffer $sram_iterms 0.0 mean]
 set index 0
 foreach iterm $lane_clock_pins {
-  lappend branches lane_clk_$index [$block findInst lane_clk_buffer_$index] [list $iterm] $lane_insertion
+  lappend branches lane_clk_$index [$block findInst lane_clk_buffer_$index] [list $iterm] $lane_insertion middle
   incr index
 }
-foreach {name buffer iterms offset} $branches {
+foreach {name buffer iterms offset aim} $branches {
   set step($name) 25.0
   set added($name) 0
 }
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure core_clk] clock_name pins means
-  set register_mean [expr {[dict get $means SS] * 1e12}]
+  set arrivals [lmap corners [dict values $pins] {expr {[dict get $corners SS] * 1e12}}]
+  set target(mean) [expr {[dict get $means SS] * 1e12}]
+  set target(middle) [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
   set total 0
-  foreach {name buffer iterms offset} $branches {
+  foreach {name buffer iterms offset aim} $branches {
     set landing [expr {[mean_arrival $iterms] + $offset}]
     if {$added($name) > 0} {
       set step($name) [expr {max(5.0, ($landing - $last($name)) / $added($name))}]
     }
     set last($name) $landing
-    set count [expr {int(floor(($register_mean - $landing) / $step($name)))}]
-    puts [format "clock tree: %s lands at %.1f ps, registers' mean %.1f ps, adding %d delay buffers" \
-      $name $landing $register_mean [expr {max(0, $count)}]]
+    set count [expr {int(floor(($target($aim) - $landing) / $step($name)))}]
+    puts [format "clock tree: %s lands at %.1f ps, registers' %s %.1f ps, adding %d delay buffers" \
+      $name $landing $aim $target($aim) [expr {max(0, $count)}]]
     set added($name) [expr {max(0, $count)}]
     for {set i 0} {$i < $count} {incr i} {
       lengthen_branch $buffer $name
