@@ -404,9 +404,21 @@ $sram_buffer setLocation [expr {$x_sum / $index}] [expr {$y_sum / $index}]
 $sram_buffer setPlacementStatus PLACED
 puts "clock tree: [llength $sram_iterms] SRAM clock pins in $index rows on sram_clk, fed from [$register_root getName]"
 
-# Give the lane pins a branch from the root, a buffer beside each lane's pin
-hang_pins lane_clk $clock_root $lane_clock_pins
-puts "clock tree: [llength $lane_clock_pins] lane core_clk pins on lane_clk_root, fed from [$clock_root getName]"
+# Drive the lane branch from a root buffer of its own
+# On one root net the trunk's 145 um wire and the lanes' 199 um wire read
+# 208 ps of slew at the trunk buffer, and every top register landed 30 ps
+# later at SS than with the trunk alone on that net.
+set lane_root [odb::dbNet_create $block core_clk_lanes]
+$lane_root setSigType CLOCK
+set lane_driver [odb::dbInst_create $block $buffer_master core_clk_lane_driver]
+[$lane_driver findITerm A] connect $mux_net
+[$lane_driver findITerm Y] connect $lane_root
+$lane_driver setLocation {*}[$root_driver getLocation]
+$lane_driver setPlacementStatus PLACED
+
+# Give the lane pins a branch, a buffer beside each lane's pin
+hang_pins lane_clk $lane_root $lane_clock_pins
+puts "clock tree: [llength $lane_clock_pins] lane core_clk pins on lane_clk_root, fed from [$lane_root getName]"
 
 # Read the lanes' own core_clk insertion from their SS timing view
 # The lane's registers count at the middle of the early and late arcs, as
