@@ -65,6 +65,65 @@ which stopped at its end because ``stage_grt.tcl`` was edited while the
 stage was reading it. The stage was run again from the same tree with the
 edit (a slew margin, below).
 
+The second run of the stage, with the margin, took 79 minutes, 52 of them
+in the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, global routes
+     - WNS (ps)
+     - TNS (ps)
+     - cells
+   * - before repair
+     - -307.2
+     - -43,176.5
+     - 68,932
+   * - after ``repair_design`` and ``repair_timing``
+     - -43.6
+     - -106.3
+     - 70,370
+   * - after the incremental route
+     - -83.6
+     - -1,851.3
+     - 70,370
+
+The worst path now ends at the ``fill_ready`` port. ``fill_ready`` is a
+function of the held beat's grant, so it runs from
+``u_wcb.u_fill.head_same_reg``, clocked 47 ps after the mean arrival that
+the 550 ps output budget counts from, through 8 stages and a long wire to the
+port:
+
+.. code-block:: text
+
+                      531.6  531.6   clock network delay (propagated)
+     2   29.4   15.3   25.7  899.2 ^ place15724/Y (BUFx24_ASAP7_75t_SL)
+     1    5.6   25.7   87.3  986.4 ^ output23011/Y (BUFx4f_ASAP7_75t_SL)
+                      484.4 1484.4   clock network delay (propagated)
+                     -550.0  904.4   output external delay
+                             -83.6   slack (VIOLATED)
+
+Top: detailed route and ECO
+---------------------------
+
+The detailed route cleared its markers in seven passes (26,041, 3,198,
+2,039, 37, 5, 5, 0) in 69 minutes at 8 threads, with a peak of 23.5 GB.
+On the extracted wires, with the routed lane's views, the ECO stage read
+-105.2 ps (TNS -5,643.7 ps) and -73.1 ps of hold, worst from a line's
+dirty mask to the link decoder's ``hold_valid``. Its repairs:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 138 buffers in 163 nets.
+       final |       0 |     134 |        0 |      0 |    22 |    +0.0% |  -24.135 |   -95065.3 |     -108.1 |      6 | fill_ready
+       0 |       0 |       0 |            0 |    +0.0% | -262.408 | -14934.544 | ahb_hrdata[1]
+   final |       0 |    1985 |            0 |    +0.2% |   3.110 |   0.000 | scan_out[6]
+
+The sizing left 6 endpoints at up to -24.1 ps, ``fill_ready`` the worst. The
+hold repair starts at -262.4 ps on ``ahb_hrdata[1]``, the shift-mode
+reference that the ECO now gives the AHB and scan outputs, and inserted
+1,985 buffers. The ECO then routed the whole top again in detail.
+
 Lane: slew margin and the ECO's detailed route
 ----------------------------------------------
 
@@ -174,3 +233,79 @@ The project's checks on its final netlist and SPEF:
 The lane's core_clk spread alone rose from 40.8 to 82.3 ps. Its limit of
 100 ps counts across both levels, and the top's tree places the lanes by
 their timing views, so the cross-level figure is the one that decides.
+
+Top: the core_clk tree's leaves and root
+----------------------------------------
+
+Sign-off's clocks check on the first routed top read 159.1 ps of clock-pin
+slew at TT against 60 ps. On the routed top of 22c392a, 510 of 12,438
+core_clk clock pins were over 60 ps, worst 203.7 ps on a 20-load line-tag
+net. Every net over 60 ps was already driven by BUFx12f. Their loads sat in
+small boxes 60 to 130 um from the buffer: the tree builder leaves a leaf
+buffer at the centre of its region, and the far-load copies of the tree
+script stood beside the original driver.
+
+Three changes to the tree script (648ca2e, dce1789, 1e0bcea) move each leaf
+buffer and each far-load copy to the median of its loads, split leaf nets at
+40 um, feed every copy from the nearest copy of its parent, aim the lanes at
+the middle of the top registers' range, and give the lane branch a root
+buffer of its own, since the shared root net put 208 ps of slew on the
+trunk buffer's input. The figures come from the clock-tree stage run on the
+placed top of 22c392a and a global route without repair, measured by a
+session script rather than the project's check; the cross-level figure
+places each lane's registers by its final SS view's arcs and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top tree, global routes
+     - 22c392a script
+     - 648ca2e
+     - dce1789
+     - 1e0bcea
+   * - worst clock-pin slew at TT
+     - 318.6 ps
+     - 72.6 ps
+     - 56.0 ps
+     - 49.2 ps
+   * - pins over 60 ps at TT
+     - 626
+     - 8
+     - 0
+     - 0
+   * - top registers at SS (midpoint)
+     - not read
+     - 495.2 to 595.2 ps
+     - 477.1 to 569.9 ps
+     - 431.9 to 518.7 ps
+   * - spread across both levels at SS (estimate)
+     - not read
+     - not read
+     - 92.8 ps
+     - 86.8 ps
+   * - latest late arrival at SS (limit 600)
+     - not read
+     - 636.7 ps
+     - 610.3 ps
+     - 558.3 ps
+   * - setup after the clock-tree stage
+     - -62.6 ps
+     - -68.1 ps
+     - -62.1 ps
+     - -70.5 ps (TNS -6,557.8 ps)
+
+Two other ways to remove the tree builder's own delay buffers were stopped
+partway: ``-delay_buffer_derate 0`` changed nothing, and
+``-no_insertion_delay`` took away the register tree's split, so the
+balancing rounds added 2,741 delay buffers. The top built in this record
+used the tree script from before these changes.
+
+Not run in this record
+----------------------
+
+At the time of writing, the top's ECO was routing the level again in
+detail, so its final report, GDS, recorded sign-off and the project's checks
+on the top (flat timing, clock trees across both levels, scan shift, SLVT
+and utilization) had not run. The new tree script has not run in a routed
+top. The shift constraints and the ECO's shift-mode output reference have
+been judged only in openroad sessions, not by sign-off.

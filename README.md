@@ -14,13 +14,14 @@ evicted lines are completed from flash and streamed east.
 ![Routed lane partition, cell outlines (run record: Routing at the planned elastic-buffer depth)](runs/rx_lane_final.png)
 
 The design is **not signed off**. The lane is routed with no router marker,
-streamed to GDS and has its hand-off views; its sign-off run passes every
-check but one (the PIPE budget, which the locked limits cannot express) and
-is recorded in `runs/signoff.csv`. `make` takes the top to GDS with no
-router marker, but the top misses setup (-203.7 ps in the final report of
-its last build) and has no recorded sign-off run yet; diagnostic sign-off
-runs of its two routed builds are in run record 06. The open items below
-say what is missing and why.
+streamed to GDS and has its hand-off views; its recorded sign-off run
+(ec2193c) passes 24 checks and leaves two open: electrical (7 pins up to
+0.3297 ns of slew on test-control nets, against 0.32 ns) and sdc (the PIPE
+budget, which the locked limits cannot express). `make` takes the top to a
+detailed route with no router marker and through the ECO's repairs, and the
+ECO's own detailed route, the final stage and the top's first recorded
+sign-off had not finished at this commit (run record 07). The open items below say
+what is missing and why.
 
 ## Targets and results
 
@@ -29,23 +30,23 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, both modes | 0 ps | +16.6 ps in sign-off (SS, TT, FF); core_clk +8.5 ps and rx_clk +290.1 ps in the flow's final report | `signoff run --record` (lane, 83aaa48), run record 06 |
-| Hold, lane, both modes | 0 ps | +4.1 ps in sign-off (SS, TT, FF); +0.3 ps in shift mode at FF in flat timing of the lane | `signoff run --record` (lane), `scripts/flat_timing.sh --level lane` |
+| Setup, lane, both modes | 0 ps | +3.7 ps in sign-off (SS, TT, FF); core_clk +6.8 ps and rx_clk +241.7 ps in the flow's final report | `signoff run --record` (lane, ec2193c), run record 07 |
+| Hold, lane, both modes | 0 ps | +3.6 ps in sign-off (SS, TT, FF); flat timing of the lane passes both modes at SS and FF (worst hold +3.6 ps, shift at FF +5.0 ps) | `signoff run --record` (lane, ec2193c), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
-| core_clk setup, top | 0 ps | -100.3 ps (TNS -7.1 ns) after global routing with repair on the global routes (22c392a), -64.6 ps after the ECO's sizing, -203.7 ps (TNS -29.1 ns) in the final report after the ECO's new global route | run record 06 |
-| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 64.8 ps and 267.9 ps on the routed lane; 64.8 ps and 273.3 ps in each lane under the first routed top | `scripts/clock_tree_check.sh --level lane` (83aaa48), run record 06 |
+| core_clk setup, top | 0 ps | -83.6 ps (TNS -1.85 ns) after global routing with repair (e5c96f2 RTL), -105.2 ps (TNS -5.6 ns) on extracted routed wires, -24.1 ps with 6 endpoints left after the ECO's sizing; -203.7 ps in the final report of 22c392a | run record 07, run record 06 |
+| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 64.5 ps and 266.2 ps on the routed lane | `scripts/clock_tree_check.sh --level lane` (ec2193c), run record 07 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 108.4 ps and 583.7 ps on the final top of 22c392a (top registers 434.7 to 543.1 ps), 121.1 ps and 569.5 ps on the first routed top | `scripts/clock_tree_check.sh`, run record 06 |
-| Gray pointer data path and bit skew | 800 ps, 150 ps | 137.1 ps and 50.0 ps on the routed lane | `scripts/gray_skew.sh --level lane` (83aaa48) |
-| SLVT share | 25% a level | 12.3% (lane, final), 8.1% (top, after global routing of 22c392a) | stage summaries |
+| Gray pointer data path and bit skew | 800 ps, 150 ps | 152.0 ps and 60.6 ps on the routed lane | `scripts/gray_skew.sh --level lane` (ec2193c) |
+| SLVT share | 25% a level | 11.7% (lane, final, ec2193c), 6.7% (top, after global routing, e5c96f2 RTL) | stage summaries |
 | Static IR drop | 1% lane, 2% top | lane within its limit in sign-off; top not recorded | `signoff run --record` (lane) |
 | Read latency | 9 cycles | 9 (bench and probe; the probe measures 8 and composes 9) | `scripts/read_latency.sh`, bench `+test=latency` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane passes in sign-off; top 25 (19 of 20 in control) | `signoff run --record` (lane), `signoff --only mutants` (top, at 78937b7) |
-| Cells, lane | 19,000 (estimate) | 7,899 by sign-off's count at `EB_DEPTH` = 32, 8,961 routed | `signoff run --record` (lane) |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 52,570 by sign-off's size count, 62,793 placed, 69,541 after global routing (22c392a) | stage summaries, run record 06 |
-| Starting utilization | 58% lane, 52% top | 57.9%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.6% routed (83aaa48), top 54.9% after global routing (22c392a) | stage summaries |
+| Mutants | 26 of 30 | lane passes in sign-off; top 25 (18 of 20 in control) | `signoff run --record` (lane, ec2193c), `signoff --only mutants` (top, at e5c96f2 and 930a992), in CI |
+| Cells, lane | 19,000 (estimate) | 7,946 by sign-off's count at `EB_DEPTH` = 32, 9,076 routed | `signoff run --record` (lane, ec2193c) |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 52,570 by sign-off's size count (22c392a), 63,090 placed, 70,370 after global routing (e5c96f2 RTL) | stage summaries, run records 06 and 07 |
+| Starting utilization | 58% lane, 52% top | 57.9%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.8% routed (ec2193c), top 55.0% after global routing (e5c96f2 RTL) | stage summaries |
 | Outline | width 1.2 times height | die 335.02 x 279.18 um, lane 93.20 x 31.59 um | stage summaries of ec0641f |
 
 The lane is well under its cell estimate at the planned elastic-buffer depth,
@@ -55,57 +56,46 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top timing: -100.3 ps (TNS -7.1 ns) after global routing of the make
-  build at 22c392a, which now repairs slew and setup on the global routes,
-  and -64.6 ps with 45 endpoints left after that build's ECO sizing on
-  extracted wires. Its ECO then routed the top from a new global route,
-  which moved the repaired wires, and the final report read -203.7 ps
-  (TNS -29.1 ns) and hold -28.9 ps at FF; the ECO now keeps the updated
-  global routes (c2920fb), which gave the lane its earlier figures exactly,
-  and has not yet run on the top. The worst paths run from the fill and line-state
-  registers through about 20 stages of bank selection to a bank's address
-  or chip enable, whose clock lands about 70 ps before the launching
-  register's, and from the `req_ready` and `evict_ready` ports to
-  `u_request_arbiter.credits_owed` and the evict output's clock-gate
-  enables, where the reference pin's late arrival and the capture
-  register's early arrival under 5% derates differ by about 97 ps, out of
-  the 0.45 ns that the input budget leaves. Both need RTL work: a register
-  ahead of each bank's address and enable, and ready ports that are
-  registered before they reach a clock gate.
-- Top sign-off: there is no recorded sign-off run of the top. A diagnostic
-  run on the first routed top (routed at bc94e34 without an ECO, final and
-  GDS by hand) passed design, size, equiv, crossings, bench, coverage,
-  placement, lvs, grid, power, ir, macros, parasitics, corners, sdc,
-  constrained and exceptions, and failed structure (fixed in 8720a5f),
-  gatesim (every run stopped on a lane RTL assertion from random starts,
-  22 of 22 pass since ea20627), routing
-  only on a pending row that is now removed, electrical (1,321 slew misses
-  of that unrepaired route), slack and clocks (run record 06).
-- Top clock tree: sign-off's clock-pin slew at TT is 159.1 ps on 559 of
-  12,295 pins against 60 ps, and core_clk skew across both levels is
-  121.1 ps on routed wires (limit 100) against 78.3 ps on placement
-  estimates. The tree's leaf nets are sized on placement estimates.
+- Top timing: the bank arbiter no longer waits for the fill grant
+  (e5c96f2), and the top built by make from it read -43.6 ps (TNS
+  -106.3 ps) after the repair on its global routes and -83.6 ps (TNS
+  -1.85 ns) after the incremental route, against -93.7 ps and -100.3 ps for
+  22c392a (run record 07). The worst path now ends at the `fill_ready`
+  port, a function of the held fill beat's grant, launched 47 ps after the
+  mean arrival that the 550 ps output budget counts from. On extracted
+  routed wires the ECO stage read -105.2 ps (TNS -5.6 ns) and its sizing
+  left 6 endpoints at up to -24.1 ps; its hold repair inserted 1,985
+  buffers, most of them for the shift-mode reference of the AHB and scan
+  outputs. The next RTL step is a `fill_ready` from a register.
+- Top sign-off: there is no recorded sign-off run of the top yet.
+  Diagnostic runs on the two earlier routed tops are in run record 06.
+- Top clock tree: sign-off read 159.1 ps of clock-pin slew at TT on the
+  first routed top (limit 60), and the project's check read core_clk skew
+  of 108.4 ps across both levels on the final top of 22c392a (limit 100).
+  The tree script now places leaf buffers and far-load copies at the middle
+  of their loads and gives the lanes their own root buffer (648ca2e to
+  1e0bcea). On the placed top of 22c392a with global routes this gave
+  49.2 ps worst slew at TT, about 86.8 ps of spread across both levels and a
+  latest late arrival of 558.3 ps; the top of run record 07 was built with
+  the tree script from before these changes, and no routed top has this
+  tree yet.
 - Top shift mode: the shift constraints hold `core_rst_n` and `hrst_n`
   high, as the tester does while it shifts, and bound the AHB request fields
-  into core_clk as the functional constraints do. In an openroad session on
-  the routed top of the second make build (22c392a), at SS and FF with its
-  extracted SPEF, this removed the reset paths (-2,607.2 ps at SS, 1,138
-  endpoints) and the bridge's hold misses (-218.8 ps at FF, 27 endpoints).
-  Hold still misses at FF on 230 endpoints: the 190 that miss in the
-  functional mode too, with the same slack, and 40 port paths. The AHB
-  outputs (-161.8 ps at FF, -212.0 ps at SS) and the hclk chain's
-  `scan_out[31]` (-160.0 ps) launch from the hclk tree, about 0.2 ns ahead
-  of the mean scan_clk arrival that the port budgets count from, and the
-  lane chains reach `scan_out` at up to -89.6 ps. The session held SE low on
-  the clock gates, because with SE high the kit's ICG view leaves openroad
-  only a falling arc through the gate. No sign-off run has judged these
-  constraints yet.
-- The top's mutants check catches 25 of 30 (26 needed) and 19 of 20 in
-  control logic at 78937b7. The survivors and what the runs measured about
-  each are in `signoff/pending`.
-- The elastic buffer's pointer assertions now wait for a first reset, and
-  the top's gate-level runs pass 22 of 22 on the first routed top's
-  netlists. The lane has not been rebuilt or signed off with this change.
+  into core_clk as the functional constraints do (5ff9159). The top's ECO
+  gives the AHB outputs and `scan_out` a minimum output delay 60 ps after the
+  core_clk mean, so that its hold repair covers their shift-mode hold
+  (4419592). In openroad sessions on the routed top of 22c392a this took the
+  ports from -161.8 ps to +1.7 ps of shift hold at FF, with 538 hold
+  buffers; no sign-off run has judged either change yet.
+- Lane slew: 7 pins of the lane (ec2193c) are up to 0.3297 ns against the
+  0.32 ns limit in sign-off, on the `scan_mode` port's net and a `scan_en`
+  buffer net, which the functional repair sessions hold constant. Three
+  attempts are in `signoff/pending` and run record 07.
+- The top's mutants check catches 25 of 30 (26 needed) and 18 of 20 in
+  control logic at e5c96f2 and at 930a992. The bench's ordering run now
+  spends all 16 request credits in bursts, which takes the read-release
+  queue to 9 entries, but no survivor was caught. The survivors and what the
+  runs measured about each are in `signoff/pending`.
 - Lane alignment recovery: the 16-cycle SKP_END timeout path raises every
   deskew FIFO to the fullest lane's level. The bench's round with two
   corrupted SKP ordered sets in a row on one lane peaks at 29 to 32 of the
@@ -114,10 +104,11 @@ specification's 40,000, buffers and ties aside).
 - The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
   are held to 0.4 ns against the mean clock arrival rather than the pin. This
   is listed in `signoff/pending`.
-- Not done in this pass: the top's recorded sign-off, hand-off of the top,
-  flat timing and the scan shift simulation on a repaired routed top, and
-  the SLVT and utilization scripts on the top's final database. RTL freeze
-  is not declared.
+- CI runs the mutants check on both levels since 6aa4d42, which takes it to
+  about 27 minutes, past the 20 that it aims at.
+- Not done in this pass: hand-off of the top, the top's flat timing, scan
+  shift, SLVT and utilization checks on a repaired routed top. RTL freeze is
+  not declared.
 
 ## Tools
 
