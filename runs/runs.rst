@@ -274,7 +274,7 @@ something.
    * - 07
      - e5c96f2 RTL, ec2193c lane views, tree script of 8ce19d8
      - cxl_rx_wcb
-     - routed, ECO repairs (the ECO's detailed route was running at 8ce19d8's successors)
+     - routed, ECO repairs; the ECO's detailed route was running when the row was written
      - -83.6 (global route), -105.2 (extracted), -24.1 (ECO sizing, 6 endpoints)
      - -1,851 (global route), -5,644 (extracted)
      - -73.1 ps extracted; +3.1 ps after 1,985 hold buffers in the ECO
