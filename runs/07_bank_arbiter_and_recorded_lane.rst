@@ -122,7 +122,53 @@ dirty mask to the link decoder's ``hold_valid``. Its repairs:
 The sizing left 6 endpoints at up to -24.1 ps, ``fill_ready`` the worst. The
 hold repair starts at -262.4 ps on ``ahb_hrdata[1]``, the shift-mode
 reference that the ECO now gives the AHB and scan outputs, and inserted
-1,985 buffers. The ECO then routed the whole top again in detail.
+1,985 buffers. The ECO then routed the whole top again in detail, in 70
+minutes with no marker left (27,632 markers in the first pass).
+
+The final report read -3,575.8 ps (TNS -86.3 ns), hold -12.3 ps, and 323
+slew misses of up to 7.0 ns. The worst path is a 256-bit fill input with the
+hold buffers of the ECO:
+
+.. code-block:: text
+
+     1   65.3  516.9   95.1 1206.2 ^ hold27112/Y (BUFx2_ASAP7_75t_R)
+     1  159.2  304.2  619.9 1826.1 ^ input22431/Y (BUFx2_ASAP7_75t_L)
+     1    4.4  212.4 3025.3 4851.5 ^ hold27113/Y (BUFx2_ASAP7_75t_R)
+                            -3575.8   slack (VIOLATED)
+
+``input22431`` and ``hold27113`` stand 17 um apart, but their net in the
+final DEF has wire pieces from the die's bottom edge to its top edge. Only
+this net was read in the DEF; the 323 slew misses of up to 7.0 ns point to
+more nets like it. The ECO routes the clock nets again too, and the
+project's clock check reads 176.9 ps of spread over the top's registers
+(415.1 to 592.0 ps) and 635.4 ps of insertion, against 108.4 ps and
+583.7 ps on the final top of 22c392a; whether their wires took such detours
+was not read.
+
+The fill inputs took five hold buffers each because the fill data registers
+are clocked 55 ps after the mean arrival that the input budget counts from
+at FF. The hold repair packed them at the east ports, and the incremental
+global route ended with congestion (GRT-0115).
+
+.. image:: cxl_rx_wcb_final_07.png
+   :width: 600
+
+The picture is the final top's cell outlines. The dense band at the east
+edge between the bank rows holds the fill and eviction port logic and the
+ECO's hold buffers.
+
+The project's checks on this final top: scan shift 32 of 32 chains, SLVT
+6.7%, utilization 52.0% at the floorplan and 55.2% final (lane 58.0% and
+65.8%), all passing; the clock check fails as above. Flat timing was not
+run on it.
+
+The cause is in the global routes: that net has 450 guides from x 170 to
+335 um and over the die's whole height. The ECO stage now counts the nets
+whose global routes stray more than 50 um outside their pins' box, and
+reports the level on its global routes ahead of the detailed route. Read on
+the saved databases, the count is 0 on the lane's ECO, 31 nets (at most
+60.1 um) on this top's global-route stage and 118 nets (at most 166.3 um)
+on this top's ECO.
 
 Lane: slew margin and the ECO's detailed route
 ----------------------------------------------
@@ -303,9 +349,6 @@ used the tree script from before these changes.
 Not run in this record
 ----------------------
 
-At the time of writing, the top's ECO was routing the level again in
-detail, so its final report, GDS, recorded sign-off and the project's checks
-on the top (flat timing, clock trees across both levels, scan shift, SLVT
-and utilization) had not run. The new tree script has not run in a routed
-top. The shift constraints and the ECO's shift-mode output reference have
+Flat timing was not run on the final top. The new tree script has not run
+in a routed top. The shift constraints and the ECO's shift-mode output reference have
 been judged only in openroad sessions, not by sign-off.
