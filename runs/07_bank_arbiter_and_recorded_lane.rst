@@ -170,6 +170,43 @@ the saved databases, the count is 0 on the lane's ECO, 31 nets (at most
 60.1 um) on this top's global-route stage and 118 nets (at most 166.3 um)
 on this top's ECO.
 
+Top: the first recorded sign-off
+--------------------------------
+
+``signoff run signoff/cxl_rx_wcb.toml --record -j 8`` on this top had
+reported these checks after 70 minutes, when this record was written;
+clocks, sdc, constrained, exceptions, ir and the record itself had not
+reported, so ``runs/signoff.csv`` holds no top figures from it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 122 s
+   PASS  bench        24 of 24 items passed, 196 s
+   PASS  coverage     3 of 3 items passed, 356 s
+   PASS  placement    4 of 4 items passed, 596 s
+   PASS  lvs          7 of 7 items passed, 678 s
+   PASS  gatesim      22 of 22 items passed, 880 s
+   PASS  crossings    10 of 10 items passed, 977 s
+   PASS  grid         7 of 7 items passed, 1558 s
+   OPEN  mutants      1 of 2 items passed, 2302 s
+   PASS  rtl          7 of 7 items passed, 2307 s
+   PASS  power        13 of 13 items passed, 2396 s
+   PASS  drc          3 of 3 items passed, 2513 s
+   OPEN  electrical   0 of 13 items passed, 2586 s
+   PASS  parasitics   3 of 3 items passed, 2586 s
+   OPEN  slack        26 of 39 items passed, 2589 s
+   PASS  corners      11 of 11 items passed, 2589 s
+
+In shift mode, with the new shift constraints, setup passes. Shift hold
+misses at ``scan_out[31]``, the end of the hclk chain, by 0.201 ns at SS,
+where the ECO's minimum output delay on the AHB and scan outputs did not
+reach, and at ``scan_in[17]`` by 52 ps, which has no margin of the kind
+that the lane's ECO gives its scan inputs.
+
 Lane: slew margin and the ECO's detailed route
 ----------------------------------------------
 

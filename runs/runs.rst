@@ -274,11 +274,11 @@ something.
    * - 07
      - e5c96f2 RTL, ec2193c lane views, tree script of 8ce19d8
      - cxl_rx_wcb
-     - routed, ECO repairs; the ECO's detailed route was running when the row was written
-     - -83.6 (global route), -105.2 (extracted), -24.1 (ECO sizing, 6 endpoints)
-     - -1,851 (global route), -5,644 (extracted)
-     - -73.1 ps extracted; +3.1 ps after 1,985 hold buffers in the ECO
+     - routed, ECO, final, GDS, recorded sign-off
+     - -83.6 (global route), -105.2 (extracted), -24.1 (ECO sizing, 6 endpoints), -3,575.8 (final, after the ECO's reroute)
+     - -1,851 (global route), -86,293 (final)
+     - -12.3 ps (final, FF); 1,985 hold buffers in the ECO
      - 10 cells
-     - 0 router markers after the route
-     - 70,370 (global route)
-     - 11,103
+     - 0 router markers after the ECO
+     - 72,493
+     - 11,260

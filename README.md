@@ -18,10 +18,14 @@ streamed to GDS and has its hand-off views; its recorded sign-off run
 (ec2193c) passes 24 checks and leaves two open: electrical (7 pins up to
 0.3297 ns of slew on test-control nets, against 0.32 ns) and sdc (the PIPE
 budget, which the locked limits cannot express). `make` takes the top to a
-detailed route with no router marker and through the ECO's repairs, and the
-ECO's own detailed route, the final stage and the top's first recorded
-sign-off had not finished at this commit (run record 07). The open items below say
-what is missing and why.
+GDS with no router marker. Its first sign-off run with `--record` (top
+built from e5c96f2) had passed design, size, structure, equiv, bench,
+coverage, placement, lvs, gatesim, crossings, grid, rtl, power, drc,
+parasitics and corners when this was written, with clocks, sdc,
+constrained, exceptions and ir still running. Its setup fails by up to
+3.6 ns, because the ECO's incremental global route took nets of its hold
+buffers round the die (run record 07).
+The open items below say what is missing and why.
 
 ## Targets and results
 
@@ -33,9 +37,9 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +3.7 ps in sign-off (SS, TT, FF); core_clk +6.8 ps and rx_clk +241.7 ps in the flow's final report | `signoff run --record` (lane, ec2193c), run record 07 |
 | Hold, lane, both modes | 0 ps | +3.6 ps in sign-off (SS, TT, FF); flat timing of the lane passes both modes at SS and FF (worst hold +3.6 ps, shift at FF +5.0 ps) | `signoff run --record` (lane, ec2193c), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
-| core_clk setup, top | 0 ps | -83.6 ps (TNS -1.85 ns) after global routing with repair (e5c96f2 RTL), -105.2 ps (TNS -5.6 ns) on extracted routed wires, -24.1 ps with 6 endpoints left after the ECO's sizing; -203.7 ps in the final report of 22c392a | run record 07, run record 06 |
+| core_clk setup, top | 0 ps | -3.596 ns in sign-off (SS) after the ECO's reroute; -83.6 ps (TNS -1.85 ns) after global routing with repair, -105.2 ps on extracted routed wires and -24.1 ps with 6 endpoints left after the ECO's sizing (e5c96f2 RTL) | `signoff run --record` (top), run record 07 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 64.5 ps and 266.2 ps on the routed lane | `scripts/clock_tree_check.sh --level lane` (ec2193c), run record 07 |
-| core_clk skew and insertion across levels | 100 ps, 600 ps | 108.4 ps and 583.7 ps on the final top of 22c392a (top registers 434.7 to 543.1 ps), 121.1 ps and 569.5 ps on the first routed top | `scripts/clock_tree_check.sh`, run record 06 |
+| core_clk skew and insertion across levels | 100 ps, 600 ps | 186.3 ps and 635.4 ps on the final top of run record 07 (top registers 415.1 to 592.0 ps, after the ECO routed the clock nets again); 108.4 ps and 583.7 ps on the final top of 22c392a | `scripts/clock_tree_check.sh`, run records 06 and 07 |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 152.0 ps and 60.6 ps on the routed lane | `scripts/gray_skew.sh --level lane` (ec2193c) |
 | SLVT share | 25% a level | 11.7% (lane, final, ec2193c), 6.7% (top, after global routing, e5c96f2 RTL) | stage summaries |
 | Static IR drop | 1% lane, 2% top | lane within its limit in sign-off; top not recorded | `signoff run --record` (lane) |
@@ -58,17 +62,20 @@ specification's 40,000, buffers and ties aside).
 
 - Top timing: the bank arbiter no longer waits for the fill grant
   (e5c96f2), and the top built by make from it read -43.6 ps (TNS
-  -106.3 ps) after the repair on its global routes and -83.6 ps (TNS
-  -1.85 ns) after the incremental route, against -93.7 ps and -100.3 ps for
-  22c392a (run record 07). The worst path now ends at the `fill_ready`
-  port, a function of the held fill beat's grant, launched 47 ps after the
-  mean arrival that the 550 ps output budget counts from. On extracted
-  routed wires the ECO stage read -105.2 ps (TNS -5.6 ns) and its sizing
-  left 6 endpoints at up to -24.1 ps; its hold repair inserted 1,985
-  buffers, most of them for the shift-mode reference of the AHB and scan
-  outputs. The next RTL step is a `fill_ready` from a register.
-- Top sign-off: there is no recorded sign-off run of the top yet.
-  Diagnostic runs on the two earlier routed tops are in run record 06.
+  -106.3 ps) after the repair on its global routes, against -93.7 ps for
+  22c392a, and -24.1 ps on 6 endpoints after the ECO's sizing on extracted
+  wires. The ECO's hold repair then put 1,985 buffers at the east ports
+  (the fill data registers are clocked 55 ps after the mean arrival at FF),
+  its incremental global route took 118 changed nets more than 50 um outside
+  their pins' box, and the final top missed setup by 3.6 ns with slews up
+  to 7.0 ns. The ECO now reports such nets and its timing on the global
+  routes before the detailed route (0f122b6). The worst path before the
+  reroute ends at the `fill_ready` port, a function of the held fill beat's
+  grant; a `fill_ready` from a register is the next RTL step.
+- Top sign-off: the run on this build left slack, electrical and mutants
+  open on their pending rows; it had not written `runs/signoff.csv` when
+  this was written. In shift mode setup passes; hold misses at `scan_out[31]`
+  (-0.201 ns at SS) and `scan_in[17]` (-52 ps).
 - Top clock tree: sign-off read 159.1 ps of clock-pin slew at TT on the
   first routed top (limit 60), and the project's check read core_clk skew
   of 108.4 ps across both levels on the final top of 22c392a (limit 100).
