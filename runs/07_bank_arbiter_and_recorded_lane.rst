@@ -173,33 +173,23 @@ on this top's ECO.
 Top: the first recorded sign-off
 --------------------------------
 
-``signoff run signoff/cxl_rx_wcb.toml --record -j 8`` on this top had
-reported these checks after 70 minutes, when this record was written;
-clocks, sdc, constrained, exceptions, ir and the record itself had not
-reported, so ``runs/signoff.csv`` holds no top figures from it:
+``signoff run signoff/cxl_rx_wcb.toml --record -j 8`` on this top took
+83 minutes. 24 checks pass; mutants, slack, clocks, electrical and levels
+(the lane's own open sign-off) stay open on their pending rows:
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  size         2 of 2 items passed, 53 s
-   PASS  structure    7 of 7 items passed, 83 s
-   PASS  equiv        6 of 6 items passed, 122 s
-   PASS  bench        24 of 24 items passed, 196 s
-   PASS  coverage     3 of 3 items passed, 356 s
-   PASS  placement    4 of 4 items passed, 596 s
-   PASS  lvs          7 of 7 items passed, 678 s
    PASS  gatesim      22 of 22 items passed, 880 s
-   PASS  crossings    10 of 10 items passed, 977 s
-   PASS  grid         7 of 7 items passed, 1558 s
-   OPEN  mutants      1 of 2 items passed, 2302 s
-   PASS  rtl          7 of 7 items passed, 2307 s
-   PASS  power        13 of 13 items passed, 2396 s
    PASS  drc          3 of 3 items passed, 2513 s
    OPEN  electrical   0 of 13 items passed, 2586 s
-   PASS  parasitics   3 of 3 items passed, 2586 s
    OPEN  slack        26 of 39 items passed, 2589 s
-   PASS  corners      11 of 11 items passed, 2589 s
+   OPEN  clocks       11 of 13 items passed, 4957 s
+   PASS  sdc          30 of 30 items passed, 4958 s
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN cxl_rx_wcb (not signed off): 24 passed; open: mutants, slack, clocks, electrical, levels
+
+The clocks check reads 217.0 ps of clock-pin slew at TT on 622 of 12,303
+pins (limit 60), on the old tree after the ECO routed its nets again.
 
 In shift mode, with the new shift constraints, setup passes. Shift hold
 misses at ``scan_out[31]``, the end of the hclk chain, by 0.201 ns at SS,

@@ -274,7 +274,7 @@ something.
    * - 07
      - e5c96f2 RTL, ec2193c lane views, tree script of 8ce19d8
      - cxl_rx_wcb
-     - routed, ECO, final, GDS, sign-off with --record (not finished when written)
+     - routed, ECO, final, GDS, recorded sign-off (24 pass)
      - -83.6 (global route), -105.2 (extracted), -24.1 (ECO sizing, 6 endpoints), -3,575.8 (final, after the ECO's reroute)
      - -1,851 (global route), -86,293 (final)
      - -12.3 ps (final, FF); 1,985 hold buffers in the ECO

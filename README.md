@@ -18,11 +18,9 @@ streamed to GDS and has its hand-off views; its recorded sign-off run
 (ec2193c) passes 24 checks and leaves two open: electrical (7 pins up to
 0.3297 ns of slew on test-control nets, against 0.32 ns) and sdc (the PIPE
 budget, which the locked limits cannot express). `make` takes the top to a
-GDS with no router marker. Its first sign-off run with `--record` (top
-built from e5c96f2) had passed design, size, structure, equiv, bench,
-coverage, placement, lvs, gatesim, crossings, grid, rtl, power, drc,
-parasitics and corners when this was written, with clocks, sdc,
-constrained, exceptions and ir still running. Its setup fails by up to
+GDS with no router marker. Its first recorded sign-off run (top built from
+e5c96f2) passes 24 checks and leaves mutants, slack, clocks, electrical and
+levels open. Its setup fails by up to
 3.6 ns, because the ECO's incremental global route took nets of its hold
 buffers round the die (run record 07).
 The open items below say what is missing and why.
@@ -72,9 +70,9 @@ specification's 40,000, buffers and ties aside).
   routes before the detailed route (0f122b6). The worst path before the
   reroute ends at the `fill_ready` port, a function of the held fill beat's
   grant; a `fill_ready` from a register is the next RTL step.
-- Top sign-off: the run on this build left slack, electrical and mutants
-  open on their pending rows; it had not written `runs/signoff.csv` when
-  this was written. In shift mode setup passes; hold misses at `scan_out[31]`
+- Top sign-off: the recorded run (`runs/signoff.csv`) leaves slack,
+  electrical, clocks (217.0 ps of clock-pin slew at TT on 622 pins, old
+  tree), mutants and levels open. In shift mode setup passes; hold misses at `scan_out[31]`
   (-0.201 ns at SS) and `scan_in[17]` (-52 ps).
 - Top clock tree: sign-off read 159.1 ps of clock-pin slew at TT on the
   first routed top (limit 60), and the project's check read core_clk skew
