@@ -145,13 +145,13 @@ cts-cxl_rx_wcb: place-cxl_rx_wcb lane-estimate
 
 # Global routing, with repair on the routed estimates
 grt-rx_lane: cts-rx_lane
-	$(call stage,rx_lane,grt,build/rx_lane/4_cts.odb $(call level_base,rx_lane) flow/lib/stage_grt.tcl,\
+	$(call stage,rx_lane,grt,build/rx_lane/4_cts.odb $(call level_base,rx_lane) flow/lib/stage_grt.tcl flow/lib/routes.tcl,\
 	  $(THREADS),5_1_grt.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_grt.tcl)
 
 grt-cxl_rx_wcb: cts-cxl_rx_wcb
 	$(call stage,cxl_rx_wcb,grt,build/cxl_rx_wcb/4_cts.odb $(LANE_ESTIMATES) $(call level_base,cxl_rx_wcb) \
-	  flow/lib/stage_grt.tcl,\
+	  flow/lib/stage_grt.tcl flow/lib/routes.tcl,\
 	  $(THREADS),5_1_grt.odb,\
 	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_grt.tcl)
 
@@ -170,13 +170,13 @@ route-cxl_rx_wcb: grt-cxl_rx_wcb
 # ECO on the routed database for the last timing misses
 eco-rx_lane: route-rx_lane
 	$(call stage,rx_lane,eco,build/rx_lane/5_2_route.odb $(call level_base,rx_lane) \
-	  flow/lib/stage_eco.tcl flow/rx_lane/eco.tcl,\
+	  flow/lib/stage_eco.tcl flow/lib/routes.tcl flow/rx_lane/eco.tcl,\
 	  $(THREADS),5_3_eco.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_eco.tcl)
 
 eco-cxl_rx_wcb: route-cxl_rx_wcb lane-view
 	$(call stage,cxl_rx_wcb,eco,build/cxl_rx_wcb/5_2_route.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
-	  flow/lib/stage_eco.tcl flow/cxl_rx_wcb/eco.tcl,\
+	  flow/lib/stage_eco.tcl flow/lib/routes.tcl flow/cxl_rx_wcb/eco.tcl,\
 	  $(THREADS),5_3_eco.odb,\
 	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_eco.tcl)
 

@@ -3,6 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/corners.tcl
 source flow/lib/report.tcl
 source flow/lib/vt.tcl
+source flow/lib/routes.tcl
 
 # Read the routed level with both sign-off corners
 load_corners {SS FF}
@@ -45,39 +46,7 @@ if {$edits > 0} {
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
-  # Count the nets whose global routes stray far outside their pins' box
-  # In the top's ECO of e5c96f2 the incremental router took a 17 um net of a
-  # new hold buffer round the whole die, and only the final report showed it.
-  set stray 0
-  set worst_stray 0
-  set reach [ord::microns_to_dbu 50.0]
-  foreach net [[ord::get_db_block] getNets] {
-    set guides [$net getGuides]
-    if {[llength $guides] == 0} {
-      continue
-    }
-    set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] \
-      [lmap bterm [$net getBTerms] {$bterm getBBox}]]
-    if {[llength $boxes] == 0} {
-      continue
-    }
-    set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-    set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-    set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    set outside 0
-    foreach guide $guides {
-      set box [$guide getBox]
-      set outside [expr {max($outside, $x_min - [$box xMax], [$box xMin] - $x_max,
-        $y_min - [$box yMax], [$box yMin] - $y_max)}]
-    }
-    if {$outside > $reach} {
-      incr stray
-      set worst_stray [expr {max($worst_stray, $outside)}]
-    }
-  }
-  puts [format "eco: %d nets have global routes over 50 um outside their pins' box, at most %.1f um" \
-    $stray [ord::dbu_to_microns $worst_stray]]
+  count_stray_routes eco
 
   # Report the edited level on its global routes ahead of the detailed route
   estimate_parasitics -global_routing

@@ -3,6 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/corners.tcl
 source flow/lib/report.tcl
 source flow/lib/vt.tcl
+source flow/lib/routes.tcl
 
 # Read the trees with both sign-off corners
 load_corners {SS FF} estimate
@@ -44,6 +45,7 @@ puts "global route: $overflow congested cells"
 set file [open $report_dir/5_1_overflow.txt w]
 puts $file "congested_cells $overflow"
 close $file
+count_stray_routes "global route"
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
@@ -58,12 +60,25 @@ if {$global_route_setup_repair} {
   repair_timing -setup -setup_margin 0
   limit_slvt 0.25 20
 }
+
+# Repair hold on the global routes, at both corners, with the scan enable free
+# Without it the top built from e5c96f2 reached its detailed route with hold
+# at -78.0 ps (FF), and its ECO added 1,985 hold buffers on the routed
+# database, most at the east fill ports. The incremental global route of that
+# ECO then took nets round the congested east edge, up to 450 guides for two
+# cells 17 um apart. Buffers added here are placed and routed with the rest.
+if {[sta::worst_slack_cmd min] < 0} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+  set_case_analysis 0 [get_ports scan_en]
+}
 report_stage 5_1_grt_repaired
 
 # Legalize the new cells, then route every net that the repairs changed
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+count_stray_routes "repaired global route"
 
 # Stop on a net that the repairs left without a global route
 set unrouted {}
