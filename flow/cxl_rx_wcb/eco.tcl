@@ -31,6 +31,33 @@ unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 set_output_delay {*}$reference -min -add_delay -60 $shift_outputs
 set_output_delay {*}$reference -max -add_delay 0 [get_ports {scan_out[*]}]
 
+# scan_out[31] ends the hclk chain on an AHB request field register, whose
+# paths to core_clk have no hold check (AHB request fields into core_clk), so
+# the delay above left it untimed, and sign-off of the top built from e5c96f2
+# read a shift hold miss of 0.201 ns at SS there: the hclk tree reaches that
+# register about 0.29 ns before the core_clk mean. It gets the same
+# requirement from the hclk mean, moved by the larger of the two corners'
+# gaps between the means.
+set gap 0.0
+foreach corner {SS FF} {
+  set gap [expr {max($gap, [mean_clock_arrival core_clk $corner] - [mean_clock_arrival hclk $corner])}]
+}
+puts [format "eco: scan_out\[31\] held %.1f ps after the hclk mean" [expr {60.0 + $gap}]]
+set_output_delay {*}[at_mean_arrival hclk] -min -add_delay [expr {-60.0 - $gap}] [get_ports {scan_out[31]}]
+
+# Give the core_clk chains' scan inputs a hold requirement from the core_clk mean
+# The functional constraints bound scan_in like asynchronous pins with no
+# hold check, and sign-off of the top built from e5c96f2 read a shift hold
+# miss of 52 ps at scan_in[17]. Shift mode times scan_in from the mean over
+# every scan_clk sink, which lay 25 ps (FF) to 51 ps (SS) after the core_clk
+# mean; 10 ps more covers the wire from the scan_clk port. The lanes' scan
+# inputs, scan_in[0] to [15], are repaired inside the lanes, and the hclk
+# chain's first register is clocked before either mean.
+set core_scan_inputs [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]
+  scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
+unset_path_exceptions -hold -from $core_scan_inputs
+set_input_delay {*}$reference -min -10 $core_scan_inputs
+
 # Repair the hold misses at both corners, with the scan enable free
 if {[sta::worst_slack_cmd min] < 0} {
   unset_case_analysis [get_ports scan_en]
