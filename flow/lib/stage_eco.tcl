@@ -23,6 +23,15 @@ foreach corner {SS FF} {
 }
 report_stage 5_3_eco_before
 
+# Give the global router the routing stage's layers and track shares
+# Without them the incremental router starts from its own defaults, and the
+# changed nets are routed against capacities that the global-route stage
+# never used.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_layer-$max_layer
+
 # Apply the level's edits, with the global router following them
 set edits 0
 global_route -start_incremental -allow_congestion
