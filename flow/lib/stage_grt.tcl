@@ -74,10 +74,19 @@ if {[sta::worst_slack_cmd min] < 0} {
 }
 report_stage 5_1_grt_repaired
 
-# Legalize the new cells, then route every net that the repairs changed
-global_route -start_incremental -allow_congestion
+# Legalize the new cells, then route every net again
+# The repairs run outside the incremental router, so the nets that they split
+# or moved kept the routes of their old pins. Routed incrementally, the top
+# of 1e0bcea went from -41.2 ps after its repairs to -165.8 ps (TNS -11.4 ns),
+# with 1,065 nets straying over 20 um outside their pins' box, such as a
+# dirty-mask register driving 38.8 fF through three loads.
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+set overflow 0
+if {[file exists $report_dir/5_1_congestion_repair.rpt]} {
+  set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/5_1_congestion_repair.rpt]]]
+}
+puts "repaired global route: $overflow congested cells"
 count_stray_routes "repaired global route"
 
 # Stop on a net that the repairs left without a global route
