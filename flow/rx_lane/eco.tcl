@@ -49,3 +49,74 @@ if {[sta::worst_slack_cmd min] < 0} {
 if {$edits > 0} {
   detailed_placement
 }
+
+# Find the nets near the slew limit
+# The detailed route lengthens a few nets after the global-route repair, and
+# sign-off's extraction reads their slew a few picoseconds above the flow's,
+# so every net above 90% of the limit is treated here.
+set slew_floor [expr {0.9 * [sta::max_slew_check_limit]}]
+set slow_drivers {}
+set slow_ports {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  if {[get_property $pin slew_max] < $slew_floor || [llength [get_property $pin clocks]] > 0} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 0} {
+    lappend slow_ports [get_full_name [get_ports -of_objects $net]]
+  } else {
+    lappend slow_drivers [get_full_name $driver]
+  }
+}
+set slow_drivers [lsort -unique $slow_drivers]
+set slow_ports [lsort -unique $slow_ports]
+puts "eco: [llength $slow_drivers] drivers and [llength $slow_ports] ports above [format %.1f $slew_floor] ps of slew"
+
+# Swap their cell drivers to SLVT
+# The SLVT flavour has the same footprint and pins, so no wire moves. The
+# hold repair has already run, so a driver with little hold slack is kept.
+foreach name $slow_drivers {
+  set cell [get_cells -of_objects [get_pins $name]]
+  set master [get_property $cell ref_name]
+  set hold_slack [get_property [get_pins $name] slack_min]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential] || ![regexp {^(.*)_(L|R)$} $master -> base]
+      || ($hold_slack ne "INF" && $hold_slack < 20)} {
+    puts "eco: slew driver $name ($master, hold slack $hold_slack ps) left as it is"
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */${base}_SL] 0]
+  puts "eco: $name swapped from $master to ${base}_SL"
+}
+
+# Buffer their ports at the pins
+# buffer_ports skips an input under case analysis, which left scan_mode
+# driving its loads across the whole lane. Every other cell is locked while
+# the buffers are legalized, so no routed cell moves for them.
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
+set core [$block getCoreArea]
+foreach name $slow_ports {
+  set bterm [$block findBTerm $name]
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [ord::microns_to_dbu 1.0])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [ord::microns_to_dbu 1.0])}]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_buffer
+}
+if {[llength $slow_ports] > 0} {
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: buffered the ports $slow_ports"
+  incr edits
+}
