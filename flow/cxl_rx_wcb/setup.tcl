@@ -16,10 +16,13 @@ set max_layer M7
 set place_density 0.40
 
 # Share of each layer's tracks kept from the global router and the placer
-# At 25% on every layer global routing had no overflow, while the first
-# detailed pass left 38,892 markers, 10,020 of them end-of-line keep-outs on
-# M2, where pin access and the rails take tracks that it counted as free.
-set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.25 M7 0.25}
+# M2 keeps the most, since pin access and the rails take tracks there that
+# the global router counts as free. At 0.5, 0.4, 0.3, 0.3, 0.25 and 0.25 the
+# first global route of the tree built at 705bac1 left 12 congested cells at
+# the east ports and took 152 nets over 50 um outside their pins' box, round
+# the SRAMs' pin edges, for -230.3 ps (TNS -34.4 ns) before repair; at the
+# shares below it left none and no such net, for -101.5 ps (TNS -7.9 ns).
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 
 # Placement is driven by timing alone. Driven by routability as well, at
 # these track shares, the placer inflated the cells by 64.9% and diverged
