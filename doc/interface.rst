@@ -72,7 +72,8 @@ A reset input reaches its logic through a reset synchronizer and two more
 flip-flops. The logic is reset from the third edge of its clock after the
 reset input falls, and leaves reset at the fourth or fifth edge after it
 rises. The ports follow the logic, so a transfer accepted in the first three
-cycles after the fall is lost with the reset.
+cycles after the fall is lost with the reset. ``fill_ready`` comes from a
+flip-flop, so it rises one edge after the logic leaves reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``fill_ready`` is low during core reset, and ``ahb_hreadyout`` answers a core
@@ -134,8 +135,9 @@ East edge: fill in
    * - ``fill_ready``
      - out
      - 1
-     - the block takes the beat in this cycle. Low only during core reset and
-       for back-pressure of at most 4 cycles at a time.
+     - the block takes the beat in this cycle. Low only during core reset,
+       in the cycle after it, and for back-pressure of at most 4 cycles at a
+       time.
    * - ``fill_kind``
      - in
      - 1

@@ -306,8 +306,10 @@ One write enters every two cycles.
 A partial write frees its entry at its last data read. A free line is not
 allocated again while a hold names it, or while a lookup of the previous
 cycle may still set one. A store to a bank that a fill beat has already
-waited a cycle for waits at M1, which keeps ``fill_ready`` low for at most
-four cycles.
+waited a cycle for waits at M1, so a fill beat waits at most four cycles for
+its bank. The fill receiver holds that beat and one spare beat behind it.
+``fill_ready`` is a flip-flop that is low while the spare entry is full, so it
+is low for at most four cycles at a time and never waits on the bank grant.
 
 The bank arbiter gives each bank one access a cycle. M2 and M3 writes always
 win, then fill writes, then READ fetches, then FLUSH and WRITE reads, then

@@ -36,59 +36,115 @@ module fill_receiver (
 
   localparam logic KIND_RESET_DONE = 1'b1;
 
-  // one beat at a time; a new beat is taken in the cycle the held one leaves
+  // The held beat goes to the banks, and a spare entry catches the beat that
+  // arrives while it waits. fill_ready is a flip-flop, low while the spare
+  // entry is full, so the port never waits on the bank grant.
   logic         held;
+  logic         spare_valid;
+  logic         spare_next;
   logic         done;
-  logic [3:0]   fill_head_line;
-  logic         data_clk;
-  logic         head_kind;
-  logic [3:0]   head_gen;
-  logic         head_half;
-  logic         head_same;
-  logic         head_match;
+  logic         head_free;
+  logic         head_load;
+  logic         spare_load;
   logic         accept;
 
-  assign fill_ready = rst_n & (~held | done);
   assign accept = fill_valid & fill_ready;
+  assign head_free = ~held | done;
+  assign head_load = head_free & (spare_valid | accept);
+  assign spare_load = accept & ~head_free;
+  assign spare_next = (spare_valid | accept) & ~head_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
-    end else if (accept) begin
-      held <= 1'b1;
-    end else if (done) begin
-      held <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      held <= ~head_free | spare_valid | accept;
+      spare_valid <= spare_next;
     end
   end
 
+  // Keep the port's copy of the spare state in a flip-flop of its own, so
+  // that it drives the pin and the accept gate alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= ~spare_next;
+    end
+  end
+
+  // spare entry
+  logic         spare_clk;
+  logic         spare_kind;
+  logic [3:0]   spare_line;
+  logic [3:0]   spare_gen;
+  logic [5:0]   spare_sector;
+  logic         spare_half;
+  logic [255:0] spare_data;
+
+  clock_gate spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_kind <= fill_kind;
+    spare_line <= fill_line;
+    spare_gen <= fill_gen;
+    spare_sector <= fill_sector;
+    spare_half <= fill_half;
+    spare_data <= fill_data;
+  end
+
+  // held beat, from the spare entry whenever it is full, else from the port
+  logic         data_clk;
+  logic         head_kind;
+  logic [3:0]   fill_head_line;
+  logic [3:0]   head_gen;
+  logic         head_half;
+  logic [5:0]   load_sector;
+
+  assign load_sector = spare_valid ? spare_sector : fill_sector;
+
   clock_gate data_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (head_load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    head_kind <= fill_kind;
-    fill_head_line <= fill_line;
-    head_gen <= fill_gen;
-    fill_head_sector <= fill_sector;
-    fill_bank_select <= 8'(1) << fill_sector[2:0];
-    head_half <= fill_half;
-    fill_write_data <= fill_data;
+    head_kind <= spare_valid ? spare_kind : fill_kind;
+    fill_head_line <= spare_valid ? spare_line : fill_line;
+    head_gen <= spare_valid ? spare_gen : fill_gen;
+    fill_head_sector <= load_sector;
+    fill_bank_select <= 8'(1) << load_sector[2:0];
+    head_half <= spare_valid ? spare_half : fill_half;
+    fill_write_data <= spare_valid ? spare_data : fill_data;
   end
 
   // Compare the held beat's line and generation with the FILLING line's one
-  // cycle ahead, on the values that both registers take at the next edge, so
-  // that the bank grant does not wait for the compare.
-  logic [3:0] head_line_next;
-  logic [3:0] head_gen_next;
+  // cycle ahead, on the values that both registers take at the next edge.
+  // Each source has its own compare, so the bank grant only selects one.
+  logic same_spare;
+  logic same_port;
+  logic same_head;
+  logic head_same;
+  logic head_match;
 
-  assign head_line_next = accept ? fill_line : fill_head_line;
-  assign head_gen_next = accept ? fill_gen : head_gen;
+  assign same_spare = (spare_line == next_line) & (spare_gen == next_gen);
+  assign same_port = (fill_line == next_line) & (fill_gen == next_gen);
+  assign same_head = (fill_head_line == next_line) & (head_gen == next_gen);
 
   always_ff @(posedge clk) begin
-    head_same <= (head_line_next == next_line) & (head_gen_next == next_gen);
+    if (head_load) begin
+      head_same <= spare_valid ? same_spare : same_port;
+    end else begin
+      head_same <= same_head;
+    end
   end
 
   assign head_match = filling & head_same;
@@ -108,8 +164,8 @@ module fill_receiver (
   assign fill_present = fill_grant & head_half;
 
   // A beat that has found its bank taken by a store write stops the next
-  // store to that bank at M1, so that fill_ready is low for four cycles at
-  // most.
+  // store to that bank at M1, so that the held beat waits four cycles at
+  // most, and fill_ready is low for four cycles at most.
   logic blocked;
   logic blocked_before;
 
@@ -124,5 +180,12 @@ module fill_receiver (
   end
 
   assign fill_urgent = blocked & blocked_before;
+
+  // check the spare entry against ready and the held beat
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(spare_valid && (fill_ready || !held)));
+    end
+  end
 
 endmodule
