@@ -724,8 +724,10 @@ One line is evicted at a time. An eviction starts when:
 
 If the line lacks sectors, it is FILLING: one FILL message carries its
 missing mask, which is never empty, and a new generation. The 4-bit
-generation wraps. If stores make every sector present before the FILL
-has left, no FILL is sent and the line streams at once. Each fill beat whose line and generation
+generation wraps. Whether the line lacks sectors is judged on its dirty mask
+in the cycle before the eviction starts, so a line that a store completes in
+that cycle is also FILLING. If stores make every sector present before the
+FILL has left, no FILL is sent and the line streams at once. Each fill beat whose line and generation
 match is written only where its sector is still not dirty, checked in the
 cycle of its bank write, so a store that lands during the fill wins. The two
 beats of one sector come half 0 first and back to back. Beats that match no

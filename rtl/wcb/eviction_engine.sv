@@ -33,7 +33,9 @@ module eviction_engine (
   output logic [3:0]             evict_line,
 
   output logic                   filling,
-  output logic [3:0]             next_gen,
+  output logic [3:0]             victim,
+  output logic [3:0]             filling_gen,
+  output logic [3:0]             start_gen,
   output logic                   fillreq_valid,
   input  logic                   fillreq_ready,
   input  logic                   fill_accepted,
@@ -65,7 +67,6 @@ module eviction_engine (
   } engine_state_t;
 
   engine_state_t engine_state;
-  logic [3:0]    victim;
 
   // lines that can be chosen
   logic [15:0] line_ready;
@@ -155,24 +156,20 @@ module eviction_engine (
   assign evict_fill = ~full_dirty[pick_line];
 
   // FILL request with a new generation
-  // The generation of the next cycle goes to the fill receiver, as evict_line
-  // gives the next victim, so that it can compare a beat one cycle ahead.
+  // The line and generation that a start would load go to the fill receiver
+  // beside the current ones, so that it can compare a beat one cycle ahead
+  // and let evict_start only choose between the two results.
   logic       fill_sent;
   logic       fill_taken;
-  logic [3:0] filling_gen;
 
-  always_comb begin
-    if (!rst_n) begin
-      next_gen = '0;
-    end else if (evict_start && evict_fill) begin
-      next_gen = filling_gen + 4'd1;
-    end else begin
-      next_gen = filling_gen;
-    end
-  end
+  assign start_gen = evict_fill ? filling_gen + 4'd1 : filling_gen;
 
   always_ff @(posedge clk) begin
-    filling_gen <= next_gen;
+    if (!rst_n) begin
+      filling_gen <= '0;
+    end else if (evict_start) begin
+      filling_gen <= start_gen;
+    end
   end
 
   assign page_line = pick_line;

@@ -17,8 +17,11 @@ module fill_receiver (
   output logic                   east_reset_done,
 
   input  logic                   filling,
-  input  logic [3:0]             next_line,
-  input  logic [3:0]             next_gen,
+  input  logic                   evict_start,
+  input  logic [3:0]             start_line,
+  input  logic [3:0]             start_gen,
+  input  logic [3:0]             victim,
+  input  logic [3:0]             filling_gen,
   input  logic                   fill_dirty,
 
   output logic                   fill_write_valid,
@@ -128,16 +131,30 @@ module fill_receiver (
 
   // Compare the held beat's line and generation with the FILLING line's one
   // cycle ahead, on the values that both registers take at the next edge.
-  // Each source has its own compare, so the bank grant only selects one.
-  logic same_spare;
-  logic same_port;
-  logic same_head;
-  logic head_same;
-  logic head_match;
+  // The spare entry and the held beat are compared with the current victim
+  // and with the line that a start would load, so evict_start only selects.
+  // A beat from the port arrives last, so it meets the selected values.
+  logic [3:0] next_line;
+  logic [3:0] next_gen;
+  logic       same_spare;
+  logic       same_port;
+  logic       same_head;
+  logic       head_same;
+  logic       head_match;
 
-  assign same_spare = (spare_line == next_line) & (spare_gen == next_gen);
+  assign next_line = evict_start ? start_line : victim;
+  assign next_gen = evict_start ? start_gen : filling_gen;
   assign same_port = (fill_line == next_line) & (fill_gen == next_gen);
-  assign same_head = (fill_head_line == next_line) & (head_gen == next_gen);
+
+  always_comb begin
+    if (evict_start) begin
+      same_spare = (spare_line == start_line) & (spare_gen == start_gen);
+      same_head = (fill_head_line == start_line) & (head_gen == start_gen);
+    end else begin
+      same_spare = (spare_line == victim) & (spare_gen == filling_gen);
+      same_head = (fill_head_line == victim) & (head_gen == filling_gen);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (head_load) begin

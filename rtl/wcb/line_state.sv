@@ -172,9 +172,16 @@ module line_state (
       stamp <= now;
     end
 
+    // Register the fully dirty flag, so that the eviction start reads a
+    // flip-flop and not a reduction of the mask. It is a cycle late, which
+    // only makes a line that a store has just completed start as FILLING
+    // with nothing missing.
+    always_ff @(posedge clk) begin
+      full_dirty[l] <= &dirty;
+    end
+
     assign ls_tag[l] = tag;
     assign ls_dirty[l] = dirty;
-    assign full_dirty[l] = &dirty;
     assign idle_stamp[l] = stamp;
     assign age_stamp[l] = born;
   end
@@ -253,13 +260,15 @@ module line_state (
   // look up one sector for a partial write
   assign lookup_dirty = ls_dirty[lookup_line][lookup_sector];
 
-  // check the copy against the victim's own mask
+  // Check the copy against the victim's own mask. Check also that a line
+  // that starts without FILLING is fully dirty, since its flag is a cycle old.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int line = 0; line < 16; line++) begin
         assert (!(victim_select[line] && victim_dirty != ls_dirty[line]));
       end
       assert (!(victim_select == '0 && victim_dirty != '0));
+      assert (!(evict_start && !evict_fill && !(&chosen_dirty)));
     end
   end
 

@@ -298,7 +298,9 @@ module wcb_core (
 
   // eviction engine
   logic        filling;
-  logic [3:0]  next_gen;
+  logic [3:0]  victim;
+  logic [3:0]  filling_gen;
+  logic [3:0]  start_gen;
   logic        stream_valid;
   logic [2:0]  stream_bank;
   logic [7:0]  stream_row;
@@ -337,7 +339,9 @@ module wcb_core (
     .evict_free       (evict_free),
     .evict_line       (evict_line),
     .filling          (filling),
-    .next_gen         (next_gen),
+    .victim           (victim),
+    .filling_gen      (filling_gen),
+    .start_gen        (start_gen),
     .fillreq_valid    (fillreq_valid),
     .fillreq_ready    (fillreq_ready),
     .fill_accepted    (fill_accepted),
@@ -376,8 +380,11 @@ module wcb_core (
     .east_open         (east_open),
     .east_reset_done   (east_reset_done),
     .filling           (filling),
-    .next_line         (evict_line),
-    .next_gen          (next_gen),
+    .evict_start       (evict_start),
+    .start_line        (evict_page_line),
+    .start_gen         (start_gen),
+    .victim            (victim),
+    .filling_gen       (filling_gen),
     .fill_dirty        (fill_dirty),
     .fill_write_valid  (fill_write_valid),
     .fill_write_enable (fill_write_enable),
