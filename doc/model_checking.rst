@@ -31,14 +31,14 @@ found" and a state count. ``MODEL_THREADS`` sets the verifier's threads
      - one set of 2 ways, 2 pages of 2 sectors, 4 link operations, 2 store
        and 2 request credits, 4 generations, queues of 4, one core reset in
        mid-traffic. Pages are a scalarset, so symmetric states count once.
-     - 9,816,039
-     - 114 s
+     - 9,673,662
+     - 100 s
    * - ``wcb_pipeline.m``
      - one set of 2 ways, one page of 3 sectors each in its own bank, 3
        stores, 2 reads, 2 store-buffer entries, an ``evict_*`` FIFO of 2, 2
        generations
-     - 2,208,345
-     - 160 s
+     - 2,282,173
+     - 130 s
 
 Each run ends in a state in which every operation has drained and every line
 has been evicted. There the flash contents must equal the last write of each
@@ -61,7 +61,13 @@ Each step of ``wcb_messages.m`` is one message or one decision of a unit:
   of partial writes.
 * the eviction engine starts on any VALID line (standing for the idle, age
   and flush triggers), sends one FILL with a new generation, takes fill beats
-  under the dirty mask, streams and frees the line.
+  under the dirty mask, streams and frees the line. A FILL whose line stores
+  complete before it is loaded into ``req_*`` is not sent.
+* because the fully dirty flag is a cycle old, an idle, age or flush trigger
+  can also start a line with nothing missing as FILLING. The line takes a new
+  generation, sends no FILL and streams. The model allows this on any complete
+  line. A store miss cannot start a line late, because it starts at least
+  three cycles after the previous store passed M1.
 * ``req_*`` and ``evict_*`` each have one output register and the
   priorities of the interface specification.
 * the east side accepts either channel at any time, applies each item in the
@@ -73,17 +79,17 @@ Each step of ``wcb_messages.m`` is one message or one decision of a unit:
   it.
 
 An item that its receiver does not expect is an error: READ data without its
-READ message, any message or beat before RESET, a fill beat for a sector that
-is not missing, and an overflow of any queue. A read answered from a dirty
-sector must not return a store that followed it on the link, and any read
-must return data no older than the last store completed before it.
+READ message, any message or beat before RESET, a FILL with an empty missing
+mask, a fill beat for a sector that is not missing, and an overflow of any
+queue. A read answered from a dirty sector must not return a store that
+followed it on the link, and any read must return data no older than the
+last store completed before it.
 
 It leaves out OTHER messages (they take the READ path without data),
 POISONED writes (the PARTIAL path with another kind), the two halves of a
 sector, CRC errors on writes (the store buffer's rollback is its own unit's),
 the AHB timers and LRU order among valid lines (eviction may start on any
-valid line), the depth of the request queue, and a FILL that is dropped
-because stores completed its line before it left.
+valid line), and the depth of the request queue.
 
 Pipeline model
 --------------
@@ -97,16 +103,26 @@ of ``req_*``, a bad verdict, and an eviction trigger. In each cycle:
   checks the hold table. M2 writes the state update into the line state, so
   the next store's M1 sees it. The halves reach the banks' store register in
   M2 and M3 and are written in M3 and M4, which always win their bank.
-* a fill beat is written in the first cycle its bank is free, only where its
-  sector is not dirty in that cycle. Half 1 sets the sector present. A store
-  to the bank that a beat waits for stops at M1. (The RTL stops it only once
-  the beat has waited a cycle, which changes timing and not order.)
+* the fill receiver holds one beat for the banks and a spare entry behind
+  it. The held beat is written in the first cycle that store writes leave its
+  bank free, only where its sector is not dirty in that cycle, and a beat of
+  no FILLING line is dropped at once. Half 1 sets the sector present. The held
+  beat is loaded from the spare entry when that is full, else from the port.
+  ``fill_ready`` is a register, low while the spare entry is full and in the
+  first cycle of a run. A store to the bank that the held beat has found taken
+  in this cycle and the last stops at M1.
 * one bank read a cycle feeds ``evict_*``: a READ fetch first, then the line
   stream, each only while the FIFO has room.
-* a FILLING line becomes STREAMING when every sector is present and its FILL
-  has been accepted, and waits two cycles before its first bank read. A
-  streamed line is freed when its last beat has been accepted and no read
-  holds it.
+* an eviction start reads each line's fully dirty flag, which is loaded every
+  cycle from the line's dirty mask. A line without the flag starts FILLING
+  with a new generation. The request arbiter takes its FILL in the next
+  cycle, with the missing mask of that cycle, unless the line has nothing
+  missing by then. Such a line, completed by a store in the cycle before the
+  start or in M2 of the start cycle, sends no FILL and streams.
+* a FILLING line becomes STREAMING when every sector is present and its FILL,
+  if one was sent, has been accepted, and waits two cycles before its first
+  bank read. A streamed line is freed when its last beat has been accepted
+  and no read holds it.
 * a read looks up the flip-flop state of its cycle, and its hold reaches the
   hold table in the next cycle (``hold_valid`` comes from a register of the
   link path). M1 checks the table, so the hold stops stores from the cycle
@@ -115,13 +131,22 @@ of ``req_*``, a bad verdict, and an eviction trigger. In each cycle:
 The checks are that a read's two halves are both the last store that passed
 M1 into that line and sector by the cycle in which its hold arrives, that
 flash is never written with older data, and that at most one line is
-evicted.
+evicted. At the fill port and the eviction start, the model also checks that
+a FILL never has an empty missing mask, that a line that starts without
+FILLING is fully dirty, that the spare entry is full only while
+``fill_ready`` is low and a beat is held, and that ``fill_ready`` is low for
+at most four cycles at a time.
 
 It leaves out a second page (so allocation on a miss in a full set), partial
 and poisoned writes with their FLUSH beats, core reset, and the request
 queue, whose acceptances are free inputs from the cycle after a lookup on.
-Three sectors are the least at which a fill beat can meet a store on a line
-that still lacks another sector.
+A FILL is therefore never held back at the request arbiter, and a line whose
+stores complete it after that first FILLING cycle waits for its FILL to be
+accepted. Three sectors are the least at which a fill beat can meet a store
+on a line that still lacks another sector. With three stores, one of which
+allocates the line, at most two stores can take a held beat's bank, which
+blocks it for four cycles. The model reaches that bound but cannot see a
+store that fails to yield at M1 (see the seeded faults).
 
 Findings and decisions
 ----------------------
@@ -193,6 +218,19 @@ Findings and decisions
        the change writes half 0 after the stream read it. One cycle is the
        least that passes, so the two specified leave one cycle of margin.
    * - pipeline
+     - The fully dirty flag is a cycle old. A store completes a line's last
+       missing sector, and an idle, age or flush start comes in the next
+       cycle.
+     - The line starts FILLING with a new generation and nothing missing. The
+       request arbiter sends a FILL only for a line that lacks a sector, so no
+       FILL leaves and the line streams in the next cycle. A probe assertion
+       showed that both models reach this path, and both pass.
+   * - pipeline
+     - The spare fill entry, with ``fill_ready`` from a flip-flop.
+     - ``fill_ready`` is low for at most four cycles at a time, and four is
+       reached when two stores write the held beat's bank. The data and
+       deadlock checks pass with the spare entry in use.
+   * - pipeline
      - When M1's update is written, and when each half reaches the banks.
      - M1's decision is written into the line state at the end of M2. A read
        that looks up in between sees the old state, which is allowed because
@@ -203,7 +241,9 @@ Findings and decisions
 Seeded faults
 -------------
 
-Each model was run once with a fault seeded into a scratch copy, and failed.
+Each model was run once with a fault seeded into a scratch copy. Every fault
+below made the model fail except the one marked as a miss. With two threads
+the state count at a failure varies from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -213,19 +253,39 @@ Each model was run once with a fault seeded into a scratch copy, and failed.
      - Result
    * - messages
      - a FILL is sent while a FLUSH or WRITE beat of its page waits
-     - "flash written with older data", 718,698 states
+     - "flash written with older data", 1,483,997 states
    * - messages
      - a hold does not stop partial writes
-     - "read returned data of a later store", 232,068 states
+     - "read returned data of a later store", 212,531 states
+   * - messages
+     - a FILL is sent for a line with nothing missing
+     - "FILL with an empty missing mask", 146,158 states
    * - pipeline
      - a fill beat is written without the dirty check
-     - "read returned halves of two stores", 38,399 states
+     - "read returned halves of two stores", 97,170 states
    * - pipeline
      - no wait before the first stream read
-     - "final flash contents differ from the reference", 256,662 states
+     - "final flash contents differ from the reference", 571,429 states
    * - pipeline
      - a free line is allocated although a hold for it arrives
-     - "read data differs from the stores before its lookup", 249,126 states
+     - "read data differs from the stores before its lookup", 862,593 states
+   * - pipeline
+     - the fully dirty flag is loaded with the OR of the dirty mask
+     - "line started without FILLING lacks a sector", 3,254 states
+   * - pipeline
+     - a FILLING start always sends a FILL
+     - "FILL with an empty missing mask", 24,466 states
+   * - pipeline
+     - ``fill_ready`` is held high
+     - "spare entry full with fill_ready high or no held beat", 34,549 states
+   * - pipeline
+     - READ fetches and line-stream reads take a bank before the held fill
+       beat
+     - "fill_ready low for more than four cycles", 372,849 states
+   * - pipeline
+     - a store does not yield at M1 to a blocked fill beat
+     - miss: no error, 2,282,425 states. Two stores are too few to block a
+       beat for more than four cycles.
    * - both
      - a 3 s time limit
      - time-out reported as a failure

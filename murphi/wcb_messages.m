@@ -302,12 +302,14 @@ end;
 
 -- No eviction starts while a partial write waits for its FLUSH, because the
 -- FILL's missing mask would not include the sector that the write clears.
-procedure StartEviction(w: way_t);
+-- The fully dirty flag is a cycle old, so a line whose last store has just
+-- completed it can still start FILLING (late). It then sends no FILL.
+procedure StartEviction(w: way_t; late: boolean);
 begin
   assert !flushing "eviction during a partial write's FLUSH";
   evicting := true;
   victim := w;
-  if Missing(w) then
+  if Missing(w) | late then
     line[w].state := L_FILLING;
     gen := (gen + 1) % NGEN;
     line[w].gen := gen;
@@ -417,9 +419,9 @@ begin
     elsif !evicting & !flushing then
       -- Choose the least recently used way that is neither filling nor streaming.
       if line[lru].state = L_VALID then
-        StartEviction(lru);
+        StartEviction(lru, false);
       elsif line[1 - lru].state = L_VALID then
-        StartEviction(1 - lru);
+        StartEviction(1 - lru, false);
       end;
     end;
   end;
@@ -489,13 +491,19 @@ end;
 
 -- Eviction engine
 
-ruleset w: way_t do
+-- Only these triggers can start a line late, and the model lets them do so on
+-- any complete line. A start on a store miss comes at least three cycles
+-- after the previous store passed M1, when the flag has caught up.
+ruleset w: way_t; late: boolean do
   rule "eviction by idle, age or flush"
-    !evicting & !flushing & line[w].state = L_VALID
+    !evicting & !flushing & line[w].state = L_VALID & (late -> !Missing(w))
   ==>
   begin
-    StartEviction(w);
+    StartEviction(w, late);
   end;
+end;
+
+ruleset w: way_t do
 
   rule "line stream beat to output register"
     eside = X_OPEN & line[w].state = L_STREAMING & !line[w].done & ev.kind = E_NONE
@@ -535,7 +543,7 @@ end;
 
 function FillReady(): boolean;
 begin
-  if !fillreq then
+  if !fillreq | !Missing(victim) then
     return false;
   end;
   return !FwWaits(line[victim].page);
@@ -641,12 +649,14 @@ begin
   end;
 end;
 
--- A store that fills the last missing sector ends the fill too.
+-- A store that fills the last missing sector ends the fill too, and a FILL
+-- that has not yet left is not sent.
 ruleset w: way_t do
   rule "fill completed by stores"
-    line[w].state = L_FILLING & !Missing(w) & !fillreq
+    line[w].state = L_FILLING & !Missing(w)
   ==>
   begin
+    fillreq := false;
     line[w].state := L_STREAMING;
     line[w].next := 0;
   end;
@@ -688,6 +698,7 @@ begin
     filln := filln + 1;
     eside := X_WAIT_DONE;
   case R_FILL:
+    assert exists s: sec_t do req.missing[s] end "FILL with an empty missing mask";
     for s: sec_t do
       if req.missing[s] then
         assert filln < QCAP "fill channel overflow";

@@ -92,13 +92,19 @@ var
   -- line state and banks
   line: array[way_t] of line_r;
   bank: array[way_t] of array[sec_t] of array[half_t] of ver_t;
+  full_dirty: array[way_t] of boolean;
   evicting: boolean;
   victim: way_t;
   gen: gen_t;
   fillreq: boolean;
+  fillmask: array[sec_t] of boolean;
 
   -- fill receiver and the east side's owed beats
-  fillreg: fill_r;
+  fill_head: fill_r;
+  spare: fill_r;
+  fill_ready: boolean;
+  ready_low: 0..4;
+  blocked_before: boolean;
   owed: array[0..4*NSEC-1] of fill_r;
   owedn: 0..4*NSEC;
 
@@ -140,6 +146,32 @@ begin
   return false;
 end;
 
+function Complete(l: line_r): boolean;
+begin
+  for s: sec_t do
+    if !l.present[s] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function FullyDirty(l: line_r): boolean;
+begin
+  for s: sec_t do
+    if !l.dirty[s] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- the held beat belongs to the FILLING line
+function HeadMatches(): boolean;
+begin
+  return fill_head.valid & line[fill_head.line].state = L_FILLING & line[fill_head.line].gen = fill_head.gen;
+end;
+
 function Held(w: way_t): boolean;
 begin
   for s: sec_t do
@@ -179,7 +211,7 @@ ruleset st: 0..NSEC; rd: 0..NSEC; fv: boolean; er: boolean; acc: boolean;
 rule "clock"
   (st > 0 -> (nextid <= NSTORES & sbn < SBCAP))
   & (rd > 0 -> (reads < NREADS & !rqv & !fetchv))
-  & (fv -> (owedn > 0 & !fillreg.valid))
+  & (fv -> (owedn > 0 & fill_ready))
   & (er -> fifon > 0)
   & (acc -> ((rqv & !rq.fresh) | (fillreq & !rqv)))
   & (bad -> (rqv & !rq.fresh & !acc))
@@ -205,7 +237,12 @@ var
   alloc: boolean;
   newer: boolean;
   last_accepted: boolean;
+  head_free: boolean;
+  blocked: boolean;
 begin
+  -- check the spare entry against fill_ready and the held beat
+  assert !(spare.valid & (fill_ready | !fill_head.valid)) "spare entry full with fill_ready high or no held beat";
+
   nline := line;
   nbank := bank;
   for i: sec_t do
@@ -220,10 +257,11 @@ begin
   end;
 
   -- M1: compare, choose hit or free way, check holds. A store yields to a
-  -- fill beat that waits for the store's bank.
+  -- held fill beat that has found its bank taken by store writes in this
+  -- cycle and the last.
+  blocked := HeadMatches() & ((m3.valid & m3.sec = fill_head.sec) | (m4.valid & m4.sec = fill_head.sec));
   pass := false;
-  if m1.valid & !(fillreg.valid & m1.sec = fillreg.sec
-                  & ((m3.valid & m3.sec = fillreg.sec) | (m4.valid & m4.sec = fillreg.sec))) then
+  if m1.valid & !(blocked & blocked_before & m1.sec = fill_head.sec) then
     hit := Current(w);
     alloc := false;
     newer := false;
@@ -256,20 +294,23 @@ begin
     busy[m4.sec] := true;
   end;
 
-  -- Fill write on a free bank, dirty checked in the cycle of the write
-  f := fillreg;
-  if fillreg.valid & !busy[fillreg.sec] then
-    busy[fillreg.sec] := true;
-    if line[f.line].state = L_FILLING & line[f.line].gen = f.gen then
+  -- Write the held beat on a free bank, dirty checked in the cycle of the
+  -- write. A beat of no FILLING line is dropped at once.
+  head_free := !fill_head.valid;
+  if HeadMatches() then
+    f := fill_head;
+    if !busy[f.sec] then
+      busy[f.sec] := true;
       if !line[f.line].dirty[f.sec] then
         nbank[f.line][f.sec][f.half] := f.ver;
       end;
       if f.half = 1 then
         nline[f.line].present[f.sec] := true;
       end;
+      head_free := true;
     end;
-    undefine fillreg;
-    fillreg.valid := false;
+  elsif fill_head.valid then
+    head_free := true;
   end;
 
   -- Evict output: the head beat leaves when evict_ready is high.
@@ -428,9 +469,10 @@ begin
     undefine rq;
     rqv := false;
   elsif acc then
+    assert exists i: sec_t do fillmask[i] end "FILL with an empty missing mask";
     fillreq := false;
     for i: sec_t do
-      if !line[victim].present[i] then
+      if fillmask[i] then
         for h: half_t do
           assert owedn < 4*NSEC "fill channel overflow";
           owed[owedn].valid := true;
@@ -443,6 +485,7 @@ begin
         end;
       end;
     end;
+    undefine fillmask;
   end;
   if bad then
     if rq.dirty then
@@ -454,7 +497,7 @@ begin
 
   -- fill_*: the east side offers its next beat while fill_ready is high.
   if fv then
-    fillreg := owed[0];
+    f := owed[0];
     for i := 0 to 4*NSEC-2 do
       owed[i] := owed[i+1];
     end;
@@ -462,35 +505,49 @@ begin
     owedn := owedn - 1;
   end;
 
+  -- Load the held beat from the spare entry first, else from the port. A beat
+  -- that arrives while the held one waits goes to the spare entry.
+  if head_free then
+    if spare.valid then
+      fill_head := spare;
+      undefine spare;
+      spare.valid := false;
+    elsif fv then
+      fill_head := f;
+    else
+      undefine fill_head;
+      fill_head.valid := false;
+    end;
+  elsif fv then
+    spare := f;
+  end;
+  fill_ready := !spare.valid;
+  blocked_before := blocked;
+
+  -- count the cycles of back-pressure on fill_*
+  if fill_ready then
+    ready_low := 0;
+  else
+    assert ready_low < 4 "fill_ready low for more than four cycles";
+    ready_low := ready_low + 1;
+  end;
+
   -- Eviction engine
   -- A FILLING line streams once every sector is present and its FILL has left.
   if evicting then
-    if line[victim].state = L_FILLING & !fillreq then
-      hit := true;
-      for i: sec_t do
-        if !line[victim].present[i] then
-          hit := false;
-        end;
-      end;
-      if hit then
-        nline[victim].state := L_STREAMING;
-        nline[victim].wait := WAIT;
-        nline[victim].next_sec := 0;
-        nline[victim].next_half := 0;
-        nline[victim].issued := false;
-      end;
+    if line[victim].state = L_FILLING & !fillreq & Complete(line[victim]) then
+      nline[victim].state := L_STREAMING;
+      nline[victim].wait := WAIT;
+      nline[victim].next_sec := 0;
+      nline[victim].next_half := 0;
+      nline[victim].issued := false;
     end;
   elsif trig & Current(w) then
     if line[w].state = L_VALID then
       evicting := true;
       victim := w;
-      hit := true;
-      for i: sec_t do
-        if !line[w].present[i] then
-          hit := false;
-        end;
-      end;
-      if hit then
+      if full_dirty[w] then
+        assert FullyDirty(line[w]) "line started without FILLING lacks a sector";
         nline[w].state := L_STREAMING;
         nline[w].wait := WAIT;
         nline[w].next_sec := 0;
@@ -500,7 +557,17 @@ begin
         nline[w].state := L_FILLING;
         gen := (gen + 1) % NGEN;
         nline[w].gen := gen;
-        fillreq := true;
+
+        -- The request arbiter takes the FILL in the next cycle, with the
+        -- missing mask of that cycle. A line that a store completed in the
+        -- cycle before, which the flag missed, or completes in M2 now sends
+        -- no FILL and streams.
+        if !Complete(nline[w]) then
+          fillreq := true;
+          for i: sec_t do
+            fillmask[i] := !nline[w].present[i];
+          end;
+        end;
       end;
     end;
   end;
@@ -539,6 +606,11 @@ begin
     m0 := true;
   end;
 
+  -- Register the fully dirty flags of the lines that can start.
+  for i: way_t do
+    full_dirty[i] := line[i].state = L_VALID & FullyDirty(line[i]);
+  end;
+
   line := nline;
   bank := nbank;
 end;
@@ -554,7 +626,7 @@ begin
     end;
   end;
   return nextid > NSTORES & sbn = 0 & !m0 & !m1.valid & !m2.valid & !m3.valid & !m4.valid
-    & !evicting & owedn = 0 & !fillreg.valid & fifon = 0 & !rqv & !fetchv
+    & !evicting & owedn = 0 & !fill_head.valid & !spare.valid & fifon = 0 & !rqv & !fetchv
     & !fillreq;
 end;
 
@@ -571,6 +643,7 @@ begin
   ClearStage(m4);
   for i: way_t do
     ClearLine(line[i]);
+    full_dirty[i] := false;
     for s: sec_t do
       hold[i][s] := 0;
       lastm1[i][s] := 0;
@@ -583,8 +656,14 @@ begin
   undefine victim;
   gen := 0;
   fillreq := false;
-  undefine fillreg;
-  fillreg.valid := false;
+  undefine fillmask;
+  undefine fill_head;
+  fill_head.valid := false;
+  undefine spare;
+  spare.valid := false;
+  fill_ready := false;
+  ready_low := 0;
+  blocked_before := false;
   undefine owed;
   owedn := 0;
   undefine rq;
