@@ -40,6 +40,9 @@ found" and a state count. ``MODEL_THREADS`` sets the verifier's threads
      - 2,282,173
      - 130 s
 
+The figures in the table, and those of the seeded faults below, come from
+the models at commit 8dcb84f, checked with rumur 2025.02.02.
+
 Each run ends in a state in which every operation has drained and every line
 has been evicted. There the flash contents must equal the last write of each
 sector in link order, and every credit must be back. The model then returns
