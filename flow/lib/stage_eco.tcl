@@ -53,6 +53,7 @@ if {$edits > 0} {
       odb::dbWire_destroy $wire
     }
   }
+  file delete -force $report_dir/5_3_eco_congestion.rpt
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
   count_stray_routes eco
