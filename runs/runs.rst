@@ -282,3 +282,14 @@ something.
      - 0 router markers after the ECO
      - 72,493
      - 11,260
+   * - 08
+     - 97dc772
+     - rx_lane
+     - routed, ECO, final, GDS, views, recorded sign-off (at 8f31ddf)
+     - +13.1 (core_clk, final report), +11.5 (sign-off)
+     - 0
+     - +4.8 ps (FF, sign-off)
+     - 3 cells
+     - 0 router markers after the ECO
+     - 9,028
+     - 1,851
