@@ -144,16 +144,20 @@ cts-cxl_rx_wcb: place-cxl_rx_wcb lane-estimate
 	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_cts.tcl)
 
 # Global routing, with repair on the routed estimates
+# The router writes a congestion report only when congestion is left, and the
+# stage counts the report that it finds, so an earlier run's is removed.
 grt-rx_lane: cts-rx_lane
 	$(call stage,rx_lane,grt,build/rx_lane/4_cts.odb $(call level_base,rx_lane) flow/lib/stage_grt.tcl flow/lib/routes.tcl,\
 	  $(THREADS),5_1_grt.odb,\
-	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_grt.tcl)
+	  rm -f build/rx_lane/reports/5_1_congestion*.rpt \
+	  && $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_grt.tcl)
 
 grt-cxl_rx_wcb: cts-cxl_rx_wcb
 	$(call stage,cxl_rx_wcb,grt,build/cxl_rx_wcb/4_cts.odb $(LANE_ESTIMATES) $(call level_base,cxl_rx_wcb) \
 	  flow/lib/stage_grt.tcl flow/lib/routes.tcl,\
 	  $(THREADS),5_1_grt.odb,\
-	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_grt.tcl)
+	  rm -f build/cxl_rx_wcb/reports/5_1_congestion*.rpt \
+	  && $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_grt.tcl)
 
 # Detailed routing
 route-rx_lane: grt-rx_lane

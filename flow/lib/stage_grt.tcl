@@ -35,10 +35,7 @@ set_routing_layers -signal $min_layer-$max_layer
 # counted and left for detailed routing, which clears a small overflow.
 # Timing-driven net ordering is off: it estimated the whole design's
 # parasitics on every pass, and the lane's route had not ended after 10 minutes.
-# The router writes its congestion report only when it leaves congestion, so
-# an earlier run's report is removed first.
 pin_access
-file delete -force $report_dir/5_1_congestion.rpt $report_dir/5_1_congestion_repair.rpt
 global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report_dir/5_1_congestion.rpt
 set overflow 0
 if {[file exists $report_dir/5_1_congestion.rpt]} {
