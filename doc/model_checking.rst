@@ -334,3 +334,9 @@ Each counterexample is a case for the top-level testbench.
      - Flush of a line lacking two sectors with ``req_ready`` low, then
        stores to both. The FILL leaves, its beats are dropped, and the line
        streams the stores' data.
+   * - ``line_completed_at_start``
+     - Flush of a line lacking one sector, whose store waits behind a store
+       that a dirty READ holds, with ``req_ready`` raised one cycle later in
+       each of ten trials. The trial whose store completes the line in the
+       cycle before the eviction starts must send no FILL, and every trial
+       must stream each sector's last store in order.

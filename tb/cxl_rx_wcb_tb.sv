@@ -292,6 +292,7 @@ module cxl_rx_wcb_tb;
 
   // Observed at the ports
   int partial_credit_returns = 0;
+  int line_completed_reached = 0;
   int request_credit_returns = 0;
   longint last_progress_cycle = 0;
   longint credit_cycles [$];
@@ -486,6 +487,8 @@ module cxl_rx_wcb_tb;
     $display("east side: %0d FILL, %0d fill beats of which %0d before RESET_DONE, %0d LINE, %0d READ, %0d FLUSH and %0d WRITE pairs",
              flash.fills, flash.fill_beats_sent, flash.stale_fill_beats, flash.lines_accepted, flash.read_pairs,
              flash.flush_pairs, flash.write_pairs);
+    if (test_name == "model_cases")
+      $display("eviction starts one cycle after the store that completes the line: %0d", line_completed_reached);
   endfunction
 
   function automatic void abort_run(string reason);
@@ -514,6 +517,8 @@ module cxl_rx_wcb_tb;
     ahb.expect_read(REG_STATUS, 32'h001f_07ff, 32'h0000_01ff);
     ahb.expect_read(REG_CRC_ERRORS, 32'h0000_ffff, 32'(transmitter.crc_errors_since_reset));
     ahb.expect_read(REG_LINK_ERRORS, 32'h0000_ffff, 32'(transmitter.errors_since_reset));
+    if (test_name == "model_cases" && line_completed_reached < 1)
+      model.fail("no trial completed a line in the cycle before its eviction started");
     report();
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", model.errors);
@@ -1972,6 +1977,142 @@ module cxl_rx_wcb_tb;
       case_fail("LINE sector 41 is not the store's data");
   endtask
 
+  // Completion of one store
+  logic [11:0] timed_tag = '0;
+  longint timed_completion_cycle = -1;
+
+  always @(posedge core_clk) begin
+    if (link_cpl_valid && link_cpl_tag == timed_tag) timed_completion_cycle = cycle;
+  end
+
+  // A store completes a line around the cycle in which its eviction starts
+  // The missing sector's store waits behind a store that a dirty READ holds
+  // while req_ready is low, and req_ready rises one cycle later in each trial
+  // after a flush requested from an hclk edge. A line that starts FILLING
+  // takes a generation even when it sends no FILL, which shows only in the
+  // FILL of a reference line evicted before and after each trial.
+  task automatic case_line_completed_at_start();
+    localparam int TRIALS = 10;
+    logic [39:0] page;
+    logic [511:0] data [64];
+    logic [511:0] streamed;
+    logic [3:0] reference_generation [TRIALS + 1];
+    logic [3:0] step;
+    int fills [TRIALS];
+    bit filling [TRIALS];
+    longint lag [TRIALS];
+    longint last_streaming_lag;
+    string outcome;
+    int missing;
+    int held;
+    int fill_index;
+    int next_beat;
+    longint base;
+
+    start_case("line_completed_at_start");
+    ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+    for (int trial = 0; trial <= TRIALS; trial++) begin
+
+      // Evict a reference line alone and read its FILL generation
+      east_log.delete();
+      store(page_number(0, 950 + trial), 5);
+      wait_quiet();
+      flush_all();
+      fill_index = find_request(REQ_FILL, page_number(0, 950 + trial), '0);
+      if (fill_index < 0) case_fail($sformatf("trial %0d: no FILL for the reference line", trial));
+      else reference_generation[trial] = east_log[fill_index].request[11:8];
+      if (trial == TRIALS) break;
+
+      // Store every sector but one
+      page = page_number(3, 970 + trial);
+      missing = (7 + 13 * trial) % 64;
+      held = (missing + 32) % 64;
+      for (int sector = 0; sector < 64; sector++) begin
+        data[sector] = random_data();
+        if (sector != missing) send(OP_STORE, page, sector, data[sector], '0);
+      end
+      wait_quiet();
+
+      // Hold a store behind a dirty READ, and the missing sector's store behind it
+      east_log.delete();
+      flash.hold_req = 1;
+      read(page, held);
+      data[held] = random_data();
+      send(OP_STORE, page, held, data[held], '0);
+      timed_tag = next_tag;
+      timed_completion_cycle = -1;
+      send(OP_STORE, page, missing, data[missing], '0);
+      wait_sent();
+      cycles(60);
+
+      // Request the flush and release the READ after the trial's delay
+      @(posedge hclk);
+      base = cycle;
+      ahb.issue(1, REG_CONTROL, 32'd1, 3'd2);
+      while (cycle < base + trial) @(posedge core_clk);
+      flash.hold_req = 0;
+      ahb.wait_idle();
+      if (ahb.results[ahb.results.size() - 1].error) case_fail($sformatf("trial %0d: CONTROL write got ERROR", trial));
+      wait_line_end(page, 3000);
+      flush_all();
+      lag[trial] = timed_completion_cycle - base;
+      if (timed_completion_cycle < 0) case_fail($sformatf("trial %0d: the last store never completed", trial));
+
+      // Check the FILLs and the streams of the page
+      fills[trial] = 0;
+      foreach (east_log[i]) begin
+        if (east_log[i].what == EAST_REQUEST && east_log[i].request[3:0] == REQ_FILL && east_log[i].page == page) begin
+          fills[trial]++;
+          if (fills[trial] == 1 && east_log[i].request[115:52] != (64'd1 << missing))
+            case_fail($sformatf("trial %0d: FILL mask %016h for a line that lacks sector %0d", trial,
+                                east_log[i].request[115:52], missing));
+        end
+      end
+      next_beat = 0;
+      foreach (east_log[i]) begin
+        if (east_log[i].what == EVICT_LINE && east_log[i].page == page) begin
+          if (east_log[i].beat != 7'(next_beat % 128))
+            case_fail($sformatf("trial %0d: LINE beat %0d where beat %0d was due", trial, east_log[i].beat,
+                                next_beat % 128));
+          next_beat++;
+        end
+      end
+      if (next_beat == 0 || next_beat % 128 != 0) case_fail($sformatf("trial %0d: %0d LINE beats", trial, next_beat));
+      for (int sector = 0; sector < 64; sector++) begin
+        if (!sector_data(EVICT_LINE, page, sector, '0, streamed) || streamed != data[sector])
+          case_fail($sformatf("trial %0d: LINE sector %0d is not its last store", trial, sector));
+      end
+    end
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+
+    // Sort the trials by the generations that the page took beyond its FILLs
+    last_streaming_lag = -1;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      step = reference_generation[trial + 1] - reference_generation[trial] - 4'd1 - 4'(fills[trial]);
+      filling[trial] = fills[trial] > 0 || step == 4'd1;
+      if (step > 4'd1 || (step == 4'd1 && fills[trial] > 0))
+        case_fail($sformatf("trial %0d: %0d generations taken beyond %0d FILLs", trial, step, fills[trial]));
+      if (!filling[trial] && lag[trial] > last_streaming_lag) last_streaming_lag = lag[trial];
+      if (fills[trial] > 0) outcome = "FILL sent";
+      else if (filling[trial]) outcome = "FILLING without a FILL";
+      else outcome = "streamed without FILLING";
+      $display("trial %0d: last store completed %0d cycles after the flush request, %s", trial, lag[trial], outcome);
+    end
+
+    // The first trial that starts FILLING is the one whose store completed the
+    // line in the cycle before the start, and that line can send no FILL
+    if (last_streaming_lag < 0) case_fail("no trial completed the line before its eviction started");
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      if (filling[trial] && lag[trial] <= last_streaming_lag)
+        case_fail($sformatf("trial %0d starts FILLING with its store earlier than a trial that does not", trial));
+      if (lag[trial] == last_streaming_lag + 1) begin
+        if (fills[trial] > 0) case_fail($sformatf("trial %0d: FILL sent for a line completed before its eviction started", trial));
+        else line_completed_reached++;
+      end
+    end
+    $display("line completed in the cycle before its eviction start: %0d of %0d trials", line_completed_reached, TRIALS);
+  endtask
+
   task automatic test_model_cases();
     case_partial_flush_then_read();
     case_partial_flush_with_eviction();
@@ -1981,6 +2122,7 @@ module cxl_rx_wcb_tb;
     case_core_reset_during_reset_wait();
     case_read_hold_at_stream_end();
     case_stores_complete_filling_line();
+    case_line_completed_at_start();
     east_logging = 0;
     east_log.delete();
   endtask
