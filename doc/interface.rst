@@ -722,9 +722,10 @@ One line is evicted at a time. An eviction starts when:
 * a flush is requested through ``CONTROL``, for every valid line in turn;
 * a line has been valid for longer than ``AGE_LIMIT``.
 
-If the line lacks sectors, it is FILLING: one FILL message carries its
-missing mask, which is never empty, and a new generation. The 4-bit
-generation wraps. Whether the line lacks sectors is judged on its dirty mask
+If the line lacks sectors, it is FILLING and takes a new generation: one
+FILL message carries its missing mask, which is never empty, and that
+generation. The 4-bit generation wraps, and a FILLING line takes it whether
+or not its FILL is sent. Whether the line lacks sectors is judged on its dirty mask
 in the cycle before the eviction starts, so a line that a store completes in
 that cycle is also FILLING. If stores make every sector present before the
 FILL has left, no FILL is sent and the line streams at once. Each fill beat whose line and generation
