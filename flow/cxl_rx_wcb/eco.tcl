@@ -1,5 +1,12 @@
 # Top ECO on the routed database
 
+# Route every net globally again after the edits
+# The incremental global route took the changed nets round the cells that
+# the others fill: on the top of a2a7815 a new buffer's net to two loads
+# 80 um away spread its guides 43 um beyond their row, and the top went from
+# -16.8 ps after its sizing to -159.9 ps, with slews of up to 1.33 ns.
+set eco_full_global_route 1
+
 # Repair slew and capacitance on the extracted wires, with a margin
 # Long nets that the global router took round congested cells came out with
 # slews of up to 1 ns, which placement estimates did not show. The margin

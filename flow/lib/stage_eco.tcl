@@ -37,12 +37,15 @@ set edits 0
 global_route -start_incremental -allow_congestion
 source flow/$level/eco.tcl
 
-# Route the whole level again in detail from the updated global routes
+# Route the whole level again, globally and in detail
 # Routing only the changed nets failed on both levels: the detailed router
 # found nets that it had kept broken (checkConnectivity), on 2,738 nets of
-# the top, and then crashed. A new global route instead of the updated one
-# moved the wires that the repairs had been timed on: the top went from
-# -64.6 ps after its sizing to -203.7 ps, and the lane from +8.5 to -6.7 ps.
+# the top, and then crashed. A level whose eco.tcl sets
+# eco_full_global_route has every net routed globally again as well, with
+# the global-route stage's settings. An earlier full global route, before
+# the ECO set those settings, took the top from -64.6 ps after its sizing to
+# -203.7 ps and the lane from +8.5 to -6.7 ps, so the lane keeps the
+# incremental route.
 if {$edits > 0} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
@@ -54,9 +57,19 @@ if {$edits > 0} {
     }
   }
   file delete -force $report_dir/5_3_eco_congestion.rpt
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-
+  if {[info exists eco_full_global_route] && $eco_full_global_route} {
+    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+  } else {
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+  }
+  set overflow 0
+  if {[file exists $report_dir/5_3_eco_congestion.rpt]} {
+    set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/5_3_eco_congestion.rpt]]]
+  }
+  puts "eco: $overflow congested cells"
   count_stray_routes eco
+  count_stray_routes eco 20.0
 
   # Report the edited level on its global routes ahead of the detailed route
   estimate_parasitics -global_routing
