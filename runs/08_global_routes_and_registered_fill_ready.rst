@@ -178,3 +178,65 @@ flat timing passes both modes (setup +11.5 ps, hold +4.8 ps func at FF,
 path 147.4 ps and spread 58.1 ps, scan shift 2 of 2 chains. The Gray check
 stopped with an error (``invalid command name "NULL"``) when asked for shift
 mode at FF, outside its usual func and SS run; this was not followed up.
+
+Top: detailed route and ECO
+---------------------------
+
+The detailed route of the top cleared its markers in six passes (31,123,
+6,737, 5,741, 185, 1, 0) in 50 minutes at 8 threads. On the extracted wires,
+with the routed lane's views, the ECO read -103.8 ps (TNS -3,590.4 ps),
+worst from ``u_link.u_assembler.slot_b_sectors`` to a read-release entry,
+and -27.8 ps of hold. Its sizing left -16.8 ps on 6 endpoints, and its hold
+repair found 755 endpoints and inserted 1,465 buffers, leaving -63.6 ps at
+``scan_out[31]``, whose requirement is taken at the larger corner gap
+between the hclk and core_clk means (347.9 ps after the hclk mean).
+
+The ECO's incremental global route then left no net more than 50 um outside
+its pins' box, but the changed nets still went round the busy cells inside
+that distance. ``net27230``, from the buffer ``wire27278`` to two OAI22
+gates 80 um west of it in the same row, had 362 guides spread from 51.9 to
+124.8 um in y around a row at 81.9 um. On the global routes the top read
+-158.9 ps before the detailed route, and the final report agreed:
+
+.. code-block:: text
+
+     2   78.2  463.0   73.1  533.5 ^ wire27278/Y (BUFx2_ASAP7_75t_L)
+     1    5.0  365.8  819.1 1352.6 v _062726_/Y (OAI22x1_ASAP7_75t_R)
+               274.4    0.0 1352.6 v u_wcb.u_banks.g_bank[4].u_sram.macro/wd_in[246] (fakeram7_256x256)
+                            -158.9   slack (VIOLATED)
+
+The final top read -159.9 ps (TNS -7,626.9 ps), hold -29.6 ps at FF, and
+420 slew misses of up to 1.33 ns. The project's checks on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - core_clk skew and insertion across both levels
+     - 89.5 ps and 526.2 ps (targets 100 and 600), pass
+   * - rx_clk skew and insertion, each lane
+     - 67.3 ps and 274.2 ps, pass
+   * - flat timing, func
+     - setup -159.9 ps (SS), hold -29.6 ps (FF), fail
+   * - flat timing, shift
+     - setup +282.6 ps (SS), hold -81.9 ps (SS) and -80.9 ps (FF), fail
+   * - SLVT share
+     - 6.4%, pass
+   * - utilization
+     - 52.1% at the floorplan, 54.8% final, pass
+
+The worst shift hold in flat timing runs out of a lane, from
+``u_lane_0/u_status.u_lock_sync.stage[1]_sync_reg`` to
+``u_link.g_lane[0].u_receiver.lock_reg/D``; it was not followed up on this
+top.
+
+The top's ECO now routes every net globally again after its edits, with the
+global-route stage's settings (5662633), while the lane keeps the
+incremental route, which left it with no stray net. In a build of that
+commit from the same routed database (scratch build folder, same inputs),
+the full global route left no congested cell, no net over 50 um and 486
+over 20 um (at most 39.8 um) outside their pins' box, and the top read
+-46.2 ps (TNS -321.2 ps) on the global routes ahead of the detailed route,
+against -158.9 ps (TNS -2,271.4 ps) with the incremental route. The lane's
+ECO of that build gave a database identical to the recorded lane's.
