@@ -293,3 +293,14 @@ something.
      - 0 router markers after the ECO
      - 9,028
      - 1,851
+   * - 08
+     - a2a7815 RTL, track shares of ac60059, 97dc772 lane views, incremental ECO of 7cb6139
+     - cxl_rx_wcb
+     - routed, ECO, final, GDS (sign-off stopped, see run record 08)
+     - -27.7 (global route), -103.8 (extracted), -16.8 (ECO sizing, 6 endpoints), -159.9 (final)
+     - -404.9 (global route), -7,626.9 (final)
+     - -29.6 ps (final, FF); 468 hold buffers at global route, 1,465 in the ECO
+     - 0 cells
+     - 0 router markers after the ECO
+     - 71,311
+     - 11,077
