@@ -226,6 +226,11 @@ The final top read -159.9 ps (TNS -7,626.9 ps), hold -29.6 ps at FF, and
    * - utilization
      - 52.1% at the floorplan, 54.8% final, pass
 
+A sign-off run with ``--record`` was started on this top and stopped after
+16 minutes, to give its cores to the ECO build below, so nothing of it was
+recorded. By then lock, design, size, structure, equiv, bench (24 of 24),
+coverage, placement, lvs and gatesim (22 of 22) had passed.
+
 The worst shift hold in flat timing runs out of a lane, from
 ``u_lane_0/u_status.u_lock_sync.stage[1]_sync_reg`` to
 ``u_link.g_lane[0].u_receiver.lock_reg/D``; it was not followed up on this
