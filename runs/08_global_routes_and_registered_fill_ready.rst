@@ -245,3 +245,68 @@ over 20 um (at most 39.8 um) outside their pins' box, and the top read
 -46.2 ps (TNS -321.2 ps) on the global routes ahead of the detailed route,
 against -158.9 ps (TNS -2,271.4 ps) with the incremental route. The lane's
 ECO of that build gave a database identical to the recorded lane's.
+
+Top: ECO with a full global route
+---------------------------------
+
+The build of 5662633 (scratch build folder, same inputs, the lane's ECO
+identical to the recorded lane's) was taken to GDS, and its ECO, final and
+GDS results were copied into the main build folder with their stamps, so
+``make`` keeps them. Its detailed route in the ECO cleared its markers in
+eight passes (31,456, 6,865, 5,693, 193, 32, 12, 12, 0) in about 60 minutes while other
+runs shared the cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, a2a7815 RTL
+     - ECO with incremental global route
+     - ECO with full global route
+   * - global routes ahead of the ECO's detailed route
+     - -158.9 ps (TNS -2,271.4 ps)
+     - -46.2 ps (TNS -321.2 ps)
+   * - final setup, core_clk
+     - -159.9 ps (TNS -7,626.9 ps)
+     - -72.0 ps (TNS -1,976.1 ps)
+   * - final hold (FF)
+     - -29.6 ps
+     - -20.2 ps
+   * - slew misses in the final report
+     - 420, up to 1.33 ns
+     - 192, up to 0.640 ns
+
+The project's checks on this final top (func and shift, SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - core_clk skew and insertion across both levels
+     - 126.1 ps and 576.5 ps, fail (top registers 417.1 to 536.9 ps, against
+       89.5 ps of skew with the incremental route)
+   * - flat timing, func
+     - setup -72.3 ps (SS), hold -20.2 ps (FF), fail
+   * - flat timing, shift
+     - setup +281.5 ps (SS), hold -70.7 ps (SS) and -74.1 ps (FF), fail,
+       worst out of a lane's lock synchronizer as on the other build
+   * - SLVT share
+     - 11.7% (lane), 6.4% (top), pass
+   * - utilization
+     - 52.1% at the floorplan, 54.8% final, pass
+
+The full global route moves the clock nets' routes too, which took the
+spread of the top's registers from 89.5 ps to 119.7 ps. Keeping the clock
+nets' guides through the ECO's global route is the next step there. The
+scan shift run on this top had not ended when this record was written.
+
+The worst path of the final top now runs from the merge pipeline's
+``partial_line`` through a 26-load buffer and 17 stages to
+``partial_state`` (-72.0 ps); the worst slews are on the OAI22 gates that
+select the banks' write data, as before. No sign-off run has judged this
+top yet.
+
+.. image:: cxl_rx_wcb_final_08.png
+   :width: 600
+
+The picture is this final top's cell outlines.

@@ -304,3 +304,14 @@ something.
      - 0 router markers after the ECO
      - 71,311
      - 11,077
+   * - 08
+     - a2a7815 RTL, track shares of ac60059, 97dc772 lane views, full-route ECO of 5662633
+     - cxl_rx_wcb
+     - routed, ECO, final, GDS; no sign-off run
+     - -46.2 (global routes in the ECO), -72.0 (final)
+     - -321.2 (global routes in the ECO), -1,976.1 (final)
+     - -20.2 ps (final, FF)
+     - 0 cells
+     - 0 router markers after the ECO
+     - 71,311
+     - 11,077

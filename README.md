@@ -19,11 +19,11 @@ streamed to GDS and has its hand-off views; its recorded sign-off run
 the locked limits cannot express). `make` takes the top to a GDS with no
 router marker. The top built from a2a7815 (registered `fill_ready`,
 registered fully dirty flags, fewer tracks kept from the global router)
-read -27.7 ps after global routing, against -83.6 ps in run record 07, but
-its ECO's incremental global route took changed nets round busy cells, and
-the final top reads -159.9 ps with slews of up to 1.33 ns (run record 08).
-The ECO now routes every net of the top globally again (5662633); that
-build is not finished.
+read -27.7 ps after global routing, against -83.6 ps in run record 07. With
+its ECO routing every net globally again (5662633), the final top reads
+-72.0 ps (TNS -2.0 ns), hold -20.2 ps at FF and 192 slew misses of up to
+0.64 ns; with the incremental route it read -159.9 ps (run record 08). No
+sign-off run has judged this top yet.
 The open items below say what is missing and why.
 
 ## Targets and results
@@ -36,9 +36,9 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +11.5 ps in sign-off (SS, TT, FF); core_clk +13.1 ps and rx_clk +245.5 ps in the flow's final report | `signoff run --record` (lane, 8f31ddf), run record 08 |
 | Hold, lane, both modes | 0 ps | +4.8 ps in sign-off (SS, TT, FF); flat timing of the lane passes both modes at SS and FF (worst hold +4.8 ps func at FF, +5.1 ps shift at FF) | `signoff run --record` (lane, 8f31ddf), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
-| core_clk setup, top | 0 ps | -27.7 ps (TNS -404.9 ps) after global routing; -103.8 ps on extracted routed wires, -16.8 ps on 6 endpoints after the ECO's sizing, -159.9 ps (TNS -7.6 ns) in the final report after the ECO's incremental global route (a2a7815 RTL); -3.596 ns in the recorded sign-off of the e5c96f2 top | flow reports, run records 07 and 08 |
+| core_clk setup, top | 0 ps | -27.7 ps (TNS -404.9 ps) after global routing; -103.8 ps on extracted routed wires, -16.8 ps on 6 endpoints after the ECO's sizing, -72.0 ps (TNS -2.0 ns) in the final report with the ECO's full global route (5662633), -159.9 ps with its incremental route (a2a7815 RTL); -3.596 ns in the recorded sign-off of the e5c96f2 top | flow reports, run records 07 and 08 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 67.3 ps and 268.7 ps on the routed lane | `scripts/clock_tree_check.sh --level lane` (8f31ddf), run record 08 |
-| core_clk skew and insertion across levels | 100 ps, 600 ps | 89.5 ps and 526.2 ps on the final top of a2a7815 (tree script of 1e0bcea); 186.3 ps and 635.4 ps on the final top of run record 07 (old tree, clock nets routed again by the ECO) | `scripts/clock_tree_check.sh`, run records 07 and 08 |
+| core_clk skew and insertion across levels | 100 ps, 600 ps | 126.1 ps and 576.5 ps on the final top of a2a7815 with the ECO's full global route (5662633), which moved the clock nets' routes; 89.5 ps and 526.2 ps on the same top with the incremental route (tree script of 1e0bcea) | `scripts/clock_tree_check.sh`, run record 08 |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 147.4 ps and 58.1 ps on the routed lane | `scripts/gray_skew.sh --level lane` (8f31ddf) |
 | SLVT share | 25% a level | 11.7% (lane, final, 8f31ddf), 6.4% (top, final, a2a7815 RTL) | `scripts/slvt_share.tcl` |
 | Static IR drop | 1% lane, 2% top | lane within its limit in sign-off; top not recorded | `signoff run --record` (lane) |
@@ -62,13 +62,12 @@ specification's 40,000, buffers and ties aside).
 - Top timing: the top built from a2a7815 read -27.7 ps (TNS -404.9 ps)
   after global routing with no net straying from its pins, and -103.8 ps
   on extracted routed wires. The ECO's sizing took that to -16.8 ps on 6
-  endpoints, and its hold repair added 1,465 buffers, but its incremental
-  global route took changed nets round busy cells, so the final top reads
-  -159.9 ps (TNS -7.6 ns) with 420 slew misses of up to 1.33 ns, worst from
-  `u_wcb.u_fill.fill_write_data` to a bank's write data. The ECO now routes
-  every net of the top globally again (5662633); its build had not finished
-  when this was written. The worst paths left after global routing run from
-  `req_ready` into `u_request_arbiter.credits_owed`, whose register is
+  endpoints and its hold repair added 1,465 buffers. With the ECO's full
+  global route (5662633) the final top reads -72.0 ps (TNS -2.0 ns), worst
+  from the merge pipeline's `partial_line` to `partial_state` through a
+  26-load buffer, and 192 slew misses of up to 0.64 ns on the gates that
+  select the banks' write data. The paths left after global routing run
+  from `req_ready` into `u_request_arbiter.credits_owed`, whose register is
   clocked 63 ps before the mean arrival that the input budget counts from.
 - Top sign-off: the recorded run (`runs/signoff.csv`) is that of the
   e5c96f2 top and leaves slack, electrical, clocks, mutants and levels open.
@@ -77,8 +76,14 @@ specification's 40,000, buffers and ties aside).
   at -63.6 ps against a requirement taken at the larger corner gap between
   the hclk and core_clk means.
 - Top clock tree: the tree script of 1e0bcea gives 89.5 ps of core_clk skew
-  and 526.2 ps of insertion across both levels on the final top of
-  a2a7815. Sign-off's clock-pin slew on it is not yet read.
+  and 526.2 ps of insertion across both levels on the final top of a2a7815
+  with the ECO's incremental route, and 126.1 ps and 576.5 ps once the ECO's
+  full global route has moved the clock nets' routes. The ECO should keep
+  the clock nets' guides. Sign-off's clock-pin slew on it is not yet read.
+- Top flat timing (full-route ECO): func setup -72.3 ps (SS), hold -20.2 ps
+  (FF); shift hold -70.7 ps (SS) and -74.1 ps (FF), worst from a lane's lock
+  synchronizer to `u_link.g_lane[0].u_receiver.lock_reg/D`, not yet
+  followed up.
 - The top's mutants check catches 25 of 30 (26 needed) and 18 of 20 in
   control logic, with the same survivors at e5c96f2, 930a992, a2a7815 and
   fdd55d4. The survivors and what the runs measured about each are in
