@@ -298,7 +298,7 @@ The project's checks on this final top (func and shift, SS and FF):
 The full global route moves the clock nets' routes too, which took the
 spread of the top's registers from 89.5 ps to 119.7 ps. Keeping the clock
 nets' guides through the ECO's global route is the next step there. The
-scan shift run on this top had not ended when this record was written.
+scan shift run passes all 32 of the top's chains on this top.
 
 The worst path of the final top now runs from the merge pipeline's
 ``partial_line`` through a 26-load buffer and 17 stages to
