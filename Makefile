@@ -174,13 +174,13 @@ route-cxl_rx_wcb: grt-cxl_rx_wcb
 # ECO on the routed database for the last timing misses
 eco-rx_lane: route-rx_lane
 	$(call stage,rx_lane,eco,build/rx_lane/5_2_route.odb $(call level_base,rx_lane) \
-	  flow/lib/stage_eco.tcl flow/lib/routes.tcl flow/rx_lane/eco.tcl,\
+	  flow/lib/stage_eco.tcl flow/lib/routes.tcl flow/lib/clock_routes.tcl flow/rx_lane/eco.tcl,\
 	  $(THREADS),5_3_eco.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_eco.tcl)
 
 eco-cxl_rx_wcb: route-cxl_rx_wcb lane-view
 	$(call stage,cxl_rx_wcb,eco,build/cxl_rx_wcb/5_2_route.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
-	  flow/lib/stage_eco.tcl flow/lib/routes.tcl flow/cxl_rx_wcb/eco.tcl,\
+	  flow/lib/stage_eco.tcl flow/lib/routes.tcl flow/lib/clock_routes.tcl flow/cxl_rx_wcb/eco.tcl,\
 	  $(THREADS),5_3_eco.odb,\
 	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_eco.tcl)
 

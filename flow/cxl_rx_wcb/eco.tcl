@@ -7,12 +7,96 @@
 # -16.8 ps after its sizing to -159.9 ps, with slews of up to 1.33 ns.
 set eco_full_global_route 1
 
+# Keep the clock nets' global routes through the new global route
+# Routed again with the rest, the top of a2a7815 went from 89.5 ps of
+# core_clk skew across both levels to 126.1 ps, and its worst path was
+# launched 85 ps after its capture.
+set keep_clock_routes 1
+
+# Delay the clocks of registers that miss setup with time to spare after them
+# Their leaf buffers reach them early, such as u_request_arbiter.credits_owed,
+# which the req_ready budget from the mean arrival reached 81 ps after its
+# clock on the top of a2a7815. Each leaf's late registers get buffers ahead
+# of their clock pins, one at a time while the paths that they start keep
+# 100 ps more than the delay and they stay ahead of the latest register.
+proc delay_early_captures {cell max_delay} {
+  set latest 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "INF" && $arrival ne "-INF" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+
+  set groups [dict create]
+  foreach data_pin [get_pins -hierarchical */D] {
+    set slack [get_property $data_pin slack_max]
+    if {$slack eq "INF" || $slack >= -5.0} {
+      continue
+    }
+    set register [get_cells -of_objects $data_pin]
+    set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+    set outputs [get_pins -of_objects $register -filter "direction == output"]
+    if {[llength $clock_pin] != 1 || [llength $outputs] == 0} {
+      continue
+    }
+    set spare 1e9
+    foreach output $outputs {
+      set output_slack [get_property $output slack_max]
+      if {$output_slack ne "INF"} {
+        set spare [expr {min($spare, $output_slack)}]
+      }
+    }
+    set room [expr {min($spare - 100.0, $latest - [get_property $clock_pin arrival_max_rise])}]
+    if {$room < 10.0} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin [expr {-$slack}] $room]
+  }
+
+  set inserted 0
+  dict for {leaf members} $groups {
+    set pins [lmap member $members {lindex $member 0}]
+    set need [expr {min($max_delay, 15.0 + [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]])}]
+    set room [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
+    set start [get_property [lindex $pins 0] arrival_max_rise]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set location [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+      set x [expr {$x + [ord::dbu_to_microns [lindex $location 0]] / [llength $pins]}]
+      set y [expr {$y + [ord::dbu_to_microns [lindex $location 1]] / [llength $pins]}]
+    }
+    set net $leaf
+    set added 0.0
+    set step_delay 40.0
+    while {$added < $need && $added + $step_delay <= $room && $added < $max_delay} {
+      set name "useful_skew_$inserted"
+      insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name $name
+      set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+      [[ord::get_db_block] findNet $net] setSigType CLOCK
+      incr inserted
+      set step_delay [expr {[get_property [lindex $pins 0] arrival_max_rise] - $start - $added}]
+      set added [expr {$added + $step_delay}]
+    }
+    puts [format "useful skew: %s, %d registers %.1f ps later (%.1f ps wanted)" $leaf [llength $pins] \
+      [expr {[get_property [lindex $pins 0] arrival_max_rise] - $start}] $need]
+  }
+  puts "useful skew: $inserted buffers on [dict size $groups] leaf nets"
+  return $inserted
+}
+if {[delay_early_captures BUFx2_ASAP7_75t_L 70.0] > 0} {
+  incr edits
+}
+
 # Repair slew and capacitance on the extracted wires, with a margin
-# Long nets that the global router took round congested cells came out with
-# slews of up to 1 ns, which placement estimates did not show. The margin
-# covers sign-off's own extraction, which read six lane pins up to 6 ps over
-# a limit that the flow had met exactly.
-repair_design -slew_margin 10 -cap_margin 10
+# The margin covers the new global route that follows. On the top of
+# a2a7815 the nets repaired at 10% came back with 192 slews over the limit,
+# at a median of 366 ps and up to 640 ps: a BUFx2 driving four OAI22 gates of
+# the banks' write-data selection along 86 um of one row had 49.3 fF of wire
+# once routed again. The cap margin covers sign-off's own extraction.
+repair_design -slew_margin 40 -cap_margin 10
 incr edits
 
 # Repair setup by sizing and threshold swaps only
@@ -73,5 +157,5 @@ if {[sta::worst_slack_cmd min] < 0} {
   incr edits
 }
 if {$edits > 0} {
-  detailed_placement
+  place_around_clock_cells $clock_routes
 }

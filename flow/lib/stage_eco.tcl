@@ -4,6 +4,7 @@ source flow/lib/corners.tcl
 source flow/lib/report.tcl
 source flow/lib/vt.tcl
 source flow/lib/routes.tcl
+source flow/lib/clock_routes.tcl
 
 # Read the routed level with both sign-off corners
 load_corners {SS FF}
@@ -34,6 +35,7 @@ set_routing_layers -signal $min_layer-$max_layer
 
 # Apply the level's edits, with the global router following them
 set edits 0
+set clock_routes [save_clock_routes]
 global_route -start_incremental -allow_congestion
 source flow/$level/eco.tcl
 
@@ -60,6 +62,9 @@ if {$edits > 0} {
   if {[info exists eco_full_global_route] && $eco_full_global_route} {
     global_route -end_incremental -allow_congestion
     global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+    if {[info exists keep_clock_routes] && $keep_clock_routes} {
+      restore_clock_routes $clock_routes
+    }
   } else {
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
   }
