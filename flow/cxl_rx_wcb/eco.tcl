@@ -63,19 +63,19 @@ proc delay_early_captures {cell max_delay} {
     set x 0.0
     set y 0.0
     foreach pin $pins {
-      set location [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
       set x [expr {$x + [ord::dbu_to_microns [lindex $location 0]] / [llength $pins]}]
       set y [expr {$y + [ord::dbu_to_microns [lindex $location 1]] / [llength $pins]}]
     }
-    set net $leaf
+    set net [get_nets -of_objects [lindex $pins 0]]
     set added 0.0
     set step_delay 40.0
     while {$added < $need && $added + $step_delay <= $room && $added < $max_delay} {
       set name "useful_skew_$inserted"
-      insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins -location [list $x $y] \
+      insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
         -buffer_name $name -net_name $name
-      set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-      [[ord::get_db_block] findNet $net] setSigType CLOCK
+      set net [get_nets -of_objects [lindex $pins 0]]
+      [sta::sta_to_db_net $net] setSigType CLOCK
       incr inserted
       set step_delay [expr {[get_property [lindex $pins 0] arrival_max_rise] - $start - $added}]
       set added [expr {$added + $step_delay}]
