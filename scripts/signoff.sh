@@ -39,6 +39,7 @@ step flat-timing bash scripts/flat_timing.sh
 step clock-trees bash scripts/clock_tree_check.sh
 step gray-pointers bash scripts/gray_skew.sh
 step slvt-share openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+step port-buffers openroad -no_init -no_splash -exit scripts/port_buffers.tcl
 step utilization openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 echo "signoff: ${#failed[@]} steps failed${failed[*]:+: ${failed[*]}}"
