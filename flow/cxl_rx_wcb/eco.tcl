@@ -1,12 +1,5 @@
 # Top ECO on the routed database
 
-# Route every net globally again after the edits
-# The incremental global route took the changed nets round the cells that
-# the others fill: on the top of a2a7815 a new buffer's net to two loads
-# 80 um away spread its guides 43 um beyond their row, and the top went from
-# -16.8 ps after its sizing to -159.9 ps, with slews of up to 1.33 ns.
-set eco_full_global_route 1
-
 # Keep the clock nets' global routes through the new global route
 # Routed again with the rest, the top of a2a7815 went from 89.5 ps of
 # core_clk skew across both levels to 126.1 ps, and its worst path was

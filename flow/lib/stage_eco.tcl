@@ -34,20 +34,25 @@ foreach {layer adjustment} $layer_adjustments {
 set_routing_layers -signal $min_layer-$max_layer
 
 # Apply the level's edits, with the global router following them
+# A level routed globally again in full needs no incremental session. Its
+# incremental router, ended after the top's 3,700 new cells, was still
+# routing them 45 minutes later, for routes that the full route replaces.
+set full_global_route [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] && $::env(ECO_GLOBAL_ROUTE) eq "full"}]
 set edits 0
 set clock_routes [save_clock_routes]
-global_route -start_incremental -allow_congestion
+if {!$full_global_route} {
+  global_route -start_incremental -allow_congestion
+}
 source flow/$level/eco.tcl
 
 # Route the whole level again, globally and in detail
 # Routing only the changed nets failed on both levels: the detailed router
 # found nets that it had kept broken (checkConnectivity), on 2,738 nets of
-# the top, and then crashed. A level whose eco.tcl sets
-# eco_full_global_route has every net routed globally again as well, with
-# the global-route stage's settings. An earlier full global route, before
-# the ECO set those settings, took the top from -64.6 ps after its sizing to
-# -203.7 ps and the lane from +8.5 to -6.7 ps, so the lane keeps the
-# incremental route.
+# the top, and then crashed. A level built with ECO_GLOBAL_ROUTE=full has
+# every net routed globally again as well, with the global-route stage's
+# settings. An earlier full global route, before the ECO set those settings,
+# took the top from -64.6 ps after its sizing to -203.7 ps and the lane from
+# +8.5 to -6.7 ps, so the lane keeps the incremental route.
 if {$edits > 0} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
@@ -59,8 +64,7 @@ if {$edits > 0} {
     }
   }
   file delete -force $report_dir/5_3_eco_congestion.rpt
-  if {[info exists eco_full_global_route] && $eco_full_global_route} {
-    global_route -end_incremental -allow_congestion
+  if {$full_global_route} {
     global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
     if {[info exists keep_clock_routes] && $keep_clock_routes} {
       restore_clock_routes $clock_routes
@@ -85,7 +89,9 @@ if {$edits > 0} {
   }
   puts "eco: $edits edits, every net routed again"
 } else {
-  global_route -end_incremental -allow_congestion
+  if {!$full_global_route} {
+    global_route -end_incremental -allow_congestion
+  }
   puts "eco: no edits"
 }
 
