@@ -12,7 +12,19 @@ set keep_clock_routes 1
 # clock on the top of a2a7815. Each leaf's late registers get buffers ahead
 # of their clock pins, one at a time while the paths that they start keep
 # 100 ps more than the delay and they stay ahead of the latest register.
-proc delay_early_captures {cell max_delay} {
+# Registers on port paths must stay within 50 ps of the mean arrival, so
+# they end at most 35 ps after it: without that bound the ECO of 845d00a
+# clocked u_request_arbiter.credits_owed 75.6 ps after the mean at SS.
+proc on_port_path {register} {
+  set data [get_pins -of_objects $register -filter "name == D"]
+  if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to $data]] > 0} {
+    return 1
+  }
+  return [expr {[llength [find_timing_paths -from $register -to [all_outputs]]] > 0}]
+}
+
+proc delay_early_captures {cell max_delay port_offset} {
+  set port_bound [expr {[mean_clock_arrival core_clk SS] + $port_offset}]
   set latest 0.0
   foreach pin [get_pins -hierarchical */CLK] {
     set arrival [get_property $pin arrival_max_rise]
@@ -43,6 +55,12 @@ proc delay_early_captures {cell max_delay} {
     set room [expr {min($spare - 100.0, $latest - [get_property $clock_pin arrival_max_rise])}]
     if {$room < 10.0} {
       continue
+    }
+    if {[on_port_path $register]} {
+      set room [expr {min($room, $port_bound - [get_property $clock_pin arrival_max_rise])}]
+      if {$room < 10.0} {
+        continue
+      }
     }
     dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin [expr {-$slack}] $room]
   }
@@ -79,7 +97,7 @@ proc delay_early_captures {cell max_delay} {
   puts "useful skew: $inserted buffers on [dict size $groups] leaf nets"
   return $inserted
 }
-if {[delay_early_captures BUFx2_ASAP7_75t_L 70.0] > 0} {
+if {[delay_early_captures BUFx2_ASAP7_75t_L 70.0 35.0] > 0} {
   incr edits
 }
 
@@ -143,12 +161,24 @@ unset_path_exceptions -hold -from $core_scan_inputs
 set_input_delay {*}$reference -min -10 $core_scan_inputs
 
 # Repair the hold misses at both corners, with the scan enable free
+# The banks' inputs are repaired to 30 ps more. After the new global and
+# detailed route, the top of 845d00a missed hold by 32.8 ps at FF on bank
+# write data that this repair had met (u_wcb.u_banks.store_held[118] to
+# bank 4), and the top of 5662633 by 20.2 ps.
+set sram_clock_pins {}
+foreach master $macro_masters {
+  set macros [get_cells -hierarchical -filter "ref_name == $master"]
+  lappend sram_clock_pins {*}[get_pins -of_objects $macros -filter "name == clk"]
+}
+puts "eco: [llength $sram_clock_pins] SRAM clock pins with 30 ps more hold uncertainty"
+set_clock_uncertainty -hold 40 $sram_clock_pins
 if {[sta::worst_slack_cmd min] < 0} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5
   set_case_analysis 0 [get_ports scan_en]
   incr edits
 }
+unset_clock_uncertainty -hold $sram_clock_pins
 if {$edits > 0} {
   place_around_clock_cells $clock_routes
 }
