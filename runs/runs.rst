@@ -315,3 +315,47 @@ something.
      - 0 router markers after the ECO
      - 71,311
      - 11,077
+   * - 09
+     - a2a7815 RTL, full-route ECO of 5662633 (the top of run 08)
+     - cxl_rx_wcb
+     - recorded sign-off (68da39d): SIGNOFF FAIL, only on a pending row with nothing under it
+     - -72.0 (setup), -4.7 (output setup, ``scan_out[31]``)
+     - -2,101 (setup)
+     - -20.2 ps (FF, 38 endpoints)
+     - 0 cells
+     - drc passes; 187 slew misses at SS
+     - 71,311
+     - 11,077
+   * - 09
+     - a2a7815 RTL, ECO of 61cc46a (clock routes kept, useful skew, 40% slew margin)
+     - cxl_rx_wcb
+     - routed, ECO, final, GDS; no sign-off run (port registers up to 83.1 ps after the mean)
+     - -18.5 (global routes in the ECO), -44.8 (final)
+     - -110.2 (global routes in the ECO), -260.3 (final)
+     - -32.8 ps (final, FF)
+     - 0 cells
+     - 0 router markers after the ECO
+     - 73,391
+     - 11,260
+   * - 09
+     - a2a7815 RTL, ECO of 61cc46a with ``repair_design -max_wire_length 60`` (scratch)
+     - cxl_rx_wcb
+     - ECO global routes; stopped
+     - -163.7 (global routes in the ECO)
+     - -74,084.8
+     - -31.7 ps (global routes, FF)
+     - 0 cells
+     - not run
+     - 79,708
+     - 11,734
+   * - 09
+     - a2a7815 RTL, ECO of c54ecde (port registers within 35 ps of the mean, 30 ps more hold at the banks)
+     - cxl_rx_wcb
+     - routed, ECO, final, GDS; no sign-off run
+     - -23.2 (global routes in the ECO), -98.4 (final)
+     - -123.2 (global routes in the ECO), -876.4 (final)
+     - -21.5 ps (final, FF); 3,317 hold buffers
+     - 0 cells
+     - 0 router markers after the ECO
+     - 75,185
+     - 11,391

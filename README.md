@@ -17,13 +17,14 @@ The design is **not signed off**. The lane is routed with no router marker,
 streamed to GDS and has its hand-off views; its recorded sign-off run
 (8f31ddf) passes 25 checks and leaves only sdc open (the PIPE budget, which
 the locked limits cannot express). `make` takes the top to a GDS with no
-router marker. The top built from a2a7815 (registered `fill_ready`,
-registered fully dirty flags, fewer tracks kept from the global router)
-read -27.7 ps after global routing, against -83.6 ps in run record 07. With
-its ECO routing every net globally again (5662633), the final top reads
--72.0 ps (TNS -2.0 ns), hold -20.2 ps at FF and 192 slew misses of up to
-0.64 ns; with the incremental route it read -159.9 ps (run record 08). No
-sign-off run has judged this top yet.
+router marker. The top's recorded sign-off run (68da39d, RTL of a2a7815,
+ECO of 5662633) passes 24 checks, clocks, drc, lvs and ir among them, and
+reads setup -72.0 ps, hold -20.2 ps at FF and 187 slew misses of up to
+0.640 ns (run record 09). Its verdict is FAIL only because a pending row had
+nothing left under it; the row is gone. The ECO now keeps the clock nets'
+global routes, which brought core_clk skew across both levels from 126.1 ps
+to 97.1 ps, and delays the clocks of registers that miss setup with time to
+spare: final setup -44.8 ps on that build (61cc46a). With the port registers held within the specification's bound and more hold margin at the banks (c54ecde, the build that `make` now gives), the final top reads -98.4 ps, hold -21.5 ps at FF and 106 slew misses of up to 0.646 ns.
 The open items below say what is missing and why.
 
 ## Targets and results
@@ -36,54 +37,59 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +11.5 ps in sign-off (SS, TT, FF); core_clk +13.1 ps and rx_clk +245.5 ps in the flow's final report | `signoff run --record` (lane, 8f31ddf), run record 08 |
 | Hold, lane, both modes | 0 ps | +4.8 ps in sign-off (SS, TT, FF); flat timing of the lane passes both modes at SS and FF (worst hold +4.8 ps func at FF, +5.1 ps shift at FF) | `signoff run --record` (lane, 8f31ddf), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
-| core_clk setup, top | 0 ps | -27.7 ps (TNS -404.9 ps) after global routing; -103.8 ps on extracted routed wires, -16.8 ps on 6 endpoints after the ECO's sizing, -72.0 ps (TNS -2.0 ns) in the final report with the ECO's full global route (5662633), -159.9 ps with its incremental route (a2a7815 RTL); -3.596 ns in the recorded sign-off of the e5c96f2 top | flow reports, run records 07 and 08 |
+| core_clk setup, top | 0 ps | -72.0 ps (123 endpoints) in the recorded sign-off of the a2a7815 top with the ECO of 5662633; final report -44.8 ps (TNS -260.3 ps) with the ECO of 61cc46a, -98.4 ps (TNS -876.4 ps) with the ECO of c54ecde | `signoff run --record` (top, 68da39d), run record 09 |
+| Hold, top | 0 ps | -20.2 ps at FF on 38 SRAM write-data pins in the recorded sign-off; final report -32.8 ps (61cc46a), -21.5 ps (c54ecde, a store-buffer register file's write data) | `signoff run --record` (top, 68da39d), run record 09 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 67.3 ps and 268.7 ps on the routed lane | `scripts/clock_tree_check.sh --level lane` (8f31ddf), run record 08 |
-| core_clk skew and insertion across levels | 100 ps, 600 ps | 126.1 ps and 576.5 ps on the final top of a2a7815 with the ECO's full global route (5662633), which moved the clock nets' routes; 89.5 ps and 526.2 ps on the same top with the incremental route (tree script of 1e0bcea) | `scripts/clock_tree_check.sh`, run record 08 |
+| core_clk skew and insertion across levels | 100 ps, 600 ps | 97.1 ps and 541.7 ps on the final top with the ECO of 61cc46a, which keeps the clock nets' global routes; 126.1 ps and 576.5 ps with the ECO of 5662633, 99.4 ps and 542.9 ps with the ECO of c54ecde | `scripts/clock_tree_check.sh`, run record 09 |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 147.4 ps and 58.1 ps on the routed lane | `scripts/gray_skew.sh --level lane` (8f31ddf) |
-| SLVT share | 25% a level | 11.7% (lane, final, 8f31ddf), 6.4% (top, final, a2a7815 RTL) | `scripts/slvt_share.tcl` |
-| Static IR drop | 1% lane, 2% top | lane within its limit in sign-off; top not recorded | `signoff run --record` (lane) |
+| SLVT share | 25% a level | 11.7% (lane, final, 8f31ddf), 7.1% (top, final, ECO of 61cc46a), 6.9% (top, c54ecde) | `scripts/slvt_share.tcl` |
+| Static IR drop | 1% lane, 2% top | both within their limits in sign-off | `signoff run --record` (lane 8f31ddf, top 68da39d) |
 | Read latency | 9 cycles | 9 (bench and probe; the probe measures 8 and composes 9) | `scripts/read_latency.sh`, bench `+test=latency` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
 | Mutants | 26 of 30 | lane passes in sign-off; top 25 (18 of 20 in control) | `signoff run --record` (lane, 8f31ddf), `signoff --only mutants` (top, at e5c96f2, 930a992, a2a7815 and fdd55d4), in CI |
 | Cells, lane | 19,000 (estimate) | 7,946 by sign-off's count at `EB_DEPTH` = 32, 9,028 routed | `signoff run --record` (lane, 8f31ddf) |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 52,570 by sign-off's size count (22c392a); 59,576 synthesized, 63,392 placed, 71,311 final (a2a7815 RTL) | stage summaries, run records 06 and 08 |
-| Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.7% and top 54.8% final (a2a7815 RTL) | `scripts/utilization.tcl` |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 53,684 by sign-off's size count (a2a7815, 68da39d); 59,576 synthesized, 63,392 placed, 71,311 final with the ECO of 5662633, 73,391 with that of 61cc46a | stage summaries, run records 08 and 09 |
+| Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.7% and top 55.3% final (a2a7815 RTL, ECO of c54ecde) | `scripts/utilization.tcl` |
 | Outline | width 1.2 times height | die 335.66 x 279.72 um, lane 93.42 x 31.59 um | stage summaries of a2a7815 |
 
 The lane is well under its cell estimate at the planned elastic-buffer depth,
 and the top is about three times its estimate. Neither is padded or cut.
-Sign-off's size check passes at the top (52,570 cells against 1.5 times the
+Sign-off's size check passes at the top (53,684 cells against 1.5 times the
 specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top timing: the top built from a2a7815 read -27.7 ps (TNS -404.9 ps)
-  after global routing with no net straying from its pins, and -103.8 ps
-  on extracted routed wires. The ECO's sizing took that to -16.8 ps on 6
-  endpoints and its hold repair added 1,465 buffers. With the ECO's full
-  global route (5662633) the final top reads -72.0 ps (TNS -2.0 ns), worst
-  from the merge pipeline's `partial_line` to `partial_state` through a
-  26-load buffer, and 192 slew misses of up to 0.64 ns on the gates that
-  select the banks' write data. The paths left after global routing run
-  from `req_ready` into `u_request_arbiter.credits_owed`, whose register is
-  clocked 63 ps before the mean arrival that the input budget counts from.
-- Top sign-off: the recorded run (`runs/signoff.csv`) is that of the
-  e5c96f2 top and leaves slack, electrical, clocks, mutants and levels open.
-  The ECO now gives `scan_out[31]` and the core_clk chains' `scan_in` a
-  shift-mode hold requirement (92fd8b8); the hold repair left `scan_out[31]`
-  at -63.6 ps against a requirement taken at the larger corner gap between
-  the hclk and core_clk means.
-- Top clock tree: the tree script of 1e0bcea gives 89.5 ps of core_clk skew
-  and 526.2 ps of insertion across both levels on the final top of a2a7815
-  with the ECO's incremental route, and 126.1 ps and 576.5 ps once the ECO's
-  full global route has moved the clock nets' routes. The ECO should keep
-  the clock nets' guides. Sign-off's clock-pin slew on it is not yet read.
-- Top flat timing (full-route ECO): func setup -72.3 ps (SS), hold -20.2 ps
-  (FF); shift hold -70.7 ps (SS) and -74.1 ps (FF), worst from a lane's lock
-  synchronizer to `u_link.g_lane[0].u_receiver.lock_reg/D`, not yet
-  followed up.
+- Top timing: the recorded sign-off of the a2a7815 top (ECO of 5662633)
+  reads setup -72.0 ps at SS, from the merge pipeline's `partial_line`
+  launched 85 ps after its capture once the ECO's global route had moved
+  the clock nets, and hold -20.2 ps at FF on 38 SRAM write-data pins. The
+  ECO of 61cc46a keeps the clock nets' global routes and gives 161 late
+  clocks to registers that miss setup: -44.8 ps final, but hold -32.8 ps at
+  FF on bank write data, and it clocked two port registers up to 83.1 ps
+  after the mean, over the specification's 50 ps. The ECO of c54ecde bounds
+  that at 35 ps and repairs the banks' inputs for hold with 30 ps more
+  uncertainty. On that build the final top reads -98.4 ps (TNS -876.4 ps), worst from `u_link.u_assembler.slot_a_sectors` to `u_link.u_decoder.hold_valid` through wires that the ECO's new route took round busy cells (three stages of 108 to 129 ps), with hold -21.5 ps at FF and 3,317 hold buffers. Every full global route of the ECO reroutes nets that it did not change, and the worst path moves with it; keeping the global routes of every net whose pins kept their places, as is now done for the clock nets, is the next step.
+- Top slew: the gates that select the banks' write data, fed across two
+  bank columns 86 um apart, see up to 0.64 ns at their far pins while their
+  drivers meet the limit; `repair_design` judges only the driver.
+  Buffering every net over 60 um took the top to -163.7 ps on its global
+  routes and was stopped. A repair that buffers the far loads of such nets
+  is the next step.
+- Sign-off's electrical check counts the 272 PIPE and `rx_rst_n` ports,
+  wired straight to lane pins, as unbuffered, since it reads each lane as
+  its Liberty view. This stands as a `tool:` row in `signoff/pending`, and
+  `scripts/port_buffers.tcl` shows each of them meeting a buffer as the
+  first cell inside the lane.
+- Top flat timing, shift mode: hold misses of up to 79 ps from lane
+  registers into the top's receivers. In shift mode each lane clocks its
+  core registers from its own `scan_clk` pin, about 170 ps ahead of the
+  top's registers behind the core_clk tree. The misses end on D pins, which
+  a scan flip-flop does not capture with `scan_en` high, but a capture
+  cycle on `scan_clk` would meet them. No mode of the specification covers
+  that cycle, and sign-off, which reads the lanes' functional views, does
+  not see these paths.
 - The top's mutants check catches 25 of 30 (26 needed) and 18 of 20 in
   control logic, with the same survivors at e5c96f2, 930a992, a2a7815 and
   fdd55d4. The survivors and what the runs measured about each are in
@@ -109,7 +115,10 @@ specification's 40,000, buffers and ties aside).
 The project needs these tools, installed on the machine:
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS counts as
-  signed off.
+  signed off. Its port-buffer item of the electrical check reads each lane
+  as its Liberty view and cannot see the lanes' own input buffers; that item
+  stands in `signoff/pending` as a `tool:` row, and `scripts/port_buffers.tcl`,
+  run by `make signoff`, checks it in its place.
 - Yosys with `read_slang`, OpenROAD and OpenSTA, with the ASAP7 platform of
   OpenROAD-flow-scripts in `$FLOW_HOME`.
 - Verilator and Icarus Verilog.
