@@ -1,5 +1,13 @@
 # Top ECO on the routed database
 
+# Keep the global routes of every net whose pins kept their places
+# With only the clock nets' routes kept (c54ecde), the full global route
+# moved the signal nets that the ECO did not touch, and the worst path went
+# from -23.2 ps on the ECO's estimate to -98.4 ps, through wires rerouted
+# round busy cells. Cells that the ECO did not add or resize are held in
+# place while the new ones are legalized, so that their nets keep their pins.
+set keep_global_routes 1
+
 # Keep the clock nets' global routes through the new global route
 # Routed again with the rest, the top of a2a7815 went from 89.5 ps of
 # core_clk skew across both levels to 126.1 ps, and its worst path was
@@ -110,6 +118,59 @@ if {[delay_early_captures BUFx2_ASAP7_75t_L 70.0 35.0] > 0} {
 repair_design -slew_margin 40 -cap_margin 10
 incr edits
 
+# Split the long nets whose far loads still miss the slew limit
+# repair_design judges each net at its driver. On the top of c54ecde it left
+# 106 pins over sign-off's 320 ps limit at SS, up to 0.646 ns, nearly all
+# OAI22 gates of the banks' write-data selection whose BUFx2 driver met the
+# limit while its wire ran 86 um across two bank columns. A buffer halfway
+# between the driver and the centroid of the loads that read over 250 ps
+# takes those loads, so that each half carries about a quarter of the
+# wire's delay. Buffering every net over 60 um instead added 8,238 buffers
+# and cost 140 ps (run record 09); this touches only the nets that miss.
+proc buffer_far_loads {cell target} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $target} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend nets [get_full_name $net] $pin
+  }
+  set inserted 0
+  set worst 0.0
+  dict for {name pins} $nets {
+    set net [get_nets $name]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+      puts "far loads: $name has no single cell driver, left to sign-off"
+      continue
+    }
+    set driver_location [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set x [expr {$x + [ord::dbu_to_microns [lindex $location 0]] / [llength $pins]}]
+      set y [expr {$y + [ord::dbu_to_microns [lindex $location 1]] / [llength $pins]}]
+    }
+    set x [expr {($x + [ord::dbu_to_microns [lindex $driver_location 0]]) / 2.0}]
+    set y [expr {($y + [ord::dbu_to_microns [lindex $driver_location 1]]) / 2.0}]
+    set buffer "far_load_$inserted"
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name $buffer -net_name $buffer
+    incr inserted
+  }
+  puts [format "far loads: %d buffers on %d nets, worst load slew before them %.1f ps" \
+    $inserted [dict size $nets] $worst]
+  return $inserted
+}
+buffer_far_loads BUFx4_ASAP7_75t_L 250.0
+
 # Repair setup by sizing and threshold swaps only
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
@@ -161,16 +222,19 @@ unset_path_exceptions -hold -from $core_scan_inputs
 set_input_delay {*}$reference -min -10 $core_scan_inputs
 
 # Repair the hold misses at both corners, with the scan enable free
-# The banks' inputs are repaired to 30 ps more. After the new global and
+# The inputs of the banks and of the register files (clock pins wclk and
+# rclk) are repaired to 30 ps more; the top of c54ecde, which gave the margin
+# only to pins named clk, missed hold by 21.5 ps at FF on a store-buffer
+# register file's write data. After the new global and
 # detailed route, the top of 845d00a missed hold by 32.8 ps at FF on bank
 # write data that this repair had met (u_wcb.u_banks.store_held[118] to
 # bank 4), and the top of 5662633 by 20.2 ps.
 set sram_clock_pins {}
 foreach master $macro_masters {
   set macros [get_cells -hierarchical -filter "ref_name == $master"]
-  lappend sram_clock_pins {*}[get_pins -of_objects $macros -filter "name == clk"]
+  lappend sram_clock_pins {*}[get_pins -of_objects $macros -filter "name == clk || name == wclk || name == rclk"]
 }
-puts "eco: [llength $sram_clock_pins] SRAM clock pins with 30 ps more hold uncertainty"
+puts "eco: [llength $sram_clock_pins] SRAM and register-file clock pins with 30 ps more hold uncertainty"
 set_clock_uncertainty -hold 40 $sram_clock_pins
 if {[sta::worst_slack_cmd min] < 0} {
   unset_case_analysis [get_ports scan_en]
@@ -180,5 +244,5 @@ if {[sta::worst_slack_cmd min] < 0} {
 }
 unset_clock_uncertainty -hold $sram_clock_pins
 if {$edits > 0} {
-  place_around_clock_cells $clock_routes
+  place_around_clock_cells $signal_routes $clock_routes
 }

@@ -1,10 +1,13 @@
-# Clock routes through an ECO
+# Clock and signal routes through an ECO
 
-# List the clock nets and the pins that each one joins
-proc clock_net_pins {} {
+# List the clock nets, or every routed net, and the pins that each one joins
+proc clock_net_pins {{clock_only 1}} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    if {[$net isSpecial] || ($clock_only && [$net getSigType] ne "CLOCK")} {
+      continue
+    }
+    if {!$clock_only && [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set joined {}
@@ -21,11 +24,11 @@ proc clock_net_pins {} {
   return $pins
 }
 
-# Save the global routes of the clock nets, with their pins
-proc save_clock_routes {} {
+# Save the global routes of the clock nets, or of every net, with their pins
+proc save_clock_routes {{clock_only 1}} {
   set routes [dict create]
   set block [ord::get_db_block]
-  dict for {name joined} [clock_net_pins] {
+  dict for {name joined} [clock_net_pins $clock_only] {
     set guides {}
     foreach guide [[$block findNet $name] getGuides] {
       set box [$guide getBox]
@@ -37,11 +40,11 @@ proc save_clock_routes {} {
   return $routes
 }
 
-# Put back the saved global routes of the clock nets whose pins kept their places
-# A clock net whose pins changed or moved keeps its new route.
-proc restore_clock_routes {routes} {
+# Put back the saved global routes of the nets whose pins kept their places
+# A net whose pins changed or moved keeps its new route.
+proc restore_clock_routes {routes {clock_only 1}} {
   set block [ord::get_db_block]
-  set current [clock_net_pins]
+  set current [clock_net_pins $clock_only]
   set restored 0
   set changed 0
   dict for {name saved} $routes {
@@ -60,14 +63,17 @@ proc restore_clock_routes {routes} {
     }
     incr restored
   }
-  puts "clock routes: $restored clock nets keep their global routes, $changed changed or new"
+  set kind [expr {$clock_only ? "clock nets" : "nets"}]
+  puts "routes kept: $restored $kind keep their global routes, $changed changed or new"
   return $restored
 }
 
-# Legalize with the clock network's cells held in place
-# Only cells that join no clock net, and clock cells that the ECO resized,
-# move, so the other clock nets keep their pins.
-proc place_around_clock_cells {routes} {
+# Legalize with the cells of the saved nets held in place
+# Given the clock nets' routes, only cells that join no clock net, and clock
+# cells that the ECO resized, move, so the other clock nets keep their pins.
+# Given every net's routes, only new and resized cells move. Where that
+# fails, the cells of the fallback routes alone are held.
+proc place_around_clock_cells {routes {fallback {}}} {
   set saved_cells [dict create]
   dict for {name saved} $routes {
     foreach pin [lindex $saved 0] {
@@ -88,12 +94,17 @@ proc place_around_clock_cells {routes} {
       lappend held $inst
     }
   }
-  puts "clock routes: [llength $held] clock network cells held in place"
+  puts "routes kept: [llength $held] cells held in place"
   set status [catch {detailed_placement} message]
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  if {$status && [dict size $fallback] > 0} {
+    puts "routes kept: detailed placement failed with every saved cell held ($message), holding fewer"
+    place_around_clock_cells $fallback
+    return
+  }
   if {$status} {
-    error "detailed placement around the clock network cells failed: $message"
+    error "detailed placement around the held cells failed: $message"
   }
 }

@@ -40,6 +40,11 @@ set_routing_layers -signal $min_layer-$max_layer
 set full_global_route [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] && $::env(ECO_GLOBAL_ROUTE) eq "full"}]
 set edits 0
 set clock_routes [save_clock_routes]
+set signal_routes [dict create]
+if {$full_global_route} {
+  set signal_routes [save_clock_routes 0]
+  puts "routes kept: [dict size $signal_routes] nets saved"
+}
 if {!$full_global_route} {
   global_route -start_incremental -allow_congestion
 }
@@ -66,7 +71,9 @@ if {$edits > 0} {
   file delete -force $report_dir/5_3_eco_congestion.rpt
   if {$full_global_route} {
     global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-    if {[info exists keep_clock_routes] && $keep_clock_routes} {
+    if {[info exists keep_global_routes] && $keep_global_routes} {
+      restore_clock_routes $signal_routes 0
+    } elseif {[info exists keep_clock_routes] && $keep_clock_routes} {
       restore_clock_routes $clock_routes
     }
   } else {
