@@ -70,7 +70,7 @@ specification's 40,000, buffers and ties aside).
   FF on bank write data, and it clocked two port registers up to 83.1 ps
   after the mean, over the specification's 50 ps. The ECO of c54ecde bounds
   that at 35 ps and repairs the banks' inputs for hold with 30 ps more
-  uncertainty. On that build the final top reads -98.4 ps (TNS -876.4 ps), worst from `u_link.u_assembler.slot_a_sectors` to `u_link.u_decoder.hold_valid` through wires that the ECO's new route took round busy cells (three stages of 108 to 129 ps), with hold -21.5 ps at FF and 3,317 hold buffers. Every full global route of the ECO reroutes nets that it did not change, and the worst path moves with it; keeping the global routes of every net whose pins kept their places, as is now done for the clock nets, is the next step.
+  uncertainty. On that build the final top reads -98.4 ps (TNS -876.4 ps), worst from `u_link.u_assembler.slot_a_sectors` to `u_link.u_decoder.hold_valid` through wires that the ECO's new route took round busy cells (three stages of 108 to 129 ps), with hold -21.5 ps at FF and 3,317 hold buffers. Every full global route of the ECO reroutes nets that it did not change, and the worst path moves with it; the ECO of 08dcac3 keeps the global routes of every net whose pins kept their places, and buffers the far loads that miss the slew limit; that ECO has not yet run on the top, so it has no figures.
 - Top slew: the gates that select the banks' write data, fed across two
   bank columns 86 um apart, see up to 0.64 ns at their far pins while their
   drivers meet the limit; `repair_design` judges only the driver.
