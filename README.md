@@ -61,6 +61,7 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
+- Possible deskew FIFO overflow (reasoned from the RTL, not simulated): after an alignment timeout, settling can leave every deskew FIFO at 30 or more words, and the early lanes then wait at the next SKP_END for up to the lane skew, which may exceed the 32 entries. No test reaches that state yet.
 - Top timing: the recorded sign-off of the a2a7815 top (ECO of 5662633)
   reads setup -72.0 ps at SS, from the merge pipeline's `partial_line`
   launched 85 ps after its capture once the ECO's global route had moved
