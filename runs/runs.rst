@@ -359,3 +359,25 @@ something.
      - 0 router markers after the ECO
      - 75,185
      - 11,391
+   * - 10
+     - 830a0ae
+     - rx_lane
+     - rebuilt to GDS and views; recorded sign-off OPEN on sdc only, as at 8f31ddf
+     - +11.5 (sign-off)
+     - 0
+     - +4.8 ps (sign-off)
+     - 0 cells
+     - 0 router markers
+     - 9,028
+     - 1,851
+   * - 10
+     - 830a0ae (a2a7815 RTL, ECO of 08dcac3: global routes kept, far loads buffered)
+     - cxl_rx_wcb
+     - routed, ECO, final, GDS; recorded sign-off OPEN on mutants, slack, electrical, levels
+     - -90.7 (global routes in the ECO), -121.4 (final), -130.3 (sign-off)
+     - -658.8 (global routes in the ECO), -1,616.4 (final)
+     - -8.3 ps (final and sign-off, FF); 3,111 hold buffers
+     - 0 cells
+     - 0 router markers after the ECO; drc passes; 19 slew misses at SS
+     - 75,493
+     - 11,430

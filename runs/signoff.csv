@@ -2,19 +2,19 @@ name,figure,value
 cxl_rx_wcb,bench_cycles_per_store,2
 cxl_rx_wcb,bench_read_latency_crc_max,9
 cxl_rx_wcb,bench_read_latency_max,9
-cxl_rx_wcb,cell_area_um2,11076.9
+cxl_rx_wcb,cell_area_um2,11429.5
 cxl_rx_wcb,core_area_um2,86489.7
 cxl_rx_wcb,die_area_um2,93891.9
 cxl_rx_wcb,excepted_endpoints,382
 cxl_rx_wcb,exceptions,29
-cxl_rx_wcb,hold_slack_ns,-0.020227
+cxl_rx_wcb,hold_slack_ns,-0.00833
 cxl_rx_wcb,max_delays_ns,0.8
 cxl_rx_wcb,period_ns,1
-cxl_rx_wcb,power_mw,92.592
-cxl_rx_wcb,setup_slack_ns,-0.071962
+cxl_rx_wcb,power_mw,92.8311
+cxl_rx_wcb,setup_slack_ns,-0.130269
 cxl_rx_wcb,synth_cells,59555
 cxl_rx_wcb,timed_endpoints,57557
-cxl_rx_wcb,wire_length_um,1.35448e+06
+cxl_rx_wcb,wire_length_um,1.36005e+06
 rx_lane,bench_cycles_per_store,2
 rx_lane,bench_read_latency_crc_max,9
 rx_lane,bench_read_latency_max,9

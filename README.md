@@ -15,16 +15,17 @@ evicted lines are completed from flash and streamed east.
 
 The design is **not signed off**. The lane is routed with no router marker,
 streamed to GDS and has its hand-off views; its recorded sign-off run
-(8f31ddf) passes 25 checks and leaves only sdc open (the PIPE budget, which
-the locked limits cannot express). `make` takes the top to a GDS with no
-router marker. The top's recorded sign-off run (68da39d, RTL of a2a7815,
-ECO of 5662633) passes 24 checks, clocks, drc, lvs and ir among them, and
-reads setup -72.0 ps, hold -20.2 ps at FF and 187 slew misses of up to
-0.640 ns (run record 09). Its verdict is FAIL only because a pending row had
-nothing left under it; the row is gone. The ECO now keeps the clock nets'
-global routes, which brought core_clk skew across both levels from 126.1 ps
-to 97.1 ps, and delays the clocks of registers that miss setup with time to
-spare: final setup -44.8 ps on that build (61cc46a). With the port registers held within the specification's bound and more hold margin at the banks (c54ecde, the build that `make` now gives), the final top reads -98.4 ps, hold -21.5 ps at FF and 106 slew misses of up to 0.646 ns.
+(8f31ddf, rebuilt and run again at 830a0ae with the same figures) passes 25
+checks and leaves only sdc open (the PIPE budget, which the locked limits
+cannot express). `make` takes the top to a GDS with no router marker. The
+top's recorded sign-off run of 830a0ae (RTL of a2a7815, ECO of 08dcac3)
+passes 25 checks, clocks, drc, lvs, ir and sdc among them, and reads setup
+-130.3 ps at SS on 53 endpoints, hold -8.3 ps at FF and 19 slew misses of up
+to 0.482 ns (run record 10). Against the recorded run before it (68da39d,
+-72.0 ps, -20.2 ps and 187 slew misses), the ECO that keeps every unchanged
+net's global route and buffers far loads held the slew and hold repairs
+through the detailed route, while setup lost to a late input that synthesis
+folded into an adder and to wide fanout in the read lookup.
 The open items below say what is missing and why.
 
 ## Targets and results
@@ -37,21 +38,21 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +11.5 ps in sign-off (SS, TT, FF); core_clk +13.1 ps and rx_clk +245.5 ps in the flow's final report | `signoff run --record` (lane, 8f31ddf), run record 08 |
 | Hold, lane, both modes | 0 ps | +4.8 ps in sign-off (SS, TT, FF); flat timing of the lane passes both modes at SS and FF (worst hold +4.8 ps func at FF, +5.1 ps shift at FF) | `signoff run --record` (lane, 8f31ddf), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
-| core_clk setup, top | 0 ps | -72.0 ps (123 endpoints) in the recorded sign-off of the a2a7815 top with the ECO of 5662633; final report -44.8 ps (TNS -260.3 ps) with the ECO of 61cc46a, -98.4 ps (TNS -876.4 ps) with the ECO of c54ecde | `signoff run --record` (top, 68da39d), run record 09 |
-| Hold, top | 0 ps | -20.2 ps at FF on 38 SRAM write-data pins in the recorded sign-off; final report -32.8 ps (61cc46a), -21.5 ps (c54ecde, a store-buffer register file's write data) | `signoff run --record` (top, 68da39d), run record 09 |
+| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3), final report -121.4 ps; before it -72.0 ps in the recorded sign-off of the a2a7815 top with the ECO of 5662633 | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
+| Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 67.3 ps and 268.7 ps on the routed lane | `scripts/clock_tree_check.sh --level lane` (8f31ddf), run record 08 |
-| core_clk skew and insertion across levels | 100 ps, 600 ps | 97.1 ps and 541.7 ps on the final top with the ECO of 61cc46a, which keeps the clock nets' global routes; 126.1 ps and 576.5 ps with the ECO of 5662633, 99.4 ps and 542.9 ps with the ECO of c54ecde | `scripts/clock_tree_check.sh`, run record 09 |
+| core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 147.4 ps and 58.1 ps on the routed lane | `scripts/gray_skew.sh --level lane` (8f31ddf) |
-| SLVT share | 25% a level | 11.7% (lane, final, 8f31ddf), 7.1% (top, final, ECO of 61cc46a), 6.9% (top, c54ecde) | `scripts/slvt_share.tcl` |
-| Static IR drop | 1% lane, 2% top | both within their limits in sign-off | `signoff run --record` (lane 8f31ddf, top 68da39d) |
+| SLVT share | 25% a level | 11.7% (lane, final, 8f31ddf and 830a0ae), 6.9% (top, final, 830a0ae) | `scripts/slvt_share.tcl`, run record 10 |
+| Static IR drop | 1% lane, 2% top | both within their limits in sign-off | `signoff run --record` (lane 830a0ae, top 830a0ae) |
 | Read latency | 9 cycles | 9 (bench and probe; the probe measures 8 and composes 9) | `scripts/read_latency.sh`, bench `+test=latency` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
 | Mutants | 26 of 30 | lane passes in sign-off; top 25 (18 of 20 in control) | `signoff run --record` (lane, 8f31ddf), `signoff --only mutants` (top, at e5c96f2, 930a992, a2a7815 and fdd55d4), in CI |
 | Cells, lane | 19,000 (estimate) | 7,946 by sign-off's count at `EB_DEPTH` = 32, 9,028 routed | `signoff run --record` (lane, 8f31ddf) |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 53,684 by sign-off's size count (a2a7815, 68da39d); 59,576 synthesized, 63,392 placed, 71,311 final with the ECO of 5662633, 73,391 with that of 61cc46a | stage summaries, run records 08 and 09 |
-| Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.7% and top 55.3% final (a2a7815 RTL, ECO of c54ecde) | `scripts/utilization.tcl` |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 53,684 by sign-off's size count (a2a7815, 68da39d); 59,555 synthesized, 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 08 and 10 |
+| Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.7% and top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
 | Outline | width 1.2 times height | die 335.66 x 279.72 um, lane 93.42 x 31.59 um | stage summaries of a2a7815 |
 
 The lane is well under its cell estimate at the planned elastic-buffer depth,
@@ -62,22 +63,25 @@ specification's 40,000, buffers and ties aside).
 ## Open items
 
 - Possible deskew FIFO overflow (reasoned from the RTL, not simulated): after an alignment timeout, settling can leave every deskew FIFO at 30 or more words, and the early lanes then wait at the next SKP_END for up to the lane skew, which may exceed the 32 entries. No test reaches that state yet.
-- Top timing: the recorded sign-off of the a2a7815 top (ECO of 5662633)
-  reads setup -72.0 ps at SS, from the merge pipeline's `partial_line`
-  launched 85 ps after its capture once the ECO's global route had moved
-  the clock nets, and hold -20.2 ps at FF on 38 SRAM write-data pins. The
-  ECO of 61cc46a keeps the clock nets' global routes and gives 161 late
-  clocks to registers that miss setup: -44.8 ps final, but hold -32.8 ps at
-  FF on bank write data, and it clocked two port registers up to 83.1 ps
-  after the mean, over the specification's 50 ps. The ECO of c54ecde bounds
-  that at 35 ps and repairs the banks' inputs for hold with 30 ps more
-  uncertainty. On that build the final top reads -98.4 ps (TNS -876.4 ps), worst from `u_link.u_assembler.slot_a_sectors` to `u_link.u_decoder.hold_valid` through wires that the ECO's new route took round busy cells (three stages of 108 to 129 ps), with hold -21.5 ps at FF and 3,317 hold buffers. Every full global route of the ECO reroutes nets that it did not change, and the worst path moves with it; the ECO of 08dcac3 keeps the global routes of every net whose pins kept their places, and buffers the far loads that miss the slew limit; that ECO has not yet run on the top, so it has no figures.
-- Top slew: the gates that select the banks' write data, fed across two
-  bank columns 86 um apart, see up to 0.64 ns at their far pins while their
-  drivers meet the limit; `repair_design` judges only the driver.
-  Buffering every net over 60 um took the top to -163.7 ps on its global
-  routes and was stopped. A repair that buffers the far loads of such nets
-  is the next step.
+- Top timing: the recorded sign-off of the 830a0ae top (ECO of 08dcac3)
+  reads setup -130.3 ps at SS on 53 endpoints and hold -8.3 ps at FF. The
+  worst path runs from `req_ready` through eleven gates into
+  `u_request_arbiter.credits_owed`, since synthesis folded the late input
+  into the count's adder, and the ECO's setup repair, which reads its new
+  and changed nets without parasitics, judged it at -21.6 ps while a weak
+  repair buffer drove 32 fF on it. Next come `slot_b_sectors` into the
+  slot decoder's hold registers and the read-release entries, where every
+  sector-select bit reaches all 16 lines of the read lookup through six
+  buffer stages, `partial_line` into `partial_state`, and `evict_ready`
+  into the evict output's clock gates, which the tree clocks about 260 ps
+  before the mean from which the port budget counts (run record 10).
+- Top slew: 19 pins over the limit, up to 0.482 ns. The ECO buffers the
+  far loads of every net that still misses on the routed wires, which took
+  the misses from 106 to 19. Those left are bank write-data nets whose every
+  load missed, so that the buffer went beside the near loads and still
+  drives the far bank column, two hold buffers across both halves of the
+  die and `scan_mode` to lanes 5 to 7. A buffer beside each far cluster of
+  loads is the next change.
 - Sign-off's electrical check counts the 272 PIPE and `rx_rst_n` ports,
   wired straight to lane pins, as unbuffered, since it reads each lane as
   its Liberty view. This stands as a `tool:` row in `signoff/pending`, and
