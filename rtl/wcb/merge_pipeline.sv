@@ -509,19 +509,26 @@ module merge_pipeline (
   // and a partial write's credit that meets one waits in the owed count.
   logic [1:0] credits_owed;
 
+  // Work out the count for either value of write_done, which follows
+  // evict_ready from the east edge, and keep both as nets of their own so
+  // that synthesis leaves write_done only the choice between them.
+  (* keep *) logic [1:0] owed_if_done;
+  (* keep *) logic [1:0] owed_if_idle;
+  (* keep *) logic       credit_if_idle;
+
+  assign owed_if_done = m4_valid ? credits_owed + 2'd1 : credits_owed;
+  assign owed_if_idle = (!m4_valid && credits_owed != '0) ? credits_owed - 2'd1 : credits_owed;
+  assign credit_if_idle = m4_valid | (credits_owed != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_owed <= '0;
       link_store_credit <= 1'b0;
       link_cpl_valid <= 1'b0;
     end else begin
-      link_store_credit <= m4_valid | write_done | (credits_owed != '0);
+      link_store_credit <= write_done | credit_if_idle;
       link_cpl_valid <= m4_valid;
-      if (m4_valid && write_done) begin
-        credits_owed <= credits_owed + 2'd1;
-      end else if (!m4_valid && !write_done && credits_owed != '0) begin
-        credits_owed <= credits_owed - 2'd1;
-      end
+      credits_owed <= write_done ? owed_if_done : owed_if_idle;
     end
   end
 

@@ -153,14 +153,23 @@ module request_arbiter (
   // waits in the owed count.
   logic       accept_dirty_read;
   logic       dirty_read_kind;
-  logic       request_kind;
+  logic       credits_owed_any;
   logic [4:0] credits_owed;
-  logic [4:0] owed_if_accepted;
-  logic [4:0] owed_if_held;
+
+  // Keep both counts and the request kind as nets of their own
+  // Synthesis otherwise folds req_ready into the count's adder, and the top
+  // of 830a0ae then reached credits_owed through eleven gates from the port.
+  (* keep *) logic       request_kind;
+  (* keep *) logic       credit_if_held;
+  (* keep *) logic [4:0] owed_if_accepted;
+  (* keep *) logic [4:0] owed_if_held;
 
   assign dirty_read_kind = req_valid & (req_data[3:0] == KIND_READ) & req_data[69];
   assign request_kind = req_valid & (req_data[3:1] == 3'b001) & ~dirty_read_kind;
   assign accept_dirty_read = req_ready & dirty_read_kind;
+
+  assign credits_owed_any = credits_owed != '0;
+  assign credit_if_held = fetch_done | credits_owed_any;
 
   // Work out the count for either value of req_ready, which arrives late from
   // the east edge and then only chooses between the two.
@@ -186,7 +195,7 @@ module request_arbiter (
       credits_owed <= '0;
       fetch_valid <= 1'b0;
     end else begin
-      link_req_credit <= (req_ready & request_kind) | fetch_done | (credits_owed != '0);
+      link_req_credit <= (req_ready & request_kind) | credit_if_held;
       credits_owed <= req_ready ? owed_if_accepted : owed_if_held;
       fetch_valid <= accept_dirty_read;
     end
