@@ -611,6 +611,7 @@ module cxl_rx_wcb_tb;
       "holds": test_holds();
       "model_cases": test_model_cases();
       "skp_errors": test_skp_errors();
+      "deskew_fill": test_deskew_fill();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1058,6 +1059,144 @@ module cxl_rx_wcb_tb;
     transmitter.skp_interval = 37;
     wait_quiet();
     $display("%0t: two corrupted SKP ordered sets recovered, %0d retries so far", $realtime, transmitter.retries);
+  endtask
+
+  // Deskew FIFO levels
+  // Build with DESKEW_PROBE defined to watch them. Sign-off's builds leave the
+  // probe out, because its bench may not reach inside the design and its
+  // mutant builds flatten the lanes. A deskew FIFO takes no word while it is
+  // full, not even in a cycle that pops it, so a full FIFO drops the next word
+  // that its elastic buffer passes.
+  bit deskew_watching = 0;
+
+`ifdef DESKEW_PROBE
+  logic [7:0][5:0] deskew_levels;
+  int deskew_peak [8];
+  int deskew_full_cycles [8];
+  bit deskew_overflowed = 0;
+
+  assign deskew_levels = {dut.u_lane_7.deskew_level, dut.u_lane_6.deskew_level, dut.u_lane_5.deskew_level,
+                          dut.u_lane_4.deskew_level, dut.u_lane_3.deskew_level, dut.u_lane_2.deskew_level,
+                          dut.u_lane_1.deskew_level, dut.u_lane_0.deskew_level};
+
+  always @(posedge core_clk) begin
+    if (deskew_watching) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (int'(deskew_levels[lane]) > deskew_peak[lane]) deskew_peak[lane] = int'(deskew_levels[lane]);
+        if (deskew_levels[lane] >= 6'd32) begin
+          if (!deskew_overflowed)
+            model.fail($sformatf("deskew FIFO overflow: lane %0d holds 32 of 32 words at cycle %0d, so it drops the next word",
+                                 lane, cycle));
+          deskew_overflowed = 1;
+          deskew_full_cycles[lane]++;
+        end
+      end
+    end
+  end
+
+  function automatic void clear_deskew_watch();
+    deskew_overflowed = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      deskew_peak[lane] = 0;
+      deskew_full_cycles[lane] = 0;
+    end
+  endfunction
+
+  function automatic string deskew_summary();
+    string text;
+    text = "peak deskew levels by lane";
+    for (int lane = 0; lane < 8; lane++) text = {text, $sformatf(" %0d", deskew_peak[lane])};
+    text = {text, ", cycles full by lane"};
+    for (int lane = 0; lane < 8; lane++) text = {text, $sformatf(" %0d", deskew_full_cycles[lane])};
+    return text;
+  endfunction
+`else
+  function automatic void clear_deskew_watch();
+  endfunction
+
+  function automatic string deskew_summary();
+    return "deskew levels not watched in this build";
+  endfunction
+`endif
+
+  // Corrupt one SKP ordered set on each lane of a list, in later sets in turn
+  // Each next lane waits until every lane has passed the set before, so that
+  // it takes the next set after the gap however the lanes are skewed.
+  // Retraining is held until every lane has passed the last corrupted set. A
+  // corrupted set that the aligner drops while the lanes settle raises no
+  // error, and after the retraining EIEOS and SDS it would leave lane 0's flit
+  // framing or its own lane's descrambler out of step, so that every later
+  // flit fails its CRC and the retry never ends.
+  task automatic corrupt_skp_sets(string lanes, int gap);
+    int lane;
+    longint block;
+    transmitter.hold_retraining = 1;
+    for (int i = 0; i < lanes.len(); i++) begin
+      lane = lanes[i] - "0";
+      transmitter.skp_bad_header(lane);
+      while (!transmitter.skp_bad_header_sent(lane)) @(posedge core_clk);
+      block = transmitter.lane_next_block[lane] + longint'(gap * transmitter.skp_interval);
+      $display("%0t: invalid sync header on lane %0d's SKP ordered set in block %0d", $realtime, lane,
+               transmitter.lane_next_block[lane] - 1);
+      while (transmitter.min_lane_block() < block) @(posedge core_clk);
+    end
+    transmitter.hold_retraining = 0;
+  endtask
+
+  // Alignment timeouts close together at the deepest deskew FIFO levels
+  // Every timeout raises all deskew FIFOs to the fullest one's level, which
+  // then drains only at gearbox bubbles, so a second timeout or the next
+  // wait at a SKP_END word starts from there. The leading lanes wait out the
+  // whole limit when a lagging lane's set is corrupted, and wait again for the
+  // skew at the next SKP_END word, so the test is run at the largest lane skew.
+  task automatic test_deskew_fill();
+    string patterns [$];
+    string pattern;
+    int gap;
+    int errors_before;
+    int errors;
+    int expected;
+
+    pattern = "";
+    gap = 0;
+    void'($value$plusargs("skp_lanes=%s", pattern));
+    void'($value$plusargs("skp_gap=%d", gap));
+    if (pattern == "") patterns = '{"66", "666", "070", "707", "7070"};
+    else patterns = '{pattern};
+    transmitter.errors_expected = 1;
+    transmitter.skp_interval = 6;
+    deskew_watching = 1;
+    for (int round = 0; round < patterns.size(); round++) begin
+      clear_deskew_watch();
+      errors_before = transmitter.errors_by_kind[4];
+      $display("%0t: round %0d, invalid sync headers on SKP ordered sets of lanes %s in turn, %0d sets apart",
+               $realtime, round, patterns[round], gap + 1);
+      fork
+        random_traffic(1500, 12, 20, 5, 5);
+        begin
+          cycles(300);
+          corrupt_skp_sets(patterns[round], gap);
+        end
+      join
+      wait_alignment_error(patterns[round][0] - "0", errors_before,
+                           $sformatf("invalid sync headers on the SKP ordered sets of lanes %s", patterns[round]));
+      wait_quiet();
+
+      // Count the round's alignment errors at the ports
+      // Only aligned lanes that disagree report one. Consecutive corrupted
+      // sets give one in all, and sets with intact ones between them give one
+      // each. A word that a full deskew FIFO drops after the lanes realign
+      // gives more, at the next SKP ordered set.
+      errors = transmitter.errors_by_kind[4] - errors_before;
+      expected = (gap == 0) ? 1 : patterns[round].len();
+      $display("%0t: round %0d recovered, %0d alignment errors, %0d retries so far, %s", $realtime, round, errors,
+               transmitter.retries, deskew_summary());
+      if (errors != expected)
+        model.fail($sformatf("round %0d: %0d lane alignment errors for invalid sync headers on lanes %s, %0d expected",
+                             round, errors, patterns[round], expected));
+    end
+    deskew_watching = 0;
+    transmitter.skp_interval = 37;
   endtask
 
   // Core register accesses in every hclk cycle around a core reset edge

@@ -59,6 +59,7 @@ module link_transmitter
   bit corrupt_continuation = 0;
   bit malform_next_protocol = 0;
   bit errors_expected = 0;
+  bit hold_retraining = 0;
   int corrupt_done = 0;
 
   // Flit layer state
@@ -631,7 +632,7 @@ module link_transmitter
         if (link_up) retry_pending = 1;
         if (link_err_kind == 3'd2 || link_err_kind == 3'd3 || link_err_kind == 3'd4) retrain_pending = 1;
       end
-      if (retrain_pending && link_lane_lock == 8'hff && script.size() == 0) begin
+      if (retrain_pending && !hold_retraining && link_lane_lock == 8'hff && script.size() == 0) begin
         retrain_pending = 0;
         retrains++;
         script.push_back(BLOCK_EIEOS);
