@@ -45,7 +45,7 @@ set_input_delay -clock rx_clk -min 0 $pipe_ports
 # one level to a register at the other. The top takes 600 ps of it, since its
 # side holds the longer wires and the skew between the levels.
 set core_arrival [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n deskew_pop}]
+set core_inputs [get_ports {core_rst_n deskew_pop deskew_flush}]
 set core_outputs [get_ports -filter "direction == output" {deskew_* stat_*}]
 set_input_delay {*}$core_arrival -max 600 $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs

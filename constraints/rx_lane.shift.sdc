@@ -38,7 +38,7 @@ set_output_delay {*}$scan_arrival -min 0 [get_ports {scan_out[*]}]
 # Functional ports
 # The tester holds the functional inputs steady while it shifts and reads
 # no functional output, so they get the scan budget too.
-set tester_inputs [get_ports {pipe_rx_data[*] pipe_rx_valid core_rst_n deskew_pop}]
+set tester_inputs [get_ports {pipe_rx_data[*] pipe_rx_valid core_rst_n deskew_pop deskew_flush}]
 set tester_outputs [get_ports -filter "direction == output" {deskew_* stat_*}]
 set_input_delay {*}$scan_arrival -max 3000 $tester_inputs
 set_input_delay {*}$scan_arrival -min 0 $tester_inputs

@@ -403,6 +403,13 @@ Lane partition ports
      - 1
      - ``core_clk``
      - load the FIFO head into the output register
+   * - ``deskew_flush``
+     - in
+     - 1
+     - ``core_clk``
+     - empty the FIFO. The word arriving and the pop given in the same cycle
+       are dropped, and in the next cycle ``deskew_valid`` and
+       ``deskew_level`` are 0.
    * - ``deskew_valid``
      - out
      - 1
@@ -438,6 +445,18 @@ Lane partition ports
      - 6
      - ``core_clk``
      - words in the deskew FIFO, 0 to 32
+   * - ``deskew_pushed_data``
+     - out
+     - 1
+     - ``core_clk``
+     - a data-block word arrived at the FIFO in the previous cycle, counted
+       even when ``deskew_flush`` dropped it
+   * - ``deskew_pushed_sds``
+     - out
+     - 1
+     - ``core_clk``
+     - the first word of an SDS ordered set arrived at the FIFO in the
+       previous cycle, counted as above
    * - ``cfg_lane``
      - in
      - 3
@@ -476,7 +495,8 @@ Every lane output comes from a flip-flop, and every lane input reaches a
 flip-flop through at most a short cone. ``deskew_pop`` may be given while the
 FIFO is empty, and then ``deskew_valid`` is 0 in the next cycle. The top pops
 lane *i* only while its own count of the words in that FIFO, ``deskew_level``
-less the pops it issued since, is above zero.
+less the pops it issued since, is above zero. The top drives the same
+``deskew_flush`` to every lane, and reads the arrival marks of lane 0 only.
 
 Receive path
 ------------
@@ -585,6 +605,11 @@ lose alignment by disagreeing stay in step and pass that ordered set without
 waiting, and the next SKP ordered set realigns them. The lanes absorb at
 least 6 ns of lane-to-lane skew. Loss of
 alignment, loss of block lock and a lane rx reset are link errors.
+
+A wait that reaches the 16-cycle limit drops every word held in the eight
+deskew FIFOs and in the top's lane queues, in one cycle, and the lanes then
+settle from empty FIFOs. The flit framing continues across the dropped words,
+so an SDS among them still starts the framing.
 
 Flits
 ~~~~~

@@ -86,12 +86,28 @@ at the ordered set where the disagreement was seen:
   words that the elastic buffers added or dropped.
 
 A lane that waits at its SKP_END word for more than 16 cycles ends the
-attempt. The lanes are then settled again: every word is dropped, and a lane
-whose FIFO level is more than one two-word step below the fullest is held
-until it catches up. A new hunt starts after a quiet spell with the levels
-close. Note that this path raises every FIFO to the level of the fullest,
-which then drains at one word a gearbox bubble. Lost block lock and a lane rx
-reset take the same path.
+attempt. By then the waiting lanes hold about 16 words more than the others.
+The aligner raises ``deskew_flush`` for one cycle, which empties the eight
+deskew FIFOs, their output registers, the lane receivers' queues and their
+level registers at one edge, and cancels the pops in flight. Every head is
+then at its lane's write position, so the heads differ by the lane skew alone
+and the levels start from zero.
+
+The lanes are then settled again: every word is dropped, and a lane whose FIFO
+level is more than one two-word step below the fullest is held until it
+catches up. A new hunt starts after a quiet spell with the levels close. Lost
+block lock and a lane rx reset take the same path without a flush, since the
+levels are then those of aligned lanes.
+
+Lane 0 counts its consumed data words for the flit framing whether or not the
+lanes are aligned, but the words dropped by a flush are never consumed. The
+flit assembler therefore keeps a second framing count from the lane's
+``deskew_pushed_data`` and ``deskew_pushed_sds`` marks, which count every word
+that arrives at lane 0's FIFO, including the one that the flush drops in its
+own cycle. Three edges after the lanes drop their words, when that count has
+taken the last of them, it replaces the framing count of the consumed words.
+Without it a retraining SDS that arrives during the timed-out wait would be
+dropped, and no later flit would be framed.
 
 Units and files
 ---------------
@@ -139,7 +155,9 @@ Signals between units
 All on ``core_clk``. "Comb." marks an output that is not taken straight from a
 flip-flop.
 
-The link path also takes each lane's ``stat_lock`` and ``stat_rx_reset``.
+The link path also takes each lane's ``stat_lock`` and ``stat_rx_reset``,
+and lane 0's ``deskew_pushed_data`` and ``deskew_pushed_sds``. It drives
+every lane's ``deskew_flush`` from one register in the aligner.
 Element 0 of ``wslot`` and ``hold`` is always the older slot, and is filled
 first.
 

@@ -140,7 +140,10 @@ Deskew FIFO
 6 ns of lane-to-lane skew is six words at 1.0 GHz. A lane waiting at its
 SKP_END word for the slowest lane holds up to six words, plus one from a
 repeated SKP word, plus three in flight between the pop and the top's lane
-input register. 32 entries leave more than twice that.
+input register. 32 entries leave more than twice that. A wait that reaches
+the 16-cycle limit brings the leading lanes to about 25 words. The aligner
+then flushes all eight FIFOs, so the lanes settle again from empty FIFOs,
+and a second timeout or the next wait starts from the skew alone.
 
 Read latency
 ~~~~~~~~~~~~

@@ -16,3 +16,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/rx_lane.sv" -match "*scan_in*"
 // It feeds the asynchronous stage of the hclk and lane reset handshakes, and every other flop synchronously.
 lint_off -rule SYNCASYNCNET -file "*rtl/cxl_rx_wcb.sv" -match "*core_rst_sync_n*"
 lint_off -rule SYNCASYNCNET -file "*rtl/ahb/ahb_bridge.sv" -match "*core_rst_n*"
+
+// Waive the lane FIFO tail marks of lanes 1 to 7
+// Only lane 0's are used, for the flit framing.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/cxl_rx_wcb.sv" -match "*deskew_pushed_*"

@@ -5,17 +5,25 @@ module deskew_fifo #(
 ) (
   input  logic             clk,
   input  logic             hold,
+  input  logic             flush,
   input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_word,
   input  logic             pop,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_word,
-  output logic [5:0]       level
+  output logic [5:0]       level,
+  output logic             pushed_data,
+  output logic             pushed_sds
 );
+
+  // Word fields
+  localparam int OS_BIT = 32;
+  localparam int SDS_BIT = 35;
 
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
+  logic             clear;
   logic             push_taken;
   logic             pop_taken;
   logic             empty;
@@ -28,6 +36,7 @@ module deskew_fifo #(
   // Empty and full are registered beside the level, and both neighbours of
   // the level are formed ahead of the pop: deskew_pop arrives late in the
   // cycle and only selects among them.
+  assign clear = hold || flush;
   assign push_taken = push && !full;
   assign pop_taken = pop && !empty;
   assign level_up = level + 6'd1;
@@ -53,8 +62,9 @@ module deskew_fifo #(
   end
 
   // Move the one-hot pointers and the level
+  // A clear also drops the word pushed and the pop given in its cycle.
   always_ff @(posedge clk) begin
-    if (hold) begin
+    if (clear) begin
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
       level <= '0;
@@ -97,11 +107,20 @@ module deskew_fifo #(
 
   // Flag the popped word
   always_ff @(posedge clk) begin
-    if (hold) begin
+    if (clear) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= pop_taken;
     end
+  end
+
+  // Mark the words taken in at the tail
+  // The top follows lane 0's flit framing from these marks, because a flush
+  // drops words that it has not counted yet. A word that the clear drops in
+  // its own cycle is marked too, since it is part of the stream.
+  always_ff @(posedge clk) begin
+    pushed_data <= push_taken && !push_word[OS_BIT];
+    pushed_sds <= push_taken && push_word[SDS_BIT];
   end
 
   // Load the head on every cycle

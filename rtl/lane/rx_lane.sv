@@ -9,6 +9,7 @@ module rx_lane #(
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        deskew_pop,
+  input  logic        deskew_flush,
   output logic        deskew_valid,
   output logic [31:0] deskew_data,
   output logic        deskew_os,
@@ -16,6 +17,8 @@ module rx_lane #(
   output logic        deskew_skp_end,
   output logic        deskew_sds,
   output logic [5:0]  deskew_level,
+  output logic        deskew_pushed_data,
+  output logic        deskew_pushed_sds,
   input  logic [2:0]  cfg_lane,
   input  logic        cfg_prbs_en,
   output logic        stat_lock,
@@ -162,15 +165,18 @@ module rx_lane #(
 
   // Deskew and status on core_clk
   deskew_fifo u_deskew (
-    .clk       (core_clock),
-    .hold      (buffer_hold),
-    .scan_en   (scan_en),
-    .push      (buffer_valid),
-    .push_word (buffer_word),
-    .pop       (deskew_pop),
-    .out_valid (deskew_valid),
-    .out_word  (deskew_word),
-    .level     (deskew_level)
+    .clk         (core_clock),
+    .hold        (buffer_hold),
+    .flush       (deskew_flush),
+    .scan_en     (scan_en),
+    .push        (buffer_valid),
+    .push_word   (buffer_word),
+    .pop         (deskew_pop),
+    .out_valid   (deskew_valid),
+    .out_word    (deskew_word),
+    .level       (deskew_level),
+    .pushed_data (deskew_pushed_data),
+    .pushed_sds  (deskew_pushed_sds)
   );
 
   assign deskew_data = deskew_word[31:0];

@@ -10,6 +10,9 @@ module flit_assembler (
   input  logic         first_sds,
   input  logic         first_locked,
   input  logic         align_change,
+  input  logic         tail_data,
+  input  logic         tail_sds,
+  input  logic         deskew_flush,
 
   output logic         word_valid,
   output logic         word_ends,
@@ -111,6 +114,9 @@ module flit_assembler (
 
   logic [16:0]      position;
   logic             framed;
+  logic [16:0]      tail_position;
+  logic             tail_framed;
+  logic [2:0]       flush_delay;
   logic             load;
   position_t        current;
   logic [7:0]       start_chunk;
@@ -210,11 +216,41 @@ module flit_assembler (
     end
   end
 
+  // Follow the framing at lane 0's FIFO tail
+  // The tail marks reach this tracker two edges after the word is written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_framed <= 1'b0;
+      tail_position <= 17'd1;
+    end else if (!first_locked) begin
+      tail_framed <= 1'b0;
+    end else if (tail_sds) begin
+      tail_framed <= 1'b1;
+      tail_position <= 17'd1;
+    end else if (tail_data && tail_framed) begin
+      tail_position <= {tail_position[15:0], tail_position[16]};
+    end
+  end
+
+  // Delay the flush to the tracker
+  // The lane drops every word that arrived up to the edge after the flush,
+  // and the tracker has counted the last of them two edges later, so the
+  // framing is taken from it at the fourth edge. Lane 0's first word after
+  // the flush reaches the framing no earlier than the seventh.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_delay <= '0;
+    end else begin
+      flush_delay <= {flush_delay[1:0], deskew_flush};
+    end
+  end
+
   // Follow the framing on lane 0
   // Lane 0 counts its data words since its SDS word whether or not the lanes
   // are aligned, so the framing of an SDS that arrives before the lanes align
-  // at the next SKP ordered set is kept. A flit in progress when alignment
-  // changes is cut off.
+  // at the next SKP ordered set is kept. A flush drops words uncounted, so
+  // the framing is then taken from the tail. A flit in progress when
+  // alignment changes is cut off.
   assign load = take_data & framed;
 
   always_ff @(posedge clk) begin
@@ -228,6 +264,9 @@ module flit_assembler (
       word_restart <= framed & (align_change | first_sds | ~first_locked);
       if (!first_locked) begin
         framed <= 1'b0;
+      end else if (flush_delay[2]) begin
+        framed <= tail_framed;
+        position <= tail_position;
       end else if (first_sds) begin
         framed <= 1'b1;
         position <= 17'd1;

@@ -22,7 +22,8 @@ module lane_aligner #(
   output logic             first_sds,
   output logic             first_locked,
   output logic             align_change,
-  output logic             align_error
+  output logic             align_error,
+  output logic             deskew_flush
 );
 
   // A lane waits at its SKP_END word for at most this many cycles. It covers
@@ -48,6 +49,7 @@ module lane_aligner #(
   logic             agree;
   logic             mismatch;
   logic             timeout;
+  logic             expired;
   logic             quiet;
   logic             misaligned;
   logic             take;
@@ -69,6 +71,7 @@ module lane_aligner #(
                & (head_sds == {LANES{head_sds[0]}});
   assign mismatch = |(head_valid & ~head_skp_end & ~skp_heads);
   assign timeout = wait_count == 5'(WAIT_LIMIT);
+  assign expired = hunting & any_end & timeout;
   assign quiet = wait_count >= 5'(QUIET_LIMIT);
 
   // Compare the FIFO levels
@@ -159,6 +162,11 @@ module lane_aligner #(
   // so the levels are settled again before the next hunt. The hunt starts
   // after a quiet spell with the levels close, so that a lagging lane cannot
   // stop at an SKP_END word that a leading lane has dropped.
+  // The timeout also flushes every deskew FIFO and lane queue. The waiting
+  // lanes are about 16 words fuller by then, and settling would raise the
+  // others to them, with only gearbox bubbles to drain them again. After the
+  // flush the heads differ by the lane skew alone, and the flit assembler
+  // takes lane 0's framing from the FIFO tail.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned <= 1'b0;
@@ -168,11 +176,13 @@ module lane_aligner #(
       highest <= '0;
       wait_count <= '0;
       align_error <= 1'b0;
+      deskew_flush <= 1'b0;
     end else begin
       aligned <= aligned_next;
       in_step <= hunting & (in_step | aligned_next);
       highest <= highest_next;
       align_error <= misaligned;
+      deskew_flush <= expired;
 
       // Skip SKP_END words until the lanes have passed a data word together
       if (!hunting || aligned_next) begin
@@ -182,7 +192,7 @@ module lane_aligner #(
       end else if (&consume && !(|head_os)) begin
         skipping <= 1'b0;
       end
-      if (!locked || (hunting && any_end && timeout)) begin
+      if (!locked || expired) begin
         settled <= 1'b0;
       end else if (!settled) begin
         settled <= &level_close & quiet;

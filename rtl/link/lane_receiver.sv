@@ -5,6 +5,7 @@ module lane_receiver (
   input  logic        scan_en,
 
   output logic        deskew_pop,
+  input  logic        deskew_flush,
   input  logic        deskew_valid,
   input  logic [31:0] deskew_data,
   input  logic        deskew_os,
@@ -51,8 +52,14 @@ module lane_receiver (
   logic             pop_previous;
 
   // Register the lane status
+  // A flush empties the lane FIFO at the same edge, so the level taken before
+  // it is dropped.
   always_ff @(posedge clk) begin
-    level <= deskew_level;
+    if (deskew_flush) begin
+      level <= '0;
+    end else begin
+      level <= deskew_level;
+    end
     lock <= stat_lock;
     rx_reset <= stat_rx_reset;
   end
@@ -64,10 +71,12 @@ module lane_receiver (
   assign available = level > outstanding;
 
   // Pop while the queue has room for every word in flight
+  // The pop in flight at a flush returns nothing, since the lane clears at
+  // the same edge.
   assign claimed = 3'(count) - 3'(consume) + 3'(pop_previous) + 3'(deskew_pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || deskew_flush) begin
       deskew_pop <= 1'b0;
       pop_previous <= 1'b0;
     end else begin
@@ -101,8 +110,9 @@ module lane_receiver (
   end
 
   // Rotate the pointers
+  // A flush drops the queued words and the word arriving from the lane.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || deskew_flush) begin
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
     end else begin
@@ -116,7 +126,7 @@ module lane_receiver (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || deskew_flush) begin
       count <= '0;
     end else begin
       count <= kept + 2'(deskew_valid);

@@ -7,6 +7,7 @@ module link_path #(
   input  logic                  scan_en,
 
   output logic [LANES-1:0]      deskew_pop,
+  output logic                  deskew_flush,
   input  logic [LANES-1:0]      deskew_valid,
   input  logic [LANES-1:0][31:0] deskew_data,
   input  logic [LANES-1:0]      deskew_os,
@@ -14,6 +15,8 @@ module link_path #(
   input  logic [LANES-1:0]      deskew_skp_end,
   input  logic [LANES-1:0]      deskew_sds,
   input  logic [LANES-1:0][5:0] deskew_level,
+  input  logic                  first_pushed_data,
+  input  logic                  first_pushed_sds,
   input  logic [LANES-1:0]      stat_lock,
   input  logic [LANES-1:0]      stat_rx_reset,
 
@@ -76,6 +79,8 @@ module link_path #(
   logic                   first_locked;
   logic                   align_change;
   logic                   align_error;
+  logic                   tail_data;
+  logic                   tail_sds;
   logic [255:0]           head_word;
 
   logic                   word_valid;
@@ -119,6 +124,7 @@ module link_path #(
       .rst_n           (rst_n),
       .scan_en         (scan_en),
       .deskew_pop      (deskew_pop[lane]),
+      .deskew_flush    (deskew_flush),
       .deskew_valid    (deskew_valid[lane]),
       .deskew_data     (deskew_data[lane]),
       .deskew_os       (deskew_os[lane]),
@@ -141,6 +147,17 @@ module link_path #(
       .lock            (link_lane_lock[lane]),
       .rx_reset        (lane_rx_reset[lane])
     );
+  end
+
+  // Register lane 0's FIFO tail marks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_data <= 1'b0;
+      tail_sds <= 1'b0;
+    end else begin
+      tail_data <= first_pushed_data;
+      tail_sds <= first_pushed_sds;
+    end
   end
 
   // Stripe the lanes, byte 8j + i from lane i's symbol j
@@ -171,7 +188,8 @@ module link_path #(
     .first_sds     (first_sds),
     .first_locked  (first_locked),
     .align_change  (align_change),
-    .align_error   (align_error)
+    .align_error   (align_error),
+    .deskew_flush  (deskew_flush)
   );
 
   // Frame the flits and check their CRC
@@ -185,6 +203,9 @@ module link_path #(
     .first_sds      (first_sds),
     .first_locked   (first_locked),
     .align_change   (align_change),
+    .tail_data      (tail_data),
+    .tail_sds       (tail_sds),
+    .deskew_flush   (deskew_flush),
     .word_valid     (word_valid),
     .word_ends      (word_ends),
     .word_start     (word_start),

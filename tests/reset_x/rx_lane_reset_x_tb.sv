@@ -17,6 +17,7 @@ module rx_lane_reset_x_tb;
   logic [31:0] pipe_rx_data;
   logic        pipe_rx_valid;
   logic        deskew_pop;
+  logic        deskew_flush;
   logic        deskew_valid;
   logic [31:0] deskew_data;
   logic        deskew_os;
@@ -24,6 +25,8 @@ module rx_lane_reset_x_tb;
   logic        deskew_skp_end;
   logic        deskew_sds;
   logic [5:0]  deskew_level;
+  logic        deskew_pushed_data;
+  logic        deskew_pushed_sds;
   logic [2:0]  cfg_lane;
   logic        cfg_prbs_en;
   logic        stat_lock;
@@ -35,30 +38,33 @@ module rx_lane_reset_x_tb;
   logic [1:0]  scan_out;
 
   rx_lane dut (
-    .rx_clk           (rx_clk),
-    .rx_rst_n         (rx_rst_n),
-    .pipe_rx_data     (pipe_rx_data),
-    .pipe_rx_valid    (pipe_rx_valid),
-    .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
-    .deskew_pop       (deskew_pop),
-    .deskew_valid     (deskew_valid),
-    .deskew_data      (deskew_data),
-    .deskew_os        (deskew_os),
-    .deskew_os_start  (deskew_os_start),
-    .deskew_skp_end   (deskew_skp_end),
-    .deskew_sds       (deskew_sds),
-    .deskew_level     (deskew_level),
-    .cfg_lane         (cfg_lane),
-    .cfg_prbs_en      (cfg_prbs_en),
-    .stat_lock        (stat_lock),
-    .stat_rx_reset    (stat_rx_reset),
-    .stat_prbs_errors (stat_prbs_errors),
-    .scan_clk         (scan_clk),
-    .scan_en          (scan_en),
-    .scan_mode        (scan_mode),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out)
+    .rx_clk             (rx_clk),
+    .rx_rst_n           (rx_rst_n),
+    .pipe_rx_data       (pipe_rx_data),
+    .pipe_rx_valid      (pipe_rx_valid),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .deskew_pop         (deskew_pop),
+    .deskew_flush       (deskew_flush),
+    .deskew_valid       (deskew_valid),
+    .deskew_data        (deskew_data),
+    .deskew_os          (deskew_os),
+    .deskew_os_start    (deskew_os_start),
+    .deskew_skp_end     (deskew_skp_end),
+    .deskew_sds         (deskew_sds),
+    .deskew_level       (deskew_level),
+    .deskew_pushed_data (deskew_pushed_data),
+    .deskew_pushed_sds  (deskew_pushed_sds),
+    .cfg_lane           (cfg_lane),
+    .cfg_prbs_en        (cfg_prbs_en),
+    .stat_lock          (stat_lock),
+    .stat_rx_reset      (stat_rx_reset),
+    .stat_prbs_errors   (stat_prbs_errors),
+    .scan_clk           (scan_clk),
+    .scan_en            (scan_en),
+    .scan_mode          (scan_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
   );
 
   // Resets, of which the bad case never asserts one
@@ -98,6 +104,8 @@ module rx_lane_reset_x_tb;
         check_known("deskew_sds", deskew_sds);
       end
       check_known("deskew_level", deskew_level);
+      check_known("deskew_pushed_data", deskew_pushed_data);
+      check_known("deskew_pushed_sds", deskew_pushed_sds);
       check_known("stat_lock", stat_lock);
       check_known("stat_rx_reset", stat_rx_reset);
       check_known("stat_prbs_errors", stat_prbs_errors);
@@ -138,6 +146,7 @@ module rx_lane_reset_x_tb;
     pipe_rx_valid = 1'b0;
     pipe_rx_data = 'x;
     deskew_pop = 1'b0;
+    deskew_flush = 1'b0;
     cfg_lane = 3'd5;
     cfg_prbs_en = 1'b0;
     scan_en = 1'b0;
@@ -158,7 +167,7 @@ module rx_lane_reset_x_tb;
     // Check from the fifth edge after the last release
     #6;
     checking = 1'b1;
-    $display("%0t: checking 5 control outputs, and 4 marks while deskew_valid is high, each core cycle", $realtime);
+    $display("%0t: checking 7 control outputs, and 4 marks while deskew_valid is high, each core cycle", $realtime);
     #300;
 
     // Apply each reset alone while checking

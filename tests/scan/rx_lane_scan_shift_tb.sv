@@ -17,6 +17,8 @@ module rx_lane_scan_shift_tb;
   logic        core_rst_n;
   logic [31:0] deskew_data;
   logic [5:0]  deskew_level;
+  logic        deskew_pushed_data;
+  logic        deskew_pushed_sds;
   logic [15:0] stat_prbs_errors;
   logic        deskew_valid;
   logic        deskew_os;
@@ -29,30 +31,33 @@ module rx_lane_scan_shift_tb;
   logic [1:0]  scan_out;
 
   rx_lane dut (
-    .rx_clk           (rx_clk),
-    .rx_rst_n         (rx_rst_n),
-    .pipe_rx_data     (32'd0),
-    .pipe_rx_valid    (1'b0),
-    .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
-    .deskew_pop       (1'b0),
-    .deskew_valid     (deskew_valid),
-    .deskew_data      (deskew_data),
-    .deskew_os        (deskew_os),
-    .deskew_os_start  (deskew_os_start),
-    .deskew_skp_end   (deskew_skp_end),
-    .deskew_sds       (deskew_sds),
-    .deskew_level     (deskew_level),
-    .cfg_lane         (3'd0),
-    .cfg_prbs_en      (1'b0),
-    .stat_lock        (stat_lock),
-    .stat_rx_reset    (stat_rx_reset),
-    .stat_prbs_errors (stat_prbs_errors),
-    .scan_clk         (scan_clk),
-    .scan_en          (1'b1),
-    .scan_mode        (1'b1),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out)
+    .rx_clk             (rx_clk),
+    .rx_rst_n           (rx_rst_n),
+    .pipe_rx_data       (32'd0),
+    .pipe_rx_valid      (1'b0),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .deskew_pop         (1'b0),
+    .deskew_flush       (1'b0),
+    .deskew_valid       (deskew_valid),
+    .deskew_data        (deskew_data),
+    .deskew_os          (deskew_os),
+    .deskew_os_start    (deskew_os_start),
+    .deskew_skp_end     (deskew_skp_end),
+    .deskew_sds         (deskew_sds),
+    .deskew_level       (deskew_level),
+    .deskew_pushed_data (deskew_pushed_data),
+    .deskew_pushed_sds  (deskew_pushed_sds),
+    .cfg_lane           (3'd0),
+    .cfg_prbs_en        (1'b0),
+    .stat_lock          (stat_lock),
+    .stat_rx_reset      (stat_rx_reset),
+    .stat_prbs_errors   (stat_prbs_errors),
+    .scan_clk           (scan_clk),
+    .scan_en            (1'b1),
+    .scan_mode          (1'b1),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
   );
 
   // Shift the pattern and record both ends
