@@ -149,7 +149,8 @@
       "+test=partial",
       "+test=holds",
       "+test=model_cases",
-      "+test=skp_errors +offset_ppm=5600 +skew_bits=192"
+      "+test=skp_errors +offset_ppm=5600 +skew_bits=192",
+      "+test=deskew_fill +offset_ppm=5600 +skew_bits=192"
     ]
   },
   "spec": "doc/interface.rst",

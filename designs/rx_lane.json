@@ -107,7 +107,9 @@
       "+test=ordering",
       "+test=partial",
       "+test=holds",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=deskew_fill +offset_ppm=5600 +skew_bits=192",
+      "+test=deskew_fill +offset_ppm=-5600 +skew_bits=192"
     ],
     "timescale": "1ns/1ps"
   },
