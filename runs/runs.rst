@@ -359,3 +359,14 @@ something.
      - 0 router markers after the ECO
      - 75,185
      - 11,391
+   * - 10
+     - c37b6d9
+     - rx_lane
+     - routed, ECO, final, GDS, views, recorded sign-off: SIGNOFF FAIL on electrical (11 slew misses)
+     - +9.5 (core_clk, final report), +18.7 (sign-off)
+     - 0
+     - +3.7 ps (FF, sign-off)
+     - 119 cells (113 after repair)
+     - 0 router markers after the ECO; sign-off DRC and LVS pass
+     - 9,163
+     - 1,862

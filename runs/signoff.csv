@@ -18,16 +18,16 @@ cxl_rx_wcb,wire_length_um,1.35448e+06
 rx_lane,bench_cycles_per_store,2
 rx_lane,bench_read_latency_crc_max,9
 rx_lane,bench_read_latency_max,9
-rx_lane,cell_area_um2,1850.58
-rx_lane,core_area_um2,2817.29
-rx_lane,die_area_um2,2951.14
+rx_lane,cell_area_um2,1862.03
+rx_lane,core_area_um2,2835.42
+rx_lane,die_area_um2,2969.9
 rx_lane,excepted_endpoints,484
 rx_lane,exceptions,30
-rx_lane,hold_slack_ns,0.004842
+rx_lane,hold_slack_ns,0.003697
 rx_lane,max_delays_ns,0.8
 rx_lane,period_ns,1
-rx_lane,power_mw,3.30396
-rx_lane,setup_slack_ns,0.011531
-rx_lane,synth_cells,7946
-rx_lane,timed_endpoints,12105
-rx_lane,wire_length_um,80457.7
+rx_lane,power_mw,3.35956
+rx_lane,setup_slack_ns,0.018749
+rx_lane,synth_cells,8037
+rx_lane,timed_endpoints,12117
+rx_lane,wire_length_um,90307.5

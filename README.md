@@ -13,10 +13,12 @@ evicted lines are completed from flash and streamed east.
 
 ![Routed lane partition, cell outlines (run record: Routing at the planned elastic-buffer depth)](runs/rx_lane_final.png)
 
-The design is **not signed off**. The lane is routed with no router marker,
-streamed to GDS and has its hand-off views; its recorded sign-off run
-(8f31ddf) passes 25 checks and leaves only sdc open (the PIPE budget, which
-the locked limits cannot express). `make` takes the top to a GDS with no
+The design is **not signed off**. The lane, with the deskew flush of
+b818704, is routed with no router marker, streamed to GDS and has its
+hand-off views; its recorded sign-off run (c37b6d9, run record 10) passes 24
+checks, fails electrical on 11 slew misses and leaves sdc open (the PIPE
+budget, which the locked limits cannot express). The lane before the flush
+(8f31ddf) had no slew miss. `make` takes the top to a GDS with no
 router marker. The top's recorded sign-off run (68da39d, RTL of a2a7815,
 ECO of 5662633) passes 24 checks, clocks, drc, lvs and ir among them, and
 reads setup -72.0 ps, hold -20.2 ps at FF and 187 slew misses of up to
@@ -34,25 +36,25 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, both modes | 0 ps | +11.5 ps in sign-off (SS, TT, FF); core_clk +13.1 ps and rx_clk +245.5 ps in the flow's final report | `signoff run --record` (lane, 8f31ddf), run record 08 |
-| Hold, lane, both modes | 0 ps | +4.8 ps in sign-off (SS, TT, FF); flat timing of the lane passes both modes at SS and FF (worst hold +4.8 ps func at FF, +5.1 ps shift at FF) | `signoff run --record` (lane, 8f31ddf), `scripts/flat_timing.sh --level lane` |
-| Gate-level runs, lane | every run from random and all-ones starts | 20 of 20 | `signoff run --record` (lane) |
+| Setup, lane, both modes | 0 ps | +18.7 ps in sign-off (SS, TT, FF); core_clk +9.5 ps and rx_clk +233.5 ps in the flow's final report | `signoff run --record` (lane, c37b6d9), run record 10 |
+| Hold, lane, both modes | 0 ps | +3.7 ps in sign-off (SS, TT, FF); flat timing of the lane passes both modes at SS and FF (worst hold +3.7 ps func at FF, +5.0 ps shift at FF) | `signoff run --record` (lane, c37b6d9), `scripts/flat_timing.sh --level lane` |
+| Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, c37b6d9) |
 | core_clk setup, top | 0 ps | -72.0 ps (123 endpoints) in the recorded sign-off of the a2a7815 top with the ECO of 5662633; final report -44.8 ps (TNS -260.3 ps) with the ECO of 61cc46a, -98.4 ps (TNS -876.4 ps) with the ECO of c54ecde | `signoff run --record` (top, 68da39d), run record 09 |
 | Hold, top | 0 ps | -20.2 ps at FF on 38 SRAM write-data pins in the recorded sign-off; final report -32.8 ps (61cc46a), -21.5 ps (c54ecde, a store-buffer register file's write data) | `signoff run --record` (top, 68da39d), run record 09 |
-| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 67.3 ps and 268.7 ps on the routed lane | `scripts/clock_tree_check.sh --level lane` (8f31ddf), run record 08 |
+| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 97.0 ps and 299.7 ps on the routed lane of c37b6d9 (skew missed); 67.3 ps and 268.7 ps on that of 8f31ddf | `scripts/clock_tree_check.sh --level lane`, run records 08 and 10 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 97.1 ps and 541.7 ps on the final top with the ECO of 61cc46a, which keeps the clock nets' global routes; 126.1 ps and 576.5 ps with the ECO of 5662633, 99.4 ps and 542.9 ps with the ECO of c54ecde | `scripts/clock_tree_check.sh`, run record 09 |
-| Gray pointer data path and bit skew | 800 ps, 150 ps | 147.4 ps and 58.1 ps on the routed lane | `scripts/gray_skew.sh --level lane` (8f31ddf) |
-| SLVT share | 25% a level | 11.7% (lane, final, 8f31ddf), 7.1% (top, final, ECO of 61cc46a), 6.9% (top, c54ecde) | `scripts/slvt_share.tcl` |
-| Static IR drop | 1% lane, 2% top | both within their limits in sign-off | `signoff run --record` (lane 8f31ddf, top 68da39d) |
+| Gray pointer data path and bit skew | 800 ps, 150 ps | 138.0 ps and 51.4 ps on the routed lane | `scripts/gray_skew.sh --level lane` (c37b6d9) |
+| SLVT share | 25% a level | 10.7% (lane, final, c37b6d9), 7.1% (top, final, ECO of 61cc46a), 6.9% (top, c54ecde) | `scripts/slvt_share.tcl` |
+| Static IR drop | 1% lane, 2% top | both within their limits in sign-off | `signoff run --record` (lane c37b6d9, top 68da39d) |
 | Read latency | 9 cycles | 9 (bench and probe; the probe measures 8 and composes 9) | `scripts/read_latency.sh`, bench `+test=latency` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane passes in sign-off; top 25 (18 of 20 in control) | `signoff run --record` (lane, 8f31ddf), `signoff --only mutants` (top, at e5c96f2, 930a992, a2a7815 and fdd55d4), in CI |
-| Cells, lane | 19,000 (estimate) | 7,946 by sign-off's count at `EB_DEPTH` = 32, 9,028 routed | `signoff run --record` (lane, 8f31ddf) |
+| Mutants | 26 of 30 | lane 28 (19 of 20 in control); top 25 (18 of 20 in control, 19 of 20 with the deskew flush) | `signoff run --record` (lane, c37b6d9), `signoff --only mutants` (top, at e5c96f2, 930a992, a2a7815, fdd55d4 and c37b6d9), in CI |
+| Cells, lane | 19,000 (estimate) | 8,037 by sign-off's count at `EB_DEPTH` = 32, 9,163 routed | `signoff run --record` (lane, c37b6d9) |
 | Cells, top | 20,000 (estimate), 40,000 ceiling | 53,684 by sign-off's size count (a2a7815, 68da39d); 59,576 synthesized, 63,392 placed, 71,311 final with the ECO of 5662633, 73,391 with that of 61cc46a | stage summaries, run records 08 and 09 |
 | Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.7% and top 55.3% final (a2a7815 RTL, ECO of c54ecde) | `scripts/utilization.tcl` |
-| Outline | width 1.2 times height | die 335.66 x 279.72 um, lane 93.42 x 31.59 um | stage summaries of a2a7815 |
+| Outline | width 1.2 times height | die 335.66 x 279.72 um (a2a7815), lane 94.01 x 31.59 um (c37b6d9) | stage summaries |
 
 The lane is well under its cell estimate at the planned elastic-buffer depth,
 and the top is about three times its estimate. Neither is padded or cut.
@@ -61,7 +63,16 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Possible deskew FIFO overflow (reasoned from the RTL, not simulated): after an alignment timeout, settling can leave every deskew FIFO at 30 or more words, and the early lanes then wait at the next SKP_END for up to the lane skew, which may exceed the 32 entries. No test reaches that state yet.
+- Lane with the deskew flush (c37b6d9, run record 10): 11 slew misses of up
+  to 0.4315 ns at SS, on nets that SDFHx1 flip-flops drive across most of the
+  lane's height and that the lane ECO, which swaps only combinational
+  drivers, leaves as they are; and rx_clk skew of 97.0 ps against 80 ps.
+  Both are in `signoff/pending`.
+- The top has not been rebuilt with the lane of c37b6d9. Its figures above
+  are of a2a7815, whose lanes have no deskew flush.
+- The deskew flush added three lane ports (`deskew_flush`, and
+  `deskew_pushed_data` and `deskew_pushed_sds` for lane 0's flit framing),
+  which the design review has not yet covered.
 - Top timing: the recorded sign-off of the a2a7815 top (ECO of 5662633)
   reads setup -72.0 ps at SS, from the merge pipeline's `partial_line`
   launched 85 ps after its capture once the ECO's global route had moved
@@ -93,17 +104,12 @@ specification's 40,000, buffers and ties aside).
   not see these paths.
 - The top's mutants check catches 25 of 30 (26 needed) and 18 of 20 in
   control logic, with the same survivors at e5c96f2, 930a992, a2a7815 and
-  fdd55d4. The survivors and what the runs measured about each are in
+  fdd55d4, and at c37b6d9 (19 of 20 in control). The survivors and what the runs measured about each are in
   `signoff/pending`.
 - The bench reaches a line completed by a store in the cycle before its
   eviction starts in one trial of `model_cases`, found by sweeping the
   store's timing, since the specification gives no exact start cycle for
   any eviction trigger.
-- Lane alignment recovery: the 16-cycle SKP_END timeout path raises every
-  deskew FIFO to the fullest lane's level. The bench's round with two
-  corrupted SKP ordered sets in a row on one lane peaks at 29 to 32 of the
-  32 words and recovers, so two timeouts close together could still
-  overflow them.
 - The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
   are held to 0.4 ns against the mean clock arrival rather than the pin. This
   is listed in `signoff/pending`.
