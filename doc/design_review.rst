@@ -282,3 +282,59 @@ review had not.
        streams and is freed, and the late FILL names a free line.
      - A FILLING line becomes STREAMING only after its FILL is accepted.
      - pipeline model; bench case ``stores_complete_filling_line``
+
+Review of the deskew flush
+--------------------------
+
+The deskew flush (b818704) adds three lane ports and a second framing
+count, so it was reviewed in the same way, from the RTL, the documents and
+the plan, with no simulation. The review found the flush timing and the
+handover of the framing count sound for a flush with a push, a pop or the
+elastic buffer's clear, a second timeout, an SDS inside the flush, lane 0
+earliest or latest by 6 words, core reset and lane 0 losing lock near a
+flush. Rows D1, D2 and D4 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 32 32 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - The lanes hunt, one lane's SKP_END is corrupted and the others wait.
+       About 12 cycles in, that lane loses block lock or its rx reset is
+       asserted, so the hunt ends with no timeout and no flush. Settling
+       raises every FIFO to about 23 words, and the next wait fills lane 0
+       before its timeout; the word refused at full is not marked either,
+       so lane 0's framing comes out one word off.
+     - Open. Flush whenever the hunt ends while a lane waits, and mark a
+       pushed word from the push request rather than from the word taken.
+     - Open: a ``deskew_fill`` round that drops lock on one lane, or resets
+       it, 8 to 15 cycles into a timed-out wait (not yet written)
+   * - D2
+     - medium
+     - The lane rebuilt with the new ports misses the slew limit on 11
+       scan-input nets (up to 0.4315 ns at SS) and rx_clk skew (97.0 ps
+       against 80 ps), and global route found 119 congested cells against 3.
+     - Open. Trace the change of placement from the new east pins, and let
+       the lane ECO size flip-flops that drive long scan nets.
+     - lane sign-off and ``scripts/clock_tree_check.sh --level lane``
+       (run record 11)
+   * - D3
+     - low
+     - Lanes 1 to 7 leave ``deskew_pushed_data`` and ``deskew_pushed_sds``
+       unread at the top, 2 flip-flops and 2 pins each.
+     - None: one hardened lane serves all eight places, and only lane 0's
+       marks frame flits.
+     - none; a property of the partitioning, not of a run
+   * - D4
+     - low
+     - The interface specification does not say that the marks also flag
+       words dropped by the elastic buffer's clear, nor that a word refused
+       at full is not marked.
+     - Open, with D1.
+     - none yet
