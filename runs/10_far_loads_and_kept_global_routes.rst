@@ -166,6 +166,40 @@ path at -21.6 ps. The ``slot_b_sectors`` paths spend 390 ps in six buffer
 stages before any logic, because every sector-select bit reaches the dirty
 and present bits of all 16 lines in the read lookup.
 
+Credit counts kept as nets
+--------------------------
+
+6f09077 keeps both values of the request arbiter's and the merge
+pipeline's credit counts as nets of their own (``keep``), so that
+``req_ready`` and ``write_done`` only choose between them. It was built in
+a scratch build folder at 4 threads up to the global route, and read there
+with the stages' own reports and a scratch timing script at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - 830a0ae
+     - 6f09077
+   * - ``req_ready`` to ``credits_owed``, placement (ideal clocks)
+     - -2.9 ps, eleven gates
+     - +70.7 ps, six gates
+   * - ``req_ready`` to ``link_req_credit``, placement
+     - +75.7 ps
+     - +99.4 ps
+   * - global route, worst
+     - -61.1 ps (TNS -950.9 ps), ``req_ready`` to ``credits_owed[4]``
+     - -70.6 ps (TNS -887.0 ps), ``evict_ready`` to the evict output's
+       clock gate
+   * - cells at global route
+     - 69,635
+     - 68,621
+
+The clock gate of the evict output is clocked 262 ps before the core_clk
+mean, from which the port budget of ``evict_ready`` counts, and its enable
+setup takes 51 ps; that path was -24.2 ps in the sign-off of 830a0ae. No top
+with this RTL has been routed.
+
 Slew misses left
 ----------------
 

@@ -392,3 +392,14 @@ something.
      - 0 router markers after the ECO; sign-off DRC and LVS pass
      - 9,163
      - 1,862
+   * - 10
+     - 6f09077 (credit counts kept as nets; scratch build folder, 4 threads)
+     - cxl_rx_wcb
+     - global route; stopped there
+     - -70.6 (global route)
+     - -887.0 (global route)
+     - not run
+     - 0 cells
+     - not run
+     - 68,621
+     - 10,895
