@@ -52,7 +52,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane 28 (19 of 20 in control); top 25 (18 of 20 in control, 19 of 20 with the deskew flush) | `signoff run --record` (lane, c37b6d9), `signoff --only mutants` (top, at e5c96f2, 930a992, a2a7815, fdd55d4, 830a0ae and c37b6d9), in CI |
+| Mutants | 26 of 30 | lane 28 (19 of 20 in control); top 25 (18 of 20 in control, 19 of 20 with the deskew flush), 24 at 1b18b23 with a new draw | `signoff run --record` (lane, c37b6d9), `signoff --only mutants` (top, at e5c96f2, 930a992, a2a7815, fdd55d4, 830a0ae and c37b6d9), in CI |
 | Cells, lane | 19,000 (estimate) | 8,037 by sign-off's count at `EB_DEPTH` = 32, 9,163 routed | `signoff run --record` (lane, c37b6d9) |
 | Cells, top | 20,000 (estimate), 40,000 ceiling | 53,684 by sign-off's size count (a2a7815, 68da39d); 59,555 synthesized, 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 08 and 10 |
 | Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.7% (830a0ae) and top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
@@ -120,7 +120,11 @@ specification's 40,000, buffers and ties aside).
   not see these paths.
 - The top's mutants check catches 25 of 30 (26 needed) and 18 of 20 in
   control logic, with the same survivors at e5c96f2, 930a992, a2a7815 and
-  fdd55d4, and at c37b6d9 (19 of 20 in control). The survivors and what the runs measured about each are in
+  fdd55d4, and at c37b6d9 (19 of 20 in control). At 1b18b23, with a new
+  draw, it catches 24 of 30: the new survivor is bit 3 of the request
+  arbiter's owed-credit count in its test for zero, which acts only when
+  exactly 8 or 24 credits are owed, and no bench run is known to reach 8.
+  That test is still to be written. The survivors and what the runs measured about each are in
   `signoff/pending`.
 - The bench reaches a line completed by a store in the cycle before its
   eviction starts in one trial of `model_cases`, found by sweeping the
