@@ -292,7 +292,7 @@ the plan, with no simulation. The review found the flush timing and the
 handover of the framing count sound for a flush with a push, a pop or the
 elastic buffer's clear, a second timeout, an SDS inside the flush, lane 0
 earliest or latest by 6 words, core reset and lane 0 losing lock near a
-flush. Rows D1, D2 and D4 are open.
+flush. D1 and D4 were fixed after the review, and D2 is open.
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +311,9 @@ flush. Rows D1, D2 and D4 are open.
        raises every FIFO to about 23 words, and the next wait fills lane 0
        before its timeout; the word refused at full is not marked either,
        so lane 0's framing comes out one word off.
-     - Open. Flush whenever the hunt ends while a lane waits, and mark a
-       pushed word from the push request rather than from the word taken.
+     - The aligner also flushes when the hunt ends during a wait, and the
+       deskew FIFO marks every word offered at its tail, a word refused at
+       full included.
      - Open: a ``deskew_fill`` round that drops lock on one lane, or resets
        it, 8 to 15 cycles into a timed-out wait (not yet written)
    * - D2
@@ -336,5 +337,6 @@ flush. Rows D1, D2 and D4 are open.
      - The interface specification does not say that the marks also flag
        words dropped by the elastic buffer's clear, nor that a word refused
        at full is not marked.
-     - Open, with D1.
-     - none yet
+     - The interface specification gives both, in the lane ports and
+       lane alignment sections.
+     - none; a change of the document

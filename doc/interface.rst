@@ -450,7 +450,7 @@ Lane partition ports
      - 1
      - ``core_clk``
      - a data-block word arrived at the FIFO in the previous cycle, counted
-       even when ``deskew_flush`` dropped it
+       even when ``deskew_flush``, a reset or a full FIFO dropped it
    * - ``deskew_pushed_sds``
      - out
      - 1
@@ -608,8 +608,10 @@ alignment, loss of block lock and a lane rx reset are link errors.
 
 A wait that reaches the 16-cycle limit drops every word held in the eight
 deskew FIFOs and in the top's lane queues, in one cycle, and the lanes then
-settle from empty FIFOs. The flit framing continues across the dropped words,
-so an SDS among them still starts the framing.
+settle from empty FIFOs. A wait that ends because a lane loses block lock or
+enters rx reset drops them in the same way, one cycle after the lock or reset
+change is seen at the top. The flit framing continues across the dropped
+words, so an SDS among them still starts the framing.
 
 Flits
 ~~~~~

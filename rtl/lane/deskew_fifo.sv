@@ -114,13 +114,14 @@ module deskew_fifo #(
     end
   end
 
-  // Mark the words taken in at the tail
+  // Mark the words offered at the tail
   // The top follows lane 0's flit framing from these marks, because a flush
   // drops words that it has not counted yet. A word that the clear drops in
-  // its own cycle is marked too, since it is part of the stream.
+  // its own cycle, or that a full FIFO refuses, is marked too, since it is
+  // part of the stream.
   always_ff @(posedge clk) begin
-    pushed_data <= push_taken && !push_word[OS_BIT];
-    pushed_sds <= push_taken && push_word[SDS_BIT];
+    pushed_data <= push && !push_word[OS_BIT];
+    pushed_sds <= push && push_word[SDS_BIT];
   end
 
   // Load the head on every cycle

@@ -50,6 +50,7 @@ module lane_aligner #(
   logic             mismatch;
   logic             timeout;
   logic             expired;
+  logic             abandoned;
   logic             quiet;
   logic             misaligned;
   logic             take;
@@ -72,6 +73,7 @@ module lane_aligner #(
   assign mismatch = |(head_valid & ~head_skp_end & ~skp_heads);
   assign timeout = wait_count == 5'(WAIT_LIMIT);
   assign expired = hunting & any_end & timeout;
+  assign abandoned = settled & ~locked & (wait_count != '0);
   assign quiet = wait_count >= 5'(QUIET_LIMIT);
 
   // Compare the FIFO levels
@@ -163,10 +165,13 @@ module lane_aligner #(
   // after a quiet spell with the levels close, so that a lagging lane cannot
   // stop at an SKP_END word that a leading lane has dropped.
   // The timeout also flushes every deskew FIFO and lane queue. The waiting
-  // lanes are about 16 words fuller by then, and settling would raise the
+  // lanes are up to 16 words fuller by then, and settling would raise the
   // others to them, with only gearbox bubbles to drain them again. After the
   // flush the heads differ by the lane skew alone, and the flit assembler
-  // takes lane 0's framing from the FIFO tail.
+  // takes lane 0's framing from the FIFO tail. A hunt that ends during a
+  // wait because a lane loses lock or enters reset flushes for the same
+  // reason. While settled is still set in that cycle, a nonzero wait count
+  // can only be a wait, since the count is cleared when the hunt starts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned <= 1'b0;
@@ -182,7 +187,7 @@ module lane_aligner #(
       in_step <= hunting & (in_step | aligned_next);
       highest <= highest_next;
       align_error <= misaligned;
-      deskew_flush <= expired;
+      deskew_flush <= expired | abandoned;
 
       // Skip SKP_END words until the lanes have passed a data word together
       if (!hunting || aligned_next) begin
