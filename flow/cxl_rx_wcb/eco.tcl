@@ -122,11 +122,37 @@ incr edits
 # repair_design judges each net at its driver. On the top of c54ecde it left
 # 106 pins over sign-off's 320 ps limit at SS, up to 0.646 ns, nearly all
 # OAI22 gates of the banks' write-data selection whose BUFx2 driver met the
-# limit while its wire ran 86 um across two bank columns. A buffer halfway
-# between the driver and the centroid of the loads that read over 250 ps
-# takes those loads, so that each half carries about a quarter of the
-# wire's delay. Buffering every net over 60 um instead added 8,238 buffers
-# and cost 140 ps (run record 09); this touches only the nets that miss.
+# limit while its wire ran 86 um across two bank columns. Buffering every net
+# over 60 um instead added 8,238 buffers and cost 140 ps (run record 09), so
+# only the nets that miss are split.
+# The loads that read over 250 ps are grouped by place, and each group more
+# than 20 um from the driver gets a buffer halfway between the driver and the
+# group, so that each half carries about a quarter of the wire's delay. With
+# one buffer for all of a net's missing loads (08dcac3), a net whose loads
+# all missed got its buffer beside the near ones, and it still drove the far
+# bank column 85 um away; scan_mode's buffer drove lanes 5 to 7, 171 um away.
+proc load_groups {pins reach} {
+  set groups {}
+  foreach pin $pins {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set x [ord::dbu_to_microns [lindex $location 0]]
+    set y [ord::dbu_to_microns [lindex $location 1]]
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y members
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lset groups $index 2 [concat $members [list [list $pin $x $y]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list [list $pin $x $y]]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
+}
+
 proc buffer_far_loads {cell target} {
   set nets [dict create]
   foreach pin [get_pins -hierarchical -filter "direction == input"] {
@@ -149,21 +175,43 @@ proc buffer_far_loads {cell target} {
       puts "far loads: $name has no single cell driver, left to sign-off"
       continue
     }
-    set driver_location [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation]
-    set x 0.0
-    set y 0.0
     foreach pin $pins {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
-      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-      set x [expr {$x + [ord::dbu_to_microns [lindex $location 0]] / [llength $pins]}]
-      set y [expr {$y + [ord::dbu_to_microns [lindex $location 1]] / [llength $pins]}]
     }
-    set x [expr {($x + [ord::dbu_to_microns [lindex $driver_location 0]]) / 2.0}]
-    set y [expr {($y + [ord::dbu_to_microns [lindex $driver_location 1]]) / 2.0}]
-    set buffer "far_load_$inserted"
-    insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
-      -buffer_name $buffer -net_name $buffer
-    incr inserted
+    set driver_location [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation]
+    set driver_x [ord::dbu_to_microns [lindex $driver_location 0]]
+    set driver_y [ord::dbu_to_microns [lindex $driver_location 1]]
+
+    # Find the groups of loads away from the driver
+    set far_groups {}
+    set all_x 0.0
+    set all_y 0.0
+    foreach members [load_groups $pins 15.0] {
+      set group_x [lmap member $members {lindex $member 1}]
+      set group_y [lmap member $members {lindex $member 2}]
+      set all_x [expr {$all_x + [tcl::mathop::+ {*}$group_x]}]
+      set all_y [expr {$all_y + [tcl::mathop::+ {*}$group_y]}]
+      set x [expr {[tcl::mathop::+ {*}$group_x] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}$group_y] / [llength $members]}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 20.0} {
+        lappend far_groups [list $x $y [lmap member $members {lindex $member 0}]]
+      }
+    }
+
+    # Take every missing load together when all sit near the driver
+    if {[llength $far_groups] == 0} {
+      set far_groups [list [list [expr {$all_x / [llength $pins]}] [expr {$all_y / [llength $pins]}] $pins]]
+    }
+
+    # Place a buffer halfway to each group
+    foreach group $far_groups {
+      lassign $group x y loads
+      set buffer "far_load_$inserted"
+      insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+        -location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
+        -buffer_name $buffer -net_name $buffer
+      incr inserted
+    }
   }
   puts [format "far loads: %d buffers on %d nets, worst load slew before them %.1f ps" \
     $inserted [dict size $nets] $worst]
@@ -229,6 +277,10 @@ set_input_delay {*}$reference -min -10 $core_scan_inputs
 # detailed route, the top of 845d00a missed hold by 32.8 ps at FF on bank
 # write data that this repair had met (u_wcb.u_banks.store_held[118] to
 # bank 4), and the top of 5662633 by 20.2 ps.
+# Every endpoint is repaired to 15 ps of margin. At 5 ps, the top of 830a0ae
+# (ECO of 08dcac3) came out of the detailed route with 107 hold misses at FF,
+# up to 8.3 ps (u_link.u_assembler.word_header[2] to flit_header[2]), so the
+# routed wires took up to 13.3 ps from what this repair had met.
 set sram_clock_pins {}
 foreach master $macro_masters {
   set macros [get_cells -hierarchical -filter "ref_name == $master"]
@@ -238,7 +290,7 @@ puts "eco: [llength $sram_clock_pins] SRAM and register-file clock pins with 30 
 set_clock_uncertainty -hold 40 $sram_clock_pins
 if {[sta::worst_slack_cmd min] < 0} {
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 15
   set_case_analysis 0 [get_ports scan_en]
   incr edits
 }
