@@ -21,11 +21,11 @@ module flit_assembler (
   output logic [15:0]  word_header,
   output logic [15:0]  flit_header,
   output logic [127:0] slot_a,
-  output logic [63:0]  slot_a_sectors,
+  output logic [3:0][63:0] slot_a_sectors,
   output logic         slot_a_valid,
   output logic [1:0]   slot_a_index,
   output logic [127:0] slot_b,
-  output logic [63:0]  slot_b_sectors,
+  output logic [3:0][63:0] slot_b_sectors,
   output logic         slot_b_valid,
   output logic [1:0]   slot_b_index,
   output logic         slot_b_here,
@@ -205,14 +205,18 @@ module flit_assembler (
   end
 
   // Decode each slot's sector, Addr[11:6], for the read lookups of the next
-  // cycle, which have no time left for it.
-  logic [63:0] next_sectors_a;
-  logic [63:0] next_sectors_b;
+  // cycle, which have no time left for it. Each set, Addr[13:12], gets a
+  // select of its own that is zero unless the slot is in that set, so that a
+  // select bit reaches only the four lines of one set.
+  logic [3:0][63:0] next_sectors_a;
+  logic [3:0][63:0] next_sectors_b;
 
   always_comb begin
-    for (int sector = 0; sector < 64; sector++) begin
-      next_sectors_a[sector] = next_slot_a[21:16] == 6'(sector);
-      next_sectors_b[sector] = next_slot_b[21:16] == 6'(sector);
+    for (int set = 0; set < 4; set++) begin
+      for (int sector = 0; sector < 64; sector++) begin
+        next_sectors_a[set][sector] = next_slot_a[23:16] == 8'(64 * set + sector);
+        next_sectors_b[set][sector] = next_slot_b[23:16] == 8'(64 * set + sector);
+      end
     end
   end
 

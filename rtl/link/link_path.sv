@@ -90,7 +90,7 @@ module link_path #(
   logic [15:0]            word_header;
   logic [15:0]            flit_header;
   logic [1:0][127:0]      slot;
-  logic [1:0][63:0]       slot_sectors;
+  logic [1:0][3:0][63:0]  slot_sectors;
   logic                   slot_a_valid;
   logic [1:0]             slot_a_index;
   logic                   slot_b_valid;

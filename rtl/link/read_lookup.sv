@@ -1,7 +1,7 @@
 // Read lookup
 module read_lookup (
   input  logic [39:0]       page,
-  input  logic [63:0]       sector_select,
+  input  logic [3:0][63:0]  sector_select,
   input  logic [15:0]       ls_valid,
   input  logic [15:0][37:0] ls_tag,
   input  logic [15:0][63:0] ls_dirty,
@@ -28,7 +28,8 @@ module read_lookup (
   logic        newer_dirty;
 
   // Split the page and decode the set
-  // The sector comes decoded from the slot's register.
+  // The sector comes decoded from the slot's register, one select for each
+  // set, of which only the page's own set is nonzero.
   assign set = page[1:0];
   assign tag = page[39:2];
 
@@ -39,10 +40,11 @@ module read_lookup (
   end
 
   // Pick the sector's bits of every line
+  // Lines outside the page's set give zero.
   always_comb begin
     for (int line = 0; line < 16; line++) begin
-      line_dirty[line] = |(ls_dirty[line] & sector_select);
-      line_present[line] = |(ls_present[line] & sector_select);
+      line_dirty[line] = |(ls_dirty[line] & sector_select[line / 4]);
+      line_present[line] = |(ls_present[line] & sector_select[line / 4]);
     end
   end
 
@@ -57,9 +59,9 @@ module read_lookup (
         if (set_select[group]) begin
           match[index] = ls_valid[4 * group + index] & (ls_tag[4 * group + index] == tag);
           newer[index] = ls_newer[4 * group + index];
-          dirty_ways[index] = line_dirty[4 * group + index];
-          present_ways[index] = line_present[4 * group + index];
         end
+        dirty_ways[index] = dirty_ways[index] | line_dirty[4 * group + index];
+        present_ways[index] = present_ways[index] | line_present[4 * group + index];
       end
     end
   end
