@@ -121,14 +121,12 @@ module evict_output (
   // output register and a queue of two behind it
   logic              push;
   logic              pop;
-  logic              out_free;
   logic [255:0]      pending_data;
   logic [1:0]        queue_count;
   logic [1:0]        total;
   logic              load_out;
   logic              load_first;
   logic              load_second;
-  logic              first_from_second;
   beat_t [1:0]       queue_beat;
   logic [1:0][255:0] queue_data;
   beat_t             out_beat;
@@ -139,13 +137,30 @@ module evict_output (
   assign push = pending;
   assign pending_data = pending_from_sb ? sb_data : bank_read_data;
   assign pop = evict_valid & evict_ready;
-  assign out_free = ~evict_valid | pop;
 
   // Items move up into the first free place: output, first, second.
-  assign load_out = out_free & (push | (queue_count != '0));
-  assign first_from_second = out_free & (queue_count == 2'd2);
-  assign load_first = first_from_second | (push & (out_free ? queue_count == 2'd1 : queue_count == 2'd0));
-  assign load_second = push & (out_free ? queue_count == 2'd2 : queue_count == 2'd1);
+  // The clock tree reaches these gates well ahead of the clock mean that the
+  // budget of evict_ready counts from, so each enable is worked out for both
+  // values of evict_ready and kept as a net of its own, leaving the input
+  // only the choice. The output register is free whenever evict_ready is high.
+  (* keep *) logic load_out_if_ready;
+  (* keep *) logic load_out_if_waiting;
+  (* keep *) logic load_first_if_ready;
+  (* keep *) logic load_first_if_waiting;
+  (* keep *) logic load_second_if_ready;
+  (* keep *) logic load_second_if_waiting;
+
+  assign load_out_if_ready = push | (queue_count != '0);
+  assign load_out_if_waiting = ~evict_valid & load_out_if_ready;
+  assign load_first_if_ready = (queue_count == 2'd2) | (push & (queue_count == 2'd1));
+  assign load_first_if_waiting = evict_valid ? push & (queue_count == 2'd0) : load_first_if_ready;
+  assign load_second_if_ready = push & (queue_count == 2'd2);
+  assign load_second_if_waiting = evict_valid ? push & (queue_count == 2'd1) : load_second_if_ready;
+
+  // Choose them by evict_ready
+  assign load_out = evict_ready ? load_out_if_ready : load_out_if_waiting;
+  assign load_first = evict_ready ? load_first_if_ready : load_first_if_waiting;
+  assign load_second = evict_ready ? load_second_if_ready : load_second_if_waiting;
 
   // Grant only while the three places have room for every beat in flight.
   assign evict_room = 2'(evict_valid) + queue_count + 2'(pending) != 2'd3;
@@ -218,8 +233,18 @@ module evict_output (
   assign evict_last = out_beat.last;
 
   // report accepted beats
-  assign fw_accepted = pop & ((out_beat.kind == KIND_FLUSH) | (out_beat.kind == KIND_WRITE));
-  assign write_done = pop & (out_beat.kind == KIND_WRITE) & out_beat.last;
-  assign line_done = pop & (out_beat.kind == KIND_LINE) & out_beat.last;
+  // Each report is worked out from the output register alone and kept as a
+  // net, so that evict_ready meets one gate on its way to the credit counts.
+  (* keep *) logic out_write;
+  (* keep *) logic out_write_last;
+  (* keep *) logic out_line_last;
+
+  assign out_write = evict_valid & ((out_beat.kind == KIND_FLUSH) | (out_beat.kind == KIND_WRITE));
+  assign out_write_last = evict_valid & (out_beat.kind == KIND_WRITE) & out_beat.last;
+  assign out_line_last = evict_valid & (out_beat.kind == KIND_LINE) & out_beat.last;
+
+  assign fw_accepted = evict_ready & out_write;
+  assign write_done = evict_ready & out_write_last;
+  assign line_done = evict_ready & out_line_last;
 
 endmodule
