@@ -258,7 +258,28 @@ module line_state (
   assign fill_dirty = victim_dirty[fill_sector];
 
   // look up one sector for a partial write
-  assign lookup_dirty = ls_dirty[lookup_line][lookup_sector];
+  // Decoded selects pick the sector of every line and then the line, which
+  // keeps the lookup a shallow tree rather than one 1024-bit shifter.
+  logic [63:0] lookup_sector_select;
+  logic [15:0] lookup_line_select;
+  logic [15:0] lookup_line_dirty;
+
+  always_comb begin
+    for (int sector = 0; sector < 64; sector++) begin
+      lookup_sector_select[sector] = lookup_sector == 6'(sector);
+    end
+    for (int line = 0; line < 16; line++) begin
+      lookup_line_select[line] = lookup_line == 4'(line);
+    end
+  end
+
+  always_comb begin
+    for (int line = 0; line < 16; line++) begin
+      lookup_line_dirty[line] = |(ls_dirty[line] & lookup_sector_select);
+    end
+  end
+
+  assign lookup_dirty = |(lookup_line_dirty & lookup_line_select);
 
   // Check the copy against the victim's own mask. Check also that a line
   // that starts without FILLING is fully dirty, since its flag is a cycle old.
