@@ -23,6 +23,7 @@ module line_state (
   input  logic                   evict_stream,
   input  logic                   evict_free,
   input  logic [3:0]             evict_line,
+  input  logic [3:0]             start_line,
 
   input  logic [3:0]             lookup_line,
   input  logic [5:0]             lookup_sector,
@@ -241,8 +242,26 @@ module line_state (
     end
   end
 
-  assign chosen_update = update_line[evict_line];
-  assign chosen_dirty = ls_dirty[evict_line];
+  // An eviction start takes the picked line, start_line, which comes straight
+  // from a register, so the copy's line multiplexer does not wait for
+  // evict_start to choose evict_line. The line is decoded, so that the
+  // multiplexer is a shallow tree.
+  logic [15:0] start_select;
+
+  always_comb begin
+    for (int line = 0; line < 16; line++) begin
+      start_select[line] = start_line == 4'(line);
+    end
+  end
+
+  always_comb begin
+    chosen_dirty = '0;
+    for (int line = 0; line < 16; line++) begin
+      chosen_dirty = chosen_dirty | (ls_dirty[line] & {64{start_select[line]}});
+    end
+  end
+
+  assign chosen_update = |(update_line & start_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n || evict_free) begin

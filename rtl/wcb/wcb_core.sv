@@ -132,6 +132,7 @@ module wcb_core (
     .evict_stream  (evict_stream),
     .evict_free    (evict_free),
     .evict_line    (evict_line),
+    .start_line    (evict_page_line),
     .lookup_line   (merge_lookup_line),
     .lookup_sector (merge_lookup_sector),
     .lookup_dirty  (lookup_dirty),
