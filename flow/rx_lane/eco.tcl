@@ -10,6 +10,51 @@ if {[sta::worst_slack_cmd max] < 0} {
   incr edits
 }
 
+# Return the capture registers' earliest and the other sinks' latest rx_clk arrival at SS
+proc capture_window {} {
+  set earliest 1.0
+  set latest 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] rx_clk] {
+    set time [dict get $corners SS]
+    if {[string match u_capture.raw_* [sta::get_full_name $pin]]} {
+      set earliest [expr {min($earliest, $time)}]
+    } else {
+      set latest [expr {max($latest, $time)}]
+    }
+  }
+  return [list [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+}
+
+# Lengthen the PIPE capture branch on the extracted wires
+# The tree stage sets the branch on placement estimates and leaves 40 ps for
+# the routed tree to spread. Global routes took some elastic-buffer row trees
+# round congestion (one row's gate net took 157 um of guides for 25 um of
+# half-perimeter), and the lane's latest rx_clk sink then came 97 ps after
+# the capture registers. A delay stage goes in beside the capture buffer, on
+# its short feed net, so the extracted wires of the tree stay valid for the
+# next measurement. The window is held to 70 ps, 10 ps inside the target,
+# for the ECO's own detailed route.
+set block [ord::get_db_block]
+set capture_buffer [$block findInst rx_clk_capture_buffer]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+for {set stage 0} {$stage < 4} {incr stage} {
+  lassign [capture_window] earliest latest
+  puts [format "eco: PIPE capture at %.1f ps, latest rx_clk sink at %.1f ps" $earliest $latest]
+  if {$latest - $earliest <= 70.0} {
+    break
+  }
+  set feed_net [odb::dbNet_create $block rx_clk_capture_feed_eco_$stage]
+  $feed_net setSigType CLOCK
+  set delay_buffer [odb::dbInst_create $block $delay_master rx_clk_capture_delay_eco_$stage]
+  [$delay_buffer findITerm A] connect [[$capture_buffer findITerm A] getNet]
+  [$delay_buffer findITerm Y] connect $feed_net
+  [$capture_buffer findITerm A] disconnect
+  [$capture_buffer findITerm A] connect $feed_net
+  $delay_buffer setLocation {*}[$capture_buffer getLocation]
+  $delay_buffer setPlacementStatus PLACED
+  incr edits
+}
+
 # Give each scan input the tester's minimum delay against the earlier tree
 # Shift mode times scan_in from the mean arrival over every scan_clk sink
 # with no minimum delay, and the functional constraints bound the scan inputs
@@ -38,18 +83,6 @@ foreach port {scan_in[0] scan_in[1]} {
   set_input_delay {*}[at_mean_arrival $reference_clock] -min -30 [get_ports $port]
 }
 
-# Repair the hold misses that extraction shows, at both corners
-# The scan enable is freed so the shift paths are repaired too.
-if {[sta::worst_slack_cmd min] < 0} {
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 5
-  set_case_analysis 0 [get_ports scan_en]
-  incr edits
-}
-if {$edits > 0} {
-  detailed_placement
-}
-
 # Find the nets near the slew limit
 # The detailed route lengthens a few nets after the global-route repair, and
 # sign-off's extraction reads their slew a few picoseconds above the flow's,
@@ -73,10 +106,58 @@ set slow_drivers [lsort -unique $slow_drivers]
 set slow_ports [lsort -unique $slow_ports]
 puts "eco: [llength $slow_drivers] drivers and [llength $slow_ports] ports above [format %.1f $slew_floor] ps of slew"
 
-# Swap their cell drivers to SLVT
+# Size up the scan flip-flops among them
+# The repairs never size a flip-flop (SDF* is kept from them), so every one
+# stays SDFHx1. The chain order sorts a branch on the position along a strip
+# ahead of the strip, so a link can jump two strips, over 20 um, to a scan
+# input away from the driver's read multiplexer input. Each such driver takes
+# the weakest stronger SDFH of its flavour that brings its loads under the
+# floor on the extracted wires, and the hold repair below covers the faster
+# shift paths.
+set sized_flops {}
+foreach name $slow_drivers {
+  set cell [get_cells -of_objects [get_pins $name]]
+  set master [get_property $cell ref_name]
+  if {![regexp {^SDFHx([0-9])_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
+  for {set stronger [expr {$drive + 1}]} {$stronger <= 4} {incr stronger} {
+    replace_cell $cell [lindex [get_lib_cells */SDFHx${stronger}_ASAP7_75t_$flavour] 0]
+    set worst 0.0
+    foreach load $loads {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst < $slew_floor} {
+      break
+    }
+  }
+  puts [format "eco: %s sized from %s to %s, load slew now %.1f ps" $name $master [get_property $cell ref_name] $worst]
+  lappend sized_flops $name
+}
+if {[llength $sized_flops] > 0} {
+  incr edits
+}
+
+# Repair the hold misses that extraction shows, at both corners
+# The scan enable is freed so the shift paths are repaired too.
+if {[sta::worst_slack_cmd min] < 0} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+  incr edits
+}
+if {$edits > 0} {
+  detailed_placement
+}
+
+# Swap their other cell drivers to SLVT
 # The SLVT flavour has the same footprint and pins, so no wire moves. The
 # hold repair has already run, so a driver with little hold slack is kept.
 foreach name $slow_drivers {
+  if {$name in $sized_flops} {
+    continue
+  }
   set cell [get_cells -of_objects [get_pins $name]]
   set master [get_property $cell ref_name]
   set hold_slack [get_property [get_pins $name] slack_min]
