@@ -292,7 +292,7 @@ the plan, with no simulation. The review found the flush timing and the
 handover of the framing count sound for a flush with a push, a pop or the
 elastic buffer's clear, a second timeout, an SDS inside the flush, lane 0
 earliest or latest by 6 words, core reset and lane 0 losing lock near a
-flush. D1 and D4 were fixed after the review, and D2 is open.
+flush. D1, D2 and D4 were fixed after the review.
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +321,14 @@ flush. D1 and D4 were fixed after the review, and D2 is open.
      - The lane rebuilt with the new ports misses the slew limit on 11
        scan-input nets (up to 0.4315 ns at SS) and rx_clk skew (97.0 ps
        against 80 ps), and global route found 119 congested cells against 3.
-     - Open. Trace the change of placement from the new east pins, and let
-       the lane ECO size flip-flops that drive long scan nets.
+     - The lane ECO sizes each SDFH driver of a slow net and sets the PIPE
+       capture branch on the routed wires. The long scan links come from
+       the chain order, which sorts on the position along a strip ahead of
+       the strip, and the congestion from the deskew pointers and row gates
+       placed at the east edge beside the new pins. The chain order is
+       shared with the top and is still to be corrected.
      - lane sign-off and ``scripts/clock_tree_check.sh --level lane``
-       (run record 11)
+       (run records 11 and 12)
    * - D3
      - low
      - Lanes 1 to 7 leave ``deskew_pushed_data`` and ``deskew_pushed_sds``

@@ -392,6 +392,17 @@ something.
      - 0 router markers after the ECO; sign-off DRC and LVS pass
      - 9,163
      - 1,862
+   * - 12
+     - 52b2219 with cd90800 merged (scratch build folder, 4 threads)
+     - rx_lane
+     - routed, ECO, final, GDS, views, sign-off without record: electrical fails only on the pending slew row that no longer fails
+     - +4.8 (core_clk, final report), +5.0 (sign-off)
+     - 0
+     - +2.7 ps (FF, sign-off)
+     - 13 cells (6 after repair)
+     - 0 router markers after the ECO; sign-off DRC and LVS pass
+     - 9,208
+     - 1,869
    * - 10
      - 6f09077 (credit counts kept as nets; scratch build folder, 4 threads)
      - cxl_rx_wcb

@@ -20,7 +20,10 @@ its hand-off views; its recorded sign-off run (c37b6d9) passes 24 checks,
 fails electrical on 11 slew misses of scan-input nets and leaves sdc open
 (the PIPE budget, which the locked limits cannot express). The lane before
 the flush (8f31ddf, rebuilt at 830a0ae with the same figures) had no slew
-miss. `make` takes the top to a GDS with no router marker. The
+miss. With the lane ECO of 52b2219 and the RTL of cd90800, an unrecorded
+sign-off run of the lane finds no slew miss, and once the pending slew row
+is removed only sdc stays open on that budget (run record 12). `make`
+takes the top to a GDS with no router marker. The
 top's recorded sign-off run of 830a0ae (RTL of a2a7815, ECO of 08dcac3, lanes without the flush)
 passes 25 checks, clocks, drc, lvs, ir and sdc among them, and reads setup
 -130.3 ps at SS on 53 endpoints, hold -8.3 ps at FF and 19 slew misses of up
@@ -43,7 +46,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, c37b6d9) |
 | core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3), final report -121.4 ps; before it -72.0 ps in the recorded sign-off of the a2a7815 top with the ECO of 5662633 | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
-| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 97.0 ps and 299.7 ps on the routed lane of c37b6d9 (skew missed); 67.3 ps and 268.7 ps on that of 8f31ddf | `scripts/clock_tree_check.sh --level lane`, run records 08 and 11 |
+| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 61.1 ps and 263.1 ps on the routed lane of 52b2219 with cd90800; 97.0 ps and 299.7 ps on that of c37b6d9 (skew missed); 67.3 ps and 268.7 ps on that of 8f31ddf | `scripts/clock_tree_check.sh --level lane`, run records 08, 11 and 12 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 138.0 ps and 51.4 ps on the routed lane | `scripts/gray_skew.sh --level lane` (c37b6d9) |
 | SLVT share | 25% a level | 10.7% (lane, final, c37b6d9), 6.9% (top, final, 830a0ae) | `scripts/slvt_share.tcl`, run records 10 and 11 |
@@ -65,13 +68,17 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Lane with the deskew flush (c37b6d9, run record 11): 11 slew misses of up
-  to 0.4315 ns at SS, on nets that SDFHx1 flip-flops drive across most of the
-  lane's height and that the lane ECO, which swaps only combinational
-  drivers, leaves as they are (a row in `signoff/pending`); and rx_clk skew
-  of 97.0 ps against 80 ps in the project's clock-tree check, from the PIPE
-  capture branch at 179.8 ps to an elastic-buffer row at 276.8 ps, although
-  the lane's rx side did not change (67.3 ps at 8f31ddf).
+- Lane scan chains (run record 12): the chain order sorts each branch on
+  the position along a strip ahead of the strip, so chains alternate
+  between strips two apart, with 1,323 links over 12 um and 30.2 mm of scan
+  wire on the placed lane of c37b6d9 (201 links and 17.4 mm in the intended
+  order). This gave that lane 11 slew misses of up to 0.4315 ns at SS, and
+  in a scratch run of the lane of cd90800 the intended order took global
+  route congestion from 13 cells to none. The lane ECO now sizes such scan
+  flip-flops and sets the PIPE capture branch on the routed wires. The lane
+  of 52b2219 with cd90800 has no slew miss in an unrecorded sign-off run
+  and rx_clk skew of 61.1 ps in the clock-tree check. The order itself is
+  shared with the top and is not yet corrected.
 - The top has not been rebuilt with the lane of c37b6d9. Its figures above
   are of 830a0ae (RTL of a2a7815), whose lanes have no deskew flush.
 - The deskew flush added three lane ports (`deskew_flush`, and
