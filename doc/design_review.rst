@@ -325,8 +325,8 @@ flush. D1, D2 and D4 were fixed after the review.
        capture branch on the routed wires. The long scan links come from
        the chain order, which sorts on the position along a strip ahead of
        the strip, and the congestion from the deskew pointers and row gates
-       placed at the east edge beside the new pins. The chain order is
-       shared with the top and is still to be corrected.
+       placed at the east edge beside the new pins. The chain order now
+       sorts on the strip first, at both levels.
      - lane sign-off and ``scripts/clock_tree_check.sh --level lane``
        (run records 11 and 12)
    * - D3

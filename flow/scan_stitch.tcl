@@ -66,8 +66,9 @@ proc serpentine {insts strip} {
     set along [expr {$row % 2 == 0 ? $x : -$x}]
     lappend keyed [list $row $along $inst]
   }
+  # Sort along the strip first, since lsort is stable and the last sort leads
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered
@@ -122,7 +123,7 @@ proc branch_order {insts strip} {
     lappend keyed [list $row [expr {$row % 2 == 0 ? $along : -$along}] $name]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered {*}[serpentine [dict get $branches [lindex $item 2]] $strip]
   }
   return $ordered

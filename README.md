@@ -77,8 +77,8 @@ specification's 40,000, buffers and ties aside).
   route congestion from 13 cells to none. The lane ECO now sizes such scan
   flip-flops and sets the PIPE capture branch on the routed wires. The lane
   of 52b2219 with cd90800 has no slew miss in an unrecorded sign-off run
-  and rx_clk skew of 61.1 ps in the clock-tree check. The order itself is
-  shared with the top and is not yet corrected.
+  and rx_clk skew of 61.1 ps in the clock-tree check. The order is
+  corrected at both levels from the commit after the record's.
 - The top has not been rebuilt with the lane of c37b6d9. Its figures above
   are of 830a0ae (RTL of a2a7815), whose lanes have no deskew flush.
 - The deskew flush added three lane ports (`deskew_flush`, and
