@@ -124,8 +124,13 @@ foreach inst [$block getInsts] {
 }
 
 # Insert well taps in the rows left between the macros
+# Row pieces under 6 um, such as those in the 6 um gaps between register
+# files and between bank pairs, are removed. An M5 strap pair (5.4 um pitch)
+# need not fall inside one. With the RTL of 09c6ec4 and its die of 336.6 um,
+# the VSS strap in the gap between the first two register files touched a
+# halo, lost its vias to M2 and left that gap's endcaps unconnected.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 2 -halo_width_y 2 -row_min_width 6.0
 
 # Put each lane's PIPE pins on the west edge at that lane's own height
 foreach bterm [$block getBTerms] {
