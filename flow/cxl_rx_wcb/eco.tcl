@@ -219,6 +219,22 @@ proc buffer_far_loads {cell target} {
 }
 buffer_far_loads BUFx4_ASAP7_75t_L 250.0
 
+# Give the new nets estimated wires, and the routed nets their extraction again
+# The resizer has no parasitics for the nets that the ECO adds, so the repairs
+# below saw them as bare pins. On the routed top of 830a0ae, setup read
+# -62.6 ps with them bare and -82.6 ps with them estimated, and the hold
+# repair put in 3,111 buffers where 410 met the same 1,555 endpoints on
+# estimated wires (scratch ECO runs). The estimate replaces every net's
+# parasitics, so the extracted SPEF is read back over the nets that it holds.
+proc estimate_new_nets {} {
+  global build_dir
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/5_2_route.spef
+  }
+}
+estimate_new_nets
+
 # Repair setup by sizing and threshold swaps only
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
@@ -277,10 +293,11 @@ set_input_delay {*}$reference -min -10 $core_scan_inputs
 # detailed route, the top of 845d00a missed hold by 32.8 ps at FF on bank
 # write data that this repair had met (u_wcb.u_banks.store_held[118] to
 # bank 4), and the top of 5662633 by 20.2 ps.
-# Every endpoint is repaired to 15 ps of margin. At 5 ps, the top of 830a0ae
+# Every endpoint is repaired to 10 ps of margin. At 5 ps, the top of 830a0ae
 # (ECO of 08dcac3) came out of the detailed route with 107 hold misses at FF,
-# up to 8.3 ps (u_link.u_assembler.word_header[2] to flit_header[2]), so the
-# routed wires took up to 13.3 ps from what this repair had met.
+# up to 8.3 ps (u_link.u_assembler.word_header[2] to flit_header[2]). At 15 ps
+# with the new nets bare, the same top took 7,536 hold buffers, and the
+# global route read setup 33 ps worse through one of them on req_ready.
 set sram_clock_pins {}
 foreach master $macro_masters {
   set macros [get_cells -hierarchical -filter "ref_name == $master"]
@@ -290,11 +307,20 @@ puts "eco: [llength $sram_clock_pins] SRAM and register-file clock pins with 30 
 set_clock_uncertainty -hold 40 $sram_clock_pins
 if {[sta::worst_slack_cmd min] < 0} {
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 10
   set_case_analysis 0 [get_ports scan_en]
   incr edits
 }
 unset_clock_uncertainty -hold $sram_clock_pins
+
+# Split the far loads again, now with the added nets' wires
+# On the top of 830a0ae this pass found 106 nets still over 250 ps, most of
+# them far-load and hold buffers' own nets, and took the global route's slew
+# misses from 89 to 61 and its worst setup from -72.7 ps to -66.7 ps.
+estimate_new_nets
+if {[buffer_far_loads BUFx4_ASAP7_75t_L 250.0] > 0} {
+  incr edits
+}
 if {$edits > 0} {
   place_around_clock_cells $signal_routes $clock_routes
 }
