@@ -392,17 +392,6 @@ something.
      - 0 router markers after the ECO; sign-off DRC and LVS pass
      - 9,163
      - 1,862
-   * - 12
-     - 52b2219 with cd90800 merged (scratch build folder, 4 threads)
-     - rx_lane
-     - routed, ECO, final, GDS, views, sign-off without record: electrical fails only on the pending slew row that no longer fails
-     - +4.8 (core_clk, final report), +5.0 (sign-off)
-     - 0
-     - +2.7 ps (FF, sign-off)
-     - 13 cells (6 after repair)
-     - 0 router markers after the ECO; sign-off DRC and LVS pass
-     - 9,208
-     - 1,869
    * - 10
      - 6f09077 (credit counts kept as nets; scratch build folder, 4 threads)
      - cxl_rx_wcb
@@ -414,3 +403,58 @@ something.
      - not run
      - 68,621
      - 10,895
+   * - 12
+     - 52b2219 with cd90800 merged (scratch build folder, 4 threads)
+     - rx_lane
+     - routed, ECO, final, GDS, views, sign-off without record: electrical fails only on the pending slew row that no longer fails
+     - +4.8 (core_clk, final report), +5.0 (sign-off)
+     - 0
+     - +2.7 ps (FF, sign-off)
+     - 13 cells (6 after repair)
+     - 0 router markers after the ECO; sign-off DRC and LVS pass
+     - 9,208
+     - 1,869
+   * - 13
+     - 23eaca0 (RTL of cd90800, lane ECO of 52b2219, chain order of 01abc7d)
+     - rx_lane
+     - rebuilt to GDS and views; recorded sign-off OPEN on sdc only
+     - +19.4 (core_clk, final report), +20.5 (sign-off)
+     - 0
+     - +5.0 ps (FF, sign-off)
+     - 0 cells
+     - 0 router markers; sign-off DRC and LVS pass
+     - 9,055
+     - 1,855
+   * - 13
+     - 830a0ae routed top, ECO of 23cb4e4 (far-load groups, hold margin 15 ps; scratch, 3 threads)
+     - cxl_rx_wcb
+     - ECO global routes; stopped
+     - -123.6 (global routes in the ECO)
+     - -705.4
+     - -27.0 ps (global routes, FF); 7,536 hold buffers
+     - 0 cells
+     - not run; 18 slew misses on global routes
+     - 79,958
+     - 11,756
+   * - 13
+     - 830a0ae routed top, ECO with the added nets estimated, hold margin 5 ps (scratch, 4 threads)
+     - cxl_rx_wcb
+     - ECO global routes; stopped
+     - -72.7 (global routes in the ECO)
+     - -400.6
+     - -21.3 ps (global routes, FF); 410 hold buffers
+     - 0 cells
+     - not run; 89 slew misses on global routes
+     - 75,350
+     - 11,420
+   * - 13
+     - 830a0ae routed top, as above with a second far-load pass after hold repair (scratch, 4 threads)
+     - cxl_rx_wcb
+     - ECO global routes; stopped
+     - -66.7 (global routes in the ECO)
+     - -453.4
+     - -21.7 ps (global routes, FF); 410 hold buffers
+     - 0 cells
+     - not run; 61 slew misses on global routes
+     - 75,458
+     - 11,431
