@@ -1094,7 +1094,24 @@ module cxl_rx_wcb_tb;
     end
   end
 
+  // Record the wait count when the hunt ends before a timeout
+  // Sample at the falling edge, after every flop has settled. A count of 16
+  // is a timeout and is only reported.
+  int hunt_end_wait = -1;
+  logic previous_hunting = 0;
+  logic [4:0] previous_wait_count = '0;
+
+  always @(negedge core_clk) begin
+    if (deskew_watching && previous_hunting && !dut.u_link.u_aligner.hunting && previous_wait_count != '0) begin
+      $display("%0t: hunt ended at wait cycle %0d", $realtime, previous_wait_count);
+      if (previous_wait_count < 5'd16) hunt_end_wait = int'(previous_wait_count);
+    end
+    previous_hunting = dut.u_link.u_aligner.hunting;
+    previous_wait_count = dut.u_link.u_aligner.wait_count;
+  end
+
   function automatic void clear_deskew_watch();
+    hunt_end_wait = -1;
     deskew_overflowed = 0;
     for (int lane = 0; lane < 8; lane++) begin
       deskew_peak[lane] = 0;
@@ -1110,12 +1127,20 @@ module cxl_rx_wcb_tb;
     for (int lane = 0; lane < 8; lane++) text = {text, $sformatf(" %0d", deskew_full_cycles[lane])};
     return text;
   endfunction
+
+  function automatic int abandoned_wait();
+    return hunt_end_wait;
+  endfunction
 `else
   function automatic void clear_deskew_watch();
   endfunction
 
   function automatic string deskew_summary();
     return "deskew levels not watched in this build";
+  endfunction
+
+  function automatic int abandoned_wait();
+    return -1;
   endfunction
 `endif
 
@@ -1127,7 +1152,8 @@ module cxl_rx_wcb_tb;
   // error, and after the retraining EIEOS and SDS it would leave lane 0's flit
   // framing or its own lane's descrambler out of step, so that every later
   // flit fails its CRC and the retry never ends.
-  task automatic corrupt_skp_sets(string lanes, int gap);
+  task automatic corrupt_skp_sets(string lanes, int gap, string abandon = "", int abandon_lane = 0,
+                                  int abandon_delay = 0);
     int lane;
     longint block;
     transmitter.hold_retraining = 1;
@@ -1138,9 +1164,29 @@ module cxl_rx_wcb_tb;
       block = transmitter.lane_next_block[lane] + longint'(gap * transmitter.skp_interval);
       $display("%0t: invalid sync header on lane %0d's SKP ordered set in block %0d", $realtime, lane,
                transmitter.lane_next_block[lane] - 1);
+      if (i == lanes.len() - 1 && abandon != "") end_wait_early(abandon, abandon_lane, abandon_delay);
       while (transmitter.min_lane_block() < block) @(posedge core_clk);
     end
     transmitter.hold_retraining = 0;
+  endtask
+
+  // End the hunt inside the wait at the last corrupted set
+  // The delay counts core cycles from the queueing of that set. The other
+  // lanes start their 16-cycle wait about 31 cycles later, at the SKP
+  // ordered set after it, and the lost lane leaves the hunt 8 to 15 cycles in.
+  // The aligner sees the reset about 5 cycles after rx_rst_n falls, and the
+  // loss of lock about 20 cycles after the headers are corrupted.
+  task automatic end_wait_early(string abandon, int lane, int delay);
+    cycles(delay);
+    if (abandon == "reset") begin
+      $display("%0t: rx_rst_n[%0d] low for 20 ns inside the wait", $realtime, lane);
+      rx_rst_n[lane] = 0;
+      #20;
+      rx_rst_n[lane] = 1;
+    end else begin
+      $display("%0t: sync headers corrupted on lane %0d inside the wait, until it drops lock", $realtime, lane);
+      transmitter.corrupt_headers(lane, 4);
+    end
   endtask
 
   // Alignment timeouts close together at the deepest deskew FIFO levels
@@ -1151,31 +1197,53 @@ module cxl_rx_wcb_tb;
   // skew at the next SKP_END word, so the test is run at the largest lane skew.
   task automatic test_deskew_fill();
     string patterns [$];
+    string abandons [$];
     string pattern;
+    string abandon;
     int gap;
     int errors_before;
+    int lane_errors_before;
+    int crc_errors_before;
     int errors;
     int expected;
+    int reset_delay;
+    int lock_delay;
 
     pattern = "";
     gap = 0;
+    abandon = "";
     void'($value$plusargs("skp_lanes=%s", pattern));
     void'($value$plusargs("skp_gap=%d", gap));
-    if (pattern == "") patterns = '{"66", "666", "070", "707", "7070"};
-    else patterns = '{pattern};
+    void'($value$plusargs("abandon=%s", abandon));
+    reset_delay = 37;
+    lock_delay = 22;
+    void'($value$plusargs("reset_delay=%d", reset_delay));
+    void'($value$plusargs("lock_delay=%d", lock_delay));
+    if (pattern == "" && abandon == "") begin
+      patterns = '{"66", "666", "070", "707", "7070", "66", "66"};
+      abandons = '{"", "", "", "", "", "reset", "lock"};
+    end else begin
+      patterns = '{(pattern == "") ? "66" : pattern};
+      abandons = '{abandon};
+    end
     transmitter.errors_expected = 1;
     transmitter.skp_interval = 6;
     deskew_watching = 1;
     for (int round = 0; round < patterns.size(); round++) begin
       clear_deskew_watch();
       errors_before = transmitter.errors_by_kind[4];
-      $display("%0t: round %0d, invalid sync headers on SKP ordered sets of lanes %s in turn, %0d sets apart",
-               $realtime, round, patterns[round], gap + 1);
+      lane_errors_before = transmitter.errors_by_kind[2] + transmitter.errors_by_kind[3];
+      crc_errors_before = transmitter.errors_by_kind[1];
+      $display("%0t: round %0d, invalid sync headers on SKP ordered sets of lanes %s in turn, %0d sets apart%s",
+               $realtime, round, patterns[round], gap + 1,
+               (abandons[round] == "") ? "" : $sformatf(", and a lost lane (%s) inside the last wait", abandons[round]));
       fork
         random_traffic(1500, 12, 20, 5, 5);
         begin
           cycles(300);
-          corrupt_skp_sets(patterns[round], gap);
+          if (abandons[round] == "reset") corrupt_skp_sets(patterns[round], gap, "reset", 3, reset_delay);
+          else if (abandons[round] == "lock") corrupt_skp_sets(patterns[round], gap, "lock", 2, lock_delay);
+          else corrupt_skp_sets(patterns[round], gap);
         end
       join
       wait_alignment_error(patterns[round][0] - "0", errors_before,
@@ -1194,6 +1262,25 @@ module cxl_rx_wcb_tb;
       if (errors != expected)
         model.fail($sformatf("round %0d: %0d lane alignment errors for invalid sync headers on lanes %s, %0d expected",
                              round, errors, patterns[round], expected));
+
+      // Check the lost lane's own error and the flit framing after it
+      // A word lost or repeated in lane 0's framing would fail every later
+      // flit's CRC. The probe build also checks that the hunt ended inside
+      // the wait, 8 to 15 cycles in.
+      if (abandons[round] != "") begin
+        $display("%0t: round %0d, %0d lane errors, %0d CRC errors, hunt ended at wait cycle %0d (-1 unless probed)",
+                 $realtime, round, transmitter.errors_by_kind[2] + transmitter.errors_by_kind[3] - lane_errors_before,
+                 transmitter.errors_by_kind[1] - crc_errors_before, abandoned_wait());
+        if (transmitter.errors_by_kind[2] + transmitter.errors_by_kind[3] == lane_errors_before)
+          model.fail($sformatf("round %0d: no lock or lane reset error for the lost lane", round));
+        if (transmitter.errors_by_kind[1] != crc_errors_before)
+          model.fail($sformatf("round %0d: %0d CRC errors after the lost lane", round,
+                               transmitter.errors_by_kind[1] - crc_errors_before));
+`ifdef DESKEW_PROBE
+        if (abandoned_wait() < 8 || abandoned_wait() > 15)
+          model.fail($sformatf("round %0d: the hunt ended at wait cycle %0d, not 8 to 15", round, abandoned_wait()));
+`endif
+      end
     end
     deskew_watching = 0;
     transmitter.skp_interval = 37;
