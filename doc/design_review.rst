@@ -314,8 +314,9 @@ flush. D1, D2 and D4 were fixed after the review.
      - The aligner also flushes when the hunt ends during a wait, and the
        deskew FIFO marks every word offered at its tail, a word refused at
        full included.
-     - Open: a ``deskew_fill`` round that drops lock on one lane, or resets
-       it, 8 to 15 cycles into a timed-out wait (not yet written)
+     - bench run ``test=deskew_fill``, rounds 5 and 6, which reset lane 3
+       or drop lane 2's block lock 11 cycles into the wait (checked at 8 to
+       15 in the DESKEW_PROBE build)
    * - D2
      - medium
      - The lane rebuilt with the new ports misses the slew limit on 11
