@@ -520,10 +520,29 @@ module cxl_rx_wcb_tb;
     if (test_name == "model_cases" && line_completed_reached < 1)
       model.fail("no trial completed a line in the cycle before its eviction started");
     report();
+`ifdef CREDIT_PROBE
+    $display("owed request credits peaked at %0d, in cycle %0d", owed_peak, owed_peak_cycle);
+`endif
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", model.errors);
     $finish;
   endtask
+
+  // Owed request credit peak
+  // Build with CREDIT_PROBE defined to record it. Sign-off's builds leave the
+  // probe out for the same reason as the deskew probe below.
+`ifdef CREDIT_PROBE
+  int owed_peak = 0;
+  longint owed_peak_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (int'(dut.u_request_arbiter.credits_owed) > owed_peak) begin
+      owed_peak = int'(dut.u_request_arbiter.credits_owed);
+      owed_peak_cycle = cycle;
+      $display("%0t: owed request credits reach %0d", $realtime, owed_peak);
+    end
+  end
+`endif
 
   // Stop a run that floods errors
   always @(posedge core_clk) begin
@@ -610,6 +629,7 @@ module cxl_rx_wcb_tb;
       "partial": test_partial();
       "holds": test_holds();
       "model_cases": test_model_cases();
+      "owed_request_credits": test_owed_request_credits();
       "skp_errors": test_skp_errors();
       "deskew_fill": test_deskew_fill();
       default: model.fail($sformatf("unknown test %s", test_name));
@@ -1968,6 +1988,69 @@ module cxl_rx_wcb_tb;
     flush_all();
   endtask
 
+  // Request credits that meet in one cycle
+  // A READ or OTHER accepted in the cycle that a dirty read's fetch ends
+  // returns one credit and owes the other. The dirty reads wait with
+  // evict_ready low and the clean reads behind a low req_ready, so that on
+  // release both kinds end together and the owed count builds up. The
+  // remote's 16 credits bound it, because at most one fetch ends in three
+  // cycles and every cycle without an acceptance or a fetch end pays one
+  // back. Five dirty and 11 clean reads, released one cycle apart, owe 4.
+  task automatic case_owed_request_credits();
+    logic [39:0] dirty_page;
+    logic [39:0] clean_page;
+    int dirty_reads;
+    int clean_reads;
+    int returns_before;
+    int accepted_before;
+    int returned;
+    int release_offset;
+
+    dirty_reads = 5;
+    clean_reads = 11;
+    release_offset = 1;
+    void'($value$plusargs("dirty_reads=%d", dirty_reads));
+    void'($value$plusargs("release_offset=%d", release_offset));
+    clean_reads = 16 - dirty_reads;
+    start_case("owed_request_credits");
+    dirty_page = page_number(2, 840);
+    clean_page = page_number(1, 841);
+    for (int sector = 0; sector < dirty_reads; sector++) store(dirty_page, sector);
+    wait_quiet();
+
+    // Hold the dirty reads' fetches behind evict_ready
+    flash.buffer_depth = 1000;
+    flash.hold_evict = 1;
+    returns_before = request_credit_returns;
+    accepted_before = flash.reads_others_accepted;
+    for (int sector = 0; sector < dirty_reads; sector++) read(dirty_page, sector);
+    wait_sent();
+    while (flash.reads_others_accepted - accepted_before < dirty_reads) @(posedge core_clk);
+
+    // Queue the clean reads behind req_ready
+    flash.hold_req = 1;
+    for (int sector = 0; sector < clean_reads; sector++) read(clean_page, sector);
+    wait_sent();
+    cycles(100);
+    $display("%0t: %0d dirty reads wait for evict_ready, %0d clean reads for req_ready, %0d credits returned",
+             $realtime, dirty_reads, clean_reads, request_credit_returns - returns_before);
+
+    // Release both and count every credit back
+    flash.hold_evict = 0;
+    cycles(release_offset);
+    flash.hold_req = 0;
+    wait_quiet();
+    returned = request_credit_returns - returns_before;
+    $display("%0t: %0d request credits returned for %0d reads", $realtime, returned, dirty_reads + clean_reads);
+    if (returned != dirty_reads + clean_reads)
+      case_fail($sformatf("%0d request credits returned for %0d reads", returned, dirty_reads + clean_reads));
+    if (transmitter.request_credits != 16) case_fail($sformatf("request credits end at %0d", transmitter.request_credits));
+    if (count_kind(EVICT_READ) != 2 * dirty_reads)
+      case_fail($sformatf("%0d READ beats for %0d dirty reads", count_kind(EVICT_READ), dirty_reads));
+    flash.buffer_depth = 4;
+    flush_all();
+  endtask
+
   // A clean READ behind a later store's LINE stream may return either data
   task automatic case_read_clean_then_store_evict();
     logic [39:0] page;
@@ -2339,11 +2422,19 @@ module cxl_rx_wcb_tb;
     $display("line completed in the cycle before its eviction start: %0d of %0d trials", line_completed_reached, TRIALS);
   endtask
 
+  // One case of model_cases alone
+  task automatic test_owed_request_credits();
+    case_owed_request_credits();
+    east_logging = 0;
+    east_log.delete();
+  endtask
+
   task automatic test_model_cases();
     case_partial_flush_then_read();
     case_partial_flush_with_eviction();
     case_dirty_read_then_partial_fill();
     case_dirty_reads_evict_stalled();
+    case_owed_request_credits();
     case_read_clean_then_store_evict();
     case_core_reset_during_reset_wait();
     case_read_hold_at_stream_end();
