@@ -316,7 +316,9 @@ flush. D1, D2 and D4 were fixed after the review.
        full included.
      - bench run ``test=deskew_fill``, rounds 5 and 6, which reset lane 3
        or drop lane 2's block lock 11 cycles into the wait (checked at 8 to
-       15 in the DESKEW_PROBE build)
+       15 in the DESKEW_PROBE build). They also pass without the fix,
+       because the FIFOs drain to 11 to 16 words before the hunt starts
+       again, so the next wait does not fill them.
    * - D2
      - medium
      - The lane rebuilt with the new ports misses the slew limit on 11
