@@ -520,10 +520,29 @@ module cxl_rx_wcb_tb;
     if (test_name == "model_cases" && line_completed_reached < 1)
       model.fail("no trial completed a line in the cycle before its eviction started");
     report();
+`ifdef CREDIT_PROBE
+    $display("owed request credits peaked at %0d, in cycle %0d", owed_peak, owed_peak_cycle);
+`endif
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", model.errors);
     $finish;
   endtask
+
+  // Owed request credit peak
+  // Build with CREDIT_PROBE defined to record it. Sign-off's builds leave the
+  // probe out for the same reason as the deskew probe below.
+`ifdef CREDIT_PROBE
+  int owed_peak = 0;
+  longint owed_peak_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (int'(dut.u_request_arbiter.credits_owed) > owed_peak) begin
+      owed_peak = int'(dut.u_request_arbiter.credits_owed);
+      owed_peak_cycle = cycle;
+      $display("%0t: owed request credits reach %0d", $realtime, owed_peak);
+    end
+  end
+`endif
 
   // Stop a run that floods errors
   always @(posedge core_clk) begin
@@ -610,6 +629,7 @@ module cxl_rx_wcb_tb;
       "partial": test_partial();
       "holds": test_holds();
       "model_cases": test_model_cases();
+      "owed_request_credits": test_owed_request_credits();
       "skp_errors": test_skp_errors();
       "deskew_fill": test_deskew_fill();
       default: model.fail($sformatf("unknown test %s", test_name));
@@ -1094,7 +1114,24 @@ module cxl_rx_wcb_tb;
     end
   end
 
+  // Record the wait count when the hunt ends before a timeout
+  // Sample at the falling edge, after every flop has settled. A count of 16
+  // is a timeout and is only reported.
+  int hunt_end_wait = -1;
+  logic previous_hunting = 0;
+  logic [4:0] previous_wait_count = '0;
+
+  always @(negedge core_clk) begin
+    if (deskew_watching && previous_hunting && !dut.u_link.u_aligner.hunting && previous_wait_count != '0) begin
+      $display("%0t: hunt ended at wait cycle %0d", $realtime, previous_wait_count);
+      if (previous_wait_count < 5'd16) hunt_end_wait = int'(previous_wait_count);
+    end
+    previous_hunting = dut.u_link.u_aligner.hunting;
+    previous_wait_count = dut.u_link.u_aligner.wait_count;
+  end
+
   function automatic void clear_deskew_watch();
+    hunt_end_wait = -1;
     deskew_overflowed = 0;
     for (int lane = 0; lane < 8; lane++) begin
       deskew_peak[lane] = 0;
@@ -1110,12 +1147,20 @@ module cxl_rx_wcb_tb;
     for (int lane = 0; lane < 8; lane++) text = {text, $sformatf(" %0d", deskew_full_cycles[lane])};
     return text;
   endfunction
+
+  function automatic int abandoned_wait();
+    return hunt_end_wait;
+  endfunction
 `else
   function automatic void clear_deskew_watch();
   endfunction
 
   function automatic string deskew_summary();
     return "deskew levels not watched in this build";
+  endfunction
+
+  function automatic int abandoned_wait();
+    return -1;
   endfunction
 `endif
 
@@ -1127,7 +1172,8 @@ module cxl_rx_wcb_tb;
   // error, and after the retraining EIEOS and SDS it would leave lane 0's flit
   // framing or its own lane's descrambler out of step, so that every later
   // flit fails its CRC and the retry never ends.
-  task automatic corrupt_skp_sets(string lanes, int gap);
+  task automatic corrupt_skp_sets(string lanes, int gap, string abandon = "", int abandon_lane = 0,
+                                  int abandon_delay = 0);
     int lane;
     longint block;
     transmitter.hold_retraining = 1;
@@ -1138,9 +1184,29 @@ module cxl_rx_wcb_tb;
       block = transmitter.lane_next_block[lane] + longint'(gap * transmitter.skp_interval);
       $display("%0t: invalid sync header on lane %0d's SKP ordered set in block %0d", $realtime, lane,
                transmitter.lane_next_block[lane] - 1);
+      if (i == lanes.len() - 1 && abandon != "") end_wait_early(abandon, abandon_lane, abandon_delay);
       while (transmitter.min_lane_block() < block) @(posedge core_clk);
     end
     transmitter.hold_retraining = 0;
+  endtask
+
+  // End the hunt inside the wait at the last corrupted set
+  // The delay counts core cycles from the queueing of that set. The other
+  // lanes start their 16-cycle wait about 31 cycles later, at the SKP
+  // ordered set after it, and the lost lane leaves the hunt 8 to 15 cycles in.
+  // The aligner sees the reset about 5 cycles after rx_rst_n falls, and the
+  // loss of lock about 20 cycles after the headers are corrupted.
+  task automatic end_wait_early(string abandon, int lane, int delay);
+    cycles(delay);
+    if (abandon == "reset") begin
+      $display("%0t: rx_rst_n[%0d] low for 20 ns inside the wait", $realtime, lane);
+      rx_rst_n[lane] = 0;
+      #20;
+      rx_rst_n[lane] = 1;
+    end else begin
+      $display("%0t: sync headers corrupted on lane %0d inside the wait, until it drops lock", $realtime, lane);
+      transmitter.corrupt_headers(lane, 4);
+    end
   endtask
 
   // Alignment timeouts close together at the deepest deskew FIFO levels
@@ -1151,31 +1217,53 @@ module cxl_rx_wcb_tb;
   // skew at the next SKP_END word, so the test is run at the largest lane skew.
   task automatic test_deskew_fill();
     string patterns [$];
+    string abandons [$];
     string pattern;
+    string abandon;
     int gap;
     int errors_before;
+    int lane_errors_before;
+    int crc_errors_before;
     int errors;
     int expected;
+    int reset_delay;
+    int lock_delay;
 
     pattern = "";
     gap = 0;
+    abandon = "";
     void'($value$plusargs("skp_lanes=%s", pattern));
     void'($value$plusargs("skp_gap=%d", gap));
-    if (pattern == "") patterns = '{"66", "666", "070", "707", "7070"};
-    else patterns = '{pattern};
+    void'($value$plusargs("abandon=%s", abandon));
+    reset_delay = 37;
+    lock_delay = 22;
+    void'($value$plusargs("reset_delay=%d", reset_delay));
+    void'($value$plusargs("lock_delay=%d", lock_delay));
+    if (pattern == "" && abandon == "") begin
+      patterns = '{"66", "666", "070", "707", "7070", "66", "66"};
+      abandons = '{"", "", "", "", "", "reset", "lock"};
+    end else begin
+      patterns = '{(pattern == "") ? "66" : pattern};
+      abandons = '{abandon};
+    end
     transmitter.errors_expected = 1;
     transmitter.skp_interval = 6;
     deskew_watching = 1;
     for (int round = 0; round < patterns.size(); round++) begin
       clear_deskew_watch();
       errors_before = transmitter.errors_by_kind[4];
-      $display("%0t: round %0d, invalid sync headers on SKP ordered sets of lanes %s in turn, %0d sets apart",
-               $realtime, round, patterns[round], gap + 1);
+      lane_errors_before = transmitter.errors_by_kind[2] + transmitter.errors_by_kind[3];
+      crc_errors_before = transmitter.errors_by_kind[1];
+      $display("%0t: round %0d, invalid sync headers on SKP ordered sets of lanes %s in turn, %0d sets apart%s",
+               $realtime, round, patterns[round], gap + 1,
+               (abandons[round] == "") ? "" : $sformatf(", and a lost lane (%s) inside the last wait", abandons[round]));
       fork
         random_traffic(1500, 12, 20, 5, 5);
         begin
           cycles(300);
-          corrupt_skp_sets(patterns[round], gap);
+          if (abandons[round] == "reset") corrupt_skp_sets(patterns[round], gap, "reset", 3, reset_delay);
+          else if (abandons[round] == "lock") corrupt_skp_sets(patterns[round], gap, "lock", 2, lock_delay);
+          else corrupt_skp_sets(patterns[round], gap);
         end
       join
       wait_alignment_error(patterns[round][0] - "0", errors_before,
@@ -1194,6 +1282,25 @@ module cxl_rx_wcb_tb;
       if (errors != expected)
         model.fail($sformatf("round %0d: %0d lane alignment errors for invalid sync headers on lanes %s, %0d expected",
                              round, errors, patterns[round], expected));
+
+      // Check the lost lane's own error and the flit framing after it
+      // A word lost or repeated in lane 0's framing would fail every later
+      // flit's CRC. The probe build also checks that the hunt ended inside
+      // the wait, 8 to 15 cycles in.
+      if (abandons[round] != "") begin
+        $display("%0t: round %0d, %0d lane errors, %0d CRC errors, hunt ended at wait cycle %0d (-1 unless probed)",
+                 $realtime, round, transmitter.errors_by_kind[2] + transmitter.errors_by_kind[3] - lane_errors_before,
+                 transmitter.errors_by_kind[1] - crc_errors_before, abandoned_wait());
+        if (transmitter.errors_by_kind[2] + transmitter.errors_by_kind[3] == lane_errors_before)
+          model.fail($sformatf("round %0d: no lock or lane reset error for the lost lane", round));
+        if (transmitter.errors_by_kind[1] != crc_errors_before)
+          model.fail($sformatf("round %0d: %0d CRC errors after the lost lane", round,
+                               transmitter.errors_by_kind[1] - crc_errors_before));
+`ifdef DESKEW_PROBE
+        if (abandoned_wait() < 8 || abandoned_wait() > 15)
+          model.fail($sformatf("round %0d: the hunt ended at wait cycle %0d, not 8 to 15", round, abandoned_wait()));
+`endif
+      end
     end
     deskew_watching = 0;
     transmitter.skp_interval = 37;
@@ -1881,6 +1988,69 @@ module cxl_rx_wcb_tb;
     flush_all();
   endtask
 
+  // Request credits that meet in one cycle
+  // A READ or OTHER accepted in the cycle that a dirty read's fetch ends
+  // returns one credit and owes the other. The dirty reads wait with
+  // evict_ready low and the clean reads behind a low req_ready, so that on
+  // release both kinds end together and the owed count builds up. The
+  // remote's 16 credits bound it, because at most one fetch ends in three
+  // cycles and every cycle without an acceptance or a fetch end pays one
+  // back. Five dirty and 11 clean reads, released one cycle apart, owe 4.
+  task automatic case_owed_request_credits();
+    logic [39:0] dirty_page;
+    logic [39:0] clean_page;
+    int dirty_reads;
+    int clean_reads;
+    int returns_before;
+    int accepted_before;
+    int returned;
+    int release_offset;
+
+    dirty_reads = 5;
+    clean_reads = 11;
+    release_offset = 1;
+    void'($value$plusargs("dirty_reads=%d", dirty_reads));
+    void'($value$plusargs("release_offset=%d", release_offset));
+    clean_reads = 16 - dirty_reads;
+    start_case("owed_request_credits");
+    dirty_page = page_number(2, 840);
+    clean_page = page_number(1, 841);
+    for (int sector = 0; sector < dirty_reads; sector++) store(dirty_page, sector);
+    wait_quiet();
+
+    // Hold the dirty reads' fetches behind evict_ready
+    flash.buffer_depth = 1000;
+    flash.hold_evict = 1;
+    returns_before = request_credit_returns;
+    accepted_before = flash.reads_others_accepted;
+    for (int sector = 0; sector < dirty_reads; sector++) read(dirty_page, sector);
+    wait_sent();
+    while (flash.reads_others_accepted - accepted_before < dirty_reads) @(posedge core_clk);
+
+    // Queue the clean reads behind req_ready
+    flash.hold_req = 1;
+    for (int sector = 0; sector < clean_reads; sector++) read(clean_page, sector);
+    wait_sent();
+    cycles(100);
+    $display("%0t: %0d dirty reads wait for evict_ready, %0d clean reads for req_ready, %0d credits returned",
+             $realtime, dirty_reads, clean_reads, request_credit_returns - returns_before);
+
+    // Release both and count every credit back
+    flash.hold_evict = 0;
+    cycles(release_offset);
+    flash.hold_req = 0;
+    wait_quiet();
+    returned = request_credit_returns - returns_before;
+    $display("%0t: %0d request credits returned for %0d reads", $realtime, returned, dirty_reads + clean_reads);
+    if (returned != dirty_reads + clean_reads)
+      case_fail($sformatf("%0d request credits returned for %0d reads", returned, dirty_reads + clean_reads));
+    if (transmitter.request_credits != 16) case_fail($sformatf("request credits end at %0d", transmitter.request_credits));
+    if (count_kind(EVICT_READ) != 2 * dirty_reads)
+      case_fail($sformatf("%0d READ beats for %0d dirty reads", count_kind(EVICT_READ), dirty_reads));
+    flash.buffer_depth = 4;
+    flush_all();
+  endtask
+
   // A clean READ behind a later store's LINE stream may return either data
   task automatic case_read_clean_then_store_evict();
     logic [39:0] page;
@@ -2252,11 +2422,19 @@ module cxl_rx_wcb_tb;
     $display("line completed in the cycle before its eviction start: %0d of %0d trials", line_completed_reached, TRIALS);
   endtask
 
+  // One case of model_cases alone
+  task automatic test_owed_request_credits();
+    case_owed_request_credits();
+    east_logging = 0;
+    east_log.delete();
+  endtask
+
   task automatic test_model_cases();
     case_partial_flush_then_read();
     case_partial_flush_with_eviction();
     case_dirty_read_then_partial_fill();
     case_dirty_reads_evict_stalled();
+    case_owed_request_credits();
     case_read_clean_then_store_evict();
     case_core_reset_during_reset_wait();
     case_read_hold_at_stream_end();
