@@ -292,7 +292,8 @@ the plan, with no simulation. The review found the flush timing and the
 handover of the framing count sound for a flush with a push, a pop or the
 elastic buffer's clear, a second timeout, an SDS inside the flush, lane 0
 earliest or latest by 6 words, core reset and lane 0 losing lock near a
-flush. D1, D2 and D4 were fixed after the review.
+flush. D1, D2 and D4 were fixed after the review. D5 was found later, in
+scratch runs that extended the D1 rounds.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +319,10 @@ flush. D1, D2 and D4 were fixed after the review.
        or drop lane 2's block lock 11 cycles into the wait (checked at 8 to
        15 in the DESKEW_PROBE build). They also pass without the fix,
        because the FIFOs drain to 11 to 16 words before the hunt starts
-       again, so the next wait does not fill them.
+       again, so the next wait does not fill them. Scratch runs that add
+       two corrupted sets at the restart of the hunt, with the remote's
+       retraining held until they pass, overflow lane 0's FIFO and lose the
+       framing without the fix, and pass with it (run record 13).
    * - D2
      - medium
      - The lane rebuilt with the new ports misses the slew limit on 11
@@ -347,3 +351,20 @@ flush. D1, D2 and D4 were fixed after the review.
      - The interface specification gives both, in the lane ports and
        lane alignment sections.
      - none; a change of the document
+   * - D5
+     - low
+     - A lane loses block lock during a wait, the flush empties the FIFOs
+       and the hunt starts again before the remote's retraining has passed.
+       Two corrupted SKP ordered sets on another lane then reach a hunt
+       that has not gained alignment: their waits time out with no link
+       error, and the lane's descrambler stays 128 bits ahead for each,
+       since a block with an invalid sync header is taken as data while the
+       lane is locked. Every flit then fails its CRC, and a RETRY_ACK sent
+       in that spell is dropped without an error, until an EIEOS from the
+       remote reseeds the lane.
+     - None in the RTL. The specification reports neither a timeout before
+       alignment is gained nor an invalid sync header on a locked lane, so
+       recovery rests on the remote's retraining; with an EIEOS and SDS
+       after the sets the link recovers with no CRC error.
+     - scratch runs of the D1 rounds with two more corrupted sets at the
+       restart of the hunt (run record 13), not in the bench
