@@ -67,7 +67,14 @@ if {$global_route_setup_repair} {
 # database, most at the east fill ports. The incremental global route of that
 # ECO then took nets round the congested east edge, up to 450 guides for two
 # cells 17 um apart. Buffers added here are placed and routed with the rest.
+# The wires are estimated from placement during this repair. On global-route
+# parasitics the resizer routes every net that it changes again through the
+# incremental router, and on the top of fbc3b7b, whose global route left three
+# congested cells, each such route ran the router's congestion passes: the
+# repair was still on its first pass after 30 minutes. Every net is routed
+# again in full below.
 if {[sta::worst_slack_cmd min] < 0} {
+  estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 50
   set_case_analysis 0 [get_ports scan_en]
