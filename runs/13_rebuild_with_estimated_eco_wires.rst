@@ -1,0 +1,171 @@
+Rebuild with the deskew flush, per-set read lookup and an ECO on estimated wires
+================================================================================
+
+Both levels were rebuilt from synthesis at 8 threads with the RTL of the
+deskew flush and its D1 fix (cd90800), the top's timing changes of 09c6ec4
+and the corrected scan chain order (01abc7d). Ahead of it, three scratch ECO
+runs on the routed top of 830a0ae, each stopped after the ECO's global
+route, decided how the ECO treats the nets that it adds.
+
+ECO on estimated wires
+----------------------
+
+The ECO reads the routed level's SPEF and then inserts buffers, so the nets
+that it adds have no parasitics, and the setup sizing and the hold repair
+that follow see them as bare pins. The first scratch run, with the far-load
+buffers grouped by place and the hold repair at 15 ps of margin, put in
+7,536 hold buffers, one of them on the ``req_ready`` path:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5300 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7536 hold buffers.
+        2    1.3   15.9   27.4 1101.9 ^ hold33695/Y (BUFx2_ASAP7_75t_R)
+                                -123.6   slack (VIOLATED)
+
+The ECO now estimates every net from its placement after the first
+far-load pass and reads the SPEF back over the routed nets, so that only
+the added nets keep the estimate. Setup then read -82.6 ps where it had
+read -62.6 ps with the added nets bare, and the hold repair met the same
+1,555 endpoints with 410 buffers. A second far-load pass after the hold
+repair, on the same estimates, found 106 nets still over 250 ps, most of
+them the buffers' own nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on the routed top of 830a0ae
+     - setup on the ECO's global routes (TNS)
+     - slew misses there
+     - hold buffers
+   * - 08dcac3, as recorded in run record 10
+     - -90.7 ps (-658.8 ps)
+     - 84
+     - 3,111
+   * - far-load groups, hold margin 15 ps
+     - -123.6 ps (-705.4 ps)
+     - 18
+     - 7,536
+   * - groups, added nets estimated, hold margin 5 ps
+     - -72.7 ps (-400.6 ps)
+     - 89
+     - 410
+   * - as above, second far-load pass
+     - -66.7 ps (-453.4 ps)
+     - 61
+     - 410
+
+The ECO of 23eaca0 takes the last row with a hold margin of 10 ps. These
+runs stopped before the detailed route, so their hold after routing was not
+measured.
+
+Top floorplan
+-------------
+
+The first floorplan of the new RTL failed its supply check:
+
+.. code-block:: text
+
+   [WARNING PDN-0195] Removing 3 via(s) between M2 and M5 at (141.3900 um, 124.4700 um) for VSS
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The die grew to 336.6 um, and the VSS strap in the 6 um gap between the
+first two register files touched a macro halo and lost its vias. Row pieces
+under 6 um, too narrow to be sure of an M5 strap pair, are now removed
+(9dfb7e5): 2,404 rows instead of 3,485, and 1.7% fewer sites.
+
+Lane
+----
+
+The lane was rebuilt with the marks of cd90800, the ECO of 52b2219 and the
+chain order of 01abc7d, which sorts each chain on the strip first. Its scan
+wire fell from 90.3 mm to 68.4 mm (sign-off's wire length), global route
+left no congested cell, and the ECO found no flip-flop to size. The
+recorded sign-off run is SIGNOFF OPEN with 25 checks passed and sdc open on
+the PIPE budget row, as before the flush.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - c37b6d9 (run record 11)
+     - 52b2219 with cd90800 (run record 12, not recorded)
+     - 23eaca0 (recorded)
+   * - sign-off verdict
+     - FAIL on 11 slew misses, sdc open
+     - electrical fails only on the stale pending row, sdc open
+     - OPEN, sdc only
+   * - setup, hold in sign-off
+     - +18.7 ps, +3.7 ps
+     - +5.0 ps, +2.7 ps
+     - +20.5 ps, +5.0 ps
+   * - worst slew at SS
+     - 0.4315 ns (11 over the limit)
+     - 0.2964 ns
+     - within the limit
+   * - rx_clk skew, insertion
+     - 97.0 ps, 299.7 ps
+     - 61.1 ps, 263.1 ps
+     - 42.3 ps, 241.2 ps
+   * - core_clk skew, insertion
+     - not recorded
+     - 33.3 ps, 268.3 ps
+     - 14.4 ps, 243.1 ps
+   * - Gray data path, spread
+     - 138.0 ps, 51.4 ps
+     - 134.1 ps, 46.9 ps
+     - 132.7 ps, 45.5 ps
+   * - global route congestion
+     - 119 cells
+     - 13 cells
+     - none
+   * - cells routed, cell area
+     - 9,163, 1,862 um2
+     - 9,208, 1,869 um2
+     - 9,055, 1,855 um2
+
+Mutants catch 28 of 30 and 19 of 20 in control, gate-level runs pass 24 of
+24 from random and all-ones starts, IR drop is 0.18% of VDD, and power is
+3.31 mW. Scan shift passes both chains (1,570 and 1,369 flip-flops), flat
+timing passes both modes at SS and FF, and SLVT is 11.8% of cells.
+
+Deskew flush fix and bench
+--------------------------
+
+The D1 fix (cd90800) flushes the deskew FIFOs when a hunt ends during a
+wait because a lane lost lock or entered reset, and marks every word
+offered at a FIFO's tail. The bench's ``deskew_fill`` run gained two
+rounds that reset lane 3 or drop lane 2's lock 11 cycles into a timed-out
+wait. Both rounds pass with and without the fix, because the FIFOs drain to
+11 to 16 words before the hunt starts again. Scratch runs that add two
+corrupted SKP sets at the restart of the hunt show the fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, scratch runs with the remote's retraining held
+     - lock lost during the wait
+     - lane reset during the wait
+   * - before cd90800
+     - lane 0's FIFO overflows, framing lost
+     - lane 0's FIFO overflows, framing lost
+   * - the flush alone
+     - passes
+     - recovers
+   * - the marks alone
+     - overflow, recovers after 17 CRC errors
+     - overflow, recovers after 18 CRC errors
+   * - cd90800
+     - passes
+     - recovers
+
+Without the retraining held, the lock case stalls on every RTL: the two
+sets reach a hunt that has not gained alignment, which the specification
+reports as no error, and the lane's descrambler stays out of step until an
+EIEOS. This is design-review row D5, with no RTL change.
+
+A probe of the request arbiter's owed-credit count read a peak of 4 in
+``model_cases``, 2 in ``ordering`` and at most 1 in every other run, so
+the top's mutant survivor 6, which acts only at 8 or 24 owed credits,
+stays. ``make ci`` passed its 12 steps on fbc3b7b in an empty build folder
+in 28 minutes at 4 threads; the top's mutants check caught 24 of 30.
