@@ -219,14 +219,6 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - 68,610
      - not kept
 
-The records below give the cause and the fix of each run that decided
-something.
-
-* First synthesis and the elastic buffer depth
-* Placement of both levels
-* Clock trees and routing of both levels
-* Routing at the planned elastic-buffer depth
-* Lane sign-off, and the top's second routing pass
    * - 06
      - 83aaa48
      - rx_lane
@@ -458,3 +450,20 @@ something.
      - not run; 61 slew misses on global routes
      - 75,458
      - 11,431
+
+The records below give the cause and the fix of each run that decided
+something.
+
+* First synthesis and the elastic buffer depth
+* Placement of both levels
+* Clock trees and routing of both levels
+* Routing at the planned elastic-buffer depth
+* Lane sign-off, and the top's second routing pass
+* Lane rx_clk from its pin, and the top's first full route
+* Bank arbiter without the fill grant, and the lane's ECO
+* Global routes that follow their pins, and fill_ready from a register
+* Top sign-off of a2a7815, and clock routes kept through the ECO
+* Top sign-off of 830a0ae, far loads buffered and global routes kept
+* Deskew flush at alignment timeouts, and the lane rebuilt
+* Lane scan flip-flops sized and the capture branch set on routed wires
+* Rebuild with the deskew flush, per-set read lookup and an ECO on estimated wires
