@@ -119,9 +119,6 @@ specification's 40,000, buffers and ties aside).
 - The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
   are held to 0.4 ns against the mean clock arrival rather than the pin. This
   is listed in `signoff/pending`.
-- `make ci` took 28 minutes at 4 threads on fbc3b7b in an empty build
-  folder, most of it in the mutants checks of both levels, past the 20
-  minutes that CI aims at.
 - Not done in this pass: hand-off of the top. RTL freeze is not declared.
 
 ## Tools
@@ -150,6 +147,10 @@ The project needs these tools, installed on the machine:
 
 `build/` holds every result. A stage reruns when the content of its inputs
 changes.
+
+`make ci` passed in 17 minutes at 8 threads in the CI of the landing of
+7261867, and in 28 minutes at 4 threads on fbc3b7b in an empty build
+folder, most of it in the mutants checks of both levels.
 
 ## Layout
 
