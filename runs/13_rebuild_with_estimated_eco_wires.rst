@@ -72,7 +72,7 @@ The first floorplan of the new RTL failed its supply check:
 The die grew to 336.6 um, and the VSS strap in the 6 um gap between the
 first two register files touched a macro halo and lost its vias. Row pieces
 under 6 um, too narrow to be sure of an M5 strap pair, are now removed
-(9dfb7e5): 2,404 rows instead of 3,485, and 1.7% fewer sites.
+(8f672d2): 2,404 rows instead of 3,485, and 1.7% fewer sites.
 
 Lane
 ----
@@ -169,3 +169,63 @@ A probe of the request arbiter's owed-credit count read a peak of 4 in
 the top's mutant survivor 6, which acts only at 8 or 24 owed credits,
 stays. ``make ci`` passed its 12 steps on fbc3b7b in an empty build folder
 in 28 minutes at 4 threads; the top's mutants check caught 24 of 30.
+
+Top
+---
+
+The top built at 5997ace (RTL of 09c6ec4 with the D1 fix, the chain order
+of 01abc7d, the floorplan of 8f672d2 and the global-route stage of 5997ace)
+has 59,356 cells after synthesis, with 512 registers of the per-set sector
+select where 128 stood before. The figures below are from the flow's
+own reports at SS; no sign-off ran on this top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - worst setup (TNS)
+     - worst path
+   * - placement
+     - -2.7 ps (-8.2 ps)
+     - ``u_wcb.u_line_state.ls_valid[12]`` to ``u_read_fetch.read_page[21]``
+   * - clock-tree stage
+     - -16.8 ps (-65.6 ps)
+     - ``evict_ready`` to ``u_wcb.u_merge.credits_owed[1]``
+   * - global routes, before repair
+     - -205.6 ps (-32.8 ns)
+     - the store buffer's address file to ``u_wcb.u_merge.partial_dirty``
+   * - after setup repair
+     - -47.9 ps
+     - ``evict_ready`` to ``u_wcb.u_merge.credits_owed[1]``
+   * - after the full global route that follows the repairs
+     - -83.5 ps (-2,847.5 ps)
+     - ``u_link.u_assembler.position[14]`` to ``slot_a_sectors[86]``
+
+The global route left three congested cells (overflow 1 each) at x 238 to
+260 um and y 113 to 119 um, in the band between the bank rows, and 187 nets
+routed over 50 um outside their pins' box; at 830a0ae it left none. The
+placement picture shows the cells packed in that band and the west of the
+top area, beside the lanes, nearly empty. After the repairs and the full
+route that follows them, 17 nets strayed over 50 um, and 296 pins missed
+the slew limit on the global routes, up to 0.698 ns. The new worst path
+is the per-set select: ``position[14]`` is clocked 100 ps after the select
+registers, and an AND2x2 drives 46.2 fF to 13 loads at 377 ps of slew.
+
+.. code-block:: text
+
+     13   46.2  377.3  159.1 1283.2 ^ _96355_/Y (AND2x2_ASAP7_75t_R)
+                                -83.5   slack (VIOLATED)
+
+The stage took 4,366 s against 1,466 s at 830a0ae. With global-route
+parasitics, the resizer sends each net that it changes through the
+incremental router, and with congested cells every such route runs the
+router's congestion passes. The slew repair took 37 minutes and the setup
+repair 16; the hold repair on the same parasitics was still on its first
+pass after 30 minutes when it was stopped, and now runs on placement
+estimates (174 buffers in 5 minutes), since every net is routed again in
+full after it.
+
+Not run on this top in this session: the detailed route had started when
+the session ended, and the ECO, final stage, GDS, sign-off and the
+project's own top-level checks (flat timing, core_clk tree across levels,
+SLVT, utilization, port buffers, scan shift, reset) have not run on it.

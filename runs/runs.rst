@@ -418,6 +418,17 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - 9,055
      - 1,855
    * - 13
+     - 5997ace (RTL of 09c6ec4 with cd90800, chain order of 01abc7d)
+     - cxl_rx_wcb
+     - global route; the detailed route was running when the session ended
+     - -16.8 (clock-tree stage), -83.5 (global routes after repair)
+     - -65.6 (clock-tree stage), -2,847.5 (global routes after repair)
+     - -239.4 ps on global routes (FF, PIPE inputs into the lanes; -245.0 ps at 830a0ae); 174 hold buffers
+     - 3 cells
+     - not run; 296 slew misses on global routes
+     - 69,647
+     - 11,307
+   * - 13
      - 830a0ae routed top, ECO of 23cb4e4 (far-load groups, hold margin 15 ps; scratch, 3 threads)
      - cxl_rx_wcb
      - ECO global routes; stopped

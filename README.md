@@ -17,10 +17,11 @@ The design is **not signed off**. The lane, rebuilt at 23eaca0 with the
 deskew flush, its fix for design-review row D1 and the corrected scan chain
 order, passes every sign-off check but one in its recorded run (SIGNOFF
 OPEN): sdc stays open on the PIPE input budget, which the locked limits
-cannot express. The top has been rebuilt from synthesis with this RTL and
-the timing changes of 09c6ec4 (run record 13); its figures below are from
-the flow's own reports where the run record says so, since its sign-off has
-not been run on this RTL. The top's last recorded sign-off run is of 830a0ae
+cannot express. The top has been rebuilt with this RTL and the timing
+changes of 09c6ec4 through global routing (run record 13), where it reads
+-83.5 ps of setup at SS after its repairs, with three congested cells; its
+detailed route, ECO, GDS and sign-off have not run. The top's last
+recorded sign-off run is of 830a0ae
 (RTL of a2a7815, lanes without the flush): 25 checks pass, clocks, drc, lvs,
 ir and sdc among them, with setup -130.3 ps at SS on 53 endpoints, hold
 -8.3 ps at FF and 19 slew misses of up to 0.482 ns (run record 10).
@@ -36,22 +37,22 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +20.5 ps in sign-off (func SS, `deskew_flush` to the deskew read pointer); core_clk +19.4 ps and rx_clk +282.0 ps in the flow's final report | `signoff run --record` (lane, 23eaca0), run record 13 |
 | Hold, lane, both modes | 0 ps | +5.0 ps in sign-off (func FF); flat timing of the lane passes both modes at SS and FF (shift hold +5.0 ps at FF) | `signoff run --record` (lane, 23eaca0), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, 23eaca0) |
-| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3), final report -121.4 ps; before it -72.0 ps in the recorded sign-off of the a2a7815 top with the ECO of 5662633 | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
+| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3), final report -121.4 ps; the top of 5997ace reads -83.5 ps on its global routes after repair (not routed in detail) | `signoff run --record` (top, 830a0ae), run records 10 and 13 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 42.3 ps and 241.2 ps on the routed lane of 23eaca0; 97.0 ps and 299.7 ps on that of c37b6d9 (skew missed) | `scripts/clock_tree_check.sh --level lane`, run records 11 and 13 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 132.7 ps and 45.5 ps on the routed lane of 23eaca0 | `scripts/gray_skew.sh --level lane` |
-| SLVT share | 25% a level | 10.7% (lane, final, c37b6d9), 6.9% (top, final, 830a0ae) | `scripts/slvt_share.tcl`, run records 10 and 11 |
-| Static IR drop | 1% lane, 2% top | both within their limits in sign-off | `signoff run --record` (lane c37b6d9, top 830a0ae) |
+| SLVT share | 25% a level | 11.8% (lane, final, 23eaca0), 6.9% (top, final, 830a0ae) | `scripts/slvt_share.tcl`, run records 10 and 13 |
+| Static IR drop | 1% lane, 2% top | 0.18% in the lane (23eaca0), the top within its limit (830a0ae) in sign-off | `signoff run --record` (lane 23eaca0, top 830a0ae) |
 | Read latency | 9 cycles | 9 (bench and probe; the probe measures 8 and composes 9) | `scripts/read_latency.sh`, bench `+test=latency` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane 28 (19 of 20 in control); top 25 (18 of 20 in control, 19 of 20 with the deskew flush), 24 at 1b18b23 with a new draw | `signoff run --record` (lane, c37b6d9), `signoff --only mutants` (top, at e5c96f2, 930a992, a2a7815, fdd55d4, 830a0ae and c37b6d9), in CI |
+| Mutants | 26 of 30 | lane 28 (19 of 20 in control, 23eaca0); top 24 (fbc3b7b, `make ci`), 25 before the draw of 1b18b23 | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
 | Cells, lane | 19,000 (estimate) | 8,036 by sign-off's count at `EB_DEPTH` = 32, 9,055 routed | `signoff run --record` (lane, 23eaca0) |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 53,684 by sign-off's size count (a2a7815, 68da39d); 59,555 synthesized, 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 08 and 10 |
-| Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.7% (830a0ae) and top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
-| Outline | width 1.2 times height | die 335.66 x 279.72 um (a2a7815), lane 94.01 x 31.59 um (c37b6d9) | stage summaries |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 59,356 synthesized and 69,647 after global routing at 5997ace; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 13 |
+| Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.5% final (23eaca0), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
+| Outline | width 1.2 times height | die 336.64 x 280.53 um (5997ace), lane 93.96 x 31.59 um (23eaca0) | stage summaries |
 
 The lane is well under its cell estimate at the planned elastic-buffer depth,
 and the top is about three times its estimate. Neither is padded or cut.
@@ -66,7 +67,7 @@ specification's 40,000, buffers and ties aside).
   outside their pins' box, against none at 830a0ae, with the cells packed
   in the band between the bank rows; the 384 registers of the per-set
   sector select (572ad9a) and the row pieces removed between macros
-  (9dfb7e5) both add to that band.
+  (8f672d2) both add to that band.
 - Top timing before this rebuild: the recorded sign-off of the 830a0ae top
   (ECO of 08dcac3) reads setup -130.3 ps at SS on 53 endpoints and hold
   -8.3 ps at FF. Its worst groups were `req_ready` into the owed-credit
