@@ -225,7 +225,11 @@ pass after 30 minutes when it was stopped, and now runs on placement
 estimates (174 buffers in 5 minutes), since every net is routed again in
 full after it.
 
-Not run on this top in this session: the detailed route had started when
-the session ended, and the ECO, final stage, GDS, sign-off and the
+The detailed route's passes left 37,145, 12,327, 12,158, 1,622, 372, 122,
+68, 28 and 27 markers, against 35,738, 8,578, 6,929, 389, 24 and 0 at
+830a0ae, and were still running at 27 markers, about 65 minutes in, when
+the session ended.
+
+Not run on this top in this session: the end of the detailed route, and the ECO, final stage, GDS, sign-off and the
 project's own top-level checks (flat timing, core_clk tree across levels,
 SLVT, utilization, port buffers, scan shift, reset) have not run on it.

@@ -420,7 +420,7 @@ clock tree. Hold, overflow and DRC are not measured before routing.
    * - 13
      - 5997ace (RTL of 09c6ec4 with cd90800, chain order of 01abc7d)
      - cxl_rx_wcb
-     - global route; the detailed route was running when the session ended
+     - global route; the detailed route was at 27 markers after nine passes when the session ended
      - -16.8 (clock-tree stage), -83.5 (global routes after repair)
      - -65.6 (clock-tree stage), -2,847.5 (global routes after repair)
      - -239.4 ps on global routes (FF, PIPE inputs into the lanes; -245.0 ps at 830a0ae); 174 hold buffers

@@ -20,7 +20,8 @@ OPEN): sdc stays open on the PIPE input budget, which the locked limits
 cannot express. The top has been rebuilt with this RTL and the timing
 changes of 09c6ec4 through global routing (run record 13), where it reads
 -83.5 ps of setup at SS after its repairs, with three congested cells; its
-detailed route, ECO, GDS and sign-off have not run. The top's last
+detailed route was at 27 markers after nine passes when this session
+ended, and its ECO, GDS and sign-off have not run. The top's last
 recorded sign-off run is of 830a0ae
 (RTL of a2a7815, lanes without the flush): 25 checks pass, clocks, drc, lvs,
 ir and sdc among them, with setup -130.3 ps at SS on 53 endpoints, hold
