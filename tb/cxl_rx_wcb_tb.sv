@@ -1209,6 +1209,49 @@ module cxl_rx_wcb_tb;
     end
   endtask
 
+  // Resets of one lane, each a set time after the lanes lock again
+  // A reset of the lane that lags by the whole skew leaves the others to wait
+  // for it at the next hunt, and settling then raises its FIFO to theirs, so
+  // resets that come before the FIFOs drain at gearbox bubbles step every
+  // deskew level up. The probe build fails the run when a FIFO fills.
+  bit lane_resets_running = 0;
+
+  task automatic reset_lane_repeatedly(int lane, int count, int gap, real width);
+    longint start;
+    int errors_before;
+    for (int i = 0; i < count; i++) begin
+      start = cycle;
+      while (link_lane_lock != 8'hff && cycle - start < 3000) @(posedge core_clk);
+      cycles(gap);
+      $display("%0t: reset %0d of lane %0d, %0d cycles after lock, %s", $realtime, i, lane, gap, deskew_summary());
+      clear_deskew_watch();
+      errors_before = transmitter.errors_by_kind[3];
+
+      // Start the pulse just after an rx_clk edge
+      @(posedge rx_clk[lane]);
+      #0.2;
+      rx_rst_n[lane] = 0;
+      #(width);
+      rx_rst_n[lane] = 1;
+      cycles(40);
+      if (transmitter.errors_by_kind[3] == errors_before)
+        model.fail($sformatf("no lane reset error for reset %0d of lane %0d", i, lane));
+    end
+    lane_resets_running = 0;
+  endtask
+
+  task automatic test_lane_resets(int count, int lane, int gap, real width);
+    $display("%0t: %0d resets of lane %0d, %0d cycles after each lock, %.1f ns wide", $realtime, count, lane, gap, width);
+    lane_resets_running = 1;
+    fork
+      while (lane_resets_running) random_traffic(200, 12, 20, 5, 5);
+      reset_lane_repeatedly(lane, count, gap, width);
+    join
+    wait_quiet();
+    $display("%0t: lane resets done, %0d retries, %0d retrains, %s", $realtime, transmitter.retries,
+             transmitter.retrains, deskew_summary());
+  endtask
+
   // Alignment timeouts close together at the deepest deskew FIFO levels
   // Every timeout raises all deskew FIFOs to the fullest one's level, which
   // then drains only at gearbox bubbles, so a second timeout or the next
@@ -1249,6 +1292,27 @@ module cxl_rx_wcb_tb;
     transmitter.errors_expected = 1;
     transmitter.skp_interval = 6;
     deskew_watching = 1;
+
+    // Run lane resets in place of the rounds when asked
+    begin
+      int reset_count;
+      int reset_lane;
+      int reset_gap;
+      real reset_width;
+      reset_count = 0;
+      reset_lane = 7;
+      reset_gap = 120;
+      reset_width = 20.0;
+      void'($value$plusargs("lane_resets=%d", reset_count));
+      void'($value$plusargs("reset_lane=%d", reset_lane));
+      void'($value$plusargs("reset_gap=%d", reset_gap));
+      void'($value$plusargs("reset_width=%f", reset_width));
+      if (reset_count > 0) begin
+        test_lane_resets(reset_count, reset_lane, reset_gap, reset_width);
+        patterns.delete();
+      end
+    end
+
     for (int round = 0; round < patterns.size(); round++) begin
       clear_deskew_watch();
       errors_before = transmitter.errors_by_kind[4];
