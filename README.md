@@ -114,6 +114,19 @@ specification's 40,000, buffers and ties aside).
   and a case written to drive it up (`owed_request_credits` in
   `model_cases`) reaches no more than 4. The survivors and what the runs
   measured about each are in `signoff/pending`.
+- Repeated resets of the lagging lane, each 100 to 125 cycles after the
+  lanes lock again, at 5,600 ppm and 192 bits of skew, step the deskew
+  levels up to a full FIFO. Run `+test=deskew_fill +offset_ppm=5600
+  +skew_bits=192 +lane_resets=30 +reset_gap=115 +seed=3` with the
+  `DESKEW_PROBE` build: lane 0's FIFO fills in cycle 8537, and the link
+  recovers through the retraining of the next reset, with one alignment
+  error. With `+seed=4 +reset_gap=100` the RTL stops on the crossing
+  assertion of lane 7's elastic-buffer read side (the write pointer seen
+  to step by more than two) at 4186 ns, just after a reset. The likely
+  cause, not yet traced, is that the reset request and the cleared write
+  pointer reach the read side in the same core cycle at some phases, so
+  the read side sees the jump before it holds. The case is not among the
+  bench's runs.
 - The bench reaches a line completed by a store in the cycle before its
   eviction starts in one trial of `model_cases`, found by sweeping the
   store's timing, since the specification gives no exact start cycle for
