@@ -122,10 +122,13 @@ specification's 40,000, buffers and ties aside).
   recovers through the retraining of the next reset, with one alignment
   error. With `+seed=4 +reset_gap=100` the RTL stops on the crossing
   assertion of lane 7's elastic-buffer read side (the write pointer seen
-  to step by more than two) at 4186 ns, just after a reset. The likely
-  cause, not yet traced, is that the reset request and the cleared write
-  pointer reach the read side in the same core cycle at some phases, so
-  the read side sees the jump before it holds. The case is not among the
+  to step by more than two) at 4186 ns, just after a reset. The write
+  side raises its request one rx_clk edge before it clears its pointer,
+  but here a core_clk edge falls 4 ps before the first of those rx_clk
+  edges and the next one 2 ps after the second, so both reach the read
+  side in the same cycle and its hold rises one cycle after the jump. That
+  cycle's fill marks are loaded from the jump and then cleared by the
+  hold, and no port was seen to change. The case is not among the
   bench's runs.
 - The bench reaches a line completed by a store in the cycle before its
   eviction starts in one trial of `model_cases`, found by sweeping the
