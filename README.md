@@ -128,7 +128,7 @@ specification's 40,000, buffers and ties aside).
   edges and the next one 2 ps after the second, so both reach the read
   side in the same cycle and its hold rises one cycle after the jump. That
   cycle's fill marks are loaded from the jump and then cleared by the
-  hold, and no port was seen to change. The case is not among the
+  hold. Whether a port changes was not checked. The case is not among the
   bench's runs.
 - The bench reaches a line completed by a store in the cycle before its
   eviction starts in one trial of `model_cases`, found by sweeping the
