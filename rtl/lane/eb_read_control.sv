@@ -27,6 +27,7 @@ module eb_read_control #(
   localparam int EMPTY_MARK = 1;
   localparam logic [COUNT_WIDTH-1:0] FIRST_OFFSET = COUNT_WIDTH'(2 ** (COUNT_WIDTH - 1) - DEPTH);
 
+  logic                   pointer_clear;
   logic [COUNT_WIDTH-1:0] read_offset;
   logic [COUNT_WIDTH-1:0] write_offset_seen;
   logic [COUNT_WIDTH-1:0] write_offset;
@@ -51,6 +52,7 @@ module eb_read_control #(
     .pointer_zero  (read_offset == FIRST_OFFSET),
     .request       (read_request),
     .hold          (hold),
+    .clear         (pointer_clear),
     .zero          (read_zero)
   );
 
@@ -112,7 +114,7 @@ module eb_read_control #(
     .DEPTH (DEPTH)
   ) u_pointer (
     .clk     (clk),
-    .clear   (hold),
+    .clear   (pointer_clear),
     .advance (advance),
     .select  (read_select),
     .offset  (read_offset),

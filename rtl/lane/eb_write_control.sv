@@ -26,6 +26,7 @@ module eb_write_control #(
   localparam logic [COUNT_WIDTH-1:0] FIRST_OFFSET = COUNT_WIDTH'(2 ** (COUNT_WIDTH - 1) - DEPTH);
 
   logic                   hold;
+  logic                   pointer_clear;
   logic [COUNT_WIDTH-1:0] write_offset;
   logic [COUNT_WIDTH-1:0] read_offset_seen;
   logic [COUNT_WIDTH-1:0] read_offset;
@@ -46,6 +47,7 @@ module eb_write_control #(
     .pointer_zero  (write_offset == FIRST_OFFSET),
     .request       (write_request),
     .hold          (hold),
+    .clear         (pointer_clear),
     .zero          (write_zero)
   );
 
@@ -96,7 +98,7 @@ module eb_write_control #(
     .DEPTH (DEPTH)
   ) u_pointer (
     .clk     (clk),
-    .clear   (hold),
+    .clear   (pointer_clear),
     .advance (write_enable),
     .select  (write_select),
     .offset  (write_offset),
