@@ -150,7 +150,7 @@
       "+test=holds",
       "+test=model_cases",
       "+test=skp_errors +offset_ppm=5600 +skew_bits=192",
-      "+test=deskew_fill +offset_ppm=5600 +skew_bits=192"
+      "+test=deskew_fill +offset_ppm=5600 +skew_bits=192 +lane_resets=3 +reset_gap=125"
     ]
   },
   "spec": "doc/interface.rst",

@@ -108,7 +108,7 @@
       "+test=partial",
       "+test=holds",
       "+test=model_cases",
-      "+test=deskew_fill +offset_ppm=5600 +skew_bits=192",
+      "+test=deskew_fill +offset_ppm=5600 +skew_bits=192 +lane_resets=3 +reset_gap=125",
       "+test=deskew_fill +offset_ppm=-5600 +skew_bits=192"
     ],
     "timescale": "1ns/1ps"

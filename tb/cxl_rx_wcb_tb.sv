@@ -1293,26 +1293,6 @@ module cxl_rx_wcb_tb;
     transmitter.skp_interval = 6;
     deskew_watching = 1;
 
-    // Run lane resets in place of the rounds when asked
-    begin
-      int reset_count;
-      int reset_lane;
-      int reset_gap;
-      real reset_width;
-      reset_count = 0;
-      reset_lane = 7;
-      reset_gap = 120;
-      reset_width = 20.0;
-      void'($value$plusargs("lane_resets=%d", reset_count));
-      void'($value$plusargs("reset_lane=%d", reset_lane));
-      void'($value$plusargs("reset_gap=%d", reset_gap));
-      void'($value$plusargs("reset_width=%f", reset_width));
-      if (reset_count > 0) begin
-        test_lane_resets(reset_count, reset_lane, reset_gap, reset_width);
-        patterns.delete();
-      end
-    end
-
     for (int round = 0; round < patterns.size(); round++) begin
       clear_deskew_watch();
       errors_before = transmitter.errors_by_kind[4];
@@ -1365,6 +1345,23 @@ module cxl_rx_wcb_tb;
           model.fail($sformatf("round %0d: the hunt ended at wait cycle %0d, not 8 to 15", round, abandoned_wait()));
 `endif
       end
+    end
+
+    // Run lane resets after the rounds when asked
+    begin
+      int reset_count;
+      int reset_lane;
+      int reset_gap;
+      real reset_width;
+      reset_count = 0;
+      reset_lane = 7;
+      reset_gap = 120;
+      reset_width = 20.0;
+      void'($value$plusargs("lane_resets=%d", reset_count));
+      void'($value$plusargs("reset_lane=%d", reset_lane));
+      void'($value$plusargs("reset_gap=%d", reset_gap));
+      void'($value$plusargs("reset_width=%f", reset_width));
+      if (reset_count > 0) test_lane_resets(reset_count, reset_lane, reset_gap, reset_width);
     end
     deskew_watching = 0;
     transmitter.skp_interval = 37;
