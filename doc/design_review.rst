@@ -106,10 +106,14 @@ First review
      - After a one-cycle core reset, the read side of an elastic buffer runs
        while the write pointer jumps, and words are lost or repeated.
      - A full reset handshake: the side reset first holds its pointer at zero
-       until the other side's acknowledgement returns.
-     - ``core_reset`` (pulses of 1, 2 and 3 cycles at random phases); the
-       lane's assertion that a synchronized pointer moves only forward, by
-       at most two steps
+       until the other side's acknowledgement returns. It clears its pointer
+       three edges after its request rises, so the other side holds before
+       the pointer jumps even when a synchronizer resolves a cycle late.
+     - ``core_reset`` (pulses of 1, 2 and 3 cycles at random phases);
+       ``deskew_fill`` with three resets of lane 7 at a gap of 125 cycles,
+       where the request and the cleared pointer used to cross in one cycle;
+       the lane's assertion that a synchronized pointer moves only forward,
+       by at most two steps
    * - R10
      - medium-high
      - An AHB transfer in flight when core reset falls gets no acknowledge

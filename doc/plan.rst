@@ -304,6 +304,19 @@ so outside reset a synchronized Gray pointer only moves forward, by at most
 two steps between samples, because the other clock may be up to 0.56%
 faster.
 
+The side that is reset raises its request at once and stops writing or
+reading, but clears its own pointer only on the third edge of its clock after
+the request rises. The other side sees the request through a two-flop
+synchronizer and holds from the next edge, clearing its own pointer as it
+holds and then acknowledging with its zero. Three periods of one clock are
+longer than two of the other at the largest offset, so the request reaches the
+other side at least two cycles before the first bit of the cleared pointer,
+and still one cycle before it when either synchronizer resolves a cycle late.
+The hold is then up when the pointer jumps. The request falls once the other
+side's zero has arrived and at least one edge after the side's own zero,
+which is two edges after its cleared pointer, so the other side has the
+cleared pointer before it leaves its hold, one cycle after it sees the fall.
+
 Power
 -----
 

@@ -116,20 +116,25 @@ specification's 40,000, buffers and ties aside).
   measured about each are in `signoff/pending`.
 - Repeated resets of the lagging lane, each 100 to 125 cycles after the
   lanes lock again, at 5,600 ppm and 192 bits of skew, step the deskew
-  levels up to a full FIFO. Run `+test=deskew_fill +offset_ppm=5600
-  +skew_bits=192 +lane_resets=30 +reset_gap=115 +seed=3` with the
-  `DESKEW_PROBE` build: lane 0's FIFO fills in cycle 8537, and the link
-  recovers through the retraining of the next reset, with one alignment
-  error. With `+seed=4 +reset_gap=100` the RTL stops on the crossing
-  assertion of lane 7's elastic-buffer read side (the write pointer seen
-  to step by more than two) at 4186 ns, just after a reset. The write
-  side raises its request one rx_clk edge before it clears its pointer,
-  but here a core_clk edge falls 4 ps before the first of those rx_clk
-  edges and the next one 2 ps after the second, so both reach the read
-  side in the same cycle and its hold rises one cycle after the jump. That
-  cycle's fill marks are loaded from the jump and then cleared by the
-  hold. Whether a port changes was not checked. The case is not among the
-  bench's runs.
+  levels up to a full FIFO. With the `DESKEW_PROBE` build, `+test=deskew_fill
+  +offset_ppm=5600 +skew_bits=192 +lane_resets=30 +reset_gap=115 +seed=3`
+  filled lane 0's FIFO in cycle 8537, and the link recovered through the
+  retraining of the next reset, with one alignment error. That was measured
+  while `+lane_resets` ran in place of the rounds of `deskew_fill`. The resets
+  now run after the rounds, and the case has not been measured again.
+- The elastic buffer's reset request and its cleared write pointer could
+  cross to the read side in one core cycle, so that the read side's hold
+  rose one cycle after the pointer jumped and the crossing assertion of its
+  read side fired (seed 4 at gaps of 100 and 120, seed 6 at 115, seed 1 at
+  125 after the rounds). Each side now clears its pointer three edges after
+  its request rises, which the plan's Resets section argues for a
+  synchronizer that resolves a cycle late. The `deskew_fill` run at 5,600 ppm
+  of both levels adds three resets of lane 7 at a gap of 125 cycles, which
+  stopped on the assertion before the fix. With three such resets run ahead
+  of the rounds, at seed 4 and a gap of 100, round 6 (lane 2 losing lock
+  inside the last wait) then counted 3 CRC errors after the lost lane, with
+  the hunt ended at wait cycle 10. That order is not among the bench's runs,
+  and its cause has not been traced.
 - The bench reaches a line completed by a store in the cycle before its
   eviction starts in one trial of `model_cases`, found by sweeping the
   store's timing, since the specification gives no exact start cycle for
