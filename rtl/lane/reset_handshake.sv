@@ -49,8 +49,9 @@ module reset_handshake (
   assign clear = hold && (&request_age || !request);
 
   // Acknowledge one cycle after the pointer reads zero
-  // The acknowledgement then never overtakes the pointer bits in the
-  // synchronizers, so the waiting side finds its copy of the pointer at zero.
+  // The waiting side takes the pointer again only from the edge after it sees
+  // the acknowledgement, so a pointer bit that resolves a cycle later than
+  // the acknowledgement has still arrived and the copy reads zero.
   always_ff @(posedge clk) begin
     zero <= hold && pointer_zero;
   end
