@@ -121,7 +121,9 @@ specification's 40,000, buffers and ties aside).
   filled lane 0's FIFO in cycle 8537, and the link recovered through the
   retraining of the next reset, with one alignment error. That was measured
   while `+lane_resets` ran in place of the rounds of `deskew_fill`. The resets
-  now run after the rounds, and the case has not been measured again.
+  now run after the rounds, and with the same arguments the probe build
+  then fills no FIFO and the run passes. Nothing but gearbox bubbles drains
+  the levels between resets, so the ratchet itself remains.
 - The elastic buffer's reset request and its cleared write pointer could
   cross to the read side in one core cycle, so that the read side's hold
   rose one cycle after the pointer jumped and the crossing assertion of its
@@ -130,11 +132,13 @@ specification's 40,000, buffers and ties aside).
   its request rises, which the plan's Resets section argues for a
   synchronizer that resolves a cycle late. The `deskew_fill` run at 5,600 ppm
   of both levels adds three resets of lane 7 at a gap of 125 cycles, which
-  stopped on the assertion before the fix. With three such resets run ahead
-  of the rounds, at seed 4 and a gap of 100, round 6 (lane 2 losing lock
-  inside the last wait) then counted 3 CRC errors after the lost lane, with
-  the hunt ended at wait cycle 10. That order is not among the bench's runs,
-  and its cause has not been traced.
+  stopped on the assertion before the fix.
+- Round 5 of `deskew_fill` (lane 3 reset inside the last wait) fails at
+  other seeds than the bench's: `+test=deskew_fill +offset_ppm=5600
+  +skew_bits=192` with `+seed=2`, `4` or `5` counts 3 CRC errors after the
+  lost lane, with and without the handshake fix, and passes at seeds 1 and 3.
+  With seed 4 the probe build shows the hunt ending at wait cycle 12, inside
+  the window that the round aims at. The cause has not been traced.
 - The bench reaches a line completed by a store in the cycle before its
   eviction starts in one trial of `model_cases`, found by sweeping the
   store's timing, since the specification gives no exact start cycle for
