@@ -17,11 +17,13 @@ The design is **not signed off**. The lane, rebuilt at 23eaca0 with the
 deskew flush, its fix for design-review row D1 and the corrected scan chain
 order, passes every sign-off check but one in its recorded run (SIGNOFF
 OPEN): sdc stays open on the PIPE input budget, which the locked limits
-cannot express. The top has been rebuilt with this RTL and the timing
-changes of 09c6ec4 through global routing (run record 13), where it reads
--83.5 ps of setup at SS after its repairs, with three congested cells; its
-detailed route was at 27 markers after nine passes when this session
-ended, and its ECO, GDS and sign-off have not run. The top's last
+cannot express. The top of 5997ace, with this RTL and the timing
+changes of 09c6ec4, was routed in detail without a marker, but extracted
+it reads -164.9 ps of setup at SS, and its ECO, after sizing it to
+-53.5 ps, routed every net globally again and fell to -410.4 ps; the ECO
+was stopped in its detailed route (run record 14). Every full global route
+of the top sends a new set of nets round the band between the bank rows,
+so the top's ECO, GDS and sign-off have not run on this RTL. The top's last
 recorded sign-off run is of 830a0ae
 (RTL of a2a7815, lanes without the flush): 25 checks pass, clocks, drc, lvs,
 ir and sdc among them, with setup -130.3 ps at SS on 53 endpoints, hold
@@ -62,13 +64,18 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- The top rebuilt with the RTL of 09c6ec4 and the ECO of 23eaca0 has no
-  recorded sign-off run yet (run record 13 gives its flow figures). Its
-  global route left three congested cells and 187 nets routed over 50 um
-  outside their pins' box, against none at 830a0ae, with the cells packed
-  in the band between the bank rows; the 384 registers of the per-set
-  sector select (572ad9a) and the row pieces removed between macros
-  (8f672d2) both add to that band.
+- Top routing: the top of 5997ace routed clean, but each full global
+  route takes a new set of nets far outside their pins' box (707 over
+  20 um after its ECO's route) round the band between the bank rows, and
+  timing repaired on one set of routes is lost on the next: -53.5 ps after
+  the ECO's sizing, -410.4 ps after its route (run record 14). A scratch
+  build of 6d8e9f6 reads -0.6 ps at the clock-tree stage and -19.0 ps after
+  its global-route repairs, and -246.4 ps after the full route that follows
+  them. The next work is the congestion of that band and a repair on the
+  final global routes (run record 14), not the logic.
+- Seven nets that the RTL keeps so that `evict_ready` and `req_ready` meet
+  one gate have a driver and no load in the placed top (RSZ-0104):
+  synthesis worked their logic out again elsewhere.
 - Top timing before this rebuild: the recorded sign-off of the 830a0ae top
   (ECO of 08dcac3) reads setup -130.3 ps at SS on 53 endpoints and hold
   -8.3 ps at FF. Its worst groups were `req_ready` into the owed-credit
