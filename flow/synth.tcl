@@ -47,6 +47,12 @@ foreach module $::env(BLACKBOXES) {
 # Tag the synchronizer stages
 setattr -set synchronizer 1 sync_bit*/w:* sync_bit*/x:* %d reset_sync*/w:* reset_sync*/x:* %d
 
+# Keep registers on kept nets
+# Copies of a register that the RTL keeps apart for their fanout would
+# otherwise be merged into one.
+yosys proc
+setattr -set keep 1 a:keep {%ci1:+[Q]} t:*dff* %i
+
 # Elaborate flat and map to generic gates, carries as Kogge-Stone adders
 synth -flatten -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove

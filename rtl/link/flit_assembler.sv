@@ -113,6 +113,7 @@ module flit_assembler (
   localparam logic [17 * FIELD_BITS - 1:0] POSITIONS = position_table();
 
   logic [16:0]      position;
+  logic [16:0]      next_position;
   logic             framed;
   logic [16:0]      tail_position;
   logic             tail_framed;
@@ -141,13 +142,22 @@ module flit_assembler (
   logic [15:0]      shifted_state;
 
   // Decode the position of the next data word
+  // The fields are decoded from the position that is about to be loaded and
+  // held in a register of their own, since the slot selects fan out to every
+  // slot bit and the sector decode after them has no time for the decode.
+  position_t next_current;
+
   always_comb begin
-    current = '0;
+    next_current = '0;
     for (int row = 0; row < 17; row++) begin
-      if (position[row]) begin
-        current = current | POSITIONS[FIELD_BITS * row +: FIELD_BITS];
+      if (next_position[row]) begin
+        next_current = next_current | POSITIONS[FIELD_BITS * row +: FIELD_BITS];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    current <= next_current;
   end
 
   assign start_chunk = current.start_chunk;
@@ -257,10 +267,26 @@ module flit_assembler (
   // alignment changes is cut off.
   assign load = take_data & framed;
 
+  // Choose the next position
+  always_comb begin
+    next_position = position;
+    if (!rst_n) begin
+      next_position = 17'd1;
+    end else if (!first_locked) begin
+      next_position = position;
+    end else if (flush_delay[2]) begin
+      next_position = tail_position;
+    end else if (first_sds) begin
+      next_position = 17'd1;
+    end else if (first_data && framed) begin
+      next_position = {position[15:0], position[16]};
+    end
+  end
+
   always_ff @(posedge clk) begin
+    position <= next_position;
     if (!rst_n) begin
       framed <= 1'b0;
-      position <= 17'd1;
       word_valid <= 1'b0;
       word_restart <= 1'b0;
     end else begin
@@ -270,12 +296,8 @@ module flit_assembler (
         framed <= 1'b0;
       end else if (flush_delay[2]) begin
         framed <= tail_framed;
-        position <= tail_position;
       end else if (first_sds) begin
         framed <= 1'b1;
-        position <= 17'd1;
-      end else if (first_data && framed) begin
-        position <= {position[15:0], position[16]};
       end
     end
   end

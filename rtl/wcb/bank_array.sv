@@ -10,7 +10,7 @@ module bank_array (
   input  logic [7:0][7:0]        bank_address,
   input  logic [255:0]           store_data,
   input  logic [255:0]           fill_data,
-  input  logic [7:0]             read_select,
+  input  logic [3:0][7:0]        read_select,
   output logic [255:0]           read_data
 );
 
@@ -50,10 +50,14 @@ module bank_array (
   end
 
   // eviction read mux, by a registered one-hot select
+  // Each quarter of the data takes its own copy of the select.
   always_comb begin
     read_data = '0;
-    for (int b = 0; b < 8; b++) begin
-      read_data = read_data | (bank_data[b] & {256{read_select[b]}});
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int b = 0; b < 8; b++) begin
+        read_data[64 * quarter +: 64] = read_data[64 * quarter +: 64]
+                                      | (bank_data[b][64 * quarter +: 64] & {64{read_select[quarter][b]}});
+      end
     end
   end
 

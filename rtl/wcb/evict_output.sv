@@ -23,7 +23,7 @@ module evict_output (
   input  logic [6:0]             stream_beat,
 
   input  logic [2:0]             evict_bank,
-  output logic [7:0]             read_select,
+  output logic [3:0][7:0]        read_select,
   input  logic [255:0]           bank_read_data,
   input  logic [255:0]           sb_data,
 
@@ -112,11 +112,20 @@ module evict_output (
     .gated_clk   (pending_clk)
   );
 
+  // Keep one copy of the bank select for each quarter of the read data
+  // Each copy's bits drive 64 data bits across the bank rows rather than 256,
+  // and the flow keeps registers on kept nets apart.
+  (* keep *) logic [3:0][7:0] select_copies;
+
   always_ff @(posedge pending_clk) begin
     pending_beat <= granted;
     pending_from_sb <= wbeat_grant;
-    read_select <= 8'(1) << evict_bank;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      select_copies[quarter] <= 8'(1) << evict_bank;
+    end
   end
+
+  assign read_select = select_copies;
 
   // output register and a queue of two behind it
   logic              push;

@@ -406,7 +406,7 @@ module wcb_core (
   logic [7:0]    bank_store;
   logic [7:0][7:0] bank_address;
   logic [2:0]    evict_bank;
-  logic [7:0]    read_select;
+  logic [3:0][7:0] read_select;
   logic [255:0]  bank_read_data;
 
   bank_arbiter u_bank_arbiter (
