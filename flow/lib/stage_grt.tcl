@@ -96,6 +96,41 @@ if {[file exists $report_dir/5_1_congestion_repair.rpt]} {
 puts "repaired global route: $overflow congested cells"
 count_stray_routes "repaired global route"
 
+# Repair slew, capacitance and setup again on the final global routes
+# The full route above moves nets that the first repairs had met: the top
+# of 6d8e9f6 went from -19.0 ps after them to -86.4 ps, through a dirty-mask
+# register that drove 33.6 fF again. Here the resizer routes each net that
+# it changes through the incremental router, which is quick once the full
+# route has left no congested cell: on that top it took 109 s to -4.0 ps
+# (scratch run from the saved global route). The cells that it adds are
+# legalized inside an incremental session, so only their nets are routed
+# again. Should the incremental router fail, every net is routed again in
+# full and the level keeps the timing of that route. A level that does not
+# ask for this round skips it.
+if {[info exists final_global_route_repair] && $final_global_route_repair} {
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt_rerouted
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0
+  limit_slvt 0.25 20
+  global_route -start_incremental -allow_congestion
+  detailed_placement
+  if {[catch {global_route -end_incremental -allow_congestion \
+      -congestion_report_file $report_dir/5_1_congestion_final.rpt} message]} {
+    puts "final global route: the incremental router failed ($message), every net routed again"
+    detailed_placement
+    global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion \
+      -congestion_report_file $report_dir/5_1_congestion_final.rpt
+  }
+  set overflow 0
+  if {[file exists $report_dir/5_1_congestion_final.rpt]} {
+    set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/5_1_congestion_final.rpt]]]
+  }
+  puts "final global route: $overflow congested cells"
+  count_stray_routes "final global route"
+  count_stray_routes "final global route" 20.0
+}
+
 # Stop on a net that the repairs left without a global route
 set unrouted {}
 foreach net [[ord::get_db_block] getNets] {
