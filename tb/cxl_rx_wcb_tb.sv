@@ -1327,19 +1327,26 @@ module cxl_rx_wcb_tb;
         model.fail($sformatf("round %0d: %0d lane alignment errors for invalid sync headers on lanes %s, %0d expected",
                              round, errors, patterns[round], expected));
 
-      // Check the lost lane's own error and the flit framing after it
-      // A word lost or repeated in lane 0's framing would fail every later
-      // flit's CRC. The probe build also checks that the hunt ended inside
-      // the wait, 8 to 15 cycles in.
+      // Check the lost lane's own error and the flits after the retry
+      // The lost lane's descrambler is reseeded at the end of its rx reset, or
+      // held while it is out of lock, and lane 6 takes its corrupted SKP
+      // ordered sets as data, so both stay out of step until the retraining
+      // EIEOS. When the lanes realign at a SKP ordered set before that EIEOS
+      // arrives, the flits taken in between fail their CRC, and the count
+      // depends on the seed. Only CRC errors after the RETRY_ACK fail the
+      // round. That flit follows the retraining SDS by skp_interval + 6
+      // blocks, more than the receive latency. The probe build also checks
+      // that the hunt ended inside the wait, 8 to 15 cycles in.
       if (abandons[round] != "") begin
-        $display("%0t: round %0d, %0d lane errors, %0d CRC errors, hunt ended at wait cycle %0d (-1 unless probed)",
+        $display("%0t: round %0d, %0d lane errors, %0d CRC errors before the last RETRY_ACK and %0d after it, hunt ended at wait cycle %0d (-1 unless probed)",
                  $realtime, round, transmitter.errors_by_kind[2] + transmitter.errors_by_kind[3] - lane_errors_before,
-                 transmitter.errors_by_kind[1] - crc_errors_before, abandoned_wait());
+                 transmitter.crc_errors_at_retry - crc_errors_before,
+                 transmitter.errors_by_kind[1] - transmitter.crc_errors_at_retry, abandoned_wait());
         if (transmitter.errors_by_kind[2] + transmitter.errors_by_kind[3] == lane_errors_before)
           model.fail($sformatf("round %0d: no lock or lane reset error for the lost lane", round));
-        if (transmitter.errors_by_kind[1] != crc_errors_before)
-          model.fail($sformatf("round %0d: %0d CRC errors after the lost lane", round,
-                               transmitter.errors_by_kind[1] - crc_errors_before));
+        if (transmitter.errors_by_kind[1] != transmitter.crc_errors_at_retry)
+          model.fail($sformatf("round %0d: %0d CRC errors after the RETRY_ACK that follows the lost lane", round,
+                               transmitter.errors_by_kind[1] - transmitter.crc_errors_at_retry));
 `ifdef DESKEW_PROBE
         if (abandoned_wait() < 8 || abandoned_wait() > 15)
           model.fail($sformatf("round %0d: the hunt ended at wait cycle %0d, not 8 to 15", round, abandoned_wait()));

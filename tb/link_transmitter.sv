@@ -92,6 +92,7 @@ module link_transmitter
   longint retrain_done_block = 0;
   int retries = 0;
   int retrains = 0;
+  int crc_errors_at_retry = 0;
 
   // Block layer state
   int script [$];
@@ -332,6 +333,7 @@ module link_transmitter
       replay_seq = last_error_seq;
       replaying = replay_seq != tx_seq;
       retries++;
+      crc_errors_at_retry = errors_by_kind[1];
       foreach (latency[i]) latency[i].done = 1;
       $display("%0t: RETRY_ACK %0d sent, %0d flits to replay", $realtime, last_error_seq,
                (tx_seq - last_error_seq + 1024) % 1024);
