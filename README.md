@@ -140,12 +140,16 @@ specification's 40,000, buffers and ties aside).
   synchronizer that resolves a cycle late. The `deskew_fill` run at 5,600 ppm
   of both levels adds three resets of lane 7 at a gap of 125 cycles, which
   stopped on the assertion before the fix.
-- Round 5 of `deskew_fill` (lane 3 reset inside the last wait) fails at
-  other seeds than the bench's: `+test=deskew_fill +offset_ppm=5600
-  +skew_bits=192` with `+seed=2`, `4` or `5` counts 3 CRC errors after the
-  lost lane, with and without the handshake fix, and passes at seeds 1 and 3.
-  With seed 4 the probe build shows the hunt ending at wait cycle 12, inside
-  the window that the round aims at. The cause has not been traced.
+- Rounds 5 and 6 of `deskew_fill` cannot show lane 0's framing across the
+  flush that ends the hunt. The lost lane's descrambler is reseeded at the
+  end of its rx reset, or held while it is out of lock, and lane 6 takes its
+  corrupted SKP ordered sets as data, so both stay out of step until the
+  retraining EIEOS, whose SDS restarts the framing. With `+seed=2`, `4` or
+  `5` the lanes realign at a SKP ordered set before that EIEOS arrives, and
+  three IDLE flits fail their CRC, as the specification has it. A probe at
+  seed 4 shows every other lane's bytes in those flits as an IDLE flit's,
+  with its CRC bytes where lane 0's framing puts them. The rounds now fail
+  only on a CRC error after the RETRY_ACK that follows the lost lane.
 - The bench reaches a line completed by a store in the cycle before its
   eviction starts in one trial of `model_cases`, found by sweeping the
   store's timing, since the specification gives no exact start cycle for
