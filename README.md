@@ -51,7 +51,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane 28 (19 of 20 in control, 23eaca0); top 24 (fbc3b7b, `make ci`), 25 before the draw of 1b18b23 | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
+| Mutants | 26 of 30 | lane 29 (19 of 20 in control, merged tree of db10eaf); top 25 (db10eaf, `make ci`, and with the bench of 1322485), 24 at fbc3b7b | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
 | Cells, lane | 19,000 (estimate) | 8,036 by sign-off's count at `EB_DEPTH` = 32, 9,055 routed | `signoff run --record` (lane, 23eaca0) |
 | Cells, top | 20,000 (estimate), 40,000 ceiling | 59,356 synthesized and 69,647 after global routing at 5997ace; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 13 |
 | Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.5% final (23eaca0), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
@@ -114,7 +114,8 @@ specification's 40,000, buffers and ties aside).
   cycle on `scan_clk` would meet them. No mode of the specification covers
   that cycle, and sign-off, which reads the lanes' functional views, does
   not see these paths.
-- The top's mutants check catches 24 of 30 (26 needed) at fbc3b7b, with
+- The top's mutants check catches 25 of 30 (26 needed) at db10eaf, where
+  the elastic-buffer reset handshake catches survivor 17; 24 at fbc3b7b, with
   the survivors of 1b18b23. Survivor 6, bit 3 of the request arbiter's
   owed-credit count in its test for zero, acts only at exactly 8 or 24
   owed credits; a probe of the count reads at most 4 in any bench run,
