@@ -8,6 +8,13 @@
 # place while the new ones are legalized, so that their nets keep their pins.
 set keep_global_routes 1
 
+# Keep the detailed wires of the same nets
+# With every wire removed, the ECO's detailed route of the top of 5997ace
+# restarted at 59,768 markers, as many as a first route, and its timing
+# rested on wires that the ECO had never seen. Only the nets whose pins
+# changed or moved are routed again.
+set keep_routed_wires 1
+
 # Keep the clock nets' global routes through the new global route
 # Routed again with the rest, the top of a2a7815 went from 89.5 ps of
 # core_clk skew across both levels to 126.1 ps, and its worst path was

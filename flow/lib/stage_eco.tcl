@@ -50,29 +50,58 @@ if {!$full_global_route} {
 }
 source flow/$level/eco.tcl
 
-# Route the whole level again, globally and in detail
-# Routing only the changed nets failed on both levels: the detailed router
-# found nets that it had kept broken (checkConnectivity), on 2,738 nets of
-# the top, and then crashed. A level built with ECO_GLOBAL_ROUTE=full has
+# Route the level again, globally and in detail
+# Routing only the changed nets, with every other net's wire and route kept
+# as it was, failed on both levels: the detailed router found nets that it
+# had kept broken (checkConnectivity), on 2,738 nets of the top, and then
+# crashed. A level that keeps wires below judges each net by its pins and
+# their cells' masters and places, and routes every net globally. A level built with ECO_GLOBAL_ROUTE=full has
 # every net routed globally again as well, with the global-route stage's
 # settings. An earlier full global route, before the ECO set those settings,
 # took the top from -64.6 ps after its sizing to -203.7 ps and the lane from
 # +8.5 to -6.7 ps, so the lane keeps the incremental route.
 if {$edits > 0} {
+  # Keep the wires of the nets whose pins kept their places, where asked
+  # A level that keeps its saved global routes can keep those nets' wires
+  # as well, so that the detailed router routes only the changed nets and
+  # the rest keep the extracted wires that the ECO repaired against. Their
+  # wires are set aside while every net is routed globally: left in place,
+  # the global router counted them on top of their nets' own routes, and
+  # the ECO of the top of 5997ace read 844 congested cells and -713.8 ps.
+  set keep_wires [expr {$full_global_route && [info exists keep_global_routes] && $keep_global_routes
+    && [info exists keep_routed_wires] && $keep_routed_wires}]
+  set current_pins [expr {$keep_wires ? [clock_net_pins 0] : [dict create]}]
+  set destroyed 0
+  set kept_wires {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
     }
+    set name [$net getName]
+    if {$keep_wires && [dict exists $signal_routes $name] && [dict exists $current_pins $name]} {
+      lassign [dict get $signal_routes $name] joined guides
+      set wire [$net getWire]
+      if {$joined eq [dict get $current_pins $name] && [llength $guides] > 0 && $wire ne "NULL"} {
+        $wire detach
+        lappend kept_wires $net $wire
+        continue
+      }
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
+  puts "eco: $destroyed nets' wires removed, [expr {[llength $kept_wires] / 2}] set aside"
   file delete -force $report_dir/5_3_eco_congestion.rpt
   if {$full_global_route} {
     global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
     if {[info exists keep_global_routes] && $keep_global_routes} {
       restore_clock_routes $signal_routes 0
+      foreach {net wire} $kept_wires {
+        $wire attach $net
+      }
     } elseif {[info exists keep_clock_routes] && $keep_clock_routes} {
       restore_clock_routes $clock_routes
     }
