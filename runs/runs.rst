@@ -461,6 +461,50 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not run; 61 slew misses on global routes
      - 75,458
      - 11,431
+   * - 14
+     - 5997ace (run 13's global route)
+     - cxl_rx_wcb
+     - detailed route clean in 4,097 s; ECO stopped in its detailed route at 35,239 markers
+     - -164.9 (extracted), -53.5 (ECO sizing), -410.4 (ECO global routes)
+     - -12,891.6 (extracted)
+     - -63.6 ps (extracted, FF); 114 hold buffers in the ECO
+     - 0 markers after the route
+     - not run; 2,276 slew misses on the routed wires
+     - not counted
+     - not counted
+   * - 14
+     - 6d8e9f6 (scratch build folder, 4 threads)
+     - cxl_rx_wcb
+     - global route
+     - -0.6 (clock-tree stage), -19.0 (after repair), -246.4 (after the full route that follows)
+     - -11,884.9 (global route)
+     - not counted
+     - 2 cells
+     - not run
+     - 58,631 after synthesis
+     - 11,275.8
+   * - 15
+     - db10eaf (tree of ed08941)
+     - rx_lane
+     - rebuilt to GDS and views; recorded sign-off OPEN on sdc only
+     - +8.0 (sign-off)
+     - 0
+     - +6.5 ps (FF, sign-off)
+     - 0 cells
+     - 0 router markers; sign-off DRC and LVS pass
+     - 7,955 (sign-off's count)
+     - 1,845.9
+   * - 15
+     - 6d8e9f6 tree, track shares of b1d078c (scratch, 4 threads)
+     - cxl_rx_wcb
+     - global route
+     - -166.1 (first route), -19.0 (after repair), -86.4 (after the full route that follows)
+     - -2,044.5 (global route)
+     - -239.4 ps (PIPE inputs into the lanes, FF); 121 hold buffers
+     - 0 cells
+     - not run
+     - 58,631 after synthesis
+     - not counted
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -478,3 +522,5 @@ something.
 * Deskew flush at alignment timeouts, and the lane rebuilt
 * Lane scan flip-flops sized and the capture branch set on routed wires
 * Rebuild with the deskew flush, per-set read lookup and an ECO on estimated wires
+* Top route of 5997ace and the detours of its global routes
+* Track shares of the top's global route, and a repair on its final routes
