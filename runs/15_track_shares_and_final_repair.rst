@@ -132,3 +132,16 @@ Built from synthesis at 8 threads:
 
 The worst path after the last repair runs from ``evict_ready`` into the
 merge pipeline's credit count through 11 stages.
+
+Detailed route of b1d078c
+-------------------------
+
+The detailed route ended with no marker in 9,752 s at 8 threads, after 28
+passes of 40,081, 16,292, 17,376, 5,508, 3,203, 2,204, 1,714, 1,244,
+1,042, 896, 419, 271, 232, 170, 142, 123, 89, 89, 34, 19, 18, 18, 2, 2, 2,
+2, 2 and 0 markers, with 1,344,580 um of wire and 1,063,517 vias. The
+route of 5997ace at the old shares took 14 passes and 4,097 s. The lower
+shares move work from the global to the detailed router: the first pass
+starts at about the same count, but the last hundred markers took 15
+passes, most of them with only a few worker regions busy (12 minutes of
+processor time in 2:23 of the last passes' wall time).

@@ -64,15 +64,15 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top routing: the top of 5997ace routed clean, but each full global
-  route takes a new set of nets far outside their pins' box (707 over
-  20 um after its ECO's route) round the band between the bank rows, and
-  timing repaired on one set of routes is lost on the next: -53.5 ps after
-  the ECO's sizing, -410.4 ps after its route (run record 14). A scratch
-  build of 6d8e9f6 reads -0.6 ps at the clock-tree stage and -19.0 ps after
-  its global-route repairs, and -246.4 ps after the full route that follows
-  them. The next work is the congestion of that band and a repair on the
-  final global routes (run record 14), not the logic.
+- Top routing: at the old track shares every full global route of the
+  top took a new set of nets far outside their pins' box round the band
+  between the bank rows, and timing repaired on one set of routes was lost
+  on the next (run record 14). With five points more of each layer left to
+  the global router and a second repair on the final global routes, the
+  top of b1d078c reads -29.5 ps (TNS -93.8 ps) after its global-route
+  stage with no net over 50 um outside its box (run record 15). Its
+  detailed route ended clean, but took 28 passes and 9,752 s against 14
+  and 4,097 s at 5997ace.
 - Seven nets that the RTL keeps so that `evict_ready` and `req_ready` meet
   one gate have a driver and no load in the placed top (RSZ-0104):
   synthesis worked their logic out again elsewhere.
