@@ -142,6 +142,6 @@ passes of 40,081, 16,292, 17,376, 5,508, 3,203, 2,204, 1,714, 1,244,
 2, 2 and 0 markers, with 1,344,580 um of wire and 1,063,517 vias. The
 route of 5997ace at the old shares took 14 passes and 4,097 s. The lower
 shares move work from the global to the detailed router: the first pass
-starts at about the same count, but the last hundred markers took 15
-passes, most of them with only a few worker regions busy (12 minutes of
-processor time in 2:23 of the last passes' wall time).
+starts at about the same count, but the last 170 markers took 14 passes.
+The fourteenth pass used 13:51 of processor time in 8:38, under two of the
+eight threads on average.
