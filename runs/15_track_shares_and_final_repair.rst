@@ -145,3 +145,32 @@ shares move work from the global to the detailed router: the first pass
 starts at about the same count, but the last 170 markers took 14 passes.
 The fourteenth pass used 13:51 of processor time in 8:38, under two of the
 eight threads on average.
+
+ECO of b1d078c
+--------------
+
+Extracted, the routed top reads -85.6 ps (TNS -3,976.2 ps), worst
+``u_wcb.u_line_state.victim_select[9]`` to a read-release entry through 15
+stages, and hold -14.3 ps, against -164.9 ps (TNS -12,891.6 ps) and
+-63.6 ps for the routed top of 5997ace. The ECO (flow of 74568c8) found
+2,298 slew misses on the routed wires and put in 96 useful-skew buffers on
+36 leaf nets, 2,883 buffers on 2,263 nets, 774 far-load buffers on 735
+nets (worst load slew before them 631.1 ps), 898 hold buffers and 183
+far-load buffers in its second pass. It then removed the wires of 6,137
+nets and set aside those of 65,877. Its full global route, with those
+nets' saved routes put back, left no congested cell and no net over 50 um
+outside its pins' box (256 over 20 um, at most 44.3 um), and read
+-60.0 ps (TNS -903.4 ps) on global-route estimates, worst
+``u_wcb.u_evict_output.select_copies[11]`` to ``evict_data[116]``. The
+flow's electrical report on those estimates lists 87 slew misses, up to
+702.7 ps on ``_59401_/A2``.
+
+The detailed route that followed did not converge. Its first pass counted
+1,708,742 violations at 30% after 11:41 (2,675 markers printed, 2,333 of
+them on M3 and 342 on M2), at 31 GB, where the first pass of a route from no wire
+counts about 40,000, and it was stopped. The kept wires and the new
+routes beside them are not legal together, for a cause not yet found, so
+the top's ECO removes every wire again (keep_routed_wires 0). The ECO,
+final stage, GDS and sign-off of the top of b1d078c did not run to the
+end in this record; the top's recorded sign-off is still that of
+830a0ae.

@@ -505,6 +505,17 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not run
      - 58,631 after synthesis
      - not counted
+   * - 15
+     - b1d078c (ECO of 74568c8)
+     - cxl_rx_wcb
+     - detailed route clean in 9,752 s; ECO stopped in its detailed route at 1,708,742 violations (30% of the first pass)
+     - -6.2 (clock-tree stage), -29.5 (global-route stage), -85.6 (extracted), -60.0 (ECO global routes)
+     - -93.8 (global-route stage), -3,976.2 (extracted)
+     - -14.3 ps (extracted, FF); 898 hold buffers in the ECO
+     - 0 cells (global route and ECO global route)
+     - 0 markers after the route
+     - 62,873 placed, 69,584 routed
+     - 11,167.4 (routed)
 
 The records below give the cause and the fix of each run that decided
 something.

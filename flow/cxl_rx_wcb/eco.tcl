@@ -8,12 +8,12 @@
 # place while the new ones are legalized, so that their nets keep their pins.
 set keep_global_routes 1
 
-# Keep the detailed wires of the same nets
-# With every wire removed, the ECO's detailed route of the top of 5997ace
-# restarted at 59,768 markers, as many as a first route, and its timing
-# rested on wires that the ECO had never seen. Only the nets whose pins
-# changed or moved are routed again.
-set keep_routed_wires 1
+# Route every net again in detail
+# With the wires of the 65,877 nets whose pins kept their places put back,
+# the ECO's detailed route of the top of b1d078c counted 1,708,742
+# violations at 30% of its first pass after 11:41, at 31 GB, and was
+# stopped; the flow removes every wire again until the cause is found.
+set keep_routed_wires 0
 
 # Keep the clock nets' global routes through the new global route
 # Routed again with the rest, the top of a2a7815 went from 89.5 ps of

@@ -37,10 +37,10 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, both modes | 0 ps | +20.5 ps in sign-off (func SS, `deskew_flush` to the deskew read pointer); core_clk +19.4 ps and rx_clk +282.0 ps in the flow's final report | `signoff run --record` (lane, 23eaca0), run record 13 |
-| Hold, lane, both modes | 0 ps | +5.0 ps in sign-off (func FF); flat timing of the lane passes both modes at SS and FF (shift hold +5.0 ps at FF) | `signoff run --record` (lane, 23eaca0), `scripts/flat_timing.sh --level lane` |
+| Setup, lane, both modes | 0 ps | +8.0 ps in the recorded sign-off of db10eaf (+20.5 ps at 23eaca0) | `signoff run --record` (lane, db10eaf), run record 15 |
+| Hold, lane, both modes | 0 ps | +6.5 ps in the recorded sign-off of db10eaf; flat timing of the lane of 23eaca0 passes both modes at SS and FF (shift hold +5.0 ps at FF); not rerun at db10eaf | `signoff run --record` (lane, db10eaf), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, 23eaca0) |
-| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3), final report -121.4 ps; the top of 5997ace reads -83.5 ps on its global routes after repair (not routed in detail) | `signoff run --record` (top, 830a0ae), run records 10 and 13 |
+| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3), final report -121.4 ps; the top of b1d078c reads -29.5 ps after its global-route stage and -85.6 ps routed and extracted, before an ECO (run record 15) | `signoff run --record` (top, 830a0ae), run records 10 and 13 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 42.3 ps and 241.2 ps on the routed lane of 23eaca0; 97.0 ps and 299.7 ps on that of c37b6d9 (skew missed) | `scripts/clock_tree_check.sh --level lane`, run records 11 and 13 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
@@ -72,7 +72,12 @@ specification's 40,000, buffers and ties aside).
   top of b1d078c reads -29.5 ps (TNS -93.8 ps) after its global-route
   stage with no net over 50 um outside its box (run record 15). Its
   detailed route ended clean, but took 28 passes and 9,752 s against 14
-  and 4,097 s at 5997ace.
+  and 4,097 s at 5997ace, and extracted it reads -85.6 ps (TNS -3,976.2 ps)
+  and hold -14.3 ps, against -164.9 ps and -63.6 ps at 5997ace. An ECO that
+  kept the wires of nets whose pins did not change reached -60.0 ps on its
+  global routes, but its detailed route counted 1.7 million violations in
+  its first pass and was stopped; the ECO again removes every wire. The
+  top's ECO, final stage, GDS and sign-off at b1d078c are not done.
 - Seven nets that the RTL keeps so that `evict_ready` and `req_ready` meet
   one gate have a driver and no load in the placed top (RSZ-0104):
   synthesis worked their logic out again elsewhere.
