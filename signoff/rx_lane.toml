@@ -16,12 +16,6 @@ sdc = ["constraints/rx_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/rx_lane.shift.sdc"]
 
-# PIPE, which counts from the rx_clk pin at the top
-[[timing.port]]
-name = ["pipe_*"]
-modes = ["func"]
-input_ns = [0.0, 0.4]
-
 # Core side, leaving the lane 0.4 ns of each cycle across its east edge
 [[timing.port]]
 name = ["core_rst_n", "deskew_*", "stat_*"]

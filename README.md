@@ -160,9 +160,6 @@ specification's 40,000, buffers and ties aside).
   eviction starts in one trial of `model_cases`, found by sweeping the
   store's timing, since the specification gives no exact start cycle for
   any eviction trigger.
-- The locked lane limits have no PIPE port budget, so the lane's PIPE inputs
-  are held to 0.4 ns against the mean clock arrival rather than the pin. This
-  is listed in `signoff/pending`.
 - Not done in this pass: hand-off of the top. RTL freeze is not declared.
 
 ## Tools
