@@ -54,12 +54,14 @@ domain, and the logic of that domain then sees it synchronously.
        sends nothing else on ``req_*`` or ``evict_*`` until the east side
        answers with a RESET_DONE beat on ``fill_*``. Fill data beats before that
        answer are accepted and dropped. Credits and the expected sequence
-       number restart at the next link-up (see Link control).
+       number restart at the next link-up (see Link control). The registers
+       return to their reset values.
    * - ``rx_rst_n[i]``
      - Lane *i*'s rx logic, elastic buffer and deskew FIFO are held in reset.
        Block lock and lane alignment are lost, which is a link error: flits are
        discarded until the lanes realign and a retry acknowledgement arrives.
-       Nothing in the WCB is lost.
+       It is reported as error 3, and as error 2 as well when the lane was
+       locked. Nothing in the WCB is lost.
    * - ``hrst_n``
      - The AHB interface only. ``ahb_hreadyout`` is high from the third
        ``hclk`` edge after the fall. Core registers keep their values. A
@@ -267,9 +269,11 @@ READ, OTHER, WRITE and POISON:
      - way of that line
    * - 69
      - dirty: the sector is dirty, and for READ its two beats follow on
-       ``evict_*`` as READ data with this tag
+       ``evict_*`` as READ data with this tag. For WRITE and POISON, the
+       sector's state at the write's lookup, before its FLUSH.
    * - 70
-     - present: the sector is filled or dirty
+     - present: the sector is filled or dirty. For WRITE and POISON, the
+       sector's state at the write's lookup, before its FLUSH.
    * - 127:71
      - zero
 
@@ -450,7 +454,8 @@ Lane partition ports
      - 1
      - ``core_clk``
      - a data-block word arrived at the FIFO in the previous cycle, counted
-       even when ``deskew_flush``, a reset or a full FIFO dropped it
+       even when ``deskew_flush``, a reset or a full FIFO dropped it. A word
+       that arrives at a full FIFO is dropped, even in a cycle with a pop.
    * - ``deskew_pushed_sds``
      - out
      - 1
@@ -631,7 +636,8 @@ link error that has already been reported. A flit is 68 bytes:
    * - 1:0
      - flit header: bits 1:0 type (0 IDLE, 1 PROTOCOL, 2 CONTROL, 3
        reserved), bits 9:2 the four slots' kinds, two bits each, slot 0 in
-       bits 3:2 (0 empty, 1 header, 2 data, 3 reserved), bits 15:10 zero
+       bits 3:2 (0 empty, 1 header, 2 data, 3 reserved), bits 15:10 zero.
+       Slot kinds are read only in PROTOCOL flits.
    * - 17:2
      - slot 0
    * - 33:18
@@ -670,7 +676,7 @@ Header slot, for a PROTOCOL flit:
 STORE, PARTIAL and POISONED are writes of 64 bytes. Each is followed by
 exactly four data slots, bytes 0 to 15, 16 to 31, 32 to 47 and 48 to 63 of its
 data, before the next header slot. The data slots may continue into later
-flits. An empty slot carries nothing. A data slot without a write waiting for
+flits. IDLE and CONTROL flits between them change nothing. An empty slot carries nothing. A data slot without a write waiting for
 it, or a header slot while a write waits for data, makes the flit malformed.
 
 Control slot, slot 0 of a CONTROL flit: bits 3:0 kind (1 RETRY_REQ, 2
@@ -721,6 +727,7 @@ The remote holds 32 store credits, one for each store-buffer entry, and 16
 request credits, one for each request-queue entry. Each write takes a store
 credit and each READ or OTHER a request credit. A full store's credit and
 completion return together when its second half is written into the WCB.
+Full stores complete in link order.
 A partial or poisoned write's credit returns when its data has been accepted
 east, and its completion is the east side's. A request credit returns when the
 message is accepted on ``req_*``, except for a READ that reports its sector
@@ -789,8 +796,10 @@ A PARTIAL or POISONED write is not merged. It takes its turn in the store
 pipeline. If its page is in a FILLING or STREAMING line, it waits until that
 line's last beat is accepted. If its sector is dirty in a valid line, the
 sector is first sent east as two FLUSH beats. The sector stays dirty, and the
-write waits, until the second FLUSH beat has been accepted, and no eviction
-starts while it waits. Then its dirty and present bits are cleared, and the
+write waits, until the second FLUSH beat has been accepted. No eviction
+starts from the time the write takes its turn in the store pipeline until
+its WRITE or POISON message has been accepted and both WRITE beats have been
+read. Then its dirty and present bits are cleared, and the
 WRITE or POISON message leaves on ``req_*`` and its two WRITE beats, with the
 byte enables (all ones for POISONED) and the poison mark, on ``evict_*``. A
 valid line outside FILLING and STREAMING holds only dirty sectors, so the
@@ -863,7 +872,10 @@ The registers are on ``core_clk``, reached from ``hclk`` through a four-phase
 handshake. Only 32-bit transfers (``ahb_hsize`` = 2) to aligned addresses are
 supported. Other sizes end with ERROR. Unmapped addresses read zero and ignore
 writes. An access that is waiting when core reset asserts, or that starts
-while it is asserted, ends with the two-cycle ERROR response. The core side
+while it is asserted, ends with the two-cycle ERROR response. Core reset
+reaches hclk through a reset synchronizer of its own, so an access that
+starts up to five hclk cycles after the core logic leaves reset also ends
+with ERROR. The core side
 takes a request only after it has seen the request line low while the hclk
 side reported the core reset, so a request raised before a core reset never
 executes after it. The register map repeats every 4 KiB (``ahb_haddr[11:2]``
@@ -897,12 +909,15 @@ get a zero-wait OKAY. A register access takes about six ``hclk`` cycles.
      - ``AGE_LIMIT``
      - RW
      - 0
-     - bits 15:0, in units of 64 cycles. 0 disables the limit.
+     - bits 15:0, in units of 64 cycles. 0 disables the limit. A new value
+       applies at once to the time that lines have already waited.
    * - 10h
      - ``IDLE_INTERVAL``
      - RW
      - 256
-     - bits 15:0, cycles without a store before a fully dirty line is evicted
+     - bits 15:0, cycles without a store before a fully dirty line is
+       evicted. A new value applies at once to the time that lines have
+       already waited.
    * - 14h
      - ``STATUS``
      - RO
@@ -913,12 +928,13 @@ get a zero-wait OKAY. A register access takes about six ``hclk`` cycles.
      - ``CRC_ERRORS``
      - RO
      - 0
-     - bits 15:0, saturating count of flits with a bad CRC
+     - bits 15:0, saturating count of flits with a bad CRC. A flit that
+       starts in DOWN is not checked.
    * - 1Ch
      - ``LINK_ERRORS``
      - RO
      - 0
-     - bits 15:0, saturating count of link errors
+     - bits 15:0, saturating count of reports on ``link_err_*``
    * - 20h
      - ``EVICTIONS``
      - RO
