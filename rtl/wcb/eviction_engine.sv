@@ -2,6 +2,7 @@
 module eviction_engine (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [15:0]            ls_valid,
   input  logic [15:0][1:0]       ls_state,
@@ -40,6 +41,8 @@ module eviction_engine (
   input  logic                   fillreq_ready,
   input  logic                   fill_accepted,
   output logic [127:0]           fillreq_data,
+  input  logic                   fill_present,
+  input  logic [5:0]             fill_sector,
 
   output logic                   stream_valid,
   output logic [2:0]             stream_bank,
@@ -135,19 +138,39 @@ module eviction_engine (
   end
 
   // register the choice, then start if the line is still ready
+  // A store that waits for a way asks for no eviction while a line of its set
+  // is being evicted or starts, or while a way of its set is invalid but held
+  // by a read. Either gives the store a way, and a choice made in the cycle of
+  // the free would otherwise start a second eviction for the same store.
   logic       pick_valid;
   logic [3:0] pick_line;
+  logic [3:0] set_valid;
+  logic       set_busy;
+  logic       miss_pick;
+
+  always_comb begin
+    set_valid = '0;
+    for (int set = 0; set < 4; set++) begin
+      if (miss_set == 2'(set)) begin
+        set_valid = ls_valid[4 * set +: 4];
+      end
+    end
+  end
+
+  assign set_busy = ((engine_state != ENGINE_IDLE) & (victim[3:2] == miss_set))
+                  | (evict_start & (pick_line[3:2] == miss_set));
+  assign miss_pick = miss_valid & miss_found & (&set_valid) & ~set_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= (miss_valid & miss_found) | |trigger;
+      pick_valid <= miss_pick | |trigger;
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_line <= (miss_valid && miss_found) ? {miss_set, miss_way} : trigger_line;
+    pick_line <= miss_pick ? {miss_set, miss_way} : trigger_line;
   end
 
   // No eviction starts while a partial write is at M1, because the FILL's
@@ -192,9 +215,51 @@ module eviction_engine (
   assign fillreq_valid = filling & ~fill_sent & ~complete & ~(fw_pending & (fw_page == victim_page)) & ~lookup_borrow;
   assign fillreq_data = {12'd0, ~victim_present, victim_page, filling_gen, victim, KIND_FILL};
 
-  // A line streams once every sector is present and its FILL, if one was
-  // handed to the request arbiter, has been accepted east.
-  assign evict_stream = filling & complete & (~fill_sent | fill_taken) & ~lookup_borrow;
+  // sectors whose fill beats are owed
+  // Until the FILL is handed over, the mask follows the missing sectors, so
+  // that it holds the FILL's own mask without a load enable from req_ready.
+  // Each half 1 taken from the east side then clears its sector.
+  logic        owed_clk;
+  logic [63:0] owed;
+  logic [63:0] owed_clear;
+  logic        fill_owed;
+
+  always_comb begin
+    for (int sector = 0; sector < 64; sector++) begin
+      owed_clear[sector] = fill_present & (fill_sector == 6'(sector));
+    end
+  end
+
+  clock_gate owed_gate (
+    .clk         (clk),
+    .enable      ((filling & ~fill_sent) | fill_present),
+    .test_enable (scan_en),
+    .gated_clk   (owed_clk)
+  );
+
+  always_ff @(posedge owed_clk) begin
+    if (filling && !fill_sent) begin
+      owed <= ~victim_present;
+    end else begin
+      owed <= owed & ~owed_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_owed <= 1'b0;
+    end else if (filling && !fill_sent) begin
+      fill_owed <= ~complete;
+    end else begin
+      fill_owed <= |(owed & ~owed_clear);
+    end
+  end
+
+  // A line streams once every sector is present and, if its FILL was handed
+  // to the request arbiter, the FILL has been accepted east and every beat of
+  // its answer has been taken. A FILL therefore never leaves while beats of an
+  // earlier one are owed, however late the east side answers.
+  assign evict_stream = filling & complete & (~fill_sent | (fill_taken & ~fill_owed)) & ~lookup_borrow;
 
   // stream 128 beats after two cycles, so that the last store merged before
   // the change has written both halves

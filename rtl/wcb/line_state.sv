@@ -317,7 +317,9 @@ module line_state (
 
   // Check one line a cycle for the idle interval and the age limit. The
   // stamps are a bit wider than the limits, so a line that has passed a limit
-  // is seen within 16 cycles and then stays due.
+  // is seen within 16 cycles and then stays due. A line's birth is stamped in
+  // whole 64-cycle units and may fall at the end of its unit, so it is due by
+  // age only once more units than AGE_LIMIT have begun since that unit.
   logic [3:0]  scan;
 
   assign scan = time_count[3:0];
@@ -359,7 +361,7 @@ module line_state (
         end
       end else if (scan == 4'(line)) begin
         idle_due[line] <= idle_due[line] | (idle_time >= {1'b0, idle_interval});
-        age_due[line] <= age_due[line] | ((age_limit != '0) & (age_time >= {1'b0, age_limit}));
+        age_due[line] <= age_due[line] | ((age_limit != '0) & (age_time > {1'b0, age_limit}));
       end
     end
   end

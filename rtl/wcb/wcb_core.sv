@@ -313,6 +313,7 @@ module wcb_core (
   eviction_engine u_eviction (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .ls_valid         (ls_valid),
     .ls_state         (ls_state),
     .page_line        (evict_page_line),
@@ -347,6 +348,8 @@ module wcb_core (
     .fillreq_ready    (fillreq_ready),
     .fill_accepted    (fill_accepted),
     .fillreq_data     (fillreq_data),
+    .fill_present     (fill_present),
+    .fill_sector      (fill_head_sector),
     .stream_valid     (stream_valid),
     .stream_bank      (stream_bank),
     .stream_row       (stream_row),
