@@ -748,18 +748,33 @@ Eviction
 
 One line is evicted at a time. An eviction starts when:
 
-* a store misses in a set with no free way, and the least recently used
-  line that is neither filling nor streaming is chosen;
+* a store misses in a set whose four ways are valid, and the least recently
+  used line that is neither filling nor streaming is chosen. One miss starts
+  at most one eviction: while a line of that set is being evicted, or a freed
+  way of the set is still held by a read, the store waits for that way and
+  starts none;
 * a line is fully dirty and has taken no store for ``IDLE_INTERVAL`` cycles
   (each line is checked every 16 cycles, so an eviction starts up to 18
   cycles after the limit);
 * a flush is requested through ``CONTROL``, for every valid line in turn;
-* a line has been valid for longer than ``AGE_LIMIT``.
+* a line has been valid for longer than ``AGE_LIMIT`` units of 64 cycles.
 
-If the line lacks sectors, it is FILLING and takes a new generation: one
-FILL message carries its missing mask, which is never empty, and that
-generation. The 4-bit generation wraps, and a FILLING line takes it whether
-or not its FILL is sent. Whether the line lacks sectors is judged on its dirty mask
+A line's age is counted in whole units of a free-running 64-cycle count, and
+each line is checked every 16 cycles. While no other eviction runs and
+``req_ready`` is high, the FILL of a line that comes of age is therefore
+offered on ``req_*`` between 64 × ``AGE_LIMIT`` + 2 and
+64 × ``AGE_LIMIT`` + 80 cycles after the completion (``link_cpl_valid``) of
+the store that allocated the line. A line that comes of age while another
+eviction runs waits for it. It starts in the cycle after the running
+eviction frees its line, and its FILL is offered two cycles after the start.
+With no read holding that line and no write in the store pipeline, the line
+is freed in the cycle after its last LINE beat is accepted. A waiting store
+miss, and a lower-numbered line that is also due, are chosen first.
+
+If the line lacks sectors, it is FILLING and takes the next value of a 4-bit
+generation count, which advances at every FILLING start, whether or not a
+FILL is sent. One FILL message carries the line's missing mask, which is
+never empty, and that generation. Whether the line lacks sectors is judged on its dirty mask
 in the cycle before the eviction starts, so a line that a store completes in
 that cycle is also FILLING. If stores make every sector present before the
 FILL has left, no FILL is sent and the line streams at once. Each fill beat whose line and generation
@@ -767,8 +782,13 @@ match is written only where its sector is still not dirty, checked in the
 cycle of its bank write, so a store that lands during the fill wins. The two
 beats of one sector come half 0 first and back to back. Beats that match no
 FILLING line are dropped. Once every sector is present, the line becomes
-STREAMING, once its FILL, if one was sent, has been accepted, and sends 128 LINE beats in order
-of ``evict_beat``. The line keeps
+STREAMING, once its FILL, if one was sent, has been accepted and both beats
+of every sector in its missing mask have been taken on ``fill_*``. The line
+then sends 128 LINE beats in order of ``evict_beat``. A line that stores
+complete while its FILL is answered still waits for the whole answer, so no
+FILL is sent while beats of an earlier one are owed, and a line and
+generation are never used again while beats of an earlier FILL with them are
+owed, however late the east side answers. The line keeps
 its tag and reports hits to reads until its last beat is accepted east, and
 only then becomes free. A store to a streaming line's page allocates a free
 way of its set and merges there, or waits until one is free.
@@ -909,8 +929,9 @@ get a zero-wait OKAY. A register access takes about six ``hclk`` cycles.
      - ``AGE_LIMIT``
      - RW
      - 0
-     - bits 15:0, in units of 64 cycles. 0 disables the limit. A new value
-       applies at once to the time that lines have already waited.
+     - bits 15:0, the age in units of 64 cycles beyond which a valid line is
+       evicted. 0 disables the limit. A new value applies at once to the time
+       that lines have already waited.
    * - 10h
      - ``IDLE_INTERVAL``
      - RW

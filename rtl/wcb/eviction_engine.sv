@@ -215,7 +215,7 @@ module eviction_engine (
   assign fillreq_valid = filling & ~fill_sent & ~complete & ~(fw_pending & (fw_page == victim_page)) & ~lookup_borrow;
   assign fillreq_data = {12'd0, ~victim_present, victim_page, filling_gen, victim, KIND_FILL};
 
-  // sectors whose fill beats are owed
+  // track the sectors whose fill beats are owed
   // Until the FILL is handed over, the mask follows the missing sectors, so
   // that it holds the FILL's own mask without a load enable from req_ready.
   // Each half 1 taken from the east side then clears its sector.
