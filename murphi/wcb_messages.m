@@ -277,6 +277,22 @@ begin
   return false;
 end;
 
+-- beats of the line's FILL still owed: the FILL in req_*, or its beats queued
+function FillOwed(w: way_t): boolean;
+begin
+  if req.kind = R_FILL & req.line = w then
+    return true;
+  end;
+  for i: 0..QCAP-1 do
+    if i < filln then
+      if !fillq[i].done & fillq[i].line = w & fillq[i].gen = line[w].gen then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function HeldLine(w: way_t): boolean;
 begin
   for s: sec_t do
@@ -554,6 +570,12 @@ rule "req load"
 ==>
 begin
   if FillReady() then
+    for i: 0..QCAP-1 do
+      if i < filln then
+        assert fillq[i].done | fillq[i].line != victim | fillq[i].gen != line[victim].gen
+          "FILL sent while beats of an earlier FILL with its line and generation are owed";
+      end;
+    end;
     req.kind := R_FILL;
     req.line := victim;
     req.gen := line[victim].gen;
@@ -641,7 +663,7 @@ begin
         line[w].data[f.sec] := f.ver;
         line[w].present[f.sec] := true;
       end;
-      if !Missing(w) then
+      if !Missing(w) & !FillOwed(w) then
         line[w].state := L_STREAMING;
         line[w].next := 0;
       end;
@@ -650,10 +672,11 @@ begin
 end;
 
 -- A store that fills the last missing sector ends the fill too, and a FILL
--- that has not yet left is not sent.
+-- that has not yet left is not sent. A FILL that has left is answered in full
+-- first.
 ruleset w: way_t do
   rule "fill completed by stores"
-    line[w].state = L_FILLING & !Missing(w)
+    line[w].state = L_FILLING & !Missing(w) & !FillOwed(w)
   ==>
   begin
     fillreq := false;

@@ -172,6 +172,25 @@ begin
   return fill_head.valid & line[fill_head.line].state = L_FILLING & line[fill_head.line].gen = fill_head.gen;
 end;
 
+-- beats of the line's FILL still owed: queued east, or in the fill receiver
+function FillOwed(w: way_t): boolean;
+begin
+  if fill_head.valid & fill_head.line = w & fill_head.gen = line[w].gen then
+    return true;
+  end;
+  if spare.valid & spare.line = w & spare.gen = line[w].gen then
+    return true;
+  end;
+  for i: 0..4*NSEC-1 do
+    if i < owedn then
+      if owed[i].line = w & owed[i].gen = line[w].gen then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function Held(w: way_t): boolean;
 begin
   for s: sec_t do
@@ -470,6 +489,7 @@ begin
     rqv := false;
   elsif acc then
     assert exists i: sec_t do fillmask[i] end "FILL with an empty missing mask";
+    assert !FillOwed(victim) "FILL sent while beats of an earlier FILL with its line and generation are owed";
     fillreq := false;
     for i: sec_t do
       if fillmask[i] then
@@ -533,9 +553,10 @@ begin
   end;
 
   -- Eviction engine
-  -- A FILLING line streams once every sector is present and its FILL has left.
+  -- A FILLING line streams once every sector is present and its FILL has left
+  -- and been answered in full.
   if evicting then
-    if line[victim].state = L_FILLING & !fillreq & Complete(line[victim]) then
+    if line[victim].state = L_FILLING & !fillreq & Complete(line[victim]) & !FillOwed(victim) then
       nline[victim].state := L_STREAMING;
       nline[victim].wait := WAIT;
       nline[victim].next_sec := 0;
