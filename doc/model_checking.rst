@@ -31,17 +31,18 @@ found" and a state count. ``MODEL_THREADS`` sets the verifier's threads
      - one set of 2 ways, 2 pages of 2 sectors, 4 link operations, 2 store
        and 2 request credits, 4 generations, queues of 4, one core reset in
        mid-traffic. Pages are a scalarset, so symmetric states count once.
-     - 9,673,662
-     - 100 s
+     - 9,108,313
+     - 128 s
    * - ``wcb_pipeline.m``
      - one set of 2 ways, one page of 3 sectors each in its own bank, 3
        stores, 2 reads, 2 store-buffer entries, an ``evict_*`` FIFO of 2, 2
        generations
-     - 2,282,173
-     - 130 s
+     - 1,834,178
+     - 124 s
 
-The figures in the table, and those of the seeded faults below, come from
-the models at commit 8dcb84f, checked with rumur 2025.02.02.
+The figures in the table come from the models at commit 57d4e7f, and those
+of the seeded faults below from commit 8dcb84f except where a row names
+57d4e7f, all checked with rumur 2025.02.02.
 
 Each run ends in a state in which every operation has drained and every line
 has been evicted. There the flash contents must equal the last write of each
@@ -65,7 +66,8 @@ Each step of ``wcb_messages.m`` is one message or one decision of a unit:
 * the eviction engine starts on any VALID line (standing for the idle, age
   and flush triggers), sends one FILL with a new generation, takes fill beats
   under the dirty mask, streams and frees the line. A FILL whose line stores
-  complete before it is loaded into ``req_*`` is not sent.
+  complete before it is loaded into ``req_*`` is not sent. Once a FILL is
+  loaded, its line streams only after the whole answer has been taken.
 * because the fully dirty flag is a cycle old, an idle, age or flush trigger
   can also start a line with nothing missing as FILLING. The line takes a new
   generation, sends no FILL and streams. The model allows this on any complete
@@ -83,8 +85,9 @@ Each step of ``wcb_messages.m`` is one message or one decision of a unit:
 
 An item that its receiver does not expect is an error: READ data without its
 READ message, any message or beat before RESET, a FILL with an empty missing
-mask, a fill beat for a sector that is not missing, and an overflow of any
-queue. A read answered from a dirty sector must not return a store that
+mask, a fill beat for a sector that is not missing, a FILL sent while beats
+of an earlier FILL with its line and generation are owed, and an overflow of
+any queue. A read answered from a dirty sector must not return a store that
 followed it on the link, and any read must return data no older than the
 last store completed before it.
 
@@ -123,8 +126,8 @@ of ``req_*``, a bad verdict, and an eviction trigger. In each cycle:
   missing by then. Such a line, completed by a store in the cycle before the
   start or in M2 of the start cycle, sends no FILL and streams.
 * a FILLING line becomes STREAMING when every sector is present and its FILL,
-  if one was sent, has been accepted, and waits two cycles before its first
-  bank read. A streamed line is freed when its last beat has been accepted
+  if one was sent, has been accepted and every beat of the answer has been
+  taken, and waits two cycles before its first bank read. A streamed line is freed when its last beat has been accepted
   and no read holds it.
 * a read looks up the flip-flop state of its cycle, and its hold reaches the
   hold table in the next cycle (``hold_valid`` comes from a register of the
@@ -135,7 +138,8 @@ The checks are that a read's two halves are both the last store that passed
 M1 into that line and sector by the cycle in which its hold arrives, that
 flash is never written with older data, and that at most one line is
 evicted. At the fill port and the eviction start, the model also checks that
-a FILL never has an empty missing mask, that a line that starts without
+a FILL never has an empty missing mask or a line and generation with beats
+still owed, that a line that starts without
 FILLING is fully dirty, that the spare entry is full only while
 ``fill_ready`` is low and a beat is held, and that ``fill_ready`` is low for
 at most four cycles at a time.
@@ -213,8 +217,8 @@ Findings and decisions
      - Stores fill every missing sector before the FILL has been accepted.
        The line streams and is freed, and the late FILL names a free line.
      - A FILLING line becomes STREAMING only after its FILL has been
-       accepted. Its fill beats then find the line STREAMING and are
-       dropped.
+       accepted and every beat of the answer has been taken. No beat of it
+       is then owed when the line and its generation are used again.
    * - pipeline
      - The two-cycle wait before a stream's first bank read.
      - With no wait the model fails: a store that passed M1 in the cycle of
@@ -289,6 +293,14 @@ the state count at a failure varies from run to run.
      - a store does not yield at M1 to a blocked fill beat
      - miss: no error, 2,282,425 states. Two stores are too few to block a
        beat for more than four cycles.
+   * - messages (57d4e7f)
+     - stores complete a line whose FILL has left, and it streams with beats
+       of that FILL still owed
+     - miss: no error, 9,673,662 states. The model is too small to use a
+       line and generation again while beats are owed.
+   * - pipeline (57d4e7f)
+     - a line streams once its FILL is accepted, with beats still owed
+     - miss: no error, 2,282,173 states, for the same reason
    * - both
      - a 3 s time limit
      - time-out reported as a failure
