@@ -280,17 +280,10 @@ end;
 -- beats of the line's FILL still owed: the FILL in req_*, or its beats queued
 function FillOwed(w: way_t): boolean;
 begin
-  if req.kind = R_FILL & req.line = w then
-    return true;
-  end;
-  for i: 0..QCAP-1 do
-    if i < filln then
-      if !fillq[i].done & fillq[i].line = w & fillq[i].gen = line[w].gen then
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  return (req.kind = R_FILL & req.line = w)
+         | exists i: 0..QCAP-1 do
+             i < filln & !fillq[i].done & fillq[i].line = w & fillq[i].gen = line[w].gen
+           end;
 end;
 
 function HeldLine(w: way_t): boolean;
@@ -570,12 +563,7 @@ rule "req load"
 ==>
 begin
   if FillReady() then
-    for i: 0..QCAP-1 do
-      if i < filln then
-        assert fillq[i].done | fillq[i].line != victim | fillq[i].gen != line[victim].gen
-          "FILL sent while beats of an earlier FILL with its line and generation are owed";
-      end;
-    end;
+    assert !FillOwed(victim) "FILL sent while beats of an earlier FILL with its line and generation are owed";
     req.kind := R_FILL;
     req.line := victim;
     req.gen := line[victim].gen;

@@ -175,20 +175,9 @@ end;
 -- beats of the line's FILL still owed: queued east, or in the fill receiver
 function FillOwed(w: way_t): boolean;
 begin
-  if fill_head.valid & fill_head.line = w & fill_head.gen = line[w].gen then
-    return true;
-  end;
-  if spare.valid & spare.line = w & spare.gen = line[w].gen then
-    return true;
-  end;
-  for i: 0..4*NSEC-1 do
-    if i < owedn then
-      if owed[i].line = w & owed[i].gen = line[w].gen then
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  return (fill_head.valid & fill_head.line = w & fill_head.gen = line[w].gen)
+         | (spare.valid & spare.line = w & spare.gen = line[w].gen)
+         | exists i: 0..4*NSEC-1 do i < owedn & owed[i].line = w & owed[i].gen = line[w].gen end;
 end;
 
 function Held(w: way_t): boolean;
