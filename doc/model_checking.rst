@@ -32,17 +32,17 @@ found" and a state count. ``MODEL_THREADS`` sets the verifier's threads
        and 2 request credits, 4 generations, queues of 4, one core reset in
        mid-traffic. Pages are a scalarset, so symmetric states count once.
      - 9,108,313
-     - 128 s
+     - 104 s
    * - ``wcb_pipeline.m``
      - one set of 2 ways, one page of 3 sectors each in its own bank, 3
        stores, 2 reads, 2 store-buffer entries, an ``evict_*`` FIFO of 2, 2
        generations
      - 1,834,178
-     - 124 s
+     - 123 s
 
-The figures in the table come from the models at commit 57d4e7f, and those
+The figures in the table come from the models at commit b6f2ada, and those
 of the seeded faults below from commit 8dcb84f except where a row names
-57d4e7f, all checked with rumur 2025.02.02.
+1e4e76a, all checked with rumur 2025.02.02.
 
 Each run ends in a state in which every operation has drained and every line
 has been evicted. There the flash contents must equal the last write of each
@@ -293,12 +293,12 @@ the state count at a failure varies from run to run.
      - a store does not yield at M1 to a blocked fill beat
      - miss: no error, 2,282,425 states. Two stores are too few to block a
        beat for more than four cycles.
-   * - messages (57d4e7f)
+   * - messages (1e4e76a)
      - stores complete a line whose FILL has left, and it streams with beats
        of that FILL still owed
      - miss: no error, 9,673,662 states. The model is too small to use a
        line and generation again while beats are owed.
-   * - pipeline (57d4e7f)
+   * - pipeline (1e4e76a)
      - a line streams once its FILL is accepted, with beats still owed
      - miss: no error, 2,282,173 states, for the same reason
    * - both
