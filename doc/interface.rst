@@ -68,7 +68,9 @@ domain, and the logic of that domain then sees it synchronously.
        transfer started after the rise while the synchronized reset still
        holds waits and then completes. A transfer to the core side that was in
        flight is completed or dropped inside the core side and is never
-       answered on the bus.
+       answered on the bus, so it never ends the data phase of a later
+       transfer. A write in flight is completed with the data that the master
+       drove before the fall, or dropped.
 
 A reset input reaches its logic through a reset synchronizer and two more
 flip-flops. The logic is reset from the third edge of its clock after the
@@ -880,7 +882,9 @@ takes a request only after it has seen the request line low while the hclk
 side reported the core reset, so a request raised before a core reset never
 executes after it. The register map repeats every 4 KiB (``ahb_haddr[11:2]``
 is decoded), a misaligned access ends with ERROR, and IDLE and BUSY transfers
-get a zero-wait OKAY. A register access takes about six ``hclk`` cycles.
+get a zero-wait OKAY. Write data is sampled at the end of the first
+data-phase cycle. From its address phase to the end of its data phase, a
+register read takes about six ``hclk`` cycles and a write about nine.
 
 .. list-table::
    :header-rows: 1
