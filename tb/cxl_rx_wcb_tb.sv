@@ -2370,6 +2370,7 @@ module cxl_rx_wcb_tb;
   // FILL of a reference line evicted before and after each trial.
   task automatic case_line_completed_at_start();
     localparam int TRIALS = 10;
+    localparam int RELEASE_OFFSET = 12;
     logic [39:0] page;
     logic [511:0] data [64];
     logic [511:0] streamed;
@@ -2423,10 +2424,13 @@ module cxl_rx_wcb_tb;
       cycles(60);
 
       // Request the flush and release the READ after the trial's delay
+      // The sweep starts 12 cycles after the request, so that its trials
+      // straddle the eviction start of a write that takes about nine hclk
+      // cycles.
       @(posedge hclk);
       base = cycle;
       ahb.issue(1, REG_CONTROL, 32'd1, 3'd2);
-      while (cycle < base + trial) @(posedge core_clk);
+      while (cycle < base + RELEASE_OFFSET + trial) @(posedge core_clk);
       flash.hold_req = 0;
       ahb.wait_idle();
       if (ahb.results[ahb.results.size() - 1].error) case_fail($sformatf("trial %0d: CONTROL write got ERROR", trial));
