@@ -26,6 +26,32 @@ module store_buffer (
 
   localparam logic [1:0] OPCODE_PARTIAL = 2'd2;
 
+  // Pointers count modulo 64 so that 32 waiting entries differ from none.
+  // The header pointer names the next free entry and the complete pointer the
+  // entry whose data slots are arriving; the two are equal between writes.
+  logic [5:0] header_pointer;
+  logic [5:0] complete_pointer;
+  logic [5:0] header_committed;
+  logic [5:0] complete_committed;
+  logic [5:0] read_pointer;
+  logic [5:0] free_pointer;
+  logic       verdict_bad;
+
+  // Find whether the slots' entries are free
+  // A rejected flit can carry a write that the remote holds no credit for,
+  // so a slot whose entry still holds a waiting write is dropped and moves
+  // no pointer. The free pointer is a register, which keeps the late
+  // evict_ready behind sb_pop off these enables.
+  logic [5:0] header_used;
+  logic [5:0] complete_used;
+  logic       header_free;
+  logic       complete_free;
+
+  assign header_used = header_pointer - free_pointer;
+  assign complete_used = complete_pointer - free_pointer;
+  assign header_free = ~header_used[5];
+  assign complete_free = ~complete_used[5];
+
   // classify slots
   logic [1:0] header_slot;
   logic [1:0] data_slot;
@@ -33,8 +59,8 @@ module store_buffer (
   logic [1:0] current_flit;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    assign header_slot[s] = wslot_valid[s] & wslot_header[s];
-    assign data_slot[s] = wslot_valid[s] & ~wslot_header[s];
+    assign header_slot[s] = wslot_valid[s] & wslot_header[s] & header_free;
+    assign data_slot[s] = wslot_valid[s] & ~wslot_header[s] & complete_free;
     assign closing_slot[s] = data_slot[s] & (wslot_index[s] == 2'd3);
     assign current_flit[s] = ~wslot_next_flit[s];
   end
@@ -49,16 +75,6 @@ module store_buffer (
   assign headers_current = {1'b0, header_slot[0] & current_flit[0]} + {1'b0, header_slot[1] & current_flit[1]};
   assign closings_all = {1'b0, closing_slot[0]} + {1'b0, closing_slot[1]};
   assign closings_current = {1'b0, closing_slot[0] & current_flit[0]} + {1'b0, closing_slot[1] & current_flit[1]};
-
-  // Pointers count modulo 64 so that 32 waiting entries differ from none.
-  // The header pointer names the next free entry and the complete pointer the
-  // entry whose data slots are arriving; the two are equal between writes.
-  logic [5:0] header_pointer;
-  logic [5:0] complete_pointer;
-  logic [5:0] header_committed;
-  logic [5:0] complete_committed;
-  logic [5:0] read_pointer;
-  logic       verdict_bad;
 
   assign verdict_bad = verdict_valid & ~verdict_good;
 
@@ -200,9 +216,7 @@ module store_buffer (
     end
   end
 
-  // check credit use and head reads
-  logic [5:0] free_pointer;
-
+  // free entries as they are popped
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_pointer <= '0;
@@ -211,6 +225,7 @@ module store_buffer (
     end
   end
 
+  // check credit use and head reads
   always @(posedge clk) begin
     if (rst_n) begin
       assert (6'(header_pointer - free_pointer) <= 6'd32);
