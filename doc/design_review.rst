@@ -297,7 +297,7 @@ handover of the framing count sound for a flush with a push, a pop or the
 elastic buffer's clear, a second timeout, an SDS inside the flush, lane 0
 earliest or latest by 6 words, core reset and lane 0 losing lock near a
 flush. D1, D2 and D4 were fixed after the review. D5 was found later, in
-scratch runs that extended the D1 rounds.
+scratch runs that extended the D1 rounds, and has since been fixed.
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +366,10 @@ scratch runs that extended the D1 rounds.
        lane is locked. Every flit then fails its CRC, and a RETRY_ACK sent
        in that spell is dropped without an error, until an EIEOS from the
        remote reseeds the lane.
-     - None in the RTL. The specification reports neither a timeout before
-       alignment is gained nor an invalid sync header on a locked lane, so
-       recovery rests on the remote's retraining; with an EIEOS and SDS
-       after the sets the link recovers with no CRC error.
+     - A wait that reaches the 16-cycle limit is a lane alignment error
+       whether or not the lanes were aligned, so the remote retrains and its
+       EIEOS reseeds the lane. The interface specification states it in the
+       lane alignment section.
      - scratch runs of the D1 rounds with two more corrupted sets at the
-       restart of the hunt (run record 13), not in the bench
+       restart of the hunt (run record 13), and of a lane that hands over
+       no valid word for 36 to 60 cycles. No bench case yet.

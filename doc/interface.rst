@@ -333,7 +333,7 @@ pulse of one cycle with no ready. The budget is 0.55 ns in and out.
      - out
      - 1, 3, 10
      - link error with the expected sequence number. Kinds: 1 CRC, 2 block
-       lock lost, 3 lane reset, 4 lane alignment lost, 5 malformed flit, 6
+       lock lost, 3 lane reset, 4 lane alignment, 5 malformed flit, 6
        retry sequence mismatch
    * - ``link_rx_retry_valid``, ``link_rx_retry_seq[9:0]``
      - out
@@ -604,7 +604,9 @@ when a lane waits at its SKP_END word for more than 16 cycles. Lanes that
 lose alignment by disagreeing stay in step and pass that ordered set without
 waiting, and the next SKP ordered set realigns them. The lanes absorb at
 least 6 ns of lane-to-lane skew. Loss of
-alignment, loss of block lock and a lane rx reset are link errors.
+alignment, loss of block lock and a lane rx reset are link errors. A wait
+that reaches the 16-cycle limit is reported as a lane alignment error whether
+or not the lanes were aligned, so that the remote retrains.
 
 A wait that reaches the 16-cycle limit drops every word held in the eight
 deskew FIFOs and in the top's lane queues, in one cycle, and the lanes then

@@ -93,6 +93,10 @@ level registers at one edge, and cancels the pops in flight. Every head is
 then at its lane's write position, so the heads differ by the lane skew alone
 and the levels start from zero.
 
+The timeout is reported as a lane alignment error even when the lanes were
+not yet aligned. A hunt that keeps timing out would otherwise leave the link
+silent, with nothing to make the remote retrain.
+
 The lanes are then settled again: every word is dropped, and a lane whose FIFO
 level is more than one two-word step below the fullest is held until it
 catches up. A new hunt starts after a quiet spell with the levels close. Lost

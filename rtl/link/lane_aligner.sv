@@ -172,6 +172,9 @@ module lane_aligner #(
   // wait because a lane loses lock or enters reset flushes for the same
   // reason. While settled is still set in that cycle, a nonzero wait count
   // can only be a wait, since the count is cleared when the hunt starts.
+  // A timeout is an alignment error even before alignment is gained. Without
+  // it a hunt that keeps failing leaves the link silent, and only a report
+  // makes the remote retrain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned <= 1'b0;
@@ -186,7 +189,7 @@ module lane_aligner #(
       aligned <= aligned_next;
       in_step <= hunting & (in_step | aligned_next);
       highest <= highest_next;
-      align_error <= misaligned;
+      align_error <= misaligned | expired;
       deskew_flush <= expired | abandoned;
 
       // Skip SKP_END words until the lanes have passed a data word together
