@@ -42,15 +42,11 @@ module store_buffer (
   // so a slot whose entry still holds a waiting write is dropped and moves
   // no pointer. The free pointer is a register, which keeps the late
   // evict_ready behind sb_pop off these enables.
-  logic [5:0] header_used;
-  logic [5:0] complete_used;
-  logic       header_free;
-  logic       complete_free;
+  logic header_free;
+  logic complete_free;
 
-  assign header_used = header_pointer - free_pointer;
-  assign complete_used = complete_pointer - free_pointer;
-  assign header_free = ~header_used[5];
-  assign complete_free = ~complete_used[5];
+  assign header_free = 6'(header_pointer - free_pointer) < 6'd32;
+  assign complete_free = 6'(complete_pointer - free_pointer) < 6'd32;
 
   // classify slots
   logic [1:0] header_slot;
