@@ -40,8 +40,7 @@ module store_buffer (
   // Find whether the slots' entries are free
   // A rejected flit can carry a write that the remote holds no credit for,
   // so a slot whose entry still holds a waiting write is dropped and moves
-  // no pointer. The free pointer is a register, which keeps the late
-  // evict_ready behind sb_pop off these enables.
+  // no pointer.
   logic header_free;
   logic complete_free;
 
@@ -212,12 +211,20 @@ module store_buffer (
     end
   end
 
-  // free entries as they are popped
+  // Free entries a cycle after they are popped
+  // The pop follows evict_ready, a late input, so it is registered first.
+  // An entry is reused only after its credit has crossed the link and back.
+  logic pop_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pop_seen <= 1'b0;
       free_pointer <= '0;
-    end else if (sb_pop) begin
-      free_pointer <= free_pointer + 6'd1;
+    end else begin
+      pop_seen <= sb_pop;
+      if (pop_seen) begin
+        free_pointer <= free_pointer + 6'd1;
+      end
     end
   end
 
