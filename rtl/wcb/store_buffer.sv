@@ -39,15 +39,17 @@ module store_buffer (
 
   // Find whether the slots' entries are free
   // A rejected flit can carry a write that the remote holds no credit for,
-  // so a slot whose entry still holds a waiting write is dropped and moves
-  // no pointer.
+  // so a header whose entry still holds a waiting write is dropped and moves
+  // no pointer. Data slots are taken only while the header of their write
+  // is held, which drops the data of a dropped header as well.
   logic header_free;
-  logic complete_free;
+  logic write_open;
 
   assign header_free = 6'(header_pointer - free_pointer) < 6'd32;
-  assign complete_free = 6'(complete_pointer - free_pointer) < 6'd32;
+  assign write_open = complete_pointer != header_pointer;
 
-  // classify slots
+  // Classify slots
+  // Slot 1 can carry the first data slot of a header taken in slot 0.
   logic [1:0] header_slot;
   logic [1:0] data_slot;
   logic [1:0] closing_slot;
@@ -55,7 +57,11 @@ module store_buffer (
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     assign header_slot[s] = wslot_valid[s] & wslot_header[s] & header_free;
-    assign data_slot[s] = wslot_valid[s] & ~wslot_header[s] & complete_free;
+    if (s == 0) begin : g_first
+      assign data_slot[s] = wslot_valid[s] & ~wslot_header[s] & write_open;
+    end else begin : g_second
+      assign data_slot[s] = wslot_valid[s] & ~wslot_header[s] & (write_open | header_slot[0]);
+    end
     assign closing_slot[s] = data_slot[s] & (wslot_index[s] == 2'd3);
     assign current_flit[s] = ~wslot_next_flit[s];
   end
