@@ -1315,17 +1315,19 @@ module cxl_rx_wcb_tb;
       wait_quiet();
 
       // Count the round's alignment errors at the ports
-      // Only aligned lanes that disagree report one. Consecutive corrupted
-      // sets give one in all, and sets with intact ones between them give one
-      // each. A word that a full deskew FIFO drops after the lanes realign
-      // gives more, at the next SKP ordered set.
+      // Aligned lanes that disagree report one. Consecutive corrupted sets
+      // give one in all, and sets with intact ones between them give one
+      // each. Every wait that times out reports one more, aligned or not, so
+      // the round allows up to one more for each corrupted set. A word that
+      // a full deskew FIFO drops after the lanes realign gives more, at the
+      // next SKP ordered set.
       errors = transmitter.errors_by_kind[4] - errors_before;
       expected = (gap == 0) ? 1 : patterns[round].len();
       $display("%0t: round %0d recovered, %0d alignment errors, %0d retries so far, %s", $realtime, round, errors,
                transmitter.retries, deskew_summary());
-      if (errors != expected)
-        model.fail($sformatf("round %0d: %0d lane alignment errors for invalid sync headers on lanes %s, %0d expected",
-                             round, errors, patterns[round], expected));
+      if (errors < expected || errors > expected + patterns[round].len())
+        model.fail($sformatf("round %0d: %0d lane alignment errors for invalid sync headers on lanes %s, %0d to %0d expected",
+                             round, errors, patterns[round], expected, expected + patterns[round].len()));
 
       // Check the lost lane's own error and the flits after the retry
       // The lost lane's descrambler is reseeded at the end of its rx reset, or
