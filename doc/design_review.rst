@@ -47,8 +47,8 @@ First review
      - Reads of dirty sectors wait for their lines' evictions, the east side
        holds ``req_ready`` low, and the eviction's FILL never leaves.
      - A dirty read gets its sector's data on ``evict_*`` and the line
-       stays. A FILL goes ahead of reads. The east side accepts ``req_*``
-       and ``evict_*`` independently.
+       stays. A FILL waits behind at most four reads. The east side accepts
+       ``req_*`` and ``evict_*`` independently.
      - ``ordering`` (reads to dirty sectors of four lines against a
        4-entry flash buffer); deadlock check of the message model
    * - R4

@@ -819,10 +819,25 @@ Where requests meet on one address or resource, the outcome is:
   east first, then the write.
 * Across a CRC error, a lost lane and their replay, no message is lost or
   delivered twice.
-* At ``req_*``, a FILL goes ahead of everything else that waits, then READ
-  and OTHER messages in link order, then WRITE and POISON messages. At
-  ``evict_*``, READ data goes first, then FLUSH and WRITE beats, then LINE
-  beats.
+* At ``req_*``, READ and OTHER messages leave in link order, and a FILL
+  goes ahead of a WRITE or POISON message. A FILL, WRITE or POISON message
+  goes ahead of waiting READ and OTHER messages, except that after one of
+  them has gone ahead of a waiting READ or OTHER message, the next four READ
+  or OTHER messages go first. Besides the message already offered on
+  ``req_*``, a FILL therefore waits behind at most four READ or OTHER
+  messages, a WRITE or POISON message behind at most one FILL and eight READ
+  or OTHER messages, and a READ or OTHER message behind at most one FILL,
+  WRITE or POISON message and one more for every four READ or OTHER
+  messages that leave ahead of it.
+* At ``evict_*``, beats are chosen when they are read from the banks, one a
+  cycle, and only while the output register and its queue of two have room
+  for every beat read. The beats already read leave first, in the order in
+  which they were read. READ data, FLUSH and WRITE beats, and LINE beats take
+  turns: each bank read goes to the first kind with a beat waiting after the
+  kind read last, in the order READ, FLUSH or WRITE, LINE. A beat therefore
+  waits behind at most the three beats already read and one beat of each
+  other kind. A beat whose bank is being written by a store or a fill beat
+  keeps its turn, and no other beat is read in that cycle.
 
 Rules for the east side:
 
@@ -845,7 +860,8 @@ from its lane FIFO as cycle 0. A READ is then accepted on ``req_*`` at most 9
 cycles later, when the request queue is empty and ``req_ready`` is high
 throughout, at
 all eight positions of the flit in the aligned stream, with up to four reads
-in one flit released one a cycle, one empty aligned cycle and one FILL ahead.
+in one flit released one a cycle, one empty aligned cycle and one FILL, WRITE
+or POISON message ahead.
 A read cannot leave before its flit's CRC is checked, so for a read whose flit
 is split by an ordered set the bound counts from the pop of the CRC's last
 word.

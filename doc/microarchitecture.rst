@@ -59,8 +59,10 @@ register is loaded.
 A read released at edge *n* is offered on ``req_*`` from edge *n* and
 accepted at edge *n* + 1 at the earliest. Reads of one flit are released in
 slot order, one an edge. With a flit of four reads, the worst read leaves at
-cycle 7, which leaves one cycle for an empty aligned cycle and one for a FILL
-ahead within the bound of 9.
+cycle 7, which leaves one cycle for an empty aligned cycle and one for a FILL,
+WRITE or POISON message ahead within the bound of 9. The request arbiter lets
+four reads go first after one of those messages has gone ahead of a waiting
+read, so no read of a flit meets two of them.
 
 Lane aligner
 ------------
@@ -330,6 +332,7 @@ its bank. The fill receiver holds that beat and one spare beat behind it.
 is low for at most four cycles at a time and never waits on the bank grant.
 
 The bank arbiter gives each bank one access a cycle. M2 and M3 writes always
-win, then fill writes, then READ fetches, then FLUSH and WRITE reads, then
-line-stream reads. A line that becomes STREAMING waits until the last
+win, then fill writes, then the one eviction read of the cycle. READ fetches,
+FLUSH and WRITE beats, and line-stream reads take that read in turn, by the
+kind read last, and only the kind in front may take it. A line that becomes STREAMING waits until the last
 write that passed M1 before the change has written both halves.

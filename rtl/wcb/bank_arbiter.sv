@@ -60,14 +60,63 @@ module bank_arbiter (
   // takes it, so the eviction reads need not wait for the fill grant.
   assign busy = store_busy | ({8{fill_request}} & fill_bank_select);
 
-  // One read a cycle for evict_*: READ fetch, then FLUSH and WRITE, then LINE
-  logic slot;
+  // One read a cycle for evict_*, in turn
+  // The kinds READ fetch, FLUSH or WRITE, and LINE take turns by the kind
+  // read last, so each waits for at most one beat of each other kind. Only
+  // the kind in front may take the cycle, so the turn is worked out from
+  // registers alone, and a kind whose bank is busy keeps its place in front.
+  typedef enum logic [1:0] {
+    TURN_READ,
+    TURN_WRITE,
+    TURN_LINE
+  } turn_t;
+
+  turn_t last_turn;
+  logic  slot;
+  logic  write_valid;
+  logic  front_read;
+  logic  front_write;
+  logic  front_line;
 
   assign slot = east_open & evict_room;
-  assign read_grant = slot & read_valid & ~busy[read_bank];
-  assign flush_grant = slot & flush_valid & ~busy[flush_bank] & ~read_valid;
-  assign wbeat_grant = slot & wbeat_valid & ~read_valid;
-  assign stream_grant = slot & stream_valid & ~busy[stream_bank] & ~read_valid & ~flush_valid & ~wbeat_valid;
+  assign write_valid = flush_valid | wbeat_valid;
+
+  always_comb begin
+    case (last_turn)
+      TURN_READ: begin
+        front_write = write_valid;
+        front_line = ~write_valid & stream_valid;
+        front_read = ~write_valid & ~stream_valid & read_valid;
+      end
+      TURN_WRITE: begin
+        front_line = stream_valid;
+        front_read = ~stream_valid & read_valid;
+        front_write = ~stream_valid & ~read_valid & write_valid;
+      end
+      default: begin
+        front_read = read_valid;
+        front_write = ~read_valid & write_valid;
+        front_line = ~read_valid & ~write_valid & stream_valid;
+      end
+    endcase
+  end
+
+  assign read_grant = slot & front_read & ~busy[read_bank];
+  assign flush_grant = slot & front_write & flush_valid & ~busy[flush_bank];
+  assign wbeat_grant = slot & front_write & wbeat_valid;
+  assign stream_grant = slot & front_line & ~busy[stream_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_turn <= TURN_LINE;
+    end else if (read_grant) begin
+      last_turn <= TURN_READ;
+    end else if (flush_grant || wbeat_grant) begin
+      last_turn <= TURN_WRITE;
+    end else if (stream_grant) begin
+      last_turn <= TURN_LINE;
+    end
+  end
 
   always_comb begin
     if (read_grant) begin
@@ -79,25 +128,25 @@ module bank_arbiter (
     end
   end
 
-  // Choose the eviction read of each bank from the requests alone
-  // The request ahead in priority that names a bank is the one granted there
-  // whenever the bank is free, so the bank's enable and address need not wait
-  // for the grants above. A bank that is not read takes any address.
+  // Choose the eviction read of each bank from the request in front alone
+  // The request in front is the one granted in its bank whenever the bank is
+  // free, so the bank's enable and address need not wait for the grants
+  // above. A bank that is not read takes any address.
   logic [2:0] evict_request_bank;
   logic       evict_request;
   logic [7:0] evict_request_row;
 
   always_comb begin
-    if (read_valid) begin
+    if (front_read) begin
       evict_request = 1'b1;
       evict_request_bank = read_bank;
       evict_request_row = read_row;
-    end else if (flush_valid) begin
-      evict_request = 1'b1;
+    end else if (front_write) begin
+      evict_request = flush_valid;
       evict_request_bank = flush_bank;
       evict_request_row = flush_row;
     end else begin
-      evict_request = stream_valid & ~wbeat_valid;
+      evict_request = front_line;
       evict_request_bank = stream_bank;
       evict_request_row = stream_row;
     end

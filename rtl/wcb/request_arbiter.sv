@@ -74,21 +74,54 @@ module request_arbiter (
   );
 
   // choose the next message
-  logic load;
-  logic pick_reset;
-  logic pick_fill;
-  logic pick_queue;
-  logic pick_bypass;
-  logic pick_write;
-  logic pick_any;
+  // FILL, WRITE and POISON messages go ahead of READ and OTHER messages,
+  // except for the four READ or OTHER messages loaded after one of them
+  // passed a waiting read. Four is one more than the reads that can wait
+  // ahead of a read of the same flit, so no read meets two of them.
+  logic       load;
+  logic       read_offered;
+  logic       reads_first;
+  logic [2:0] reads_owed;
+  logic       pick_reset;
+  logic       pick_fill;
+  logic       pick_queue;
+  logic       pick_bypass;
+  logic       pick_write;
+  logic       pick_any;
 
   assign load = ~req_valid | req_ready;
+  assign read_offered = queue_valid | rmsg_valid;
+  assign reads_first = reads_owed != '0;
   assign pick_reset = reset_pending & ~req_valid;
-  assign pick_fill = east_open & fillreq_valid;
-  assign pick_queue = east_open & ~fillreq_valid & queue_valid;
-  assign pick_bypass = east_open & ~fillreq_valid & ~queue_valid & rmsg_valid;
-  assign pick_write = east_open & ~fillreq_valid & ~queue_valid & ~rmsg_valid & wthdr_valid;
+  assign pick_fill = east_open & fillreq_valid & ~(reads_first & read_offered);
+  assign pick_write = east_open & ~fillreq_valid & wthdr_valid & ~(reads_first & read_offered);
+  assign pick_queue = east_open & queue_valid & ~pick_fill & ~pick_write;
+  assign pick_bypass = east_open & ~queue_valid & rmsg_valid & ~pick_fill & ~pick_write;
   assign pick_any = pick_reset | pick_fill | pick_queue | pick_bypass | pick_write;
+
+  // count the reads owed a turn
+  // Both counts are worked out ahead of req_ready, which then only chooses.
+  (* keep *) logic [2:0] owed_if_loaded;
+  (* keep *) logic [2:0] owed_if_waiting;
+
+  always_comb begin
+    if ((pick_fill || pick_write) && read_offered) begin
+      owed_if_loaded = 3'd4;
+    end else if ((pick_queue || pick_bypass) && reads_first) begin
+      owed_if_loaded = reads_owed - 3'd1;
+    end else begin
+      owed_if_loaded = reads_owed;
+    end
+    owed_if_waiting = req_valid ? reads_owed : owed_if_loaded;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_owed <= '0;
+    end else begin
+      reads_owed <= req_ready ? owed_if_loaded : owed_if_waiting;
+    end
+  end
 
   assign fillreq_ready = load & pick_fill;
   assign wthdr_ready = load & pick_write;
@@ -225,6 +258,7 @@ module request_arbiter (
       assert (!(fillreq_valid && fillreq_data[127:116] != '0));
       assert (!(wthdr_valid && wthdr_data[127:71] != '0));
       assert (credits_owed <= 5'd16);
+      assert (reads_owed <= 3'd4);
     end
   end
 
