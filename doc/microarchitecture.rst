@@ -334,5 +334,6 @@ is low for at most four cycles at a time and never waits on the bank grant.
 The bank arbiter gives each bank one access a cycle. M2 and M3 writes always
 win, then fill writes, then the one eviction read of the cycle. READ fetches,
 FLUSH and WRITE beats, and line-stream reads take that read in turn, by the
-kind read last, and only the kind in front may take it. A line that becomes STREAMING waits until the last
+kind read last, and only the kind in front may take it. A line that becomes
+STREAMING waits until the last
 write that passed M1 before the change has written both halves.

@@ -187,8 +187,8 @@ is checked at 3. A read from an earlier word of the flit is loaded into the
      - 7
 
 The worst read leaves at cycle 7, so one empty aligned cycle and one FILL,
-WRITE or POISON message ahead of it still meet the bound of 9. A read whose flit is split by an
-ordered set counts from its CRC word.
+WRITE or POISON message ahead of it still meet the bound of 9. A read whose
+flit is split by an ordered set counts from its CRC word.
 
 Floorplan
 ---------
