@@ -632,6 +632,11 @@ module cxl_rx_wcb_tb;
       "owed_request_credits": test_owed_request_credits();
       "skp_errors": test_skp_errors();
       "deskew_fill": test_deskew_fill();
+      "late_fill_answer": case_late_fill_answer();
+      "age_limit_start": case_age_limit_start();
+      "one_eviction_per_miss": case_one_eviction_per_miss();
+      "write_under_read_pressure": case_write_under_read_pressure();
+      "line_under_read_pressure": case_line_under_read_pressure();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1630,6 +1635,9 @@ module cxl_rx_wcb_tb;
     end
 
     random_traffic(3000, 16, 25, 5, 0);
+    wait_quiet();
+    case_one_eviction_per_miss();
+    case_age_limit_start();
   endtask
 
   // Partial and poisoned writes
@@ -1724,6 +1732,9 @@ module cxl_rx_wcb_tb;
     flash.evict_ready_percent = 50;
     random_traffic(3000, 12, 15, 5, 20);
     flash.evict_ready_percent = 100;
+    wait_quiet();
+    case_write_under_read_pressure();
+    case_line_under_read_pressure();
   endtask
 
   // A dirty read holds its sector against later stores
@@ -2508,8 +2519,344 @@ module cxl_rx_wcb_tb;
     case_read_hold_at_stream_end();
     case_stores_complete_filling_line();
     case_line_completed_at_start();
+    case_late_fill_answer();
     east_logging = 0;
     east_log.delete();
+  endtask
+
+  // Eviction and east-side fairness cases
+
+  // Pace req_ready and evict_ready to one cycle in four
+  bit pace_req = 0;
+  bit pace_evict = 0;
+  int pace_count = 0;
+
+  always @(posedge core_clk) begin
+    pace_count++;
+    if (pace_req) flash.hold_req = (pace_count % 4 != 0);
+    if (pace_evict) flash.hold_evict = (pace_count % 4 != 0);
+  end
+
+  // Cycles at the ports that the cases time
+  logic [11:0] watched_store_tag = '0;
+  longint watched_store_cycle = -1;
+  logic [11:0] watched_write_tag = '0;
+  longint watched_write_cycle = -1;
+  logic [39:0] watched_fill_page = '0;
+  longint watched_fill_cycle = -1;
+  logic [39:0] watched_stream_page = '0;
+  longint watched_stream_end_cycle = -1;
+  bit late_answer_watching = 0;
+  int late_answer_beats_written = 0;
+
+  always @(posedge core_clk) begin
+    if (link_cpl_valid && link_cpl_tag == watched_store_tag && watched_store_cycle < 0) watched_store_cycle = cycle;
+    if (req_valid && req_ready && (req_data[3:0] == REQ_WRITE || req_data[3:0] == REQ_POISON)
+        && req_data[15:4] == watched_write_tag && watched_write_cycle < 0)
+      watched_write_cycle = cycle;
+    if (req_valid && req_data[3:0] == REQ_FILL && req_data[51:12] == watched_fill_page && watched_fill_cycle < 0)
+      watched_fill_cycle = cycle;
+    if (evict_valid && evict_ready && evict_kind == EVICT_LINE && evict_page == watched_stream_page
+        && evict_beat == 7'd127 && watched_stream_end_cycle < 0)
+      watched_stream_end_cycle = cycle;
+
+    // Catch the held page's flash data in the stream of the page that reused its line
+    if (late_answer_watching && flash.late_fill_reuse_seen && evict_valid && evict_ready && evict_kind == EVICT_LINE
+        && evict_page == flash.late_fill_reuse_page && flash.late_fill_mask[evict_beat[6:1]]
+        && evict_data == initial_data({flash.late_fill_page, evict_beat[6:1]})[256*evict_beat[0] +: 256]) begin
+      late_answer_beats_written++;
+      if (late_answer_beats_written == 1)
+        case_fail($sformatf("LINE beat %0d of page %010h carries page %010h's flash data from the late answer to its FILL (line %0d, generation %0d), which matches no FILLING line and must be dropped",
+                            evict_beat, evict_page, flash.late_fill_page, flash.late_fill_line,
+                            flash.late_fill_generation));
+    end
+  end
+
+  function automatic void end_case();
+    east_logging = 0;
+    east_log.delete();
+  endfunction
+
+  // A late answer to a FILL after its line was freed and taken again
+  // Sixteen lines that lack sectors are flushed twice. The east side holds
+  // the answer to the first FILL of the first flush, and stores complete that
+  // page so that it streams without it. The answer is sent just ahead of that
+  // of the next page to take the same line, in the second flush.
+  task automatic case_late_fill_answer();
+    logic [39:0] page;
+    logic [39:0] reused_page;
+    logic [511:0] streamed;
+    int fills_before;
+    int wrong;
+    longint start;
+
+    start_case("late_fill_answer");
+    flush_all();
+    ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+    for (int line = 0; line < 16; line++) store(page_number(line % 4, 1300 + line / 4), 0);
+    wait_quiet();
+    flash.late_fill_armed = 1;
+    fills_before = flash.fills;
+    ahb.write(REG_CONTROL, 32'd1);
+    start = cycle;
+    while (!flash.late_fill_held && cycle - start < 3000) @(posedge core_clk);
+    if (!flash.late_fill_held) begin
+      case_fail("the flush of sixteen lines that lack sectors sent no FILL");
+      flash.late_fill_armed = 0;
+      end_case();
+      return;
+    end
+    page = flash.late_fill_page;
+    $display("%0t: answer to the FILL of page %010h (line %0d, generation %0d) held by the east side", $realtime,
+             page, flash.late_fill_line, flash.late_fill_generation);
+
+    // Complete the page with stores, so that it streams and frees its line
+    for (int sector = 0; sector < 64; sector++) begin
+      if (flash.late_fill_mask[sector]) store(page, sector);
+    end
+    flush_all();
+    if (find_beat(EVICT_LINE, page, 127) < 0) case_fail($sformatf("page %010h did not stream once its stores completed it", page));
+    $display("%0t: page %010h streamed without its answer, then %0d more FILLs", $realtime, page,
+             flash.late_fill_between);
+
+    // Fill every line again, and flush while the answer is still owed
+    for (int line = 0; line < 16; line++) store(page_number(line % 4, 1310 + line / 4), 5);
+    wait_quiet();
+    late_answer_watching = 1;
+    late_answer_beats_written = 0;
+    ahb.write(REG_CONTROL, 32'd1);
+    start = cycle;
+    while (flash.late_fill_held && cycle - start < 8000) @(posedge core_clk);
+    if (flash.late_fill_held) begin
+      $display("%0t: no other page took line %0d in 8000 cycles; sending the held answer now", $realtime,
+               flash.late_fill_line);
+      flash.release_late_fill();
+    end
+    flush_all();
+    late_answer_watching = 0;
+
+    // Check the page that took the line against its own flash data
+    if (!flash.late_fill_reuse_seen) begin
+      case_fail($sformatf("no page took line %0d while the answer to its earlier FILL was owed", flash.late_fill_line));
+    end else begin
+      reused_page = flash.late_fill_reuse_page;
+      $display("page %010h took line %0d with generation %0d after %0d FILLs of other lines; the answer of generation %0d went just ahead of its own",
+               reused_page, flash.late_fill_line, flash.late_fill_reuse_generation, flash.late_fill_between,
+               flash.late_fill_generation);
+      wrong = 0;
+      for (int sector = 0; sector < 64; sector++) begin
+        if (sector == 5) continue;
+        if (!sector_data(EVICT_LINE, reused_page, sector, '0, streamed)) begin
+          case_fail($sformatf("page %010h has no LINE stream", reused_page));
+          break;
+        end
+        if (streamed != initial_data({reused_page, 6'(sector)})) wrong++;
+      end
+      $display("page %010h: %0d of 63 filled sectors differ from its flash data, %0d LINE beats carry page %010h's",
+               reused_page, wrong, late_answer_beats_written, page);
+      if (wrong > 0)
+        case_fail($sformatf("page %010h streamed %0d sectors that are not its flash data after a late answer to an earlier FILL of its line",
+                            reused_page, wrong));
+    end
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    end_case();
+  endtask
+
+  // AGE_LIMIT counts whole units of 64 cycles from the line's allocation
+  // The wait is counted from the store's completion, which follows the
+  // allocation by a few cycles, so 4 cycles are allowed. Each limit is tried
+  // with the store at four phases of a 64-cycle period.
+  task automatic case_age_limit_start();
+    int limits [3];
+    logic [39:0] page;
+    longint start;
+    longint waited;
+    int trial;
+
+    limits = '{1, 4, 8};
+    start_case("age_limit_start");
+    flush_all();
+    ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+    trial = 0;
+    foreach (limits[l]) begin
+      ahb.write(REG_AGE_LIMIT, 32'(limits[l]));
+      for (int phase = 0; phase < 64; phase += 16) begin
+        page = page_number(trial % 4, 1400 + trial);
+        trial++;
+        while (cycle % 64 != longint'(phase)) @(posedge core_clk);
+        watched_fill_page = page;
+        watched_fill_cycle = -1;
+        watched_store_tag = next_tag;
+        watched_store_cycle = -1;
+        store(page, 9);
+        start = cycle;
+        while (watched_fill_cycle < 0 && cycle - start < limits[l] * 64 + 2000) @(posedge core_clk);
+        if (watched_store_cycle < 0 || watched_fill_cycle < 0) begin
+          case_fail($sformatf("AGE_LIMIT %0d: no FILL for a line that lacks sectors within %0d cycles of its store",
+                              limits[l], limits[l] * 64 + 2000));
+          continue;
+        end
+        waited = watched_fill_cycle - watched_store_cycle;
+        $display("AGE_LIMIT %0d, store sent at phase %0d: FILL offered %0d cycles after the store completed",
+                 limits[l], phase, waited);
+        if (waited < longint'(limits[l] * 64 - 4))
+          case_fail($sformatf("AGE_LIMIT %0d: eviction started %0d cycles after the store completed, before the line had been valid for longer than %0d cycles",
+                              limits[l], waited, limits[l] * 64));
+        wait_quiet();
+      end
+    end
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    flush_all();
+    end_case();
+  endtask
+
+  // Each store that misses in a full set evicts exactly one line
+  task automatic case_one_eviction_per_miss();
+    logic [39:0] pages [7];
+    logic [31:0] status;
+    int fills_before;
+    int lines_before;
+
+    start_case("one_eviction_per_miss");
+    flush_all();
+    ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+    for (int i = 0; i < 7; i++) pages[i] = page_number(2, 1500 + i);
+    for (int i = 0; i < 4; i++) begin
+      store(pages[i], 0);
+      wait_quiet();
+    end
+    for (int miss = 4; miss < 7; miss++) begin
+      fills_before = flash.fills;
+      lines_before = flash.lines_accepted;
+      store(pages[miss], 0);
+      wait_quiet();
+      cycles(500);
+      wait_quiet();
+      ahb.read(REG_STATUS, status);
+      $display("miss %0d in a full set: %0d FILL, %0d LINE streams, %0d lines valid", miss - 3,
+               flash.fills - fills_before, flash.lines_accepted - lines_before, status[20:16]);
+      if (flash.fills - fills_before != 1 || flash.lines_accepted - lines_before != 1)
+        case_fail($sformatf("miss %0d: a store that misses in a full set evicted %0d lines with %0d FILLs, not one line",
+                            miss - 3, flash.lines_accepted - lines_before, flash.fills - fills_before));
+      else if (flash.fill_page != pages[miss - 4])
+        case_fail($sformatf("miss %0d evicts page %010h, not the least recently used %010h", miss - 3, flash.fill_page,
+                            pages[miss - 4]));
+      if (status[20:16] != 5'd4)
+        case_fail($sformatf("miss %0d: STATUS counts %0d lines valid, 4 expected in the one set used", miss - 3,
+                            status[20:16]));
+    end
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    flush_all();
+    end_case();
+  endtask
+
+  // A partial write and a store behind READ and OTHER messages at a slow req_ready
+  // With req_ready high one cycle in four, the remote's 16 request credits
+  // keep the request queue full of READ and OTHER messages. The bound of
+  // 2000 cycles is 500 accepting cycles.
+  task automatic case_write_under_read_pressure();
+    logic [39:0] read_page;
+    logic [39:0] write_page;
+    longint start;
+
+    start_case("write_under_read_pressure");
+    flush_all();
+    read_page = page_number(1, 1600);
+    write_page = page_number(2, 1601);
+    pace_req = 1;
+    start = cycle;
+    while (transmitter.request_credits > 0 && cycle - start < 1000) begin
+      if (transmitter.pending.size() < 6) begin
+        if ($urandom_range(3) == 0) other(read_page, $urandom_range(63));
+        else read(read_page, $urandom_range(63));
+      end
+      @(posedge core_clk);
+    end
+    cycles(100);
+    $display("%0t: req_ready high one cycle in four, %0d request credits left; partial write, then a store",
+             $realtime, transmitter.request_credits);
+    watched_write_tag = next_tag;
+    watched_write_cycle = -1;
+    partial(write_page, 3);
+    watched_store_tag = next_tag;
+    watched_store_cycle = -1;
+    store(page_number(3, 1602), 4);
+    start = cycle;
+    while ((watched_write_cycle < 0 || watched_store_cycle < 0) && cycle - start < 6000) begin
+      if (transmitter.pending.size() < 6) begin
+        if ($urandom_range(3) == 0) other(read_page, $urandom_range(63));
+        else read(read_page, $urandom_range(63));
+      end
+      @(posedge core_clk);
+    end
+    $display("%0t: WRITE message accepted %0d cycles and the store completed %0d cycles after they were queued (-1: not in 6000)",
+             $realtime, watched_write_cycle < 0 ? -1 : watched_write_cycle - start,
+             watched_store_cycle < 0 ? -1 : watched_store_cycle - start);
+    pace_req = 0;
+    flash.hold_req = 0;
+    if (watched_write_cycle < 0 || watched_write_cycle - start > 2000)
+      case_fail("a WRITE message waited more than 2000 cycles at req_* behind READ and OTHER messages while req_ready was high one cycle in four");
+    if (watched_store_cycle < 0 || watched_store_cycle - start > 2000)
+      case_fail("a store behind a partial write did not complete in 2000 cycles while req_ready was high one cycle in four");
+    wait_quiet();
+    end_case();
+  endtask
+
+  // A LINE stream behind READ data at a slow evict_ready
+  // Dirty reads of one page keep READ data waiting at evict_* while a fully
+  // dirty page streams after IDLE_INTERVAL. Alone, the 128 LINE beats take
+  // 512 cycles at one ready cycle in four, and the bound of 4000 cycles lets
+  // each LINE beat wait behind six other beats.
+  task automatic case_line_under_read_pressure();
+    logic [39:0] read_page;
+    logic [39:0] line_page;
+    bit reading;
+    longint start;
+
+    start_case("line_under_read_pressure");
+    flush_all();
+    read_page = page_number(0, 1610);
+    line_page = page_number(1, 1611);
+    for (int sector = 0; sector < 8; sector++) store(read_page, sector);
+    wait_quiet();
+    ahb.write(REG_IDLE_INTERVAL, 32'd1);
+    pace_evict = 1;
+    reading = 1;
+    watched_stream_page = line_page;
+    watched_stream_end_cycle = -1;
+    watched_store_cycle = -1;
+    fork
+      while (reading) begin
+        if (transmitter.pending.size() < 6) read(read_page, $urandom_range(7));
+        @(posedge core_clk);
+      end
+      begin
+        cycles(300);
+        $display("%0t: evict_ready high one cycle in four under dirty reads; storing a whole page", $realtime);
+        for (int sector = 0; sector < 64; sector++) begin
+          if (sector == 63) watched_store_tag = next_tag;
+          store(line_page, sector);
+        end
+        start = cycle;
+        while (watched_store_cycle < 0 && cycle - start < 6000) @(posedge core_clk);
+        start = cycle;
+        while (watched_stream_end_cycle < 0 && cycle - start < 8000) @(posedge core_clk);
+        reading = 0;
+      end
+    join
+    $display("%0t: LINE stream of page %010h ended %0d cycles after its last store completed (-1: not in 8000)",
+             $realtime, line_page, watched_stream_end_cycle < 0 ? -1 : watched_stream_end_cycle - watched_store_cycle);
+    pace_evict = 0;
+    flash.hold_evict = 0;
+    if (watched_store_cycle < 0)
+      case_fail("the stores of a whole page did not complete under dirty reads");
+    else if (watched_stream_end_cycle < 0 || watched_stream_end_cycle - watched_store_cycle > 4000)
+      case_fail("a LINE stream did not end within 4000 cycles behind READ data while evict_ready was high one cycle in four");
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    wait_quiet();
+    flush_all();
+    end_case();
   endtask
 
 endmodule

@@ -127,6 +127,52 @@ module flash_model
     model.fail(text);
   endfunction
 
+  // Late answer to one FILL
+  // A FILL taken while late_fill_armed is answered only when a FILL for the
+  // same line is accepted later, just ahead of that FILL's own answer, or
+  // when the test releases it.
+  bit late_fill_armed = 0;
+  bit late_fill_held = 0;
+  logic [39:0] late_fill_page;
+  logic [3:0] late_fill_line;
+  logic [3:0] late_fill_generation;
+  logic [63:0] late_fill_mask;
+  fill_t late_fill_beats [$];
+  bit late_fill_reuse_seen = 0;
+  logic [39:0] late_fill_reuse_page;
+  logic [3:0] late_fill_reuse_generation;
+  int late_fill_between = 0;
+
+  function automatic void release_late_fill();
+    foreach (late_fill_beats[i]) fill_queue.push_back(late_fill_beats[i]);
+    late_fill_beats.delete();
+    late_fill_held = 0;
+  endfunction
+
+  // Hold the armed FILL's beats aside, or send them ahead of the line's next FILL
+  function automatic void late_fill_request(logic [127:0] request, fill_t beats [$], output bit taken);
+    taken = 0;
+    if (late_fill_armed) begin
+      late_fill_armed = 0;
+      late_fill_held = 1;
+      late_fill_page = request[51:12];
+      late_fill_line = request[7:4];
+      late_fill_generation = request[11:8];
+      late_fill_mask = request[115:52];
+      late_fill_between = 0;
+      late_fill_reuse_seen = 0;
+      late_fill_beats = beats;
+      taken = 1;
+    end else if (late_fill_held && request[7:4] == late_fill_line && request[51:12] != late_fill_page) begin
+      late_fill_reuse_seen = 1;
+      late_fill_reuse_page = request[51:12];
+      late_fill_reuse_generation = request[11:8];
+      release_late_fill();
+    end else if (late_fill_held) begin
+      late_fill_between++;
+    end
+  endfunction
+
   // Stop one page's line stream at its last beat while a test holds it there,
   // which needs a ready that looks at the beat offered
   logic evict_ready_next;
@@ -253,6 +299,8 @@ module flash_model
     kind = request[3:0];
     case (kind)
       REQ_FILL: begin
+        fill_t answer [$];
+        bit late;
         for (int sector = 0; sector < 64; sector++) begin
           if (request[52 + sector]) begin
             for (int half = 0; half < 2; half++) begin
@@ -262,15 +310,21 @@ module flash_model
               beat.sector = sector[5:0];
               beat.half = half[0];
               beat.data = model.flash_read({request[51:12], sector[5:0]})[256*half +: 256];
-              fill_queue.push_back(beat);
+              answer.push_back(beat);
             end
           end
+        end
+        late_fill_request(request, answer, late);
+        if (!late) begin
+          foreach (answer[i]) fill_queue.push_back(answer[i]);
         end
       end
       REQ_READ, REQ_OTHER: model.check_request(request);
       REQ_WRITE, REQ_POISON: model.check_write_message(request);
       REQ_RESET: begin
         fill_queue.delete();
+        late_fill_beats.delete();
+        late_fill_held = 0;
         presented_from_queue = 0;
         line_next_beat = 0;
         read_low.delete();
