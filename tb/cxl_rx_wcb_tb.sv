@@ -2546,6 +2546,7 @@ module cxl_rx_wcb_tb;
   longint watched_fill_cycle = -1;
   logic [39:0] watched_stream_page = '0;
   longint watched_stream_end_cycle = -1;
+  int watched_stream_beats = 0;
   bit late_answer_watching = 0;
   int late_answer_beats_written = 0;
 
@@ -2556,9 +2557,10 @@ module cxl_rx_wcb_tb;
       watched_write_cycle = cycle;
     if (req_valid && req_data[3:0] == REQ_FILL && req_data[51:12] == watched_fill_page && watched_fill_cycle < 0)
       watched_fill_cycle = cycle;
-    if (evict_valid && evict_ready && evict_kind == EVICT_LINE && evict_page == watched_stream_page
-        && evict_beat == 7'd127 && watched_stream_end_cycle < 0)
-      watched_stream_end_cycle = cycle;
+    if (evict_valid && evict_ready && evict_kind == EVICT_LINE && evict_page == watched_stream_page) begin
+      watched_stream_beats++;
+      if (evict_beat == 7'd127 && watched_stream_end_cycle < 0) watched_stream_end_cycle = cycle;
+    end
 
     // Catch the held page's flash data in the stream of the page that reused its line
     if (late_answer_watching && flash.late_fill_reuse_seen && evict_valid && evict_ready && evict_kind == EVICT_LINE
@@ -2755,6 +2757,14 @@ module cxl_rx_wcb_tb;
   // With req_ready high one cycle in four, the remote's 16 request credits
   // keep the request queue full of READ and OTHER messages. The bound of
   // 2000 cycles is 500 accepting cycles.
+  task automatic read_or_other(logic [39:0] page);
+    if (transmitter.pending.size() < 6) begin
+      if ($urandom_range(3) == 0) other(page, $urandom_range(63));
+      else read(page, $urandom_range(63));
+    end
+    @(posedge core_clk);
+  endtask
+
   task automatic case_write_under_read_pressure();
     logic [39:0] read_page;
     logic [39:0] write_page;
@@ -2766,14 +2776,7 @@ module cxl_rx_wcb_tb;
     write_page = page_number(2, 1601);
     pace_req = 1;
     start = cycle;
-    while (transmitter.request_credits > 0 && cycle - start < 1000) begin
-      if (transmitter.pending.size() < 6) begin
-        if ($urandom_range(3) == 0) other(read_page, $urandom_range(63));
-        else read(read_page, $urandom_range(63));
-      end
-      @(posedge core_clk);
-    end
-    cycles(100);
+    while (cycle - start < 200) read_or_other(read_page);
     $display("%0t: req_ready high one cycle in four, %0d request credits left; partial write, then a store",
              $realtime, transmitter.request_credits);
     watched_write_tag = next_tag;
@@ -2783,13 +2786,7 @@ module cxl_rx_wcb_tb;
     watched_store_cycle = -1;
     store(page_number(3, 1602), 4);
     start = cycle;
-    while ((watched_write_cycle < 0 || watched_store_cycle < 0) && cycle - start < 6000) begin
-      if (transmitter.pending.size() < 6) begin
-        if ($urandom_range(3) == 0) other(read_page, $urandom_range(63));
-        else read(read_page, $urandom_range(63));
-      end
-      @(posedge core_clk);
-    end
+    while ((watched_write_cycle < 0 || watched_store_cycle < 0) && cycle - start < 6000) read_or_other(read_page);
     $display("%0t: WRITE message accepted %0d cycles and the store completed %0d cycles after they were queued (-1: not in 6000)",
              $realtime, watched_write_cycle < 0 ? -1 : watched_write_cycle - start,
              watched_store_cycle < 0 ? -1 : watched_store_cycle - start);
@@ -2825,6 +2822,7 @@ module cxl_rx_wcb_tb;
     reading = 1;
     watched_stream_page = line_page;
     watched_stream_end_cycle = -1;
+    watched_stream_beats = 0;
     watched_store_cycle = -1;
     fork
       while (reading) begin
@@ -2845,8 +2843,9 @@ module cxl_rx_wcb_tb;
         reading = 0;
       end
     join
-    $display("%0t: LINE stream of page %010h ended %0d cycles after its last store completed (-1: not in 8000)",
-             $realtime, line_page, watched_stream_end_cycle < 0 ? -1 : watched_stream_end_cycle - watched_store_cycle);
+    $display("%0t: LINE stream of page %010h ended %0d cycles after its last store completed (-1: not in 8000), %0d of 128 beats accepted by then",
+             $realtime, line_page, watched_stream_end_cycle < 0 ? -1 : watched_stream_end_cycle - watched_store_cycle,
+             watched_stream_beats);
     pace_evict = 0;
     flash.hold_evict = 0;
     if (watched_store_cycle < 0)
