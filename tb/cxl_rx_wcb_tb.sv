@@ -2628,7 +2628,7 @@ module cxl_rx_wcb_tb;
     end
     flush_all();
     if (find_beat(EVICT_LINE, page, 127) < 0) case_fail($sformatf("page %010h did not stream once its stores completed it", page));
-    $display("%0t: page %010h streamed, then %0d more FILLs, answer %s", $realtime, page, flash.late_fill_between,
+    $display("%0t: page %010h streamed, then %0d more FILLs, answer %0s", $realtime, page, flash.late_fill_between,
              flash.late_fill_held ? "still held" : "sent");
 
     // Fill every line again, and flush while the answer is still owed
