@@ -2676,8 +2676,9 @@ module cxl_rx_wcb_tb;
 
   // AGE_LIMIT counts whole units of 64 cycles from the line's allocation
   // The wait is counted from the store's completion, which follows the
-  // allocation by a few cycles, so 4 cycles are allowed. Each limit is tried
-  // with the store at four phases of a 64-cycle period.
+  // allocation by a few cycles, so 4 cycles are allowed below the limit. With
+  // no other eviction running, the FILL is due by 80 cycles past the limit.
+  // Each limit is tried with the store at four phases of a 64-cycle period.
   task automatic case_age_limit_start();
     int limits [3];
     logic [39:0] page;
@@ -2714,6 +2715,9 @@ module cxl_rx_wcb_tb;
         if (waited < longint'(limits[l] * 64 - 4))
           case_fail($sformatf("AGE_LIMIT %0d: eviction started %0d cycles after the store completed, before the line had been valid for longer than %0d cycles",
                               limits[l], waited, limits[l] * 64));
+        if (waited > longint'(limits[l] * 64 + 80))
+          case_fail($sformatf("AGE_LIMIT %0d: FILL offered %0d cycles after the store completed, later than %0d cycles with no other eviction running",
+                              limits[l], waited, limits[l] * 64 + 80));
         wait_quiet();
       end
     end
