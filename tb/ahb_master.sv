@@ -71,6 +71,14 @@ module ahb_master (
     results.push_back(result);
   endfunction
 
+  // Reset write data with the bus, when a test asks for it
+  bit reset_loads_hwdata = 0;
+  logic [31:0] reset_hwdata = 32'hbad0_0080;
+
+  always @(negedge hrst_n) begin
+    if (reset_loads_hwdata) hwdata <= reset_hwdata;
+  end
+
   // Pipelined transfers, one address phase a cycle
   always @(posedge hclk) begin
     if (!hrst_n) begin

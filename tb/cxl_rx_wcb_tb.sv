@@ -25,6 +25,7 @@ module cxl_rx_wcb_tb;
   localparam logic [3:0] CONTROL_ACK = 4'd3;
   localparam logic [3:0] CONTROL_CREDIT = 4'd4;
   localparam int BLOCK_EIEOS = 3;
+  localparam int BLOCK_SDS = 4;
 
   // Clocks and resets
   logic core_clk = 0;
@@ -1015,6 +1016,9 @@ module cxl_rx_wcb_tb;
       transmitter.corrupt_next_protocol = 1;
       random_traffic(800, 16, 20, 5, 5);
     end
+    transmitter.invalid_per_mille = 0;
+    wait_quiet();
+    case_rejected_flits_full_buffer();
   endtask
 
   // Wait for a lane alignment error, since the SKP ordered set can follow the traffic
@@ -1079,6 +1083,298 @@ module cxl_rx_wcb_tb;
     transmitter.skp_interval = 37;
     wait_quiet();
     $display("%0t: two corrupted SKP ordered sets recovered, %0d retries so far", $realtime, transmitter.retries);
+    case_hand_over_gaps();
+  endtask
+
+  // Rejected flits while all 32 store-buffer entries hold waiting writes
+  // A partial write waits at M1 for its FLUSH with evict_ready low and 31
+  // stores wait behind it, so the remote holds no store credit. Each flit
+  // below must end in its link error and a replay, and change no entry.
+  task automatic case_rejected_flits_full_buffer();
+    logic [39:0] page;
+    logic [543:0] flit;
+    int crc_before;
+    int malformed_before;
+    longint start;
+
+    transmitter.errors_expected = 1;
+    flush_all();
+    for (int variant = 0; variant < 3; variant++) begin
+      page = page_number(variant, 1000 + variant);
+      store(page, 5);
+      store(page, 6);
+      wait_quiet();
+      flash.hold_evict = 1;
+      partial(page, 5);
+      for (int i = 0; i < 31; i++) store(page_number((variant + 1 + i % 3) % 4, 1010 + variant), i);
+      wait_sent();
+      start = cycle;
+      while (transmitter.outstanding_stores() < 32 && cycle - start < 2000) @(posedge core_clk);
+      cycles(100);
+      if (transmitter.outstanding_stores() != 32)
+        model.fail($sformatf("rejected flit case %0d: %0d store credits held, not 32", variant,
+                             transmitter.outstanding_stores()));
+
+      // Build the flit
+      flit = '0;
+      flit[1:0] = 2'd1;
+      if (variant == 0) begin
+        $display("%0t: bad CRC on [data, data, OTHER header, empty] whose opcode 7 reads 3 (POISONED), 32 entries held",
+                 $realtime);
+        flit[9:2] = {2'd0, 2'd1, 2'd2, 2'd2};
+        flit[16 +: 128] = {$urandom, $urandom, $urandom, $urandom};
+        flit[144 +: 128] = {$urandom, $urandom, $urandom, $urandom};
+        flit[272 +: 4] = 4'd7;
+        flit[276 +: 12] = 12'h627;
+        flit[288 +: 46] = {page_number(3, 1020), 6'd9};
+        flit = transmitter.seal(flit);
+        flit[274] = !flit[274];
+      end else if (variant == 1) begin
+        $display("%0t: bad CRC on [STORE header, data, data, data], 32 entries held", $realtime);
+        flit[9:2] = {2'd2, 2'd2, 2'd2, 2'd1};
+        flit[16 +: 4] = OP_STORE;
+        flit[20 +: 12] = 12'h628;
+        flit[32 +: 46] = {page_number(3, 1021), 6'd10};
+        for (int bit_index = 144; bit_index < 528; bit_index += 32) flit[bit_index +: 32] = $urandom;
+        flit = transmitter.seal(flit);
+        flit[200] = !flit[200];
+      end else begin
+        $display("%0t: good CRC on [STORE header, reserved slot kind, empty, empty], 32 entries held", $realtime);
+        flit[9:2] = {2'd0, 2'd0, 2'd3, 2'd1};
+        flit[16 +: 4] = OP_STORE;
+        flit[20 +: 12] = 12'h629;
+        flit[32 +: 46] = {page_number(3, 1022), 6'd11};
+        flit[144 +: 128] = {$urandom, $urandom, $urandom, $urandom};
+        flit = transmitter.seal(flit);
+      end
+
+      // Send it and wait for its error
+      crc_before = transmitter.errors_by_kind[1];
+      malformed_before = transmitter.errors_by_kind[5];
+      transmitter.queue_raw_flit(flit);
+      start = cycle;
+      while (transmitter.errors_by_kind[1] == crc_before && transmitter.errors_by_kind[5] == malformed_before
+             && cycle - start < 1000) @(posedge core_clk);
+      if (variant < 2 && transmitter.errors_by_kind[1] == crc_before)
+        model.fail($sformatf("rejected flit case %0d: a flit with a bad CRC gave no error 1", variant));
+      if (variant == 2 && transmitter.errors_by_kind[5] == malformed_before)
+        model.fail("rejected flit case 2: a reserved slot kind gave no error 5");
+      cycles(200);
+
+      // Release the FLUSH and let every held write finish
+      flash.hold_evict = 0;
+      flush_all();
+      $display("%0t: rejected flit case %0d done, %0d stores completed of %0d sent", $realtime, variant,
+               model.stores_completed, model.stores_sent);
+    end
+  endtask
+
+  // Hunts for block lock on standard training sets after an rx reset
+  // Each hunt runs training sets on an error-free line, then an SDS and
+  // framed blocks while the link is down, where a lane that locked on a
+  // wrong boundary reads scrambled bits as sync headers and drops lock.
+  // The last one brings the link up and carries traffic.
+  logic [7:0] lock_seen = '0;
+  bit lock_watching = 0;
+
+  always @(posedge core_clk) begin
+    if (lock_watching) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lock_seen[lane] && !link_lane_lock[lane])
+          model.fail($sformatf("lane %0d lost block lock on an error-free line, at cycle %0d", lane, cycle));
+        lock_seen[lane] = lock_seen[lane] | link_lane_lock[lane];
+      end
+    end
+  end
+
+  task automatic case_standard_training();
+    int hunts;
+    int hunt_cycles;
+    int errors_before [8];
+    longint start;
+
+    hunts = 6;
+    hunt_cycles = 1500;
+    $display("%0t: %0d hunts for block lock on TS1 ordered sets, EIEOS and SKP ordered sets", $realtime, hunts);
+    wait_quiet();
+    core_reset(30.0);
+    transmitter.standard_training = 1;
+    transmitter.restart_training();
+    for (int hunt = 0; hunt < hunts; hunt++) begin
+      lock_watching = 0;
+      #(0.1 * $urandom_range(9));
+      rx_rst_n = 8'h00;
+      #20;
+      rx_rst_n = 8'hff;
+      cycles(20);
+      lock_seen = '0;
+      lock_watching = 1;
+      start = cycle;
+      while (link_lane_lock != 8'hff && cycle - start < hunt_cycles) @(posedge core_clk);
+      if (link_lane_lock != 8'hff)
+        model.fail($sformatf("hunt %0d: lanes %02h without block lock after %0d cycles of training sets", hunt,
+                             link_lane_lock, hunt_cycles));
+      while (cycle - start < hunt_cycles) @(posedge core_clk);
+      if (hunt == hunts - 1) break;
+
+      // Start framed blocks to show a lane locked off the boundary
+      transmitter.insert_ordered_set(BLOCK_SDS);
+      cycles(400);
+      $display("%0t: hunt %0d done, lanes %02h locked", $realtime, hunt, link_lane_lock);
+      transmitter.restart_training();
+    end
+
+    // Bring the link up on the training sets and carry traffic
+    for (int kind = 0; kind < 8; kind++) errors_before[kind] = transmitter.errors_by_kind[kind];
+    link_restart();
+    for (int i = 0; i < 40; i++) store(page_number(i % 4, 1030), i);
+    for (int i = 0; i < 20; i++) read(page_number(i % 4, 1030), i);
+    wait_quiet();
+    lock_watching = 0;
+    transmitter.standard_training = 0;
+    if (transmitter.errors_by_kind[2] != errors_before[2])
+      model.fail($sformatf("%0d block lock errors after link-up on an error-free line",
+                           transmitter.errors_by_kind[2] - errors_before[2]));
+    for (int kind = 1; kind < 8; kind++) begin
+      if (kind != 2 && transmitter.errors_by_kind[kind] != errors_before[kind])
+        model.fail($sformatf("%0d link errors of kind %0d after link-up on an error-free line",
+                             transmitter.errors_by_kind[kind] - errors_before[kind], kind));
+    end
+    $display("%0t: link up on training sets, %0d stores completed", $realtime, model.stores_completed);
+  endtask
+
+  // Silence on a link with traffic owed
+  // Every SKP ordered set, at most 37 blocks (151 words) apart, aligns the
+  // lanes or ends a hunt that times out 16 cycles into its wait, which is a
+  // link error. A retraining adds 48 quiet cycles and about 45 blocks before
+  // the RETRY_ACK. A span of 1000 cycles with traffic owed and no flit taken
+  // and no error therefore means that nothing will start a retry.
+  localparam int SILENCE_LIMIT = 1000;
+  bit silence_watching = 0;
+  longint last_link_event = 0;
+
+  always @(posedge core_clk) begin
+    if (!silence_watching
+        || link_err_valid || link_store_credit || link_req_credit || link_cpl_valid || link_rx_retry_valid
+        || link_rx_ack_valid || link_rx_credit_valid
+        || (transmitter.idle() && transmitter.outstanding_stores() == 0 && transmitter.request_credits == 16)) begin
+      last_link_event = cycle;
+    end else if (cycle - last_link_event > SILENCE_LIMIT) begin
+      abort_run($sformatf("link silent for %0d cycles with traffic owed: no flit taken and no link error, so no retry starts (lanes locked %02h, %0d stores outstanding)",
+                          SILENCE_LIMIT, link_lane_lock, transmitter.outstanding_stores()));
+    end
+  end
+
+  // Gaps of 36 to 60 cycles in one lane's PHY hand-over
+  // Every lane clock runs 5,600 ppm faster than the line, so a lane that
+  // missed words takes about 180 cycles for each to catch up, and the lanes
+  // stay too far apart to align for thousands of cycles. The remote retrains
+  // on every lane error and replays on every CRC error.
+  task automatic case_hand_over_gaps();
+    int lane;
+    int gap;
+
+    transmitter.errors_expected = 1;
+    transmitter.line_slow_ppm = 5600;
+    transmitter.retrain_training_sets = 4;
+    cycles(200);
+    silence_watching = 1;
+    for (int round = 0; round < 2; round++) begin
+      lane = (2 + 5 * round) % 8;
+      gap = $urandom_range(36, 60);
+      fork
+        random_traffic(8000, 12, 20, 5, 5);
+        begin
+          cycles(300);
+          $display("%0t: lane %0d's PHY hands over no word for %0d cycles", $realtime, lane, gap);
+          transmitter.hand_over_gap(lane, gap);
+        end
+      join
+      wait_quiet();
+      $display("%0t: gap round %0d recovered, %0d retries, %0d retrains, lane %0d %0d words behind its line",
+               $realtime, round, transmitter.retries, transmitter.retrains, lane, transmitter.line_words_waiting(lane));
+    end
+    silence_watching = 0;
+    transmitter.line_slow_ppm = 0;
+    transmitter.retrain_training_sets = 0;
+  endtask
+
+  // A write whose data phase meets the fall of hrst_n
+  // The master's write data register is reset with the bus, so the data
+  // phase carries BAD0_0080h. The write is dropped or completed with its
+  // own data.
+  task automatic case_hrst_write_data();
+    logic [31:0] value;
+    int results_before;
+
+    ahb.reset_loads_hwdata = 1;
+    for (int low_cycles = 1; low_cycles <= 6; low_cycles++) begin
+      $display("%0t: hrst_n low for %0d cycles after the address phase of a write of 7777h to AGE_LIMIT", $realtime,
+               low_cycles);
+      ahb.write(REG_AGE_LIMIT, 32'h0000_0300);
+      ahb.wait_idle();
+      results_before = ahb.results.size();
+      @(negedge hclk);
+      ahb.issue(1, REG_AGE_LIMIT, 32'h0000_7777, 3'd2);
+      do @(negedge hclk);
+      while (!(ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == REG_AGE_LIMIT && ahb_hreadyout));
+      @(posedge hclk);
+      #0.4;
+      hrst_n = 0;
+      repeat (low_cycles) @(posedge hclk);
+      #0.4;
+      hrst_n = 1;
+      repeat (8) @(posedge hclk);
+      ahb.read(REG_AGE_LIMIT, value);
+      if (value[15:0] != 16'h0300 && value[15:0] != 16'h7777)
+        model.fail($sformatf("AGE_LIMIT reads %08h after a write of 7777h met hrst_n low for %0d cycles, not 0300h or 7777h: data from after the fall was committed",
+                             value, low_cycles));
+    end
+    ahb.reset_loads_hwdata = 0;
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+  endtask
+
+  // An access in the first cycle after a one-cycle hrst_n pulse
+  // A read of AGE_LIMIT waits on the core side when hrst_n falls. The read
+  // of IDLE_INTERVAL that starts after the rise must get its own answer.
+  task automatic case_hrst_short_pulse();
+    int id;
+    int index;
+    longint start;
+
+    for (int trial = 0; trial < 3; trial++) begin
+      $display("%0t: hrst_n low for one cycle while a read of AGE_LIMIT waits, then a read of IDLE_INTERVAL",
+               $realtime);
+      ahb.write(REG_AGE_LIMIT, 32'h0000_0300);
+      ahb.write(REG_IDLE_INTERVAL, 32'h0000_4000);
+      ahb.wait_idle();
+      @(negedge hclk);
+      ahb.issue(0, REG_AGE_LIMIT, 0, 3'd2);
+      do @(negedge hclk);
+      while (!(ahb_hsel && ahb_htrans == 2'b10 && !ahb_hwrite && ahb_haddr == REG_AGE_LIMIT && ahb_hreadyout));
+      repeat (2 + trial) @(posedge hclk);
+      #0.4;
+      hrst_n = 0;
+      id = ahb.next_id;
+      ahb.issue(0, REG_IDLE_INTERVAL, 0, 3'd2);
+      @(posedge hclk);
+      #0.4;
+      hrst_n = 1;
+      index = -1;
+      start = cycle;
+      while (index < 0 && cycle - start < 2000) begin
+        @(posedge hclk);
+        foreach (ahb.results[i]) if (ahb.results[i].request.id == id) index = i;
+      end
+      if (index < 0) model.fail("the read of IDLE_INTERVAL after the hrst_n pulse never completed");
+      else if (ahb.results[index].dropped || ahb.results[index].error
+               || ahb.results[index].read_data != 32'h0000_4000)
+        model.fail($sformatf("the read of IDLE_INTERVAL after a one-cycle hrst_n pulse returns %08h%s, not 00004000h: the access in flight at the fall answered it",
+                             ahb.results[index].read_data, ahb.results[index].error ? " with ERROR" : ""));
+      ahb.wait_idle();
+    end
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
   endtask
 
   // Deskew FIFO levels
@@ -1475,6 +1771,9 @@ module cxl_rx_wcb_tb;
       end
     join
     ahb.write(REG_AGE_LIMIT, 32'd0);
+    case_hrst_write_data();
+    case_hrst_short_pulse();
+    case_standard_training();
   endtask
 
   // Stores against fills, streams and way reuse

@@ -61,6 +61,9 @@ module link_transmitter
   bit errors_expected = 0;
   bit hold_retraining = 0;
   int corrupt_done = 0;
+  bit standard_training = 0;
+  int retrain_training_sets = 0;
+  int line_slow_ppm = 0;
 
   // Flit layer state
   message_t pending [$];
@@ -106,6 +109,8 @@ module link_transmitter
   logic [7:0] stream [$];
   longint stream_generated = 0;
   longint data_blocks_in_epoch = 0;
+  int training_sets_sent = 0;
+  int training_skp_gap = 1;
 
   // Lane state
   logic [511:0] lane_bits [8];
@@ -124,6 +129,8 @@ module link_transmitter
   int lane_prbs_flips [8];
   int lane_prbs_flip_bit [8];
   int lane_prbs_flip_wait [8];
+  real lane_line_words [8];
+  int lane_gap_cycles [8];
 
   // Read latency watch points
   typedef struct {
@@ -219,6 +226,11 @@ module link_transmitter
       expected_north_kind.push_back(int'(kind));
       expected_north_value.push_back(int'({seq, rsp, data}));
     end
+  endfunction
+
+  // Send a flit as given, ahead of the next flit, with no sequence number
+  function automatic void queue_raw_flit(logic [543:0] flit);
+    control_queue.push_back(flit);
   endfunction
 
   function automatic bit can_place(message_t message);
@@ -393,6 +405,15 @@ module link_transmitter
         symbols[7:0] = 8'he1;
         for (int j = 1; j < 16; j++) symbols[8*j +: 8] = 8'h55;
       end
+      BLOCK_TRAINING: begin
+        if (standard_training) begin
+          symbols[79:0] = 80'h00_06_18_00_00_1e_20_f7_f7_1e;
+          for (int j = 10; j < 16; j++) symbols[8*j +: 8] = 8'h4a;
+        end else begin
+          symbols[7:0] = 8'h1e;
+          for (int j = 1; j < 16; j++) symbols[8*j +: 8] = 8'(j * 37);
+        end
+      end
       default: begin
         symbols[7:0] = 8'h1e;
         for (int j = 1; j < 16; j++) symbols[8*j +: 8] = 8'(j * 37);
@@ -401,12 +422,35 @@ module link_transmitter
     return symbols;
   endfunction
 
+  // Training before the SDS: TS1 ordered sets in runs of 32, each run closed
+  // by an EIEOS, and SKP ordered sets 1 to 36 blocks apart
+  function automatic int next_training_block();
+    if (blocks_since_skp >= training_skp_gap) begin
+      training_skp_gap = $urandom_range(1, 36);
+      return BLOCK_SKP;
+    end
+    if (script.size() > 0) return script.pop_front();
+    training_sets_sent++;
+    if (training_sets_sent > 32) begin
+      training_sets_sent = 0;
+      return BLOCK_EIEOS;
+    end
+    return BLOCK_TRAINING;
+  endfunction
+
+  // Go back from framed blocks to training, as after a link restart
+  function automatic void restart_training();
+    framing = 0;
+    training_sets_sent = 0;
+  endfunction
+
   // Generate the next block, the same on every lane
   function automatic void generate_block();
     int kind;
     logic [1023:0] payload;
     longint next_position;
-    if (blocks_since_skp >= skp_interval - 1) kind = BLOCK_SKP;
+    if (standard_training && !framing) kind = next_training_block();
+    else if (blocks_since_skp >= skp_interval - 1) kind = BLOCK_SKP;
     else if (script.size() > 0) kind = script.pop_front();
     else if (framing) kind = BLOCK_FRAMED;
     else kind = BLOCK_UNFRAMED;
@@ -575,7 +619,33 @@ module link_transmitter
       lane_prbs_flip_bit[lane] = 0;
       lane_prbs_flip_wait[lane] = 0;
       lane_watch_scan[lane] = 0;
+      lane_line_words[lane] = 0.0;
+      lane_gap_cycles[lane] = 0;
     end
+  endfunction
+
+  // Line words that the PHY can hand over
+  // A line slower than rx_clk gives a word on most edges, and a gap in the
+  // hand-over leaves its words waiting, so the lane then gives one on every
+  // edge until it has caught up with the line.
+  function automatic bit line_word_ready(int lane);
+    if (line_slow_ppm == 0 && lane_gap_cycles[lane] == 0) return 1;
+    lane_line_words[lane] += 1.0 / (1.0 + line_slow_ppm * 1.0e-6);
+    if (lane_gap_cycles[lane] > 0) begin
+      lane_gap_cycles[lane]--;
+      return 0;
+    end
+    if (lane_line_words[lane] < 1.0) return 0;
+    lane_line_words[lane] -= 1.0;
+    return 1;
+  endfunction
+
+  function automatic void hand_over_gap(int lane, int cycles);
+    lane_gap_cycles[lane] = cycles;
+  endfunction
+
+  function automatic int line_words_waiting(int lane);
+    return int'($floor(lane_line_words[lane]));
   endfunction
 
   // PIPE words, one per rx_clk edge
@@ -585,7 +655,10 @@ module link_transmitter
 
     // Hold the lane's stream back for a word that the PHY marks invalid
     always @(posedge rx_clk[lane]) begin
-      if (invalid_per_mille > 0 && $urandom_range(999) < invalid_per_mille) begin
+      if (!line_word_ready(lane)) begin
+        word <= $urandom;
+        valid <= 1'b0;
+      end else if (invalid_per_mille > 0 && $urandom_range(999) < invalid_per_mille) begin
         word <= $urandom;
         valid <= 1'b0;
       end else begin
@@ -638,8 +711,13 @@ module link_transmitter
         retrain_pending = 0;
         retrains++;
         script.push_back(BLOCK_EIEOS);
+        if (retrain_training_sets > 0) begin
+          for (int i = 0; i < retrain_training_sets; i++) script.push_back(BLOCK_TRAINING);
+          script.push_back(BLOCK_SKP);
+        end
         script.push_back(BLOCK_SDS);
-        retrain_done_block = blocks_generated + 64'(skp_interval + 6);
+        retrain_done_block = blocks_generated + 64'(skp_interval + 6)
+                             + ((retrain_training_sets > 0) ? 64'(retrain_training_sets + 1) : 64'd0);
       end
       if (link_rx_retry_valid) check_north(int'(CONTROL_RETRY_REQ), int'({link_rx_retry_seq, 16'd0}));
       if (link_rx_ack_valid) check_north(int'(CONTROL_ACK), int'({link_rx_ack_seq, 16'd0}));
