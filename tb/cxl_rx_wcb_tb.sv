@@ -1083,23 +1083,48 @@ module cxl_rx_wcb_tb;
     transmitter.skp_interval = 37;
     wait_quiet();
     $display("%0t: two corrupted SKP ordered sets recovered, %0d retries so far", $realtime, transmitter.retries);
+
+    // Lose a lane's words at the PHY
     case_hand_over_gaps();
   endtask
 
+  // Silence on a link with traffic owed
+  // Every SKP ordered set, at most 37 blocks (151 words) apart, aligns the
+  // lanes or ends a hunt that times out 16 cycles into its wait, which is a
+  // link error. A retraining adds 48 quiet cycles and about 45 blocks before
+  // the RETRY_ACK. A span of 1000 cycles with traffic owed and no flit taken
+  // and no error therefore means that nothing will start a retry.
+  localparam int SILENCE_LIMIT = 1000;
+  bit silence_watching = 0;
+  longint last_link_event = 0;
+
+  always @(posedge core_clk) begin
+    if (!silence_watching
+        || link_err_valid || link_store_credit || link_req_credit || link_cpl_valid || link_rx_retry_valid
+        || link_rx_ack_valid || link_rx_credit_valid
+        || (transmitter.idle() && transmitter.outstanding_stores() == 0 && transmitter.request_credits == 16)) begin
+      last_link_event = cycle;
+    end else if (cycle - last_link_event > SILENCE_LIMIT) begin
+      abort_run($sformatf("link silent for %0d cycles with traffic owed: no flit taken and no link error, so no retry starts (lanes locked %02h, %0d stores outstanding)",
+                          SILENCE_LIMIT, link_lane_lock, transmitter.outstanding_stores()));
+    end
+  end
+
   // Rejected flits while all 32 store-buffer entries hold waiting writes
-  // A partial write waits at M1 for its FLUSH with evict_ready low and 31
-  // stores wait behind it, so the remote holds no store credit. Each flit
-  // below must end in its link error and a replay, and change no entry.
   task automatic case_rejected_flits_full_buffer();
-    logic [39:0] page;
-    logic [543:0] flit;
+    longint start;
     int crc_before;
     int malformed_before;
-    longint start;
+    logic [39:0] page;
+    logic [543:0] flit;
 
     transmitter.errors_expected = 1;
     flush_all();
     for (int variant = 0; variant < 3; variant++) begin
+
+      // Hold a partial write at M1 for its FLUSH with evict_ready low, and 31
+      // stores behind it, so the remote holds no store credit. Each flit below
+      // must end in its link error and a replay, and change no entry.
       page = page_number(variant, 1000 + variant);
       store(page, 5);
       store(page, 6);
@@ -1242,28 +1267,6 @@ module cxl_rx_wcb_tb;
     end
     $display("%0t: link up on training sets, %0d stores completed", $realtime, model.stores_completed);
   endtask
-
-  // Silence on a link with traffic owed
-  // Every SKP ordered set, at most 37 blocks (151 words) apart, aligns the
-  // lanes or ends a hunt that times out 16 cycles into its wait, which is a
-  // link error. A retraining adds 48 quiet cycles and about 45 blocks before
-  // the RETRY_ACK. A span of 1000 cycles with traffic owed and no flit taken
-  // and no error therefore means that nothing will start a retry.
-  localparam int SILENCE_LIMIT = 1000;
-  bit silence_watching = 0;
-  longint last_link_event = 0;
-
-  always @(posedge core_clk) begin
-    if (!silence_watching
-        || link_err_valid || link_store_credit || link_req_credit || link_cpl_valid || link_rx_retry_valid
-        || link_rx_ack_valid || link_rx_credit_valid
-        || (transmitter.idle() && transmitter.outstanding_stores() == 0 && transmitter.request_credits == 16)) begin
-      last_link_event = cycle;
-    end else if (cycle - last_link_event > SILENCE_LIMIT) begin
-      abort_run($sformatf("link silent for %0d cycles with traffic owed: no flit taken and no link error, so no retry starts (lanes locked %02h, %0d stores outstanding)",
-                          SILENCE_LIMIT, link_lane_lock, transmitter.outstanding_stores()));
-    end
-  end
 
   // Gaps of 36 to 60 cycles in one lane's PHY hand-over
   // Every lane clock runs 5,600 ppm faster than the line, so a lane that
