@@ -92,6 +92,7 @@ module cxl_rx_wcb_tb;
   logic [3:0] ahb_hprot;
   logic [31:0] ahb_hwdata;
   logic ahb_hreadyout;
+  logic ahb_hready;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic scan_en = 0;
@@ -150,7 +151,7 @@ module cxl_rx_wcb_tb;
     .ahb_hburst          (ahb_hburst),
     .ahb_hprot           (ahb_hprot),
     .ahb_hwdata          (ahb_hwdata),
-    .ahb_hready          (ahb_hreadyout),
+    .ahb_hready          (ahb_hready),
     .ahb_hreadyout       (ahb_hreadyout),
     .ahb_hresp           (ahb_hresp),
     .ahb_hrdata          (ahb_hrdata),
@@ -227,10 +228,24 @@ module cxl_rx_wcb_tb;
     .hburst   (ahb_hburst),
     .hprot    (ahb_hprot),
     .hwdata   (ahb_hwdata),
-    .hreadyout(ahb_hreadyout),
+    .hreadyout(ahb_hready),
     .hresp    (ahb_hresp),
     .hrdata   (ahb_hrdata)
   );
+
+  // Bus HREADY
+  // With the default slave on, the bus takes HREADY from this slave only in
+  // its data phases, as an interconnect whose data-phase select is reset
+  // with hrst_n, so HREADY is high in the first cycle after a bus reset.
+  bit default_slave = 0;
+  logic data_phase_here = 0;
+
+  always @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) data_phase_here <= 0;
+    else if (ahb_hready) data_phase_here <= ahb_hsel && ahb_htrans[1];
+  end
+
+  assign ahb_hready = (!default_slave || data_phase_here) ? ahb_hreadyout : 1'b1;
 
   // Clocks from absolute edge times, so an offset in ppm never drifts
   initial begin
@@ -1310,6 +1325,7 @@ module cxl_rx_wcb_tb;
     logic [31:0] value;
     int results_before;
 
+    default_slave = 1;
     ahb.reset_loads_hwdata = 1;
     for (int low_cycles = 1; low_cycles <= 6; low_cycles++) begin
       $display("%0t: hrst_n low for %0d cycles after the address phase of a write of 7777h to AGE_LIMIT", $realtime,
@@ -1334,6 +1350,7 @@ module cxl_rx_wcb_tb;
                              value, low_cycles));
     end
     ahb.reset_loads_hwdata = 0;
+    default_slave = 0;
     ahb.write(REG_AGE_LIMIT, 32'd0);
   endtask
 
@@ -1345,6 +1362,7 @@ module cxl_rx_wcb_tb;
     int index;
     longint start;
 
+    default_slave = 1;
     for (int trial = 0; trial < 3; trial++) begin
       $display("%0t: hrst_n low for one cycle while a read of AGE_LIMIT waits, then a read of IDLE_INTERVAL",
                $realtime);
@@ -1376,6 +1394,7 @@ module cxl_rx_wcb_tb;
                              ahb.results[index].read_data, ahb.results[index].error ? " with ERROR" : ""));
       ahb.wait_idle();
     end
+    default_slave = 0;
     ahb.write(REG_AGE_LIMIT, 32'd0);
     ahb.write(REG_IDLE_INTERVAL, 32'd256);
   endtask
