@@ -15,6 +15,7 @@ module block_aligner (
 
   localparam logic [7:0] SKP_SYMBOL = 8'hAA;
   localparam logic [7:0] SKP_END_SYMBOL = 8'hE1;
+  localparam logic [33:0] EIEOS_START = {8'hFF, 8'h00, 8'hFF, 8'h00, 2'b01};
 
   logic [33:0] held;
   logic [5:0]  position;
@@ -23,6 +24,9 @@ module block_aligner (
   logic        block_os;
   logic        block_skp;
   logic        block_locked;
+  logic        aligned;
+  logic        eieos_found;
+  logic [4:0]  eieos_offset;
   logic [4:0]  good_count;
   logic [30:0] bad_history;
   logic [1:0]  bad_count;
@@ -34,9 +38,11 @@ module block_aligner (
   logic        header_valid;
   logic        header_os;
   logic        header_skp;
+  logic [31:0] eieos_match;
+  logic [4:0]  match_offset;
+  logic        realign;
   logic        gain_lock;
   logic        lose_lock;
-  logic        slip;
   logic        keep_block;
   logic        block_end;
   logic [31:0] payload;
@@ -56,10 +62,40 @@ module block_aligner (
   assign header_os = header_valid && shifted[0];
   assign header_skp = header_os && shifted[9:2] == SKP_SYMBOL;
 
+  // Look for the start of an EIEOS at every offset
+  // The sync header and the first four symbols of an EIEOS hold a run of nine
+  // zeros that no other ordered set and no shift of an EIEOS contains, so at
+  // most one offset matches. The match is registered and acted on in the next
+  // cycle to keep it off the position loop.
+  for (genvar offset = 0; offset < 32; offset++) begin : eieos_offsets
+    assign eieos_match[offset] = window[offset +: 34] == EIEOS_START;
+  end
+
+  always_comb begin
+    match_offset = '0;
+    for (int offset = 0; offset < 32; offset++) begin
+      match_offset = match_offset | (eieos_match[offset] ? 5'(offset) : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eieos_found <= 1'b0;
+    end else begin
+      eieos_found <= raw_valid && |eieos_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_valid) begin
+      eieos_offset <= match_offset;
+    end
+  end
+
   // Track block lock
-  assign gain_lock = !locked && header_valid && good_count == 5'd31;
+  assign realign = eieos_found && !aligned && !locked;
+  assign gain_lock = aligned && !locked && header_valid && good_count == 5'd31;
   assign lose_lock = locked && !header_valid && bad_count == 2'd3;
-  assign slip = !header_valid && (!locked || lose_lock);
   assign keep_block = (locked && !lose_lock) || gain_lock;
 
   // Find the last word of the block
@@ -72,12 +108,17 @@ module block_aligner (
   end
 
   // Advance through the block
+  // A new alignment starts inside the EIEOS, whose word 1 now begins two bits
+  // after the matched offset, or word 2 if a word has arrived since the match.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= 6'd34;
       at_header <= 1'b1;
+    end else if (realign) begin
+      position <= {1'b0, eieos_offset} + 6'd2;
+      at_header <= 1'b0;
     end else if (take_header) begin
-      position <= slip ? position + 6'd3 : position + 6'd2;
+      position <= position + 6'd2;
       at_header <= 1'b0;
     end else if (raw_valid && at_header) begin
       position <= {1'b0, position[4:0]};
@@ -87,7 +128,12 @@ module block_aligner (
   end
 
   always_ff @(posedge clk) begin
-    if (take_header) begin
+    if (realign) begin
+      word_index <= raw_valid ? 3'd2 : 3'd1;
+      block_os <= 1'b1;
+      block_skp <= 1'b0;
+      block_locked <= 1'b0;
+    end else if (take_header) begin
       word_index <= 3'd1;
       block_os <= header_os;
       block_skp <= header_skp;
@@ -98,17 +144,23 @@ module block_aligner (
   end
 
   // Count sync headers
-  // While locked, bad_history marks which of the last 31 headers were
-  // invalid and bad_count holds its number of ones, so the window of 32 slides
-  // by one header at a time. A locked lane keeps an invalid header's block as
-  // a data block, so every lane keeps its word count and the link sees a CRC
-  // error.
+  // An aligned lane counts the EIEOS header as its first valid one and drops
+  // the alignment at the first invalid header. While locked, bad_history marks
+  // which of the last 31 headers were invalid and bad_count holds its number
+  // of ones, so the window of 32 slides by one header at a time. A locked lane
+  // keeps an invalid header's block as a data block, so every lane keeps its
+  // word count and the link sees a CRC error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
+      aligned <= 1'b0;
       good_count <= '0;
+    end else if (realign) begin
+      aligned <= 1'b1;
+      good_count <= 5'd1;
     end else if (take_header) begin
-      good_count <= header_valid && !locked ? good_count + 5'd1 : 5'd0;
+      good_count <= good_count + 5'd1;
+      aligned <= aligned && (header_valid || locked) && !lose_lock;
       locked <= locked ? !lose_lock : gain_lock;
     end
   end
