@@ -101,6 +101,7 @@ module link_transmitter
   longint block_base = 0;
   longint blocks_generated = 0;
   int blocks_since_skp = 0;
+  int blocks_since_eieos = 0;
   bit framing = 0;
   int epoch = 0;
   logic [7:0] stream [$];
@@ -402,17 +403,22 @@ module link_transmitter
   endfunction
 
   // Generate the next block, the same on every lane
+  // While a lane is out of block lock, an EIEOS follows every 32 blocks, as in
+  // training, because the lanes take their block boundary from it.
   function automatic void generate_block();
     int kind;
     logic [1023:0] payload;
     longint next_position;
     if (blocks_since_skp >= skp_interval - 1) kind = BLOCK_SKP;
     else if (script.size() > 0) kind = script.pop_front();
+    else if (link_lane_lock != 8'hff && blocks_since_eieos >= 32) kind = BLOCK_EIEOS;
     else if (framing) kind = BLOCK_FRAMED;
     else kind = BLOCK_UNFRAMED;
     payload = '0;
     if (kind == BLOCK_SKP) blocks_since_skp = 0;
     else blocks_since_skp++;
+    if (kind == BLOCK_EIEOS) blocks_since_eieos = 0;
+    else blocks_since_eieos++;
     if (kind == BLOCK_FRAMED) begin
       while (stream.size() < 128) begin
         logic [543:0] flit;
