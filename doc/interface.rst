@@ -510,12 +510,26 @@ two-bit sync header, first bit first, then 16 symbols, each sent least
 significant bit first. Sync header 10b (first bit 0, second bit 1) starts a
 data block and 01b (first bit 1, second bit 0) an ordered-set block.
 
-Block lock: the lane slips its block boundary by one bit after every invalid
-sync header (00b or 11b) until it has seen 32 valid sync headers in a row, and
-then declares lock. Once locked, it loses lock when 4 of the last 32 sync
-headers are invalid. While locked, a block with an invalid sync header is
-taken as a data block, so every lane keeps its word count. Lock is also lost
-at an rx reset.
+Block lock: a lane out of lock takes its block boundary from the EIEOS, as in
+section 4.2.2.2.1 (Block Alignment) of the same specification. It looks at
+every bit offset for the sync header and first four symbols of an EIEOS (01b,
+00h, FFh, 00h, FFh), and the first bit found starts the EIEOS block. The lane
+then follows the blocks from that boundary and declares lock at the sync
+header of the 31st block after the EIEOS, if that header and every one before
+it back to the EIEOS are valid. An invalid sync header (00b or 11b) before
+that ends the alignment, and the lane looks for the next EIEOS. Ordered sets
+other than the EIEOS never give lock, however often they repeat, so the
+transmitter must send EIEOS while a lane is out of lock, as it does in
+training.
+
+An aligned or locked lane ignores further EIEOS for alignment. Each next sync
+header is taken right after the last symbol of the block before it, which for
+every block except an SKP ordered set is 130 bits after that block's sync
+header. Once locked, the lane loses lock when 4 of the last 32 sync headers
+are invalid. While locked, a block with an invalid sync header is taken as a
+data block of 16 symbols, so every lane keeps its word count, and the next
+sync header is taken 130 bits after the invalid one. A lane that loses lock
+looks for the next EIEOS. Lock is also lost at an rx reset.
 
 Ordered sets are recognized by symbol 0:
 
