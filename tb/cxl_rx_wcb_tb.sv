@@ -470,7 +470,11 @@ module cxl_rx_wcb_tb;
     transmitter.link_down();
     fork
       begin
-        repeat (4) @(posedge core_clk);
+        int edges = 0;
+        while (edges < 4) begin
+          @(posedge core_clk);
+          if ($realtime > core_reset_fall_time) edges++;
+        end
         model.core_reset();
       end
     join_none

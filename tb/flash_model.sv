@@ -91,6 +91,7 @@ module flash_model
   bit reset_sent = 0;
   bit expect_reset = 1;
   bit reset_fell = 0;
+  realtime reset_fall_time = 0;
   bit reset_rose = 0;
   bit risen_since_fall = 0;
   bit reset_released = 0;
@@ -377,7 +378,10 @@ module flash_model
     endcase
   endfunction
 
-  always @(negedge core_rst_n) reset_fell = 1;
+  always @(negedge core_rst_n) begin
+    reset_fell = 1;
+    reset_fall_time = $realtime;
+  end
 
   always @(posedge core_rst_n) reset_rose = 1;
 
@@ -393,7 +397,9 @@ module flash_model
 
     // Track core reset as the logic sees it, in reset from the third edge after
     // the fall and out of it at the fourth or fifth edge after the rise
-    if (reset_fell) begin
+    // An edge at the instant of the fall samples the synchronizer before it, so
+    // the count starts at the next edge whichever process runs first.
+    if (reset_fell && $realtime > reset_fall_time) begin
       reset_fell = 0;
       edges_since_fall = 0;
       risen_since_fall = 0;
