@@ -9,6 +9,7 @@ const
   RQCAP: 2;
   NGEN: 4;
   QCAP: 4;
+  OUTCAP: 3;
   RESETS: 1;
 
 type
@@ -21,11 +22,12 @@ type
   sbidx_t: 0..SBCAP;
   qidx_t: 0..QCAP;
   rqidx_t: 0..RQCAP;
+  outidx_t: 0..OUTCAP;
 
   lstate_t: enum { L_FREE, L_VALID, L_FILLING, L_STREAMING };
   okind_t: enum { O_STORE, O_PARTIAL, O_READ };
   rkind_t: enum { R_NONE, R_FILL, R_READ, R_WRITE, R_RESET };
-  ekind_t: enum { E_NONE, E_LINE, E_READ, E_WRITE, E_FLUSH };
+  ekind_t: enum { E_LINE, E_READ, E_WRITE, E_FLUSH };
   eside_t: enum { X_SEND_RESET, X_WAIT_DONE, X_OPEN };
 
   line_r: record
@@ -122,12 +124,9 @@ var
   wthn: qidx_t;
   req: req_r;
 
-  -- eviction sources and output register
-  rdq: array[0..RQCAP-1] of beat_r;
-  rdn: rqidx_t;
-  fwq: array[0..QCAP-1] of beat_r;
-  fwn: qidx_t;
-  ev: beat_r;
+  -- evict_* output register and its queue, head first
+  outq: array[0..OUTCAP-1] of beat_r;
+  outn: outidx_t;
 
   -- east side
   eside: eside_t;
@@ -176,22 +175,13 @@ begin
   wthn := wthn - 1;
 end;
 
-procedure PopRdq();
+procedure PopOutq();
 begin
-  for i := 0 to RQCAP-2 do
-    rdq[i] := rdq[i+1];
+  for i := 0 to OUTCAP-2 do
+    outq[i] := outq[i+1];
   end;
-  undefine rdq[RQCAP-1];
-  rdn := rdn - 1;
-end;
-
-procedure PopFwq();
-begin
-  for i := 0 to QCAP-2 do
-    fwq[i] := fwq[i+1];
-  end;
-  undefine fwq[QCAP-1];
-  fwn := fwn - 1;
+  undefine outq[OUTCAP-1];
+  outn := outn - 1;
 end;
 
 procedure PopFillq();
@@ -203,15 +193,16 @@ begin
   filln := filln - 1;
 end;
 
-procedure PushFw(k: ekind_t; p: page_t; s: sec_t; v: ver_t; id: opid_t);
+-- Only READ data keeps its operation, which the east side matches to its READ.
+procedure PushBeat(k: ekind_t; p: page_t; s: sec_t; v: ver_t);
 begin
-  assert fwn < QCAP "FLUSH and WRITE queue overflow";
-  fwq[fwn].kind := k;
-  fwq[fwn].page := p;
-  fwq[fwn].sec := s;
-  fwq[fwn].ver := v;
-  fwq[fwn].id := id;
-  fwn := fwn + 1;
+  assert outn < OUTCAP "evict_* queue overflow";
+  outq[outn].kind := k;
+  outq[outn].page := p;
+  outq[outn].sec := s;
+  outq[outn].ver := v;
+  undefine outq[outn].id;
+  outn := outn + 1;
 end;
 
 procedure ClearLine(w: way_t);
@@ -296,17 +287,17 @@ begin
   return false;
 end;
 
--- A FLUSH or WRITE beat of this page still waits at evict_*.
+-- A beat of this kind and page still waits at evict_*.
+function Waits(k: ekind_t; p: page_t): boolean;
+begin
+  return exists i: 0..OUTCAP-1 do
+           i < outn & outq[i].kind = k & outq[i].page = p
+         end;
+end;
+
 function FwWaits(p: page_t): boolean;
 begin
-  for i := 0 to QCAP-1 do
-    if i < fwn then
-      if fwq[i].page = p then
-        return true;
-      end;
-    end;
-  end;
-  return (ev.kind = E_FLUSH | ev.kind = E_WRITE) & ev.page = p;
+  return Waits(E_FLUSH, p) | Waits(E_WRITE, p);
 end;
 
 -- No eviction starts while a partial write waits for its FLUSH, because the
@@ -447,8 +438,10 @@ end;
 
 -- A dirty sector stays dirty until its FLUSH beats are accepted, and the write
 -- waits at M1 until then, so that a READ on req_* cannot pass the FLUSH.
+-- The write also stays at M1 until its FLUSH or WRITE beat has been read
+-- into evict_*, so the merge and that bank read are one step here.
 rule "merge partial"
-  sbn > 0 & sb[0].kind = O_PARTIAL & fwn + 1 < QCAP & wthn < QCAP
+  sbn > 0 & sb[0].kind = O_PARTIAL & eside = X_OPEN & outn < OUTCAP & wthn < QCAP
 ==>
 var p: page_t; s: sec_t; w: way_t; v: way_t; busy: boolean;
 begin
@@ -470,7 +463,7 @@ begin
   if !busy then
     if Current(p, w) then
       if line[w].dirty[s] then
-        PushFw(E_FLUSH, p, s, line[w].data[s], sb[0].id);
+        PushBeat(E_FLUSH, p, s, line[w].data[s]);
         flushing := true;
         busy := true;
       elsif line[w].present[s] then
@@ -479,7 +472,7 @@ begin
     end;
   end;
   if !busy then
-    PushFw(E_WRITE, p, s, sb[0].id, sb[0].id);
+    PushBeat(E_WRITE, p, s, sb[0].id);
     wthq[wthn] := sb[0];
     wthn := wthn + 1;
     PopSb();
@@ -514,15 +507,11 @@ end;
 
 ruleset w: way_t do
 
-  rule "line stream beat to output register"
-    eside = X_OPEN & line[w].state = L_STREAMING & !line[w].done & ev.kind = E_NONE
-    & rdn = 0 & fwn = 0
+  rule "line stream bank read"
+    eside = X_OPEN & line[w].state = L_STREAMING & !line[w].done & outn < OUTCAP
   ==>
   begin
-    ev.kind := E_LINE;
-    ev.page := line[w].page;
-    ev.sec := line[w].next;
-    ev.ver := line[w].data[line[w].next];
+    PushBeat(E_LINE, line[w].page, line[w].next, line[w].data[line[w].next]);
     if line[w].next = NSEC-1 then
       line[w].done := true;
       undefine line[w].next;
@@ -534,7 +523,7 @@ ruleset w: way_t do
   -- The line is free after its last beat is accepted and no read holds it.
   rule "streamed line freed"
     line[w].state = L_STREAMING & line[w].done & !HeldLine(w)
-    & !(ev.kind = E_LINE & ev.page = line[w].page)
+    & !Waits(E_LINE, line[w].page)
   ==>
   begin
     for i: way_t do
@@ -548,7 +537,7 @@ ruleset w: way_t do
   end;
 end;
 
--- Request arbiter: FILL, then READ and OTHER, then WRITE and POISON
+-- Request arbiter
 
 function FillReady(): boolean;
 begin
@@ -558,31 +547,42 @@ begin
   return !FwWaits(line[victim].page);
 end;
 
-rule "req load"
-  req.kind = R_NONE & eside = X_OPEN & (FillReady() | readn > 0 | wthn > 0)
+-- Any waiting class may be loaded next. The arbiter's turns only bound the
+-- waits, which the model does not measure, and every order that they allow
+-- is one of these.
+rule "req load FILL"
+  req.kind = R_NONE & eside = X_OPEN & FillReady()
 ==>
 begin
-  if FillReady() then
-    assert !FillOwed(victim) "FILL sent while beats of an earlier FILL with its line and generation are owed";
-    req.kind := R_FILL;
-    req.line := victim;
-    req.gen := line[victim].gen;
-    req.page := line[victim].page;
-    for s: sec_t do
-      req.missing[s] := !line[victim].present[s];
-    end;
-    fillreq := false;
-  elsif readn > 0 then
-    req.kind := R_READ;
-    req.rd := readq[0];
-    PopReadq();
-  else
-    req.kind := R_WRITE;
-    req.page := wthq[0].page;
-    req.sec := wthq[0].sec;
-    req.id := wthq[0].id;
-    PopWthq();
+  assert !FillOwed(victim) "FILL sent while beats of an earlier FILL with its line and generation are owed";
+  req.kind := R_FILL;
+  req.line := victim;
+  req.gen := line[victim].gen;
+  req.page := line[victim].page;
+  for s: sec_t do
+    req.missing[s] := !line[victim].present[s];
   end;
+  fillreq := false;
+end;
+
+rule "req load READ"
+  req.kind = R_NONE & eside = X_OPEN & readn > 0
+==>
+begin
+  req.kind := R_READ;
+  req.rd := readq[0];
+  PopReadq();
+end;
+
+rule "req load WRITE"
+  req.kind = R_NONE & eside = X_OPEN & wthn > 0
+==>
+begin
+  req.kind := R_WRITE;
+  req.page := wthq[0].page;
+  req.sec := wthq[0].sec;
+  req.id := wthq[0].id;
+  PopWthq();
 end;
 
 rule "req load reset"
@@ -592,35 +592,23 @@ begin
   req.kind := R_RESET;
 end;
 
--- Eviction output: READ data, then FLUSH and WRITE, then LINE
+-- Eviction bank reads
 
-rule "evict load"
-  ev.kind = E_NONE & eside = X_OPEN & (rdn > 0 | fwn > 0)
-==>
-begin
-  if rdn > 0 then
-    ev := rdq[0];
-    PopRdq();
-  else
-    ev := fwq[0];
-    PopFwq();
-  end;
-end;
+-- READ fetches, partial writes at M1 and the line stream each read the banks
+-- into evict_*. Any of the three kinds may take the next read, which covers
+-- every order of the bank arbiter's turns, and the beats leave in the order
+-- read.
 
 -- Read fetch reads the held sector once its READ was accepted east. The read's
 -- request credit returns only now, so that the credits bound the holds.
 rule "read fetch"
-  fetchn > 0 & rdn < RQCAP
+  fetchn > 0 & eside = X_OPEN & outn < OUTCAP
 ==>
 var r: read_r;
 begin
   r := fetchq[0];
-  rdq[rdn].kind := E_READ;
-  rdq[rdn].page := r.page;
-  rdq[rdn].sec := r.sec;
-  rdq[rdn].ver := line[r.line].data[r.sec];
-  rdq[rdn].id := r.id;
-  rdn := rdn + 1;
+  PushBeat(E_READ, r.page, r.sec, line[r.line].data[r.sec]);
+  outq[outn - 1].id := r.id;
   assert hold[r.line][r.sec] > 0 "fetch without its hold";
   hold[r.line][r.sec] := hold[r.line][r.sec] - 1;
   rcredits := rcredits + 1;
@@ -739,9 +727,12 @@ begin
 end;
 
 rule "east accepts evict"
-  ev.kind != E_NONE
+  outn > 0
 ==>
+var ev: beat_r;
 begin
+  ev := outq[0];
+  PopOutq();
   assert !east_reset "beat before RESET";
   switch ev.kind
   case E_LINE:
@@ -757,8 +748,6 @@ begin
     owed[ev.id] := false;
     undefine owedr[ev.id];
   end;
-  undefine ev;
-  ev.kind := E_NONE;
 end;
 
 -- Core reset in mid-traffic
@@ -785,14 +774,10 @@ begin
   readn := 0;
   undefine wthq;
   wthn := 0;
-  undefine rdq;
-  rdn := 0;
-  undefine fwq;
-  fwn := 0;
+  undefine outq;
+  outn := 0;
   undefine req;
   req.kind := R_NONE;
-  undefine ev;
-  ev.kind := E_NONE;
   eside := X_SEND_RESET;
   pending := false;
   undefine pend;
@@ -827,7 +812,7 @@ begin
     end;
   end;
   return nextop > NOPS & !pending & sbn = 0 & readn = 0 & wthn = 0 & fetchn = 0
-    & rdn = 0 & fwn = 0 & filln = 0 & req.kind = R_NONE & ev.kind = E_NONE
+    & outn = 0 & filln = 0 & req.kind = R_NONE
     & eside = X_OPEN & !fillreq;
 end;
 

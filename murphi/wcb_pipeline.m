@@ -18,6 +18,7 @@ type
   gen_t: 0..NGEN-1;
   lstate_t: enum { L_FREE, L_VALID, L_FILLING, L_STREAMING };
   bkind_t: enum { B_LINE, B_READ };
+  accept_t: enum { A_NONE, A_READ, A_FILL };
 
   line_r: record
     state: lstate_t;
@@ -115,9 +116,12 @@ var
   fetch: read_r;
   fetchv: boolean;
 
-  -- eviction output FIFO, head is the output register
+  -- eviction output FIFO, head is the output register, and the kind read last
   fifo: array[0..FIFOCAP-1] of beat_r;
   fifon: 0..FIFOCAP;
+  last_turn: bkind_t;
+  reads_passed: 0..1;
+  lines_passed: 0..1;
 
   -- reference
   lastm1: array[way_t] of array[sec_t] of ver_t;
@@ -212,17 +216,20 @@ end;
 
 -- One core cycle. The parameters are the inputs of the cycle: a store entering
 -- the store buffer, a read's lookup, the east side offering a fill beat,
--- evict_ready, the READ or FILL at the head of req_* accepted, a bad CRC
--- verdict for a waiting read, and an idle, age or flush eviction trigger.
-ruleset st: 0..NSEC; rd: 0..NSEC; fv: boolean; er: boolean; acc: boolean;
+-- evict_ready, a READ or the FILL accepted on req_*, a bad CRC verdict for a
+-- waiting read, and an idle, age or flush eviction trigger. Either waiting
+-- message may be accepted first, which covers every order of the request
+-- arbiter's turns.
+ruleset st: 0..NSEC; rd: 0..NSEC; fv: boolean; er: boolean; acc: accept_t;
         bad: boolean; trig: boolean do
 rule "clock"
   (st > 0 -> (nextid <= NSTORES & sbn < SBCAP))
   & (rd > 0 -> (reads < NREADS & !rqv & !fetchv))
   & (fv -> (owedn > 0 & fill_ready))
   & (er -> fifon > 0)
-  & (acc -> ((rqv & !rq.fresh) | (fillreq & !rqv)))
-  & (bad -> (rqv & !rq.fresh & !acc))
+  & (acc = A_READ -> (rqv & !rq.fresh))
+  & (acc = A_FILL -> fillreq)
+  & (bad -> (rqv & !rq.fresh & acc != A_READ))
   & (trig -> !evicting)
 ==>
 var
@@ -235,7 +242,9 @@ var
   s: sec_t;
   nfifo: array[0..FIFOCAP-1] of beat_r;
   nfifon: 0..FIFOCAP;
-  pushed: boolean;
+  stream_valid: boolean;
+  front_read: boolean;
+  front_line: boolean;
   b: beat_r;
   f: fill_r;
   pass: boolean;
@@ -343,10 +352,25 @@ begin
     nfifon := nfifon - 1;
   end;
 
-  -- One bank read a cycle for evict_*: READ fetch first, then the line stream.
-  pushed := false;
-  if fetchv & fifon < FIFOCAP then
+  -- Choose the kind in front, the first with a beat waiting after the kind
+  -- read last. Without FLUSH and WRITE beats the two kinds alternate.
+  stream_valid := false;
+  if StreamingWay(w) then
+    stream_valid := line[w].wait = 0 & !line[w].issued;
+  end;
+  front_read := fetchv & (last_turn = B_LINE | !stream_valid);
+  front_line := stream_valid & !front_read;
+
+  -- Read one bank for evict_*. Only the kind in front may read, and it keeps
+  -- its place while its bank is busy.
+  if fifon < FIFOCAP & front_read then
     if !busy[fetch.sec] then
+      last_turn := B_READ;
+      if stream_valid then
+        assert reads_passed = 0 "stream read waited behind two READ beats";
+        reads_passed := 1;
+      end;
+      lines_passed := 0;
       busy[fetch.sec] := true;
       nfifo[nfifon].kind := B_READ;
       nfifo[nfifon].sec := fetch.sec;
@@ -355,7 +379,6 @@ begin
       nfifo[nfifon].expect := fetch.expect;
       nfifo[nfifon].line := fetch.line;
       nfifon := nfifon + 1;
-      pushed := true;
       if fetch.half = 0 then
         fetch.first := bank[fetch.line][fetch.sec][0];
         fetch.half := 1;
@@ -366,32 +389,43 @@ begin
         fetchv := false;
       end;
     end;
-  end;
-  if !pushed & fifon < FIFOCAP & StreamingWay(w) then
-    if line[w].wait = 0 & !line[w].issued then
-      s := line[w].next_sec;
-      if !busy[s] then
-        busy[s] := true;
-        nfifo[nfifon].kind := B_LINE;
-        nfifo[nfifon].sec := s;
-        nfifo[nfifon].half := line[w].next_half;
-        nfifo[nfifon].ver := bank[w][s][line[w].next_half];
-        undefine nfifo[nfifon].expect;
-        nfifo[nfifon].line := w;
-        nfifon := nfifon + 1;
-        if line[w].next_half = 1 then
-          if s = NSEC-1 then
-            nline[w].issued := true;
-          else
-            nline[w].next_sec := s + 1;
-          end;
-        end;
-        nline[w].next_half := 1 - line[w].next_half;
+  elsif fifon < FIFOCAP & front_line then
+    s := line[w].next_sec;
+    if !busy[s] then
+      last_turn := B_LINE;
+      if fetchv then
+        assert lines_passed = 0 "READ fetch waited behind two stream reads";
+        lines_passed := 1;
       end;
+      reads_passed := 0;
+      busy[s] := true;
+      nfifo[nfifon].kind := B_LINE;
+      nfifo[nfifon].sec := s;
+      nfifo[nfifon].half := line[w].next_half;
+      nfifo[nfifon].ver := bank[w][s][line[w].next_half];
+      undefine nfifo[nfifon].expect;
+      nfifo[nfifon].line := w;
+      nfifon := nfifon + 1;
+      if line[w].next_half = 1 then
+        if s = NSEC-1 then
+          nline[w].issued := true;
+        else
+          nline[w].next_sec := s + 1;
+        end;
+      end;
+      nline[w].next_half := 1 - line[w].next_half;
     end;
   end;
   fifo := nfifo;
   fifon := nfifon;
+
+  -- Count the beats of one kind read while the other waits.
+  if !stream_valid then
+    reads_passed := 0;
+  end;
+  if !fetchv then
+    lines_passed := 0;
+  end;
 
   -- Read lookup: the newer copy if dirty there, else the streaming copy. The
   -- hold arrives in the next cycle, when it reaches the hold table.
@@ -469,14 +503,14 @@ begin
   end;
 
   -- req_*: a READ accepted, or dropped by a bad verdict, or the FILL accepted
-  if acc & rqv & !rq.fresh then
+  if acc = A_READ then
     if rq.dirty then
       fetch := rq;
       fetchv := true;
     end;
     undefine rq;
     rqv := false;
-  elsif acc then
+  elsif acc = A_FILL then
     assert exists i: sec_t do fillmask[i] end "FILL with an empty missing mask";
     assert !FillOwed(victim) "FILL sent while beats of an earlier FILL with its line and generation are owed";
     fillreq := false;
@@ -682,6 +716,9 @@ begin
   fetchv := false;
   undefine fifo;
   fifon := 0;
+  last_turn := B_LINE;
+  reads_passed := 0;
+  lines_passed := 0;
   for s: sec_t do
     ref[s] := 0;
     for h: half_t do
