@@ -120,8 +120,7 @@ var
   fifo: array[0..FIFOCAP-1] of beat_r;
   fifon: 0..FIFOCAP;
   last_turn: bkind_t;
-  reads_passed: 0..1;
-  lines_passed: 0..1;
+  passed_waiting: boolean;
 
   -- reference
   lastm1: array[way_t] of array[sec_t] of ver_t;
@@ -206,6 +205,15 @@ begin
   l.wait := 0;
   l.issued := false;
   l.done := false;
+end;
+
+-- A waiting kind takes the next turn, so it never waits behind two bank
+-- reads of the other kind.
+procedure TakeTurn(k: bkind_t; other_waits: boolean);
+begin
+  assert !(other_waits & passed_waiting & last_turn = k) "bank read waited behind two beats of the other kind";
+  passed_waiting := other_waits;
+  last_turn := k;
 end;
 
 procedure ClearStage(var s: stage_r);
@@ -365,12 +373,7 @@ begin
   -- its place while its bank is busy.
   if fifon < FIFOCAP & front_read then
     if !busy[fetch.sec] then
-      last_turn := B_READ;
-      if stream_valid then
-        assert reads_passed = 0 "stream read waited behind two READ beats";
-        reads_passed := 1;
-      end;
-      lines_passed := 0;
+      TakeTurn(B_READ, stream_valid);
       busy[fetch.sec] := true;
       nfifo[nfifon].kind := B_READ;
       nfifo[nfifon].sec := fetch.sec;
@@ -392,12 +395,7 @@ begin
   elsif fifon < FIFOCAP & front_line then
     s := line[w].next_sec;
     if !busy[s] then
-      last_turn := B_LINE;
-      if fetchv then
-        assert lines_passed = 0 "READ fetch waited behind two stream reads";
-        lines_passed := 1;
-      end;
-      reads_passed := 0;
+      TakeTurn(B_LINE, fetchv);
       busy[s] := true;
       nfifo[nfifon].kind := B_LINE;
       nfifo[nfifon].sec := s;
@@ -418,14 +416,6 @@ begin
   end;
   fifo := nfifo;
   fifon := nfifon;
-
-  -- Count the beats of one kind read while the other waits.
-  if !stream_valid then
-    reads_passed := 0;
-  end;
-  if !fetchv then
-    lines_passed := 0;
-  end;
 
   -- Read lookup: the newer copy if dirty there, else the streaming copy. The
   -- hold arrives in the next cycle, when it reaches the hold table.
@@ -717,8 +707,7 @@ begin
   undefine fifo;
   fifon := 0;
   last_turn := B_LINE;
-  reads_passed := 0;
-  lines_passed := 0;
+  passed_waiting := false;
   for s: sec_t do
     ref[s] := 0;
     for h: half_t do
