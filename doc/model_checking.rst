@@ -27,22 +27,25 @@ found" and a state count. ``MODEL_THREADS`` sets the verifier's threads
      - Size
      - States
      - Time (2 threads)
+     - Time (4 threads)
    * - ``wcb_messages.m``
      - one set of 2 ways, 2 pages of 2 sectors, 4 link operations, 2 store
-       and 2 request credits, 4 generations, queues of 4, one core reset in
-       mid-traffic. Pages are a scalarset, so symmetric states count once.
-     - 9,108,313
-     - 104 s
+       and 2 request credits, 4 generations, queues of 4, an ``evict_*``
+       queue of 3 beats, one core reset in mid-traffic. Pages are a
+       scalarset, so symmetric states count once.
+     - 9,388,547
+     - 103 s
+     - 52 s
    * - ``wcb_pipeline.m``
      - one set of 2 ways, one page of 3 sectors each in its own bank, 3
        stores, 2 reads, 2 store-buffer entries, an ``evict_*`` FIFO of 2, 2
        generations
-     - 1,834,178
-     - 123 s
+     - 2,520,832
+     - 215 s
+     - 108 s
 
-The figures in the table come from the models at commit b6f2ada, and those
-of the seeded faults below from commit 8dcb84f except where a row names
-1e4e76a, all checked with rumur 2025.02.02.
+The figures in the table and those of the seeded faults below come from the
+models at commit d114602, checked with rumur 2025.02.02.
 
 Each run ends in a state in which every operation has drained and every line
 has been evicted. There the flash contents must equal the last write of each
@@ -73,8 +76,15 @@ Each step of ``wcb_messages.m`` is one message or one decision of a unit:
   generation, sends no FILL and streams. The model allows this on any complete
   line. A store miss cannot start a line late, because it starts at least
   three cycles after the previous store passed M1.
-* ``req_*`` and ``evict_*`` each have one output register and the
-  priorities of the interface specification.
+* ``req_*`` has one output register. It is loaded from any class that
+  waits (the FILL, the first READ, the first WRITE message), which covers
+  every order that the request arbiter's turns allow.
+* ``evict_*`` has the output register and its queue of two, which hold up
+  to three beats and send them in the order in which they were read from the
+  banks. The READ fetch, the partial write at M1 and the line stream each
+  read into it in any order, which covers the bank arbiter's turns. A partial write's
+  merge and the bank read of its FLUSH or WRITE beat are one step, because
+  the write stays at M1 until its beats have been read.
 * the east side accepts either channel at any time, applies each item in the
   order it was accepted, answers a FILL with its missing sectors from flash,
   a clean READ from flash, and a dirty READ from its READ beats, and answers
@@ -95,15 +105,17 @@ It leaves out OTHER messages (they take the READ path without data),
 POISONED writes (the PARTIAL path with another kind), the two halves of a
 sector, CRC errors on writes (the store buffer's rollback is its own unit's),
 the AHB timers and LRU order among valid lines (eviction may start on any
-valid line), and the depth of the request queue.
+valid line), the depth of the request queue, and the bounds of the request
+and bank arbiters' turns, since the model checks no wait against a bound.
 
 Pipeline model
 --------------
 
 ``wcb_pipeline.m`` has one rule, a core clock cycle, whose parameters are the
 inputs of that cycle: a store entering the store buffer, a read's lookup, a
-fill beat offered, ``evict_ready``, acceptance of the READ or FILL at the head
-of ``req_*``, a bad verdict, and an eviction trigger. In each cycle:
+fill beat offered, ``evict_ready``, acceptance of the waiting READ or of the
+FILL on ``req_*`` in either order, a bad verdict, and an eviction trigger. In
+each cycle:
 
 * M0 reads the head's header. M1 compares, chooses the hit or a free way and
   checks the hold table. M2 writes the state update into the line state, so
@@ -117,8 +129,12 @@ of ``req_*``, a bad verdict, and an eviction trigger. In each cycle:
   ``fill_ready`` is a register, low while the spare entry is full and in the
   first cycle of a run. A store to the bank that the held beat has found taken
   in this cycle and the last stops at M1.
-* one bank read a cycle feeds ``evict_*``: a READ fetch first, then the line
-  stream, each only while the FIFO has room.
+* one bank read a cycle feeds ``evict_*``, only while the FIFO has room.
+  The READ fetch and the line stream take turns by the kind read last
+  (``last_turn``, loaded at the read), and without FLUSH and WRITE beats the
+  turns alternate. Only the kind in front may read. While its bank is being
+  written it keeps its place, and no bank is read for ``evict_*`` in that
+  cycle.
 * an eviction start reads each line's fully dirty flag, which is loaded every
   cycle from the line's dirty mask. A line without the flag starts FILLING
   with a new generation. The request arbiter takes its FILL in the next
@@ -139,15 +155,17 @@ M1 into that line and sector by the cycle in which its hold arrives, that
 flash is never written with older data, and that at most one line is
 evicted. At the fill port and the eviction start, the model also checks that
 a FILL never has an empty missing mask or a line and generation with beats
-still owed, that a line that starts without
-FILLING is fully dirty, that the spare entry is full only while
-``fill_ready`` is low and a beat is held, and that ``fill_ready`` is low for
-at most four cycles at a time.
+still owed, that a line that starts without FILLING is fully dirty, that
+the spare entry is full only while ``fill_ready`` is low and a beat is held,
+and that ``fill_ready`` is low for at most four cycles at a time. At the bank
+reads it checks that neither the READ fetch nor the line stream waits while
+two beats of the other kind are read.
 
 It leaves out a second page (so allocation on a miss in a full set), partial
-and poisoned writes with their FLUSH beats, core reset, and the request
-queue, whose acceptances are free inputs from the cycle after a lookup on.
-A FILL is therefore never held back at the request arbiter, and a line whose
+and poisoned writes with their FLUSH and WRITE beats, core reset, and the
+request queue with its arbiter. A READ may be accepted in any cycle from the
+one after its lookup on, and the FILL in any cycle after it was requested.
+A FILL is therefore never withdrawn at the request arbiter, and a line whose
 stores complete it after that first FILLING cycle waits for its FILL to be
 accepted. Three sectors are the least at which a fill beat can meet a store
 on a line that still lacks another sector. With three stores, one of which
@@ -205,6 +223,16 @@ Findings and decisions
      - RESET_DONE opens the east side only after the block's RESET has been
        accepted. One that arrives earlier, or while open, is dropped. The east
        side has then already dropped everything older.
+   * - messages
+     - The ``evict_*`` order is chosen among the waiting beats at the output
+       register. A partial write's WRITE beat waits there, a store to the
+       same sector merges, the line becomes fully dirty and streams, and its
+       LINE beat leaves ahead of the WRITE beat, which then writes older data
+       into flash.
+     - The order is applied when beats are read from the banks, and the
+       beats already read leave first, in the order read. A partial write
+       stays at M1 until its WRITE beats have been read, so a later store's
+       LINE beat is read after them.
    * - pipeline
      - A read looks up a streaming line in the cycle in which the line is
        freed. Its hold arrives a cycle later, and a store allocates the free
@@ -249,8 +277,8 @@ Seeded faults
 -------------
 
 Each model was run once with a fault seeded into a scratch copy. Every fault
-below made the model fail except the one marked as a miss. With two threads
-the state count at a failure varies from run to run.
+below made the model fail except those marked as misses. With more than one
+thread the state count at a failure varies from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -260,47 +288,56 @@ the state count at a failure varies from run to run.
      - Result
    * - messages
      - a FILL is sent while a FLUSH or WRITE beat of its page waits
-     - "flash written with older data", 1,483,997 states
+     - "flash written with older data", 101,042 states
    * - messages
      - a hold does not stop partial writes
-     - "read returned data of a later store", 212,531 states
+     - "read returned data of a later store", 1,951,951 states
    * - messages
      - a FILL is sent for a line with nothing missing
-     - "FILL with an empty missing mask", 146,158 states
+     - "FILL with an empty missing mask", 31,387 states
+   * - messages
+     - a LINE beat is placed ahead of the beats already read
+     - "flash written with older data", 259,548 states
    * - pipeline
      - a fill beat is written without the dirty check
-     - "read returned halves of two stores", 97,170 states
+     - "read returned halves of two stores", 83,172 states
    * - pipeline
      - no wait before the first stream read
-     - "final flash contents differ from the reference", 571,429 states
+     - "final flash contents differ from the reference", 365,629 states
    * - pipeline
      - a free line is allocated although a hold for it arrives
-     - "read data differs from the stores before its lookup", 862,593 states
+     - "read data differs from the stores before its lookup", 293,259 states
    * - pipeline
      - the fully dirty flag is loaded with the OR of the dirty mask
-     - "line started without FILLING lacks a sector", 3,254 states
+     - "line started without FILLING lacks a sector", 3,662 states
    * - pipeline
      - a FILLING start always sends a FILL
-     - "FILL with an empty missing mask", 24,466 states
+     - "FILL with an empty missing mask", 44,393 states
    * - pipeline
      - ``fill_ready`` is held high
-     - "spare entry full with fill_ready high or no held beat", 34,549 states
+     - "spare entry full with fill_ready high or no held beat", 37,439 states
    * - pipeline
      - READ fetches and line-stream reads take a bank before the held fill
        beat
-     - "fill_ready low for more than four cycles", 372,849 states
+     - "fill_ready low for more than four cycles", 84,665 states
+   * - pipeline
+     - the READ fetch is always in front of the line stream
+     - "bank read waited behind two beats of the other kind", 288,363 states
+   * - pipeline
+     - a kind whose bank is busy gives the cycle to the other kind
+     - "bank read waited behind two beats of the other kind", 188,837 states
    * - pipeline
      - a store does not yield at M1 to a blocked fill beat
-     - miss: no error, 2,282,425 states. Two stores are too few to block a
+     - miss: no error, 2,521,318 states. Two stores are too few to block a
        beat for more than four cycles.
-   * - messages (1e4e76a)
+   * - messages
      - stores complete a line whose FILL has left, and it streams with beats
        of that FILL still owed
-     - miss: no error, 9,673,662 states. The model is too small to use a
+     - miss: no error, 10,014,238 states. The model is too small to use a
        line and generation again while beats are owed.
-   * - pipeline (1e4e76a)
+   * - pipeline
      - a line streams once its FILL is accepted, with beats still owed
-     - miss: no error, 2,282,173 states, for the same reason
+     - miss: no error, 3,097,746 states, for the same reason
    * - both
      - a 3 s time limit
      - time-out reported as a failure
