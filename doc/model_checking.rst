@@ -18,7 +18,7 @@ under ``build/merge/murphi``, or under ``BUILD_DIR`` if you set it, and
 prints each model's state count and run time. It fails on a missing tool, an
 assertion, an invariant, a deadlock, a time-out, or a log without "No error
 found" and a state count. ``MODEL_THREADS`` sets the verifier's threads
-(default 2) and ``MODEL_TIME_LIMIT`` the limit in seconds.
+(default 4) and ``MODEL_TIME_LIMIT`` the limit in seconds.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 build=${BUILD_DIR:-$here/../build/merge}/murphi
 limit=${MODEL_TIME_LIMIT:-300}
-threads=${MODEL_THREADS:-2}
+threads=${MODEL_THREADS:-4}
 mkdir -p "$build"
 
 for tool in rumur cc timeout; do
