@@ -18,16 +18,16 @@ cxl_rx_wcb,wire_length_um,1.36005e+06
 rx_lane,bench_cycles_per_store,2
 rx_lane,bench_read_latency_crc_max,9
 rx_lane,bench_read_latency_max,9
-rx_lane,cell_area_um2,1845.86
-rx_lane,core_area_um2,2822.24
-rx_lane,die_area_um2,2956.26
-rx_lane,excepted_endpoints,484
+rx_lane,cell_area_um2,1868.97
+rx_lane,core_area_um2,2862.17
+rx_lane,die_area_um2,2997.01
+rx_lane,excepted_endpoints,488
 rx_lane,exceptions,30
-rx_lane,hold_slack_ns,0.006476
+rx_lane,hold_slack_ns,0.004552
 rx_lane,max_delays_ns,0.8
 rx_lane,period_ns,1
-rx_lane,power_mw,3.28216
-rx_lane,setup_slack_ns,0.008032
-rx_lane,synth_cells,7955
-rx_lane,timed_endpoints,12133
-rx_lane,wire_length_um,68654.2
+rx_lane,power_mw,3.29538
+rx_lane,setup_slack_ns,0.015928
+rx_lane,synth_cells,8221
+rx_lane,timed_endpoints,12161
+rx_lane,wire_length_um,69458.8
