@@ -370,6 +370,7 @@ scratch runs that extended the D1 rounds, and has since been fixed.
        whether or not the lanes were aligned, so the remote retrains and its
        EIEOS reseeds the lane. The interface specification states it in the
        lane alignment section.
-     - scratch runs of the D1 rounds with two more corrupted sets at the
-       restart of the hunt (run record 13), and of a lane that hands over
-       no valid word for 36 to 60 cycles. No bench case yet.
+     - bench run ``test=skp_errors``, its case of a lane that hands over
+       no valid word for 36 to 60 cycles at 5,600 ppm (run record 16), and
+       scratch runs of the D1 rounds with two more corrupted sets at the
+       restart of the hunt (run record 13)

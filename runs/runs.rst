@@ -516,6 +516,39 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - 0 markers after the route
      - 62,873 placed, 69,584 routed
      - 11,167.4 (routed)
+   * - 16
+     - 23443c0
+     - rx_lane
+     - rebuilt to GDS and views; recorded sign-off PASS
+     - +15.9 (sign-off)
+     - 0
+     - +4.6 ps (FF, sign-off)
+     - 0 cells
+     - 0 router markers; sign-off DRC and LVS pass
+     - 8,221 (sign-off's count)
+     - 1,869.0
+   * - 16
+     - 7dc6808 (RTL of 1e9a479, scratch)
+     - cxl_rx_wcb
+     - global route
+     - -6.2 (clock-tree stage), -21.9 (global-route stage)
+     - -53.7 (global-route stage)
+     - -239.2 ps (PIPE inputs into the lanes, FF, global routes)
+     - 0 cells
+     - not run
+     - 62,873 placed, 69,603 after global routing
+     - 11,173.0 (global-route stage)
+   * - 16
+     - 23443c0
+     - cxl_rx_wcb
+     - global route
+     - -16.6 (clock-tree stage), -1.9 (global-route stage)
+     - -3.4 (global-route stage)
+     - -241.1 ps (PIPE inputs into the lanes, FF, global routes)
+     - 0 cells
+     - not run
+     - 63,951 placed, 70,887 after global routing
+     - 11,358.3 (global-route stage)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -535,3 +568,4 @@ something.
 * Rebuild with the deskew flush, per-set read lookup and an ECO on estimated wires
 * Top route of 5997ace and the detours of its global routes
 * Track shares of the top's global route, and a repair on its final routes
+* Defect mends, EIEOS block alignment, and both levels laid out again
