@@ -68,7 +68,9 @@ domain, and the logic of that domain then sees it synchronously.
        transfer started after the rise while the synchronized reset still
        holds waits and then completes. A transfer to the core side that was in
        flight is completed or dropped inside the core side and is never
-       answered on the bus.
+       answered on the bus, so it never ends the data phase of a later
+       transfer. A write in flight is completed with the data that the master
+       drove before the fall, or dropped.
 
 A reset input reaches its logic through a reset synchronizer and two more
 flip-flops. The logic is reset from the third edge of its clock after the
@@ -337,7 +339,7 @@ pulse of one cycle with no ready. The budget is 0.55 ns in and out.
      - out
      - 1, 3, 10
      - link error with the expected sequence number. Kinds: 1 CRC, 2 block
-       lock lost, 3 lane reset, 4 lane alignment lost, 5 malformed flit, 6
+       lock lost, 3 lane reset, 4 lane alignment, 5 malformed flit, 6
        retry sequence mismatch
    * - ``link_rx_retry_valid``, ``link_rx_retry_seq[9:0]``
      - out
@@ -515,12 +517,26 @@ two-bit sync header, first bit first, then 16 symbols, each sent least
 significant bit first. Sync header 10b (first bit 0, second bit 1) starts a
 data block and 01b (first bit 1, second bit 0) an ordered-set block.
 
-Block lock: the lane slips its block boundary by one bit after every invalid
-sync header (00b or 11b) until it has seen 32 valid sync headers in a row, and
-then declares lock. Once locked, it loses lock when 4 of the last 32 sync
-headers are invalid. While locked, a block with an invalid sync header is
-taken as a data block, so every lane keeps its word count. Lock is also lost
-at an rx reset.
+Block lock: a lane out of lock takes its block boundary from the EIEOS, as in
+section 4.2.2.2.1 (Block Alignment) of the same specification. It looks at
+every bit offset for the sync header and first four symbols of an EIEOS (01b,
+00h, FFh, 00h, FFh), and the first bit found starts the EIEOS block. The lane
+then follows the blocks from that boundary and declares lock at the sync
+header of the 31st block after the EIEOS, if that header and every one before
+it back to the EIEOS are valid. An invalid sync header (00b or 11b) before
+that ends the alignment, and the lane looks for the next EIEOS. Ordered sets
+other than the EIEOS never give lock, however often they repeat, so the
+transmitter must send EIEOS while a lane is out of lock, as it does in
+training.
+
+An aligned or locked lane ignores further EIEOS for alignment. Each next sync
+header is taken right after the last symbol of the block before it, which for
+every block except an SKP ordered set is 130 bits after that block's sync
+header. Once locked, the lane loses lock when 4 of the last 32 sync headers
+are invalid. While locked, a block with an invalid sync header is taken as a
+data block of 16 symbols, so every lane keeps its word count, and the next
+sync header is taken 130 bits after the invalid one. A lane that loses lock
+looks for the next EIEOS. Lock is also lost at an rx reset.
 
 Ordered sets are recognized by symbol 0:
 
@@ -609,7 +625,9 @@ when a lane waits at its SKP_END word for more than 16 cycles. Lanes that
 lose alignment by disagreeing stay in step and pass that ordered set without
 waiting, and the next SKP ordered set realigns them. The lanes absorb at
 least 6 ns of lane-to-lane skew. Loss of
-alignment, loss of block lock and a lane rx reset are link errors.
+alignment, loss of block lock and a lane rx reset are link errors. A wait
+that reaches the 16-cycle limit is reported as a lane alignment error whether
+or not the lanes were aligned, so that the remote retrains.
 
 A wait that reaches the 16-cycle limit drops every word held in the eight
 deskew FIFOs and in the top's lane queues, in one cycle, and the lanes then
@@ -748,18 +766,33 @@ Eviction
 
 One line is evicted at a time. An eviction starts when:
 
-* a store misses in a set with no free way, and the least recently used
-  line that is neither filling nor streaming is chosen;
+* a store misses in a set whose four ways are valid, and the least recently
+  used line that is neither filling nor streaming is chosen. One miss starts
+  at most one eviction: while a line of that set is being evicted, or a freed
+  way of the set is still held by a read, the store waits for that way and
+  starts none;
 * a line is fully dirty and has taken no store for ``IDLE_INTERVAL`` cycles
   (each line is checked every 16 cycles, so an eviction starts up to 18
   cycles after the limit);
 * a flush is requested through ``CONTROL``, for every valid line in turn;
-* a line has been valid for longer than ``AGE_LIMIT``.
+* a line has been valid for longer than ``AGE_LIMIT`` units of 64 cycles.
 
-If the line lacks sectors, it is FILLING and takes a new generation: one
-FILL message carries its missing mask, which is never empty, and that
-generation. The 4-bit generation wraps, and a FILLING line takes it whether
-or not its FILL is sent. Whether the line lacks sectors is judged on its dirty mask
+A line's age is counted in whole units of a free-running 64-cycle count, and
+each line is checked every 16 cycles. While no other eviction runs and
+``req_ready`` is high, the FILL of a line that comes of age is therefore
+offered on ``req_*`` between 64 × ``AGE_LIMIT`` + 2 and
+64 × ``AGE_LIMIT`` + 80 cycles after the completion (``link_cpl_valid``) of
+the store that allocated the line. A line that comes of age while another
+eviction runs waits for it. It starts in the cycle after the running
+eviction frees its line, and its FILL is offered two cycles after the start.
+With no read holding that line and no write in the store pipeline, the line
+is freed in the cycle after its last LINE beat is accepted. A waiting store
+miss, and a lower-numbered line that is also due, are chosen first.
+
+If the line lacks sectors, it is FILLING and takes the next value of a 4-bit
+generation count, which advances at every FILLING start, whether or not a
+FILL is sent. One FILL message carries the line's missing mask, which is
+never empty, and that generation. Whether the line lacks sectors is judged on its dirty mask
 in the cycle before the eviction starts, so a line that a store completes in
 that cycle is also FILLING. If stores make every sector present before the
 FILL has left, no FILL is sent and the line streams at once. Each fill beat whose line and generation
@@ -767,8 +800,13 @@ match is written only where its sector is still not dirty, checked in the
 cycle of its bank write, so a store that lands during the fill wins. The two
 beats of one sector come half 0 first and back to back. Beats that match no
 FILLING line are dropped. Once every sector is present, the line becomes
-STREAMING, once its FILL, if one was sent, has been accepted, and sends 128 LINE beats in order
-of ``evict_beat``. The line keeps
+STREAMING, once its FILL, if one was sent, has been accepted and both beats
+of every sector in its missing mask have been taken on ``fill_*``. The line
+then sends 128 LINE beats in order of ``evict_beat``. A line that stores
+complete while its FILL is answered still waits for the whole answer, so no
+FILL is sent while beats of an earlier one are owed, and a line and
+generation are never used again while beats of an earlier FILL with them are
+owed, however late the east side answers. The line keeps
 its tag and reports hits to reads until its last beat is accepted east, and
 only then becomes free. A store to a streaming line's page allocates a free
 way of its set and merges there, or waits until one is free.
@@ -828,10 +866,25 @@ Where requests meet on one address or resource, the outcome is:
   east first, then the write.
 * Across a CRC error, a lost lane and their replay, no message is lost or
   delivered twice.
-* At ``req_*``, a FILL goes ahead of everything else that waits, then READ
-  and OTHER messages in link order, then WRITE and POISON messages. At
-  ``evict_*``, READ data goes first, then FLUSH and WRITE beats, then LINE
-  beats.
+* At ``req_*``, READ and OTHER messages leave in link order, and a FILL
+  goes ahead of a WRITE or POISON message. A FILL, WRITE or POISON message
+  goes ahead of waiting READ and OTHER messages, except that after one of
+  them has gone ahead of a waiting READ or OTHER message, the next four READ
+  or OTHER messages go first. Besides the message already offered on
+  ``req_*``, a FILL therefore waits behind at most four READ or OTHER
+  messages, a WRITE or POISON message behind at most one FILL and eight READ
+  or OTHER messages, and a READ or OTHER message behind at most one FILL,
+  WRITE or POISON message and one more for every four READ or OTHER
+  messages that leave ahead of it.
+* At ``evict_*``, beats are chosen when they are read from the banks, one a
+  cycle, and only while the output register and its queue of two have room
+  for every beat read. The beats already read leave first, in the order in
+  which they were read. READ data, FLUSH and WRITE beats, and LINE beats take
+  turns: each bank read goes to the first kind with a beat waiting after the
+  kind read last, in the order READ, FLUSH or WRITE, LINE. A beat therefore
+  waits behind at most the three beats already read and one beat of each
+  other kind. A beat whose bank is being written by a store or a fill beat
+  keeps its turn, and no other beat is read in that cycle.
 
 Rules for the east side:
 
@@ -854,7 +907,8 @@ from its lane FIFO as cycle 0. A READ is then accepted on ``req_*`` at most 9
 cycles later, when the request queue is empty and ``req_ready`` is high
 throughout, at
 all eight positions of the flit in the aligned stream, with up to four reads
-in one flit released one a cycle, one empty aligned cycle and one FILL ahead.
+in one flit released one a cycle, one empty aligned cycle and one FILL, WRITE
+or POISON message ahead.
 A read cannot leave before its flit's CRC is checked, so for a read whose flit
 is split by an ordered set the bound counts from the pop of the CRC's last
 word.
@@ -880,7 +934,9 @@ takes a request only after it has seen the request line low while the hclk
 side reported the core reset, so a request raised before a core reset never
 executes after it. The register map repeats every 4 KiB (``ahb_haddr[11:2]``
 is decoded), a misaligned access ends with ERROR, and IDLE and BUSY transfers
-get a zero-wait OKAY. A register access takes about six ``hclk`` cycles.
+get a zero-wait OKAY. Write data is sampled at the end of the first
+data-phase cycle. From its address phase to the end of its data phase, a
+register read takes about six ``hclk`` cycles and a write about nine.
 
 .. list-table::
    :header-rows: 1
@@ -909,8 +965,9 @@ get a zero-wait OKAY. A register access takes about six ``hclk`` cycles.
      - ``AGE_LIMIT``
      - RW
      - 0
-     - bits 15:0, in units of 64 cycles. 0 disables the limit. A new value
-       applies at once to the time that lines have already waited.
+     - bits 15:0, the age in units of 64 cycles beyond which a valid line is
+       evicted. 0 disables the limit. A new value applies at once to the time
+       that lines have already waited.
    * - 10h
      - ``IDLE_INTERVAL``
      - RW

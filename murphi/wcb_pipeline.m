@@ -18,6 +18,7 @@ type
   gen_t: 0..NGEN-1;
   lstate_t: enum { L_FREE, L_VALID, L_FILLING, L_STREAMING };
   bkind_t: enum { B_LINE, B_READ };
+  accept_t: enum { A_NONE, A_READ, A_FILL };
 
   line_r: record
     state: lstate_t;
@@ -115,9 +116,11 @@ var
   fetch: read_r;
   fetchv: boolean;
 
-  -- eviction output FIFO, head is the output register
+  -- eviction output FIFO, head is the output register, and the kind read last
   fifo: array[0..FIFOCAP-1] of beat_r;
   fifon: 0..FIFOCAP;
+  last_turn: bkind_t;
+  passed_waiting: boolean;
 
   -- reference
   lastm1: array[way_t] of array[sec_t] of ver_t;
@@ -172,6 +175,14 @@ begin
   return fill_head.valid & line[fill_head.line].state = L_FILLING & line[fill_head.line].gen = fill_head.gen;
 end;
 
+-- beats of the line's FILL still owed: queued east, or in the fill receiver
+function FillOwed(w: way_t): boolean;
+begin
+  return (fill_head.valid & fill_head.line = w & fill_head.gen = line[w].gen)
+         | (spare.valid & spare.line = w & spare.gen = line[w].gen)
+         | exists i: 0..4*NSEC-1 do i < owedn & owed[i].line = w & owed[i].gen = line[w].gen end;
+end;
+
 function Held(w: way_t): boolean;
 begin
   for s: sec_t do
@@ -196,6 +207,15 @@ begin
   l.done := false;
 end;
 
+-- A waiting kind takes the next turn, so it never waits behind two bank
+-- reads of the other kind.
+procedure TakeTurn(k: bkind_t; other_waits: boolean);
+begin
+  assert !(other_waits & passed_waiting & last_turn = k) "bank read waited behind two beats of the other kind";
+  passed_waiting := other_waits;
+  last_turn := k;
+end;
+
 procedure ClearStage(var s: stage_r);
 begin
   undefine s;
@@ -204,17 +224,20 @@ end;
 
 -- One core cycle. The parameters are the inputs of the cycle: a store entering
 -- the store buffer, a read's lookup, the east side offering a fill beat,
--- evict_ready, the READ or FILL at the head of req_* accepted, a bad CRC
--- verdict for a waiting read, and an idle, age or flush eviction trigger.
-ruleset st: 0..NSEC; rd: 0..NSEC; fv: boolean; er: boolean; acc: boolean;
+-- evict_ready, a READ or the FILL accepted on req_*, a bad CRC verdict for a
+-- waiting read, and an idle, age or flush eviction trigger. Either waiting
+-- message may be accepted first, which covers every order of the request
+-- arbiter's turns.
+ruleset st: 0..NSEC; rd: 0..NSEC; fv: boolean; er: boolean; acc: accept_t;
         bad: boolean; trig: boolean do
 rule "clock"
   (st > 0 -> (nextid <= NSTORES & sbn < SBCAP))
   & (rd > 0 -> (reads < NREADS & !rqv & !fetchv))
   & (fv -> (owedn > 0 & fill_ready))
   & (er -> fifon > 0)
-  & (acc -> ((rqv & !rq.fresh) | (fillreq & !rqv)))
-  & (bad -> (rqv & !rq.fresh & !acc))
+  & (acc = A_READ -> (rqv & !rq.fresh))
+  & (acc = A_FILL -> fillreq)
+  & (bad -> (rqv & !rq.fresh & acc != A_READ))
   & (trig -> !evicting)
 ==>
 var
@@ -227,7 +250,9 @@ var
   s: sec_t;
   nfifo: array[0..FIFOCAP-1] of beat_r;
   nfifon: 0..FIFOCAP;
-  pushed: boolean;
+  stream_valid: boolean;
+  front_read: boolean;
+  front_line: boolean;
   b: beat_r;
   f: fill_r;
   pass: boolean;
@@ -335,10 +360,20 @@ begin
     nfifon := nfifon - 1;
   end;
 
-  -- One bank read a cycle for evict_*: READ fetch first, then the line stream.
-  pushed := false;
-  if fetchv & fifon < FIFOCAP then
+  -- Choose the kind in front, the first with a beat waiting after the kind
+  -- read last. Without FLUSH and WRITE beats the two kinds alternate.
+  stream_valid := false;
+  if StreamingWay(w) then
+    stream_valid := line[w].wait = 0 & !line[w].issued;
+  end;
+  front_read := fetchv & (last_turn = B_LINE | !stream_valid);
+  front_line := stream_valid & !front_read;
+
+  -- Read one bank for evict_*. Only the kind in front may read, and it keeps
+  -- its place while its bank is busy.
+  if fifon < FIFOCAP & front_read then
     if !busy[fetch.sec] then
+      TakeTurn(B_READ, stream_valid);
       busy[fetch.sec] := true;
       nfifo[nfifon].kind := B_READ;
       nfifo[nfifon].sec := fetch.sec;
@@ -347,7 +382,6 @@ begin
       nfifo[nfifon].expect := fetch.expect;
       nfifo[nfifon].line := fetch.line;
       nfifon := nfifon + 1;
-      pushed := true;
       if fetch.half = 0 then
         fetch.first := bank[fetch.line][fetch.sec][0];
         fetch.half := 1;
@@ -358,28 +392,26 @@ begin
         fetchv := false;
       end;
     end;
-  end;
-  if !pushed & fifon < FIFOCAP & StreamingWay(w) then
-    if line[w].wait = 0 & !line[w].issued then
-      s := line[w].next_sec;
-      if !busy[s] then
-        busy[s] := true;
-        nfifo[nfifon].kind := B_LINE;
-        nfifo[nfifon].sec := s;
-        nfifo[nfifon].half := line[w].next_half;
-        nfifo[nfifon].ver := bank[w][s][line[w].next_half];
-        undefine nfifo[nfifon].expect;
-        nfifo[nfifon].line := w;
-        nfifon := nfifon + 1;
-        if line[w].next_half = 1 then
-          if s = NSEC-1 then
-            nline[w].issued := true;
-          else
-            nline[w].next_sec := s + 1;
-          end;
+  elsif fifon < FIFOCAP & front_line then
+    s := line[w].next_sec;
+    if !busy[s] then
+      TakeTurn(B_LINE, fetchv);
+      busy[s] := true;
+      nfifo[nfifon].kind := B_LINE;
+      nfifo[nfifon].sec := s;
+      nfifo[nfifon].half := line[w].next_half;
+      nfifo[nfifon].ver := bank[w][s][line[w].next_half];
+      undefine nfifo[nfifon].expect;
+      nfifo[nfifon].line := w;
+      nfifon := nfifon + 1;
+      if line[w].next_half = 1 then
+        if s = NSEC-1 then
+          nline[w].issued := true;
+        else
+          nline[w].next_sec := s + 1;
         end;
-        nline[w].next_half := 1 - line[w].next_half;
       end;
+      nline[w].next_half := 1 - line[w].next_half;
     end;
   end;
   fifo := nfifo;
@@ -461,15 +493,16 @@ begin
   end;
 
   -- req_*: a READ accepted, or dropped by a bad verdict, or the FILL accepted
-  if acc & rqv & !rq.fresh then
+  if acc = A_READ then
     if rq.dirty then
       fetch := rq;
       fetchv := true;
     end;
     undefine rq;
     rqv := false;
-  elsif acc then
+  elsif acc = A_FILL then
     assert exists i: sec_t do fillmask[i] end "FILL with an empty missing mask";
+    assert !FillOwed(victim) "FILL sent while beats of an earlier FILL with its line and generation are owed";
     fillreq := false;
     for i: sec_t do
       if fillmask[i] then
@@ -533,9 +566,10 @@ begin
   end;
 
   -- Eviction engine
-  -- A FILLING line streams once every sector is present and its FILL has left.
+  -- A FILLING line streams once every sector is present and its FILL has left
+  -- and been answered in full.
   if evicting then
-    if line[victim].state = L_FILLING & !fillreq & Complete(line[victim]) then
+    if line[victim].state = L_FILLING & !fillreq & Complete(line[victim]) & !FillOwed(victim) then
       nline[victim].state := L_STREAMING;
       nline[victim].wait := WAIT;
       nline[victim].next_sec := 0;
@@ -672,6 +706,8 @@ begin
   fetchv := false;
   undefine fifo;
   fifon := 0;
+  last_turn := B_LINE;
+  passed_waiting := false;
   for s: sec_t do
     ref[s] := 0;
     for h: half_t do

@@ -25,6 +25,7 @@ module cxl_rx_wcb_tb;
   localparam logic [3:0] CONTROL_ACK = 4'd3;
   localparam logic [3:0] CONTROL_CREDIT = 4'd4;
   localparam int BLOCK_EIEOS = 3;
+  localparam int BLOCK_SDS = 4;
 
   // Clocks and resets
   logic core_clk = 0;
@@ -91,6 +92,7 @@ module cxl_rx_wcb_tb;
   logic [3:0] ahb_hprot;
   logic [31:0] ahb_hwdata;
   logic ahb_hreadyout;
+  logic ahb_hready;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic scan_en = 0;
@@ -149,7 +151,7 @@ module cxl_rx_wcb_tb;
     .ahb_hburst          (ahb_hburst),
     .ahb_hprot           (ahb_hprot),
     .ahb_hwdata          (ahb_hwdata),
-    .ahb_hready          (ahb_hreadyout),
+    .ahb_hready          (ahb_hready),
     .ahb_hreadyout       (ahb_hreadyout),
     .ahb_hresp           (ahb_hresp),
     .ahb_hrdata          (ahb_hrdata),
@@ -226,10 +228,24 @@ module cxl_rx_wcb_tb;
     .hburst   (ahb_hburst),
     .hprot    (ahb_hprot),
     .hwdata   (ahb_hwdata),
-    .hreadyout(ahb_hreadyout),
+    .hreadyout(ahb_hready),
     .hresp    (ahb_hresp),
     .hrdata   (ahb_hrdata)
   );
+
+  // Bus HREADY
+  // With the default slave on, the bus takes HREADY from this slave only in
+  // its data phases, as an interconnect whose data-phase select is reset
+  // with hrst_n, so HREADY is high in the first cycle after a bus reset.
+  bit default_slave = 0;
+  logic data_phase_here = 0;
+
+  always @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) data_phase_here <= 0;
+    else if (ahb_hready) data_phase_here <= ahb_hsel && ahb_htrans[1];
+  end
+
+  assign ahb_hready = (!default_slave || data_phase_here) ? ahb_hreadyout : 1'b1;
 
   // Clocks from absolute edge times, so an offset in ppm never drifts
   initial begin
@@ -454,7 +470,11 @@ module cxl_rx_wcb_tb;
     transmitter.link_down();
     fork
       begin
-        repeat (4) @(posedge core_clk);
+        int edges = 0;
+        while (edges < 4) begin
+          @(posedge core_clk);
+          if ($realtime > core_reset_fall_time) edges++;
+        end
         model.core_reset();
       end
     join_none
@@ -632,6 +652,11 @@ module cxl_rx_wcb_tb;
       "owed_request_credits": test_owed_request_credits();
       "skp_errors": test_skp_errors();
       "deskew_fill": test_deskew_fill();
+      "late_fill_answer": case_late_fill_answer();
+      "age_limit_start": case_age_limit_start();
+      "one_eviction_per_miss": case_one_eviction_per_miss();
+      "write_under_read_pressure": case_write_under_read_pressure();
+      "line_under_read_pressure": case_line_under_read_pressure();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1015,6 +1040,9 @@ module cxl_rx_wcb_tb;
       transmitter.corrupt_next_protocol = 1;
       random_traffic(800, 16, 20, 5, 5);
     end
+    transmitter.invalid_per_mille = 0;
+    wait_quiet();
+    case_rejected_flits_full_buffer();
   endtask
 
   // Wait for a lane alignment error, since the SKP ordered set can follow the traffic
@@ -1079,6 +1107,305 @@ module cxl_rx_wcb_tb;
     transmitter.skp_interval = 37;
     wait_quiet();
     $display("%0t: two corrupted SKP ordered sets recovered, %0d retries so far", $realtime, transmitter.retries);
+
+    // Lose a lane's words at the PHY
+    case_hand_over_gaps();
+  endtask
+
+  // Silence on a link with traffic owed
+  // Every SKP ordered set, at most 37 blocks (151 words) apart, aligns the
+  // lanes or ends a hunt that times out 16 cycles into its wait, which is a
+  // link error. A retraining adds 48 quiet cycles and about 45 blocks before
+  // the RETRY_ACK. A span of 1000 cycles with traffic owed and no flit taken
+  // and no error therefore means that nothing will start a retry.
+  localparam int SILENCE_LIMIT = 1000;
+  bit silence_watching = 0;
+  longint last_link_event = 0;
+
+  always @(posedge core_clk) begin
+    if (!silence_watching
+        || link_err_valid || link_store_credit || link_req_credit || link_cpl_valid || link_rx_retry_valid
+        || link_rx_ack_valid || link_rx_credit_valid
+        || (transmitter.idle() && transmitter.outstanding_stores() == 0 && transmitter.request_credits == 16)) begin
+      last_link_event = cycle;
+    end else if (cycle - last_link_event > SILENCE_LIMIT) begin
+      abort_run($sformatf("link silent for %0d cycles with traffic owed: no flit taken and no link error, so no retry starts (lanes locked %02h, %0d stores outstanding)",
+                          SILENCE_LIMIT, link_lane_lock, transmitter.outstanding_stores()));
+    end
+  end
+
+  // Rejected flits while all 32 store-buffer entries hold waiting writes
+  task automatic case_rejected_flits_full_buffer();
+    longint start;
+    int crc_before;
+    int malformed_before;
+    logic [39:0] page;
+    logic [543:0] flit;
+
+    transmitter.errors_expected = 1;
+    flush_all();
+    for (int variant = 0; variant < 3; variant++) begin
+
+      // Hold a partial write at M1 for its FLUSH with evict_ready low, and 31
+      // stores behind it, so the remote holds no store credit. Each flit below
+      // must end in its link error and a replay, and change no entry.
+      page = page_number(variant, 1000 + variant);
+      store(page, 5);
+      store(page, 6);
+      wait_quiet();
+      flash.hold_evict = 1;
+      partial(page, 5);
+      for (int i = 0; i < 31; i++) store(page_number((variant + 1 + i % 3) % 4, 1010 + variant), i);
+      wait_sent();
+      start = cycle;
+      while (transmitter.outstanding_stores() < 32 && cycle - start < 2000) @(posedge core_clk);
+      cycles(100);
+      if (transmitter.outstanding_stores() != 32)
+        model.fail($sformatf("rejected flit case %0d: %0d store credits held, not 32", variant,
+                             transmitter.outstanding_stores()));
+
+      // Build the flit
+      flit = '0;
+      flit[1:0] = 2'd1;
+      if (variant == 0) begin
+        $display("%0t: bad CRC on [data, data, OTHER header, empty] whose opcode 7 reads 3 (POISONED), 32 entries held",
+                 $realtime);
+        flit[9:2] = {2'd0, 2'd1, 2'd2, 2'd2};
+        flit[16 +: 128] = {$urandom, $urandom, $urandom, $urandom};
+        flit[144 +: 128] = {$urandom, $urandom, $urandom, $urandom};
+        flit[272 +: 4] = 4'd7;
+        flit[276 +: 12] = 12'h627;
+        flit[288 +: 46] = {page_number(3, 1020), 6'd9};
+        flit = transmitter.seal(flit);
+        flit[274] = !flit[274];
+      end else if (variant == 1) begin
+        $display("%0t: bad CRC on [STORE header, data, data, data], 32 entries held", $realtime);
+        flit[9:2] = {2'd2, 2'd2, 2'd2, 2'd1};
+        flit[16 +: 4] = OP_STORE;
+        flit[20 +: 12] = 12'h628;
+        flit[32 +: 46] = {page_number(3, 1021), 6'd10};
+        for (int bit_index = 144; bit_index < 528; bit_index += 32) flit[bit_index +: 32] = $urandom;
+        flit = transmitter.seal(flit);
+        flit[200] = !flit[200];
+      end else begin
+        $display("%0t: good CRC on [STORE header, reserved slot kind, empty, empty], 32 entries held", $realtime);
+        flit[9:2] = {2'd0, 2'd0, 2'd3, 2'd1};
+        flit[16 +: 4] = OP_STORE;
+        flit[20 +: 12] = 12'h629;
+        flit[32 +: 46] = {page_number(3, 1022), 6'd11};
+        flit[144 +: 128] = {$urandom, $urandom, $urandom, $urandom};
+        flit = transmitter.seal(flit);
+      end
+
+      // Send it and wait for its error
+      crc_before = transmitter.errors_by_kind[1];
+      malformed_before = transmitter.errors_by_kind[5];
+      transmitter.queue_raw_flit(flit);
+      start = cycle;
+      while (transmitter.errors_by_kind[1] == crc_before && transmitter.errors_by_kind[5] == malformed_before
+             && cycle - start < 1000) @(posedge core_clk);
+      if (variant < 2 && transmitter.errors_by_kind[1] == crc_before)
+        model.fail($sformatf("rejected flit case %0d: a flit with a bad CRC gave no error 1", variant));
+      if (variant == 2 && transmitter.errors_by_kind[5] == malformed_before)
+        model.fail("rejected flit case 2: a reserved slot kind gave no error 5");
+      cycles(200);
+
+      // Release the FLUSH and let every held write finish
+      flash.hold_evict = 0;
+      flush_all();
+      $display("%0t: rejected flit case %0d done, %0d stores completed of %0d sent", $realtime, variant,
+               model.stores_completed, model.stores_sent);
+    end
+  endtask
+
+  // Hunts for block lock on standard training sets after an rx reset
+  // Each hunt runs training sets on an error-free line, then an SDS and
+  // framed blocks while the link is down, where a lane that locked on a
+  // wrong boundary reads scrambled bits as sync headers and drops lock.
+  // The last one brings the link up and carries traffic.
+  logic [7:0] lock_seen = '0;
+  bit lock_watching = 0;
+
+  always @(posedge core_clk) begin
+    if (lock_watching) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lock_seen[lane] && !link_lane_lock[lane])
+          model.fail($sformatf("lane %0d lost block lock on an error-free line, at cycle %0d", lane, cycle));
+        lock_seen[lane] = lock_seen[lane] | link_lane_lock[lane];
+      end
+    end
+  end
+
+  task automatic case_standard_training();
+    int hunts;
+    int hunt_cycles;
+    int errors_before [8];
+    longint start;
+
+    hunts = 6;
+    hunt_cycles = 1500;
+    $display("%0t: %0d hunts for block lock on TS1 ordered sets, EIEOS and SKP ordered sets", $realtime, hunts);
+    wait_quiet();
+    core_reset(30.0);
+    transmitter.standard_training = 1;
+    transmitter.restart_training();
+    for (int hunt = 0; hunt < hunts; hunt++) begin
+      lock_watching = 0;
+      #(0.1 * $urandom_range(9));
+      rx_rst_n = 8'h00;
+      #20;
+      rx_rst_n = 8'hff;
+      cycles(20);
+      lock_seen = '0;
+      lock_watching = 1;
+      start = cycle;
+      while (link_lane_lock != 8'hff && cycle - start < hunt_cycles) @(posedge core_clk);
+      if (link_lane_lock != 8'hff)
+        model.fail($sformatf("hunt %0d: lanes %02h without block lock after %0d cycles of training sets", hunt,
+                             link_lane_lock, hunt_cycles));
+      while (cycle - start < hunt_cycles) @(posedge core_clk);
+      if (hunt == hunts - 1) break;
+
+      // Start framed blocks to show a lane locked off the boundary
+      transmitter.insert_ordered_set(BLOCK_SDS);
+      cycles(400);
+      $display("%0t: hunt %0d done, lanes %02h locked", $realtime, hunt, link_lane_lock);
+      transmitter.restart_training();
+    end
+
+    // Bring the link up on the training sets and carry traffic
+    for (int kind = 0; kind < 8; kind++) errors_before[kind] = transmitter.errors_by_kind[kind];
+    link_restart();
+    for (int i = 0; i < 40; i++) store(page_number(i % 4, 1030), i);
+    for (int i = 0; i < 20; i++) read(page_number(i % 4, 1030), i);
+    wait_quiet();
+    lock_watching = 0;
+    transmitter.standard_training = 0;
+    if (transmitter.errors_by_kind[2] != errors_before[2])
+      model.fail($sformatf("%0d block lock errors after link-up on an error-free line",
+                           transmitter.errors_by_kind[2] - errors_before[2]));
+    for (int kind = 1; kind < 8; kind++) begin
+      if (kind != 2 && transmitter.errors_by_kind[kind] != errors_before[kind])
+        model.fail($sformatf("%0d link errors of kind %0d after link-up on an error-free line",
+                             transmitter.errors_by_kind[kind] - errors_before[kind], kind));
+    end
+    $display("%0t: link up on training sets, %0d stores completed", $realtime, model.stores_completed);
+  endtask
+
+  // Gaps of 36 to 60 cycles in one lane's PHY hand-over
+  // Every lane clock runs 5,600 ppm faster than the line, so a lane that
+  // missed words takes about 180 cycles for each to catch up, and the lanes
+  // stay too far apart to align for thousands of cycles. The remote retrains
+  // on every lane error and replays on every CRC error.
+  task automatic case_hand_over_gaps();
+    int lane;
+    int gap;
+
+    transmitter.errors_expected = 1;
+    transmitter.line_slow_ppm = 5600;
+    transmitter.retrain_training_sets = 4;
+    cycles(200);
+    silence_watching = 1;
+    for (int round = 0; round < 2; round++) begin
+      lane = (2 + 5 * round) % 8;
+      gap = $urandom_range(36, 60);
+      fork
+        random_traffic(8000, 12, 20, 5, 5);
+        begin
+          cycles(300);
+          $display("%0t: lane %0d's PHY hands over no word for %0d cycles", $realtime, lane, gap);
+          transmitter.hand_over_gap(lane, gap);
+        end
+      join
+      wait_quiet();
+      $display("%0t: gap round %0d recovered, %0d retries, %0d retrains, lane %0d %0d words behind its line",
+               $realtime, round, transmitter.retries, transmitter.retrains, lane, transmitter.line_words_waiting(lane));
+    end
+    silence_watching = 0;
+    transmitter.line_slow_ppm = 0;
+    transmitter.retrain_training_sets = 0;
+  endtask
+
+  // A write whose data phase meets the fall of hrst_n
+  // The master's write data register is reset with the bus, so the data
+  // phase carries BAD0_0080h. The write is dropped or completed with its
+  // own data.
+  task automatic case_hrst_write_data();
+    logic [31:0] value;
+    int results_before;
+
+    default_slave = 1;
+    ahb.reset_loads_hwdata = 1;
+    for (int low_cycles = 1; low_cycles <= 6; low_cycles++) begin
+      $display("%0t: hrst_n low for %0d cycles after the address phase of a write of 7777h to AGE_LIMIT", $realtime,
+               low_cycles);
+      ahb.write(REG_AGE_LIMIT, 32'h0000_0300);
+      ahb.wait_idle();
+      results_before = ahb.results.size();
+      @(negedge hclk);
+      ahb.issue(1, REG_AGE_LIMIT, 32'h0000_7777, 3'd2);
+      do @(negedge hclk);
+      while (!(ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == REG_AGE_LIMIT && ahb_hreadyout));
+      @(posedge hclk);
+      #0.4;
+      hrst_n = 0;
+      repeat (low_cycles) @(posedge hclk);
+      #0.4;
+      hrst_n = 1;
+      repeat (8) @(posedge hclk);
+      ahb.read(REG_AGE_LIMIT, value);
+      if (value[15:0] != 16'h0300 && value[15:0] != 16'h7777)
+        model.fail($sformatf("AGE_LIMIT reads %08h after a write of 7777h met hrst_n low for %0d cycles, not 0300h or 7777h: data from after the fall was committed",
+                             value, low_cycles));
+    end
+    ahb.reset_loads_hwdata = 0;
+    default_slave = 0;
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+  endtask
+
+  // An access in the first cycle after a one-cycle hrst_n pulse
+  // A read of AGE_LIMIT waits on the core side when hrst_n falls. The read
+  // of IDLE_INTERVAL that starts after the rise must get its own answer.
+  task automatic case_hrst_short_pulse();
+    int id;
+    int index;
+    longint start;
+
+    default_slave = 1;
+    for (int trial = 0; trial < 3; trial++) begin
+      $display("%0t: hrst_n low for one cycle while a read of AGE_LIMIT waits, then a read of IDLE_INTERVAL",
+               $realtime);
+      ahb.write(REG_AGE_LIMIT, 32'h0000_0300);
+      ahb.write(REG_IDLE_INTERVAL, 32'h0000_4000);
+      ahb.wait_idle();
+      @(negedge hclk);
+      ahb.issue(0, REG_AGE_LIMIT, 0, 3'd2);
+      do @(negedge hclk);
+      while (!(ahb_hsel && ahb_htrans == 2'b10 && !ahb_hwrite && ahb_haddr == REG_AGE_LIMIT && ahb_hreadyout));
+      repeat (2 + trial) @(posedge hclk);
+      #0.4;
+      hrst_n = 0;
+      id = ahb.next_id;
+      ahb.issue(0, REG_IDLE_INTERVAL, 0, 3'd2);
+      @(posedge hclk);
+      #0.4;
+      hrst_n = 1;
+      index = -1;
+      start = cycle;
+      while (index < 0 && cycle - start < 2000) begin
+        @(posedge hclk);
+        foreach (ahb.results[i]) if (ahb.results[i].request.id == id) index = i;
+      end
+      if (index < 0) model.fail("the read of IDLE_INTERVAL after the hrst_n pulse never completed");
+      else if (ahb.results[index].dropped || ahb.results[index].error
+               || ahb.results[index].read_data != 32'h0000_4000)
+        model.fail($sformatf("the read of IDLE_INTERVAL after a one-cycle hrst_n pulse returns %08h%s, not 00004000h: the access in flight at the fall answered it",
+                             ahb.results[index].read_data, ahb.results[index].error ? " with ERROR" : ""));
+      ahb.wait_idle();
+    end
+    default_slave = 0;
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
   endtask
 
   // Deskew FIFO levels
@@ -1315,17 +1642,19 @@ module cxl_rx_wcb_tb;
       wait_quiet();
 
       // Count the round's alignment errors at the ports
-      // Only aligned lanes that disagree report one. Consecutive corrupted
-      // sets give one in all, and sets with intact ones between them give one
-      // each. A word that a full deskew FIFO drops after the lanes realign
-      // gives more, at the next SKP ordered set.
+      // Aligned lanes that disagree report one. Consecutive corrupted sets
+      // give one in all, and sets with intact ones between them give one
+      // each. Every wait that times out reports one more, aligned or not, so
+      // the round allows up to one more for each corrupted set. A word that
+      // a full deskew FIFO drops after the lanes realign gives more, at the
+      // next SKP ordered set.
       errors = transmitter.errors_by_kind[4] - errors_before;
       expected = (gap == 0) ? 1 : patterns[round].len();
       $display("%0t: round %0d recovered, %0d alignment errors, %0d retries so far, %s", $realtime, round, errors,
                transmitter.retries, deskew_summary());
-      if (errors != expected)
-        model.fail($sformatf("round %0d: %0d lane alignment errors for invalid sync headers on lanes %s, %0d expected",
-                             round, errors, patterns[round], expected));
+      if (errors < expected || errors > expected + patterns[round].len())
+        model.fail($sformatf("round %0d: %0d lane alignment errors for invalid sync headers on lanes %s, %0d to %0d expected",
+                             round, errors, patterns[round], expected, expected + patterns[round].len()));
 
       // Check the lost lane's own error and the flits after the retry
       // The lost lane's descrambler is reseeded at the end of its rx reset, or
@@ -1475,6 +1804,9 @@ module cxl_rx_wcb_tb;
       end
     join
     ahb.write(REG_AGE_LIMIT, 32'd0);
+    case_hrst_write_data();
+    case_hrst_short_pulse();
+    case_standard_training();
   endtask
 
   // Stores against fills, streams and way reuse
@@ -1630,6 +1962,9 @@ module cxl_rx_wcb_tb;
     end
 
     random_traffic(3000, 16, 25, 5, 0);
+    wait_quiet();
+    case_one_eviction_per_miss();
+    case_age_limit_start();
   endtask
 
   // Partial and poisoned writes
@@ -1724,6 +2059,9 @@ module cxl_rx_wcb_tb;
     flash.evict_ready_percent = 50;
     random_traffic(3000, 12, 15, 5, 20);
     flash.evict_ready_percent = 100;
+    wait_quiet();
+    case_write_under_read_pressure();
+    case_line_under_read_pressure();
   endtask
 
   // A dirty read holds its sector against later stores
@@ -2370,6 +2708,7 @@ module cxl_rx_wcb_tb;
   // FILL of a reference line evicted before and after each trial.
   task automatic case_line_completed_at_start();
     localparam int TRIALS = 10;
+    localparam int RELEASE_OFFSET = 12;
     logic [39:0] page;
     logic [511:0] data [64];
     logic [511:0] streamed;
@@ -2423,10 +2762,13 @@ module cxl_rx_wcb_tb;
       cycles(60);
 
       // Request the flush and release the READ after the trial's delay
+      // The sweep starts 12 cycles after the request, so that its trials
+      // straddle the eviction start of a write that takes about nine hclk
+      // cycles.
       @(posedge hclk);
       base = cycle;
       ahb.issue(1, REG_CONTROL, 32'd1, 3'd2);
-      while (cycle < base + trial) @(posedge core_clk);
+      while (cycle < base + RELEASE_OFFSET + trial) @(posedge core_clk);
       flash.hold_req = 0;
       ahb.wait_idle();
       if (ahb.results[ahb.results.size() - 1].error) case_fail($sformatf("trial %0d: CONTROL write got ERROR", trial));
@@ -2508,8 +2850,357 @@ module cxl_rx_wcb_tb;
     case_read_hold_at_stream_end();
     case_stores_complete_filling_line();
     case_line_completed_at_start();
+    case_late_fill_answer();
     east_logging = 0;
     east_log.delete();
+  endtask
+
+  // Eviction and east-side fairness cases
+
+  // Pace req_ready and evict_ready to one cycle in four
+  bit pace_req = 0;
+  bit pace_evict = 0;
+  int pace_count = 0;
+
+  always @(posedge core_clk) begin
+    pace_count++;
+    if (pace_req) flash.hold_req = (pace_count % 4 != 0);
+    if (pace_evict) flash.hold_evict = (pace_count % 4 != 0);
+  end
+
+  // Cycles at the ports that the cases time
+  logic [11:0] watched_store_tag = '0;
+  longint watched_store_cycle = -1;
+  logic [11:0] watched_write_tag = '0;
+  longint watched_write_cycle = -1;
+  logic [39:0] watched_fill_page = '0;
+  longint watched_fill_cycle = -1;
+  logic [39:0] watched_stream_page = '0;
+  longint watched_stream_end_cycle = -1;
+  int watched_stream_beats = 0;
+  bit late_answer_watching = 0;
+  int late_answer_beats_written = 0;
+
+  always @(posedge core_clk) begin
+    if (link_cpl_valid && link_cpl_tag == watched_store_tag && watched_store_cycle < 0) watched_store_cycle = cycle;
+    if (req_valid && req_ready && (req_data[3:0] == REQ_WRITE || req_data[3:0] == REQ_POISON)
+        && req_data[15:4] == watched_write_tag && watched_write_cycle < 0)
+      watched_write_cycle = cycle;
+    if (req_valid && req_data[3:0] == REQ_FILL && req_data[51:12] == watched_fill_page && watched_fill_cycle < 0)
+      watched_fill_cycle = cycle;
+    if (evict_valid && evict_ready && evict_kind == EVICT_LINE && evict_page == watched_stream_page) begin
+      watched_stream_beats++;
+      if (evict_beat == 7'd127 && watched_stream_end_cycle < 0) watched_stream_end_cycle = cycle;
+    end
+
+    // Catch the held page's flash data in the stream of the page that reused its line
+    if (late_answer_watching && flash.late_fill_reuse_seen && evict_valid && evict_ready && evict_kind == EVICT_LINE
+        && evict_page == flash.late_fill_reuse_page && flash.late_fill_mask[evict_beat[6:1]]
+        && evict_data == initial_data({flash.late_fill_page, evict_beat[6:1]})[256*evict_beat[0] +: 256]) begin
+      late_answer_beats_written++;
+      if (late_answer_beats_written == 1)
+        case_fail($sformatf("LINE beat %0d of page %010h carries page %010h's flash data from the late answer to its FILL (line %0d, generation %0d), which matches no FILLING line and must be dropped",
+                            evict_beat, evict_page, flash.late_fill_page, flash.late_fill_line,
+                            flash.late_fill_generation));
+    end
+  end
+
+  function automatic void end_case();
+    east_logging = 0;
+    east_log.delete();
+  endfunction
+
+  // A late answer to a FILL after its line was freed and taken again
+  // Sixteen lines that lack sectors are flushed twice. The east side holds
+  // the answer to the first FILL of the first flush, and stores complete that
+  // page so that it streams without it. The answer is sent just ahead of that
+  // of the next page to take the same line, in the second flush.
+  task automatic case_late_fill_answer();
+    logic [39:0] page;
+    logic [39:0] reused_page;
+    logic [511:0] streamed;
+    int fills_before;
+    int wrong;
+    longint start;
+
+    start_case("late_fill_answer");
+    flush_all();
+    ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+    for (int line = 0; line < 16; line++) store(page_number(line % 4, 1300 + line / 4), 0);
+    wait_quiet();
+    flash.late_fill_armed = 1;
+    fills_before = flash.fills;
+    ahb.write(REG_CONTROL, 32'd1);
+    start = cycle;
+    while (!flash.late_fill_held && cycle - start < 3000) @(posedge core_clk);
+    if (!flash.late_fill_held) begin
+      case_fail("the flush of sixteen lines that lack sectors sent no FILL");
+      flash.late_fill_armed = 0;
+      end_case();
+      return;
+    end
+    page = flash.late_fill_page;
+    $display("%0t: answer to the FILL of page %010h (line %0d, generation %0d) held by the east side", $realtime,
+             page, flash.late_fill_line, flash.late_fill_generation);
+
+    // Complete the page with stores, so that it streams and frees its line
+    // A design may instead keep the line until the whole answer is taken. The
+    // answer is then sent after 3000 cycles, and no line can be reused early.
+    for (int sector = 0; sector < 64; sector++) begin
+      if (flash.late_fill_mask[sector]) store(page, sector);
+    end
+    wait_sent();
+    start = cycle;
+    while (find_beat(EVICT_LINE, page, 127) < 0 && cycle - start < 3000) @(posedge core_clk);
+    if (find_beat(EVICT_LINE, page, 127) < 0) begin
+      $display("%0t: page %010h waits for its answer after its stores completed it; sending the held answer now",
+               $realtime, page);
+      flash.release_late_fill();
+    end
+    flush_all();
+    if (find_beat(EVICT_LINE, page, 127) < 0) case_fail($sformatf("page %010h did not stream once its stores completed it", page));
+    $display("%0t: page %010h streamed, then %0d more FILLs, answer %0s", $realtime, page, flash.late_fill_between,
+             flash.late_fill_held ? "still held" : "sent");
+
+    // Fill every line again, and flush while the answer is still owed
+    for (int line = 0; line < 16; line++) store(page_number(line % 4, 1310 + line / 4), 5);
+    wait_quiet();
+    late_answer_watching = 1;
+    late_answer_beats_written = 0;
+    ahb.write(REG_CONTROL, 32'd1);
+    start = cycle;
+    while (flash.late_fill_held && cycle - start < 8000) @(posedge core_clk);
+    if (flash.late_fill_held) begin
+      $display("%0t: no other page took line %0d in 8000 cycles; sending the held answer now", $realtime,
+               flash.late_fill_line);
+      flash.release_late_fill();
+    end
+    flush_all();
+    late_answer_watching = 0;
+
+    // Check the page that took the line against its own flash data
+    if (!flash.late_fill_reuse_seen) begin
+      $display("no page took line %0d while the answer to its earlier FILL was owed", flash.late_fill_line);
+    end else begin
+      reused_page = flash.late_fill_reuse_page;
+      $display("page %010h took line %0d with generation %0d after %0d FILLs of other lines; the answer of generation %0d went just ahead of its own",
+               reused_page, flash.late_fill_line, flash.late_fill_reuse_generation, flash.late_fill_between,
+               flash.late_fill_generation);
+      wrong = 0;
+      for (int sector = 0; sector < 64; sector++) begin
+        if (sector == 5) continue;
+        if (!sector_data(EVICT_LINE, reused_page, sector, '0, streamed)) begin
+          case_fail($sformatf("page %010h has no LINE stream", reused_page));
+          break;
+        end
+        if (streamed != initial_data({reused_page, 6'(sector)})) wrong++;
+      end
+      $display("page %010h: %0d of 63 filled sectors differ from its flash data, %0d LINE beats carry page %010h's",
+               reused_page, wrong, late_answer_beats_written, page);
+      if (wrong > 0)
+        case_fail($sformatf("page %010h streamed %0d sectors that are not its flash data after a late answer to an earlier FILL of its line",
+                            reused_page, wrong));
+    end
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    end_case();
+  endtask
+
+  // AGE_LIMIT counts whole units of 64 cycles from the line's allocation
+  // The wait is counted from the store's completion, which follows the
+  // allocation by a few cycles, so 4 cycles are allowed below the limit. With
+  // no other eviction running, the FILL is due by 80 cycles past the limit.
+  // Each limit is tried with the store at four phases of a 64-cycle period.
+  task automatic case_age_limit_start();
+    int limits [3];
+    logic [39:0] page;
+    longint start;
+    longint waited;
+    int trial;
+
+    limits = '{1, 4, 8};
+    start_case("age_limit_start");
+    flush_all();
+    ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+    trial = 0;
+    foreach (limits[l]) begin
+      ahb.write(REG_AGE_LIMIT, 32'(limits[l]));
+      for (int phase = 0; phase < 64; phase += 16) begin
+        page = page_number(trial % 4, 1400 + trial);
+        trial++;
+        while (cycle % 64 != longint'(phase)) @(posedge core_clk);
+        watched_fill_page = page;
+        watched_fill_cycle = -1;
+        watched_store_tag = next_tag;
+        watched_store_cycle = -1;
+        store(page, 9);
+        start = cycle;
+        while (watched_fill_cycle < 0 && cycle - start < limits[l] * 64 + 2000) @(posedge core_clk);
+        if (watched_store_cycle < 0 || watched_fill_cycle < 0) begin
+          case_fail($sformatf("AGE_LIMIT %0d: no FILL for a line that lacks sectors within %0d cycles of its store",
+                              limits[l], limits[l] * 64 + 2000));
+          continue;
+        end
+        waited = watched_fill_cycle - watched_store_cycle;
+        $display("AGE_LIMIT %0d, store sent at phase %0d: FILL offered %0d cycles after the store completed",
+                 limits[l], phase, waited);
+        if (waited < longint'(limits[l] * 64 - 4))
+          case_fail($sformatf("AGE_LIMIT %0d: eviction started %0d cycles after the store completed, before the line had been valid for longer than %0d cycles",
+                              limits[l], waited, limits[l] * 64));
+        if (waited > longint'(limits[l] * 64 + 80))
+          case_fail($sformatf("AGE_LIMIT %0d: FILL offered %0d cycles after the store completed, later than %0d cycles with no other eviction running",
+                              limits[l], waited, limits[l] * 64 + 80));
+        wait_quiet();
+      end
+    end
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    flush_all();
+    end_case();
+  endtask
+
+  // Each store that misses in a full set evicts exactly one line
+  task automatic case_one_eviction_per_miss();
+    logic [39:0] pages [7];
+    logic [31:0] status;
+    int fills_before;
+    int lines_before;
+
+    start_case("one_eviction_per_miss");
+    flush_all();
+    ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+    for (int i = 0; i < 7; i++) pages[i] = page_number(2, 1500 + i);
+    for (int i = 0; i < 4; i++) begin
+      store(pages[i], 0);
+      wait_quiet();
+    end
+    for (int miss = 4; miss < 7; miss++) begin
+      fills_before = flash.fills;
+      lines_before = flash.lines_accepted;
+      store(pages[miss], 0);
+      wait_quiet();
+      cycles(500);
+      wait_quiet();
+      ahb.read(REG_STATUS, status);
+      $display("miss %0d in a full set: %0d FILL, %0d LINE streams, %0d lines valid", miss - 3,
+               flash.fills - fills_before, flash.lines_accepted - lines_before, status[20:16]);
+      if (flash.fills - fills_before != 1 || flash.lines_accepted - lines_before != 1)
+        case_fail($sformatf("miss %0d: a store that misses in a full set evicted %0d lines with %0d FILLs, not one line",
+                            miss - 3, flash.lines_accepted - lines_before, flash.fills - fills_before));
+      else if (flash.fill_page != pages[miss - 4])
+        case_fail($sformatf("miss %0d evicts page %010h, not the least recently used %010h", miss - 3, flash.fill_page,
+                            pages[miss - 4]));
+      if (status[20:16] != 5'd4)
+        case_fail($sformatf("miss %0d: STATUS counts %0d lines valid, 4 expected in the one set used", miss - 3,
+                            status[20:16]));
+    end
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    flush_all();
+    end_case();
+  endtask
+
+  // A partial write and a store behind READ and OTHER messages at a slow req_ready
+  // With req_ready high one cycle in four, the remote's 16 request credits
+  // keep the request queue full of READ and OTHER messages. The bound of
+  // 2000 cycles is 500 accepting cycles.
+  task automatic read_or_other(logic [39:0] page);
+    if (transmitter.pending.size() < 6) begin
+      if ($urandom_range(3) == 0) other(page, $urandom_range(63));
+      else read(page, $urandom_range(63));
+    end
+    @(posedge core_clk);
+  endtask
+
+  task automatic case_write_under_read_pressure();
+    logic [39:0] read_page;
+    logic [39:0] write_page;
+    longint start;
+
+    start_case("write_under_read_pressure");
+    flush_all();
+    read_page = page_number(1, 1600);
+    write_page = page_number(2, 1601);
+    pace_req = 1;
+    start = cycle;
+    while (cycle - start < 200) read_or_other(read_page);
+    $display("%0t: req_ready high one cycle in four, %0d request credits left; partial write, then a store",
+             $realtime, transmitter.request_credits);
+    watched_write_tag = next_tag;
+    watched_write_cycle = -1;
+    partial(write_page, 3);
+    watched_store_tag = next_tag;
+    watched_store_cycle = -1;
+    store(page_number(3, 1602), 4);
+    start = cycle;
+    while ((watched_write_cycle < 0 || watched_store_cycle < 0) && cycle - start < 6000) read_or_other(read_page);
+    $display("%0t: WRITE message accepted %0d cycles and the store completed %0d cycles after they were queued (-1: not in 6000)",
+             $realtime, watched_write_cycle < 0 ? -1 : watched_write_cycle - start,
+             watched_store_cycle < 0 ? -1 : watched_store_cycle - start);
+    pace_req = 0;
+    flash.hold_req = 0;
+    if (watched_write_cycle < 0 || watched_write_cycle - start > 2000)
+      case_fail("a WRITE message waited more than 2000 cycles at req_* behind READ and OTHER messages while req_ready was high one cycle in four");
+    if (watched_store_cycle < 0 || watched_store_cycle - start > 2000)
+      case_fail("a store behind a partial write did not complete in 2000 cycles while req_ready was high one cycle in four");
+    wait_quiet();
+    end_case();
+  endtask
+
+  // A LINE stream behind READ data at a slow evict_ready
+  // Dirty reads of one page keep READ data waiting at evict_* while a fully
+  // dirty page streams after IDLE_INTERVAL. Alone, the 128 LINE beats take
+  // 512 cycles at one ready cycle in four, and the bound of 4000 cycles lets
+  // each LINE beat wait behind six other beats.
+  task automatic case_line_under_read_pressure();
+    logic [39:0] read_page;
+    logic [39:0] line_page;
+    bit reading;
+    longint start;
+
+    start_case("line_under_read_pressure");
+    flush_all();
+    read_page = page_number(0, 1610);
+    line_page = page_number(1, 1611);
+    for (int sector = 0; sector < 8; sector++) store(read_page, sector);
+    wait_quiet();
+    ahb.write(REG_IDLE_INTERVAL, 32'd1);
+    pace_evict = 1;
+    reading = 1;
+    watched_stream_page = line_page;
+    watched_stream_end_cycle = -1;
+    watched_stream_beats = 0;
+    watched_store_cycle = -1;
+    fork
+      while (reading) begin
+        if (transmitter.pending.size() < 6) read(read_page, $urandom_range(7));
+        @(posedge core_clk);
+      end
+      begin
+        cycles(300);
+        $display("%0t: evict_ready high one cycle in four under dirty reads; storing a whole page", $realtime);
+        for (int sector = 0; sector < 64; sector++) begin
+          if (sector == 63) watched_store_tag = next_tag;
+          store(line_page, sector);
+        end
+        start = cycle;
+        while (watched_store_cycle < 0 && cycle - start < 6000) @(posedge core_clk);
+        start = cycle;
+        while (watched_stream_end_cycle < 0 && cycle - start < 8000) @(posedge core_clk);
+        reading = 0;
+      end
+    join
+    $display("%0t: LINE stream of page %010h ended %0d cycles after its last store completed (-1: not in 8000), %0d of 128 beats accepted by then",
+             $realtime, line_page, watched_stream_end_cycle < 0 ? -1 : watched_stream_end_cycle - watched_store_cycle,
+             watched_stream_beats);
+    pace_evict = 0;
+    flash.hold_evict = 0;
+    if (watched_store_cycle < 0)
+      case_fail("the stores of a whole page did not complete under dirty reads");
+    else if (watched_stream_end_cycle < 0 || watched_stream_end_cycle - watched_store_cycle > 4000)
+      case_fail("a LINE stream did not end within 4000 cycles behind READ data while evict_ready was high one cycle in four");
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    wait_quiet();
+    flush_all();
+    end_case();
   endtask
 
 endmodule

@@ -26,15 +26,42 @@ module store_buffer (
 
   localparam logic [1:0] OPCODE_PARTIAL = 2'd2;
 
-  // classify slots
+  // Pointers count modulo 64 so that 32 waiting entries differ from none.
+  // The header pointer names the next free entry and the complete pointer the
+  // entry whose data slots are arriving; the two are equal between writes.
+  logic [5:0] header_pointer;
+  logic [5:0] complete_pointer;
+  logic [5:0] header_committed;
+  logic [5:0] complete_committed;
+  logic [5:0] read_pointer;
+  logic [5:0] free_pointer;
+  logic       verdict_bad;
+
+  // Find whether the slots' entries are free
+  // A rejected flit can carry a write that the remote holds no credit for,
+  // so a header whose entry still holds a waiting write is dropped and moves
+  // no pointer. Data slots are taken only while the header of their write
+  // is held, which drops the data of a dropped header as well.
+  logic header_free;
+  logic write_open;
+
+  assign header_free = 6'(header_pointer - free_pointer) < 6'd32;
+  assign write_open = complete_pointer != header_pointer;
+
+  // Classify slots
+  // Slot 1 can carry the first data slot of a header taken in slot 0.
   logic [1:0] header_slot;
   logic [1:0] data_slot;
   logic [1:0] closing_slot;
   logic [1:0] current_flit;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    assign header_slot[s] = wslot_valid[s] & wslot_header[s];
-    assign data_slot[s] = wslot_valid[s] & ~wslot_header[s];
+    assign header_slot[s] = wslot_valid[s] & wslot_header[s] & header_free;
+    if (s == 0) begin : g_first
+      assign data_slot[s] = wslot_valid[s] & ~wslot_header[s] & write_open;
+    end else begin : g_second
+      assign data_slot[s] = wslot_valid[s] & ~wslot_header[s] & (write_open | header_slot[0]);
+    end
     assign closing_slot[s] = data_slot[s] & (wslot_index[s] == 2'd3);
     assign current_flit[s] = ~wslot_next_flit[s];
   end
@@ -49,16 +76,6 @@ module store_buffer (
   assign headers_current = {1'b0, header_slot[0] & current_flit[0]} + {1'b0, header_slot[1] & current_flit[1]};
   assign closings_all = {1'b0, closing_slot[0]} + {1'b0, closing_slot[1]};
   assign closings_current = {1'b0, closing_slot[0] & current_flit[0]} + {1'b0, closing_slot[1] & current_flit[1]};
-
-  // Pointers count modulo 64 so that 32 waiting entries differ from none.
-  // The header pointer names the next free entry and the complete pointer the
-  // entry whose data slots are arriving; the two are equal between writes.
-  logic [5:0] header_pointer;
-  logic [5:0] complete_pointer;
-  logic [5:0] header_committed;
-  logic [5:0] complete_committed;
-  logic [5:0] read_pointer;
-  logic       verdict_bad;
 
   assign verdict_bad = verdict_valid & ~verdict_good;
 
@@ -200,17 +217,24 @@ module store_buffer (
     end
   end
 
-  // check credit use and head reads
-  logic [5:0] free_pointer;
+  // Free entries a cycle after they are popped
+  // The pop follows evict_ready, a late input, so it is registered first.
+  // An entry is reused only after its credit has crossed the link and back.
+  logic pop_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pop_seen <= 1'b0;
       free_pointer <= '0;
-    end else if (sb_pop) begin
-      free_pointer <= free_pointer + 6'd1;
+    end else begin
+      pop_seen <= sb_pop;
+      if (pop_seen) begin
+        free_pointer <= free_pointer + 6'd1;
+      end
     end
   end
 
+  // check credit use and head reads
   always @(posedge clk) begin
     if (rst_n) begin
       assert (6'(header_pointer - free_pointer) <= 6'd32);
