@@ -152,8 +152,9 @@ The project needs these tools, installed on the machine:
 changes.
 
 `make ci` passed in 17 minutes at 8 threads in the CI of the landing of
-7261867, and in 28 minutes at 4 threads on fbc3b7b in an empty build
-folder, most of it in the mutants checks of both levels.
+7261867, and in 37 minutes at 4 threads on 2a813f9 in an empty build folder,
+beside the top's detailed route, most of it in the mutants checks of both
+levels.
 
 ## Layout
 
