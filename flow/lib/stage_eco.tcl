@@ -14,11 +14,29 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 
-# Extract the routed wires and read them into each corner
-# The kit has one set of extraction rules, so both corners read one SPEF.
+# Extract copies of the routed wires and read them into each corner
+# The extractor rewrites each wire in path order and drops the detailed
+# router's patch rectangles on the way, so it reads copies, and the router's
+# own wires go back for the nets that the ECO keeps. The kit has one set of
+# extraction rules, so both corners read one SPEF.
+set routed_wires {}
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  $wire detach
+  [odb::dbWire_create $net] append $wire
+  lappend routed_wires $net $wire
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_2_route.spef
+foreach {net wire} $routed_wires {
+  odb::dbWire_destroy [$net getWire]
+  $wire attach $net
+  $net setWireOrdered 0
+}
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/5_2_route.spef
 }
@@ -41,59 +59,63 @@ set full_global_route [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] && $::env(ECO
 set edits 0
 set clock_routes [save_clock_routes]
 set signal_routes [dict create]
+set routed_pins [dict create]
 if {$full_global_route} {
   set signal_routes [save_clock_routes 0]
   puts "routes kept: [dict size $signal_routes] nets saved"
-}
-if {!$full_global_route} {
+} else {
+  set routed_pins [clock_net_pins 0]
   global_route -start_incremental -allow_congestion
 }
 source flow/$level/eco.tcl
 
 # Route the level again, globally and in detail
-# Routing only the changed nets, with every other net's wire and route kept
-# as it was, failed on both levels: the detailed router found nets that it
-# had kept broken (checkConnectivity), on 2,738 nets of the top, and then
-# crashed. A level that keeps wires below judges each net by its pins and
-# their cells' masters and places, and routes every net globally. A level built with ECO_GLOBAL_ROUTE=full has
-# every net routed globally again as well, with the global-route stage's
-# settings. An earlier full global route, before the ECO set those settings,
-# took the top from -64.6 ps after its sizing to -203.7 ps and the lane from
-# +8.5 to -6.7 ps, so the lane keeps the incremental route.
+# A level built with ECO_GLOBAL_ROUTE=full has every net routed globally
+# again, with the global-route stage's settings. An earlier full global
+# route, before the ECO set those settings, took the top from -64.6 ps after
+# its sizing to -203.7 ps and the lane from +8.5 to -6.7 ps, so the lane
+# keeps the incremental route.
 if {$edits > 0} {
   # Keep the wires of the nets whose pins kept their places, where asked
-  # A level that keeps its saved global routes can keep those nets' wires
-  # as well, so that the detailed router routes only the changed nets and
-  # the rest keep the extracted wires that the ECO repaired against. Their
-  # wires are set aside while every net is routed globally: left in place,
-  # the global router counted them on top of their nets' own routes, and
-  # the ECO of the top of 5997ace read 844 congested cells and -713.8 ps.
-  set keep_wires [expr {$full_global_route && [info exists keep_global_routes] && $keep_global_routes
-    && [info exists keep_routed_wires] && $keep_routed_wires}]
+  # Each net is judged by its pins and their cells' masters and places, so
+  # the detailed router routes only the changed nets and the rest keep the
+  # extracted wires that the ECO repaired against. Under a full global route
+  # the kept wires are set aside while every net is routed: left in place,
+  # the global router counted them on top of their nets' own routes, and the
+  # ECO of the top of 5997ace read 844 congested cells and -713.8 ps. A full
+  # global route keeps wires only with the saved global routes, which the
+  # kept wires follow.
+  set keep_wires [expr {[info exists keep_routed_wires] && $keep_routed_wires
+    && (!$full_global_route || ([info exists keep_global_routes] && $keep_global_routes))}]
   set current_pins [expr {$keep_wires ? [clock_net_pins 0] : [dict create]}]
   set destroyed 0
+  set kept 0
   set kept_wires {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
     set name [$net getName]
-    if {$keep_wires && [dict exists $signal_routes $name] && [dict exists $current_pins $name]} {
-      lassign [dict get $signal_routes $name] joined guides
-      set wire [$net getWire]
-      if {$joined eq [dict get $current_pins $name] && [llength $guides] > 0 && $wire ne "NULL"} {
-        $wire detach
-        lappend kept_wires $net $wire
+    if {$keep_wires && [dict exists $current_pins $name]} {
+      if {$full_global_route && [dict exists $signal_routes $name]} {
+        lassign [dict get $signal_routes $name] joined guides
+        if {$joined eq [dict get $current_pins $name] && [llength $guides] > 0} {
+          $wire detach
+          lappend kept_wires $net $wire
+          incr kept
+          continue
+        }
+      } elseif {!$full_global_route && [dict exists $routed_pins $name]
+          && [dict get $routed_pins $name] eq [dict get $current_pins $name]} {
+        incr kept
         continue
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
-  puts "eco: $destroyed nets' wires removed, [expr {[llength $kept_wires] / 2}] set aside"
+  puts "eco: $destroyed nets' wires removed, $kept kept"
   file delete -force $report_dir/5_3_eco_congestion.rpt
   if {$full_global_route} {
     global_route -congestion_iterations 15 -critical_nets_percentage 0 -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
