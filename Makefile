@@ -178,7 +178,9 @@ eco-rx_lane: route-rx_lane
 	  $(THREADS),5_3_eco.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_eco.tcl)
 
-# The top's ECO routes every net globally again after its edits. Its
+# The top's ECO keeps the detailed wires of the nets that it leaves alone,
+# so that its detailed route routes only the changed nets; it routes every
+# net globally again after its edits. Its
 # incremental global route took the changed nets round the cells that the
 # others fill: on the top of a2a7815 a new buffer's net to two loads 80 um
 # away spread its guides 43 um beyond their row, and the top went from
@@ -186,8 +188,8 @@ eco-rx_lane: route-rx_lane
 eco-cxl_rx_wcb: route-cxl_rx_wcb lane-view
 	$(call stage,cxl_rx_wcb,eco,build/cxl_rx_wcb/5_2_route.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
 	  flow/lib/stage_eco.tcl flow/lib/routes.tcl flow/lib/clock_routes.tcl flow/cxl_rx_wcb/eco.tcl,\
-	  $(THREADS) full,5_3_eco.odb,\
-	  ECO_GLOBAL_ROUTE=full $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_eco.tcl)
+	  $(THREADS) full keep,5_3_eco.odb,\
+	  ECO_GLOBAL_ROUTE=full ECO_KEEP_WIRES=1 $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_eco.tcl)
 
 # Fill, extraction, netlist and final reports
 final-rx_lane: eco-rx_lane

@@ -8,13 +8,6 @@
 # place while the new ones are legalized, so that their nets keep their pins.
 set keep_global_routes 1
 
-# Route every net again in detail
-# With the wires of the 65,877 nets whose pins kept their places put back,
-# the ECO's detailed route of the top of b1d078c counted 1,708,742
-# violations at 30% of its first pass after 11:41, at 31 GB, and was
-# stopped; the flow removes every wire again until the cause is found.
-set keep_routed_wires 0
-
 # Keep the clock nets' global routes through the new global route
 # Routed again with the rest, the top of a2a7815 went from 89.5 ps of
 # core_clk skew across both levels to 126.1 ps, and its worst path was

@@ -14,20 +14,25 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 
-# Extract copies of the routed wires and read them into each corner
+# Extract the routed wires and read them into each corner
 # The extractor rewrites each wire in path order and drops the detailed
-# router's patch rectangles on the way, so it reads copies, and the router's
-# own wires go back for the nets that the ECO keeps. The kit has one set of
-# extraction rules, so both corners read one SPEF.
+# router's patch rectangles on the way. A level that keeps wires (set by
+# ECO_KEEP_WIRES) therefore extracts copies, and the router's own wires go
+# back for the nets that the ECO keeps. A level that routes every net again
+# extracts its own wires. The kit has one set of extraction rules, so both
+# corners read one SPEF.
+set keep_routed_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES)}]
 set routed_wires {}
-foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
+if {$keep_routed_wires} {
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $wire detach
+    [odb::dbWire_create $net] append $wire
+    lappend routed_wires $net $wire
   }
-  $wire detach
-  [odb::dbWire_create $net] append $wire
-  lappend routed_wires $net $wire
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -64,7 +69,9 @@ if {$full_global_route} {
   set signal_routes [save_clock_routes 0]
   puts "routes kept: [dict size $signal_routes] nets saved"
 } else {
-  set routed_pins [clock_net_pins 0]
+  if {$keep_routed_wires} {
+    set routed_pins [clock_net_pins 0]
+  }
   global_route -start_incremental -allow_congestion
 }
 source flow/$level/eco.tcl
@@ -85,7 +92,7 @@ if {$edits > 0} {
   # ECO of the top of 5997ace read 844 congested cells and -713.8 ps. A full
   # global route keeps wires only with the saved global routes, which the
   # kept wires follow.
-  set keep_wires [expr {[info exists keep_routed_wires] && $keep_routed_wires
+  set keep_wires [expr {$keep_routed_wires
     && (!$full_global_route || ([info exists keep_global_routes] && $keep_global_routes))}]
   set current_pins [expr {$keep_wires ? [clock_net_pins 0] : [dict create]}]
   set destroyed 0
