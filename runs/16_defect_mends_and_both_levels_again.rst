@@ -161,6 +161,44 @@ against seven before; one of them is the request arbiter's new owed-read
 count. Hold on global routes reads -241.1 ps at FF on the PIPE inputs into
 the lanes, as before, for the ECO to repair.
 
+ECO with kept wires
+-------------------
+
+The kept-wire ECO of b1d078c counted 1.7 million violations in its first
+pass (run record 15). On the routed lane of 23443c0 the cause showed with no
+edit at all: the lane's ``5_2_route.odb`` routed again gives no violation,
+but after ``extract_parasitics`` alone its first pass read 157,063 at 30%.
+The extractor rewrites each wire in path order and drops the detailed
+router's patch rectangles: the lane's wires hold 19,376 of them (12,342 on
+M2, 4,528 on M3, 2,275 on M4, 231 on M5) before the ECO's extraction and
+none after it. The stock incremental ECO, with unchanged cells locked, broke
+1,889 kept nets in the same way and crashed.
+
+A level that keeps wires (``ECO_KEEP_WIRES``) now extracts copies, and the
+router's own wires go back for the nets that the ECO keeps. On the lane, at
+4 threads on a busy machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ECO
+     - violations per pass
+     - stage
+   * - full global route, wires kept
+     - 117, 1, 0
+     - 3:32
+   * - full global route, every wire removed
+     - 3,863, 562, 346, 7, 0
+     - 7:45
+
+Only the 63 changed nets were routed again, and routing, drc, lvs and
+slack pass in sign-off on the kept-wire lane (setup +14.8 ps, hold
++5.1 ps). Copying the wires for a level that removes them all changed the
+lane's detailed route, so only a level that keeps wires copies them; with
+that, the lane's ECO, final database and views rebuilt from its routed
+database are byte-identical to those signed off. The top's ECO keeps its
+wires from 9ad97f9 on and has not run with them.
+
 Not run
 -------
 

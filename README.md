@@ -60,12 +60,11 @@ specification's 40,000, buffers and ties aside).
 - Top layout of this RTL: the top of 23443c0 was laid out through its
   global-route stage, at -1.9 ps (TNS -3.4 ps) with no congested cell and
   no net over 50 um outside its pins' box (run record 16). Its detailed
-  route, ECO, final stage, GDS and sign-off have not run. The ECO removes every wire and
-  routes the whole top again in detail, which took 2.7 h at b1d078c. An ECO
-  that keeps the wires of the nets whose pins did not change reached
-  -60.0 ps on its global routes at b1d078c, but its detailed route counted
-  1.7 million violations in its first pass, for a cause not yet found (run
-  record 15).
+  route, ECO, final stage, GDS and sign-off have not run. The top's ECO now
+  keeps the wires of the nets that it leaves alone, so that its detailed
+  route routes only the changed nets; on the lane such an ECO routed its 63
+  changed nets in three passes (run record 16). The top's ECO has not run
+  with kept wires since the mend.
 - Top timing: the recorded sign-off of 830a0ae reads setup -130.3 ps at
   SS on 53 endpoints, output setup -18.0 ps at `scan_out[31]` and hold
   -8.3 ps at FF. Its worst groups were `req_ready` into the owed-credit
