@@ -161,6 +161,18 @@ against seven before; one of them is the request arbiter's new owed-read
 count. Hold on global routes reads -241.1 ps at FF on the PIPE inputs into
 the lanes, as before, for the ECO to repair.
 
+Detailed route of the top
+-------------------------
+
+The detailed route of 23443c0 started from the global-route stage at 8
+threads, beside the lane's sign-off, CI and the helpers' simulations. After
+13 passes and about 2 h 20 min it still counted 774 violations (44,460,
+20,623, 22,010, 9,114, 5,726, 4,388, 3,458, 2,964, 2,520, 1,993, 1,277, 963
+and 774), at a peak of 23.8 GB, and it was stopped unfinished at the end of
+this record's session. The route of b1d078c had 1,042 markers after its
+ninth pass and ended after 28. The global-route stage's database is kept,
+so the route starts again from it.
+
 ECO with kept wires
 -------------------
 
@@ -202,6 +214,7 @@ wires from 9ad97f9 on and has not run with them.
 Not run
 -------
 
-The top's ECO, final stage, GDS and sign-off did not run in this record,
-nor the project's checks that read the final top. The top's gate-level
-runs and the lane's flat timing inside the top were not run.
+The top's detailed route did not end, and its ECO, final stage, GDS and
+sign-off did not run in this record, nor the project's checks that read the
+final top. The top's gate-level runs and the lane's flat timing inside the
+top were not run.

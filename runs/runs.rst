@@ -541,7 +541,7 @@ clock tree. Hold, overflow and DRC are not measured before routing.
    * - 16
      - 23443c0
      - cxl_rx_wcb
-     - global route
+     - global route; detailed route stopped after 13 passes at 774 violations
      - -16.6 (clock-tree stage), -1.9 (global-route stage)
      - -3.4 (global-route stage)
      - -241.1 ps (PIPE inputs into the lanes, FF, global routes)

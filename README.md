@@ -16,12 +16,13 @@ evicted lines are completed from flash and streamed east.
 The design is **not signed off**. The lane of 23443c0 passes every sign-off
 check in its recorded run (SIGNOFF PASS, run record 16). The top of this RTL
 was laid out through its global-route stage, where it reads -1.9 ps of setup
-at SS with no congested cell (run record 16). Its detailed route, ECO, final
-stage, GDS and sign-off have not run, so the top's last recorded sign-off is
-still that of 830a0ae, an earlier RTL without the mends of run record 16: 25
-checks pass, clocks, drc, lvs, ir and sdc among them, with setup -130.3 ps
-at SS on 53 endpoints, hold -8.3 ps at FF and 19 slew misses of up to 0.482
-ns (run record 10). The open items below say what is missing and why.
+at SS with no congested cell (run record 16). Its detailed route did not end
+and its ECO, final stage, GDS and sign-off have not run, so the top's last
+recorded sign-off is still that of 830a0ae, an earlier RTL without the mends
+of run record 16: 25 checks pass, clocks, drc, lvs, ir and sdc among them,
+with setup -130.3 ps at SS on 53 endpoints, hold -8.3 ps at FF and 19 slew
+misses of up to 0.482 ns (run record 10). The open items below say what is
+missing and why.
 
 ## Targets and results
 
@@ -60,7 +61,8 @@ specification's 40,000, buffers and ties aside).
 - Top layout of this RTL: the top of 23443c0 was laid out through its
   global-route stage, at -1.9 ps (TNS -3.4 ps) with no congested cell and
   no net over 50 um outside its pins' box (run record 16). Its detailed
-  route, ECO, final stage, GDS and sign-off have not run. The top's ECO now
+  route was stopped unfinished after 13 passes at 774 violations, and its
+  ECO, final stage, GDS and sign-off have not run. The top's ECO now
   keeps the wires of the nets that it leaves alone, so that its detailed
   route routes only the changed nets; on the lane such an ECO routed its 63
   changed nets in three passes (run record 16). The top's ECO has not run
