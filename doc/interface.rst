@@ -622,12 +622,20 @@ least 16 words after the last lane gained block lock. It is lost when aligned
 lanes disagree on the kind of a word (data, ordered-set start, ordered set,
 SKP_END, SDS), or
 when a lane waits at its SKP_END word for more than 16 cycles. Lanes that
-lose alignment by disagreeing stay in step and pass that ordered set without
-waiting, and the next SKP ordered set realigns them. The lanes absorb at
+lose alignment by disagreeing stay in step and pass SKP ordered sets without
+waiting until a data word or an SDS passes on every lane together. The next
+SKP ordered set then realigns them. The lanes absorb at
 least 6 ns of lane-to-lane skew. Loss of
 alignment, loss of block lock and a lane rx reset are link errors. A wait
 that reaches the 16-cycle limit is reported as a lane alignment error whether
 or not the lanes were aligned, so that the remote retrains.
+
+An SDS that arrives while the lanes are not aligned starts the flit framing,
+and the data words after it are dropped until the lanes align. The first SKP
+ordered set after it either realigns the lanes or ends in a wait that reaches
+the 16-cycle limit, which is reported. A remote that retrains therefore sends
+its first flit, the RETRY_ACK, after the first SKP ordered set that follows
+its SDS.
 
 A wait that reaches the 16-cycle limit drops every word held in the eight
 deskew FIFOs and in the top's lane queues, in one cycle, and the lanes then

@@ -192,12 +192,16 @@ module lane_aligner #(
       align_error <= misaligned | expired;
       deskew_flush <= expired | abandoned;
 
-      // Skip SKP_END words until the lanes have passed a data word together
+      // Skip SKP_END words until the lanes pass a data word or an SDS
+      // An SDS ends the skipping because the remote sends it when it
+      // retrains, and its flits follow the next SKP ordered set. That SKP must
+      // then realign the lanes or end in a timeout, which is reported, rather
+      // than pass unaligned while the flits after it are dropped unseen.
       if (!hunting || aligned_next) begin
         skipping <= 1'b0;
       end else if (misaligned) begin
         skipping <= 1'b1;
-      end else if (&consume && !(|head_os)) begin
+      end else if ((&consume && !(|head_os)) || first_sds) begin
         skipping <= 1'b0;
       end
       if (!locked || expired) begin
