@@ -623,8 +623,8 @@ lanes disagree on the kind of a word (data, ordered-set start, ordered set,
 SKP_END, SDS), or
 when a lane waits at its SKP_END word for more than 16 cycles. Lanes that
 lose alignment by disagreeing stay in step and pass SKP ordered sets without
-waiting until a data word or an SDS passes on every lane together. The next
-SKP ordered set then realigns them. The lanes absorb at
+waiting, until the lanes move on together past a data word on every lane or
+past lane 0's SDS. The next SKP ordered set then realigns them. The lanes absorb at
 least 6 ns of lane-to-lane skew. Loss of
 alignment, loss of block lock and a lane rx reset are link errors. A wait
 that reaches the 16-cycle limit is reported as a lane alignment error whether

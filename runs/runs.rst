@@ -549,6 +549,17 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not run
      - 63,951 placed, 70,887 after global routing
      - 11,358.3 (global-route stage)
+   * - 17
+     - 8c6d3bd
+     - cxl_rx_wcb
+     - global route; detailed route stopped after 14 passes at 297 violations
+     - -25.7 (clock-tree stage), -66.5 (global-route stage)
+     - -327.4 (global-route stage)
+     - -241.1 ps (PIPE inputs into the lanes, FF, global routes)
+     - 0 cells
+     - not run
+     - 63,500 placed, 70,558 after global routing
+     - 11,313.5 (global-route stage)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -569,3 +580,4 @@ something.
 * Top route of 5997ace and the detours of its global routes
 * Track shares of the top's global route, and a repair on its final routes
 * Defect mends, EIEOS block alignment, and both levels laid out again
+* Lane aligner skipping ended by an SDS, and the top laid out again

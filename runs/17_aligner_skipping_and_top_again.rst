@@ -1,0 +1,107 @@
+Lane aligner skipping ended by an SDS, and the top laid out again
+=================================================================
+
+One defect found on the RTL of 23443c0 was mended (8c6d3bd), and the top
+was laid out again from synthesis at 8 threads. The lane's RTL is unchanged,
+so the lane signed off in run record 16 stands.
+
+The defect
+----------
+
+After an alignment error by disagreement the lanes stay in step and skip
+every SKP_END word until a data word passes on all lanes together. With one
+lane 12 to 28 words behind the others (5,600 ppm, a PHY hand-over gap of 36
+to 60 cycles) and a remote that retrains with training sets and a SKP ahead
+of its SDS, no data run between two retrainings was long enough to pass on
+all lanes together. The SKP after the retraining's SDS was then passed
+unaligned, the RETRY_ACK after it was consumed without being taken, and a
+later alignment reported nothing: the link stayed in DISCARD with no error.
+
+Two mends were run on the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mend
+     - Bench (25 runs)
+   * - report an SDS that lane 0 consumes while the lanes hunt unaligned as
+       an alignment error
+     - 24 of 25: ``skp_errors`` retrained 620 times in 20,000 cycles and
+       stopped on "no progress at the east ports or credits". The bench's
+       remote retrains with EIEOS and SDS alone by default, so that SDS is
+       always consumed unaligned, and every retraining raised a new error.
+   * - end the skipping when lane 0's SDS passes with the lanes in step, as
+       a data word on every lane does (8c6d3bd)
+     - 25 of 25
+
+With the second mend the SKP ordered set after a retraining's SDS either
+realigns the lanes or ends in a wait that reaches the 16-cycle limit, which
+is reported, so the remote retrains again. The interface specification's
+Lane alignment section says so.
+
+Bench probe of the defect
+-------------------------
+
+The bench's ``skp_errors`` run was repeated with seeds 1 to 160 on the RTL
+before the mend (51a9f59) and after it (8c6d3bd), with the run's two gap
+rounds on lanes 2 and 7. All 320 runs passed. A scratch copy of the bench,
+not committed, ran four gap rounds a run on a lane drawn at random (lane 0
+among them) with seeds 1 to 160 on the RTL before the mend: all 640 rounds
+recovered, with 83 to 385 retrainings a run. The bench's remote sends four
+training sets, a SKP and the SDS when it retrains, and holds its RETRY_ACK
+for a SKP interval (37 blocks) after the SDS. No setting found in these runs
+puts the retraining's SDS and the SKP after it inside one unaligned skip, so
+no bench case fails on the RTL before the mend, and none was added. This
+stays open.
+
+Top of 8c6d3bd
+--------------
+
+The top was laid out again from synthesis with the mend; the lane's
+stages and views were kept (inputs unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk setup at SS (TNS)
+     - Cells
+     - Time
+   * - synthesis
+     - not timed
+     - 59,916
+     - 94 s
+   * - placement
+     - -0.6 ps
+     - 63,500
+     - 184 s
+   * - clock tree
+     - -25.7 ps
+     - 69,673
+     - 493 s
+   * - global route, before repair
+     - -162.8 ps
+     - 69,673
+     - 
+   * - global route, after repair and reroute
+     - -66.5 ps (-327.4 ps)
+     - 70,558
+     - 1,535 s
+
+After the global-route stage the worst path runs from ``evict_ready`` into
+the merge pipeline's owed-credit count through 10 stages, the same group
+that led the top of 23443c0 (-1.9 ps). No cell is congested and no net's
+global route runs over 50 um outside its pins' box (492 over 20 um, at most
+42.2 um). Hold at FF on global routes is -241.1 ps on the PIPE inputs into
+the lanes, as at 23443c0, for the detailed route's hold repair to close.
+Cell area is 11,313.5 um2 and utilization 54.7%.
+
+The detailed route passes left 44,645, 18,157, 20,294, 5,837, 3,337,
+2,410, 1,912, 1,611, 1,483, 1,224, 644, 397, 318 and 297 violations in 14
+passes over about two hours at 8 threads, where the route of 23443c0 stood
+at 774 after 13. It was still running at landing and was stopped with it,
+so the top's ECO, final stage, GDS and sign-off did not run in this record.
+
+The placed top is in ``cxl_rx_wcb_place_17.png``: the eight lanes stacked
+along the west edge, the eight SRAM banks above and below the core logic,
+and the store buffer's register files in its middle.

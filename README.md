@@ -14,15 +14,15 @@ evicted lines are completed from flash and streamed east.
 ![Routed lane partition, cell outlines (run record 16)](runs/rx_lane_final.png)
 
 The design is **not signed off**. The lane of 23443c0 passes every sign-off
-check in its recorded run (SIGNOFF PASS, run record 16). The top of this RTL
-was laid out through its global-route stage, where it reads -1.9 ps of setup
-at SS with no congested cell (run record 16). Its detailed route did not end
-and its ECO, final stage, GDS and sign-off have not run, so the top's last
-recorded sign-off is still that of 830a0ae, an earlier RTL without the mends
-of run record 16: 25 checks pass, clocks, drc, lvs, ir and sdc among them,
-with setup -130.3 ps at SS on 53 endpoints, hold -8.3 ps at FF and 19 slew
-misses of up to 0.482 ns (run record 10). The open items below say what is
-missing and why.
+check in its recorded run (SIGNOFF PASS, run record 16), and the lane's RTL
+has not changed since. The top of 8c6d3bd was laid out through its
+global-route stage, where it reads -66.5 ps of setup at SS with no congested
+cell (run record 17). Its detailed route, ECO, final stage, GDS and sign-off
+have not run to the end, so the top's last recorded sign-off is still that of
+830a0ae, an earlier RTL without the mends of run records 16 and 17: 25 checks
+pass, clocks, drc, lvs, ir and sdc among them, with setup -130.3 ps at SS on
+53 endpoints, hold -8.3 ps at FF and 19 slew misses of up to 0.482 ns (run
+record 10). The open items below say what is missing and why.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +15.9 ps in the recorded sign-off of 23443c0 | `signoff run --record` (lane, 23443c0), run record 16 |
 | Hold, lane, both modes | 0 ps | +4.6 ps in the recorded sign-off of 23443c0; flat timing of that lane passes both modes at SS and FF (hold +4.6 ps at FF) | `signoff run --record` (lane, 23443c0), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, 23443c0) |
-| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of 23443c0 reads -1.9 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 16 |
+| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of 8c6d3bd reads -66.5 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 17 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 40.4 ps and 239.0 ps on the routed lane of 23443c0 | `scripts/clock_tree_check.sh --level lane`, run record 16 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
@@ -47,7 +47,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
 | Mutants | 26 of 30 | lane 27 of 30, 16 of 20 in control (23443c0); top 25 of 30, control draw 17 of 20 (23443c0) | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
 | Cells, lane | 19,000 (estimate) | 8,221 by sign-off's count at `EB_DEPTH` = 32, 9,227 routed (23443c0) | `signoff run --record` (lane, 23443c0) |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 60,332 synthesized and 70,887 after global routing at 23443c0; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 16 |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 59,916 synthesized and 70,558 after global routing at 8c6d3bd; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 17 |
 | Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.3% final (23443c0), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
 | Outline | width 1.2 times height | die 336.64 x 280.53 um (5997ace), lane 93.96 x 31.59 um (23eaca0) | stage summaries |
 
@@ -58,15 +58,21 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top layout of this RTL: the top of 23443c0 was laid out through its
-  global-route stage, at -1.9 ps (TNS -3.4 ps) with no congested cell and
-  no net over 50 um outside its pins' box (run record 16). Its detailed
-  route was stopped unfinished after 13 passes at 774 violations, and its
-  ECO, final stage, GDS and sign-off have not run. The top's ECO now
-  keeps the wires of the nets that it leaves alone, so that its detailed
-  route routes only the changed nets; on the lane such an ECO routed its 63
-  changed nets in three passes (run record 16). The top's ECO has not run
-  with kept wires since the mend.
+- Top layout of this RTL: the top of 8c6d3bd was laid out through its
+  global-route stage, at -66.5 ps (TNS -327.4 ps), worst `evict_ready` into
+  the merge pipeline's owed-credit count, with no congested cell and no net
+  over 50 um outside its pins' box (run record 17). Its detailed route was
+  stopped at landing, after 14 passes at 297 violations. Its ECO keeps the wires
+  of the nets that it leaves alone, so that its detailed route routes only
+  the changed nets; on the lane such an ECO routed its 63 changed nets in
+  three passes (run record 16). The top's ECO has not yet run that way.
+- The lane aligner's skipping of SKP ordered sets after a disagreement now
+  ends at lane 0's SDS (8c6d3bd), so that the SKP ordered set after a
+  retraining's SDS realigns the lanes or is reported. No bench case fails
+  on the RTL before that mend: 320 runs of `skp_errors` at seeds 1 to 160
+  on the RTL before and after it pass, and so do 640 gap rounds of a
+  scratch variant with the gap on any lane (run record 17). The bench
+  shows only that the mend breaks nothing it covers.
 - Top timing: the recorded sign-off of 830a0ae reads setup -130.3 ps at
   SS on 53 endpoints, output setup -18.0 ps at `scan_out[31]` and hold
   -8.3 ps at FF. Its worst groups were `req_ready` into the owed-credit
@@ -105,8 +111,9 @@ specification's 40,000, buffers and ties aside).
 - `deskew_fill` cannot show lane 0's framing across the flush that ends a
   hunt in its rounds 5 and 6: the lanes realign at an SKP ordered set
   before the retraining EIEOS reseeds the lost lane's descrambler, so those
-  rounds fail only on a CRC error after the RETRY_ACK. Its D1 rounds pass
-  with and without the D1 fix, since the FIFOs drain before the next hunt.
+  rounds fail only on a CRC error after the RETRY_ACK. Its rounds on the
+  design review's finding D1 would pass on a design without D1's deskew
+  flush too, since the FIFOs drain before the next hunt.
 - A write header that arrives in a good flit while all 32 store-buffer
   entries are in use, which a remote that keeps its credits never sends,
   is dropped with its data and reported as nothing. The specification
@@ -115,14 +122,13 @@ specification's 40,000, buffers and ties aside).
   still waits for the whole answer before it streams, so a slow east side
   holds up every eviction meanwhile.
 - Bench cases that find less than they could: the standard-training case
-  of `core_reset` showed a false lock on the RTL before the EIEOS alignment
-  at seed 1, the only seed run; in the hand-over gap case of `skp_errors`
-  only the second of two rounds went silent on that RTL; the full
-  store-buffer case of `link_errors` stops there on the store buffer's own
-  assertion. The message model found that a LINE beat can pass an earlier
-  partial write's WRITE beat if the write's merge and its bank read are
-  apart, which the RTL prevents by holding the write at M1; no bench case
-  covers that order.
+  of `core_reset` runs seed 1 alone; the hand-over gap case of `skp_errors`
+  draws its gap length at random on lanes 2 and 7 only, so lane 0, which
+  carries the flit framing, never lags; the full store-buffer case of
+  `link_errors` stops there on the store buffer's own assertion. The
+  message model found that a LINE beat can pass an earlier partial write's
+  WRITE beat if the write's merge and its bank read are apart, which the RTL
+  prevents by holding the write at M1; no bench case covers that order.
 - Not done: hand-off of the top. RTL freeze is not declared.
 
 ## Tools
