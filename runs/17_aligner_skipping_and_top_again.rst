@@ -37,23 +37,47 @@ Two mends were run on the bench:
 With the second mend the SKP ordered set after a retraining's SDS either
 realigns the lanes or ends in a wait that reaches the 16-cycle limit, which
 is reported, so the remote retrains again. The interface specification's
-Lane alignment section says so.
+Lane alignment section says so. The bench's 25 runs pass with it; they show
+only that it breaks nothing they cover.
 
 Bench probe of the defect
 -------------------------
 
 The bench's ``skp_errors`` run was repeated with seeds 1 to 160 on the RTL
-before the mend (51a9f59) and after it (8c6d3bd), with the run's two gap
-rounds on lanes 2 and 7. All 320 runs passed. A scratch copy of the bench,
-not committed, ran four gap rounds a run on a lane drawn at random (lane 0
-among them) with seeds 1 to 160 on the RTL before the mend: all 640 rounds
-recovered, with 83 to 385 retrainings a run. The bench's remote sends four
-training sets, a SKP and the SDS when it retrains, and holds its RETRY_ACK
-for a SKP interval (37 blocks) after the SDS. No setting found in these runs
-puts the retraining's SDS and the SKP after it inside one unaligned skip, so
-no bench case fails on the RTL before the mend, and none was added. This
-stays open.
+before the mend (51a9f59) and after it (8c6d3bd), with its two gap rounds
+on lanes 2 and 7, SKP ordered sets every 37 blocks and four training sets a
+retraining. All 320 runs passed. A scratch copy of the bench ran four gap
+rounds a run on a lane drawn at random, with seeds 1 to 160 on the RTL
+before the mend, and all 640 rounds recovered. With SKP ordered sets every
+10 or 16 blocks (two and four training sets) all 60 seeds passed before the
+mend too.
 
+With SKP ordered sets every 6 blocks and one training set a retraining,
+three gap rounds on random lanes failed on both RTLs. That setting is now
+the bench test ``hand_over_gaps_short_skp``, outside the run list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hand_over_gaps_short_skp``, seeds 1 to 40
+     - 51a9f59 (before the mend)
+     - 8c6d3bd
+   * - pass
+     - 21
+     - 9
+   * - "link silent for 1000 cycles with traffic owed"
+     - 3 (seeds 31, 38, 40)
+     - 3 (seeds 12, 17, 26)
+   * - "no progress at the east ports or credits for 20000 cycles"
+     - 16
+     - 28
+
+In the runs without progress every flit fails its CRC (2,387 CRC errors
+and one RETRY_ACK at seed 1 on 8c6d3bd): with the lost lane lagging by
+more than the SKP spacing, the lanes align on different SKP ordered sets,
+so no lane error is raised, and the remote answers CRC errors with replays
+alone. The silent runs are the defect of this record, and the mend of
+8c6d3bd does not cure them. No trace of them was read in this record.
 Top of 8c6d3bd
 --------------
 

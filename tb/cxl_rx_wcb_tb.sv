@@ -652,6 +652,7 @@ module cxl_rx_wcb_tb;
       "owed_request_credits": test_owed_request_credits();
       "skp_errors": test_skp_errors();
       "deskew_fill": test_deskew_fill();
+      "hand_over_gaps_short_skp": test_hand_over_gaps_short_skp();
       "late_fill_answer": case_late_fill_answer();
       "age_limit_start": case_age_limit_start();
       "one_eviction_per_miss": case_one_eviction_per_miss();
@@ -1297,17 +1298,19 @@ module cxl_rx_wcb_tb;
   // missed words takes about 180 cycles for each to catch up, and the lanes
   // stay too far apart to align for thousands of cycles. The remote retrains
   // on every lane error and replays on every CRC error.
-  task automatic case_hand_over_gaps();
+  task automatic case_hand_over_gaps(int rounds = 2, int training_sets = 4,
+                                     int skp_blocks = 37, bit any_lane = 0);
     int lane;
     int gap;
 
     transmitter.errors_expected = 1;
     transmitter.line_slow_ppm = 5600;
-    transmitter.retrain_training_sets = 4;
+    transmitter.retrain_training_sets = training_sets;
+    transmitter.skp_interval = skp_blocks;
     cycles(200);
     silence_watching = 1;
-    for (int round = 0; round < 2; round++) begin
-      lane = (2 + 5 * round) % 8;
+    for (int round = 0; round < rounds; round++) begin
+      lane = any_lane ? $urandom_range(7) : (2 + 5 * round) % 8;
       gap = $urandom_range(36, 60);
       fork
         random_traffic(8000, 12, 20, 5, 5);
@@ -1324,6 +1327,15 @@ module cxl_rx_wcb_tb;
     silence_watching = 0;
     transmitter.line_slow_ppm = 0;
     transmitter.retrain_training_sets = 0;
+    transmitter.skp_interval = 37;
+  endtask
+
+  // Hand-over gaps with a SKP ordered set every 6 blocks
+  // Retrainings carry one training set, so a retraining's SDS and the SKP
+  // ordered sets on either side of it lie closer together than the lag of
+  // the lost lane, and a gap lands on any lane, lane 0 among them.
+  task automatic test_hand_over_gaps_short_skp();
+    case_hand_over_gaps(3, 1, 6, 1);
   endtask
 
   // A write whose data phase meets the fall of hrst_n

@@ -66,13 +66,22 @@ specification's 40,000, buffers and ties aside).
   of the nets that it leaves alone, so that its detailed route routes only
   the changed nets; on the lane such an ECO routed its 63 changed nets in
   three passes (run record 16). The top's ECO has not yet run that way.
-- The lane aligner's skipping of SKP ordered sets after a disagreement now
-  ends at lane 0's SDS (8c6d3bd), so that the SKP ordered set after a
-  retraining's SDS realigns the lanes or is reported. No bench case fails
-  on the RTL before that mend: 320 runs of `skp_errors` at seeds 1 to 160
-  on the RTL before and after it pass, and so do 640 gap rounds of a
-  scratch variant with the gap on any lane (run record 17). The bench
-  shows only that the mend breaks nothing it covers.
+- A link can still go silent after a lane's PHY hand-over gap when SKP
+  ordered sets come every 6 blocks and a retraining carries one training
+  set: the bench test `hand_over_gaps_short_skp`, which is not in the run
+  list, stops on "link silent for 1000 cycles with traffic owed" at seeds
+  12, 17 and 26 of 1 to 40 on 8c6d3bd, and at seeds 31, 38 and 40 on the
+  RTL before its mend of the lane aligner (run record 17). That mend ends
+  the skipping of SKP ordered sets after a disagreement at lane 0's SDS,
+  so that the SKP ordered set after a retraining's SDS realigns the lanes
+  or is reported; it does not cure these runs. Most other seeds of that
+  test end in "no progress at the east ports" with a CRC error on every
+  flit (31 of 40 on 8c6d3bd, 19 of 40 before the mend): with a lag longer
+  than the SKP spacing the lanes align on different SKP ordered sets, and
+  the remote answers CRC errors with replays and never retrains. Run it
+  with `+test=hand_over_gaps_short_skp +offset_ppm=5600 +skew_bits=192
+  +seed=12`. The run list's `skp_errors` gaps (SKP every 37 blocks) pass
+  at seeds 1 to 160 on both RTLs.
 - Top timing: the recorded sign-off of 830a0ae reads setup -130.3 ps at
   SS on 53 endpoints, output setup -18.0 ps at `scan_out[31]` and hold
   -8.3 ps at FF. Its worst groups were `req_ready` into the owed-credit
@@ -124,7 +133,8 @@ specification's 40,000, buffers and ties aside).
 - Bench cases that find less than they could: the standard-training case
   of `core_reset` runs seed 1 alone; the hand-over gap case of `skp_errors`
   draws its gap length at random on lanes 2 and 7 only, so lane 0, which
-  carries the flit framing, never lags; the full store-buffer case of
+  carries the flit framing, lags only in the test `hand_over_gaps_short_skp`
+  outside the run list; the full store-buffer case of
   `link_errors` stops there on the store buffer's own assertion. The
   message model found that a LINE beat can pass an earlier partial write's
   WRITE beat if the write's merge and its bank read are apart, which the RTL
