@@ -635,7 +635,11 @@ and the data words after it are dropped until the lanes align. The first SKP
 ordered set after it either realigns the lanes or ends in a wait that reaches
 the 16-cycle limit, which is reported. A remote that retrains therefore sends
 its first flit, the RETRY_ACK, after the first SKP ordered set that follows
-its SDS.
+its SDS. After a wait that reaches the limit, and after a lane loses block
+lock or enters rx reset, the lanes settle before they align again. Settling
+ends after 10 cycles in which no lane drops a SKP_END word, which dense SKP
+ordered sets and a lagging lane can put off for a long time, so an SDS that
+arrives while the lanes settle is reported as a lane alignment error.
 
 A wait that reaches the 16-cycle limit drops every word held in the eight
 deskew FIFOs and in the top's lane queues, in one cycle, and the lanes then

@@ -1111,6 +1111,9 @@ module cxl_rx_wcb_tb;
 
     // Lose a lane's words at the PHY
     case_hand_over_gaps();
+
+    // Lose them again with dense SKP ordered sets and short retrainings
+    case_hand_over_gaps(3, 1, 6, 1);
   endtask
 
   // Silence on a link with traffic owed

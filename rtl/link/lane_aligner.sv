@@ -53,6 +53,7 @@ module lane_aligner #(
   logic             abandoned;
   logic             quiet;
   logic             misaligned;
+  logic             sds_settling;
   logic             take;
   logic [LANES-1:0][15:0] above;
   logic [15:0]            highest;
@@ -141,6 +142,12 @@ module lane_aligner #(
   assign first_sds = consume[0] & head_sds[0];
   assign first_locked = lock[0] & ~rx_reset[0];
 
+  // Report an SDS that starts the framing while the lanes settle
+  // Settling waits for a spell with no SKP_END word, which dense SKP ordered
+  // sets and a lagging lane can hold off for thousands of cycles. The flits
+  // after such an SDS are dropped, so only a report makes the remote retrain.
+  assign sds_settling = locked & ~settled & first_sds;
+
   // Choose the lanes to pop
   // Lanes in step are popped together. Otherwise a lane that is not close to
   // the fullest FIFO is held until it catches up, so that the heads differ by
@@ -189,7 +196,7 @@ module lane_aligner #(
       aligned <= aligned_next;
       in_step <= hunting & (in_step | aligned_next);
       highest <= highest_next;
-      align_error <= misaligned | expired;
+      align_error <= misaligned | expired | sds_settling;
       deskew_flush <= expired | abandoned;
 
       // Skip SKP_END words until the lanes pass a data word or an SDS
