@@ -1,9 +1,11 @@
-Lane aligner skipping ended by an SDS, and the top laid out again
-=================================================================
+Lane aligner: an SDS ends the skipping and is reported while the lanes settle
+=============================================================================
 
-One defect found on the RTL of 23443c0 was mended (8c6d3bd), and the top
-was laid out again from synthesis at 8 threads. The lane's RTL is unchanged,
-so the lane signed off in run record 16 stands.
+One defect found on the RTL of 23443c0, a link that goes silent after a
+retraining, was mended in two steps (8c6d3bd and 3e0ff04). The top of
+8c6d3bd was laid out from synthesis at 8 threads and routed in part; the
+top of 3e0ff04 was started at landing. The lane's RTL is unchanged, so the
+lane signed off in run record 16 stands.
 
 The defect
 ----------
@@ -33,6 +35,9 @@ Two mends were run on the bench:
    * - end the skipping when lane 0's SDS passes with the lanes in step, as
        a data word on every lane does (8c6d3bd)
      - 25 of 25
+   * - also report an SDS that lane 0 consumes while the lanes settle
+       (3e0ff04)
+     - 25 of 25, with the three-gap phase below added to ``skp_errors``
 
 With the second mend the SKP ordered set after a retraining's SDS either
 realigns the lanes or ends in a wait that reaches the 16-cycle limit, which
@@ -53,31 +58,57 @@ before the mend, and all 640 rounds recovered. With SKP ordered sets every
 mend too.
 
 With SKP ordered sets every 6 blocks and one training set a retraining,
-three gap rounds on random lanes failed on both RTLs. That setting is now
-the bench test ``hand_over_gaps_short_skp``, outside the run list:
+three gap rounds on random lanes failed on both RTLs. That setting is the
+bench test ``hand_over_gaps_short_skp``, and the last phase of
+``skp_errors``:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``hand_over_gaps_short_skp``, seeds 1 to 40
-     - 51a9f59 (before the mend)
-     - 8c6d3bd
+   * - ``hand_over_gaps_short_skp``
+     - 51a9f59, seeds 1 to 40
+     - 8c6d3bd, seeds 1 to 40
+     - 3e0ff04, seeds 1 to 160
    * - pass
      - 21
      - 9
+     - 156
    * - "link silent for 1000 cycles with traffic owed"
      - 3 (seeds 31, 38, 40)
      - 3 (seeds 12, 17, 26)
+     - none
    * - "no progress at the east ports or credits for 20000 cycles"
      - 16
      - 28
+     - 4 (seeds 29, 97, 100, 124)
 
 In the runs without progress every flit fails its CRC (2,387 CRC errors
 and one RETRY_ACK at seed 1 on 8c6d3bd): with the lost lane lagging by
 more than the SKP spacing, the lanes align on different SKP ordered sets,
 so no lane error is raised, and the remote answers CRC errors with replays
 alone. The silent runs are the defect of this record, and the mend of
-8c6d3bd does not cure them. No trace of them was read in this record.
+8c6d3bd does not cure them.
+
+A trace of the aligner at seed 26 on 8c6d3bd (a scratch build that prints
+its state each cycle) shows the cause there. A hunt times out at 8,512 ns,
+the error is reported and the FIFOs are flushed, and the lanes start to
+settle. Settling ends only after 10 cycles in which no lane drops a SKP_END
+word. With a SKP ordered set every 6 blocks and the lost lane tens of
+words behind, the lanes' SKP_END words fall every few cycles, the count
+reaches 9 at most, and the lanes never hunt again while the lag lasts. The
+retraining's SDS is consumed at 8,555 ns while they settle, its RETRY_ACK
+(sent at 8,589 ns) is dropped, and no later event reports anything. The
+other silent seeds were not traced.
+
+The mend of 3e0ff04 reports such an SDS as an alignment error, so the
+remote retrains again. The four seeds that still stop on 3e0ff04 report
+747 to 1,142 alignment errors and retrain as often: while a lane lags, each
+retraining's SDS arrives while the lanes settle again. They were not
+traced. The phase added to ``skp_errors`` fails at the run's seed on
+8c6d3bd ("no progress", 4,050 CRC errors) and passes on 51a9f59 and on
+3e0ff04, so the run list holds no case that fails before either mend with
+a silent link. ``skp_errors`` in its run-list form passes at seeds 1 to 160
+on 3e0ff04.
 Top of 8c6d3bd
 --------------
 
@@ -117,14 +148,15 @@ the merge pipeline's owed-credit count through 10 stages, the same group
 that led the top of 23443c0 (-1.9 ps). No cell is congested and no net's
 global route runs over 50 um outside its pins' box (492 over 20 um, at most
 42.2 um). Hold at FF on global routes is -241.1 ps on the PIPE inputs into
-the lanes, as at 23443c0, for the detailed route's hold repair to close.
+the lanes, as at 23443c0, which the later stages repair.
 Cell area is 11,313.5 um2 and utilization 54.7%.
 
 The detailed route passes left 44,645, 18,157, 20,294, 5,837, 3,337,
-2,410, 1,912, 1,611, 1,483, 1,224, 644, 397, 318 and 297 violations in 14
-passes over about two hours at 8 threads, where the route of 23443c0 stood
-at 774 after 13. It was still running at landing and was stopped with it,
-so the top's ECO, final stage, GDS and sign-off did not run in this record.
+2,410, 1,912, 1,611, 1,483, 1,224, 644, 397, 318, 297 and 271 violations
+in 15 passes over 2 hours 16 minutes at 8 threads, where the route of
+23443c0 stood at 774 after 13. It was stopped there when the RTL changed
+(3e0ff04), so the ECO, final stage, GDS and sign-off of the top of 8c6d3bd
+did not run. The top of 3e0ff04 was started from synthesis at landing.
 
 The placed top is in ``cxl_rx_wcb_place_17.png``: the eight lanes stacked
 along the west edge, the eight SRAM banks above and below the core logic,

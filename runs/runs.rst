@@ -552,7 +552,7 @@ clock tree. Hold, overflow and DRC are not measured before routing.
    * - 17
      - 8c6d3bd
      - cxl_rx_wcb
-     - global route; detailed route stopped after 14 passes at 297 violations
+     - global route; detailed route stopped after 15 passes at 271 violations
      - -25.7 (clock-tree stage), -66.5 (global-route stage)
      - -327.4 (global-route stage)
      - -241.1 ps (PIPE inputs into the lanes, FF, global routes)
@@ -580,4 +580,4 @@ something.
 * Top route of 5997ace and the detours of its global routes
 * Track shares of the top's global route, and a repair on its final routes
 * Defect mends, EIEOS block alignment, and both levels laid out again
-* Lane aligner skipping ended by an SDS, and the top laid out again
+* Lane aligner: an SDS ends the skipping and is reported while the lanes settle

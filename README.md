@@ -15,14 +15,15 @@ evicted lines are completed from flash and streamed east.
 
 The design is **not signed off**. The lane of 23443c0 passes every sign-off
 check in its recorded run (SIGNOFF PASS, run record 16), and the lane's RTL
-has not changed since. The top of 8c6d3bd was laid out through its
-global-route stage, where it reads -66.5 ps of setup at SS with no congested
-cell (run record 17). Its detailed route, ECO, final stage, GDS and sign-off
-have not run to the end, so the top's last recorded sign-off is still that of
-830a0ae, an earlier RTL without the mends of run records 16 and 17: 25 checks
-pass, clocks, drc, lvs, ir and sdc among them, with setup -130.3 ps at SS on
-53 endpoints, hold -8.3 ps at FF and 19 slew misses of up to 0.482 ns (run
-record 10). The open items below say what is missing and why.
+has not changed since. The top's RTL changed at 3e0ff04 (the lane aligner,
+run record 17), and the top of that RTL has not been laid out. The top of
+8c6d3bd, which holds the first half of that mend, reached -66.5 ps at SS
+with no congested cell after its global-route stage. The top's last
+recorded sign-off is therefore still that of 830a0ae, an earlier RTL
+without the mends of run records 16 and 17: 25 checks pass, clocks, drc,
+lvs, ir and sdc among them, with setup -130.3 ps at SS on 53 endpoints,
+hold -8.3 ps at FF and 19 slew misses of up to 0.482 ns (run record 10).
+The open items below say what is missing and why.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +15.9 ps in the recorded sign-off of 23443c0 | `signoff run --record` (lane, 23443c0), run record 16 |
 | Hold, lane, both modes | 0 ps | +4.6 ps in the recorded sign-off of 23443c0; flat timing of that lane passes both modes at SS and FF (hold +4.6 ps at FF) | `signoff run --record` (lane, 23443c0), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, 23443c0) |
-| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of 8c6d3bd reads -66.5 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 17 |
+| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of 8c6d3bd read -66.5 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 17 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 40.4 ps and 239.0 ps on the routed lane of 23443c0 | `scripts/clock_tree_check.sh --level lane`, run record 16 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
@@ -58,30 +59,25 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top layout of this RTL: the top of 8c6d3bd was laid out through its
-  global-route stage, at -66.5 ps (TNS -327.4 ps), worst `evict_ready` into
-  the merge pipeline's owed-credit count, with no congested cell and no net
-  over 50 um outside its pins' box (run record 17). Its detailed route was
-  stopped at landing, after 14 passes at 297 violations. Its ECO keeps the wires
-  of the nets that it leaves alone, so that its detailed route routes only
-  the changed nets; on the lane such an ECO routed its 63 changed nets in
-  three passes (run record 16). The top's ECO has not yet run that way.
-- A link can still go silent after a lane's PHY hand-over gap when SKP
-  ordered sets come every 6 blocks and a retraining carries one training
-  set: the bench test `hand_over_gaps_short_skp`, which is not in the run
-  list, stops on "link silent for 1000 cycles with traffic owed" at seeds
-  12, 17 and 26 of 1 to 40 on 8c6d3bd, and at seeds 31, 38 and 40 on the
-  RTL before its mend of the lane aligner (run record 17). That mend ends
-  the skipping of SKP ordered sets after a disagreement at lane 0's SDS,
-  so that the SKP ordered set after a retraining's SDS realigns the lanes
-  or is reported; it does not cure these runs. Most other seeds of that
-  test end in "no progress at the east ports" with a CRC error on every
-  flit (31 of 40 on 8c6d3bd, 19 of 40 before the mend): with a lag longer
-  than the SKP spacing the lanes align on different SKP ordered sets, and
-  the remote answers CRC errors with replays and never retrains. Run it
-  with `+test=hand_over_gaps_short_skp +offset_ppm=5600 +skew_bits=192
-  +seed=12`. The run list's `skp_errors` gaps (SKP every 37 blocks) pass
-  at seeds 1 to 160 on both RTLs.
+- Top layout of this RTL: not run. The top of 8c6d3bd was laid out
+  through its global-route stage, at -66.5 ps (TNS -327.4 ps), worst
+  `evict_ready` into the merge pipeline's owed-credit count, with no
+  congested cell and no net over 50 um outside its pins' box, and its
+  detailed route was stopped after 15 passes at 271 violations when the
+  RTL changed (run record 17). The top's ECO keeps the wires of the nets
+  that it leaves alone, so that its detailed route routes only the changed
+  nets; on the lane such an ECO routed its 63 changed nets in three passes
+  (run record 16). The top's ECO has not yet run that way.
+- Hand-over gaps with dense SKP ordered sets: the bench test
+  `hand_over_gaps_short_skp` (three gaps of 36 to 60 cycles on random lanes,
+  a SKP ordered set every 6 blocks, one training set a retraining) passes
+  156 of 160 seeds on 3e0ff04, none with a silent link. Seeds 29, 97, 100
+  and 124 stop on "no progress at the east ports or credits for 20000
+  cycles" after 747 to 1,142 retrainings, each answering a reported
+  alignment error: while a lane lags, each retraining's SDS arrives while
+  the lanes settle and is reported, and the remote retrains again (run
+  record 17). The `skp_errors` run ends with one such three-gap phase,
+  which passes at the run's seed.
 - Top timing: the recorded sign-off of 830a0ae reads setup -130.3 ps at
   SS on 53 endpoints, output setup -18.0 ps at `scan_out[31]` and hold
   -8.3 ps at FF. Its worst groups were `req_ready` into the owed-credit
@@ -133,8 +129,7 @@ specification's 40,000, buffers and ties aside).
 - Bench cases that find less than they could: the standard-training case
   of `core_reset` runs seed 1 alone; the hand-over gap case of `skp_errors`
   draws its gap length at random on lanes 2 and 7 only, so lane 0, which
-  carries the flit framing, lags only in the test `hand_over_gaps_short_skp`
-  outside the run list; the full store-buffer case of
+  carries the flit framing, lags only in the run's last phase; the full store-buffer case of
   `link_errors` stops there on the store buffer's own assertion. The
   message model found that a LINE beat can pass an earlier partial write's
   WRITE beat if the write's merge and its bank read are apart, which the RTL
