@@ -102,9 +102,14 @@ other silent seeds were not traced.
 
 The mend of 3e0ff04 reports such an SDS as an alignment error, so the
 remote retrains again. The four seeds that still stop on 3e0ff04 report
-747 to 1,142 alignment errors and retrain as often: while a lane lags, each
-retraining's SDS arrives while the lanes settle again. They were not
-traced. The phase added to ``skp_errors`` fails at the run's seed on
+747 to 1,142 alignment errors and retrain as often. A trace of seed 29
+from 20,000 ns shows the lanes aligning at a SKP ordered set every 24
+cycles with lane 7's SDS one or two cycles away from the other lanes' SDS:
+the lanes met at different SKP ordered sets, since a retraining's own SKP
+ordered set and the periodic ones lie closer than lane 7's lag. Each
+disagreement at the SDS is reported, the remote retrains, and its
+RETRY_ACK never comes, since every retraining ends in a new error before
+it. The other three were not traced. The phase added to ``skp_errors`` fails at the run's seed on
 8c6d3bd ("no progress", 4,050 CRC errors) and passes on 51a9f59 and on
 3e0ff04, so the run list holds no case that fails before either mend with
 a silent link. ``skp_errors`` in its run-list form passes at seeds 1 to 160

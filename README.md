@@ -74,9 +74,11 @@ specification's 40,000, buffers and ties aside).
   156 of 160 seeds on 3e0ff04, none with a silent link. Seeds 29, 97, 100
   and 124 stop on "no progress at the east ports or credits for 20000
   cycles" after 747 to 1,142 retrainings, each answering a reported
-  alignment error: while a lane lags, each retraining's SDS arrives while
-  the lanes settle and is reported, and the remote retrains again (run
-  record 17). The `skp_errors` run ends with one such three-gap phase,
+  alignment error. In the one traced (seed 29) the lanes align on
+  different SKP ordered sets, since the retraining's own SKP ordered set
+  and the periodic ones lie closer than the lag, and disagree at every
+  retraining's SDS, so the remote never reaches its RETRY_ACK (run record
+  17). The `skp_errors` run ends with one such three-gap phase,
   which passes at the run's seed.
 - Top timing: the recorded sign-off of 830a0ae reads setup -130.3 ps at
   SS on 53 endpoints, output setup -18.0 ps at `scan_out[31]` and hold
