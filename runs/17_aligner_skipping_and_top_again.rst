@@ -161,8 +161,44 @@ The detailed route passes left 44,645, 18,157, 20,294, 5,837, 3,337,
 in 15 passes over 2 hours 16 minutes at 8 threads, where the route of
 23443c0 stood at 774 after 13. It was stopped there when the RTL changed
 (3e0ff04), so the ECO, final stage, GDS and sign-off of the top of 8c6d3bd
-did not run. The top of 3e0ff04 was started from synthesis at landing.
+did not run.
 
-The placed top is in ``cxl_rx_wcb_place_17.png``: the eight lanes stacked
+Top of 3e0ff04
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk setup at SS (TNS)
+     - Cells
+     - Time
+   * - synthesis
+     - not timed
+     - 60,180
+     - 101 s
+   * - placement
+     - -4.3 ps (-7.0 ps)
+     - 63,665
+     - 
+   * - clock tree
+     - -60.6 ps (-174.1 ps)
+     - 70,050
+     - 600 s
+   * - global route, after repair and reroute
+     - -42.7 ps (-101.9 ps)
+     - 71,226
+     - 1,738 s
+
+After the global-route stage the worst path runs from
+``u_wcb.u_evict_output.select_copies[11]`` to ``evict_data[80]`` through 10
+stages. No cell is congested and no net's global route runs over 50 um
+outside its pins' box (369 over 20 um, at most 40.3 um). Hold at FF on
+global routes is -241.1 ps, on the PIPE inputs into the lanes as before.
+Cell area is 11,383.6 um2 and utilization 54.8%. The detailed route was
+started at landing and stopped with it; the databases through the
+global-route stage are kept in the build folder for the next run.
+
+The placed top of 3e0ff04 is in ``cxl_rx_wcb_place_17.png``: the eight lanes stacked
 along the west edge, the eight SRAM banks above and below the core logic,
 and the store buffer's register files in its middle.

@@ -560,6 +560,17 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not run
      - 63,500 placed, 70,558 after global routing
      - 11,313.5 (global-route stage)
+   * - 17
+     - 3e0ff04
+     - cxl_rx_wcb
+     - global route
+     - -60.6 (clock-tree stage), -42.7 (global-route stage)
+     - -101.9 (global-route stage)
+     - -241.1 ps (PIPE inputs into the lanes, FF, global routes)
+     - 0 cells
+     - not run
+     - 63,665 placed, 71,226 after global routing
+     - 11,383.6 (global-route stage)
 
 The records below give the cause and the fix of each run that decided
 something.

@@ -15,11 +15,11 @@ evicted lines are completed from flash and streamed east.
 
 The design is **not signed off**. The lane of 23443c0 passes every sign-off
 check in its recorded run (SIGNOFF PASS, run record 16), and the lane's RTL
-has not changed since. The top's RTL changed at 3e0ff04 (the lane aligner,
-run record 17), and the top of that RTL has not been laid out. The top of
-8c6d3bd, which holds the first half of that mend, reached -66.5 ps at SS
-with no congested cell after its global-route stage. The top's last
-recorded sign-off is therefore still that of 830a0ae, an earlier RTL
+has not changed since. The top of 3e0ff04 (the lane aligner's last mend,
+run record 17) was laid out through its global-route stage, where it reads
+-42.7 ps of setup at SS with no congested cell. Its detailed route, ECO,
+final stage, GDS and sign-off have not run, so the top's last
+recorded sign-off is still that of 830a0ae, an earlier RTL
 without the mends of run records 16 and 17: 25 checks pass, clocks, drc,
 lvs, ir and sdc among them, with setup -130.3 ps at SS on 53 endpoints,
 hold -8.3 ps at FF and 19 slew misses of up to 0.482 ns (run record 10).
@@ -35,7 +35,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +15.9 ps in the recorded sign-off of 23443c0 | `signoff run --record` (lane, 23443c0), run record 16 |
 | Hold, lane, both modes | 0 ps | +4.6 ps in the recorded sign-off of 23443c0; flat timing of that lane passes both modes at SS and FF (hold +4.6 ps at FF) | `signoff run --record` (lane, 23443c0), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, 23443c0) |
-| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of 8c6d3bd read -66.5 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 17 |
+| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of 3e0ff04 reads -42.7 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 17 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 40.4 ps and 239.0 ps on the routed lane of 23443c0 | `scripts/clock_tree_check.sh --level lane`, run record 16 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
@@ -46,9 +46,9 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane 27 of 30, 16 of 20 in control (23443c0); top 25 of 30, control draw 17 of 20 (23443c0) | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
+| Mutants | 26 of 30 | lane 27 of 30, 16 of 20 in control (23443c0); top 25 of 30, control draw 17 of 20 (23443c0 and 3e0ff04) | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
 | Cells, lane | 19,000 (estimate) | 8,221 by sign-off's count at `EB_DEPTH` = 32, 9,227 routed (23443c0) | `signoff run --record` (lane, 23443c0) |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 59,916 synthesized and 70,558 after global routing at 8c6d3bd; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 17 |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 60,180 synthesized and 71,226 after global routing at 3e0ff04; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 17 |
 | Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.3% final (23443c0), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
 | Outline | width 1.2 times height | die 336.64 x 280.53 um (5997ace), lane 93.96 x 31.59 um (23eaca0) | stage summaries |
 
@@ -59,15 +59,15 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top layout of this RTL: not run. The top of 8c6d3bd was laid out
-  through its global-route stage, at -66.5 ps (TNS -327.4 ps), worst
-  `evict_ready` into the merge pipeline's owed-credit count, with no
-  congested cell and no net over 50 um outside its pins' box, and its
-  detailed route was stopped after 15 passes at 271 violations when the
-  RTL changed (run record 17). The top's ECO keeps the wires of the nets
-  that it leaves alone, so that its detailed route routes only the changed
-  nets; on the lane such an ECO routed its 63 changed nets in three passes
-  (run record 16). The top's ECO has not yet run that way.
+- Top layout of this RTL: the top of 3e0ff04 was laid out through its
+  global-route stage, at -42.7 ps (TNS -101.9 ps), with no congested cell
+  and no net over 50 um outside its pins' box (run record 17). Its
+  detailed route was started at landing and stopped with it. The top of
+  8c6d3bd reached 271 violations after 15 passes of its detailed route.
+  The top's ECO keeps the wires of the nets that it leaves alone, so that
+  its detailed route routes only the changed nets; on the lane such an ECO
+  routed its 63 changed nets in three passes (run record 16). The top's ECO
+  has not yet run that way.
 - Hand-over gaps with dense SKP ordered sets: the bench test
   `hand_over_gaps_short_skp` (three gaps of 36 to 60 cycles on random lanes,
   a SKP ordered set every 6 blocks, one training set a retraining) passes
@@ -166,9 +166,8 @@ The project needs these tools, installed on the machine:
 changes.
 
 `make ci` passed in 17 minutes at 8 threads in the CI of the landing of
-7261867, and in 37 minutes at 4 threads on 2a813f9 in an empty build folder,
-beside the top's detailed route, most of it in the mutants checks of both
-levels.
+7261867, and in 37 minutes at 4 threads on e20debf in an empty build folder,
+beside the top's flow, most of it in the mutants checks of both levels.
 
 ## Layout
 
