@@ -653,6 +653,7 @@ module cxl_rx_wcb_tb;
       "skp_errors": test_skp_errors();
       "deskew_fill": test_deskew_fill();
       "hand_over_gaps_short_skp": test_hand_over_gaps_short_skp();
+      "rx_reset_dense_skp": test_rx_reset_dense_skp();
       "late_fill_answer": case_late_fill_answer();
       "age_limit_start": case_age_limit_start();
       "one_eviction_per_miss": case_one_eviction_per_miss();
@@ -1114,6 +1115,10 @@ module cxl_rx_wcb_tb;
 
     // Lose them again with dense SKP ordered sets and short retrainings
     case_hand_over_gaps(3, 1, 6, 1);
+
+    // Reset a lane with a SKP ordered set every 2 and every 3 blocks
+    case_rx_reset_dense_skp(2, 1);
+    case_rx_reset_dense_skp(3, 1);
   endtask
 
   // Silence on a link with traffic owed
@@ -1339,6 +1344,87 @@ module cxl_rx_wcb_tb;
   // the lost lane, and a gap lands on any lane, lane 0 among them.
   task automatic test_hand_over_gaps_short_skp();
     case_hand_over_gaps(3, 1, 6, 1);
+  endtask
+
+  // A lane rx reset in mid-traffic with a SKP ordered set every block or two
+  // The reset lane relocks and lags the others, and its lanes settle around
+  // SKP ordered sets that come every 2 or 3 blocks. Each retraining's SDS
+  // must find the lanes aligned again after a few tries.
+  task automatic case_rx_reset_dense_skp(int skp_blocks = 2, int rounds = 2, int lane = -1);
+    // Allow 8 retrainings a round, which leaves room for the reset's own and
+    // a few more SDS that meet the lanes while the reset lane catches up.
+    localparam int RETRAIN_LIMIT = 8;
+    bit errors_expected_before;
+    int skp_interval_before;
+    int reset_lane;
+    int width;
+    int reset_errors_before;
+    int retries_before;
+    int retrains_before;
+    bit quiet;
+
+    errors_expected_before = transmitter.errors_expected;
+    skp_interval_before = transmitter.skp_interval;
+    transmitter.errors_expected = 1;
+    transmitter.skp_interval = skp_blocks;
+    cycles(200);
+    silence_watching = 1;
+    for (int round = 0; round < rounds; round++) begin
+      reset_lane = (lane < 0) ? $urandom_range(7) : lane;
+      width = $urandom_range(20, 100);
+      reset_errors_before = transmitter.errors_by_kind[3];
+      retries_before = transmitter.retries;
+      retrains_before = transmitter.retrains;
+
+      // Reset the lane in mid-traffic, stopping at a retraining storm
+      quiet = 0;
+      fork
+        begin
+          random_traffic(1500, 12, 20, 5, 5);
+          wait_quiet();
+          quiet = 1;
+        end
+        begin
+          cycles(300);
+          $display("%0t: rx_rst_n[%0d] low for %0d cycles, a SKP ordered set every %0d blocks", $realtime,
+                   reset_lane, width, skp_blocks);
+          @(posedge rx_clk[reset_lane]);
+          #0.2;
+          rx_rst_n[reset_lane] = 0;
+          #(width * core_period);
+          rx_rst_n[reset_lane] = 1;
+          cycles(40);
+          if (transmitter.errors_by_kind[3] == reset_errors_before)
+            model.fail($sformatf("no lane reset error for the rx reset of lane %0d", reset_lane));
+        end
+        while (!quiet) begin
+          @(posedge core_clk);
+          if (transmitter.retrains - retrains_before > RETRAIN_LIMIT)
+            abort_run($sformatf("round %0d: %0d retrains after the rx reset of lane %0d with a SKP ordered set every %0d blocks, %0d stores outstanding",
+                                round, transmitter.retrains - retrains_before, reset_lane, skp_blocks,
+                                transmitter.outstanding_stores()));
+        end
+      join
+      $display("%0t: rx reset round %0d recovered, %0d retries and %0d retrains in the round, %0d and %0d so far",
+               $realtime, round, transmitter.retries - retries_before, transmitter.retrains - retrains_before,
+               transmitter.retries, transmitter.retrains);
+    end
+    silence_watching = 0;
+    transmitter.skp_interval = skp_interval_before;
+    transmitter.errors_expected = errors_expected_before;
+  endtask
+
+  // Lane rx resets with a SKP ordered set every 2 and every 3 blocks
+  task automatic test_rx_reset_dense_skp();
+    int skp_blocks;
+    skp_blocks = 0;
+    void'($value$plusargs("skp_blocks=%d", skp_blocks));
+    if (skp_blocks > 0) begin
+      case_rx_reset_dense_skp(skp_blocks);
+    end else begin
+      case_rx_reset_dense_skp(2);
+      case_rx_reset_dense_skp(3);
+    end
   endtask
 
   // A write whose data phase meets the fall of hrst_n
