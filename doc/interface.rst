@@ -618,28 +618,35 @@ The top pops the eight deskew FIFOs together. Every SKP ordered set
 realigns the lanes: a lane whose next word is its SKP_END word waits until
 every lane's next word is a SKP_END word, and then all eight move on
 together. Alignment is first gained at a SKP ordered set that starts at
-least 16 words after the last lane gained block lock. It is lost when aligned
-lanes disagree on the kind of a word (data, ordered-set start, ordered set,
-SKP_END, SDS), or
-when a lane waits at its SKP_END word for more than 16 cycles. Lanes that
-lose alignment by disagreeing stay in step and pass SKP ordered sets without
-waiting, until the lanes move on together past a data word on every lane or
-past lane 0's SDS. The next SKP ordered set then realigns them. The lanes absorb at
-least 6 ns of lane-to-lane skew. Loss of
-alignment, loss of block lock and a lane rx reset are link errors. A wait
-that reaches the 16-cycle limit is reported as a lane alignment error whether
-or not the lanes were aligned, so that the remote retrains.
+least 16 words after the last lane gained block lock, or at an SDS as
+described below. It is lost when aligned lanes disagree on the kind of a word
+(data, ordered-set start, ordered set, SKP_END, SDS), or when a lane waits at
+its SKP_END word for more than 16 cycles. Lanes that lose alignment by
+disagreeing stay in step. A SKP ordered set whose SKP_END words every lane
+reaches in the same cycle realigns them at once. Other SKP ordered sets are
+passed without waiting until the lanes move on together past a data word on
+every lane, and the next SKP ordered set then realigns them. The lanes absorb
+at least 6 ns of lane-to-lane skew. Loss of alignment, loss of block lock and
+a lane rx reset are link errors. A wait that reaches the 16-cycle limit is
+reported as a lane alignment error whether or not the lanes were aligned, so
+that the remote retrains.
 
-An SDS that arrives while the lanes are not aligned starts the flit framing,
-and the data words after it are dropped until the lanes align. The first SKP
-ordered set after it either realigns the lanes or ends in a wait that reaches
-the 16-cycle limit, which is reported. A remote that retrains therefore sends
-its first flit, the RETRY_ACK, after the first SKP ordered set that follows
-its SDS. After a wait that reaches the limit, and after a lane loses block
-lock or enters rx reset, the lanes settle before they align again. Settling
-ends after 10 cycles in which no lane drops a SKP_END word, which dense SKP
-ordered sets and a lagging lane can put off for a long time, so an SDS that
-arrives while the lanes settle is reported as a lane alignment error.
+Lanes that are not aligned also wait at an SDS. A lane whose next word is an
+SDS waits until every lane's next word is an SDS, and the lanes are then
+aligned and move on together, with the SDS starting the flit framing. Since no
+other block repeats an SDS within the lane skew, this aligns the lanes even
+when SKP ordered sets lie closer together than the skew. Aligned lanes that
+disagree at an SDS report a lane alignment error and realign at the SDS in
+the same way. A wait at an SDS that reaches the 16-cycle limit is a lane
+alignment error too. A remote that retrains sends IDLE flits after its SDS,
+and its RETRY_ACK after the first SKP ordered set that follows the SDS.
+
+After a wait that reaches the limit, and after a lane loses block lock or
+enters rx reset, the lanes settle before they hunt for a SKP ordered set
+again. Settling ends when the deskew FIFO levels lie close together and no
+lane has dropped a SKP_END word for 10 cycles. Dense SKP ordered
+sets and a lagging lane can put that off for good, and the retraining's SDS
+then aligns the lanes.
 
 A wait that reaches the 16-cycle limit drops every word held in the eight
 deskew FIFOs and in the top's lane queues, in one cycle, and the lanes then

@@ -105,6 +105,16 @@ catches up. A new hunt starts after a quiet spell with the levels close. Lost
 block lock and a lane rx reset take the same path without a flush, since the
 levels are then those of aligned lanes.
 
+Lanes that are not aligned also wait at an SDS, whether they settle or hunt,
+in the same way as at a SKP_END word, and every FIFO may pop while a lane
+waits there. When every head is an SDS the lanes are aligned, the hunt state
+is set and the SDS starts the flit framing. A wait at an SDS that reaches 16
+cycles is reported and flushed like a timeout at a SKP_END word. Aligned
+lanes in step that meet an SDS on some lanes only report the disagreement and
+then wait at the SDS. The SDS is the one marker that the lanes can match when
+SKP ordered sets lie closer together than the lane skew. There settling may
+never see its quiet spell, and a hunt may pair different SKP ordered sets.
+
 Lane 0 counts its consumed data words for the flit framing whether or not the
 lanes are aligned, but the words dropped by a flush are never consumed. The
 flit assembler therefore keeps a second framing count from the lane's

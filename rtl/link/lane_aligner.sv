@@ -40,10 +40,15 @@ module lane_aligner #(
   logic             skipping;
   logic             settled;
   logic [4:0]       wait_count;
+  logic [4:0]       sds_count;
   logic             locked;
   logic             hunting;
   logic [LANES-1:0] end_heads;
   logic [LANES-1:0] skp_heads;
+  logic [LANES-1:0] sds_heads;
+  logic             sds_meet;
+  logic             sds_align;
+  logic             sds_expired;
   logic             any_end;
   logic             all_end;
   logic             agree;
@@ -53,7 +58,6 @@ module lane_aligner #(
   logic             abandoned;
   logic             quiet;
   logic             misaligned;
-  logic             sds_settling;
   logic             take;
   logic [LANES-1:0][15:0] above;
   logic [15:0]            highest;
@@ -65,6 +69,7 @@ module lane_aligner #(
   assign hunting = locked & settled;
   assign end_heads = head_valid & head_skp_end;
   assign skp_heads = head_valid & head_os & ~head_skp_end & ~head_sds;
+  assign sds_heads = head_valid & head_sds;
   assign any_end = |end_heads;
   assign all_end = &end_heads;
   assign agree = (head_os == {LANES{head_os[0]}})
@@ -73,9 +78,20 @@ module lane_aligner #(
                & (head_sds == {LANES{head_sds[0]}});
   assign mismatch = |(head_valid & ~head_skp_end & ~skp_heads);
   assign timeout = wait_count == 5'(WAIT_LIMIT);
-  assign expired = hunting & any_end & timeout;
-  assign abandoned = settled & ~locked & (wait_count != '0);
+  assign expired = hunting & any_end & timeout & ~sds_meet;
+  assign abandoned = ~locked & ((settled & (wait_count != '0)) | (sds_count != '0));
   assign quiet = wait_count >= 5'(QUIET_LIMIT);
+
+  // Meet at an SDS
+  // Lanes that are not aligned wait at an SDS, whether they settle or hunt,
+  // because no other block repeats it within the lane skew. SKP ordered sets
+  // closer together than the skew can hold off settling for good or align the
+  // lanes on different sets. Aligned lanes that disagree at an SDS report it
+  // and realign there too.
+  assign sds_meet = locked & (|sds_heads)
+                  & (~aligned | (in_step & (&head_valid) & ~(&sds_heads)));
+  assign sds_align = sds_meet & (&sds_heads);
+  assign sds_expired = sds_meet & ~(&sds_heads) & (sds_count == 5'(WAIT_LIMIT));
 
   // Compare the FIFO levels
   // Each level becomes a thermometer code in steps of two words, so the
@@ -107,7 +123,16 @@ module lane_aligner #(
     take = 1'b0;
     misaligned = 1'b0;
     aligned_next = aligned;
-    if (!hunting) begin
+    if (sds_align) begin
+      consume = '1;
+      aligned_next = 1'b1;
+    end else if (sds_expired) begin
+      consume = head_valid;
+      aligned_next = 1'b0;
+    end else if (sds_meet) begin
+      consume = head_valid & ~head_sds;
+      misaligned = aligned;
+    end else if (!hunting) begin
       consume = head_valid;
       aligned_next = 1'b0;
     end else if (all_end) begin
@@ -142,12 +167,6 @@ module lane_aligner #(
   assign first_sds = consume[0] & head_sds[0];
   assign first_locked = lock[0] & ~rx_reset[0];
 
-  // Report an SDS that starts the framing while the lanes settle
-  // Settling waits for a spell with no SKP_END word, which dense SKP ordered
-  // sets and a lagging lane can hold off for thousands of cycles. The flits
-  // after such an SDS are dropped, so only a report makes the remote retrain.
-  assign sds_settling = locked & ~settled & first_sds;
-
   // Choose the lanes to pop
   // Lanes in step are popped together. Otherwise a lane that is not close to
   // the fullest FIFO is held until it catches up, so that the heads differ by
@@ -156,7 +175,9 @@ module lane_aligner #(
   // The margin of one step covers the lag of the level registers.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (hunting && in_step) begin
+      if (sds_meet) begin
+        pop_allowed[lane] = 1'b1;
+      end else if (hunting && in_step) begin
         pop_allowed[lane] = &available;
       end else if (hunting && any_end) begin
         pop_allowed[lane] = 1'b1;
@@ -190,34 +211,38 @@ module lane_aligner #(
       settled <= 1'b0;
       highest <= '0;
       wait_count <= '0;
+      sds_count <= '0;
       align_error <= 1'b0;
       deskew_flush <= 1'b0;
     end else begin
       aligned <= aligned_next;
-      in_step <= hunting & (in_step | aligned_next);
+      in_step <= (hunting | sds_align) & (in_step | aligned_next);
       highest <= highest_next;
-      align_error <= misaligned | expired | sds_settling;
-      deskew_flush <= expired | abandoned;
+      align_error <= misaligned | expired | sds_expired;
+      deskew_flush <= expired | abandoned | sds_expired;
 
-      // Skip SKP_END words until the lanes pass a data word or an SDS
-      // An SDS ends the skipping because the remote sends it when it
-      // retrains, and its flits follow the next SKP ordered set. That SKP must
-      // then realign the lanes or end in a timeout, which is reported, rather
-      // than pass unaligned while the flits after it are dropped unseen.
+      // Skip SKP_END words until the lanes pass a data word together
       if (!hunting || aligned_next) begin
         skipping <= 1'b0;
       end else if (misaligned) begin
         skipping <= 1'b1;
-      end else if ((&consume && !(|head_os)) || first_sds) begin
+      end else if (&consume && !(|head_os)) begin
         skipping <= 1'b0;
       end
-      if (!locked || expired) begin
+      if (!locked || expired || sds_expired) begin
         settled <= 1'b0;
+      end else if (sds_align) begin
+        settled <= 1'b1;
       end else if (!settled) begin
         settled <= &level_close & quiet;
       end
+      if (sds_meet && !sds_align && !sds_expired) begin
+        sds_count <= sds_count + 5'd1;
+      end else begin
+        sds_count <= '0;
+      end
       if (hunting) begin
-        if (any_end && !all_end && !timeout) begin
+        if (any_end && !all_end && !timeout && !sds_meet) begin
           wait_count <= wait_count + 5'd1;
         end else begin
           wait_count <= '0;
