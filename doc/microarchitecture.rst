@@ -81,8 +81,9 @@ at the ordered set where the disagreement was seen:
 
 * The disagreement is a link error (lane alignment lost), and no data word is
   taken until the lanes are aligned again.
-* The lanes are still popped and consumed together. At a SKP_END word of the
-  same ordered set they do not wait, and the set is passed in step.
+* The lanes are still popped and consumed together. At a SKP_END word they
+  do not wait, and the set is passed in step. A SKP ordered set whose SKP_END
+  words are every lane's head in the same cycle realigns them at once.
 * After all eight lanes have consumed a data word together, the next SKP
   ordered set realigns them as usual. The wait there covers only the SKP
   words that the elastic buffers added or dropped.
