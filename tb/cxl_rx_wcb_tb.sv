@@ -1310,6 +1310,9 @@ module cxl_rx_wcb_tb;
                                      int skp_blocks = 37, bit any_lane = 0);
     int lane;
     int gap;
+    int lag;
+    longint catch_up_start;
+    bit behind;
 
     transmitter.errors_expected = 1;
     transmitter.line_slow_ppm = 5600;
@@ -1332,6 +1335,28 @@ module cxl_rx_wcb_tb;
       $display("%0t: gap round %0d recovered, %0d retries, %0d retrains, lane %0d %0d words behind its line",
                $realtime, round, transmitter.retries, transmitter.retrains, lane, transmitter.line_words_waiting(lane));
     end
+
+    // Keep the line slow until every lane has caught up, about 180 cycles a word
+    lag = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (transmitter.line_words_waiting(i) > lag) lag = transmitter.line_words_waiting(i);
+    end
+    catch_up_start = cycle;
+    behind = lag > 0;
+    while (behind) begin
+      @(posedge core_clk);
+      behind = 0;
+      for (int i = 0; i < 8; i++) begin
+        if (transmitter.line_words_waiting(i) > 0) behind = 1;
+      end
+      if (behind && cycle - catch_up_start > 200 * (lag + 1)) begin
+        model.fail($sformatf("lanes still behind their line %0d cycles after the hand-over gaps, %0d words at the start",
+                             cycle - catch_up_start, lag));
+        behind = 0;
+      end
+    end
+    $display("%0t: every lane caught up with its line in %0d cycles, %0d words behind at most",
+             $realtime, cycle - catch_up_start, lag);
     silence_watching = 0;
     transmitter.line_slow_ppm = 0;
     transmitter.retrain_training_sets = 0;
