@@ -46,7 +46,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane 27 of 30, 16 of 20 in control (23443c0); top 25 of 30, control draw 17 of 20 (23443c0 and 3e0ff04) | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
+| Mutants | 26 of 30 | lane 27 of 30, 16 of 20 in control (23443c0); top 25 of 30, control draw 17 of 20 (23443c0, 3e0ff04 and 6c21d07) | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
 | Cells, lane | 19,000 (estimate) | 8,221 by sign-off's count at `EB_DEPTH` = 32, 9,227 routed (23443c0) | `signoff run --record` (lane, 23443c0) |
 | Cells, top | 20,000 (estimate), 40,000 ceiling | 60,180 synthesized and 71,226 after global routing at 3e0ff04; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 17 |
 | Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.3% final (23443c0), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
@@ -68,18 +68,16 @@ specification's 40,000, buffers and ties aside).
   its detailed route routes only the changed nets; on the lane such an ECO
   routed its 63 changed nets in three passes (run record 16). The top's ECO
   has not yet run that way.
-- Hand-over gaps with dense SKP ordered sets: the bench test
-  `hand_over_gaps_short_skp` (three gaps of 36 to 60 cycles on random lanes,
-  a SKP ordered set every 6 blocks, one training set a retraining) passes
-  156 of 160 seeds on 3e0ff04, none with a silent link. Seeds 29, 97, 100
-  and 124 stop on "no progress at the east ports or credits for 20000
-  cycles" after 747 to 1,142 retrainings, each answering a reported
-  alignment error. In the one traced (seed 29) the lanes align on
-  different SKP ordered sets, since the retraining's own SKP ordered set
-  and the periodic ones lie closer than the lag, and disagree at every
-  retraining's SDS, so the remote never reaches its RETRY_ACK (run record
-  17). The `skp_errors` run ends with one such three-gap phase,
-  which passes at the run's seed.
+- Hand-over gaps with dense SKP ordered sets: in `hand_over_gaps_short_skp`
+  (three gaps of 36 to 60 cycles on random lanes, a SKP ordered set every 6
+  blocks) each round takes hundreds of retrainings (668 at seed 1), since
+  every SDS wait times out while the lane that lost its words lies more
+  than 16 words behind, until the 5,600 ppm offset lets it catch up. The
+  test passes seeds 1 to 160 (run record 18).
+- `link_errors` fails at seed 7 (not the run's seed) on this RTL and on
+  3e0ff04: after the PRBS checker phase on lane 0 every retraining ends in
+  an alignment error, and the run stops on "no progress" (run record 18).
+  It has not been traced.
 - Top timing: the recorded sign-off of 830a0ae reads setup -130.3 ps at
   SS on 53 endpoints, output setup -18.0 ps at `scan_out[31]` and hold
   -8.3 ps at FF. Its worst groups were `req_ready` into the owed-credit
