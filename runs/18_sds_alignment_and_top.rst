@@ -80,11 +80,18 @@ beyond the 6 ns that the lanes absorb. From 4156073 the gap case keeps its
 line slow until every lane has caught up (at most 3,272 cycles for 19 words
 at seed 19), and seeds 19 and 30 then pass with one retraining a round.
 
-Seed 7 of ``link_errors`` fails the same way on 3e0ff04 and d2162e9: after
-the PRBS checker phase on lane 0 with 32 bit errors, every retraining ends
-in an alignment error (every 150 ns on 3e0ff04, every 25 ns on d2162e9,
-where the SDS wait times out) and the run stops on "no progress" at
-31,658 ns. It was not traced.
+Seeds 7 and 37 of ``link_errors`` (of 1 to 40) fail the same way on 3e0ff04
+and d2162e9: after the phase with invalid PIPE words on every lane, every
+retraining ends in an alignment error (every 150 ns on 3e0ff04, every 25 ns
+on d2162e9, where the SDS wait times out) and the run stops on "no
+progress". A trace of seed 7 showed the cause in the remote model: an
+invalid word holds its lane's stream back by one word for good, so at
+5 per mille the lanes drift apart, and lane 5 ended 20 words behind lanes 0
+and 4, beyond the 6 ns that the lanes absorb and the 16-cycle wait. The
+retraining itself is correct: every lane carries the SDS of the same block,
+and lane 5's SDS is still four words away when the wait ends. Seed 37 ends
+18 words apart, and seed 39 recovers after 115 errors at 17 words.
+
 
 Top of d2162e9
 --------------
