@@ -635,13 +635,19 @@ module link_transmitter
   // hand-over leaves its words waiting, so the lane then gives one on every
   // edge until it has caught up with the line.
   function automatic bit line_word_ready(int lane);
-    if (line_slow_ppm == 0 && lane_gap_cycles[lane] == 0) return 1;
-    lane_line_words[lane] += 1.0 / (1.0 + line_slow_ppm * 1.0e-6);
+    if (line_slow_ppm == 0 && invalid_per_mille == 0 && lane_gap_cycles[lane] == 0) return 1;
+    lane_line_words[lane] += 1.0 / (1.0 + (line_slow_ppm + 1000 * invalid_per_mille) * 1.0e-6);
     if (lane_gap_cycles[lane] > 0) begin
       lane_gap_cycles[lane]--;
       return 0;
     end
     if (lane_line_words[lane] < 1.0) return 0;
+
+    // Hold at most one line word back for a word that the PHY marks invalid,
+    // so the lane hands it over at its next spare cycle and stays in step.
+    // The line runs slower than rx_clk by the invalid rate to give those
+    // spare cycles, since a word handed over late can only be made up there.
+    if (invalid_per_mille > 0 && lane_line_words[lane] < 2.0 && $urandom_range(999) < invalid_per_mille) return 0;
     lane_line_words[lane] -= 1.0;
     return 1;
   endfunction
@@ -659,12 +665,8 @@ module link_transmitter
     logic [31:0] word = '0;
     logic valid = 1'b0;
 
-    // Hold the lane's stream back for a word that the PHY marks invalid
     always @(posedge rx_clk[lane]) begin
       if (!line_word_ready(lane)) begin
-        word <= $urandom;
-        valid <= 1'b0;
-      end else if (invalid_per_mille > 0 && $urandom_range(999) < invalid_per_mille) begin
         word <= $urandom;
         valid <= 1'b0;
       end else begin
