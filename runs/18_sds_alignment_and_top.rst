@@ -60,9 +60,10 @@ and after every second block, 192 bits of skew and 5,600 ppm, with at most
    * - ``acceptance``, seeds 1 to 20
      - not run
      - 20 of 20
-   * - ``link_errors``, seeds 1 to 20
+   * - ``link_errors``, seeds 1 to 20 (1 to 40 with e9d5507)
      - seed 7 fails
-     - 19 of 20, seed 7 fails as on 3e0ff04
+     - 19 of 20, seed 7 fails as on 3e0ff04; 40 of 40 with the bench of
+       e9d5507
    * - bench (25 runs, signoff)
      - 24 of 25 (``skp_errors`` stops in its new phase)
      - 25 of 25
@@ -90,7 +91,11 @@ invalid word holds its lane's stream back by one word for good, so at
 and 4, beyond the 6 ns that the lanes absorb and the 16-cycle wait. The
 retraining itself is correct: every lane carries the SDS of the same block,
 and lane 5's SDS is still four words away when the wait ends. Seed 37 ends
-18 words apart, and seed 39 recovers after 115 errors at 17 words.
+18 words apart, and seed 39 recovers after 115 errors at 17 words. From
+e9d5507 an invalid word comes from a spare cycle of a line that runs slower
+than rx_clk by the invalid rate, and the lane hands the held word over at
+its next spare cycle, so each lane stays within two words of its line.
+``link_errors`` then passes seeds 1 to 40, and the bench 25 of 25.
 
 
 Top of d2162e9

@@ -74,11 +74,6 @@ specification's 40,000, buffers and ties aside).
   every SDS wait times out while the lane that lost its words lies more
   than 16 words behind, until the 5,600 ppm offset lets it catch up. The
   test passes seeds 1 to 160 (run record 18).
-- `link_errors` fails at seeds 7 and 37 of 1 to 40 (not the run's seed):
-  the bench's remote model holds a lane's stream back by one word for
-  every invalid PIPE word and never makes it up, so its invalid-word phase
-  can leave one lane 20 words behind the others, beyond the 6 ns that the
-  lanes absorb, and every alignment then times out (run record 18).
 - Top timing: the recorded sign-off of 830a0ae reads setup -130.3 ps at
   SS on 53 endpoints, output setup -18.0 ps at `scan_out[31]` and hold
   -8.3 ps at FF. Its worst groups were `req_ready` into the owed-credit
