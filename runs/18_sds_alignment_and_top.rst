@@ -53,17 +53,17 @@ and after every second block, 192 bits of skew and 5,600 ppm, with at most
      - 160 of 160
    * - ``skp_errors``, seeds 1 to 40
      - not run
-     - 38 of 40, and 40 of 40 with the bench of 4156073 (see below)
+     - 38 of 40, and 40 of 40 with the bench of dc7b748 (see below)
    * - ``deskew_fill`` with three lane resets, seeds 1 to 40
      - not run
      - 40 of 40
    * - ``acceptance``, seeds 1 to 20
      - not run
      - 20 of 20
-   * - ``link_errors``, seeds 1 to 20 (1 to 40 with e9d5507)
+   * - ``link_errors``, seeds 1 to 20 (1 to 40 with 58a6096)
      - seed 7 fails
      - 19 of 20, seed 7 fails as on 3e0ff04; 40 of 40 with the bench of
-       e9d5507
+       58a6096
    * - bench (25 runs, signoff)
      - 24 of 25 (``skp_errors`` stops in its new phase)
      - 25 of 25
@@ -77,7 +77,7 @@ Seeds 19 and 30 of ``skp_errors`` failed in the new phase with 9
 retrainings after the reset of a lane that the gap phase before it had left
 19 words behind its line. The gap case set its line back to full rate with
 the lane still behind, so the rest of the run had about 19 ns of skew,
-beyond the 6 ns that the lanes absorb. From 4156073 the gap case keeps its
+beyond the 6 ns that the lanes absorb. From dc7b748 the gap case keeps its
 line slow until every lane has caught up (at most 3,272 cycles for 19 words
 at seed 19), and seeds 19 and 30 then pass with one retraining a round.
 
@@ -92,7 +92,7 @@ and 4, beyond the 6 ns that the lanes absorb and the 16-cycle wait. The
 retraining itself is correct: every lane carries the SDS of the same block,
 and lane 5's SDS is still four words away when the wait ends. Seed 37 ends
 18 words apart, and seed 39 recovers after 115 errors at 17 words. From
-e9d5507 an invalid word comes from a spare cycle of a line that runs slower
+58a6096 an invalid word comes from a spare cycle of a line that runs slower
 than rx_clk by the invalid rate, and the lane hands the held word over at
 its next spare cycle, so each lane stays within two words of its line.
 ``link_errors`` then passes seeds 1 to 40, and the bench 25 of 25.
