@@ -103,6 +103,12 @@ specification's 40,000, buffers and ties aside).
 - The top's mutants check catches 25 of 30 (26 needed); the control draw
   passes. The survivors and what runs measured about each are in
   `signoff/pending`.
+  The control draw's three survivors have no better test yet: the flit
+  assembler's `tail_framed` stuck at 1, the slot decoder's control-slot
+  load condition inverted, and the aligner's flush of every FIFO in every
+  cycle that a lane is out of lock (the SDS wait's term of `abandoned`
+  stuck at 1, from d2162e9), where the lanes drop every word anyway until
+  they lock again.
 - Repeated resets of the lagging lane, each 100 to 125 cycles after the
   lanes lock again, at 5,600 ppm and 192 bits of skew, step the deskew
   levels up towards a full FIFO, since nothing but gearbox bubbles drains
