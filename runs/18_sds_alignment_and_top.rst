@@ -135,3 +135,25 @@ through 12 stages. Its OA22 gate takes 343 ps behind a buffer that drives
 57.6 fF at a 134 ps slew: the sector-select bits fan out to every line's
 dirty and present bits, as in the recorded sign-off of 830a0ae. The top of
 3e0ff04 read -42.7 ps at the same stage.
+
+The detailed route started from the global-route stage at 8 threads at
+18:30 and counted, after each pass, 44,779, 18,393, 19,829, 6,120, 3,987,
+2,760, 2,266, 1,845, 1,417, 1,265, 765, 473, 368, 310, 210, 164 and 150
+violations, at a peak of 23.9 GB. The first passes took about 25 minutes
+each and the later ones 13 to 21 minutes, with about 1.5 of the eight
+threads busy. After the sixteenth pass the 164 markers were metal spacing
+(29 on M1, 27 on M3), shorts (24 on M2, 11 on M3) and end-of-line keep-outs
+(21 on M2, 13 on M3). The route of b1d078c ended after 28 passes, with 170
+markers at its fourteenth. The route was stopped at the end of this
+record's session, so the top's ECO, final stage, GDS and sign-off of
+d2162e9 did not run.
+
+Four-state reset simulation of the top's synthesized netlist
+(``scripts/reset_x.sh cxl_rx_wcb``) passes on d2162e9.
+
+Not run
+-------
+
+The top's ECO, final stage, GDS, sign-off and the project's checks that
+read the final top did not run in this record. The lane was not laid out
+again, since its RTL is unchanged.

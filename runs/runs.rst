@@ -571,6 +571,17 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not run
      - 63,665 placed, 71,226 after global routing
      - 11,383.6 (global-route stage)
+   * - 18
+     - d2162e9
+     - cxl_rx_wcb
+     - global route; detailed route stopped after 17 passes at 150 violations
+     - -10.5 (clock-tree stage), -67.4 (global-route stage)
+     - -457.1 (global-route stage)
+     - -241.1 ps (PIPE inputs into the lanes, FF, global routes)
+     - 0 cells
+     - not run
+     - 63,525 placed, 70,006 after global routing
+     - 11,256.8 (global-route stage)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -592,3 +603,4 @@ something.
 * Track shares of the top's global route, and a repair on its final routes
 * Defect mends, EIEOS block alignment, and both levels laid out again
 * Lane aligner: an SDS ends the skipping and is reported while the lanes settle
+* Lane aligner: unaligned lanes meet at an SDS

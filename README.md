@@ -15,15 +15,16 @@ evicted lines are completed from flash and streamed east.
 
 The design is **not signed off**. The lane of 23443c0 passes every sign-off
 check in its recorded run (SIGNOFF PASS, run record 16), and the lane's RTL
-has not changed since. The top of 3e0ff04 (the lane aligner's last mend,
-run record 17) was laid out through its global-route stage, where it reads
--42.7 ps of setup at SS with no congested cell. Its detailed route, ECO,
-final stage, GDS and sign-off have not run, so the top's last
-recorded sign-off is still that of 830a0ae, an earlier RTL
-without the mends of run records 16 and 17: 25 checks pass, clocks, drc,
-lvs, ir and sdc among them, with setup -130.3 ps at SS on 53 endpoints,
-hold -8.3 ps at FF and 19 slew misses of up to 0.482 ns (run record 10).
-The open items below say what is missing and why.
+has not changed since. The top of d2162e9 (the lane aligner's SDS mend, run
+record 18) was laid out through its global-route stage, where it reads
+-67.4 ps of setup at SS with no congested cell, and its detailed route had
+come down to 150 violations after 17 passes when this record ended. Its
+ECO, final stage, GDS and sign-off have not run, so the top's last
+recorded sign-off is still that of 830a0ae, an earlier RTL without the
+mends of run records 16 to 18: 25 checks pass, clocks, drc, lvs, ir and
+sdc among them, with setup -130.3 ps at SS on 53 endpoints, hold -8.3 ps
+at FF and 19 slew misses of up to 0.482 ns (run record 10). The open items
+below say what is missing and why.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +15.9 ps in the recorded sign-off of 23443c0 | `signoff run --record` (lane, 23443c0), run record 16 |
 | Hold, lane, both modes | 0 ps | +4.6 ps in the recorded sign-off of 23443c0; flat timing of that lane passes both modes at SS and FF (hold +4.6 ps at FF) | `signoff run --record` (lane, 23443c0), `scripts/flat_timing.sh --level lane` |
 | Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, 23443c0) |
-| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of 3e0ff04 reads -42.7 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 17 |
+| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of d2162e9 reads -67.4 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 18 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 40.4 ps and 239.0 ps on the routed lane of 23443c0 | `scripts/clock_tree_check.sh --level lane`, run record 16 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
@@ -48,7 +49,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
 | Mutants | 26 of 30 | lane 27 of 30, 16 of 20 in control (23443c0); top 25 of 30, control draw 17 of 20 (23443c0, 3e0ff04 and 6c21d07) | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
 | Cells, lane | 19,000 (estimate) | 8,221 by sign-off's count at `EB_DEPTH` = 32, 9,227 routed (23443c0) | `signoff run --record` (lane, 23443c0) |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 60,180 synthesized and 71,226 after global routing at 3e0ff04; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 17 |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 59,914 synthesized and 70,006 after global routing at d2162e9; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 18 |
 | Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.3% final (23443c0), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
 | Outline | width 1.2 times height | die 336.64 x 280.53 um (5997ace), lane 93.96 x 31.59 um (23eaca0) | stage summaries |
 
@@ -59,15 +60,17 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top layout of this RTL: the top of 3e0ff04 was laid out through its
-  global-route stage, at -42.7 ps (TNS -101.9 ps), with no congested cell
-  and no net over 50 um outside its pins' box (run record 17). Its
-  detailed route was started at landing and stopped with it. The top of
-  8c6d3bd reached 271 violations after 15 passes of its detailed route.
-  The top's ECO keeps the wires of the nets that it leaves alone, so that
-  its detailed route routes only the changed nets; on the lane such an ECO
-  routed its 63 changed nets in three passes (run record 16). The top's ECO
-  has not yet run that way.
+- Top layout of this RTL: the top of d2162e9 was laid out through its
+  global-route stage at -67.4 ps (TNS -457.1 ps), with no congested cell
+  and 3 nets over 50 um outside their pins' box (at most 53.0 um). Its
+  detailed route at 8 threads counted 44,779 violations after the first
+  pass and 150 after the seventeenth, three hours in, and was stopped
+  with this record (run record 18). No top route since b1d078c has run to
+  the end within one record. The top's ECO keeps the wires of the nets that
+  it leaves alone, so that its detailed route routes only the changed nets;
+  on the lane such an ECO routed its 63 changed nets in three passes (run
+  record 16). The top's ECO has not yet run that way. No script or patch of
+  an earlier ECO or metal change lies outside the flow.
 - Hand-over gaps with dense SKP ordered sets: in `hand_over_gaps_short_skp`
   (three gaps of 36 to 60 cycles on random lanes, a SKP ordered set every 6
   blocks) each round takes hundreds of retrainings (668 at seed 1), since
