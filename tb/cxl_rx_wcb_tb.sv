@@ -917,6 +917,8 @@ module cxl_rx_wcb_tb;
     transmitter.queue_control(CONTROL_RETRY_ACK, 10'd999, 8'd0, 8'd0, 1);
     wait_quiet();
     if (transmitter.errors_by_kind[6] == 0) model.fail("a RETRY_ACK with the wrong sequence number gave no error 6");
+    case_control_slot_positions();
+    wait_quiet();
 
     $display("%0t: rx_rst_n[3] low for 100 ns under a store backlog", $realtime);
     build_backlog(0, 22, 310);
@@ -1142,6 +1144,45 @@ module cxl_rx_wcb_tb;
                           SILENCE_LIMIT, link_lane_lock, transmitter.outstanding_stores()));
     end
   end
+
+  // Control flits at each of the eight flit positions
+  // Slots 1 to 3 carry other control slots, which must be ignored. Slot 0 lies
+  // wholly in the flit's first word at four positions and straddles two words
+  // at the other four, so sixteen flits in a row cover both shapes twice.
+  task automatic case_control_slot_positions();
+    logic [543:0] flit;
+    logic [3:0] kind;
+    logic [9:0] seq;
+    logic [7:0] rsp;
+    logic [7:0] data;
+    longint start;
+
+    $display("%0t: 16 control flits in a row, with other control slots in slots 1 to 3", $realtime);
+    for (int i = 0; i < 16; i++) begin
+      kind = (i % 3 == 0) ? CONTROL_ACK : (i % 3 == 1) ? CONTROL_RETRY_REQ : CONTROL_CREDIT;
+      seq = 10'(300 + 37 * i);
+      rsp = 8'(16 + i);
+      data = 8'(200 - i);
+      flit = transmitter.control_flit(kind, seq, rsp, data);
+
+      // Fill slots 1 to 3 with other kinds and values
+      for (int slot = 1; slot < 4; slot++) begin
+        flit[16 + 128 * slot +: 128] = {$urandom, $urandom, $urandom, $urandom};
+        flit[16 + 128 * slot +: 4] = 4'(1 + (kind + slot) % 4);
+        flit[16 + 128 * slot + 4 +: 10] = ~seq ^ 10'(slot);
+      end
+      transmitter.queue_raw_flit(transmitter.seal(flit));
+      transmitter.expected_north_kind.push_back(int'(kind));
+      transmitter.expected_north_value.push_back(int'({seq, rsp, data}));
+    end
+
+    // Wait for every flit to pass north
+    start = cycle;
+    while (transmitter.expected_north_kind.size() > 0 && cycle - start < 2000) @(posedge core_clk);
+    if (transmitter.expected_north_kind.size() > 0)
+      model.fail($sformatf("%0d of 16 control flits with filled slots 1 to 3 never passed north",
+                           transmitter.expected_north_kind.size()));
+  endtask
 
   // Rejected flits while all 32 store-buffer entries hold waiting writes
   task automatic case_rejected_flits_full_buffer();
