@@ -957,6 +957,7 @@ module cxl_rx_wcb_tb;
     for (int i = 0; i < 20; i++) read(page_number(2, 330), i);
     wait_quiet();
     if (transmitter.errors_by_kind[2] == errors_before) model.fail("no block lock error for corrupted sync headers");
+    case_framing_after_lane0_relock();
 
     // Break lock on every lane and keep one invalid sync header in every 31
     // blocks, so that no lane sees the 32 valid headers in a row that lock needs
@@ -1144,6 +1145,53 @@ module cxl_rx_wcb_tb;
                           SILENCE_LIMIT, link_lane_lock, transmitter.outstanding_stores()));
     end
   end
+
+  // Lane 0's flit framing after it loses block lock
+  // Lane 0 counts no words while it is out of lock, so its framing ends with
+  // the lock and only the retraining SDS starts it again. Retraining is held
+  // back, and after lane 0 locks again a wait at lane 6's second corrupted SKP
+  // ordered set times out, which flushes the deskew FIFOs. An EIEOS then
+  // reseeds every descrambler, so the lanes realign on intact blocks. Every
+  // flit sent has a good CRC, and none may be reported as a CRC error.
+  task automatic case_framing_after_lane0_relock();
+    longint start;
+    int crc_before;
+    int alignment_before;
+
+    $display("%0t: lane 0 loses block lock with retraining held, then a SKP wait times out", $realtime);
+    transmitter.hold_retraining = 1;
+    transmitter.corrupt_headers(0, 8);
+    start = cycle;
+    while (link_lane_lock[0] && cycle - start < 2000) @(posedge core_clk);
+    if (link_lane_lock[0]) model.fail("lane 0 keeps block lock after 8 invalid sync headers");
+    start = cycle;
+    while (link_lane_lock != 8'hff && cycle - start < 3000) @(posedge core_clk);
+    if (link_lane_lock != 8'hff) model.fail($sformatf("lanes %02h locked 3000 cycles after lane 0 lost lock", link_lane_lock));
+    cycles(400);
+
+    // Time out a wait at lane 6's SKP ordered sets and reseed the descramblers
+    crc_before = transmitter.errors_by_kind[1];
+    alignment_before = transmitter.errors_by_kind[4];
+    transmitter.skp_bad_header(6);
+    while (!transmitter.skp_bad_header_sent(6)) @(posedge core_clk);
+    transmitter.skp_bad_header(6);
+    while (!transmitter.skp_bad_header_sent(6)) @(posedge core_clk);
+    transmitter.insert_ordered_set(BLOCK_EIEOS);
+    start = cycle;
+    while (transmitter.errors_by_kind[4] == alignment_before && cycle - start < 1000) @(posedge core_clk);
+    if (transmitter.errors_by_kind[4] == alignment_before)
+      model.fail("no lane alignment error for the wait at lane 6's corrupted SKP ordered sets");
+
+    // Leave two SKP ordered sets to realign on, then retrain
+    cycles(600);
+    $display("%0t: %0d CRC errors after lane 0 locked again without an SDS", $realtime,
+             transmitter.errors_by_kind[1] - crc_before);
+    if (transmitter.errors_by_kind[1] != crc_before)
+      model.fail($sformatf("%0d CRC errors reported with lane 0's framing lost and every flit sent intact",
+                           transmitter.errors_by_kind[1] - crc_before));
+    transmitter.hold_retraining = 0;
+    wait_quiet();
+  endtask
 
   // Control flits at each of the eight flit positions
   // Slots 1 to 3 carry other control slots, which must be ignored. Slot 0 lies
