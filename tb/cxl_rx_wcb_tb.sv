@@ -1198,20 +1198,18 @@ module cxl_rx_wcb_tb;
   // wholly in the flit's first word at four positions and straddles two words
   // at the other four, so sixteen flits in a row cover both shapes twice.
   task automatic case_control_slot_positions();
+    longint       start;
     logic [543:0] flit;
-    logic [3:0] kind;
-    logic [9:0] seq;
-    logic [7:0] rsp;
-    logic [7:0] data;
-    longint start;
+    logic [3:0]   kind;
+    logic [9:0]   seq;
+    logic [15:0]  credits;
 
     $display("%0t: 16 control flits in a row, with other control slots in slots 1 to 3", $realtime);
     for (int i = 0; i < 16; i++) begin
       kind = (i % 3 == 0) ? CONTROL_ACK : (i % 3 == 1) ? CONTROL_RETRY_REQ : CONTROL_CREDIT;
       seq = 10'(300 + 37 * i);
-      rsp = 8'(16 + i);
-      data = 8'(200 - i);
-      flit = transmitter.control_flit(kind, seq, rsp, data);
+      credits = {8'(16 + i), 8'(200 - i)};
+      flit = transmitter.control_flit(kind, seq, credits[15:8], credits[7:0]);
 
       // Fill slots 1 to 3 with other kinds and values
       for (int slot = 1; slot < 4; slot++) begin
@@ -1221,7 +1219,7 @@ module cxl_rx_wcb_tb;
       end
       transmitter.queue_raw_flit(transmitter.seal(flit));
       transmitter.expected_north_kind.push_back(int'(kind));
-      transmitter.expected_north_value.push_back(int'({seq, rsp, data}));
+      transmitter.expected_north_value.push_back(int'({seq, credits}));
     end
 
     // Wait for every flit to pass north
