@@ -661,9 +661,11 @@ Flits
 The aligned stream is 32 bytes a cycle, byte 8j + i from lane *i*'s symbol
 *j*. Only data-block words carry flits. The first data block after an SDS
 starts a flit, and flits follow each other without gaps, across ordered sets,
-until the next SDS starts the framing again. A flit in progress when the
-alignment changes or a new SDS arrives is discarded. Both happen only after a
-link error that has already been reported. A flit is 68 bytes:
+until the next SDS starts the framing again. When lane 0 loses block lock or
+enters rx reset, the framing ends, and only the next SDS starts it again. A
+flit in progress when the alignment changes or a new SDS arrives is
+discarded. Both happen only after a link error that has already been
+reported. A flit is 68 bytes:
 
 .. list-table::
    :header-rows: 1
