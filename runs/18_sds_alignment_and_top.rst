@@ -73,6 +73,16 @@ seed 1 of ``hand_over_gaps_short_skp``): a lane that lost 36 to 60 words
 lies beyond the 16-cycle wait until the 5,600 ppm offset lets it catch up,
 and every SDS wait in between times out and is reported.
 
+Mutant tests written in this record (89665c3, bec1f85, 496c9f9) add two
+phases to ``link_errors``: control flits at all eight flit positions with
+slots 1 to 3 filled, and a wait that times out while lane 0 is locked but
+has seen no SDS since it locked again. Sign-off's mutants check at 496c9f9
+reads 25 of 30 in the main draw, with the same five survivors, and 19 of 20
+in the control draw, against 17 of 20 at 6c21d07 (survivors 101 and 106
+caught). Survivor 103, the SDS wait's term of the flush on an abandoned
+wait stuck at 1, flushes every FIFO in every cycle that a lane is out of
+lock, and no test catches it.
+
 Seeds 19 and 30 of ``skp_errors`` failed in the new phase with 9
 retrainings after the reset of a lane that the gap phase before it had left
 19 words behind its line. The gap case set its line back to full rate with
@@ -138,15 +148,18 @@ dirty and present bits, as in the recorded sign-off of 830a0ae. The top of
 
 The detailed route started from the global-route stage at 8 threads at
 18:30 and counted, after each pass, 44,779, 18,393, 19,829, 6,120, 3,987,
-2,760, 2,266, 1,845, 1,417, 1,265, 765, 473, 368, 310, 210, 164 and 150
-violations, at a peak of 23.9 GB. The first passes took about 25 minutes
-each and the later ones 13 to 21 minutes, with about 1.5 of the eight
-threads busy. After the sixteenth pass the 164 markers were metal spacing
-(29 on M1, 27 on M3), shorts (24 on M2, 11 on M3) and end-of-line keep-outs
-(21 on M2, 13 on M3). The route of b1d078c ended after 28 passes, with 170
-markers at its fourteenth. The route was stopped at the end of this
-record's session, so the top's ECO, final stage, GDS and sign-off of
-d2162e9 did not run.
+2,760, 2,266, 1,845, 1,417, 1,265, 765, 473, 368, 310, 210, 164, 150, 150,
+115, 115, 113 and 112 violations, at a peak of 23.9 GB. The first passes
+took about 25 minutes each and the later ones 11 to 21 minutes, with about
+1.3 to 1.5 of the eight threads busy. After the twenty-second pass the 112
+markers were metal spacing (21 on M1, 27 on M3), shorts (13 on M2, 6 on M3,
+3 on M4), end-of-line keep-outs (12 on M2, 8 on M3, 6 on M4), end-of-line
+spacing (8) and cut spacing (7 on V3 and V4). The route of b1d078c came
+down to 19 markers by its twentieth pass and ended after 28, so this route
+stalls at about five times that count. Where its markers lie is not known:
+the router writes its marker report only when it ends. The route was
+stopped at the end of this record's session, so the top's ECO, final stage,
+GDS and sign-off of d2162e9 did not run.
 
 Four-state reset simulation of the top's synthesized netlist
 (``scripts/reset_x.sh cxl_rx_wcb``) passes on d2162e9.

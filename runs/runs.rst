@@ -574,7 +574,7 @@ clock tree. Hold, overflow and DRC are not measured before routing.
    * - 18
      - d2162e9
      - cxl_rx_wcb
-     - global route; detailed route stopped after 17 passes at 150 violations
+     - global route; detailed route stopped after 22 passes at 112 violations
      - -10.5 (clock-tree stage), -67.4 (global-route stage)
      - -457.1 (global-route stage)
      - -241.1 ps (PIPE inputs into the lanes, FF, global routes)

@@ -18,7 +18,7 @@ check in its recorded run (SIGNOFF PASS, run record 16), and the lane's RTL
 has not changed since. The top of d2162e9 (the lane aligner's SDS mend, run
 record 18) was laid out through its global-route stage, where it reads
 -67.4 ps of setup at SS with no congested cell, and its detailed route had
-come down to 150 violations after 17 passes when this record ended. Its
+come down to 112 violations after 22 passes when this record ended. Its
 ECO, final stage, GDS and sign-off have not run, so the top's last
 recorded sign-off is still that of 830a0ae, an earlier RTL without the
 mends of run records 16 to 18: 25 checks pass, clocks, drc, lvs, ir and
@@ -47,7 +47,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane 27 of 30, 16 of 20 in control (23443c0); top 25 of 30, control draw 17 of 20 (23443c0, 3e0ff04 and 6c21d07) | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
+| Mutants | 26 of 30 | lane 27 of 30, 16 of 20 in control (23443c0); top 25 of 30 (23443c0, 3e0ff04, 6c21d07 and 496c9f9), control draw 19 of 20 (496c9f9) | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
 | Cells, lane | 19,000 (estimate) | 8,221 by sign-off's count at `EB_DEPTH` = 32, 9,227 routed (23443c0) | `signoff run --record` (lane, 23443c0) |
 | Cells, top | 20,000 (estimate), 40,000 ceiling | 59,914 synthesized and 70,006 after global routing at d2162e9; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 18 |
 | Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.3% final (23443c0), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
@@ -64,8 +64,10 @@ specification's 40,000, buffers and ties aside).
   global-route stage at -67.4 ps (TNS -457.1 ps), with no congested cell
   and 3 nets over 50 um outside their pins' box (at most 53.0 um). Its
   detailed route at 8 threads counted 44,779 violations after the first
-  pass and 150 after the seventeenth, three hours in, and was stopped
-  with this record (run record 18). No top route since b1d078c has run to
+  pass, 150 after the seventeenth and 112 after the twenty-second, four
+  hours in, and was stopped with this record (run record 18). It had
+  stalled near 110 to 150 markers, where the route of b1d078c was under 20,
+  and where its markers lie is not known. No top route since b1d078c has run to
   the end within one record. The top's ECO keeps the wires of the nets that
   it leaves alone, so that its detailed route routes only the changed nets;
   on the lane such an ECO routed its 63 changed nets in three passes (run
@@ -106,12 +108,15 @@ specification's 40,000, buffers and ties aside).
 - The top's mutants check catches 25 of 30 (26 needed); the control draw
   passes. The survivors and what runs measured about each are in
   `signoff/pending`.
-  The control draw's three survivors have no better test yet: the flit
-  assembler's `tail_framed` stuck at 1, the slot decoder's control-slot
-  load condition inverted, and the aligner's flush of every FIFO in every
-  cycle that a lane is out of lock (the SDS wait's term of `abandoned`
-  stuck at 1, from d2162e9), where the lanes drop every word anyway until
-  they lock again.
+  The control draw reads 19 of 20 from 496c9f9, whose `link_errors` run
+  catches the flit assembler's `tail_framed` stuck at 1 and the slot
+  decoder's control-slot load condition inverted. Its one survivor, the
+  aligner's flush of every FIFO in every cycle that a lane is out of lock
+  (the SDS wait's term of `abandoned` stuck at 1), has no better test: by
+  reasoning, no word that the FIFOs hold at a relock is one that the
+  specification requires to be used, and the one difference that a run
+  showed, an extra alignment error in round 5 of `deskew_fill`, lies within
+  that round's allowed count and was not traced.
 - Repeated resets of the lagging lane, each 100 to 125 cycles after the
   lanes lock again, at 5,600 ppm and 192 bits of skew, step the deskew
   levels up towards a full FIFO, since nothing but gearbox bubbles drains
