@@ -64,7 +64,7 @@ specification's 40,000, buffers and ties aside).
   global-route stage at -67.4 ps (TNS -457.1 ps), with no congested cell
   and 3 nets over 50 um outside their pins' box (at most 53.0 um). Its
   detailed route at 8 threads counted 44,779 violations after the first
-  pass, 150 after the seventeenth and 112 after the twenty-second, four
+  pass, 150 after the seventeenth and 112 after the twenty-second, nearly four
   hours in, and was stopped with this record (run record 18). It had
   stalled near 110 to 150 markers, where the route of b1d078c was under 20,
   and where its markers lie is not known. No top route since b1d078c has run to
