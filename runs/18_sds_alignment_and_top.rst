@@ -149,8 +149,7 @@ dirty and present bits, as in the recorded sign-off of 830a0ae. The top of
 The detailed route started from the global-route stage at 8 threads at
 18:30 and counted, after each pass, 44,779, 18,393, 19,829, 6,120, 3,987,
 2,760, 2,266, 1,845, 1,417, 1,265, 765, 473, 368, 310, 210, 164, 150, 150,
-115, 115, 113 and 112 violations, and 112 again after each pass up to the
-23th, at a peak of 23.9 GB. The first passes
+115, 115, 113, 112 and 112 violations, at a peak of 23.9 GB. The first passes
 took about 25 minutes each and the later ones 11 to 21 minutes, with about
 1.3 to 1.5 of the eight threads busy. After the twenty-second pass the 112
 markers were metal spacing (21 on M1, 27 on M3), shorts (13 on M2, 6 on M3,
