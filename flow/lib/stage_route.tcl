@@ -8,7 +8,8 @@ if {![grt::have_routes]} {
 }
 
 # Route with a fixed seed, so a run repeats at the same thread count
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+# Write the markers every fourth pass, to show where a stalled route is stuck.
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 4 -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # Stop on an open net or a router marker
 if {![design_is_routed]} {

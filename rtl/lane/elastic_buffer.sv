@@ -11,6 +11,7 @@ module elastic_buffer #(
   input  logic             scan_en,
   output logic             read_valid,
   output logic [35:0]      read_word,
+  output logic             read_removable,
   output logic             read_hold,
   output logic             write_reset_seen
 );
@@ -154,6 +155,7 @@ module elastic_buffer #(
     read_word[32:0] <= read_entry[32:0];
     read_word[OS_START_BIT] <= read_entry[OS_START_BIT] && !read_copy;
     read_word[35:34] <= read_entry[35:34];
+    read_removable <= read_entry[REMOVABLE_BIT];
   end
 
 endmodule

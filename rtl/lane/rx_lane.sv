@@ -61,6 +61,8 @@ module rx_lane #(
   logic        buffer_valid;
   logic [35:0] buffer_word;
   logic        buffer_hold;
+  logic        buffer_removable;
+  logic        deskew_push;
   logic [35:0] deskew_word;
 
   // Clocks and reset
@@ -159,9 +161,17 @@ module rx_lane #(
     .scan_en          (scan_en),
     .read_valid       (buffer_valid),
     .read_word        (buffer_word),
+    .read_removable   (buffer_removable),
     .read_hold        (buffer_hold),
     .write_reset_seen (stat_rx_reset)
   );
+
+  // Push every word but the SKP words
+  // Each elastic buffer adds and drops SKP words on its own, so the lanes'
+  // FIFOs hold the same words only without them. Otherwise the aligner holds
+  // the other lanes while one passes an extra SKP word, and each hold adds a
+  // word to their FIFOs.
+  assign deskew_push = buffer_valid && !buffer_removable;
 
   // Deskew and status on core_clk
   deskew_fifo u_deskew (
@@ -169,7 +179,7 @@ module rx_lane #(
     .hold        (buffer_hold),
     .flush       (deskew_flush),
     .scan_en     (scan_en),
-    .push        (buffer_valid),
+    .push        (deskew_push),
     .push_word   (buffer_word),
     .pop         (deskew_pop),
     .out_valid   (deskew_valid),

@@ -27,7 +27,7 @@ module lane_aligner #(
 );
 
   // A lane waits at its SKP_END word for at most this many cycles. It covers
-  // 6 words of skew and the SKP words that the elastic buffers add or drop.
+  // 6 words of skew and the level margin below.
   localparam int WAIT_LIMIT = 16;
 
   // A hunt starts only when no SKP_END word has been dropped for this many
@@ -191,7 +191,10 @@ module lane_aligner #(
   // A timeout at an ordered set means that the lanes met at different ones,
   // so the levels are settled again before the next hunt. The hunt starts
   // after a quiet spell with the levels close, so that a lagging lane cannot
-  // stop at an SKP_END word that a leading lane has dropped.
+  // stop at an SKP_END word that a leading lane has dropped. The spell counts
+  // only cycles in which every lane is locked and has a word at its head,
+  // because a lane's first words reach the head well after its lock. It
+  // cannot end in a cycle that drops a SKP_END word.
   // The timeout also flushes every deskew FIFO and lane queue. The waiting
   // lanes are up to 16 words fuller by then, and settling would raise the
   // others to them, with only gearbox bubbles to drain them again. After the
@@ -234,7 +237,7 @@ module lane_aligner #(
       end else if (sds_align) begin
         settled <= 1'b1;
       end else if (!settled) begin
-        settled <= &level_close & quiet;
+        settled <= &level_close & quiet & ~any_end;
       end
       if (sds_meet && !sds_align && !sds_expired) begin
         sds_count <= sds_count + 5'd1;
@@ -247,9 +250,9 @@ module lane_aligner #(
         end else begin
           wait_count <= '0;
         end
-      end else if (|end_heads || !(&level_close) || quiet) begin
+      end else if (!locked || any_end || !(&level_close) || quiet) begin
         wait_count <= '0;
-      end else begin
+      end else if (&head_valid) begin
         wait_count <= wait_count + 5'd1;
       end
     end
