@@ -435,7 +435,7 @@ Lane partition ports
      - out
      - 1
      - ``core_clk``
-     - first word of an ordered-set block
+     - first word of an ordered-set block other than a SKP ordered set
    * - ``deskew_skp_end``
      - out
      - 1
@@ -599,13 +599,17 @@ other *k*. Seeds by lane number:
      - 1BB807h
 
 The transmitter sends a SKP ordered set at least once every 37 blocks, and
-the same blocks on all lanes. The elastic buffer of each lane drops at most
-one SKP word (four SKP symbols) of an ordered set that has two or more, and
-repeats at most one, so the receiver sees 4 to 24 SKP symbols. The first SKP
-word of a set is never dropped, and a repeated SKP word carries
-``deskew_os_start`` on its first copy only. The elastic buffer also drops or
+the same blocks on all lanes. Sets may follow each other after any number of
+data blocks. The elastic buffer of each lane drops at most one SKP word (four
+SKP symbols) of an ordered set that has two or more, and repeats at most one.
+The first SKP word of a set is never dropped. The elastic buffer also drops or
 repeats empty entries (the gearbox bubble and invalid PIPE words), which carry
 nothing.
+
+The deskew FIFO takes every word except the SKP words, so a SKP ordered set
+leaves it as its SKP_END word alone, without ``deskew_os_start``. Every lane's
+FIFO then holds the same words, whatever its elastic buffer dropped or
+repeated.
 
 PRBS checker: while ``cfg_prbs_en`` is 1, each raw PIPE bit *b*\ :sub:`n` is
 compared with *b*\ :sub:`n-31` XOR *b*\ :sub:`n-28` (PRBS31, self
@@ -617,7 +621,8 @@ Lane alignment
 The top pops the eight deskew FIFOs together. Every SKP ordered set
 realigns the lanes: a lane whose next word is its SKP_END word waits until
 every lane's next word is a SKP_END word, and then all eight move on
-together. Alignment is first gained at a SKP ordered set that starts at
+together. Since the FIFOs hold no SKP words, aligned lanes reach each SKP_END
+word in the same cycle and do not wait there. Alignment is first gained at a SKP ordered set that starts at
 least 16 words after the last lane gained block lock, or at an SDS as
 described below. It is lost when aligned lanes disagree on the kind of a word
 (data, ordered-set start, ordered set, SKP_END, SDS), or when a lane waits at
@@ -643,10 +648,12 @@ and its RETRY_ACK after the first SKP ordered set that follows the SDS.
 
 After a wait that reaches the limit, and after a lane loses block lock or
 enters rx reset, the lanes settle before they hunt for a SKP ordered set
-again. Settling ends when the deskew FIFO levels lie close together and no
-lane has dropped a SKP_END word for 10 cycles. Dense SKP ordered
-sets and a lagging lane can put that off for good, and the retraining's SDS
-then aligns the lanes.
+again. Settling counts only cycles in which every lane is locked, out of rx
+reset and has a word at its head. It ends when the deskew FIFO levels lie
+close together and no lane has dropped a SKP_END word for 10 such cycles, and
+never in a cycle in which a lane drops a SKP_END word. SKP ordered sets closer
+together than 10 data words, or a lagging lane, can put that off for good,
+and the retraining's SDS then aligns the lanes.
 
 A wait that reaches the 16-cycle limit drops every word held in the eight
 deskew FIFOs and in the top's lane queues, in one cycle, and the lanes then

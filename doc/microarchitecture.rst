@@ -68,16 +68,17 @@ Lane aligner
 ------------
 
 While the lanes are aligned, ``lane_aligner`` pops the eight deskew FIFOs
-together and takes a word only when all eight agree on its kind. At each SKP
-ordered set, a lane whose head is its SKP_END word waits while the others
-consume their SKP words, and all eight move on together once every head is a
-SKP_END word.
+together and takes a word only when all eight agree on its kind. The lanes
+keep the SKP words that their elastic buffers add or drop out of the deskew
+FIFOs, so aligned lanes reach every SKP_END word together and never wait.
 
 Every cycle that a lane waits adds a word to its deskew FIFO, and the FIFO
 loses that word again only when the elastic buffer passes an empty entry,
-such as a gearbox bubble (about one in 65 cycles). For
-this reason the lanes are kept in step after they disagree, and nothing waits
-at the ordered set where the disagreement was seen:
+such as a gearbox bubble (about one in 65 cycles). If one lane's extra SKP
+word held the other seven, SKP ordered sets a few blocks apart would fill
+their FIFOs with the line slow. For the same reason the lanes are kept in
+step after they disagree, and nothing waits at the ordered set where the
+disagreement was seen:
 
 * The disagreement is a link error (lane alignment lost), and no data word is
   taken until the lanes are aligned again.
@@ -85,8 +86,7 @@ at the ordered set where the disagreement was seen:
   do not wait, and the set is passed in step. A SKP ordered set whose SKP_END
   words are every lane's head in the same cycle realigns them at once.
 * After all eight lanes have consumed a data word together, the next SKP
-  ordered set realigns them as usual. The wait there covers only the SKP
-  words that the elastic buffers added or dropped.
+  ordered set realigns them as usual.
 
 A lane that waits at its SKP_END word for more than 16 cycles ends the
 attempt. By then the waiting lanes hold about 16 words more than the others.

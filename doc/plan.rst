@@ -55,7 +55,8 @@ each a 32-bit word with its valid bit and its marks. Both sides move one entry
 a cycle, gearbox bubbles included as invalid entries, so the fill level moves
 only with the clock offset. Pointers are Gray-coded and cross through two-flop
 synchronizers. The write side drops one SKP word when the fill is above its
-high mark, and the read side repeats one when it is below its low mark.
+high mark, and the read side repeats one when it is below its low mark. SKP
+words do not enter the deskew FIFO.
 
 Top
 ---
@@ -138,9 +139,8 @@ Deskew FIFO
 ~~~~~~~~~~~
 
 6 ns of lane-to-lane skew is six words at 1.0 GHz. A lane waiting at its
-SKP_END word for the slowest lane holds up to six words, plus one from a
-repeated SKP word, plus three in flight between the pop and the top's lane
-input register. 32 entries leave more than twice that. A wait that reaches
+SKP_END word for the slowest lane holds up to six words, plus three in flight
+between the pop and the top's lane input register. 32 entries leave more than twice that. A wait that reaches
 the 16-cycle limit brings the leading lanes to about 25 words. The aligner
 then flushes all eight FIFOs, so the lanes settle again from empty FIFOs,
 and a second timeout or the next wait starts from the skew alone.
