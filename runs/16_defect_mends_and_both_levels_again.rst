@@ -165,7 +165,7 @@ Detailed route of the top
 -------------------------
 
 The detailed route of 23443c0 started from the global-route stage at 8
-threads, beside the lane's sign-off, CI and the helpers' simulations. After
+threads, beside the lane's sign-off, CI and bench simulations. After
 13 passes and about 2 h 20 min it still counted 774 violations (44,460,
 20,623, 22,010, 9,114, 5,726, 4,388, 3,458, 2,964, 2,520, 1,993, 1,277, 963
 and 774), at a peak of 23.8 GB, and it was stopped unfinished at the end of

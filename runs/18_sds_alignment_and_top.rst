@@ -33,9 +33,9 @@ since such an SDS now aligns the lanes.
 Bench
 -----
 
-The test ``rx_reset_dense_skp`` was written from the issue's input by a
-helper that did not write the mend (3d5bffc): two rounds of a lane rx reset
-of 20 to 100 cycles in mid-traffic, at a SKP ordered set after every block
+The test ``rx_reset_dense_skp`` was written from the defect's description,
+separately from the mend (3d5bffc): two rounds of a lane rx reset of 20 to
+100 cycles in mid-traffic, at a SKP ordered set after every block
 and after every second block, 192 bits of skew and 5,600 ppm, with at most
 8 retrainings a round. It also runs as the last phase of ``skp_errors``.
 
@@ -45,7 +45,7 @@ and after every second block, 192 bits of skew and 5,600 ppm, with at most
    * - Run (+offset_ppm=5600 +skew_bits=192)
      - 3e0ff04
      - d2162e9
-   * - ``rx_reset_dense_skp``, seeds 1 to 8 (helper) and 1 to 160
+   * - ``rx_reset_dense_skp``, seeds 1 to 8 (first runs) and 1 to 160
      - 0 of 8 at each interval, 9 retrainings when stopped
      - 160 of 160, one retraining in each of the 640 rounds
    * - ``hand_over_gaps_short_skp``, seeds 1 to 160
