@@ -654,6 +654,8 @@ module cxl_rx_wcb_tb;
       "deskew_fill": test_deskew_fill();
       "hand_over_gaps_short_skp": test_hand_over_gaps_short_skp();
       "rx_reset_dense_skp": test_rx_reset_dense_skp();
+      "dense_skp_slow_line": test_dense_skp_slow_line();
+      "lock_apart_dense_skp": test_lock_apart_dense_skp();
       "late_fill_answer": case_late_fill_answer();
       "age_limit_start": case_age_limit_start();
       "one_eviction_per_miss": case_one_eviction_per_miss();
@@ -1629,6 +1631,13 @@ module cxl_rx_wcb_tb;
   // that its elastic buffer passes.
   bit deskew_watching = 0;
 
+  // Deskew level bound of the dense SKP run
+  // The lagging lane's FIFO holds about 4 words in flight, the leading lane's
+  // the 6 words of the largest skew more, and an elastic buffer can add one
+  // SKP word at a set, so no FIFO needs more than 12 words.
+  localparam int DENSE_SKP_LEVEL_LIMIT = 12;
+  int deskew_level_limit = 0;
+
 `ifdef DESKEW_PROBE
   logic [7:0][5:0] deskew_levels;
   int deskew_peak [8];
@@ -1649,6 +1658,21 @@ module cxl_rx_wcb_tb;
                                  lane, cycle));
           deskew_overflowed = 1;
           deskew_full_cycles[lane]++;
+        end
+      end
+    end
+  end
+
+  // Check the level bound of a run that sets one
+  bit [7:0] deskew_limit_reported = '0;
+
+  always @(posedge core_clk) begin
+    if (deskew_watching && deskew_level_limit > 0) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (int'(deskew_levels[lane]) > deskew_level_limit && !deskew_limit_reported[lane]) begin
+          model.fail($sformatf("lane %0d's deskew FIFO holds %0d words at cycle %0d, above the bound of %0d",
+                               lane, deskew_levels[lane], cycle, deskew_level_limit));
+          deskew_limit_reported[lane] = 1;
         end
       end
     end
@@ -1913,6 +1937,219 @@ module cxl_rx_wcb_tb;
       if (reset_count > 0) test_lane_resets(reset_count, reset_lane, reset_gap, reset_width);
     end
     deskew_watching = 0;
+    transmitter.skp_interval = 37;
+  endtask
+
+  // Dense SKP ordered sets on a line 5,600 ppm slower than core_clk
+  // Each lane's elastic buffer repeats SKP words on its own, so the lanes
+  // carry their repeated words at different sets and wait for each other at
+  // SKP_END words. Those waits must not pile up in the deskew FIFOs. The
+  // line model sends 4 to 20 SKP symbols a set, the same on every lane.
+  // Only a DESKEW_PROBE build checks the levels, and sign-off's build checks
+  // the link errors, retrainings and stores alone.
+  task automatic test_dense_skp_slow_line();
+    int duration;
+    int data_blocks;
+    int phases [$];
+    int errors_before [8];
+    int retrains_before;
+    int stores_before;
+    int new_errors;
+    int random_lengths;
+    longint phase_end;
+
+    duration = 12000;
+    data_blocks = 0;
+    void'($value$plusargs("cycles=%d", duration));
+    void'($value$plusargs("skp_data_blocks=%d", data_blocks));
+    if (data_blocks > 0) phases = '{data_blocks};
+    else phases = '{2, 1, 3};
+    random_lengths = 1;
+    void'($value$plusargs("skp_length_random=%d", random_lengths));
+    transmitter.skp_length_random = random_lengths != 0;
+    deskew_level_limit = DENSE_SKP_LEVEL_LIMIT;
+    deskew_watching = 1;
+
+    foreach (phases[phase]) begin
+      for (int kind = 0; kind < 8; kind++) errors_before[kind] = transmitter.errors_by_kind[kind];
+      retrains_before = transmitter.retrains;
+      stores_before = model.stores_completed;
+      clear_deskew_watch();
+      transmitter.skp_interval = phases[phase] + 1;
+      $display("%0t: phase %0d, a SKP ordered set after every %0d data blocks for %0d cycles", $realtime, phase,
+               phases[phase], duration);
+
+      // Run traffic and report the deskew peaks every 2000 cycles
+      phase_end = cycle + longint'(duration);
+      fork
+        random_traffic(duration, 12, 20, 5, 0);
+        while (cycle + 2000 <= phase_end) begin
+          cycles(2000);
+          $display("%0t: cycle %0d, %0d stores completed, %s", $realtime, cycle, model.stores_completed,
+                   deskew_summary());
+        end
+      join
+      wait_quiet();
+
+      // Check the phase
+      new_errors = 0;
+      for (int kind = 0; kind < 8; kind++) new_errors += transmitter.errors_by_kind[kind] - errors_before[kind];
+      $display("%0t: phase %0d done, %0d stores completed, %0d link errors, %0d retrains, %s", $realtime, phase,
+               model.stores_completed - stores_before, new_errors, transmitter.retrains - retrains_before,
+               deskew_summary());
+      if (new_errors > 0)
+        model.fail($sformatf("phase %0d: %0d link errors on an error-free line (crc %0d, alignment %0d)", phase,
+                             new_errors, transmitter.errors_by_kind[1] - errors_before[1],
+                             transmitter.errors_by_kind[4] - errors_before[4]));
+      if (transmitter.retrains != retrains_before)
+        model.fail($sformatf("phase %0d: %0d retrains on an error-free line", phase,
+                             transmitter.retrains - retrains_before));
+      if (model.stores_completed != model.stores_sent)
+        model.fail($sformatf("phase %0d: %0d stores sent, %0d completed", phase, model.stores_sent,
+                             model.stores_completed));
+    end
+    deskew_watching = 0;
+    deskew_level_limit = 0;
+    transmitter.skp_length_random = 0;
+    transmitter.skp_interval = 37;
+  endtask
+
+  // Lock rise times at the top
+  bit lock_timing = 0;
+  longint lock_rise_cycle [8];
+
+  always @(posedge core_clk) begin
+    if (lock_timing) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (link_lane_lock[lane] && lock_rise_cycle[lane] < 0) lock_rise_cycle[lane] = cycle;
+      end
+    end
+  end
+
+  // Link-ups with one lane gaining block lock blocks after the others
+  // Every lane is reset, and the lanes then lock on an EIEOS moved 0 or 1
+  // blocks, with one lane on its own moved 2 to 4 blocks, so that it locks
+  // about 8 to 16 cycles after the rest. SKP ordered sets come after every
+  // second data block, so the others can meet the hunt at a set whose words
+  // the late lane never delivers. Even rounds take the link down with a core
+  // reset and train it again, and odd rounds reset the lanes with the link
+  // up, which costs one lane reset error and one retraining. No other link
+  // error may follow on an error-free line. Note that the link control
+  // reports nothing while it is DOWN, so in the even rounds a hunt that
+  // aligns the lanes one set apart stays hidden, and the lanes realign at the
+  // SDS. Only the odd rounds show such a hunt at the ports.
+  task automatic test_lock_apart_dense_skp();
+    int link_ups;
+    int most_delay;
+    int late_lane;
+    int delay [8];
+    int errors_before [8];
+    int retrains_before;
+    int retrains_allowed;
+    int stores_before;
+    int new_errors;
+    bit restart;
+    string how;
+    longint start;
+    longint first_lock;
+    longint last_lock;
+
+    link_ups = 8;
+    most_delay = 4;
+    void'($value$plusargs("link_ups=%d", link_ups));
+    void'($value$plusargs("lock_delay_blocks=%d", most_delay));
+    transmitter.skp_interval = 3;
+    random_traffic(500, 12, 20, 5, 0);
+    wait_quiet();
+
+    for (int round = 0; round < link_ups; round++) begin
+      restart = round % 2 == 0;
+      how = restart ? "after a core reset" : "after lane resets with the link up";
+      late_lane = $urandom_range(7);
+      for (int lane = 0; lane < 8; lane++) delay[lane] = $urandom_range(1);
+      delay[late_lane] = $urandom_range(2, most_delay);
+      $display("%0t: link-up %0d %s, lock delays in blocks %0d %0d %0d %0d %0d %0d %0d %0d", $realtime, round, how,
+               delay[0], delay[1], delay[2], delay[3], delay[4], delay[5], delay[6], delay[7]);
+      for (int kind = 0; kind < 8; kind++) errors_before[kind] = transmitter.errors_by_kind[kind];
+      retrains_before = transmitter.retrains;
+      stores_before = model.stores_completed;
+      transmitter.errors_expected = 1;
+      for (int lane = 0; lane < 8; lane++) lock_rise_cycle[lane] = -1;
+
+      if (restart) begin
+        // Take the link down and reset every lane inside the core reset
+        retrains_allowed = 0;
+        fork
+          core_reset(60.0);
+          begin
+            #5;
+            rx_rst_n = 8'h00;
+            #20;
+            for (int lane = 0; lane < 8; lane++) transmitter.delay_lock(lane, delay[lane]);
+            rx_rst_n = 8'hff;
+          end
+        join
+        transmitter.restart_training();
+        for (int kind = 0; kind < 8; kind++) errors_before[kind] = transmitter.errors_by_kind[kind];
+        transmitter.errors_expected = 0;
+        lock_timing = 1;
+        link_restart();
+        lock_timing = 0;
+      end else begin
+        // Reset every lane in mid-traffic and wait for the lanes to lock again
+        retrains_allowed = 1;
+        fork
+          random_traffic(800, 12, 20, 5, 0);
+          begin
+            cycles(200);
+            @(posedge rx_clk[0]);
+            #0.2;
+            rx_rst_n = 8'h00;
+            #20;
+            for (int lane = 0; lane < 8; lane++) transmitter.delay_lock(lane, delay[lane]);
+            rx_rst_n = 8'hff;
+            lock_timing = 1;
+            start = cycle;
+            while (link_lane_lock != 8'hff && cycle - start < 3000) @(posedge core_clk);
+            lock_timing = 0;
+            for (int lane = 0; lane < 8; lane++) if (lock_rise_cycle[lane] < 0) lock_rise_cycle[lane] = cycle;
+            if (link_lane_lock != 8'hff) model.fail($sformatf("link-up %0d: lanes %02h not locked", round, link_lane_lock));
+            if (transmitter.errors_by_kind[3] == errors_before[3])
+              model.fail($sformatf("link-up %0d: no lane reset error for the lane resets", round));
+            for (int kind = 0; kind < 8; kind++) errors_before[kind] = transmitter.errors_by_kind[kind];
+            transmitter.errors_expected = 0;
+          end
+        join
+      end
+
+      // Report how far apart the lanes locked
+      first_lock = lock_rise_cycle[0];
+      last_lock = lock_rise_cycle[0];
+      for (int lane = 1; lane < 8; lane++) begin
+        if (lock_rise_cycle[lane] < first_lock) first_lock = lock_rise_cycle[lane];
+        if (lock_rise_cycle[lane] > last_lock) last_lock = lock_rise_cycle[lane];
+      end
+      $display("%0t: link-up %0d, lanes locked %0d cycles apart (%0d to %0d), lane %0d last", $realtime, round,
+               last_lock - first_lock, first_lock, last_lock, late_lane);
+
+      // Carry traffic and check the round
+      random_traffic(1500, 12, 20, 5, 0);
+      wait_quiet();
+      new_errors = 0;
+      for (int kind = 0; kind < 8; kind++) new_errors += transmitter.errors_by_kind[kind] - errors_before[kind];
+      $display("%0t: link-up %0d done, %0d stores completed, %0d link errors after lock, %0d retrains", $realtime,
+               round, model.stores_completed - stores_before, new_errors, transmitter.retrains - retrains_before);
+      if (new_errors > 0)
+        model.fail($sformatf("link-up %0d: %0d link errors after the lanes locked on an error-free line (alignment %0d)",
+                             round, new_errors, transmitter.errors_by_kind[4] - errors_before[4]));
+      if (transmitter.retrains - retrains_before != retrains_allowed)
+        model.fail($sformatf("link-up %0d: %0d retrains, %0d expected", round, transmitter.retrains - retrains_before,
+                             retrains_allowed));
+      if (model.stores_completed != model.stores_sent)
+        model.fail($sformatf("link-up %0d: %0d stores sent, %0d completed", round, model.stores_sent,
+                             model.stores_completed));
+    end
+    transmitter.errors_expected = 0;
     transmitter.skp_interval = 37;
   endtask
 

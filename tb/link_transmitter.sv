@@ -64,6 +64,7 @@ module link_transmitter
   bit standard_training = 0;
   int retrain_training_sets = 0;
   int line_slow_ppm = 0;
+  bit skp_length_random = 0;
 
   // Flit layer state
   message_t pending [$];
@@ -101,6 +102,7 @@ module link_transmitter
   int script [$];
   logic [1023:0] block_payload [$];
   int block_kind [$];
+  int block_symbols [$];
   longint block_base = 0;
   longint blocks_generated = 0;
   int blocks_since_skp = 0;
@@ -132,6 +134,9 @@ module link_transmitter
   int lane_prbs_flip_wait [8];
   real lane_line_words [8];
   int lane_gap_cycles [8];
+  int lane_lock_delay [8];
+  bit lane_lock_armed [8];
+  int lane_eieos_wait [8];
 
   // Read latency watch points
   typedef struct {
@@ -450,6 +455,7 @@ module link_transmitter
   // training, because the lanes take their block boundary from it.
   function automatic void generate_block();
     int kind;
+    int symbols;
     logic [1023:0] payload;
     longint next_position;
     if (standard_training && !framing) kind = next_training_block();
@@ -459,6 +465,7 @@ module link_transmitter
     else if (framing) kind = BLOCK_FRAMED;
     else kind = BLOCK_UNFRAMED;
     payload = '0;
+    symbols = 16;
     if (kind == BLOCK_SKP) blocks_since_skp = 0;
     else blocks_since_skp++;
     if (kind == BLOCK_EIEOS) blocks_since_eieos = 0;
@@ -482,6 +489,13 @@ module link_transmitter
       for (int n = 0; n < 32; n++) payload[32*n +: 32] = $urandom;
     end else begin
       payload[127:0] = ordered_set(kind);
+      if (kind == BLOCK_SKP && skp_length_random) begin
+        symbols = 4 * $urandom_range(1, 5);
+        payload = '0;
+        for (int j = 0; j < symbols; j++) payload[8*j +: 8] = 8'haa;
+        payload[8*symbols +: 8] = 8'he1;
+        symbols = symbols + 4;
+      end
       if (framing && stream.size() > 0) begin
         next_position = data_blocks_in_epoch * 128;
         foreach (latency[i]) begin
@@ -501,20 +515,44 @@ module link_transmitter
     end
     block_payload.push_back(payload);
     block_kind.push_back(kind);
+    block_symbols.push_back(symbols);
     blocks_generated++;
   endfunction
 
   // Serialize one block on one lane, sync header first
   function automatic void append_block(int lane);
-    logic [129:0] bits;
+    logic [193:0] bits;
     logic [7:0] symbol;
     logic [1023:0] payload;
     longint block;
     int kind;
+    int symbols;
     block = lane_next_block[lane];
     while (block >= blocks_generated) generate_block();
     payload = block_payload[block - block_base];
     kind = block_kind[block - block_base];
+    symbols = block_symbols[block - block_base];
+
+    // Move this lane's first EIEOS after arming a few blocks later
+    // The lane's copy of that EIEOS goes out as a training set, and the EIEOS
+    // takes the place of a later block of 16 symbols, so the lane gains block
+    // lock that many blocks after the others and keeps its bit position.
+    if (lane_lock_armed[lane] && link_lane_lock != 8'hff) begin
+      if (lane_eieos_wait[lane] < 0 && kind == BLOCK_EIEOS) begin
+        lane_eieos_wait[lane] = lane_lock_delay[lane];
+        if (lane_eieos_wait[lane] > 0) begin
+          kind = BLOCK_TRAINING;
+          payload[127:0] = ordered_set(BLOCK_TRAINING);
+        end
+      end else if (lane_eieos_wait[lane] > 0 && symbols == 16) begin
+        lane_eieos_wait[lane]--;
+        if (lane_eieos_wait[lane] == 0) begin
+          kind = BLOCK_EIEOS;
+          payload[127:0] = ordered_set(BLOCK_EIEOS);
+        end
+      end
+      if (lane_eieos_wait[lane] == 0) lane_lock_armed[lane] = 0;
+    end
     bits = '0;
     if (kind == BLOCK_FRAMED || kind == BLOCK_UNFRAMED) bits[1:0] = 2'b10;
     else bits[1:0] = 2'b01;
@@ -535,7 +573,7 @@ module link_transmitter
       lane_bad_headers[lane]--;
       bits[1:0] = (lane_bad_headers[lane] % 2 == 0) ? 2'b00 : 2'b11;
     end
-    for (int j = 0; j < 16; j++) begin
+    for (int j = 0; j < symbols; j++) begin
       if (kind == BLOCK_FRAMED || kind == BLOCK_UNFRAMED) begin
         symbol = payload[8*(8*j + lane) +: 8];
         for (int b = 0; b < 8; b++) begin
@@ -558,13 +596,14 @@ module link_transmitter
         lane_watch_scan[lane] = id + 1;
       end
     end
-    lane_bits[lane] = lane_bits[lane] | ({382'd0, bits} << lane_count[lane]);
-    lane_count[lane] += 130;
-    lane_appended[lane] += 130;
+    lane_bits[lane] = lane_bits[lane] | ({318'd0, bits} << lane_count[lane]);
+    lane_count[lane] += 2 + 8 * symbols;
+    lane_appended[lane] += 2 + 8 * symbols;
     lane_next_block[lane]++;
     while (block_base < min_lane_block()) begin
       void'(block_payload.pop_front());
       void'(block_kind.pop_front());
+      void'(block_symbols.pop_front());
       block_base++;
     end
   endfunction
@@ -627,6 +666,7 @@ module link_transmitter
       lane_watch_scan[lane] = 0;
       lane_line_words[lane] = 0.0;
       lane_gap_cycles[lane] = 0;
+      lane_lock_armed[lane] = 0;
     end
   endfunction
 
@@ -821,6 +861,13 @@ module link_transmitter
 
   function automatic void insert_ordered_set(int kind);
     script.push_back(kind);
+  endfunction
+
+  // Delay a lane's block lock by whole blocks, from its next EIEOS on
+  function automatic void delay_lock(int lane, int blocks);
+    lane_lock_delay[lane] = blocks;
+    lane_eieos_wait[lane] = -1;
+    lane_lock_armed[lane] = blocks > 0;
   endfunction
 
   function automatic void corrupt_headers(int lane, int count);
