@@ -374,3 +374,74 @@ scratch runs that extended the D1 rounds, and has since been fixed.
        no valid word for 36 to 60 cycles at 5,600 ppm (run record 16), and
        scratch runs of the D1 rounds with two more corrupted sets at the
        restart of the hunt (run record 13)
+
+Review of the SKP-free deskew FIFO
+----------------------------------
+
+Keeping SKP words out of the deskew FIFO and counting the settling spell only
+in cycles in which every lane is locked and holds a word (f4b4607) change the
+lane's data path and the aligner, so they were reviewed in the same way, from
+the RTL, the documents and the plan, with no simulation. The review found
+the framing marks, ``agree``, lanes in step at 5,600 ppm either way with a
+SKP ordered set after every block, the level comparison with FIFOs that
+empty during SKP ordered sets, the 16-cycle wait, relock and the deskew
+FIFO's sizing sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 32 32 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - medium
+     - The README says that the lane's RTL has not changed since its last
+       sign-off, which the change makes untrue.
+     - The lane is laid out and signed off again, and the README names the
+       run.
+     - lane sign-off (run record 19)
+   * - S2
+     - medium
+     - Lane alignment said that alignment is first gained at a SKP ordered
+       set at least 16 words after the last lane locked, which reads as the
+       first such set. With 6 ns of skew and one gearbox bubble in the
+       spell, the set 16 words on is missed and a later one, or the SDS,
+       aligns the lanes.
+     - Lane alignment says that alignment is first gained at the first set
+       after settling, which starts at least 16 words after the last lock.
+     - none; a change of the document
+   * - S3
+     - low
+     - The specification put off settling for good only for sets closer
+       than 10 data words. With a set after every third block and 6 words
+       of skew the spell counts at most 6, since the SKP_END drops spread
+       by the skew and the SKP gaps are not counted.
+     - Lane alignment and the microarchitecture give about 17 data words at
+       6 ns of skew, and the SDS then aligns the lanes.
+     - bench run ``test=dense_skp_slow_line``, whose sets come after every
+       one to three blocks
+   * - S4
+     - low
+     - A SKP word with a corrupted symbol is not removable, so it enters its
+       FIFO with ``os`` (and ``os_start`` if first). Aligned lanes then wait
+       one cycle at their SKP_END words without an error, against the
+       documents' claim that aligned lanes never wait and that SKP ordered
+       sets carry no ``deskew_os_start``.
+     - The interface specification (lane ports, Lane alignment) and the
+       microarchitecture state the one-cycle wait and the start mark.
+     - bench run ``test=skp_errors``, which corrupts SKP ordered sets
+   * - S5
+     - medium
+     - Below its low mark the elastic buffer's read side repeats an empty
+       entry in every cycle until its registered fill passes the mark, so a
+       lane can leave three empty entries in a row. With the line 5,600 ppm
+       slow, the aligned stream then pauses long enough for a read to leave
+       10 cycles after its last word, over the bound of 9. The fault is
+       older than the change.
+     - Open: not mended here. The README lists it.
+     - ``+test=latency +offset_ppm=-5600 +lane_phases=1``, which measures
+       10 or 11 cycles on the RTL before f4b4607 (seeds 1 to 4) and 10 on
+       f4b4607 (seeds 2 and 3 of 1 to 3)

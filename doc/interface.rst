@@ -435,7 +435,9 @@ Lane partition ports
      - out
      - 1
      - ``core_clk``
-     - first word of an ordered-set block other than a SKP ordered set
+     - first word of an ordered-set block. A SKP ordered set carries it
+       only when its first SKP word has a corrupted symbol, since SKP words
+       do not enter the FIFO.
    * - ``deskew_skp_end``
      - out
      - 1
@@ -622,9 +624,13 @@ The top pops the eight deskew FIFOs together. Every SKP ordered set
 realigns the lanes: a lane whose next word is its SKP_END word waits until
 every lane's next word is a SKP_END word, and then all eight move on
 together. Since the FIFOs hold no SKP words, aligned lanes reach each SKP_END
-word in the same cycle and do not wait there. Alignment is first gained at a SKP ordered set that starts at
-least 16 words after the last lane gained block lock, or at an SDS as
-described below. It is lost when aligned lanes disagree on the kind of a word
+word in the same cycle and do not wait there. A SKP word with a corrupted
+symbol is not a SKP word and enters its FIFO as an ordered-set word (with
+``deskew_os_start`` if it is the first of its set). Aligned lanes then wait
+for that lane at their SKP_END words for one cycle, without an error.
+Alignment is first gained at the first SKP ordered set that the lanes reach
+after settling (see below), which starts at least 16 words after the last
+lane gained block lock, or at an SDS as described below. It is lost when aligned lanes disagree on the kind of a word
 (data, ordered-set start, ordered set, SKP_END, SDS), or when a lane waits at
 its SKP_END word for more than 16 cycles. Lanes that lose alignment by
 disagreeing stay in step. A SKP ordered set whose SKP_END words every lane
@@ -651,9 +657,11 @@ enters rx reset, the lanes settle before they hunt for a SKP ordered set
 again. Settling counts only cycles in which every lane is locked, out of rx
 reset and has a word at its head. It ends when the deskew FIFO levels lie
 close together and no lane has dropped a SKP_END word for 10 such cycles, and
-never in a cycle in which a lane drops a SKP_END word. SKP ordered sets closer
-together than 10 data words, or a lagging lane, can put that off for good,
-and the retraining's SDS then aligns the lanes.
+never in a cycle in which a lane drops a SKP_END word. The lanes drop their
+SKP_END words up to the skew apart, and gearbox bubbles and the gaps left by
+SKP words are not counted, so with 6 ns of skew SKP ordered sets less than
+about 17 data words apart can put settling off for good, as can a lagging
+lane. The retraining's SDS then aligns the lanes.
 
 A wait that reaches the 16-cycle limit drops every word held in the eight
 deskew FIFOs and in the top's lane queues, in one cycle, and the lanes then

@@ -70,7 +70,9 @@ Lane aligner
 While the lanes are aligned, ``lane_aligner`` pops the eight deskew FIFOs
 together and takes a word only when all eight agree on its kind. The lanes
 keep the SKP words that their elastic buffers add or drop out of the deskew
-FIFOs, so aligned lanes reach every SKP_END word together and never wait.
+FIFOs, so aligned lanes reach every SKP_END word together. They wait there
+only for a SKP word with a corrupted symbol, which enters its FIFO as an
+ordered-set word.
 
 Every cycle that a lane waits adds a word to its deskew FIFO, and the FIFO
 loses that word again only when the elastic buffer passes an empty entry,
@@ -113,8 +115,10 @@ is set and the SDS starts the flit framing. A wait at an SDS that reaches 16
 cycles is reported and flushed like a timeout at a SKP_END word. Aligned
 lanes in step that meet an SDS on some lanes only report the disagreement and
 then wait at the SDS. The SDS is the one marker that the lanes can match when
-SKP ordered sets lie closer together than the lane skew. There settling may
-never see its quiet spell, and a hunt may pair different SKP ordered sets.
+SKP ordered sets lie closer together than the lane skew. With 6 ns of skew,
+settling may never see its quiet spell when sets are less than about 17 data
+words apart, and a hunt may pair different SKP ordered sets when they lie
+closer than the skew.
 
 Lane 0 counts its consumed data words for the flit framing whether or not the
 lanes are aligned, but the words dropped by a flush are never consumed. The
