@@ -145,12 +145,12 @@
       "+test=latency +offset_ppm=-250 +lane_phases=1",
       "+test=link_errors",
       "+test=core_reset",
-      "+test=ordering",
-      "+test=partial",
-      "+test=holds",
-      "+test=model_cases",
+      "+test=ordering,partial",
+      "+test=holds,model_cases",
       "+test=skp_errors +offset_ppm=5600 +skew_bits=192",
-      "+test=deskew_fill +offset_ppm=5600 +skew_bits=192 +lane_resets=3 +reset_gap=125"
+      "+test=deskew_fill +offset_ppm=5600 +skew_bits=192 +lane_resets=3 +reset_gap=125",
+      "+test=dense_skp_slow_line +offset_ppm=-5600 +skew_bits=192 +lane_phases=1",
+      "+test=lock_apart_dense_skp +offset_ppm=5600 +skew_bits=0 +lane_phases=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -507,7 +507,7 @@ module cxl_rx_wcb_tb;
     $display("east side: %0d FILL, %0d fill beats of which %0d before RESET_DONE, %0d LINE, %0d READ, %0d FLUSH and %0d WRITE pairs",
              flash.fills, flash.fill_beats_sent, flash.stale_fill_beats, flash.lines_accepted, flash.read_pairs,
              flash.flush_pairs, flash.write_pairs);
-    if (test_name == "model_cases")
+    if (model_cases_done)
       $display("eviction starts one cycle after the store that completes the line: %0d", line_completed_reached);
   endfunction
 
@@ -518,9 +518,10 @@ module cxl_rx_wcb_tb;
     $finish;
   endfunction
 
-  // Flush, compare and report at the end of a run
-  task automatic finish_run();
+  // Flush and compare at the end of each test
+  task automatic check_test_end(string name);
     logic [31:0] value;
+    $display("%0t: test %s done, flushing and checking", $realtime, name);
     wait_quiet();
     flush_all();
     model.check_final();
@@ -537,8 +538,12 @@ module cxl_rx_wcb_tb;
     ahb.expect_read(REG_STATUS, 32'h001f_07ff, 32'h0000_01ff);
     ahb.expect_read(REG_CRC_ERRORS, 32'h0000_ffff, 32'(transmitter.crc_errors_since_reset));
     ahb.expect_read(REG_LINK_ERRORS, 32'h0000_ffff, 32'(transmitter.errors_since_reset));
-    if (test_name == "model_cases" && line_completed_reached < 1)
+    if (name == "model_cases" && line_completed_reached < 1)
       model.fail("no trial completed a line in the cycle before its eviction started");
+  endtask
+
+  // Report at the end of a run
+  task automatic finish_run();
     report();
 `ifdef CREDIT_PROBE
     $display("owed request credits peaked at %0d, in cycle %0d", owed_peak, owed_peak_cycle);
@@ -637,9 +642,26 @@ module cxl_rx_wcb_tb;
     ahb.expect_read(REG_ID, '1, ID_VALUE);
   endtask
 
-  initial begin
-    start_clocks_and_link();
-    case (test_name)
+  // Tests of one run
+  // A comma-separated list runs its tests one after another on the same link,
+  // each with its own end checks.
+  string test_names [$];
+  bit model_cases_done = 0;
+
+  function automatic void split_test_names();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (i > start) test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    $display("%0t: test %s starts", $realtime, name);
+    case (name)
       "workload": test_workload();
       "acceptance": test_acceptance();
       "latency": test_latency();
@@ -661,8 +683,19 @@ module cxl_rx_wcb_tb;
       "one_eviction_per_miss": case_one_eviction_per_miss();
       "write_under_read_pressure": case_write_under_read_pressure();
       "line_under_read_pressure": case_line_under_read_pressure();
-      default: model.fail($sformatf("unknown test %s", test_name));
+      default: model.fail($sformatf("unknown test %s", name));
     endcase
+    if (name == "model_cases") model_cases_done = 1;
+  endtask
+
+  initial begin
+    start_clocks_and_link();
+    split_test_names();
+    foreach (test_names[i]) begin
+      if (i > 0) restore_settings();
+      run_test(test_names[i]);
+      check_test_end(test_names[i]);
+    end
     finish_run();
   end
 
@@ -3652,5 +3685,65 @@ module cxl_rx_wcb_tb;
     flush_all();
     end_case();
   endtask
+
+  // Put back every setting that a test may change, before the next test
+  // The registers return to their reset values. A setting found changed is
+  // listed, so that a test that leaves one behind shows in the log.
+  `define RESTORE(setting, value) \
+    if ((setting) != (value)) changed = {changed, " ", `"setting`"}; \
+    setting = value;
+
+  task automatic restore_settings();
+    string changed;
+    logic [31:0] value;
+    changed = "";
+    `RESTORE(transmitter.skp_interval, 37)
+    `RESTORE(transmitter.idle_gap_flits, 0)
+    `RESTORE(transmitter.empty_slot_percent, 0)
+    `RESTORE(transmitter.invalid_per_mille, 0)
+    `RESTORE(transmitter.corrupt_next_protocol, 0)
+    `RESTORE(transmitter.corrupt_continuation, 0)
+    `RESTORE(transmitter.malform_next_protocol, 0)
+    `RESTORE(transmitter.errors_expected, 0)
+    `RESTORE(transmitter.hold_retraining, 0)
+    `RESTORE(transmitter.standard_training, 0)
+    `RESTORE(transmitter.retrain_training_sets, 0)
+    `RESTORE(transmitter.line_slow_ppm, 0)
+    `RESTORE(transmitter.skp_length_random, 0)
+    `RESTORE(transmitter.sparse_bad_headers, 0)
+    `RESTORE(transmitter.header_error_period, 0)
+    `RESTORE(flash.buffer_depth, 4)
+    `RESTORE(flash.req_ready_percent, 100)
+    `RESTORE(flash.evict_ready_percent, 100)
+    `RESTORE(flash.fill_ready_gap_percent, 0)
+    `RESTORE(flash.hold_req, 0)
+    `RESTORE(flash.hold_evict, 0)
+    `RESTORE(flash.hold_fill, 0)
+    `RESTORE(flash.hold_last_line_beat, 0)
+    `RESTORE(flash.reset_done_delay, 12)
+    `RESTORE(flash.late_reset_done, 0)
+    `RESTORE(flash.late_fill_armed, 0)
+    `RESTORE(pace_req, 0)
+    `RESTORE(pace_evict, 0)
+    `RESTORE(default_slave, 0)
+    `RESTORE(deskew_watching, 0)
+    `RESTORE(deskew_level_limit, 0)
+    `RESTORE(lock_timing, 0)
+    `RESTORE(east_logging, 0)
+    `RESTORE(late_answer_watching, 0)
+    ahb.read(REG_AGE_LIMIT, value);
+    if (value[15:0] != 16'd0) changed = {changed, " AGE_LIMIT"};
+    ahb.read(REG_IDLE_INTERVAL, value);
+    if (value[15:0] != 16'd256) changed = {changed, " IDLE_INTERVAL"};
+    ahb.read(REG_PRBS_ENABLE, value);
+    if (value[7:0] != 8'd0) changed = {changed, " PRBS_ENABLE"};
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
+    ahb.write(REG_PRBS_ENABLE, 32'd0);
+    flash.fills = 0;
+    $display("%0t: settings restored for the next test, changed:%s", $realtime, (changed == "") ? " none" : changed);
+  endtask
+
+  `undef RESTORE
 
 endmodule
