@@ -569,6 +569,114 @@ module cxl_rx_wcb_tb;
   end
 `endif
 
+  // Lane delay probe
+  // Build with LANE_DELAY_PROBE defined to measure, for the watched words of
+  // each read's flit, the core edges from the first edge after the PIPE word
+  // to the earliest edge that can pop it (the edge after its push), and to
+  // compare each read's measured latency with the one from the actual pop.
+  // Words are found by their count of data words since the lane's last SDS.
+  // Sign-off's builds leave the probe out, as they do the deskew probe.
+`ifdef LANE_DELAY_PROBE
+  logic [7:0] probe_pushed_data;
+  logic [7:0] probe_pushed_sds;
+  logic [7:0] probe_popped;
+  logic [7:0] probe_popped_os;
+  logic [7:0] probe_popped_sds;
+  int push_epoch [8];
+  longint push_count [8];
+  int pop_epoch [8];
+  longint pop_count [8];
+  int push_delay_min = 1000;
+  int push_delay_max = -1000;
+  int window_min = 1000;
+  int window_max = -1000;
+  int probe_words = 0;
+
+  assign probe_pushed_data = {dut.u_lane_7.deskew_pushed_data, dut.u_lane_6.deskew_pushed_data, dut.u_lane_5.deskew_pushed_data, dut.u_lane_4.deskew_pushed_data,
+                              dut.u_lane_3.deskew_pushed_data, dut.u_lane_2.deskew_pushed_data, dut.u_lane_1.deskew_pushed_data, dut.u_lane_0.deskew_pushed_data};
+  assign probe_pushed_sds = {dut.u_lane_7.deskew_pushed_sds, dut.u_lane_6.deskew_pushed_sds, dut.u_lane_5.deskew_pushed_sds, dut.u_lane_4.deskew_pushed_sds,
+                             dut.u_lane_3.deskew_pushed_sds, dut.u_lane_2.deskew_pushed_sds, dut.u_lane_1.deskew_pushed_sds, dut.u_lane_0.deskew_pushed_sds};
+  assign probe_popped = {dut.u_lane_7.deskew_valid, dut.u_lane_6.deskew_valid, dut.u_lane_5.deskew_valid, dut.u_lane_4.deskew_valid,
+                         dut.u_lane_3.deskew_valid, dut.u_lane_2.deskew_valid, dut.u_lane_1.deskew_valid, dut.u_lane_0.deskew_valid};
+  assign probe_popped_os = {dut.u_lane_7.deskew_os, dut.u_lane_6.deskew_os, dut.u_lane_5.deskew_os, dut.u_lane_4.deskew_os,
+                            dut.u_lane_3.deskew_os, dut.u_lane_2.deskew_os, dut.u_lane_1.deskew_os, dut.u_lane_0.deskew_os};
+  assign probe_popped_sds = {dut.u_lane_7.deskew_sds, dut.u_lane_6.deskew_sds, dut.u_lane_5.deskew_sds, dut.u_lane_4.deskew_sds,
+                             dut.u_lane_3.deskew_sds, dut.u_lane_2.deskew_sds, dut.u_lane_1.deskew_sds, dut.u_lane_0.deskew_sds};
+
+  initial begin
+    for (int lane = 0; lane < 8; lane++) begin
+      push_epoch[lane] = 0;
+      push_count[lane] = 0;
+      pop_epoch[lane] = 0;
+      pop_count[lane] = 0;
+    end
+  end
+
+  // Sample after every flop has settled
+  always @(negedge core_clk) begin
+    int delay;
+    longint key;
+    for (int lane = 0; lane < 8; lane++) begin
+      // Record the last lane's pop of each data word
+      if (probe_popped[lane] && probe_popped_sds[lane]) begin
+        pop_epoch[lane]++;
+        pop_count[lane] = 0;
+      end else if (probe_popped[lane] && !probe_popped_os[lane]) begin
+        key = (longint'(pop_epoch[lane]) << 32) + pop_count[lane];
+        if (!transmitter.probe_pop_edge.exists(key) || transmitter.probe_pop_edge[key] < transmitter.core_cycle)
+          transmitter.probe_pop_edge[key] = transmitter.core_cycle;
+        pop_count[lane]++;
+      end
+
+      // Time each watched word from its PIPE word to the edge after its push
+      if (probe_pushed_sds[lane]) begin
+        push_epoch[lane]++;
+        push_count[lane] = 0;
+      end
+      if (probe_pushed_data[lane]) begin
+        while (transmitter.probe_index[lane].size() > 0
+               && (transmitter.probe_epoch[lane][0] < push_epoch[lane]
+                   || (transmitter.probe_epoch[lane][0] == push_epoch[lane]
+                       && transmitter.probe_index[lane][0] < push_count[lane]))) begin
+          void'(transmitter.probe_index[lane].pop_front());
+          void'(transmitter.probe_epoch[lane].pop_front());
+          void'(transmitter.probe_cycle[lane].pop_front());
+        end
+        if (transmitter.probe_index[lane].size() > 0 && transmitter.probe_epoch[lane][0] == push_epoch[lane]
+            && transmitter.probe_index[lane][0] == push_count[lane]) begin
+          delay = int'(transmitter.core_cycle - transmitter.probe_cycle[lane][0]);
+          if (delay < push_delay_min) push_delay_min = delay;
+          if (delay > push_delay_max) push_delay_max = delay;
+          if (delay < window_min) window_min = delay;
+          if (delay > window_max) window_max = delay;
+          probe_words++;
+          void'(transmitter.probe_index[lane].pop_front());
+          void'(transmitter.probe_epoch[lane].pop_front());
+          void'(transmitter.probe_cycle[lane].pop_front());
+        end
+        push_count[lane]++;
+      end
+    end
+
+    // Report every 2000 cycles, with lane 0's elastic buffer fill as each side sees it
+    if (transmitter.core_cycle % 2000 == 0 && window_min < 1000) begin
+      $display("%0t: earliest pops %0d to %0d edges after the PIPE word, lane 0 fill %0d read side, %0d write side",
+               $realtime, window_min, window_max, dut.u_lane_0.u_elastic_buffer.u_read_control.fill,
+               dut.u_lane_0.u_elastic_buffer.u_write_control.fill);
+      window_min = 1000;
+      window_max = -1000;
+    end
+  end
+
+  final begin
+    $display("lane delay probe: %0d words, earliest pop %0d to %0d edges after the PIPE word", probe_words,
+             push_delay_min, push_delay_max);
+    $display("lane delay probe: reads leave at most %0d cycles after the pop, at least %0d after the CRC word's, measured %0d to %0d above that",
+             transmitter.probe_latency_max, transmitter.probe_latency_min_crc, transmitter.probe_excess_min,
+             transmitter.probe_excess_max);
+  end
+`endif
+
   // Stop a run that floods errors
   always @(posedge core_clk) begin
     if (model.errors > 40) abort_run("more than 40 errors");

@@ -160,11 +160,29 @@ module link_transmitter
   longint watch_cycle [$];
   longint lane_watch_bit [8][$];
   int lane_watch_id [8][$];
+
+  // Lane delay probe bookkeeping
+`ifdef LANE_DELAY_PROBE
+  int watch_epoch [$];
+  longint watch_index [$];
+  longint lane_watch_index [8][$];
+  int lane_watch_epoch [8][$];
+  longint probe_index [8][$];
+  int probe_epoch [8][$];
+  longint probe_cycle [8][$];
+  longint probe_pop_edge [longint];
+  int probe_latency_max = -1000;
+  int probe_latency_min_crc = 1000;
+  int probe_excess_min = 1000;
+  int probe_excess_max = -1000;
+`endif
   int lane_watch_scan [8];
   latency_t latency [$];
-  // Core edges from the first edge after a PIPE word to the earliest pop of it,
-  // measured at the ports of one rx_lane against this transmitter with the
-  // elastic buffer at its working level (21 to 22, the lower taken)
+  // Core edges from the first edge after a PIPE word to the earliest pop of it
+  // The lane delay probe measures 21 to 23 edges over the latency run at
+  // -250 ppm, and 20 to 24 over 20,000-cycle runs at every offset, once the
+  // elastic buffer has moved to its low or high mark. A read's measured
+  // latency came out 0 to 4 cycles above its latency from the actual pop.
   int latency_delay = 21;
   int latency_max = -1000;
   int latency_max_crc = -1000;
@@ -256,6 +274,10 @@ module link_transmitter
     watch_block.push_back(-1);
     watch_row.push_back(point.row);
     watch_pending.push_back(point);
+`ifdef LANE_DELAY_PROBE
+    watch_epoch.push_back(epoch);
+    watch_index.push_back(4 * point.epoch_block + point.row);
+`endif
     return point.id;
   endfunction
 
@@ -593,6 +615,10 @@ module link_transmitter
       if (watch_block[id] == block) begin
         lane_watch_bit[lane].push_back(lane_appended[lane] + 2 + 32*watch_row[id] + 31);
         lane_watch_id[lane].push_back(id);
+`ifdef LANE_DELAY_PROBE
+        lane_watch_index[lane].push_back(watch_index[id]);
+        lane_watch_epoch[lane].push_back(watch_epoch[id]);
+`endif
         lane_watch_scan[lane] = id + 1;
       end
     end
@@ -639,6 +665,11 @@ module link_transmitter
     while (lane_watch_bit[lane].size() > 0 && lane_watch_bit[lane][0] < lane_emitted[lane]) begin
       id = lane_watch_id[lane].pop_front();
       void'(lane_watch_bit[lane].pop_front());
+`ifdef LANE_DELAY_PROBE
+      probe_index[lane].push_back(lane_watch_index[lane].pop_front());
+      probe_epoch[lane].push_back(lane_watch_epoch[lane].pop_front());
+      probe_cycle[lane].push_back(core_cycle);
+`endif
       watch_lanes[id]++;
       if (core_cycle > watch_cycle[id]) watch_cycle[id] = core_cycle;
     end
@@ -806,6 +837,34 @@ module link_transmitter
         from_slot = int'((core_cycle - 1) - (watch_cycle[latency[i].slot_watch] + 1)) - latency_delay;
         from_crc = int'((core_cycle - 1) - (watch_cycle[latency[i].crc_watch] + 1)) - latency_delay;
         latency_count++;
+`ifdef LANE_DELAY_PROBE
+        // Compare with the latency from the pop that the probe saw
+        begin
+          longint slot_key;
+          longint crc_key;
+          int measured;
+          int from_pop;
+          int from_crc_pop;
+          measured = latency[i].split ? from_crc : from_slot;
+          slot_key = (longint'(watch_epoch[latency[i].slot_watch]) << 32) + watch_index[latency[i].slot_watch];
+          crc_key = (longint'(watch_epoch[latency[i].crc_watch]) << 32) + watch_index[latency[i].crc_watch];
+          if (probe_pop_edge.exists(slot_key) && probe_pop_edge.exists(crc_key)) begin
+            from_crc_pop = int'((core_cycle - 1) - probe_pop_edge[crc_key]);
+            from_pop = latency[i].split ? from_crc_pop : int'((core_cycle - 1) - probe_pop_edge[slot_key]);
+            if (from_pop > probe_latency_max) probe_latency_max = from_pop;
+            if (from_crc_pop < probe_latency_min_crc) probe_latency_min_crc = from_crc_pop;
+            if (measured - from_pop < probe_excess_min) probe_excess_min = measured - from_pop;
+            if (measured - from_pop > probe_excess_max) probe_excess_max = measured - from_pop;
+            if (measured > latency_limit || from_pop > latency_limit)
+              $display("%0t: read %03h leaves %0d cycles after the pop (%0d after the CRC word's), measured %0d",
+                       $realtime, tag, from_pop, from_crc_pop, measured);
+          end else begin
+            $display("%0t: read %03h, pop of word %0d or %0d of epoch %0d not seen, measured %0d", $realtime, tag,
+                     watch_index[latency[i].slot_watch], watch_index[latency[i].crc_watch],
+                     watch_epoch[latency[i].slot_watch], measured);
+          end
+        end
+`endif
         if (from_crc > latency_max_crc) latency_max_crc = from_crc;
         if (from_crc < latency_min_crc) latency_min_crc = from_crc;
         if (latency[i].split) begin
