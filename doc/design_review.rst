@@ -437,11 +437,14 @@ FIFO's sizing sound.
      - medium
      - Below its low mark the elastic buffer's read side repeats an empty
        entry in every cycle until its registered fill passes the mark, so a
-       lane can leave three empty entries in a row. With the line 5,600 ppm
-       slow, the aligned stream then pauses long enough for a read to leave
-       10 cycles after its last word, over the bound of 9. The fault is
-       older than the change.
-     - Open: not mended here. The README lists it.
-     - ``+test=latency +offset_ppm=-5600 +lane_phases=1``, which measures
-       10 or 11 cycles on the RTL before f4b4607 (seeds 1 to 4) and 10 on
-       f4b4607 (seeds 2 and 3 of 1 to 3)
+       lane can leave three empty entries in a row. If that lane is the last
+       to arrive while a read's flit waits for its CRC word, the aligned
+       stream pauses long enough for the read to leave 10 cycles after its
+       last word, over the bound of 9. The case is worked from the RTL and
+       is older than the change.
+     - Open: not mended here, and not shown by a run. The README lists it.
+     - none. The bench's latency figure counts from a fixed lane delay of
+       21 edges, while the lanes pop 1 to 4 edges later, so it reads up to
+       4 cycles high. A build with ``LANE_DELAY_PROBE``, which times the
+       real pops, measured every read at 3 to 7 cycles after its pop at
+       -5,600, -250, 0 and +5,600 ppm (run record 19).
