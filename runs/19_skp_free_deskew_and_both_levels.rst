@@ -136,8 +136,67 @@ Lane of f4b4607
 
 The lane took 15 minutes from synthesis to its views. The outline is now
 94.50 x 31.86 um, since both levels size their outlines from both synthesis
-reports. Sign-off of the lane (``signoff run --record``) passed 25 items with
-setup +10.8 ps and hold +5.2 ps, and failed the mutants check at 25 of 30
-(85% needed): with the SKP words out of the FIFO, the elastic buffer's
-start level and its SKP corrections no longer show in the words that leave
-the lane.
+reports. Sign-off of the lane (``signoff run --record`` at daafdc6, with
+every bench change of this record) passed 25 items with setup +10.8 ps and
+hold +5.2 ps, gate-level runs 24 of 24, and left the mutants check open at
+25 of 30 (85% needed), with the control draw at 17 of 20: SIGNOFF OPEN.
+With the SKP words out of the FIFO, the elastic buffer's start level and
+its SKP corrections no longer show in the words that leave the lane. The
+first sign-off run, before the new tests, gave the same survivors.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1449 s
+   OPEN  mutants      1 of 2 items passed, 1664 s
+   SIGNOFF OPEN rx_lane (not signed off): 25 passed; open: mutants
+
+The lane's own checks on the routed lane: rx_clk skew 39.7 ps and insertion
+239.3 ps, Gray pointer path 132.8 ps and bit skew 43.1 ps, flat timing of
+both modes at SS and FF (setup +10.8 ps, hold +5.2 ps at FF), and both scan
+chains shifted.
+
+The top's mutants check at daafdc6 (``signoff --only
+lock,design,bench,coverage,mutants``) read 25 of 30 with the same five
+survivors as before, and 19 of 20 in the control draw, survivor 103 again.
+
+Top of f4b4607
+--------------
+
+The top was laid out from synthesis at 8 threads, beside the lane's flow,
+its sign-off and the bench runs. Its placement, trees and routing read the
+placed lane's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk setup at SS (TNS)
+     - cells, utilization
+     - notes
+   * - synthesis
+     -
+     - 59,847 (yosys), 8,670 um2
+     - 123 s
+   * - floorplan
+     - +110.0 ps
+     - 59,826, 52.0%
+     - 116 s
+   * - placement
+     - -6.5 ps (-9.4 ps)
+     - 63,623, 53.0%
+     - 276 s
+   * - clock trees
+     - -41.3 ps (-137.1 ps)
+     - 70,063, 54.5%
+     - hold -241.7 ps at FF on the PIPE inputs into the lanes; 564 s
+   * - global route
+     - +0.1 ps (0)
+     - 71,083, 54.8%
+     - no congested cell; no net over 50 um outside its pins' box, 419 over
+       20 um (at most 42.3 um); 1,661 s
+
+The worst path after the trees ran from ``u_link.u_assembler.word_valid``
+to the request arbiter's data clock gate through 19 stages; the global-route
+stage's repair took it to +0.1 ps, where the worst path runs from lane 2's
+receiver read pointer into the flit assembler's word sum. The top of d2162e9
+read -67.4 ps at the same stage.

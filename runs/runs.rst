@@ -582,6 +582,28 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not run
      - 63,525 placed, 70,006 after global routing
      - 11,256.8 (global-route stage)
+   * - 19
+     - f4b4607
+     - rx_lane
+     - sign-off (SIGNOFF OPEN, mutants 25 of 30)
+     - +10.8 (sign-off)
+     - 0
+     - +5.2 ps (sign-off)
+     - 0 cells
+     - 0 markers
+     - 9,247
+     - 1,878
+   * - 19
+     - f4b4607
+     - cxl_rx_wcb
+     - global route; detailed route running at landing (see run record 19)
+     - -41.3 (clock-tree stage), +0.1 (global-route stage)
+     - 0 (global-route stage)
+     - -241.5 ps (PIPE inputs into the lanes, FF, global routes)
+     - 0 cells
+     - not finished
+     - 63,623 placed, 71,083 after global routing
+     - 11,364.5 (global-route stage)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -604,3 +626,4 @@ something.
 * Defect mends, EIEOS block alignment, and both levels laid out again
 * Lane aligner: an SDS ends the skipping and is reported while the lanes settle
 * Lane aligner: unaligned lanes meet at an SDS
+* SKP words out of the deskew FIFO, the settling spell, and both levels again

@@ -18,16 +18,16 @@ cxl_rx_wcb,wire_length_um,1.36005e+06
 rx_lane,bench_cycles_per_store,2
 rx_lane,bench_read_latency_crc_max,9
 rx_lane,bench_read_latency_max,9
-rx_lane,cell_area_um2,1868.97
-rx_lane,core_area_um2,2862.17
-rx_lane,die_area_um2,2997.01
-rx_lane,excepted_endpoints,488
+rx_lane,cell_area_um2,1878.04
+rx_lane,core_area_um2,2875.47
+rx_lane,die_area_um2,3010.77
+rx_lane,excepted_endpoints,490
 rx_lane,exceptions,30
-rx_lane,hold_slack_ns,0.004552
+rx_lane,hold_slack_ns,0.00518
 rx_lane,max_delays_ns,0.8
 rx_lane,period_ns,1
-rx_lane,power_mw,3.29538
-rx_lane,setup_slack_ns,0.015928
-rx_lane,synth_cells,8221
-rx_lane,timed_endpoints,12161
-rx_lane,wire_length_um,69458.8
+rx_lane,power_mw,3.34523
+rx_lane,setup_slack_ns,0.010835
+rx_lane,synth_cells,8246
+rx_lane,timed_endpoints,12165
+rx_lane,wire_length_um,69367.1

@@ -11,20 +11,23 @@ a 32-entry store buffer in five register files. Stores merge one every two
 cycles, reads and other messages pass east with their sector state, and
 evicted lines are completed from flash and streamed east.
 
-![Routed lane partition, cell outlines (run record 16)](runs/rx_lane_final.png)
+![Routed lane partition, cell outlines (run record 19)](runs/rx_lane_final.png)
 
-The design is **not signed off**. The lane of 23443c0 passes every sign-off
-check in its recorded run (SIGNOFF PASS, run record 16), and the lane's RTL
-has not changed since. The top of d2162e9 (the lane aligner's SDS mend, run
-record 18) was laid out through its global-route stage, where it reads
--67.4 ps of setup at SS with no congested cell, and its detailed route had
-come down to 112 violations after 22 passes when this record ended. Its
-ECO, final stage, GDS and sign-off have not run, so the top's last
-recorded sign-off is still that of 830a0ae, an earlier RTL without the
-mends of run records 16 to 18: 25 checks pass, clocks, drc, lvs, ir and
-sdc among them, with setup -130.3 ps at SS on 53 endpoints, hold -8.3 ps
-at FF and 19 slew misses of up to 0.482 ns (run record 10). The open items
-below say what is missing and why.
+The design is **not signed off**. The lane of f4b4607, whose deskew FIFO
+takes no SKP words, passes every sign-off check but the mutants check, which
+stands open at 25 of 30 in `signoff/pending` (run record 19): the survivors
+change nothing that leaves the lane at the top's ports. The last lane to pass
+every check (SIGNOFF PASS) is that of 23443c0 (run record 16), whose lane
+RTL lacks only that mend. The top of f4b4607 was laid out through
+its global-route stage, where it reads +0.1 ps of setup at SS with no
+congested cell, and its detailed route had not ended when this record
+closed. Its ECO, final stage, GDS and sign-off have not run, so the top's
+last finished layout with a recorded sign-off is still that of 830a0ae, an
+earlier RTL without the mends of run records 16 to 19, and no top has passed
+sign-off. In that run 25 checks pass, clocks, drc,
+lvs, ir and sdc among them, with setup -130.3 ps at SS on 53 endpoints,
+hold -8.3 ps at FF and 19 slew misses of up to 0.482 ns (run record 10).
+The open items below say what is missing and why.
 
 ## Targets and results
 
@@ -33,25 +36,25 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, both modes | 0 ps | +15.9 ps in the recorded sign-off of 23443c0 | `signoff run --record` (lane, 23443c0), run record 16 |
-| Hold, lane, both modes | 0 ps | +4.6 ps in the recorded sign-off of 23443c0; flat timing of that lane passes both modes at SS and FF (hold +4.6 ps at FF) | `signoff run --record` (lane, 23443c0), `scripts/flat_timing.sh --level lane` |
-| Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, 23443c0) |
-| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of d2162e9 reads -67.4 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 18 |
+| Setup, lane, both modes | 0 ps | +10.8 ps in the recorded sign-off of the lane of f4b4607 (SIGNOFF OPEN on mutants) | `signoff run --record` (lane, daafdc6), run record 19 |
+| Hold, lane, both modes | 0 ps | +5.2 ps in the recorded sign-off of the lane of f4b4607; flat timing of that lane passes both modes at SS and FF (hold +5.2 ps at FF) | `signoff run --record` (lane, daafdc6), `scripts/flat_timing.sh --level lane`, run record 19 |
+| Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, daafdc6) |
+| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of f4b4607 reads +0.1 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 19 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
-| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 40.4 ps and 239.0 ps on the routed lane of 23443c0 | `scripts/clock_tree_check.sh --level lane`, run record 16 |
+| rx_clk skew and insertion, each lane | 80 ps, 350 ps | 39.7 ps and 239.3 ps on the routed lane of f4b4607 | `scripts/clock_tree_check.sh --level lane`, run record 19 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
-| Gray pointer data path and bit skew | 800 ps, 150 ps | 123.9 ps and 30.2 ps on the routed lane of 23443c0 | `scripts/gray_skew.sh --level lane` |
-| SLVT share | 25% a level | 10.8% (lane, final, 23443c0), 6.9% (top, final, 830a0ae) | `scripts/slvt_share.tcl`, run records 10 and 16 |
-| Static IR drop | 1% lane, 2% top | the lane (23443c0) and the top (830a0ae) within their limits in sign-off | `signoff run --record` (lane 23443c0, top 830a0ae) |
+| Gray pointer data path and bit skew | 800 ps, 150 ps | 132.8 ps and 43.1 ps on the routed lane of f4b4607 | `scripts/gray_skew.sh --level lane`, run record 19 |
+| SLVT share | 25% a level | 11.4% (lane, final stage summary, f4b4607), 6.9% (top, final, 830a0ae) | stage summary, `scripts/slvt_share.tcl`, run records 10 and 19 |
+| Static IR drop | 1% lane, 2% top | the lane (f4b4607) and the top (830a0ae) within their limits in sign-off | `signoff run --record` (lane daafdc6, top 830a0ae) |
 | Read latency | 9 cycles | 9 (bench and probe; the probe measures 8 and composes 9) | `scripts/read_latency.sh`, bench `+test=latency` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane 27 of 30, 16 of 20 in control (23443c0); top 25 of 30 (23443c0, 3e0ff04, 6c21d07 and 496c9f9), control draw 19 of 20 (496c9f9) | `signoff run --record` (lane), `signoff --only mutants` (top), in CI |
-| Cells, lane | 19,000 (estimate) | 8,221 by sign-off's count at `EB_DEPTH` = 32, 9,227 routed (23443c0) | `signoff run --record` (lane, 23443c0) |
-| Cells, top | 20,000 (estimate), 40,000 ceiling | 59,914 synthesized and 70,006 after global routing at d2162e9; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 18 |
-| Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.3% final (23443c0), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
-| Outline | width 1.2 times height | die 336.64 x 280.53 um (5997ace), lane 93.96 x 31.59 um (23eaca0) | stage summaries |
+| Mutants | 26 of 30 | lane 25 of 30, 17 of 20 in control (f4b4607; 27 of 30 at 23443c0); top 25 of 30 (23443c0 to f4b4607), control draw 19 of 20 (496c9f9 and f4b4607) | `signoff run --record` (lane, daafdc6), `signoff --only mutants` (top, daafdc6), in CI |
+| Cells, lane | 19,000 (estimate) | 8,246 by sign-off's count at `EB_DEPTH` = 32, 9,247 routed (f4b4607) | `signoff run --record` (lane, daafdc6) |
+| Cells, top | 20,000 (estimate), 40,000 ceiling | 59,847 synthesized and 71,083 after global routing at f4b4607; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 19 |
+| Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.3% final (f4b4607), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
+| Outline | width 1.2 times height | die 337.61 x 281.34 um, lane 94.50 x 31.86 um (f4b4607) | stage summaries |
 
 The lane is well under its cell estimate at the planned elastic-buffer depth,
 and the top is about three times its estimate. Neither is padded or cut.
@@ -60,35 +63,46 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top layout of this RTL: the top of d2162e9 was laid out through its
-  global-route stage at -67.4 ps (TNS -457.1 ps), with no congested cell
-  and 3 nets over 50 um outside their pins' box (at most 53.0 um). Its
-  detailed route at 8 threads counted 44,779 violations after the first
-  pass, 150 after the seventeenth and 112 after the twenty-second, nearly four
-  hours in, and was stopped with this record (run record 18). It had
-  stalled near 110 to 150 markers, where the route of b1d078c was under 20,
-  and where its markers lie is not known. No top route since b1d078c has run to
-  the end within one record. The top's ECO keeps the wires of the nets that
-  it leaves alone, so that its detailed route routes only the changed nets;
-  on the lane such an ECO routed its 63 changed nets in three passes (run
-  record 16). The top's ECO has not yet run that way. No script or patch of
-  an earlier ECO or metal change lies outside the flow.
+- Top layout of this RTL: the top of f4b4607 was laid out through its
+  global-route stage at +0.1 ps of setup at SS, with no congested cell and
+  no net over 50 um outside its pins' box. Its detailed route at 8 threads
+  had not ended when this record closed (run record 19), so the top's ECO,
+  final stage, GDS and sign-off did not run. No top route since b1d078c has
+  run to the end within one record. The top's ECO keeps the wires of the
+  nets that it leaves alone, so that its detailed route routes only the
+  changed nets, and it has not yet run on a top. No script or patch of an
+  earlier ECO or metal change lies outside the flow.
+- The lane's mutants check catches 25 of 30 at f4b4607 (26 needed); the
+  control draw passes. Since the deskew FIFO takes no SKP words, four
+  survivors change only the elastic buffer's fill or the ordered-set start
+  mark, which the top's ports cannot show, and a fifth acts only in scan
+  mode. `signoff/pending` gives the argument for each.
 - Hand-over gaps with dense SKP ordered sets: in `hand_over_gaps_short_skp`
   (three gaps of 36 to 60 cycles on random lanes, a SKP ordered set every 6
-  blocks) each round takes hundreds of retrainings (668 at seed 1), since
-  every SDS wait times out while the lane that lost its words lies more
-  than 16 words behind, until the 5,600 ppm offset lets it catch up. The
-  test passes seeds 1 to 160 (run record 18).
+  blocks) each round takes hundreds of retrainings (627 in all at seed 1 on
+  f4b4607), since every SDS wait times out while the lane that lost its
+  words lies more than 16 words behind, until the 5,600 ppm offset lets it
+  catch up. The test passes.
+- Read latency with the line slow: below its low mark the elastic buffer's
+  read side repeats an empty entry until its registered fill passes the
+  mark, so a lane can leave three empty entries in a row. Worked from the
+  RTL, a read whose flit waits for its CRC word behind such a pause can
+  leave 10 cycles after its last word, over the bound of 9 (design review,
+  S5). No run has shown it: a probe of the real pops measured every read at
+  3 to 7 cycles after its pop at up to 5,600 ppm either way (run record 19).
 - Top timing: the recorded sign-off of 830a0ae reads setup -130.3 ps at
   SS on 53 endpoints, output setup -18.0 ps at `scan_out[31]` and hold
   -8.3 ps at FF. Its worst groups were `req_ready` into the owed-credit
   count, `slot_b_sectors` into the read lookup, `partial_line` into
   `partial_state` and `evict_ready` into the evict output's clock gates.
-  Each failing item stands in `signoff/pending` with its figure and cause.
+  Each failing item stands in `signoff/pending` with that run's figure and
+  cause. These are the figures of 830a0ae, an RTL without the mends that
+  followed it, and each row says so: the top of this RTL is not signed off,
+  so whether each row still has a miss behind it is not known.
 - Top slew: 19 pins over the limit, up to 0.482 ns, in the recorded
   sign-off of 830a0ae. The ECO gives each group of far loads its own
   buffer and splits far loads again after hold repair (run record 13).
-- Eleven nets that the RTL keeps, so that `evict_ready` and `req_ready`
+- Nine nets that the RTL keeps, so that `evict_ready` and `req_ready`
   meet one gate before their registers, have a driver and no load in the
   top's global-route stage (RSZ-0104): synthesis worked their logic out
   again elsewhere.
@@ -117,12 +131,6 @@ specification's 40,000, buffers and ties aside).
   specification requires to be used, and the one difference that a run
   showed, an extra alignment error in round 5 of `deskew_fill`, lies within
   that round's allowed count and was not traced.
-- Repeated resets of the lagging lane, each 100 to 125 cycles after the
-  lanes lock again, at 5,600 ppm and 192 bits of skew, step the deskew
-  levels up towards a full FIFO, since nothing but gearbox bubbles drains
-  them between resets. The `deskew_fill` run adds three such resets and
-  passes; a build with the `DESKEW_PROBE` define and `+lane_resets=30`
-  measures the levels.
 - `deskew_fill` cannot show lane 0's framing across the flush that ends a
   hunt in its rounds 5 and 6: the lanes realign at an SKP ordered set
   before the retraining EIEOS reseeds the lost lane's descrambler, so those
@@ -143,7 +151,11 @@ specification's 40,000, buffers and ties aside).
   `link_errors` stops there on the store buffer's own assertion. The
   message model found that a LINE beat can pass an earlier partial write's
   WRITE beat if the write's merge and its bank read are apart, which the RTL
-  prevents by holding the write at M1; no bench case covers that order.
+  prevents by holding the write at M1; no bench case covers that order. The
+  bench's read-latency figure counts from a fixed lane delay of 21 core
+  edges, while the lanes pop 1 to 4 edges later, so it reads up to 4 cycles
+  high: the `latency` run passes at seed 1 and fails at seed 2 on that
+  count alone (run record 19).
 - Not done: hand-off of the top. RTL freeze is not declared.
 
 ## Tools
