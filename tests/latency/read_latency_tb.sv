@@ -334,6 +334,7 @@ module read_latency_tb;
   int lane_epoch [8];
   int lane_index [8];
   int lane_os_blocks [8];
+  bit lane_previous_os [8];
 
   int stream_epoch = 0;
   logic [7:0] stream [$];
@@ -504,7 +505,8 @@ module read_latency_tb;
             lane_index[lane] = 0;
             lane_os_blocks[lane] = 0;
           end else if (lane_os[lane]) begin
-            if (lane_os_start[lane]) lane_os_blocks[lane]++;
+            // Count a SKP ordered set too, which leaves the FIFO as its SKP_END word alone
+            if (lane_os_start[lane] || !lane_previous_os[lane]) lane_os_blocks[lane]++;
           end else if (lane_epoch[lane] > 0) begin
             word.epoch = lane_epoch[lane];
             word.index = lane_index[lane];
@@ -514,6 +516,7 @@ module read_latency_tb;
             lane_words[lane].push_back(word);
             lane_index[lane]++;
           end
+          lane_previous_os[lane] = lane_os[lane];
         end
       end
       pop_sampled = lane_pop;
