@@ -200,3 +200,46 @@ to the request arbiter's data clock gate through 19 stages; the global-route
 stage's repair took it to +0.1 ps, where the worst path runs from lane 2's
 receiver read pointer into the flit assembler's word sum. The top of d2162e9
 read -67.4 ps at the same stage.
+
+The detailed route started from the global-route stage at 8 threads at 22:34
+and counted, after each pass, 40,952, 16,473, 17,025, 5,087, 3,317, 2,091,
+1,547, 1,199, 877, 698, 392, 293, 236, 189, 185, 152 and 117 violations, and
+it was still running after its 17th pass when the record closed, at a peak
+of about 23 GB. The first three passes took 18 to 23 minutes each with about 7.5
+threads busy, and the later ones about 10 minutes with one thread busy, as
+the markers gathered in a few routing tiles. The route of d2162e9 counted
+1,265 after its tenth pass, against 698 here.
+
+The router wrote its markers every fourth pass (``-drc_report_iter_step 4``,
+f4b4607). After the twelfth pass 236 markers remained: end-of-line keep-outs
+(98), metal spacing (54), shorts (43), end-of-line spacing (31) and cut
+spacing (10), on M2 (96), M3 (66) and M4 (31) mostly. All 236 lie in one
+box, x 230 to 270 um and y 100 to 130 um, 10 to 40 um above banks 5 and 6
+and over the 6 um gap between those two pairs. After the fourth pass 3,307
+of 3,317 lay within x 200 to 280 um and y 80 to 160 um. The cells in its busiest part (x 228 to 252 um, y 100 to
+120 um) fill 150 of its 480 um2 and are mostly the banks' write-data
+selection: 521 OAI22x1, 171 OA21x2, 117 OA22x2 and 130 OR4x1, with 92
+BUFx2. The cell density there is no higher than elsewhere in the band, so
+the cause is the wiring of the 256-bit write buses of the lower banks,
+which the placer gathers over the gap between the lower bank pairs. A
+placement that spreads those gates along the bank row, or a routing
+blockage of the gap's mouth on M2 and M3, is the next layout's change; it
+was not tried in this record.
+
+make ci of 7dbb02a in an empty build folder at 4 threads passed 11 of 12
+steps. The read-latency probe failed all four runs on "no read in a flit
+split by an ordered set": it found split flits from the ``deskew_os_start``
+marks, which a SKP ordered set no longer carries. From f5a26a7 it counts an
+ordered-set word after a data word as a new block, and its four runs pass
+(4 to 8 cycles from the last word, composed worst case 9; at -5,600 ppm six
+reads met two or more empty aligned cycles, at most 8 cycles).
+make ci of f5a26a7 in an empty build folder at 4 threads then passed 12 of
+12 steps in 36 minutes, beside the route.
+
+Not run
+-------
+
+The top's detailed route had not ended when the record closed, so the
+top's ECO, final stage, GDS, sign-off and the project's checks that read the
+final top did not run. The lane's ECO, GDS and views were built, and its
+sign-off ran twice.

@@ -67,8 +67,10 @@ specification's 40,000, buffers and ties aside).
   global-route stage at +0.1 ps of setup at SS, with no congested cell and
   no net over 50 um outside its pins' box. Its detailed route at 8 threads
   had not ended when this record closed (run record 19), so the top's ECO,
-  final stage, GDS and sign-off did not run. No top route since b1d078c has
-  run to the end within one record. The top's ECO keeps the wires of the
+  final stage, GDS and sign-off did not run. Its last markers gather in one
+  box above the lower banks 5 and 6, among the banks' write-data selection
+  gates, and the next layout must spread them. No top route since b1d078c
+  has run to the end within one record. The top's ECO keeps the wires of the
   nets that it leaves alone, so that its detailed route routes only the
   changed nets, and it has not yet run on a top. No script or patch of an
   earlier ECO or metal change lies outside the flow.
@@ -185,9 +187,9 @@ The project needs these tools, installed on the machine:
 `build/` holds every result. A stage reruns when the content of its inputs
 changes.
 
-`make ci` passed in 17 minutes at 8 threads in the CI of the landing of
-7261867, and in 37 minutes at 4 threads on e20debf in an empty build folder,
-beside the top's flow, most of it in the mutants checks of both levels.
+`make ci` passed in 36 minutes at 4 threads on f5a26a7 in an empty build
+folder, beside the top's detailed route, most of it in the mutants checks of
+both levels.
 
 ## Layout
 
