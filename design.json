@@ -145,7 +145,7 @@
       "+test=latency +offset_ppm=-250 +lane_phases=1",
       "+test=link_errors",
       "+test=core_reset",
-      "+test=ordering,partial",
+      "+test=ordering,partial,lru_victim",
       "+test=holds,model_cases",
       "+test=skp_errors +offset_ppm=5600 +skew_bits=192",
       "+test=deskew_fill +offset_ppm=5600 +skew_bits=192 +lane_resets=3 +reset_gap=125",

@@ -50,7 +50,7 @@ step_fails() {
 # Check every tool that the steps use
 tools_present() {
   local tool
-  for tool in make xvfb-run iverilog python3 verilator yosys openroad signoff; do
+  for tool in make xvfb-run iverilog python3 patch verilator yosys openroad signoff; do
     if command -v "$tool" > /dev/null; then
       echo "$tool: $(command -v "$tool")"
     else
@@ -70,6 +70,10 @@ step read-latency bash scripts/read_latency.sh
 # Check the design files and the bench on the RTL
 step signoff-rx_lane signoff run signoff/rx_lane.toml --only lock,design,bench,coverage,mutants -j "$THREADS"
 step signoff-cxl_rx_wcb signoff run signoff/cxl_rx_wcb.toml --only lock,design,bench,coverage,mutants -j "$THREADS"
+
+# Show the bench's LRU case a copy of the RTL whose rank update is inverted
+step_fails bench-lru-inverted "lru_victim: .*not the least recently used" \
+  bash scripts/patched_bench.sh tests/cases/line_state_lru_inverted.patch lru_victim +seed=1
 
 # Place the lane, and synthesize the top
 step place-rx_lane make place-rx_lane

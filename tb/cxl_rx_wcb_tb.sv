@@ -789,6 +789,7 @@ module cxl_rx_wcb_tb;
       "late_fill_answer": case_late_fill_answer();
       "age_limit_start": case_age_limit_start();
       "one_eviction_per_miss": case_one_eviction_per_miss();
+      "lru_victim": case_lru_victim();
       "write_under_read_pressure": case_write_under_read_pressure();
       "line_under_read_pressure": case_line_under_read_pressure();
       default: model.fail($sformatf("unknown test %s", name));
@@ -3686,6 +3687,128 @@ module cxl_rx_wcb_tb;
     end
     ahb.write(REG_IDLE_INTERVAL, 32'd256);
     flush_all();
+    end_case();
+  endtask
+
+  // Victim of each miss against the order of the bench's own stores
+  // The extra stores may hit the most recent page, which must leave the order
+  // as it is. Every page lacks sectors, so each eviction sends one FILL and
+  // one LINE stream of its page.
+  int lru_order [$];
+
+  function automatic void lru_store(int set, int index);
+    foreach (lru_order[i]) begin
+      if (lru_order[i] == index) begin
+        lru_order.delete(i);
+        break;
+      end
+    end
+    lru_order.push_back(index);
+    store(page_number(set, index), $urandom_range(63));
+  endfunction
+
+  function automatic string lru_text();
+    string text;
+    text = "";
+    foreach (lru_order[i]) text = {text, $sformatf(" %0d", lru_order[i])};
+    return text;
+  endfunction
+
+  function automatic int lru_index(int set, logic [39:0] page);
+    foreach (lru_order[i]) begin
+      if (page_number(set, lru_order[i]) == page) return lru_order[i];
+    end
+    return -1;
+  endfunction
+
+  task automatic case_lru_victim();
+    localparam int TRIALS = 4;
+    localparam int MISSES = 3;
+    int drawn [$];
+    int first_set;
+    int set;
+    int index;
+    int victim;
+    int swap;
+    int place;
+    bit same;
+    int fills;
+    int streams;
+    logic [39:0] expected;
+    logic [39:0] filled_page;
+    logic [39:0] streamed_page;
+
+    start_case("lru_victim");
+    flush_all();
+    ahb.write(REG_AGE_LIMIT, 32'd0);
+    ahb.write(REG_IDLE_INTERVAL, 32'hffff);
+    first_set = $urandom_range(3);
+    index = 1700;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      set = (first_set + trial) % 4;
+      lru_order.delete();
+
+      // Allocate four ways
+      for (int way = 0; way < 4; way++) lru_store(set, index++);
+      $display("%0t: trial %0d in set %0d, pages %0d to %0d allocated", $realtime, trial, set, index - 4, index - 1);
+
+      for (int miss = 0; miss < MISSES; miss++) begin
+        // Draw an order of use unlike the present one
+        do begin
+          drawn = lru_order;
+          for (int i = 3; i > 0; i--) begin
+            place = $urandom_range(i);
+            swap = drawn[i];
+            drawn[i] = drawn[place];
+            drawn[place] = swap;
+          end
+          same = 1;
+          foreach (drawn[i]) if (drawn[i] != lru_order[i]) same = 0;
+        end while (same);
+
+        // Touch every page in that order, then a few at random
+        foreach (drawn[i]) lru_store(set, drawn[i]);
+        repeat ($urandom_range(2)) lru_store(set, lru_order[$urandom_range(3)]);
+        wait_quiet();
+        victim = lru_order[0];
+        expected = page_number(set, victim);
+        $display("%0t: trial %0d miss %0d: order of use, least recent first:%s; page %0d must go",
+                 $realtime, trial, miss, lru_text(), victim);
+
+        // Miss with a new page and watch the eviction
+        east_log.delete();
+        lru_order.delete(0);
+        lru_store(set, index++);
+        wait_quiet();
+        fills = 0;
+        streams = 0;
+        filled_page = '0;
+        streamed_page = '0;
+        foreach (east_log[i]) begin
+          if (east_log[i].what == EAST_REQUEST && east_log[i].request[3:0] == REQ_FILL) begin
+            fills++;
+            filled_page = east_log[i].page;
+          end
+          if (east_log[i].what == int'(EVICT_LINE) && east_log[i].beat == 7'd0) begin
+            streams++;
+            streamed_page = east_log[i].page;
+          end
+        end
+        if (fills != 1 || streams != 1) begin
+          case_fail($sformatf("trial %0d miss %0d in set %0d: %0d FILLs and %0d LINE streams, one of each expected",
+                              trial, miss, set, fills, streams));
+          break;
+        end
+        if (filled_page != expected || streamed_page != expected) begin
+          case_fail($sformatf("trial %0d miss %0d in set %0d evicted page %0d (FILL %010h, LINE %010h), not the least recently used page %0d (%010h)",
+                              trial, miss, set, lru_index(set, filled_page), filled_page, streamed_page, victim,
+                              expected));
+          break;
+        end
+      end
+      flush_all();
+    end
+    ahb.write(REG_IDLE_INTERVAL, 32'd256);
     end_case();
   endtask
 

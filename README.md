@@ -178,11 +178,12 @@ The project needs these tools, installed on the machine:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, read latency, `signoff --only lock,design,bench,coverage,mutants` on both levels, lane placement, `signoff --early` on both levels, the floorplan check |
+| `make ci` | the test command: lint, read latency, `signoff --only lock,design,bench,coverage,mutants` on both levels, the bench's `lru_victim` on an inverted LRU update, lane placement, `signoff --early` on both levels, the floorplan check |
 | `make all` | both levels from synthesis to GDS, and the lane's hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) |
 | `make signoff` | `make all`, `signoff run --record` on the lane and then the top, and the project's own checks |
 | `make model` | the Murphi models of the WCB protocol |
 | `make lint` | Verilator lint of both levels |
+| `scripts/patched_bench.sh PATCH TEST` | the bench's TEST on a copy of `rtl/` with PATCH applied. CI runs `lru_victim`, which checks the victim of each miss against the order of the bench's own stores, on `tests/cases/line_state_lru_inverted.patch` and expects it to fail |
 
 `build/` holds every result. A stage reruns when the content of its inputs
 changes.
@@ -198,7 +199,7 @@ both levels.
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `sim/` | simulation models of the three SRAM types |
 | `tb/`, `model/` | the self-checking testbench and its reference model |
-| `tests/` | the read-latency probe and the floorplan check's fault case |
+| `tests/` | the read-latency probe, the reset and scan benches, and the fault cases of the project's checks and of the bench |
 | `murphi/` | the protocol models |
 | `constraints/` | SDC of both levels and both modes |
 | `flow/` | the flow library and each level's setup, floorplan, clock and ECO files |
