@@ -803,10 +803,11 @@ Eviction
 One line is evicted at a time. An eviction starts when:
 
 * a store misses in a set whose four ways are valid, and the least recently
-  used line that is neither filling nor streaming is chosen. One miss starts
-  at most one eviction: while a line of that set is being evicted, or a freed
-  way of the set is still held by a read, the store waits for that way and
-  starts none;
+  used line that is neither filling nor streaming is chosen. Only stores
+  count as use, and a read that hits a line leaves the order unchanged. One
+  miss starts at most one eviction: while a line of that set is being
+  evicted, or a freed way of the set is still held by a read, the store
+  waits for that way and starts none;
 * a line is fully dirty and has taken no store for ``IDLE_INTERVAL`` cycles
   (each line is checked every 16 cycles, so an eviction starts up to 18
   cycles after the limit);
