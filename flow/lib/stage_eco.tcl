@@ -148,7 +148,42 @@ if {$edits > 0} {
   # Report the edited level on its global routes ahead of the detailed route
   estimate_parasitics -global_routing
   report_stage 5_3_eco_global
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+
+  # Route the changed nets in detail
+  # The router can stop with a pin that has no access point (DRT-1231) on a
+  # cell whose nets the ECO left alone, beside a new or resized one. The kept
+  # wires of that cell's nets are then removed and the route runs again, up
+  # to ten times.
+  set route_attempts 0
+  while {1} {
+    utl::teeStringBegin
+    set route_failed [catch {
+      detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+    } route_error]
+    set route_log [utl::teeStringEnd]
+    if {!$route_failed} {
+      break
+    }
+    set blocked_pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$route_error ne "DRT-1231" || [llength $blocked_pins] == 0 || [incr route_attempts] > 10} {
+      error "detailed route of the ECO failed: $route_error"
+    }
+    set cleared 0
+    foreach {line pin} $blocked_pins {
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no cell for the pin $pin that has no access point"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "eco: no access point on [expr {[llength $blocked_pins] / 2}] pins, $cleared wires removed, route attempt [expr {$route_attempts + 1}]"
+  }
   if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
   }
