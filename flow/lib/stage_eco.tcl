@@ -170,7 +170,11 @@ if {$edits > 0} {
     }
     set cleared 0
     foreach {line pin} $blocked_pins {
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [[ord::get_db_block] findInst $cell]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ ""} $cell]]
+      }
       if {$inst eq "NULL"} {
         error "no cell for the pin $pin that has no access point"
       }
@@ -181,6 +185,9 @@ if {$edits > 0} {
           incr cleared
         }
       }
+    }
+    if {$cleared == 0} {
+      error "detailed route of the ECO failed: DRT-1231 on cells whose nets have no wires left"
     }
     puts "eco: no access point on [expr {[llength $blocked_pins] / 2}] pins, $cleared wires removed, route attempt [expr {$route_attempts + 1}]"
   }
