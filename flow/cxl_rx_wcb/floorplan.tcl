@@ -113,22 +113,6 @@ foreach register_file $register_files {
   set x [expr {$x + [ord::dbu_to_microns [$master getWidth]] + 6.0}]
 }
 
-# Keep the global placer off the middle of the south bank row
-# Every bank's write-data gates share the store and fill buses, whose centre
-# lies over the gap between the south pairs, so the placer drew the gates of
-# banks 5 and 6 together there, 20 to 35 um from either bank's pin edge. The
-# detailed route of f4b4607 still had 117 markers after 17 passes, every one
-# in that spot. The soft blockage sends each bank's gates towards its own pins
-# and leaves the spot to the wires, and repair buffers may still go there.
-set middle_left [expr {[[[lindex $banks 5] getBBox] xMax] - [ord::microns_to_dbu 14.0]}]
-set middle_right [expr {[[[lindex $banks 6] getBBox] xMin] + [ord::microns_to_dbu 14.0]}]
-set middle_bottom [ord::microns_to_dbu $band_bottom]
-set middle_top [ord::microns_to_dbu [expr {$band_bottom + 35.0}]]
-set middle [odb::dbBlockage_create $block $middle_left $middle_bottom $middle_right $middle_top]
-$middle setSoft
-puts "soft blockage x [ord::dbu_to_microns $middle_left] to [ord::dbu_to_microns $middle_right] um,\
-  y [format %.2f $band_bottom] to [format %.2f [expr {$band_bottom + 35.0}]] um"
-
 # Fix the macros and keep a halo round them
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
