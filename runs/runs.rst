@@ -604,6 +604,28 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not finished
      - 63,623 placed, 71,083 after global routing
      - 11,364.5 (global-route stage)
+   * - 20
+     - f4b4607 lane, rebuilt (flow of 89a47c5)
+     - rx_lane
+     - sign-off (SIGNOFF OPEN, mutants 25 of 30), the same figures as run 19
+     - +10.8 (sign-off)
+     - 0
+     - +5.2 ps (sign-off)
+     - 0 cells
+     - 0 markers
+     - 8,246 (sign-off's count)
+     - 1,878
+   * - 20
+     - b10ab06 (south-row soft blockage, since taken out)
+     - cxl_rx_wcb
+     - global route; detailed route not finished
+     - -118.6 (clock-tree stage), -92.7 (global-route stage)
+     - -269.7 (global-route stage)
+     - -241.5 ps (PIPE inputs into the lanes, FF, global routes)
+     - 0 cells
+     - not finished
+     - 71,693 after global routing
+     - 11,433.8 (global-route stage)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -627,3 +649,4 @@ something.
 * Lane aligner: an SDS ends the skipping and is reported while the lanes settle
 * Lane aligner: unaligned lanes meet at an SDS
 * SKP words out of the deskew FIFO, the settling spell, and both levels again
+* LRU victim test, ECO pin access, and a blockage over the south bank row

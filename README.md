@@ -18,13 +18,13 @@ takes no SKP words, passes every sign-off check but the mutants check, which
 stands open at 25 of 30 in `signoff/pending` (run record 19): the survivors
 change nothing that leaves the lane at the top's ports. The last lane to pass
 every check (SIGNOFF PASS) is that of 23443c0 (run record 16), whose lane
-RTL lacks only that mend. The top of f4b4607 was laid out through
-its global-route stage, where it reads +0.1 ps of setup at SS with no
-congested cell, and its detailed route had not ended when this record
-closed. Its ECO, final stage, GDS and sign-off have not run, so the top's
-last finished layout with a recorded sign-off is still that of 830a0ae, an
-earlier RTL without the mends of run records 16 to 19, and no top has passed
-sign-off. In that run 25 checks pass, clocks, drc,
+RTL lacks only that mend. No top of the current RTL has been routed to
+the end: the detailed routes of run records 19 and 20 had not ended when
+those records closed, so its ECO, final stage, GDS and sign-off have not
+run. The top's last finished layout with a recorded sign-off is still that
+of 830a0ae, an earlier RTL without the mends of run records 16 to 19, and
+the top's rows of `runs/signoff.csv` are the figures of that run. No top
+has passed sign-off. In that run 25 checks pass, clocks, drc,
 lvs, ir and sdc among them, with setup -130.3 ps at SS on 53 endpoints,
 hold -8.3 ps at FF and 19 slew misses of up to 0.482 ns (run record 10).
 The open items below say what is missing and why.
@@ -39,7 +39,7 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 | Setup, lane, both modes | 0 ps | +10.8 ps in the recorded sign-off of the lane of f4b4607 (SIGNOFF OPEN on mutants) | `signoff run --record` (lane, daafdc6), run record 19 |
 | Hold, lane, both modes | 0 ps | +5.2 ps in the recorded sign-off of the lane of f4b4607; flat timing of that lane passes both modes at SS and FF (hold +5.2 ps at FF) | `signoff run --record` (lane, daafdc6), `scripts/flat_timing.sh --level lane`, run record 19 |
 | Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, daafdc6) |
-| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of f4b4607 reads +0.1 ps after its global-route stage | `signoff run --record` (top, 830a0ae), run records 10 and 19 |
+| core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of f4b4607 reads +0.1 ps (run record 19) and -6.0 ps (run record 20) after its global-route stage, and -92.7 ps with the south-row blockage of b10ab06, since taken out | `signoff run --record` (top, 830a0ae), run records 10, 19 and 20 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 39.7 ps and 239.3 ps on the routed lane of f4b4607 | `scripts/clock_tree_check.sh --level lane`, run record 19 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
@@ -63,17 +63,27 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top layout of this RTL: the top of f4b4607 was laid out through its
-  global-route stage at +0.1 ps of setup at SS, with no congested cell and
-  no net over 50 um outside its pins' box. Its detailed route at 8 threads
-  had not ended when this record closed (run record 19), so the top's ECO,
-  final stage, GDS and sign-off did not run. Its last markers gather in one
-  box above the lower banks 5 and 6, among the banks' write-data selection
-  gates, and the next layout must spread them. No top route since b1d078c
-  has run to the end within one record. The top's ECO keeps the wires of the
-  nets that it leaves alone, so that its detailed route routes only the
-  changed nets, and it has not yet run on a top. No script or patch of an
-  earlier ECO or metal change lies outside the flow.
+- Top layout of this RTL: without the south-row blockage the top of
+  f4b4607 reached +0.1 ps of setup at SS after its global-route stage, and
+  its detailed route still had 117 markers after 17 passes, all above the
+  lower banks 5 and 6 among the banks' write-data gates (run record 19).
+  A soft blockage over that spot (b10ab06) moved the gates north of it,
+  and its detailed route came down to 3 violations after 17 passes. But
+  its global-route stage read -92.7 ps (`evict_ready` into the merge
+  stage's credit count, 250 um away) against -6.0 ps for the same RTL
+  without it, so db4c2f2 takes the blockage out again (run record 20).
+  Neither route was finished with its ECO, so the top's ECO, final stage,
+  GDS and sign-off did not run. No top route since
+  b1d078c has run to the end within one record. The top's ECO keeps the
+  wires of the nets that it leaves alone, so that its detailed route routes
+  only the changed nets, and it has not yet run on a top of this RTL. No
+  script or patch of an earlier ECO or metal change lies outside the flow.
+- ECO stop on a pin without access point: on a51bbbf the top's ECO
+  stopped in its detailed route with DRT-1231 on a pin of a cell that it
+  had not changed, and `make signoff` ended there. The ECO now removes the
+  wires of that cell's nets and routes again, up to ten times (run record
+  20). That retry has not run on a real stop: two attempts to provoke one
+  on the routed lane raised no error.
 - The lane's mutants check catches 25 of 30 at f4b4607 (26 needed); the
   control draw passes. Since the deskew FIFO takes no SKP words, four
   survivors change only the elastic buffer's fill or the ordered-set start
@@ -188,9 +198,9 @@ The project needs these tools, installed on the machine:
 `build/` holds every result. A stage reruns when the content of its inputs
 changes.
 
-`make ci` passed in 36 minutes at 4 threads on f5a26a7 in an empty build
-folder, beside the top's detailed route, most of it in the mutants checks of
-both levels.
+`make ci` passed 13 of 13 steps in 53 minutes at 4 threads on b10ab06 in
+an empty build folder, beside the top's detailed route, most of it in the
+mutants checks of both levels (run record 20).
 
 ## Layout
 
