@@ -80,6 +80,11 @@ The global placer kept out of it (62 taps, about 100 repair buffers and two
 flops stand there after placement), but the gates moved north of it rather
 than towards their banks' pin edges.
 
+.. figure:: cxl_rx_wcb_place_20.png
+
+   Placed top of b10ab06: the empty square above the south bank row, left
+   of centre, is the soft blockage.
+
 .. list-table::
    :header-rows: 1
 
