@@ -82,8 +82,8 @@ than towards their banks' pin edges.
 
 .. figure:: cxl_rx_wcb_place_20.png
 
-   Placed top of b10ab06: the empty square above the south bank row, left
-   of centre, is the soft blockage.
+   Placed top of b10ab06: the empty square above the south bank row,
+   between its two bank pairs, is the soft blockage.
 
 .. list-table::
    :header-rows: 1
