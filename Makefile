@@ -6,7 +6,7 @@ SHELL := bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
-export FLOW_HOME THREADS
+export FLOW_HOME THREADS OPENROAD
 export TMPDIR := /tmp
 
 YOSYS ?= yosys
@@ -61,7 +61,7 @@ LANE_ESTIMATES := $(foreach corner,SS FF,build/rx_lane/estimate/rx_lane_$(corner
 
 .PHONY: all place route gds views model sram-views ci lint signoff
 .PHONY: $(foreach level,rx_lane cxl_rx_wcb,$(foreach step,synth floorplan place cts grt route eco final gds,$(step)-$(level)))
-.PHONY: lane-view
+.PHONY: lane-view eco-pin-access
 
 all: gds-cxl_rx_wcb views sram-views
 
@@ -174,7 +174,7 @@ route-cxl_rx_wcb: grt-cxl_rx_wcb
 # ECO on the routed database for the last timing misses
 eco-rx_lane: route-rx_lane
 	$(call stage,rx_lane,eco,build/rx_lane/5_2_route.odb $(call level_base,rx_lane) \
-	  flow/lib/stage_eco.tcl flow/lib/routes.tcl flow/lib/clock_routes.tcl flow/rx_lane/eco.tcl,\
+	  flow/lib/stage_eco.tcl flow/lib/eco_route.tcl flow/lib/routes.tcl flow/lib/clock_routes.tcl flow/rx_lane/eco.tcl,\
 	  $(THREADS),5_3_eco.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_eco.tcl)
 
@@ -187,9 +187,13 @@ eco-rx_lane: route-rx_lane
 # -16.8 ps after its sizing to -159.9 ps, with slews of up to 1.33 ns.
 eco-cxl_rx_wcb: route-cxl_rx_wcb lane-view
 	$(call stage,cxl_rx_wcb,eco,build/cxl_rx_wcb/5_2_route.odb $(LANE_LIBS) $(call level_base,cxl_rx_wcb) \
-	  flow/lib/stage_eco.tcl flow/lib/routes.tcl flow/lib/clock_routes.tcl flow/cxl_rx_wcb/eco.tcl,\
+	  flow/lib/stage_eco.tcl flow/lib/eco_route.tcl flow/lib/routes.tcl flow/lib/clock_routes.tcl flow/cxl_rx_wcb/eco.tcl,\
 	  $(THREADS) full keep,5_3_eco.odb,\
 	  ECO_GLOBAL_ROUTE=full ECO_KEEP_WIRES=1 $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_eco.tcl)
+
+# The ECO's detailed route past pins without access point (DRT-1231), on the routed lane
+eco-pin-access: route-rx_lane
+	bash scripts/eco_pin_access.sh
 
 # Fill, extraction, netlist and final reports
 final-rx_lane: eco-rx_lane

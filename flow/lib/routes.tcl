@@ -37,3 +37,34 @@ proc count_stray_routes {stage {reach_um 50.0}} {
     $stage $stray $reach_um [ord::dbu_to_microns $worst_stray]]
   return $stray
 }
+
+# Route in detail, and name the cells of the pins that have no access point
+# Returns an empty list when the route ends, and the cells' names when it
+# stops with DRT-1231 naming at least one pin. Any other stop is an error.
+proc route_detail_or_blocked_cells {drc_report} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -or_seed 42 -verbose 1
+  } route_error]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set blocked_pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$route_error ne "DRT-1231" || [llength $blocked_pins] == 0} {
+    error "detailed route failed: $route_error"
+  }
+  set cells {}
+  foreach {line pin} $blocked_pins {
+    set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [[ord::get_db_block] findInst $cell]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ ""} $cell]]
+    }
+    if {$inst eq "NULL"} {
+      error "no cell for the pin $pin that has no access point"
+    }
+    lappend cells [$inst getName]
+  }
+  return [lsort -unique $cells]
+}

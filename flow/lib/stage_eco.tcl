@@ -76,6 +76,13 @@ if {$full_global_route} {
 }
 source flow/$level/eco.tcl
 
+# Further edits from a file named by ECO_EXTRA_TCL, sourced after the level's
+# own. scripts/eco_pin_access.sh uses it to load a routed lane with hold
+# buffers, so that the detailed route below meets DRT-1231.
+if {[info exists ::env(ECO_EXTRA_TCL)] && $::env(ECO_EXTRA_TCL) ne ""} {
+  source $::env(ECO_EXTRA_TCL)
+}
+
 # Route the level again, globally and in detail
 # A level built with ECO_GLOBAL_ROUTE=full has every net routed globally
 # again, with the global-route stage's settings. An earlier full global
@@ -151,45 +158,56 @@ if {$edits > 0} {
 
   # Route the changed nets in detail
   # The router can stop with a pin that has no access point (DRT-1231) on a
-  # cell whose nets the ECO left alone, beside a new or resized one. The kept
-  # wires of that cell's nets are then removed and the route runs again, up
-  # to ten times.
-  set route_attempts 0
-  while {1} {
-    utl::teeStringBegin
-    set route_failed [catch {
-      detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
-    } route_error]
-    set route_log [utl::teeStringEnd]
-    if {!$route_failed} {
-      break
-    }
-    set blocked_pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$route_error ne "DRT-1231" || [llength $blocked_pins] == 0 || [incr route_attempts] > 10} {
-      error "detailed route of the ECO failed: $route_error"
-    }
-    set cleared 0
-    foreach {line pin} $blocked_pins {
-      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [[ord::get_db_block] findInst $cell]
-      if {$inst eq "NULL"} {
-        set inst [[ord::get_db_block] findInst [string map {\\ ""} $cell]]
+  # cell whose nets the ECO left alone, beside a new or resized one. The
+  # edited database is written first. After such a stop, flow/lib/eco_route.tcl
+  # routes it again in a session of its own, with the wires of every net on
+  # the named cells removed, adding the cells of each further stop, up to
+  # ECO_ROUTE_RETRIES times (10 unless set).
+  set route_retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 10}]
+  write_db $build_dir/5_3_eco_global.odb
+  file delete -force $report_dir/5_3_eco_cleared_cells.txt $report_dir/5_3_eco_blocked_cells.txt
+  set cleared_cells [route_detail_or_blocked_cells $report_dir/5_3_eco_drc.rpt]
+  if {[llength $cleared_cells] > 0} {
+    set attempt 1
+    while {1} {
+      if {[incr attempt] > $route_retries + 1} {
+        error "detailed route of the ECO failed: DRT-1231 after $route_retries routes again"
       }
-      if {$inst eq "NULL"} {
-        error "no cell for the pin $pin that has no access point"
+      set cells_file [open $report_dir/5_3_eco_cleared_cells.txt w]
+      puts $cells_file [join $cleared_cells \n]
+      close $cells_file
+      puts "eco: no access point on pins of [llength $cleared_cells] cells, route attempt $attempt in a session of its own"
+      file delete -force $build_dir/5_3_eco.odb $report_dir/5_3_eco_blocked_cells.txt
+      set child_failed [catch {
+        exec [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}] -no_init -no_splash -exit -threads $::env(THREADS) flow/lib/eco_route.tcl >@ stdout 2>@ stderr
+      } child_error child_options]
+      if {!$child_failed} {
+        break
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
+      set code [dict get $child_options -errorcode]
+      if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3
+          || ![file exists $report_dir/5_3_eco_blocked_cells.txt]} {
+        error "detailed route of the ECO failed in its own session: $child_error"
+      }
+      set blocked_file [open $report_dir/5_3_eco_blocked_cells.txt r]
+      set blocked [split [string trim [read $blocked_file]] \n]
+      close $blocked_file
+      set added 0
+      foreach cell $blocked {
+        if {$cell ni $cleared_cells} {
+          lappend cleared_cells $cell
+          incr added
         }
       }
+      if {$added == 0} {
+        error "detailed route of the ECO failed: DRT-1231 again on cells whose nets had no wires left"
+      }
     }
-    if {$cleared == 0} {
-      error "detailed route of the ECO failed: DRT-1231 on cells whose nets have no wires left"
+    if {![file exists $build_dir/5_3_eco.odb]} {
+      error "the ECO's own route session wrote no 5_3_eco.odb"
     }
-    puts "eco: no access point on [expr {[llength $blocked_pins] / 2}] pins, $cleared wires removed, route attempt [expr {$route_attempts + 1}]"
+    puts "eco: $edits edits, every net routed again in route attempt $attempt"
+    exit 0
   }
   if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
