@@ -626,6 +626,17 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not finished
      - 71,693 after global routing
      - 11,433.8 (global-route stage)
+   * - 21
+     - f4b4607 top, floorplan of db4c2f2 (global-route stage built beside run 20)
+     - cxl_rx_wcb
+     - global route; detailed route not finished
+     - -6.0 (global-route stage)
+     - -19.0 (global-route stage)
+     - -241.5 ps (PIPE inputs into the lanes, FF, global routes)
+     - 0 cells
+     - not finished (266 violations after 15 passes)
+     - 71,109 after global routing
+     - 11,367.6 (global-route stage)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -650,3 +661,4 @@ something.
 * Lane aligner: unaligned lanes meet at an SDS
 * SKP words out of the deskew FIFO, the settling spell, and both levels again
 * LRU victim test, ECO pin access, and a blockage over the south bank row
+* ECO route after a pin without access point, and the top routed again

@@ -19,9 +19,9 @@ stands open at 25 of 30 in `signoff/pending` (run record 19): the survivors
 change nothing that leaves the lane at the top's ports. The last lane to pass
 every check (SIGNOFF PASS) is that of 23443c0 (run record 16), whose lane
 RTL lacks only that mend. No top of the current RTL has been routed to
-the end: the detailed routes of run records 19 and 20 had not ended when
-those records closed, so its ECO, final stage, GDS and sign-off have not
-run. The top's last finished layout with a recorded sign-off is still that
+the end: the detailed routes of run records 19, 20 and 21 had not ended
+when those records closed, so its ECO, final stage, GDS and sign-off have
+not run. The top's last finished layout with a recorded sign-off is still that
 of 830a0ae, an earlier RTL without the mends of run records 16 to 19, and
 the top's rows of `runs/signoff.csv` are the figures of that run. No top
 has passed sign-off. In that run 25 checks pass, clocks, drc,
@@ -73,17 +73,32 @@ specification's 40,000, buffers and ties aside).
   stage's credit count, 250 um away) against -6.0 ps for the same RTL
   without it, so db4c2f2 takes the blockage out again (run record 20).
   Neither route was finished with its ECO, so the top's ECO, final stage,
-  GDS and sign-off did not run. No top route since
+  GDS and sign-off did not run. Run record 21 routed the top without the
+  blockage again from a global-route stage at -6.0 ps: 266
+  violations were left after 15 passes (run record 19: 185), in the same
+  spot, when that record closed with the route still running. No top route since
   b1d078c has run to the end within one record. The top's ECO keeps the
   wires of the nets that it leaves alone, so that its detailed route routes
   only the changed nets, and it has not yet run on a top of this RTL. No
   script or patch of an earlier ECO or metal change lies outside the flow.
 - ECO stop on a pin without access point: on a51bbbf the top's ECO
   stopped in its detailed route with DRT-1231 on a pin of a cell that it
-  had not changed, and `make signoff` ended there. The ECO now removes the
-  wires of that cell's nets and routes again, up to ten times (run record
-  20). That retry has not run on a real stop: two attempts to provoke one
-  on the routed lane raised no error.
+  had not changed, and `make signoff` ended there. The same stop now comes
+  on the routed lane, with the top's ECO settings and about 2,500 hold
+  buffers added (`tests/cases/eco_hold_flood.tcl`). A second
+  `detailed_route` in the same session did not recover from it: it stopped
+  again, and then ended with 606 markers that no pass removed. The ECO
+  therefore writes its globally routed database before its detailed route
+  and, after a stop, routes it again in a session of its own
+  (`flow/lib/eco_route.tcl`) with the wires of the named cells' nets
+  removed, up to ten times (run record 21). `make eco-pin-access` runs the
+  lane case; results are in the Use section. This retry has not yet run on
+  the top itself, whose ECO has not run on this RTL.
+- Time from the top's global-route stage to its sign-off: the detailed
+  route takes more than four hours at 8 threads, the ECO about 70 minutes
+  and the top's sign-off about 74, and a route stopped before its end
+  leaves no database. The chain has not fitted into one working session
+  since run record 19 (run record 21).
 - The lane's mutants check catches 25 of 30 at f4b4607 (26 needed); the
   control draw passes. Since the deskew FIFO takes no SKP words, four
   survivors change only the elastic buffer's fill or the ordered-set start
@@ -193,6 +208,7 @@ The project needs these tools, installed on the machine:
 | `make signoff` | `make all`, `signoff run --record` on the lane and then the top, and the project's own checks |
 | `make model` | the Murphi models of the WCB protocol |
 | `make lint` | Verilator lint of both levels |
+| `make eco-pin-access` | `scripts/eco_pin_access.sh`: the ECO stage on the routed lane with the top's ECO settings and the hold buffers of `tests/cases/eco_hold_flood.tcl`, whose detailed route stops with DRT-1231; passes when the stage then routes every net in a session of its own, and fails when no stop came. `--retries 0` must fail. At 4959d79 on the routed lane of run record 20, at 4 threads: one stop, on a flop's D pin, then routed in its own session to 0 markers, about 35 minutes; `--retries 0` fails on that stop (run record 21). Not in CI, since it needs a routed lane |
 | `scripts/patched_bench.sh PATCH TEST` | the bench's TEST on a copy of `rtl/` with PATCH applied. CI runs `lru_victim`, which checks the victim of each miss against the order of the bench's own stores, on `tests/cases/line_state_lru_inverted.patch` and expects it to fail |
 
 `build/` holds every result. A stage reruns when the content of its inputs
