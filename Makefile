@@ -6,11 +6,12 @@ SHELL := bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
-export FLOW_HOME THREADS OPENROAD
 export TMPDIR := /tmp
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
+# After the defaults, so that an unset OPENROAD is not exported empty
+export FLOW_HOME THREADS OPENROAD
 TOOL_VERSIONS := $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version)
 
 # Sources by level
