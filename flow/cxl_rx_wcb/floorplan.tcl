@@ -113,6 +113,23 @@ foreach register_file $register_files {
   set x [expr {$x + [ord::dbu_to_microns [$master getWidth]] + 6.0}]
 }
 
+# Keep the global placer off the middle of the south bank row
+# The placer gathers the wide AND-OR trees fed by the flit assembler's slot
+# sectors, about 1,100 OAI22x1 with OR4 and OR5 stages, just above the gap
+# between the south bank pairs, against the banks' top edges, which block
+# M1 to M4. There the global routes used more of M2, M3 and M4 than anywhere
+# else on the die, nearly all of them nets with pins in that spot, and the
+# detailed route left its last markers there. The soft blockage keeps the
+# global placer out; taps and repair buffers may still stand there.
+set middle_left [expr {[[[lindex $banks 5] getBBox] xMax] - [ord::microns_to_dbu 14.0]}]
+set middle_right [expr {[[[lindex $banks 6] getBBox] xMin] + [ord::microns_to_dbu 14.0]}]
+set middle_bottom [ord::microns_to_dbu $band_bottom]
+set middle_top [ord::microns_to_dbu [expr {$band_bottom + 35.0}]]
+set middle [odb::dbBlockage_create $block $middle_left $middle_bottom $middle_right $middle_top]
+$middle setSoft
+puts "soft blockage x [ord::dbu_to_microns $middle_left] to [ord::dbu_to_microns $middle_right] um,\
+  y [format %.2f $band_bottom] to [format %.2f [expr {$band_bottom + 35.0}]] um"
+
 # Fix the macros and keep a halo round them
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
