@@ -54,6 +54,13 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
 
+# Lane bench, which checks the marks and arrival counts at the lane's own ports
+[[extra_bench]]
+top = "rx_lane_tb"
+files = ["tb/rx_lane_tb.sv"]
+plusargs = ["+test=stream +offset_ppm=5600", "+test=stream +offset_ppm=-5600",
+            "+test=rx_resets +offset_ppm=5600", "+test=rx_resets +offset_ppm=-5600 +seed=2"]
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
