@@ -637,6 +637,28 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - not finished (266 violations after 15 passes)
      - 71,109 after global routing
      - 11,367.6 (global-route stage)
+   * - 22
+     - ba4d1e9 lane (RTL of f4b4607, layout of run 20, lane testbench added)
+     - rx_lane
+     - sign-off (SIGNOFF PASS, mutants 29 of 30 with the lane testbench)
+     - +10.8 (sign-off)
+     - 0
+     - +5.2 ps (sign-off)
+     - 0 cells
+     - 0 markers
+     - 8,246 (sign-off's count)
+     - 1,878
+   * - 22
+     - a1ec105 (south-row soft blockage again)
+     - cxl_rx_wcb
+     - global route; detailed route not finished
+     - -118.6 (clock-tree stage), -47.6 (global-route stage)
+     - -156.4 (global-route stage)
+     - -241.5 ps (PIPE inputs into the lanes, global routes)
+     - 0 cells
+     - not finished
+     - 71,654 after global routing
+     - 11,427.8 (global-route stage)
 
 The records below give the cause and the fix of each run that decided
 something.
@@ -662,3 +684,4 @@ something.
 * SKP words out of the deskew FIFO, the settling spell, and both levels again
 * LRU victim test, ECO pin access, and a blockage over the south bank row
 * ECO route after a pin without access point, and the top routed again
+* Lane testbench, the slot-sector trees, and the south-row blockage again

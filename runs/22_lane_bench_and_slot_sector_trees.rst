@@ -1,0 +1,179 @@
+Lane testbench, the slot-sector trees, and the south-row blockage again
+=======================================================================
+
+The RTL is that of f4b4607, unchanged.
+
+CI
+--
+
+CI of f2f4309 failed in its first lane placement. The Makefile exported
+``OPENROAD`` before ``OPENROAD ?= openroad``, so an unset ``OPENROAD`` was
+made defined and empty, and every OpenROAD stage ran ``-no_init`` as a
+command:
+
+.. code-block:: text
+
+   floorplan rx_lane: running, log in build/rx_lane/logs/floorplan.log
+   bash: line 10: -no_init: command not found
+
+a792627 exports it after the defaults. ``make ci`` of a792627 in an empty
+build folder at 4 threads, with ``OPENROAD`` unset, passed 13 of 13 steps
+in 60 minutes.
+
+Lane mutants
+------------
+
+The lane's mutants check caught 25 of 30 of its "all" draw (26 needed).
+The sign-off replaces the ``rx_lane`` module itself, so all eight lanes of
+the top's bench carry each mutant, and the top's ports could not show
+survivors 8 and 22: the top reads ``deskew_os_start`` only to compare the
+lanes with each other. ``tb/rx_lane_tb.sv`` (c92e910 on its own, here
+cherry-picked) tests the lane alone, with a one-lane transmitter written
+from the interface specification, pops the deskew FIFO every cycle and
+checks:
+
+- every delivered word and its ``os``, ``os_start``, ``skp_end`` and
+  ``sds`` marks against what was sent;
+- that the first word after lock starts the 31st block after an EIEOS;
+- that the words on either side of a SKP ordered set leave no fewer cycles
+  apart than the SKP words sent less the one that may be dropped;
+- that across 24 rx resets, each after six blocks of ordered sets, no data
+  word or SDS arrives at the FIFO twice, and that ``stat_lock`` falls and
+  ``stat_rx_reset`` rises in each.
+
+It runs as an extra bench of the lane's sign-off configuration, in four
+runs (``stream`` and ``rx_resets`` at +5,600 and -5,600 ppm) of 0.14 to
+0.15 s each. The lane's sign-off of ba4d1e9 (``signoff run --record``, at
+4 threads, on the routed lane of run record 20) then passed every check:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2487 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS rx_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its 16 recorded figures equal those already in ``runs/signoff.csv``
+(setup +10.8 ps, hold +5.2 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants of the lane
+     - before
+     - with the lane bench
+   * - "all" draw (26 of 30 needed)
+     - 25
+     - 29
+   * - control draw (14 of 20 needed)
+     - 17
+     - 17
+
+Survivors 2, 8, 10 and 22 are caught, all by the ``rx_resets`` run at
++5,600 ppm. Survivor 16, the scan clock inverted in the ``rx_clk`` mux,
+still survives: with ``scan_mode`` low the mux passes ``rx_clk`` as
+before, the RTL has no chains to shift, and in a capture cycle the rx-side
+registers only move the cycle in which a word crosses the elastic buffer,
+which no rule of the specification fixes. That is an argument, not a
+proof. The sign-off counts an extra bench for the mutants check but not at
+a release, where the top's bench alone still catches 25 of 30. The lane
+bench alone catches 23, since it has no PRBS or bad-sync-header cases.
+
+The checks rest on two assumptions that the interface specification does
+not state outright: that both sides of the elastic buffer move one entry a
+cycle (the plan's lane description says so), and that a data word reaches
+the deskew FIFO at most once. Survivor 2 needs an old data word in the row
+that the read side restarts from, so it is caught by chance: a copy of the
+mutant made by hand escaped one seed and offset out of 24.
+
+The routing hot spot
+--------------------
+
+Run records 19 to 21 put the last markers of every top route in x 228 to
+270 um, y 100 to 130 um, and called the cells there the banks' write-data
+gates. Tracing them in the global-route database of run record 21 shows
+otherwise. No cell in that box drives an SRAM pin. Its 1,150 OAI22x1 take
+the flit assembler's slot sectors (``u_link.u_assembler.slot_a_sectors``
+and ``slot_b_sectors``) and buffered selects, and feed trees of OR4x1 and
+OR5x1 (918 and 179 of their loads) that end in the merge stage's
+``partial_state`` and the link's release entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routes in 10 um squares (run record 21's build)
+     - M2
+     - M3
+     - M4
+   * - the box, five squares
+     - 2,428 to 2,567
+     - 2,414 to 2,762
+     - 1,707 to 2,119
+   * - mean of the die
+     - 919
+     - 932
+     - 509
+
+The figures are the lengths of the global router's guides whose centre
+falls in each square, in um, so they count the router's own demand and
+not free tracks. The box has the die's highest demand on M2 and M3, and
+5,818 of the 6,149 nets whose guides pass through it have a pin in it, so
+the demand is the trees' own wiring and a routing-only change (a lower
+track share there) would not move it. Its cells fill only 33% of the area,
+as much as elsewhere in the band, and its pins (about 1,200 in each 10 um
+square) are fewer than in the squares at the east ports (up to 1,481 at
+73% of the area), which routed clean. The box lies against the top edges
+of banks 5 and 6, whose obstructions cover M1 to M4.
+
+A scratch run placed the top without the blockage, then
+added it, took the 2,836 cells under it out and placed them again with an
+incremental global placement. It read -68.2 ps after placement, through
+the slot-sector trees themselves (``u_store_buffer.address_file`` to
+``partial_state``, 22 stages), against -6.5 ps without the blockage and
+-43.5 ps with it from the start. That was not taken. a1ec105 puts the
+blockage of b10ab06 back, the one layout on which a top route has come
+close to the end (3 violations after 17 passes, run record 20).
+
+The top
+-------
+
+The top was built again from synthesis at 8 threads, with the blockage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk setup at SS (TNS)
+     - cells, utilization
+     - time
+   * - placement
+     - -43.5 ps (-90.5 ps)
+     - 63,888
+     - 406 s
+   * - clock trees
+     - -118.6 ps (-404.9 ps)
+     - 70,972, 54.7%
+     - 1,183 s
+   * - global route
+     - -47.6 ps (-156.4 ps)
+     - 71,654, 54.9%
+     - 2,251 s, no congested cell
+
+Placement and the trees repeat b10ab06's figures exactly. The global-route
+stage, whose repairs do not repeat exactly, reads -47.6 ps where b10ab06's
+read -92.7 ps (before its repairs -95.7 ps, after the first repair -66.5
+ps). Its worst path is still ``evict_ready`` into the merge stage's
+``credits_owed``, whose logic stands far from the east edge, with 107 ps on
+its last long-wire buffer. The port's input delay starts from the tree's
+latency at the ports (511.1 ps), and the ``credits_owed`` registers are
+clocked at 438.3 ps, so 73 ps of the path's budget go to the tree.
+
+The detailed route started from the global-route stage at 8 threads at
+12:39 UTC and counted 39,150 violations after its first pass, against
+38,721 in run record 20's route of the same placement.
+
+Not run
+-------
+
+The top's ECO, final stage, GDS and sign-off, and the project's checks
+that read the final top, did not run, since the top's detailed route had
+not ended when this record was written.

@@ -13,20 +13,17 @@ evicted lines are completed from flash and streamed east.
 
 ![Routed lane partition, cell outlines (run record 19)](runs/rx_lane_final.png)
 
-The design is **not signed off**. The lane of f4b4607, whose deskew FIFO
-takes no SKP words, passes every sign-off check but the mutants check, which
-stands open at 25 of 30 in `signoff/pending` (run record 19): the survivors
-change nothing that leaves the lane at the top's ports. The last lane to pass
-every check (SIGNOFF PASS) is that of 23443c0 (run record 16), whose lane
-RTL lacks only that mend. No top of the current RTL has been routed to
-the end: the detailed routes of run records 19, 20 and 21 had not ended
-when those records closed, so its ECO, final stage, GDS and sign-off have
-not run. The top's last finished layout with a recorded sign-off is still that
-of 830a0ae, an earlier RTL without the mends of run records 16 to 19, and
-the top's rows of `runs/signoff.csv` are the figures of that run. No top
-has passed sign-off. In that run 25 checks pass, clocks, drc,
-lvs, ir and sdc among them, with setup -130.3 ps at SS on 53 endpoints,
-hold -8.3 ps at FF and 19 slew misses of up to 0.482 ns (run record 10).
+The design is **not signed off**. The lane passes every sign-off check
+(SIGNOFF PASS at ba4d1e9, RTL of f4b4607, run record 22): its mutants
+check counts the lane's own testbench, which the sign-off does not count at
+a release. No top of the current RTL has been routed to the end, so its
+ECO, final stage, GDS and sign-off have not run. The top's last finished
+layout with a recorded sign-off is still that of 830a0ae, an earlier RTL
+without the mends of run records 16 to 19, and the top's rows of
+`runs/signoff.csv` are the figures of that run. No top has passed sign-off.
+In that run 25 checks pass, clocks, drc, lvs, ir and sdc among them, with
+setup -130.3 ps at SS on 53 endpoints, hold -8.3 ps at FF and 19 slew
+misses of up to 0.482 ns (run record 10).
 The open items below say what is missing and why.
 
 ## Targets and results
@@ -36,22 +33,22 @@ Timing is at SS with 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, both modes | 0 ps | +10.8 ps in the recorded sign-off of the lane of f4b4607 (SIGNOFF OPEN on mutants) | `signoff run --record` (lane, daafdc6), run record 19 |
-| Hold, lane, both modes | 0 ps | +5.2 ps in the recorded sign-off of the lane of f4b4607; flat timing of that lane passes both modes at SS and FF (hold +5.2 ps at FF) | `signoff run --record` (lane, daafdc6), `scripts/flat_timing.sh --level lane`, run record 19 |
-| Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, daafdc6) |
+| Setup, lane, both modes | 0 ps | +10.8 ps in the recorded sign-off of the lane of f4b4607 (SIGNOFF PASS at ba4d1e9) | `signoff run --record` (lane, ba4d1e9), run record 22 |
+| Hold, lane, both modes | 0 ps | +5.2 ps in the recorded sign-off of the lane of f4b4607; flat timing of that lane passes both modes at SS and FF (hold +5.2 ps at FF) | `signoff run --record` (lane, ba4d1e9), `scripts/flat_timing.sh --level lane`, run record 19 |
+| Gate-level runs, lane | every run from random and all-ones starts | 24 of 24 | `signoff run --record` (lane, ba4d1e9) |
 | core_clk setup, top | 0 ps | -130.3 ps (53 endpoints) in the recorded sign-off of the 830a0ae top (ECO of 08dcac3); the top of f4b4607 reads +0.1 ps (run record 19) and -6.0 ps (run record 20) after its global-route stage, and -92.7 ps with the south-row blockage of b10ab06, since taken out | `signoff run --record` (top, 830a0ae), run records 10, 19 and 20 |
 | Hold, top | 0 ps | -8.3 ps at FF on 107 endpoints in the recorded sign-off of 830a0ae; -20.2 ps in that of a2a7815 (ECO of 5662633) | `signoff run --record` (top, 830a0ae), run records 09 and 10 |
 | rx_clk skew and insertion, each lane | 80 ps, 350 ps | 39.7 ps and 239.3 ps on the routed lane of f4b4607 | `scripts/clock_tree_check.sh --level lane`, run record 19 |
 | core_clk skew and insertion across levels | 100 ps, 600 ps | 96.8 ps and 540.5 ps on the final top of 830a0ae; 126.1 ps and 576.5 ps before the ECO kept the clock nets' global routes (5662633) | `scripts/clock_tree_check.sh`, run records 09 and 10 |
 | Gray pointer data path and bit skew | 800 ps, 150 ps | 132.8 ps and 43.1 ps on the routed lane of f4b4607 | `scripts/gray_skew.sh --level lane`, run record 19 |
 | SLVT share | 25% a level | 11.4% (lane, final stage summary, f4b4607), 6.9% (top, final, 830a0ae) | stage summary, `scripts/slvt_share.tcl`, run records 10 and 19 |
-| Static IR drop | 1% lane, 2% top | the lane (f4b4607) and the top (830a0ae) within their limits in sign-off | `signoff run --record` (lane daafdc6, top 830a0ae) |
+| Static IR drop | 1% lane, 2% top | the lane (f4b4607) and the top (830a0ae) within their limits in sign-off | `signoff run --record` (lane ba4d1e9, top 830a0ae) |
 | Read latency | 9 cycles | 9 (bench and probe; the probe measures 8 and composes 9) | `scripts/read_latency.sh`, bench `+test=latency` |
 | Store interval under a backlog of hits | 2.0 cycles | 2.000 | bench `+test=workload` |
 | 6 ns lane skew, 5,600 ppm, 40,000 cycles | no lost or repeated word | passes both directions | bench `+test=acceptance` |
 | Coverage | 90% of lines and branches | 100% at both levels | `signoff --only coverage`, in CI |
-| Mutants | 26 of 30 | lane 25 of 30, 17 of 20 in control (f4b4607; 27 of 30 at 23443c0); top 25 of 30 (23443c0 to f4b4607), control draw 19 of 20 (496c9f9 and f4b4607) | `signoff run --record` (lane, daafdc6), `signoff --only mutants` (top, daafdc6), in CI |
-| Cells, lane | 19,000 (estimate) | 8,246 by sign-off's count at `EB_DEPTH` = 32, 9,247 routed (f4b4607) | `signoff run --record` (lane, daafdc6) |
+| Mutants | 26 of 30 | lane 29 of 30 with its own testbench (25 by the top's bench alone, which is what counts at a release), 17 of 20 in control; top 25 of 30 (23443c0 to f4b4607), control draw 19 of 20 (496c9f9 and f4b4607) | `signoff run --record` (lane, ba4d1e9), `signoff --only mutants` (top, daafdc6), in CI |
+| Cells, lane | 19,000 (estimate) | 8,246 by sign-off's count at `EB_DEPTH` = 32, 9,247 routed (f4b4607) | `signoff run --record` (lane, ba4d1e9) |
 | Cells, top | 20,000 (estimate), 40,000 ceiling | 59,847 synthesized and 71,083 after global routing at f4b4607; 75,493 final with the ECO of 08dcac3 (830a0ae) | stage summaries, run records 10 and 19 |
 | Starting utilization | 58% lane, 52% top | 58.0%, 52.1% at the floorplan, every flop counted as its scan twin; lane 65.3% final (f4b4607), top 55.4% final (830a0ae) | `scripts/utilization.tcl` |
 | Outline | width 1.2 times height | die 337.61 x 281.34 um, lane 94.50 x 31.86 um (f4b4607) | stage summaries |
@@ -63,24 +60,20 @@ specification's 40,000, buffers and ties aside).
 
 ## Open items
 
-- Top layout of this RTL: without the south-row blockage the top of
-  f4b4607 reached +0.1 ps of setup at SS after its global-route stage, and
-  its detailed route still had 117 markers after 17 passes, all above the
-  lower banks 5 and 6 among the banks' write-data gates (run record 19).
-  A soft blockage over that spot (b10ab06) moved the gates north of it,
-  and its detailed route came down to 3 violations after 17 passes. But
-  its global-route stage read -92.7 ps (`evict_ready` into the merge
-  stage's credit count, 250 um away) against -6.0 ps for the same RTL
-  without it, so db4c2f2 takes the blockage out again (run record 20).
-  Neither route was finished with its ECO, so the top's ECO, final stage,
-  GDS and sign-off did not run. Run record 21 routed the top without the
-  blockage again from a global-route stage at -6.0 ps: 266
-  violations were left after 15 passes (run record 19: 185), in the same
-  spot, when that record closed with the route still running. No top route since
-  b1d078c has run to the end within one record. The top's ECO keeps the
-  wires of the nets that it leaves alone, so that its detailed route routes
-  only the changed nets, and it has not yet run on a top of this RTL. No
-  script or patch of an earlier ECO or metal change lies outside the flow.
+- Top layout of this RTL: every detailed route of the top of f4b4607
+  without a placement blockage left its last markers in one spot above the
+  gap between banks 5 and 6, where the placer gathers the wide AND-OR
+  trees fed by the flit assembler's slot sectors against the banks' top
+  edges, and none ended (117 to 266 violations after 15 to 17 passes, run
+  records 19 and 21). The floorplan therefore has a soft placement
+  blockage over that spot again (a1ec105), with which a route came down
+  to 3 violations after 17 passes (run record 20). It costs setup on
+  `evict_ready` into the merge stage's credit count, whose logic the
+  placer puts far from the east edge: -43.5 ps after placement, -118.6 ps
+  after the trees and -47.6 ps after the global-route stage (run record
+  22), against -6.5, -41.3 and -6.0 ps without the blockage. The top's
+  ECO, final stage, GDS and sign-off have not run on this RTL. No script
+  or patch of an earlier ECO or metal change lies outside the flow.
 - ECO stop on a pin without access point: on a51bbbf the top's ECO
   stopped in its detailed route with DRT-1231 on a pin of a cell that it
   had not changed, and `make signoff` ended there. The same stop now comes
@@ -99,11 +92,19 @@ specification's 40,000, buffers and ties aside).
   and the top's sign-off about 74, and a route stopped before its end
   leaves no database. The chain has not fitted into one working session
   since run record 19 (run record 21).
-- The lane's mutants check catches 25 of 30 at f4b4607 (26 needed); the
-  control draw passes. Since the deskew FIFO takes no SKP words, four
-  survivors change only the elastic buffer's fill or the ordered-set start
-  mark, which the top's ports cannot show, and a fifth acts only in scan
-  mode. `signoff/pending` gives the argument for each.
+- The lane's mutants check catches 29 of 30 with the lane's own testbench
+  (`tb/rx_lane_tb.sv`), an extra bench of its sign-off configuration. The
+  sign-off does not count an extra bench at a release, and the top's bench
+  alone catches 25 of 30 (26 needed), since all eight lanes carry each
+  mutant and the top reads the lanes' ordered-set marks only to compare
+  them. The lane bench alone catches 23. The survivor, the scan clock
+  inverted in the `rx_clk` mux, acts only in a capture cycle of scan mode,
+  where it moves the cycle in which a word crosses the elastic buffer,
+  which no rule of the specification fixes. The lane bench's SKP and reset
+  checks assume that both sides of the elastic buffer move one entry a
+  cycle and that a data word reaches the deskew FIFO at most once, and it
+  catches the early-read survivor only when an old word waits in the row
+  that the read side restarts from (run record 22).
 - Hand-over gaps with dense SKP ordered sets: in `hand_over_gaps_short_skp`
   (three gaps of 36 to 60 cycles on random lanes, a SKP ordered set every 6
   blocks) each round takes hundreds of retrainings (627 in all at seed 1 on
@@ -214,9 +215,9 @@ The project needs these tools, installed on the machine:
 `build/` holds every result. A stage reruns when the content of its inputs
 changes.
 
-`make ci` passed 13 of 13 steps in 53 minutes at 4 threads on b10ab06 in
-an empty build folder, beside the top's detailed route, most of it in the
-mutants checks of both levels (run record 20).
+`make ci` passed 13 of 13 steps in 60 minutes at 4 threads on a792627 in
+an empty build folder with `OPENROAD` unset, beside the top's placement,
+most of it in the mutants checks of both levels (run record 22).
 
 ## Layout
 
