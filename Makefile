@@ -166,11 +166,15 @@ route-rx_lane: grt-rx_lane
 	  $(THREADS),5_2_route.odb,\
 	  $(call openroad_env,rx_lane) $(openroad_run) flow/lib/stage_route.tcl)
 
+# The top routes its first three passes as one chunk and the rest as another,
+# and saves the wires after each, so that a stopped route goes on from its last
+# chunk. Those three passes take 30 to 45 minutes each at 8 threads, the later
+# ones about five, and each chunk first spends about six minutes on pin access.
 route-cxl_rx_wcb: grt-cxl_rx_wcb
 	$(call stage,cxl_rx_wcb,route,build/cxl_rx_wcb/5_1_grt.odb $(call level_base,cxl_rx_wcb) \
-	  flow/lib/stage_route.tcl,\
-	  $(THREADS),5_2_route.odb,\
-	  $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_route.tcl)
+	  flow/lib/stage_route_chunks.tcl flow/lib/route_chunk.tcl,\
+	  $(THREADS) chunks of 3 62,5_2_route.odb,\
+	  ROUTE_CHUNK_PASSES="3 62" $(call openroad_env,cxl_rx_wcb) $(openroad_run) flow/lib/stage_route_chunks.tcl)
 
 # ECO on the routed database for the last timing misses
 eco-rx_lane: route-rx_lane
