@@ -168,12 +168,124 @@ latency at the ports (511.1 ps), and the ``credits_owed`` registers are
 clocked at 438.3 ps, so 73 ps of the path's budget go to the tree.
 
 The detailed route started from the global-route stage at 8 threads at
-12:39 UTC and counted 39,150 violations after its first pass, against
-38,721 in run record 20's route of the same placement.
+12:39 UTC, beside CI and the two bench runs at 4 threads each for part of
+its first three passes. It counted, after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - this route (a1ec105)
+     - 39,150
+     - 15,270
+     - 15,207
+     - 4,593
+     - 2,332
+     - 1,655
+     - 1,200
+     - 1,014
+     - 753
+     - 616
+     - 267
+     - 189
+     - 161
+     - 134
+   * - run record 20 (b10ab06)
+     - 38,721
+     - 14,747
+     - 15,204
+     - 3,726
+     - 2,113
+     - 1,318
+     - 775
+     - 596
+     - 413
+     - 332
+     - 171
+     - 49
+     - 40
+     - 38
+
+The first three passes took 41, 44 and 31 minutes, the fourth 15, and the
+later ones 4 to 8 minutes each. After the 13th pass all 161 markers lay in
+x 255 to 279 um and y 119 to 148 um, just north-east of the blockage, where
+the slot-sector trees now stand. The same placement and clock
+trees, with a global-route stage whose repair came out differently, route
+more slowly than in run record 20. The route was still running when this
+record closed, and it stops with the session.
+
+A route that survives a stop
+----------------------------
+
+The route stage writes its database only at its end, so each stopped route
+of the top has been lost. Run on the routed lane's global routes at 3
+threads, ``detailed_route -droute_end_iter 3`` ran four passes (3,792,
+518, 339 and 7 violations), and a second ``detailed_route`` in a new
+session, from the database that the first wrote, took up its wires and
+counted 7, 7, 7 and 0. The router counts passes from 0, so an end of N
+gives N + 1 passes.
+
+The top's route stage (``flow/lib/stage_route_chunks.tcl``) now runs its
+passes in chunks, each in an OpenROAD session of its own
+(``flow/lib/route_chunk.tcl``), and keeps the wires of each chunk with the
+hash of the global-route database that they grew from. When the stage runs
+again after a stop, it goes on from the saved chunk if that hash matches,
+and starts again from the global routes if not. The lane keeps the single
+route of ``flow/lib/stage_route.tcl``. Each chunk starts the router's own
+order of passes again, which matters: on the lane, in chunks of two passes
+at 3 threads, stopped in its second chunk and started again, the stage
+counted:
+
+.. code-block:: text
+
+   route: passes 1 to 2
+   route: 518 markers after 2 passes
+   route: passes 3 to 4
+   (stopped)
+   route: going on from the saved wires after 2 passes
+   route: passes 3 to 4
+   route: 343 markers after 4 passes
+
+where the unbroken route had 339 and 7 after its third and fourth passes.
+Taken up after four passes, the route ended clean four passes later. The
+top therefore routes its first three passes, which take most of the time,
+as one chunk and the rest as a second (``ROUTE_CHUNK_PASSES="3 62"``), so a
+stop after the first chunk loses at most the second.
+
+Top mutants
+-----------
+
+The top's mutants check of f9590f8 (``--only mutants``, 4 threads) caught
+25 of 30 of the "all" draw with one more proved equivalent, and 19 of 20 of
+the control draw, the same survivors as before (0, 2, 7, 28 and 29). No
+better test was found. Working from the specification and the RTL,
+survivor 7 changes the design only at exactly 8 owed credits, which needs a
+request credit back from the remote within about 7 cycles, while the
+elastic buffer alone holds a word for 12 or more. Survivor 28 needs 16
+release entries in use, or 15 all waiting for their flit's CRC, where at
+most five can wait. Survivor 29 acts only at a seen fill of 0, 1, 10 or 11,
+and the read side repeats entries below 13. The pending row now says so.
+These are arguments, not proofs.
 
 Not run
 -------
 
 The top's ECO, final stage, GDS and sign-off, and the project's checks
-that read the final top, did not run, since the top's detailed route had
-not ended when this record was written.
+that read the final top, did not run, since the top's detailed route did
+not end in this session. The chunked route stage has not run on the top,
+and whether the top's route converges as well in two chunks as unbroken is
+not known.

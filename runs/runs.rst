@@ -656,7 +656,7 @@ clock tree. Hold, overflow and DRC are not measured before routing.
      - -156.4 (global-route stage)
      - -241.5 ps (PIPE inputs into the lanes, global routes)
      - 0 cells
-     - not finished
+     - not finished (134 violations after 14 passes)
      - 71,654 after global routing
      - 11,427.8 (global-route stage)
 

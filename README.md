@@ -71,8 +71,10 @@ specification's 40,000, buffers and ties aside).
   `evict_ready` into the merge stage's credit count, whose logic the
   placer puts far from the east edge: -43.5 ps after placement, -118.6 ps
   after the trees and -47.6 ps after the global-route stage (run record
-  22), against -6.5, -41.3 and -6.0 ps without the blockage. The top's
-  ECO, final stage, GDS and sign-off have not run on this RTL. No script
+  22), against -6.5, -41.3 and -6.0 ps without the blockage. Its detailed
+  route still had 134 violations after 14 passes, just north-east of the
+  blockage where the trees now stand, when run record 22 closed. The top's ECO, final stage, GDS and sign-off have not
+  run on this RTL. No script
   or patch of an earlier ECO or metal change lies outside the flow.
 - ECO stop on a pin without access point: on a51bbbf the top's ECO
   stopped in its detailed route with DRT-1231 on a pin of a cell that it
@@ -88,10 +90,11 @@ specification's 40,000, buffers and ties aside).
   lane case; results are in the Use section. This retry has not yet run on
   the top itself, whose ECO has not run on this RTL.
 - Time from the top's global-route stage to its sign-off: the detailed
-  route takes more than four hours at 8 threads, the ECO about 70 minutes
-  and the top's sign-off about 74, and a route stopped before its end
-  leaves no database. The chain has not fitted into one working session
-  since run record 19 (run record 21).
+  route takes three to more than four hours at 8 threads, the ECO about 70
+  minutes and the top's sign-off about 74, so the chain does not fit into
+  one working session. The top's route stage now saves its wires after its
+  first three passes and goes on from them after a stop (run record 22).
+  It has not yet run on the top.
 - The lane's mutants check catches 29 of 30 with the lane's own testbench
   (`tb/rx_lane_tb.sv`), an extra bench of its sign-off configuration. The
   sign-off does not count an extra bench at a release, and the top's bench
