@@ -261,10 +261,14 @@ counted:
    route: 343 markers after 4 passes
 
 where the unbroken route had 339 and 7 after its third and fourth passes.
-Taken up after four passes, the route ended clean four passes later. The
-top therefore routes its first three passes, which take most of the time,
-as one chunk and the rest as a second (``ROUTE_CHUNK_PASSES="3 62"``), so a
-stop after the first chunk loses at most the second.
+Taken up again after those four passes with the rest as one chunk, it
+counted 343, 343, 343, 23, 13 and 0, in passes of 1 to 2 minutes against
+about 4 for the first passes. A route read back after the unbroken run's
+four passes (7 violations) likewise counted 7, 7, 7 and 0. Each chunk thus
+spends its first three passes without gain. The top therefore routes its
+first three passes, which take most of the time, as one chunk and the rest
+as a second (``ROUTE_CHUNK_PASSES="3 62"``), so a stop after the first
+chunk loses at most the second, at the price of those three passes.
 
 Top mutants
 -----------

@@ -65,7 +65,7 @@ while {1} {
   if {![regexp {^routed (\d) markers (\d+)$} $status -> routed markers]} {
     error "unreadable chunk status: $status"
   }
-  puts "route: $markers markers after $passes_done passes"
+  puts "route: $markers markers at the end of the chunk, which stops early once clean"
   if {$markers == 0 || $passes_done >= $max_passes} {
     break
   }
@@ -82,7 +82,6 @@ if {!$routed} {
 }
 set file [open $report_dir/5_2_route_summary.txt w]
 puts $file "router_markers $markers"
-puts $file "router_passes $passes_done"
 close $file
 file rename -force $chunk_db $build_dir/5_2_route.odb
 file delete -force $partial_db $progress_file
